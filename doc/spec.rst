@@ -225,8 +225,8 @@ Beat   Bits      Field
 0      63:40     zero
 1      31:0      frame cycles, from the first accepted pass-one beat
                  to the last pixel beat sent, saturating
-1      47:32     pixel beats dropped since the previous status packet,
-                 saturating
+1      47:32     pixel beats dropped after the previous configuration
+                 packet and before this frame's, saturating
 1      63:48     zero
 =====  ========  =============================================
 
