@@ -95,3 +95,13 @@ whose packet had a ``size`` or ``config_length`` error carries no frame, and
 ``mce_egress`` sends its status packet when its turn comes. ``mce_egress``
 serves the sets in the same alternation and reports each status packet sent,
 which frees its set.
+
+Module ports
+============
+
+The port lists of ``mce_banks`` (``mce_hist``, ``mce_sweep`` and ``mce_blend``
+for all three levels), ``mce_ingress``, ``mce_seq`` and ``mce_egress`` are
+fixed by their RTL headers. ``set_loaded`` is high while a set holds a
+configuration that has not yet had its status packet sent.
+``last_beat_sent`` pulses with the last pixel beat of a frame and
+``status_sent`` with the last beat of a status packet.

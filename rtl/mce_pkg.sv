@@ -7,6 +7,9 @@ package mce_pkg;
   localparam int X_BITS = 10;
   localparam int Y_BITS = 10;
 
+  // clocks from a map request to its response
+  localparam int BLEND_LATENCY = 8;
+
   typedef struct packed {
     logic [7:0] clip;
     logic [3:0] shift;

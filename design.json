@@ -1,0 +1,32 @@
+{
+  "top": "mce_top",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_sram_256x128.sv",
+    "rtl/mce_sram_256x256.sv",
+    "rtl/mce_ingress.sv",
+    "rtl/mce_seq.sv",
+    "rtl/mce_egress.sv",
+    "rtl/mce_banks.sv",
+    "rtl/mce_hist.sv",
+    "rtl/mce_sweep_lane.sv",
+    "rtl/mce_sweep.sv",
+    "rtl/mce_blend.sv",
+    "rtl/mce_pyramid.sv",
+    "rtl/mce_recon.sv",
+    "rtl/mce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/mce_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "frame_overhead", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Image Enhancement Algorithm and FPGA Implementation for High-Sensitivity Low-Light Detection Based on Carbon-Based HGFET, Electronic Materials 6(4), 2025, section 2.3"]}
+}
