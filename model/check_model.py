@@ -162,8 +162,8 @@ for level in range(3):
         if level == 2:
             expected = min(amplitude, 32767)
         else:
-            expected = max(-32768, min(32767, (value > 0) - (value < 0)) * amplitude) if value else 0
-            expected = max(-32768, min(32767, expected))
+            sign = (value > 0) - (value < 0)
+            expected = max(-32768, min(32767, sign * amplitude))
         check(f"blend level {level} at {y},{x}", int(mapped[y, x]) == expected)
 
 # stream rules
