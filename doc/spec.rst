@@ -17,6 +17,9 @@ Enhancement Algorithm and FPGA Implementation for High-Sensitivity Low-Light
 Detection Based on Carbon-Based HGFET" (Electronic Materials 6(4), 2025),
 section 2.3, with the pyramid, fixed-point and rounding rules below.
 
+The ports, stream packets, errors, reset and the order of requests that meet
+at one resource are specified in the document "mirano-mce interface".
+
 Processing
 ==========
 
@@ -170,155 +173,349 @@ Reconstruct
     out = M0 + E(R1), clamped to 0 .. 16383
 
 Every stored line pixel (G0, G1, G2, B0, M0 and R1) fits 16 bits.
+Reference model
+---------------
 
-Streams
-=======
+``model/mce_model.py`` implements every step above as an importable function
+(reduce, expand, bands, bin index, tile histograms, the clip-and-cumulate
+sweep with its limit, excess, share, rest, cdf, ``D``, ``R`` and mapping,
+bilinear weights, blend, gain, ``R1`` and the output) and
+``process_frame(cfg, pass1_image, pass2_image)``, which counts the first image
+and maps the second. Run as a program, it applies the stream rules of the
+interface document to a file of input beats and writes the expected output
+beats::
 
-Both streams carry four pixels per 64-bit beat, pixel ``i`` in bits
-``16i+13 .. 16i``, leftmost pixel in lane 0. The input ignores bits 15 and 14
-of each lane, and the output drives them low. ``tuser[1]`` marks a
-configuration packet on the input and a status packet on the output.
-``tuser[0]`` marks the first beat of a frame pass on the input and the first
-beat of an output frame. ``tlast`` ends every line and every packet.
+    python3 model/mce_model.py --lanes 8 IN.hex OUT.hex
 
-A frame on the input is one configuration packet, pass one (the ``H`` lines of
-the frame) and pass two (the same ``H`` lines again). A line is ``W / 4``
-beats. The output is the enhanced frame (``H`` lines of ``W / 4`` beats)
-followed by one status packet.
+A beat file has one beat per line, 17 hex digits with no spaces. The first
+digit is ``tuser[1]*4 + tuser[0]*2 + tlast`` and the other sixteen are
+``tdata[63:0]``. The file ends with the line ``F0000000000000000``. Input and
+output files use the same format. The model writes the frame cycles field of
+every status packet as 0, because only the hardware knows it, and the
+testbench masks that field. A stream that ends inside a frame gives no output
+for that frame. ``model/check_model.py`` compares the model with direct
+per-pixel sums and with every error case of the interface document.
 
-Configuration packet
---------------------
+Units and pipeline
+==================
 
-Exactly three beats, ``tuser = 2'b10``, ``tlast`` on the third.
+The unit split, the unit ports and the transfer rules between units are given
+in the document "Units and interfaces". The rates below are the ones the
+schedule needs.
 
-=====  ========  =============================================
-Beat   Bits      Field
-=====  ========  =============================================
-0      15:0      frame width ``W``
-0      31:16     frame height ``H``
-0      47:32     frame tag
-0      63:48     reserved, ignored
-1      7:0       level 0 clip factor (U4.4)
-1      11:8      level 0 bin shift
-1      25:16     level 0 gain (U4.6)
-1      39:32     level 1 clip factor
-1      43:40     level 1 bin shift
-1      57:48     level 1 gain
-2      7:0       level 2 (residual) clip factor
-2      11:8      level 2 bin shift
-2      25:16     level 2 gain
-=====  ========  =============================================
+=====================  =====================================  ===============
+Unit                   Work                                   Rate
+=====================  =====================================  ===============
+``mce_ingress``        TUSER decode, configuration checks,    1 px/clk
+                       pass tracking, zero fill
+``mce_pyramid``        reduce, expand, bands, line windows    1 px/clk at G0
+``mce_hist``           read-increment-write of bank words     level 0: 1
+                                                              update per 2 clk
+``mce_sweep``          clip, spread, cumulate, normalize      1 word per
+                                                              ``8/SWEEP_LANES``
+                                                              clk
+``mce_blend``          tile selects, bilinear mix, gain       1 px/clk at
+                                                              level 0
+``mce_recon``          ``R1``, output, clamp                  1 px/clk
+``mce_egress``         beats, status packets, skid buffer     1 beat/clk
+=====================  =====================================  ===============
 
-Other bits are reserved and ignored.
+Bank read data, line read data and every port are registered before any
+logic. A map request is answered exactly ``BLEND_LATENCY`` (8) clocks later.
 
-Status packet
+Two paths are fixed by the architecture because no pipelining can split them.
+A sweep lane closes each tile's running sum in one clock: one three-input
+16-bit add of the running sum, the clipped count and the excess share, with
+the remainder bit as carry-in, and a select that restarts the sum at bin 0. A
+level-0 update reads its bank word in cycle 0, captures it in cycle 1, adds
+one to the tile's field in cycle 2 and writes it back in cycle 3. Reads use
+even cycles and writes odd ones. An update whose word is still in flight
+takes the incremented word from the write register instead of the macro.
+
+Memories
+========
+
+Histogram banks
+---------------
+
+Each level has two ``fakeram_256x128`` macros, one for even and one for odd
+tile rows. A word holds one bin of the eight tiles of a tile row.
+
+==========  ===========================================================
+Item        Layout
+==========  ===========================================================
+Address     ``{tile_row / 2, bin}``, 2 + 6 bits
+Field       tile column ``c`` in bits ``16c+15 .. 16c``
+Pass one    16-bit count
+Pass two    12-bit mapping in bits ``16c+11 .. 16c``, upper four bits 0
+==========  ===========================================================
+
+Each macro holds four tile rows of 64 bins, 256 words. A pixel's four
+neighbouring tiles lie in tile rows ``k`` and ``k + 1``, which have opposite
+parity, so one read of each macro at the pixel's bin gives all four. Level 0
+sees one read and one write every two clocks in pass one and two reads every
+clock in pass two. Each word has a valid bit, and a word that is not valid
+reads as zero counts. Releasing a level clears its valid bits, which replaces
+a clear of 256 words between frames.
+
+Line memories
 -------------
 
-Two beats, ``tuser = 2'b10``, ``tlast`` on the second.
+Four ``fakeram7_256x256`` macros hold 16 pixels of 16 bits per word, so a line
+of 1024 pixels takes 64 words.
 
-=====  ========  =============================================
-Beat   Bits      Field
-=====  ========  =============================================
-0      15:0      frame tag
-0      31:16     error flags (table below)
-0      39:32     ``SWEEP_LANES``
-0      63:40     zero
-1      31:0      frame cycles, from the first accepted pass-one beat
-                 to the last pixel beat sent, saturating
-1      47:32     pixel beats dropped after the previous configuration
-                 packet and before this frame's, saturating
-1      63:48     zero
-=====  ========  =============================================
+=======  ==============================================  ================
+Macro    Contents                                        Words at W = 1024
+=======  ==============================================  ================
+L0       G0 window, four lines, shared by reduce and     4 x 64 = 256
+         band 0
+L1, L2   pass two: band-delay ring of ``M0``, exactly    8 x 64 = 512
+         eight lines                                     of 512
+L1, L2   pass one: level-0 band FIFO, the last four      4 x 64 = 256
+         band-0 lines
+L3       G1 window, four lines of 512                    4 x 32 = 128
+L3       G2 window, three lines of 256                   3 x 16 = 48
+L3       ``R1`` window, two lines of 512                 2 x 32 = 64
+=======  ==============================================  ================
 
-Error flags
------------
+The ring depth follows from the output order. Output rows leave at one pixel
+per clock in raster order, 12 lines behind the pass-two input, and an
+``M0`` row is made 4 lines behind the input, so it waits exactly 8 lines. A
+ring of 7.5 lines (480 words) would let row 108 overwrite words 32 to 63 of
+row 100 before they are read.
 
-====  =====================  =================================================
-Bit   Name                   Set when
-====  =====================  =================================================
-0     ``size``               ``W`` or ``H`` is out of range or not a multiple
-                             of 32
-1     ``config_length``      a configuration packet does not end on its third
-                             beat
-2     ``line_length``        a line ends early, or its last beat has no
-                             ``tlast``
-3     ``start_in_frame``     ``tuser[0]`` on a beat that does not start a pass
-4     ``start_missing``      the first beat of a pass has no ``tuser[0]``
-5     ``config_in_frame``    a configuration packet arrives inside a pass
-====  =====================  =================================================
+L0 and the ring have no spare word. The skew between writer and reader
+(pixels between the write and read positions plus the difference in pipeline
+depth) is held in line-word registers beside each macro, and the reader loads
+each word at least two words ahead of the writer. The pass-two front end
+stalls together with the reconstruct, so a hold on ``m_axis_tready`` can never
+let a write overtake an unread word.
 
-Abandoned frames
+The two frames overlap in the line memories. While the old frame drains its
+band-delay ring, the next frame's pass one writes its band FIFO into L1 and
+L2, and every such write waits until the old frame has read that word. In L3
+the old frame keeps up to five ``R1`` lines (160 words at W = 1024) beside the
+new frame's G1 and G2 windows as they fill. The planned schedule peaks at 224
+of 256 words, and a new write into L3 waits while L3 has no free word, so no
+sink behaviour can overrun it. In steady state L3 uses 240 of 256 words.
+
+Schedule and throughput
+=======================
+
+In a sustained stream of frames a frame takes at most ::
+
+    3*W*H + 48000/SWEEP_LANES
+
+cycles, measured from one frame's first pass-one beat to the next frame's,
+while the output is never held. The level-0 banks bound the period: counting
+takes ``2*W*H`` cycles and mapping ``W*H``. The schedule keeps them busy.
+
+1. Pass one is accepted at one pixel per clock for its first four lines,
+   because band 0 lags the input by four lines, and at one pixel per two
+   clocks after.
+2. After the last input line the pyramid makes the bottom four lines of band
+   0 at one pixel per clock into the band FIFO, which level 0 drains at one
+   update per two clocks. Levels 1 and 2 finish first and are swept during
+   that drain.
+3. Pass two is accepted at one pixel per clock as soon as the pyramid is
+   free. The even level-0 macro is swept during the last tile row of
+   counting, which updates only the odd macro, and the odd macro during the
+   first half tile row of pass two, which reads only tile row 0.
+4. In the pass-two drain the level-1 stage makes every remaining ``R1`` row
+   before it is released. The pyramid is then handed to the next frame level
+   by level: the level-0 stage once the last band-0 lines are mapped, the
+   level-1 stage once the last ``R1`` row is made. The next frame's pass one
+   starts while the reconstruct drains the ring. The level-1 and level-2
+   valid bits are cleared after the last ``R1`` row.
+
+The level-0 banks then idle only during the first four lines of pass one, so
+the period is ``3*W*H + 4*W`` plus the pipeline latency.
+
+=================  =============  ======================  ======================
+Frame              ``SWEEP_       Planned overhead        Bound
+                   LANES``        (cycles)                ``48000/SWEEP_LANES``
+=================  =============  ======================  ======================
+1024 wide          8              4,300                   6,000
+1024 wide          4              4,300                   12,000
+128 x 64           8              3,400                   6,000
+128 x 64           4              7,670                   12,000
+=================  =============  ======================  ======================
+
+At W = 1024 the level-0 sweep (about ``13300/SWEEP_LANES`` cycles) is hidden
+behind counting and the overhead is ``4*W`` plus about 200 cycles of latency.
+At 128 x 64 the sweeps are no longer hidden. A lane count that does not divide
+the eight tiles of a word gains nothing: five to seven lanes still take two
+clocks a word, as four do, so they sweep at the speed of four lanes. Seven
+lanes then miss the bound at 128 x 64 (about 7,670 cycles against 6,857), and
+five or six cost cells for lanes that idle. ``SWEEP_LANES`` is therefore 4 or
+8, set in ``mce_pkg``.
+
+The testbench measures the overhead on back-to-back frames of 1024 x 64 and
+128 x 64 (the largest, over its frames, of the cycles between first pass-one
+beats, less three per pixel) and reports it with ``SWEEP_LANES``. The goal is
+an overhead times ``SWEEP_LANES`` of at most 48,000.
+
+Clocking and reset
+==================
+
+The block has one clock, ``clk_core``, and one reset, ``rst_core_n``.
+
+==========  ===========  ===========================================
+Mode        Period       Conditions
+==========  ===========  ===========================================
+``func``    943 ps       ``scan_en`` = 0, setup at SS 0.63 V 100 C,
+                         hold at SS and FF, 5% OCV, uncertainty 28 ps
+                         setup and 8 ps hold
+``shift``   5.0 ns       ``scan_en`` = 1
+==========  ===========  ===========================================
+
+``rst_core_n`` passes the two-stage synchronizer ``mce_sync``, and every
+register with a reset then resets synchronously on ``rst``.
+
+Every unit has its own clock gate (an ICG behind ``mce_clock_gate``) for the
+sweep lanes, the pyramid, each level's histogram pipeline and the reconstruct
+path, enabled by phase. ``scan_en`` is the test enable of every gate. Every
+gate is also enabled while ``rst`` is asserted, because the gated registers
+reset synchronously and need clock edges to clear, while the sequencer that
+opens the gates is itself held in reset.
+
+Macro clock and hold
+--------------------
+
+The fakeram views are typical only, so their checks take a 10% derate. At FF
+the hold need at every macro input outgrows what a scan flop gives.
+
+=================================================  ========
+Item                                               ps
+=================================================  ========
+Hold of a fakeram input                            50
+Derated by 10% for the typical-only view           55
+Plus 8 ps hold uncertainty                         63
+Scan flop clock to output at FF                    35 to 48
+=================================================  ========
+
+The six 256x128 macros have 138 inputs each and the four 256x256 macros 266,
+so 1,892 inputs would need 15 to 28 ps each from buffers, about five buffers
+an input. The macros' clock pins therefore sit on the register tree and are
+clocked 30 to 40 ps ahead of their slice registers. The setup paths into the
+macros have about 400 ps of slack at SS and can afford the lost time. Up to
+5,000 hold buffers are budgeted in the slice channels for what remains.
+These figures rest on a typical-only macro model and are estimates.
+
+Port budgets
+============
+
+Every budget is counted from the mean clock arrival at the port registers.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+3.0 fF.
+
+=====================================  =====  =======================  ========
+Ports                                  Mode   Constraint               Budget
+=====================================  =====  =======================  ========
+``s_axis_tdata``, ``s_axis_tuser``,    func   input delay              380 ps
+``s_axis_tlast``, ``s_axis_tvalid``
+``s_axis_tready``                      func   output delay             420 ps
+``m_axis_tdata``, ``m_axis_tuser``,    func   output delay             400 ps
+``m_axis_tlast``, ``m_axis_tvalid``
+``m_axis_tready``                      func   input delay              470 ps
+``scan_in``                            shift  input delay              1.0 ns
+``scan_out``                           shift  output delay             1.0 ns
+``scan_en``                            shift  input delay              1.0 ns
+=====================================  =====  =======================  ========
+
+``m_axis_tready`` has the longest input delay because it passes through the
+stream switch's arbiter. Every port is registered at the block edge, except
+that ``s_axis_tready`` and ``m_axis_tready`` may pass one gate level on the
+way to or from the skid registers. ``rst_core_n`` enters only the
+synchronizer.
+
+Scan
+====
+
+Full scan stitches every flop into eight chains, ``scan_in[i]`` to
+``scan_out[i]``. The longest chain is at most 5% longer than the shortest.
+In mode ``shift`` ``scan_en`` is 1, every clock gate is open through its test
+enable, and the chains shift at 200 MHz. The SRAM macros are not on the
+chains.
+
+Floorplan
+=========
+
+The outline follows from the area at 53% starting utilization.
+
+=====================================================  ===========
+Item                                                   um2
+=====================================================  ===========
+Six ``fakeram_256x128``, 16.72 x 84 um                 8,427
+Four ``fakeram7_256x256``, 33.25 x 84 um               11,172
+Standard cells with scan                               about 7,500
+Total placed area                                      about 27,100
+Core at 53%                                            about 51,000
+=====================================================  ===========
+
+A 2:1 rectangle of 51,000 um2 with its long edge south is about 320 x 160 um
+(319.8 x 159.9 um). The first synthesis fixes the exact outline.
+
+The ten macros stand unrotated in one row along the north edge, flush with
+it, with one vertical alignment so that bit ``i`` of every word lies at the
+same height. Their pins lie on one 84 um edge (M4), so the macros are mirrored
+in pairs facing a shared slice channel, and back-to-back edges abut with only
+the halo between them. West to east the row is L0, L3, the level-0 bank pair,
+the level-1 pair, the level-2 pair, L1 and L2. Each channel holds its macros'
+word registers and hold buffers in bit slices at the pin heights, placed by
+script from a slot map.
+
+==============================================  ========
+Row item                                        um
+==============================================  ========
+Macros, 6 x 16.72 + 4 x 33.25                   233.3
+L0/L3 channel, two four-line windows            28
+Bank pair channels and the L1/L2 channel        4 x 14
+Row                                             317.3
+==============================================  ========
+
+The L0/L3 channel holds about 2,600 flops, which need about 1,130 um2 of rows,
+so it is 28 um wide. The other channels are 14 um, the narrowest that still
+gets tap cells. The sweep lanes are a bit-sliced block south of the level-1
+pair, and shared 128-bit read and write buses on M6 come down that pair's
+channel from all three bank pairs. Data flows west to east: the input stream
+on the south-west edge feeds the ingress and pyramid below L0 and L3, the
+bands rise to the banks, and the reconstruct below L1 and L2 feeds the output
+stream on the south-east edge.
+
+Pins
+----
+
+Both streams and ``clk_core`` are on the south edge (139 pins), in the pin
+order of the abutting stream switch. The input stream takes the west half and
+the output stream the east half, and ``clk_core`` sits at the centre.
+``rst_core_n`` and the 17 scan pins are on the west edge (18 pins).
+
+Power and layers
 ----------------
 
-A frame with a line, start or configuration error is abandoned at the
-failing beat and completed internally. Every pixel that the frame is still
-owed, in either pass, is taken as 0 and generated inside the block at the
-pass rate while ``s_axis_tready`` stays low for pixel beats. The output frame
-therefore keeps its full size and its line framing, and the model predicts it
-from the two passes as received with the missing pixels set to 0. The status
-packet then carries the error flags.
+Signals use M1 to M7, and M8 and M9 carry the chip grid. The grid has M1
+rails, M2, M5 and M6 straps, M5 straps over the macros to reach their M4
+supply stripes, and M7, M8 and M9 straps. The block's supply pins are on M9,
+where the chip grid lands. Static IR drop is at most 2% of the supply per
+rail, with each 256x256 macro at 1.5 mW and each 256x128 macro at 1.0 mW
+(12 mW of macros in all). SLVT cells are at most 28% of all cells.
 
-The failing beat is used as follows. The last beat of a short line (``tlast``
-early) is used and the rest of the frame is filled. The last beat of a line
-without ``tlast`` is used and the rest of the frame is filled. A beat with a
-misplaced or missing ``tuser[0]`` is not used: the frame is filled from that
-point and the beat is then dropped as a beat between frames. A configuration
-packet inside a pass is not used by the abandoned frame: that frame is filled
-and the packet is then taken as the next frame's configuration.
+Cell budget
+===========
 
-A configuration packet with a ``size`` or ``config_length`` error starts no
-frame. It produces a status packet with its tag (beat 0 as received) and
-flags, in order after the previous frame's output, and the pixel beats that
-follow it are dropped until the next configuration packet. Beats of an
-over-long configuration packet after the third are ignored up to its
-``tlast``.
+The plan below is replaced by measured counts after the first synthesis,
+when ``SWEEP_LANES`` is set and any unit that differs from its line by more
+than a third is planned again. Hold buffers come on top.
 
-Pixel beats that arrive with no frame open are accepted, dropped and counted.
-
-Reset
------
-
-``rst_core_n`` is asynchronous at the port and passes a two-stage
-synchronizer. Every register with a reset then resets synchronously. A reset
-clears all control state, empties every pipeline, drops both configuration
-sets and marks every histogram word invalid. While the reset or its
-synchronizer is active, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A
-reset in mid-frame abandons the frame without a status packet. The first
-frame after a reset starts with a configuration packet, and pixel beats before
-it are dropped and counted.
-
-Ordering at shared resources
-----------------------------
-
-=============================================  ===============================
-Case                                           Outcome
-=============================================  ===============================
-Consecutive level-0 updates to one bank word   Each update sees the previous
-                                               one (forwarded); counts are
-                                               exact
-Sweep against pass-two reads of a bank macro   Reads of a macro wait until
-                                               its sweep has written it
-Band-delay writer against its reader           A write waits until the word's
-                                               last read, in every phase,
-                                               including the next frame's
-                                               pass-one band FIFO
-Configuration packet during the previous       Taken into the free
-frame's drain                                  configuration set;
-                                               ``s_axis_tready`` is low for
-                                               it while neither set is free
-Output backpressure while the next frame       The next frame continues until
-streams in                                     it needs a line-memory word
-                                               that the old frame has not read;
-                                               it then stalls
-Reset in mid-frame                             Both frames in flight are
-                                               dropped with no status packet
-=============================================  ===============================
-
-Throughput
-----------
-
-In a sustained stream of frames a frame takes at most ``3*W*H +
-48000/SWEEP_LANES`` cycles, measured from one frame's first pass-one beat to
-the next frame's, when the output is never held. Pass one is accepted at one
-pixel per clock for its first four lines and one pixel per two clocks after,
-and pass two at one pixel per clock.
+==========================================  ============
+Unit                                        Planned cells
+==========================================  ============
+Ingress, egress, sequencer, reset, gates    4,000
+Pyramid with line-word registers            13,000
+Tile histograms with bank-word registers    5,000
+Sweep, 8 lanes of about 1,500               12,000
+Blend, three levels                         9,000
+Reconstruct                                 7,000
+Total                                       50,000
+==========================================  ============
