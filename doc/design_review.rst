@@ -1,0 +1,147 @@
+===============
+Design review
+===============
+
+The plan of this block was reviewed before any design work by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every fault below was shown with a failing case, and the
+plan was fixed before the RTL was written. R1 to R8 come from that review, and
+S1 to S4 from a second reading of the plan. The specification and the
+interface document carry each fix, and the reference model follows them.
+
+Runs named ``+test=...`` are runs of the top-level testbench. Every run
+compares the output bit for bit with the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At W = 1024 an ``M0`` row waits exactly 8 lines, but the planned
+       band-delay ring held 7.5 lines (480 words). Row 108 overwrote words 32
+       to 63 of row 100 before they were read, so the right half of every
+       output line took ``M0`` from 8 lines below. A held output made it
+       worse.
+     - high
+     - The ring is all 512 words of L1 and L2. The skew is held in line-word
+       registers with the reader two words ahead of the writer, L0 works the
+       same way, and the pass-two front end stalls with the reconstruct.
+     - ``+test=backpressure`` on 1024-wide frames, with an assertion that no
+       ring or window word is written before its last read, and
+       ``make test-fullframe``
+   * - R2
+     - The clock gates open by phase and the sequencer is idle in reset, so
+       the gated units saw no clock edge while the synchronous reset was
+       asserted. Stale pyramid pixels were then counted and stale beats
+       reached the egress.
+     - high
+     - Every clock gate is enabled while the synchronized reset is asserted.
+     - The four-state reset simulation (no control output unknown after
+       reset) and ``+test=reset``
+   * - R3
+     - The next frame took the pyramid and L3 once the old frame's last band-0
+       lines were mapped, while ``R1`` rows ``H/2-3`` to ``H/2-1`` still
+       needed the old G1, G2 and level-1 and level-2 mappings. A 128-wide
+       next frame starts level-2 counting about 1,300 cycles later, and the
+       old tail lasts 8,192.
+     - high
+     - The drain makes every remaining ``R1`` row before the level-1 stage
+       and banks are released. Hand-over is level by level, L3 keeps up to
+       five old ``R1`` lines (at most 224 of 256 words), and a new write to
+       L3 waits while it is short.
+     - ``+test=workload`` (1024 x 64 then 128 x 64 with other settings) and
+       ``+test=mixed``, with an L3 occupancy assertion
+   * - R4
+     - The next packet arrives between lines H and H+4, but the old frame
+       needs its level-0 settings to H+3, its level-1 and level-2 settings to
+       H+8, W and H to H+11, and its tag for the status packet. With one set
+       the last lines were wrong when sensors differ, and every status packet
+       carried the next frame's tag.
+     - medium
+     - Two configuration sets, each carried with its frame and released after
+       its status packet. A packet is judged inside a frame by the input
+       passes alone.
+     - ``+test=workload`` (four configurations and tags back to back) and
+       ``+test=mixed``
+   * - R5
+     - The macros take 233.3 um, and five 14 um channels took the row to
+       303.3 um of a 320 um core. The L0/L3 channel needs about 1,130 um2 of
+       rows for 2,600 flops against 840 um2, and a lane channel about 30 um.
+     - high
+     - The sweep lanes go south of the level-1 pair. The L0/L3 channel is
+       28 um and the other four 14 um, so the row is 317.3 um with halos.
+     - The floorplan check script (row width, channel widths, macro
+       orientation) and the density map of the first placement
+   * - R6
+     - Each of the 1,892 macro inputs needs 63 ps of hold at FF (50 ps, 10%
+       derate for the typical-only view, 8 ps uncertainty) against 35 to
+       48 ps of scan-flop clock to output. About five buffers an input is
+       9,500 cells, and the block would end near 60,000 cells.
+     - medium
+     - The macros' clock pins are on the register tree, 30 to 40 ps ahead
+       of their slice registers, and up to 5,000 hold buffers are budgeted
+       in the channels.
+     - FF hold after the clock tree, with the hold-buffer count and the
+       macro clock arrivals in the clock-tree run record
+   * - R7
+     - ``ceil(8/SWEEP_LANES)`` is 2 for 4 to 7 lanes, so 7 lanes sweep at the
+       speed of 4. At 128 x 64 the sweeps are not hidden, and 7 lanes give
+       about 7,670 cycles of overhead against 48,000/7 = 6,857. A 1024-wide
+       workload cannot show it.
+     - medium
+     - ``SWEEP_LANES`` is 4 or 8, and the workload includes 128 x 64 frames
+       and reports the worst frame.
+     - ``+test=workload``, ``FIGURE frame_overhead_cycles`` times
+       ``SWEEP_LANES`` against 48,000
+   * - R8
+     - A level-1 tile of 3,072 pixels in bin 0 with clip factor 3.0 has an
+       excess of 2,928. A rounded share of 46 spreads 2,944, leaves -16 and
+       gives a top mapping near 4,118, past 12 bits. A magnitude of 16,383
+       at bin shift 8 rounds to 64 and wrapped to bin 0.
+     - medium
+     - The excess is split by a floor division by 64 with the remainder to
+       the lowest bins, and the bin index saturates at 63.
+     - ``+test=bins`` (one-bin tile, full-scale magnitudes at every bin
+       shift)
+   * - S1
+     - The sink stalls for 20,000 clocks while the next frame streams in.
+       The next frame's pass-one band FIFO wrote into L1 and L2 over the
+       previous frame's unread output rows.
+     - high
+     - Every write to L1 and L2 waits until the previous frame has read that
+       word, and the next frame's pass one stalls with it.
+     - ``+test=backpressure`` (20,000-clock stall while the next frame
+       streams in)
+   * - S2
+     - An abandoned frame left bank words valid, and the next frame added
+       its counts to them.
+     - high
+     - The zero fill completes both passes of an abandoned frame, so its
+       levels are mapped, released and cleared as for any frame.
+     - ``+test=errors``, each malformed input followed by a clean frame
+   * - S3
+     - The plan did not say whether a configuration packet that interrupts a
+       frame is used or discarded, so the model and the RTL could differ.
+     - medium
+     - The packet abandons the frame and is then taken as the next frame's
+       configuration.
+     - ``+test=errors``
+   * - S4
+     - The plan did not say where the output stream ends when a frame is
+       abandoned in pass two, so a sink framing by ``tlast`` could lose step.
+     - medium
+     - The output frame keeps its full size, so framing by ``tlast`` holds.
+     - ``+test=errors``
+
+The review also found sound, and the testbench still covers: 16-bit counts
+for the largest tile of 12,288 pixels (``+test=sizes``), the one-deep
+forwarding of the four-clock update when every update hits one word
+(``+test=forwarding``), and the period of about ``3*W*H + 4*W``
+(``+test=workload``). Static IR drop could not be checked from the plan,
+which gave no logic power or strap pitch, and is left to the power-grid run.
