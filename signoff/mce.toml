@@ -1,0 +1,70 @@
+include = "signoff/mce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/mce_top.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# stream ports in shift, at their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.470]
+
+# scan ports in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched during layout; the RTL has the scan ports with scan_out tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside reset pin, sampled by the two-stage synchronizer in u_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are chain cells behind scan muxes, and the tester holds rst_core_n inactive"
+
+[power]
+workload = "test=workload"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
