@@ -223,7 +223,7 @@ Unit                   Work                                   Rate
 Bank read data, line read data and every port are registered before any
 logic. A map request is answered exactly ``BLEND_LATENCY`` (8) clocks later.
 
-Two paths are fixed by the architecture because no pipelining can split them.
+Two loops are fixed by the architecture, because a loop cannot be pipelined.
 A sweep lane closes each tile's running sum in one clock: one three-input
 16-bit add of the running sum, the clipped count and the excess share, with
 the remainder bit as carry-in, and a select that restarts the sum at bin 0. A
@@ -372,9 +372,9 @@ Mode        Period       Conditions
 ``rst_core_n`` passes the two-stage synchronizer ``mce_sync``, and every
 register with a reset then resets synchronously on ``rst``.
 
-Every unit has its own clock gate (an ICG behind ``mce_clock_gate``) for the
-sweep lanes, the pyramid, each level's histogram pipeline and the reconstruct
-path, enabled by phase. ``scan_en`` is the test enable of every gate. Every
+Clock gates (ICG cells behind ``mce_clock_gate``) gate the sweep lanes, the
+pyramid, each level's histogram pipeline and the reconstruct path, and the
+sequencer opens each by phase. ``scan_en`` is the test enable of every gate. Every
 gate is also enabled while ``rst`` is asserted, because the gated registers
 reset synchronously and need clock edges to clear, while the sequencer that
 opens the gates is itself held in reset.
@@ -474,8 +474,9 @@ Bank pair channels and the L1/L2 channel        4 x 14
 Row                                             317.3
 ==============================================  ========
 
-The L0/L3 channel holds about 2,600 flops, which need about 1,130 um2 of rows,
-so it is 28 um wide. The other channels are 14 um, the narrowest that still
+The L0/L3 channel holds two four-line windows, about 2,600 flops, which need
+about 1,130 um2 of rows where a 14 um channel offers about 840, so it is 28 um
+wide. The other channels are 14 um, the narrowest that still
 gets tap cells. The sweep lanes are a bit-sliced block south of the level-1
 pair, and shared 128-bit read and write buses on M6 come down that pair's
 channel from all three bank pairs. Data flows west to east: the input stream
