@@ -173,6 +173,7 @@ Reconstruct
     out = M0 + E(R1), clamped to 0 .. 16383
 
 Every stored line pixel (G0, G1, G2, B0, M0 and R1) fits 16 bits.
+
 Reference model
 ---------------
 
@@ -252,7 +253,9 @@ Pass two    12-bit mapping in bits ``16c+11 .. 16c``, upper four bits 0
 
 Each macro holds four tile rows of 64 bins, 256 words. A pixel's four
 neighbouring tiles lie in tile rows ``k`` and ``k + 1``, which have opposite
-parity, so one read of each macro at the pixel's bin gives all four. Level 0
+parity, so one read of each macro at the pixel's bin gives all four. Near the
+top and bottom edges both rows are the same tile row, read from one macro.
+Level 0
 sees one read and one write every two clocks in pass one and two reads every
 clock in pass two. Each word has a valid bit, and a word that is not valid
 reads as zero counts. Releasing a level clears its valid bits, which replaces
