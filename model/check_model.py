@@ -123,6 +123,13 @@ check("one-bin tile top", int(result["map"][63]) == 4095)
 full = model.sweep(single, 3072, 255)
 check("largest clip factor", int(full["limit"]) == 765 and int(full["map"][63]) == 4095)
 
+# bank word layout
+
+table = rng.integers(0, 4096, (8, 8, 64))
+even, odd = model.bank_words(table)
+check("bank words", len(even) == 256 and (odd[2 * 64 + 5] >> 48) & 0xFFFF == table[5, 3, 5]
+      and even[3 * 64 + 63] & 0xFFFF == table[6, 0, 63])
+
 # bilinear weights
 
 for tile in (2, 4, 5, 7, 16, 96, 128):

@@ -191,6 +191,22 @@ def level_maps(cfg, level, band):
     return sweep(counts, tile_width * tile_height, cfg.clip[level])["map"]
 
 
+def bank_words(table):
+    table = np.asarray(table, dtype=np.int64)
+    banks = []
+    for parity in range(2):
+        words = []
+        for pair in range(TILES // 2):
+            row = table[2 * pair + parity]
+            for bin_ in range(BINS):
+                word = 0
+                for column in range(TILES):
+                    word |= int(row[column, bin_]) << (16 * column)
+                words.append(word)
+        banks.append(words)
+    return banks
+
+
 # blend
 
 def axis_weights(length, tile):
