@@ -131,6 +131,11 @@ The mapping is normalized against the first bin::
 When ``D`` is 0 every ``map[b]`` is 0. Because ``D * R`` is at most
 ``4095 * 2**14``, no mapping exceeds 4,095, and ``map[0]`` is 0.
 
+With the sizes and clip factors above ``D`` is never 0. ``D`` is 0 only if
+the limit reaches ``N_l - 1``, while the limit is at most about a quarter of
+``N_l`` and ``N_l`` is at least 8, so the rule for ``D`` = 0 only completes
+the definition.
+
 Bilinear weights
 ----------------
 
