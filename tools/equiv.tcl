@@ -1,0 +1,110 @@
+#!/usr/bin/env tclsh
+# tclsh tools/equiv.tcl DESIGN_JSON NETLIST OUT_DIR THREADS HINTS_DIR
+lassign $argv design_json netlist out_dir threads hints
+set platform $env(FLOW_HOME)/platforms/asap7
+
+proc slurp {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc spill {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+foreach input [list $design_json $netlist] {
+  if {![file isfile $input]} {
+    puts stderr "equiv: $input is missing"
+    exit 5
+  }
+}
+
+# sources from the design description
+set description [slurp $design_json]
+regexp {"top"\s*:\s*"([^"]+)"} $description -> top
+regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list
+set sources [lmap source [regexp -all -inline {"[^"]+"} $file_list] { file normalize [string trim $source {"}] }]
+
+# the checker refuses links and inputs in its own folder, so it runs in the real folder with inputs one level down
+file mkdir $out_dir
+set work [exec realpath $out_dir]
+file delete -force $work/in
+file mkdir $work/in
+
+# slow libraries as in synthesis, macros last
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]]
+  }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x256.lib
+set library_flags {}
+foreach library $libraries {
+  lappend library_flags --lib $library
+}
+
+# reference without the scan outputs, which only the layout drives
+exec gatesyn ref --top $top {*}$library_flags --threads $threads --remove-port scan_out \
+  --findings $work/in/findings.txt -o $work/in/ref.v {*}$sources >& $work/ref.log
+
+# candidate copy with scan_out turned into an inner wire
+set text [slurp $netlist]
+if {![regexp -indices {module\s+\w+\s*\([^;]*\);} $text header]} {
+  puts stderr "equiv: no module header in $netlist"
+  exit 5
+}
+lassign $header first last
+set head [string range $text $first $last]
+regsub {,\s*scan_out\s*\)} $head ")" head
+regsub {\(\s*scan_out\s*,} $head "(" head
+regsub {,\s*scan_out\s*,} $head "," head
+set text [string replace $text $first $last $head]
+regsub {output\s+(\[[^\]]+\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
+spill $work/in/net.v $text
+
+if {$hints ne "" && [file isdirectory $hints]} {
+  exec cp -rL $hints $work/in/hints
+}
+
+# an x of the RTL may take any value where the reference has one
+set golden_x free
+if {[regexp -line {^\s*(x|undriven|full_case|parallel_case)\s} [slurp $work/in/findings.txt]]} {
+  set golden_x dont_care
+}
+
+set quoted [lmap library $libraries { format '%s' $library }]
+set job [list \
+  "input_paths:" \
+  "  - \['in/ref.v', 'in/ref.v.boxes'\]" \
+  "  - \['in/net.v', 'in/ref.v.boxes'\]" \
+  "verilog_design1_top: '$top'" \
+  "verilog_design2_top: '$top'" \
+  "liberty_files: \[[join $quoted {, }]\]" \
+  "mode: replace" \
+  "golden_x: $golden_x" \
+  "coarse_cells: true" \
+  "clock: \['clk_core'\]" \
+  "constants: {scan_en: 0}" \
+  "clock_gates: as_enables" \
+  "threads: $threads" \
+  "budget_wall_s: 3000" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log"]
+if {[file isdirectory $work/in/hints]} {
+  lappend job "hints: \['in/hints'\]"
+}
+spill $work/job.yaml "[join $job \n]\n"
+
+cd $work
+set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} result options]
+if {$status} {
+  set code [lindex [dict get $options -errorcode] 2]
+  puts stderr "equiv: not proved (exit $code), see $work/eqcheck.log"
+  exit [expr {$code eq "" ? 5 : $code}]
+}
+puts "equiv: $netlist equals the RTL"
