@@ -1,10 +1,58 @@
 # mirano-mce build
 
+TOP := mce_top
+SYNTH_OUT := build/synth
+EQUIV_OUT := build/equiv
+EQUIV_NETLIST ?= build/flow/4_place.v
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
+-include scripts/*.mk
 
-.PHONY: all
+PYTHON ?= python3
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all synth lint equiv-synth equiv-ci ci
 all: synth
+
+# synthesis
+synth: $(SYNTH_OUT)/$(TOP).v
+
+$(SYNTH_OUT)/$(TOP).v: design.json $(wildcard $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_OUT)
+	$(SYNTH_RUN) design.json $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
+	cat $(SYNTH_OUT)/cells_by_unit.txt
+
+# lint of the RTL, with the macro and clock gate models
+lint:
+	verilator --lint-only --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
+
+# equivalence with the RTL
+equiv-synth: $(SYNTH_OUT)/$(TOP).v
+	$(EQUIV_RUN) design.json $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth $(EQUIV_THREADS) $(SYNTH_OUT)/hints
+
+equiv-ci:
+	$(EQUIV_RUN) design.json $(EQUIV_NETLIST) $(EQUIV_OUT)/place $(EQUIV_THREADS) $(SYNTH_OUT)/hints
+
+# the landing checks, each run even where an earlier one failed
+CI_STEPS := tools-check cases signoff-ci lint synth slvt-share place-ci equiv-ci early check-floorplan
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; \
+	  fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,23 @@
+SIGNOFF_CONFIG := signoff/mce.toml
+SIGNOFF_OUT := build/signoff
+EARLY_DB ?= build/flow/4_place.def
+
+.PHONY: signoff signoff-ci early early-synth signoff-validate
+
+# every check, on the routed layout
+signoff: build/flow/final.def build/flow/final.gds $(SYNTH_OUT)/mce_top.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/mce
+
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci
+
+# constraints on the placed design, and on the synthesized netlist while no placement exists
+early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DB) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early
+
+early-synth: $(SYNTH_OUT)/mce_top.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_OUT)/mce_top.v -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early-synth
+
+signoff-validate:
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) validate signoff/mce.limits.toml
