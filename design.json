@@ -21,7 +21,9 @@
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {"top": "mce_tb", "files": ["tb/mce_tb.sv"], "inc": [], "data": ["build/cases"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=backpressure", "+test=sizes", "+test=errors",
+                         "+test=reset", "+test=bins", "+test=forwarding", "+test=mixed"]},
   "spec": "doc/spec.rst",
   "model": "model/mce_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x256"],
