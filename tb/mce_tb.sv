@@ -97,6 +97,9 @@ module mce_tb;
   int     first_accept_delay;
   bit     first_accept_pending;
   bit     failed;
+  bit     powered_up;
+  longint first_beat_ns;
+  longint last_beat_ns;
 
   // output position
   int     out_frame;
@@ -270,6 +273,9 @@ module mce_tb;
 
     cycle = 0;
     failed = 0;
+    powered_up = 0;
+    first_beat_ns = 0;
+    last_beat_ns = 0;
     segment = 0;
     in_reset = 1;
     released = 0;
@@ -339,13 +345,17 @@ module mce_tb;
       if (reset_edges > SYNC_STAGES + 1 && m_axis_tvalid) begin
         fail("m_axis_tvalid is high during reset");
       end
+      // at power-up the first beat waits on the port through the reset, after a
+      // mid-frame reset it comes exactly when s_axis_tready may first rise
       if (reset_edges == RESET_HOLD_EDGES) begin
-        if (reset_mid_frame && segment == 0 && in_index > 0) begin
-          start_next_segment();
-        end
-        input_open = 1;
+        powered_up = 1;
         first_accept_pending = 1;
         first_accept_delay = 0;
+        if (reset_mid_frame && segment == 0 && in_index > 0) begin
+          start_next_segment();
+        end else begin
+          input_open = 1;
+        end
       end
       if (reset_edges >= RESET_CYCLES) begin
         next_rst_n = 1;
@@ -358,6 +368,9 @@ module mce_tb;
         end
         if (release_edges <= SYNC_STAGES && m_axis_tvalid) begin
           fail("m_axis_tvalid is high while the reset synchronizer is active");
+        end
+        if (release_edges == SYNC_STAGES) begin
+          input_open = 1;
         end
         if (release_edges > SYNC_STAGES) begin
           in_reset = 0;
@@ -398,6 +411,9 @@ module mce_tb;
         if (pass_one_index[frame] == in_index) begin
           pass_one_cycle[frame] = cycle;
           pass_one_seen = frame + 1;
+          if (frame == 0) begin
+            first_beat_ns = longint'($realtime);
+          end
         end
       end
       if (stall_after_frame && frame_count > 1 && in_index == pass_two_end(0)) begin
@@ -451,6 +467,9 @@ module mce_tb;
                        held_user, held_data, held_tlast, m_axis_tuser, m_axis_tdata, m_axis_tlast));
       end
     end
+    if (!powered_up) begin
+      return;
+    end
     held_last = m_axis_tvalid && !m_axis_tready;
     held_data = m_axis_tdata;
     held_user = m_axis_tuser;
@@ -489,6 +508,7 @@ module mce_tb;
       end
     end else begin
       last_pixel_cycle = cycle;
+      last_beat_ns = longint'($realtime);
       if (expected[64]) begin
         out_line++;
         out_beat_in_line = 0;
@@ -576,6 +596,8 @@ module mce_tb;
         end
       end
       $display("FIGURE frame_overhead_cycles %0d", worst);
+      $display("FIGURE activity_from_ns %0d", first_beat_ns);
+      $display("FIGURE activity_to_ns %0d", last_beat_ns);
       if (lanes_seen && sweep_lanes > 0) begin
         $display("overhead times sweep lanes: %0d against 48000", worst * sweep_lanes);
       end
