@@ -20,12 +20,12 @@ all: synth
 
 # synthesis
 synth: $(SYNTH_OUT)/$(TOP).v
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
+	cat $(SYNTH_OUT)/cells_by_unit.txt
 
 $(SYNTH_OUT)/$(TOP).v: design.json $(wildcard $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_OUT)
 	$(SYNTH_RUN) design.json $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
-	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
-	cat $(SYNTH_OUT)/cells_by_unit.txt
 
 # lint of the RTL, with the macro and clock gate models
 lint:
@@ -33,24 +33,35 @@ lint:
 
 # equivalence with the RTL
 equiv-synth: $(SYNTH_OUT)/$(TOP).v
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
+	cat $(SYNTH_OUT)/cells_by_unit.txt
 	$(EQUIV_RUN) design.json $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth $(EQUIV_THREADS) $(SYNTH_OUT)/hints
 
 equiv-ci:
 	$(EQUIV_RUN) design.json $(EQUIV_NETLIST) $(EQUIV_OUT)/place $(EQUIV_THREADS) $(SYNTH_OUT)/hints
 
 # the landing checks, each run even where an earlier one failed
-CI_STEPS := tools-check cases signoff-ci lint synth slvt-share place-ci equiv-ci early check-floorplan
+# a step that has neither prerequisites nor a recipe yet counts as failed, not as done
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint synth slvt-share place-ci equiv-ci early check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); result=passed; \
+	  defined=$$($(MAKE) -pq $$step 2>/dev/null | awk -v name="$$step:" \
+	    'index($$0, name) == 1 { found = 1; if (length($$0) > length(name)) rule = 1; next } \
+	     found && /^# +recipe to execute/ { rule = 1 } \
+	     found && /^$$/ { exit } \
+	     END { print rule ? 1 : 0 }'); \
+	  if [ "$$defined" != 1 ]; then \
+	    echo "no rule for $$step yet"; result=FAILED; \
+	  elif $(MAKE) --no-print-directory $$step; then \
+	    result=passed; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; \
+	    result=FAILED; \
 	  fi; \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \

@@ -2,12 +2,10 @@ SLVT_NETLIST ?= build/synth/mce_top.v
 
 .PHONY: slvt-share slvt-cases
 slvt-share:
-	tclsh scripts/slvt_share.tcl $(SLVT_NETLIST)
+	$(TCLSH) scripts/slvt_share.tcl $(SLVT_NETLIST)
 
 # the check must refuse a netlist over the limit (exit 1), and a missing or unreadable netlist (exit 2)
 slvt-cases:
-	tclsh scripts/slvt_share.tcl tests/cases/slvt_over.v; test $$? -eq 1
-	tclsh scripts/slvt_share.tcl tests/cases/slvt_unparsed.v; test $$? -eq 2
-	tclsh scripts/slvt_share.tcl tests/cases/no_such_netlist.v; test $$? -eq 2
-
-cases: slvt-cases
+	$(TCLSH) scripts/slvt_share.tcl tests/cases/slvt_over.v; test $$? -eq 1
+	$(TCLSH) scripts/slvt_share.tcl tests/cases/slvt_unparsed.v; test $$? -eq 2
+	$(TCLSH) scripts/slvt_share.tcl tests/cases/no_such_netlist.v; test $$? -eq 2
