@@ -9,11 +9,13 @@
     "rtl/mce_ingress.sv",
     "rtl/mce_seq.sv",
     "rtl/mce_egress.sv",
-    "rtl/mce_banks.sv",
+    "rtl/mce_hist_bin.sv",
+    "rtl/mce_hist_geometry.sv",
     "rtl/mce_hist.sv",
     "rtl/mce_sweep_lane.sv",
     "rtl/mce_sweep.sv",
     "rtl/mce_blend.sv",
+    "rtl/mce_banks.sv",
     "rtl/mce_pyramid.sv",
     "rtl/mce_recon.sv",
     "rtl/mce_top.sv"

@@ -1,0 +1,229 @@
+module mce_blend
+  import mce_pkg::*;
+#(
+  parameter int LEVEL = 0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  frame_cfg_t [1:0] cfg_set,
+
+  input  logic             map_valid,
+  input  logic [9:0]       map_x,
+  input  logic [9:0]       map_y,
+  input  logic [15:0]      map_value,
+  input  logic             map_set,
+
+  input  logic [7:0]       tile_width,
+  input  logic [6:0]       tile_height,
+  input  logic [6:0][9:0]  column_bound,
+  input  logic [6:0][9:0]  row_bound,
+  input  logic [22:0]      column_step,
+  input  logic [22:0]      row_step,
+
+  output logic             bank_read,
+  output logic [7:0]       bank_even_address,
+  output logic [7:0]       bank_odd_address,
+  input  logic [127:0]     bank_even_word,
+  input  logic [127:0]     bank_odd_word,
+
+  output logic             map_out_valid,
+  output logic [15:0]      map_out_value
+);
+
+  localparam bit BAND = (LEVEL != 2);
+
+  logic [7:0] valid;
+  logic [6:0] set;
+  logic [6:0] negative;
+  logic [6:0] zero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[6:0], map_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set <= {set[5:0], map_set};
+    negative <= {negative[5:0], BAND & map_value[15]};
+    zero <= {zero[5:0], BAND & (map_value == 16'd0)};
+  end
+
+  // bin and tile indices
+  logic [5:0] bin;
+  logic [2:0] column;
+  logic [2:0] row;
+  logic       column_low;
+  logic       row_low;
+
+  mce_hist_bin u_bin (
+    .value (map_value),
+    .shift (cfg_set[map_set].level[LEVEL].shift),
+    .band  (BAND),
+    .bin   (bin)
+  );
+
+  always_comb begin
+    column = 3'd0;
+    row = 3'd0;
+    for (int j = 0; j < 7; j++) begin
+      if (map_x >= column_bound[j]) begin
+        column = 3'(j + 1);
+      end
+      if (map_y >= row_bound[j]) begin
+        row = 3'(j + 1);
+      end
+    end
+    column_low = map_x < 10'(tile_width[7:1]);
+    row_low = map_y < 10'(tile_height[6:1]);
+  end
+
+  // stage 1: bank addresses, the upper tile row and the one below share a read
+  logic [2:0] row_next;
+  logic [9:0] x_1;
+  logic [9:0] y_1;
+  logic [2:0] column_1;
+  logic [2:0] row_1;
+  logic       column_flat_1;
+  logic       row_flat_1;
+
+  assign row_next = row + 3'd1;
+
+  always_ff @(posedge clk) begin
+    bank_read <= map_valid;
+    bank_even_address <= {row[0] ? row_next[2:1] : row[2:1], bin};
+    bank_odd_address <= {row[2:1], bin};
+    x_1 <= map_x;
+    y_1 <= map_y;
+    column_1 <= column;
+    row_1 <= row;
+    column_flat_1 <= column_low | (column == 3'd7);
+    row_flat_1 <= row_low | (row == 3'd7);
+  end
+
+  // stage 2: remainders r = u - 2*T*k
+  logic [9:0] column_origin;
+  logic [9:0] row_origin;
+  logic [8:0] column_remainder;
+  logic [8:0] row_remainder;
+  logic [8:0] column_remainder_2;
+  logic [8:0] row_remainder_2;
+  logic       column_flat_2;
+  logic       row_flat_2;
+  logic [2:0] column_2;
+  logic [2:0] row_2;
+
+  assign column_origin = (column_1 == 3'd0) ? 10'(tile_width[7:1]) : column_bound[column_1 - 3'd1];
+  assign row_origin = (row_1 == 3'd0) ? 10'(tile_height[6:1]) : row_bound[row_1 - 3'd1];
+  assign column_remainder = 9'({x_1 - column_origin, 1'b1}) - 9'(tile_width[0]);
+  assign row_remainder = 9'({y_1 - row_origin, 1'b1}) - 9'(tile_height[0]);
+
+  always_ff @(posedge clk) begin
+    column_remainder_2 <= column_remainder;
+    row_remainder_2 <= row_remainder;
+    column_flat_2 <= column_flat_1;
+    row_flat_2 <= row_flat_1;
+    column_2 <= column_1;
+    row_2 <= row_1;
+  end
+
+  // stage 3: far weights (r * floor(2**23 / T) + 2**15) >> 16
+  logic [31:0] column_product;
+  logic [31:0] row_product;
+  logic [7:0]  column_weight_3;
+  logic [7:0]  row_weight_3;
+  logic [2:0]  column_3;
+  logic        row_parity_3;
+
+  assign column_product = column_remainder_2 * column_step + 32'h8000;
+  assign row_product = row_remainder_2 * row_step + 32'h8000;
+
+  always_ff @(posedge clk) begin
+    column_weight_3 <= column_flat_2 ? 8'd0 : column_product[23:16];
+    row_weight_3 <= row_flat_2 ? 8'd0 : row_product[23:16];
+    column_3 <= column_2;
+    row_parity_3 <= row_2[0];
+  end
+
+  // stage 4: four neighbouring mappings as a corner and three differences
+  logic [127:0] top_word;
+  logic [127:0] bottom_word;
+  logic [2:0]   column_far;
+  logic [11:0]  top_near;
+  logic [11:0]  top_far;
+  logic [11:0]  bottom_near;
+  logic [11:0]  bottom_far;
+  logic [11:0]  corner_4;
+  logic signed [12:0] top_slope_4;
+  logic signed [12:0] left_slope_4;
+  logic signed [13:0] twist_4;
+  logic [7:0]   column_weight_4;
+  logic [7:0]   row_weight_4;
+
+  assign top_word = row_parity_3 ? bank_odd_word : bank_even_word;
+  assign bottom_word = row_parity_3 ? bank_even_word : bank_odd_word;
+  assign column_far = (column_3 == 3'd7) ? 3'd7 : column_3 + 3'd1;
+  assign top_near = top_word[16 * column_3 +: 12];
+  assign top_far = top_word[16 * column_far +: 12];
+  assign bottom_near = bottom_word[16 * column_3 +: 12];
+  assign bottom_far = bottom_word[16 * column_far +: 12];
+
+  always_ff @(posedge clk) begin
+    corner_4 <= top_near;
+    top_slope_4 <= $signed({1'b0, top_far}) - $signed({1'b0, top_near});
+    left_slope_4 <= $signed({1'b0, bottom_near}) - $signed({1'b0, top_near});
+    twist_4 <= $signed({2'b0, bottom_far}) - $signed({2'b0, bottom_near})
+             - $signed({2'b0, top_far}) + $signed({2'b0, top_near});
+    column_weight_4 <= column_weight_3;
+    row_weight_4 <= row_weight_3;
+  end
+
+  // stage 5: top row and the bottom-minus-top difference, mixed across columns
+  logic [19:0]        top_5;
+  logic signed [21:0] drop_5;
+  logic [7:0]         row_weight_5;
+
+  always_ff @(posedge clk) begin
+    top_5 <= 20'($signed({8'd0, corner_4, 8'd0}) + top_slope_4 * $signed({1'b0, column_weight_4}));
+    drop_5 <= 22'($signed({left_slope_4, 8'd0}) + twist_4 * $signed({1'b0, column_weight_4}));
+    row_weight_5 <= row_weight_4;
+  end
+
+  // stage 6: mixed across rows, V = (top * wy0 + bottom * wy1 + 2**15) >> 16
+  logic signed [29:0] mixed;
+  logic [11:0]        mixed_6;
+
+  assign mixed = $signed({2'b0, top_5, 8'd0}) + drop_5 * $signed({1'b0, row_weight_5}) + 30'sd32768;
+
+  always_ff @(posedge clk) begin
+    mixed_6 <= mixed[27:16];
+  end
+
+  // stage 7: gain
+  logic [9:0]  gain;
+  logic [21:0] amplified;
+  logic [15:0] amplitude_7;
+
+  assign gain = cfg_set[set[5]].level[LEVEL].gain;
+  assign amplified = mixed_6 * gain + 22'd32;
+
+  always_ff @(posedge clk) begin
+    amplitude_7 <= amplified[21:6];
+  end
+
+  // output: sign restored, saturated
+  always_ff @(posedge clk) begin
+    if (zero[6]) begin
+      map_out_value <= 16'd0;
+    end else if (negative[6]) begin
+      map_out_value <= (amplitude_7 > 16'd32767) ? 16'h8000 : -amplitude_7;
+    end else begin
+      map_out_value <= (amplitude_7 > 16'd32767) ? 16'h7fff : amplitude_7[15:0];
+    end
+  end
+
+  assign map_out_valid = valid[7];
+
+endmodule
