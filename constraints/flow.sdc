@@ -1,0 +1,52 @@
+# times in ps, capacitance in fF
+source /opt/signoff/sdc.tcl
+
+# clk_core
+create_clock -name clk_core -period 943 [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only, so their arcs take 10% and their setup and hold checks grow by 10%
+set fakeram [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -early 0.90 -cell_delay $fakeram
+set_timing_derate -late 1.10 -cell_delay $fakeram
+set_timing_derate -early 1.10 -cell_check $fakeram
+set_timing_derate -late 1.10 -cell_check $fakeram
+
+# drive and load at the block edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
+
+# input stream
+set outside [at_mean_arrival clk_core]
+set stream_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$outside -max 380 $stream_in
+set_input_delay {*}$outside -min 0 $stream_in
+set_output_delay {*}$outside -max 420 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# output stream
+set stream_out [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$outside -max 400 $stream_out
+set_output_delay {*}$outside -min 0 $stream_out
+set_input_delay {*}$outside -max 470 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+
+# reset
+# rst_core_n is asynchronous and only enters the two-stage synchronizer, so its wire is bounded by one period and has no hold check
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# scan ports
+# scan_en is left free here, unlike in the sign-off modes, so that repair sees the shift paths for hold and builds the scan_en tree within one period
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -max 380 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
