@@ -62,16 +62,13 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # unit borders stay, so that every cell carries its unit's path
 set units {mce_ingress mce_seq mce_pyramid mce_recon mce_banks mce_hist mce_sweep mce_blend mce_egress mce_sync}
-set declared {}
+set texts {}
 foreach source $sources {
   set handle [open $source]
-  set text [read $handle]
+  append texts [read $handle] "\n"
   close $handle
-  foreach {match name} [regexp -all -inline -line {^\s*module\s+(\w+)} $text] {
-    lappend declared $name
-  }
 }
-set kept [lmap unit $units { expr {$unit in $declared ? $unit : [continue]} }]
+set kept [lmap unit $units { expr {[regexp "\\m$unit\\M\\s*(#\\s*\\(|\\w+\\s*\\()" $texts] ? $unit : [continue]} }]
 if {[llength $kept]} {
   set_keep_hierarchy {*}$kept
 }
