@@ -25,6 +25,7 @@ synth: $(SYNTH_OUT)/$(TOP).v
 
 $(SYNTH_OUT)/$(TOP).v: design.json $(wildcard $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_OUT)
+	rm -f $@
 	$(SYNTH_RUN) design.json $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
 
 # lint of the RTL, with the macro and clock gate models
