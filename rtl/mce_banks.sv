@@ -46,12 +46,9 @@ module mce_banks
   logic [2:0]            level_set;
   logic [2:0]            sweep_grant;
   logic [2:0]            sweep_done;
-  logic                  sweep_read;
-  logic                  sweep_read_parity;
-  logic [7:0]            sweep_read_address;
-  logic                  sweep_write;
-  logic                  sweep_write_parity;
-  logic [7:0]            sweep_write_address;
+  logic [1:0]            sweep_read;
+  logic [1:0]            sweep_write;
+  logic [1:0][7:0]       sweep_address;
   logic [127:0]          sweep_write_word;
 
   // one gated clock per level for its count and blend pipelines
@@ -95,11 +92,8 @@ module mce_banks
     .sweep_grant         (sweep_grant[0]),
     .sweep_done          (sweep_done[0]),
     .sweep_read          (sweep_read),
-    .sweep_read_parity   (sweep_read_parity),
-    .sweep_read_address  (sweep_read_address),
+    .sweep_address       (sweep_address),
     .sweep_write         (sweep_write),
-    .sweep_write_parity  (sweep_write_parity),
-    .sweep_write_address (sweep_write_address),
     .sweep_write_word    (sweep_write_word),
     .even_word           (even_word[0]),
     .odd_word            (odd_word[0])
@@ -134,11 +128,8 @@ module mce_banks
     .sweep_grant         (sweep_grant[1]),
     .sweep_done          (sweep_done[1]),
     .sweep_read          (sweep_read),
-    .sweep_read_parity   (sweep_read_parity),
-    .sweep_read_address  (sweep_read_address),
+    .sweep_address       (sweep_address),
     .sweep_write         (sweep_write),
-    .sweep_write_parity  (sweep_write_parity),
-    .sweep_write_address (sweep_write_address),
     .sweep_write_word    (sweep_write_word),
     .even_word           (even_word[1]),
     .odd_word            (odd_word[1])
@@ -173,11 +164,8 @@ module mce_banks
     .sweep_grant         (sweep_grant[2]),
     .sweep_done          (sweep_done[2]),
     .sweep_read          (sweep_read),
-    .sweep_read_parity   (sweep_read_parity),
-    .sweep_read_address  (sweep_read_address),
+    .sweep_address       (sweep_address),
     .sweep_write         (sweep_write),
-    .sweep_write_parity  (sweep_write_parity),
-    .sweep_write_address (sweep_write_address),
     .sweep_write_word    (sweep_write_word),
     .even_word           (even_word[2]),
     .odd_word            (odd_word[2])
@@ -193,11 +181,8 @@ module mce_banks
     .sweep_grant        (sweep_grant),
     .sweep_done         (sweep_done),
     .bank_read          (sweep_read),
-    .bank_read_parity   (sweep_read_parity),
-    .bank_read_address  (sweep_read_address),
     .bank_write         (sweep_write),
-    .bank_write_parity  (sweep_write_parity),
-    .bank_write_address (sweep_write_address),
+    .bank_address       (sweep_address),
     .bank_write_word    (sweep_write_word),
     .bank_even_word     (even_word),
     .bank_odd_word      (odd_word)

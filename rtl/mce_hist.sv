@@ -34,12 +34,9 @@ module mce_hist
   output logic             level_set,
   input  logic             sweep_grant,
   input  logic             sweep_done,
-  input  logic             sweep_read,
-  input  logic             sweep_read_parity,
-  input  logic [7:0]       sweep_read_address,
-  input  logic             sweep_write,
-  input  logic             sweep_write_parity,
-  input  logic [7:0]       sweep_write_address,
+  input  logic [1:0]       sweep_read,
+  input  logic [1:0]       sweep_write,
+  input  logic [1:0][7:0]  sweep_address,
   input  logic [127:0]     sweep_write_word,
 
   output logic [127:0]     even_word,
@@ -311,9 +308,9 @@ module mce_hist
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       if (sweep_owner) begin
-        bank_read[p] = sweep_read & (sweep_read_parity == 1'(p));
-        bank_write[p] = sweep_write & (sweep_write_parity == 1'(p));
-        bank_address[p] = bank_write[p] ? sweep_write_address : sweep_read_address;
+        bank_read[p] = sweep_read[p];
+        bank_write[p] = sweep_write[p];
+        bank_address[p] = sweep_address[p];
       end else if (map_owner) begin
         bank_read[p] = map_read;
         bank_write[p] = 1'b0;

@@ -7,11 +7,15 @@ module mce_sweep_lane #(
   input  logic [15:0]           pixels,
   input  logic [11:0]           limit,
 
-  input  logic                  item_valid,
-  input  logic                  item_map,
-  input  logic [TILE_BITS-1:0]  item_tile,
-  input  logic [5:0]            item_bin,
-  input  logic [TILES-1:0][15:0] read_word,
+  input  logic                  excess_valid,
+  input  logic [TILE_BITS-1:0]  excess_tile,
+  input  logic [5:0]            excess_bin,
+  input  logic [TILES-1:0][15:0] excess_word,
+
+  input  logic                  map_valid,
+  input  logic [TILE_BITS-1:0]  map_tile,
+  input  logic [5:0]            map_bin,
+  input  logic [TILES-1:0][15:0] map_word,
 
   input  logic                  finish_start,
   output logic                  finish_busy,
@@ -21,56 +25,81 @@ module mce_sweep_lane #(
 
   localparam logic [25:0] SCALE = 26'(4095 << 14);
 
-  logic [TILES-1:0][15:0] sum;
+  logic [TILES-1:0][15:0] clipped_sum;
   logic [TILES-1:0][11:0] first;
+  logic [TILES-1:0][15:0] sum;
   logic [TILES-1:0][9:0]  share;
   logic [TILES-1:0][5:0]  rest;
   logic [TILES-1:0][15:0] first_cdf;
   logic [TILES-1:0][25:0] reciprocal;
 
-  // clip
-  logic [15:0]          field;
-  logic                 valid_1;
-  logic                 map_1;
-  logic [TILE_BITS-1:0] tile_1;
-  logic [5:0]           bin_1;
-  logic [11:0]          clipped_1;
+  // excess pass: clip, then add up the clipped counts of each tile
+  logic [15:0]          excess_field;
+  logic                 excess_valid_1;
+  logic [TILE_BITS-1:0] excess_tile_1;
+  logic [5:0]           excess_bin_1;
+  logic [11:0]          excess_clipped_1;
 
-  assign field = read_word[item_tile];
+  assign excess_field = excess_word[excess_tile];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_1 <= 1'b0;
+      excess_valid_1 <= 1'b0;
     end else begin
-      valid_1 <= item_valid;
+      excess_valid_1 <= excess_valid;
     end
-    map_1 <= item_map;
-    tile_1 <= item_tile;
-    bin_1 <= item_bin;
-    clipped_1 <= (field > {4'd0, limit}) ? limit : field[11:0];
+    excess_tile_1 <= excess_tile;
+    excess_bin_1 <= excess_bin;
+    excess_clipped_1 <= (excess_field > {4'd0, limit}) ? limit : excess_field[11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (excess_valid_1) begin
+      if (excess_bin_1 == 6'd0) begin
+        clipped_sum[excess_tile_1] <= {4'd0, excess_clipped_1};
+        first[excess_tile_1] <= excess_clipped_1;
+      end else begin
+        clipped_sum[excess_tile_1] <= clipped_sum[excess_tile_1] + {4'd0, excess_clipped_1};
+      end
+    end
+  end
+
+  // map pass: clip again
+  logic [15:0]          map_field;
+  logic                 map_valid_1;
+  logic [TILE_BITS-1:0] map_tile_1;
+  logic [5:0]           map_bin_1;
+  logic [11:0]          map_clipped_1;
+
+  assign map_field = map_word[map_tile];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_valid_1 <= 1'b0;
+    end else begin
+      map_valid_1 <= map_valid;
+    end
+    map_tile_1 <= map_tile;
+    map_bin_1 <= map_bin;
+    map_clipped_1 <= (map_field > {4'd0, limit}) ? limit : map_field[11:0];
   end
 
   // running sum, closed in one clock: restart select and a three-input add with
-  // the remainder bit as carry in; the excess pass uses the same register without share
+  // the remainder bit as carry in
   logic [15:0]          sum_base;
-  logic [15:0]          sum_share;
   logic                 sum_carry;
   logic [15:0]          sum_next;
   logic                 valid_2;
   logic [TILE_BITS-1:0] tile_2;
   logic [15:0]          cdf_2;
 
-  assign sum_base = (bin_1 == 6'd0) ? 16'd0 : sum[tile_1];
-  assign sum_share = map_1 ? {6'd0, share[tile_1]} : 16'd0;
-  assign sum_carry = map_1 & (bin_1 < rest[tile_1]);
-  assign sum_next = sum_base + {4'd0, clipped_1} + sum_share + {15'd0, sum_carry};
+  assign sum_base = (map_bin_1 == 6'd0) ? 16'd0 : sum[map_tile_1];
+  assign sum_carry = (map_bin_1 < rest[map_tile_1]);
+  assign sum_next = sum_base + {4'd0, map_clipped_1} + {6'd0, share[map_tile_1]} + {15'd0, sum_carry};
 
   always_ff @(posedge clk) begin
-    if (valid_1) begin
-      sum[tile_1] <= sum_next;
-      if (!map_1 && bin_1 == 6'd0) begin
-        first[tile_1] <= clipped_1;
-      end
+    if (map_valid_1) begin
+      sum[map_tile_1] <= sum_next;
     end
   end
 
@@ -78,9 +107,9 @@ module mce_sweep_lane #(
     if (rst) begin
       valid_2 <= 1'b0;
     end else begin
-      valid_2 <= valid_1 & map_1;
+      valid_2 <= map_valid_1;
     end
-    tile_2 <= tile_1;
+    tile_2 <= map_tile_1;
     cdf_2 <= sum_next;
   end
 
@@ -92,7 +121,7 @@ module mce_sweep_lane #(
   logic [TILE_BITS-1:0] tile_4;
   logic [26:0]          low_4;
   logic [26:0]          high_4;
-  logic [40:0]          scaled;
+  logic [27:0]          scaled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,7 +138,7 @@ module mce_sweep_lane #(
     high_4 <= difference_3 * reciprocal[tile_3][25:13];
   end
 
-  assign scaled = {14'd0, low_4} + {1'b0, high_4, 13'd0} + 41'h2000;
+  assign scaled = {1'b0, low_4} + {high_4[14:0], 13'd0} + 28'h2000;
 
   always_ff @(posedge clk) begin
     if (valid_4) begin
@@ -131,13 +160,23 @@ module mce_sweep_lane #(
   logic [15:0]          excess;
   logic [15:0]          divisor;
   logic [15:0]          remainder;
-  logic [16:0]          trial;
   logic [4:0]           quotient_bit;
-  logic                 quotient;
+  logic [16:0]          high_trial;
+  logic                 high_quotient;
+  logic [15:0]          high_remainder;
+  logic [16:0]          low_trial;
+  logic                 low_quotient;
+  logic [15:0]          low_remainder;
 
   assign finish_busy = (finish != FINISH_IDLE);
-  assign trial = {remainder, SCALE[quotient_bit]};
-  assign quotient = (trial >= {1'b0, divisor});
+
+  // two quotient bits a clock
+  assign high_trial = {remainder, SCALE[quotient_bit]};
+  assign high_quotient = (high_trial >= {1'b0, divisor});
+  assign high_remainder = high_quotient ? 16'(high_trial - {1'b0, divisor}) : high_trial[15:0];
+  assign low_trial = {high_remainder, SCALE[quotient_bit - 5'd1]};
+  assign low_quotient = (low_trial >= {1'b0, divisor});
+  assign low_remainder = low_quotient ? 16'(low_trial - {1'b0, divisor}) : low_trial[15:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,7 +200,7 @@ module mce_sweep_lane #(
           finish <= FINISH_DIVIDE;
         end
         FINISH_DIVIDE: begin
-          if (quotient_bit == 5'd0) begin
+          if (quotient_bit == 5'd1) begin
             if (finish_tile == TILE_BITS'(TILES - 1)) begin
               finish <= FINISH_IDLE;
             end else begin
@@ -180,7 +219,7 @@ module mce_sweep_lane #(
   always_ff @(posedge clk) begin
     case (finish)
       FINISH_EXCESS: begin
-        excess <= pixels - sum[finish_tile];
+        excess <= pixels - clipped_sum[finish_tile];
       end
       FINISH_SPLIT: begin
         share[finish_tile] <= excess[15:6];
@@ -193,13 +232,13 @@ module mce_sweep_lane #(
         quotient_bit <= 5'd25;
       end
       FINISH_DIVIDE: begin
-        quotient_bit <= quotient_bit - 5'd1;
-        remainder <= quotient ? 16'(trial - {1'b0, divisor}) : trial[15:0];
+        quotient_bit <= quotient_bit - 5'd2;
+        remainder <= low_remainder;
         // a tile whose first bin holds every pixel has no span and maps to zero
         if (divisor == 16'd0) begin
           reciprocal[finish_tile] <= 26'd0;
         end else begin
-          reciprocal[finish_tile] <= {reciprocal[finish_tile][24:0], quotient};
+          reciprocal[finish_tile] <= {reciprocal[finish_tile][23:0], high_quotient, low_quotient};
         end
       end
       default: begin
