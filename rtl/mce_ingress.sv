@@ -48,7 +48,7 @@ module mce_ingress
   localparam int SKID_DEPTH = 4;
 
   // port registers
-  // Bits 63:62 carry neither a pixel nor a configuration field.
+  // bits 63:62 carry neither a pixel nor a configuration field, so they are not kept
   logic [61:0] edge_data;
   logic [1:0]  edge_user;
   logic        edge_last;
@@ -74,11 +74,63 @@ module mce_ingress
 
   assign edge_beat = edge_valid & edge_ready;
 
+  // frame start at the port
+  // the frame cycles run from the port transfer of the first pass-one beat, which
+  // can wait in the skid buffer for a long time, so the packet framing is also
+  // followed here, ahead of the buffer
+  logic [15:0] edge_width;
+  logic [15:0] edge_height;
+  logic        edge_size_ok;
+  logic        edge_config;
+  logic        edge_in_config;
+  logic [1:0]  edge_config_index;
+  logic        edge_config_good;
+  logic        edge_after_config;
+  logic        edge_next_set;
+
+  assign edge_width = edge_data[15:0];
+  assign edge_height = edge_data[31:16];
+  assign edge_size_ok = (edge_width[4:0] == 5'd0) & (edge_width >= 16'd128) & (edge_width <= 16'd1024)
+                      & (edge_height[4:0] == 5'd0) & (edge_height >= 16'd64) & (edge_height <= 16'd768);
+  assign edge_config = edge_in_config | edge_user[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_in_config <= 1'b0;
+      edge_config_index <= '0;
+      edge_config_good <= 1'b0;
+      edge_after_config <= 1'b0;
+      edge_next_set <= 1'b0;
+      frame_start <= 1'b0;
+      frame_start_set <= 1'b0;
+    end else begin
+      frame_start <= edge_beat & ~edge_config & edge_user[0] & edge_after_config;
+      if (edge_beat) begin
+        if (edge_config) begin
+          edge_in_config <= ~edge_last;
+          edge_after_config <= edge_last & edge_in_config & (edge_config_index == 2'd2) & edge_config_good;
+          if (~edge_in_config) begin
+            edge_config_index <= 2'd1;
+            edge_config_good <= edge_size_ok;
+          end else if (edge_config_index != 2'd3) begin
+            edge_config_index <= edge_config_index + 2'd1;
+          end
+          if (edge_last) begin
+            edge_next_set <= ~edge_next_set;
+            frame_start_set <= edge_next_set;
+          end
+        end else begin
+          edge_after_config <= 1'b0;
+        end
+      end
+    end
+  end
+
   // skid buffer
-  // Ready is registered and the port is registered, so a beat can be two
-  // cycles in flight when ready falls. Ready is therefore taken away while
-  // fewer than two entries would stay free, not counting the pop of this cycle.
-  logic [64:0] skid_entry [SKID_DEPTH];
+  // ready and the port are both registered, so two beats can still arrive after
+  // ready falls. ready is dropped unless two entries stay free, ignoring this
+  // cycle's pop to keep the downstream ready out of the path.
+  logic [61:0] skid_entry [SKID_DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  skid_count;
@@ -87,7 +139,7 @@ module mce_ingress
 
   always_ff @(posedge clk) begin
     if (edge_beat) begin
-      skid_entry[write_pointer] <= {edge_last, edge_user, edge_data};
+      skid_entry[write_pointer] <= {edge_size_ok, edge_last, edge_user, edge_data[61:32], edge_data[29:16], edge_data[13:0]};
     end
   end
 
@@ -110,9 +162,14 @@ module mce_ingress
   logic [61:0] head_data;
   logic [1:0]  head_user;
   logic        head_last;
+  logic        head_size_ok;
   logic        head_valid;
 
-  assign {head_last, head_user, head_data} = skid_entry[read_pointer];
+  logic [57:0] head_lanes;
+
+  // bits 15:14 and 31:30 are only needed for the size check, which is made ahead of the buffer
+  assign {head_size_ok, head_last, head_user, head_lanes} = skid_entry[read_pointer];
+  assign head_data = {head_lanes[57:28], 2'b00, head_lanes[27:14], 2'b00, head_lanes[13:0]};
   assign head_valid = skid_count != 3'd0;
 
   // frame position
@@ -242,14 +299,6 @@ module mce_ingress
   // configuration beats
   logic [1:0]  config_index;
   logic [1:0]  field_beat;
-  logic [15:0] head_width;
-  logic [15:0] head_height;
-  logic        size_ok;
-
-  assign head_width = head_data[15:0];
-  assign head_height = head_data[31:16];
-  assign size_ok = (head_width[4:0] == 5'd0) & (head_width >= 16'd128) & (head_width <= 16'd1024)
-                 & (head_height[4:0] == 5'd0) & (head_height >= 16'd64) & (head_height <= 16'd768);
 
   assign field_beat = (state == IDLE) ? 2'd0 : config_index;
 
@@ -290,7 +339,7 @@ module mce_ingress
     end else if (config_beat) begin
       if (state == IDLE) begin
         config_index <= 2'd1;
-        cfg_errors <= {4'd0, head_last, ~size_ok};
+        cfg_errors <= {4'd0, head_last, ~head_size_ok};
       end else begin
         if (config_index != 2'd3) begin
           config_index <= config_index + 2'd1;
@@ -354,18 +403,15 @@ module mce_ingress
   // frame events
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_start <= 1'b0;
       frame_error <= 1'b0;
       frame_error_flags <= '0;
     end else begin
-      frame_start <= push & pass_start & ~frame_pass;
       frame_error <= error_flags != 6'd0;
       frame_error_flags <= error_flags;
     end
   end
 
   always_ff @(posedge clk) begin
-    frame_start_set <= frame_set;
     frame_error_set <= frame_set;
   end
 

@@ -38,8 +38,12 @@ class IngressRecord(model.StreamModel):
         self.loads.append((self.next_set, cfg.tag, fields, errors, dropped))
         if not status_only:
             self.frame_set = self.next_set
-            self.starts.append(self.next_set)
         self.next_set ^= 1
+
+    def store(self, frame, words):
+        if frame["pass"] == 0 and frame["line"] == 0 and frame["beat"] == 0:
+            self.starts.append(self.frame_set)
+        super().store(frame, words)
 
     def close_frame(self, errors=0):
         frame = self.frame

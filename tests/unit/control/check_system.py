@@ -29,30 +29,63 @@ def main():
         print(f"FAIL beats: {seen_control.size} seen, {want_control.size} expected")
         failures += 1
 
-    # the cycle count is not modelled, so only its presence is checked
-    cycles = np.uint64(0xFFFF_FFFF)
+    # the model leaves the frame cycles at zero, so they are compared with the
+    # port cycles of the frame's first pass-one beat and last pixel beat instead
+    starts = frame_starts(control)
+    in_cycles, out_cycles = read_cycles(args.result + ".cycles")
+    cycles = 0xFFFF_FFFF
     status = 0
     for number in range(min(seen_control.size, want_control.size)):
         seen_word = int(seen_words[number])
         want_word = int(want_words[number])
         if seen_control[number] == model.USER_CONFIG | model.LAST:
-            status += 1
-            after_frame = number >= 2 and not want_control[number - 2] & model.USER_CONFIG
-            if bool(seen_word & int(cycles)) != after_frame:
-                print(f"FAIL beat {number}: frame cycles {seen_word & int(cycles)} in a status packet "
-                      f"{'after a frame' if after_frame else 'with no frame'}")
+            start = starts[status] if status < len(starts) else None
+            after_frame = not want_control[number - 2] & model.USER_CONFIG if number >= 2 else False
+            want_cycles = 0
+            if start is not None and after_frame:
+                want_cycles = out_cycles[number - 2] - in_cycles[start]
+            if seen_word & cycles != want_cycles:
+                print(f"FAIL beat {number}: status packet {status} reports {seen_word & cycles} frame cycles, "
+                      f"the ports give {want_cycles}")
                 failures += 1
-            seen_word &= ~int(cycles)
+            status += 1
+            seen_word &= ~cycles
         if seen_control[number] != want_control[number] or seen_word != want_word:
             print(f"FAIL beat {number}: seen {seen_control[number]:x} {seen_word:016x}, "
                   f"expected {want_control[number]:x} {want_word:016x}")
             failures += 1
-            if failures > 10:
-                break
+        if failures > 10:
+            break
 
     print(f"system {pathlib.Path(args.result).stem}: {seen_control.size} beats, {status} status packets, "
           f"{failures} mismatches")
     return 1 if failures else 0
+
+
+def frame_starts(control):
+    """Input beat of each configuration packet's first pass-one beat, or None."""
+    starts = []
+    index = 0
+    while index < control.size:
+        if not control[index] & model.USER_CONFIG:
+            index += 1
+            continue
+        while index < control.size and not control[index] & model.LAST:
+            index += 1
+        index += 1
+        following = int(control[index]) if index < control.size else model.USER_CONFIG
+        first = not following & model.USER_CONFIG and following & model.USER_FIRST
+        starts.append(index if first else None)
+    return starts
+
+
+def read_cycles(path):
+    taken = {"I": [], "O": []}
+    with open(path) as source:
+        for line in source:
+            kind, cycle = line.split()
+            taken[kind].append(int(cycle))
+    return taken["I"], taken["O"]
 
 
 def model_lanes():

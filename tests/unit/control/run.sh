@@ -53,7 +53,7 @@ run_system() {
   local result="$build/system_${name}_${valid}_${ready}_${out}.hex"
   "$build/obj_tb_system/tb_system" +verilator+seed+$seed +beats="$build/$name.hex" +result="$result" \
     +valid=$valid +ready=$ready +out=$out > "$result.out" 2>&1 || { cat "$result.out"; return 1; }
-  grep -h "^FIGURE\|^system" "$result.out" || true
+  grep -h "^system" "$result.out" || true
   python3 "$here/check_system.py" "$build/$name.hex" "$result"
 }
 

@@ -87,6 +87,21 @@ module tb_seq;
     status_sent = 1'b0;
   endtask
 
+  // posedge count, to time the pulses
+  longint edges = 0;
+  longint start_edge;
+
+  always @(posedge clk) edges <= edges + 1;
+
+  // a pulse set at a falling edge is seen at the next rising edge
+  task automatic mark_start();
+    start_edge = edges + 1;
+  endtask
+
+  function automatic longint since_start();
+    return edges - start_edge + 1;
+  endfunction
+
   frame_cfg_t first;
   frame_cfg_t second;
   frame_cfg_t third;
@@ -150,6 +165,76 @@ module tb_seq;
     expect_equal("saturated", set_cycles[0], 32'hffff_ffff);
     pulse_last(1'b0);
     expect_equal("saturated after the last beat", set_cycles[0], 32'hffff_ffff);
+
+    // a start taken before its packet is loaded counts from the start
+    pulse_status(1'b0);
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    mark_start();
+    pulse_start(1'b0);
+    repeat (20) @(negedge clk);
+    load(first, 6'd0, 16'd0);
+    repeat (10) @(negedge clk);
+    last_beat_sent = 1'b1;
+    last_beat_set = 1'b0;
+    @(negedge clk);
+    last_beat_sent = 1'b0;
+    expect_equal("start before the load", set_cycles[0], since_start() - 1);
+
+    // a start in the cycle of the load
+    @(negedge clk);
+    cfg_load = 1'b1;
+    cfg_data = second;
+    cfg_errors = '0;
+    cfg_dropped = '0;
+    frame_start = 1'b1;
+    frame_start_set = 1'b1;
+    mark_start();
+    @(negedge clk);
+    cfg_load = 1'b0;
+    frame_start = 1'b0;
+    repeat (7) @(negedge clk);
+    pulse_last(1'b1);
+    expect_equal("start with the load", set_cycles[1], since_start());
+
+    // set 0 still holds its frame when the start of its next packet comes
+    pulse_status(1'b0);
+    pulse_status(1'b1);
+    load(first, 6'd0, 16'd0);
+    load(third, 6'd0, 16'd0);
+    pulse_start(1'b0);
+    repeat (4) @(negedge clk);
+    pulse_last(1'b0);
+    expect_equal("old frame", set_cycles[0], 7);
+    mark_start();
+    pulse_start(1'b0);
+    repeat (30) @(negedge clk);
+    expect_equal("old frame kept", set_cycles[0], 7);
+    pulse_status(1'b0);
+    load(second, 6'd0, 16'd0);
+    repeat (3) @(negedge clk);
+    pulse_last(1'b0);
+    expect_equal("start carried to the next packet", set_cycles[0], since_start() - 1);
+
+    // a frame abandoned before its first beat leaves the next start to the next packet
+    pulse_start(1'b1);
+    pulse_last(1'b1);
+    pulse_status(1'b0);
+    pulse_status(1'b1);
+    load(first, 6'd0, 16'd0);
+    expect_equal("loaded into set 1", set_loaded, 2'b10);
+    pulse_error(1'b1, 6'b010000);
+    mark_start();
+    pulse_start(1'b1);
+    pulse_last(1'b1);
+    expect_equal("abandoned frame has no start", set_cycles[1], 0);
+    load(third, 6'b000001, 16'd0);
+    pulse_status(1'b1);
+    load(second, 6'd0, 16'd0);
+    pulse_last(1'b1);
+    expect_equal("start after an abandoned frame", set_cycles[1], since_start() - 1);
 
     // reset drops both sets
     @(negedge clk);

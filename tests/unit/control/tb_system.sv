@@ -85,6 +85,7 @@ module tb_system;
   int ready_percent;
   int out_percent;
   int result_file;
+  int cycle_file;
   int cycle;
   int idle_cycles;
   int output_beats;
@@ -106,6 +107,7 @@ module tb_system;
     beat_count = 0;
     while (beats[beat_count][67:64] != 4'hf) beat_count++;
     result_file = $fopen(result_path, "w");
+    cycle_file = $fopen({result_path, ".cycles"}, "w");
     cycle = 0;
     next_beat = 0;
     idle_cycles = 0;
@@ -125,7 +127,10 @@ module tb_system;
       s_axis_tvalid <= 1'b0;
       m_axis_tready <= 1'b0;
     end else begin
-      if (s_axis_tvalid && s_axis_tready) next_beat = next_beat + 1;
+      if (s_axis_tvalid && s_axis_tready) begin
+        $fwrite(cycle_file, "I %0d\n", cycle);
+        next_beat = next_beat + 1;
+      end
       if (!s_axis_tvalid || s_axis_tready) begin
         if (next_beat < beat_count && ($urandom % 100) < valid_percent) begin
           s_axis_tvalid <= 1'b1;
@@ -141,6 +146,7 @@ module tb_system;
 
       if (m_axis_tvalid && m_axis_tready) begin
         $fwrite(result_file, "%1h%016h\n", {m_axis_tuser, m_axis_tlast}, m_axis_tdata);
+        $fwrite(cycle_file, "O %0d\n", cycle);
         output_beats++;
       end
 
@@ -149,9 +155,25 @@ module tb_system;
       if (idle_cycles > 200) begin
         $fwrite(result_file, "F0000000000000000\n");
         $fclose(result_file);
+        $fclose(cycle_file);
         $display("system: %0d beats in, %0d beats out, %0d cycles", beat_count, output_beats, cycle);
+        $display("system: frame starts %0d after the load, %0d with it, %0d before it", starts_after, starts_with,
+                 starts_before);
         $finish;
       end
+    end
+  end
+
+  // how the frame starts met their loads
+  int starts_after = 0;
+  int starts_with = 0;
+  int starts_before = 0;
+
+  always @(posedge clk) begin
+    if (!rst && frame_start) begin
+      if (cfg_load && u_seq.load_set == frame_start_set) starts_with++;
+      else if (u_seq.early) starts_before++;
+      else starts_after++;
     end
   end
 
