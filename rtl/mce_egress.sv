@@ -107,9 +107,9 @@ module mce_egress
     end
   end
 
-  // The status packet waits until the frame's last beat has left, so that
-  // the cycle count is final, and the set is left only once its status
-  // packet has left, so that the set is released before it is served again.
+  // the status packet waits until the frame's last beat has left, so the cycle
+  // count is final, and the set is left only after its status packet has left,
+  // so the sequencer has released it before its turn comes again
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_SET;
