@@ -65,6 +65,9 @@ regsub {\(\s*scan_out\s*,} $head "(" head
 regsub {,\s*scan_out\s*,} $head "," head
 set text [string replace $text $first $last $head]
 regsub {output\s+(\[[^\]]+\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
+
+# taps, fill and decap have no Liberty view and no logic
+regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);$} $text {} text
 spill $work/in/net.v $text
 
 if {$hints ne "" && [file isdirectory $hints]} {
