@@ -49,8 +49,11 @@ foreach library $libraries {
 }
 
 # reference without the scan outputs, which only the layout drives
-exec gatesyn ref --top $top {*}$library_flags --threads $threads --remove-port scan_out \
-  --findings $work/in/findings.txt -o $work/in/ref.v {*}$sources >& $work/ref.log
+if {[catch {exec gatesyn ref --top $top {*}$library_flags --threads $threads --remove-port scan_out \
+  --findings $work/in/findings.txt -o $work/in/ref.v {*}$sources >& $work/ref.log}]} {
+  puts stderr "equiv: the RTL reference could not be written, see $work/ref.log"
+  exit 4
+}
 
 # candidate copy with scan_out turned into an inner wire
 set text [slurp $netlist]
