@@ -9,30 +9,31 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 import mce_model as model  # noqa: E402
 
 
-def main():
-    parser = argparse.ArgumentParser(description="compare the control loop's output with the model's stream rules")
-    parser.add_argument("beats")
-    parser.add_argument("result")
-    args = parser.parse_args()
-
-    # the loop returns pass two unchanged in place of the enhanced frame
-    model.process_frame = lambda cfg, first, second: np.asarray(second, dtype=np.int64) & model.PIXEL_MAX
-
-    control, words = model.read_beats(args.beats)
+def expected_beats(control, words):
     expected = model.run_stream(control, words, lanes=model_lanes())
-    want_control = np.concatenate([np.asarray(c, dtype=np.int64) for c, _ in expected])
-    want_words = np.concatenate([np.asarray(w, dtype=np.uint64) for _, w in expected])
-    seen_control, seen_words = model.read_beats(args.result)
+    if not expected:
+        return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.uint64)
+    return (np.concatenate([np.asarray(c, dtype=np.int64) for c, _ in expected]),
+            np.concatenate([np.asarray(w, dtype=np.uint64) for _, w in expected]))
 
+
+def compare(name, control, want, seen, cycle_path=None):
+    """Beat by beat, with the frame cycles of each status packet against the port cycles."""
+    want_control, want_words = want
+    seen_control, seen_words = seen
     failures = 0
-    if seen_control.size != want_control.size:
-        print(f"FAIL beats: {seen_control.size} seen, {want_control.size} expected")
+    if cycle_path is None:
+        if seen_control.size > want_control.size:
+            print(f"FAIL {name}: {seen_control.size} beats seen, at most {want_control.size} expected")
+            failures += 1
+    elif seen_control.size != want_control.size:
+        print(f"FAIL {name}: {seen_control.size} beats seen, {want_control.size} expected")
         failures += 1
 
     # the model leaves the frame cycles at zero, so they are compared with the
     # port cycles of the frame's first pass-one beat and last pixel beat instead
     starts = frame_starts(control)
-    in_cycles, out_cycles = read_cycles(args.result + ".cycles")
+    in_cycles, out_cycles = read_cycles(cycle_path) if cycle_path else (None, None)
     cycles = 0xFFFF_FFFF
     status = 0
     for number in range(min(seen_control.size, want_control.size)):
@@ -42,23 +43,46 @@ def main():
             start = starts[status] if status < len(starts) else None
             after_frame = not want_control[number - 2] & model.USER_CONFIG if number >= 2 else False
             want_cycles = 0
-            if start is not None and after_frame:
+            if start is not None and after_frame and in_cycles is not None:
                 want_cycles = out_cycles[number - 2] - in_cycles[start]
-            if seen_word & cycles != want_cycles:
-                print(f"FAIL beat {number}: status packet {status} reports {seen_word & cycles} frame cycles, "
+            if in_cycles is not None and seen_word & cycles != want_cycles:
+                print(f"FAIL {name} beat {number}: status packet {status} reports {seen_word & cycles} frame cycles, "
                       f"the ports give {want_cycles}")
                 failures += 1
             status += 1
             seen_word &= ~cycles
         if seen_control[number] != want_control[number] or seen_word != want_word:
-            print(f"FAIL beat {number}: seen {seen_control[number]:x} {seen_word:016x}, "
+            print(f"FAIL {name} beat {number}: seen {seen_control[number]:x} {seen_word:016x}, "
                   f"expected {want_control[number]:x} {want_word:016x}")
             failures += 1
         if failures > 10:
             break
+    print(f"system {name}: {seen_control.size} beats, {status} status packets, {failures} mismatches")
+    return failures
 
-    print(f"system {pathlib.Path(args.result).stem}: {seen_control.size} beats, {status} status packets, "
-          f"{failures} mismatches")
+
+def main():
+    parser = argparse.ArgumentParser(description="compare the control loop's output with the model's stream rules")
+    parser.add_argument("beats")
+    parser.add_argument("result")
+    parser.add_argument("--resume", type=int, help="input beat at which the stream went on after a reset")
+    args = parser.parse_args()
+
+    # the loop returns pass two unchanged in place of the enhanced frame
+    model.process_frame = lambda cfg, first, second: np.asarray(second, dtype=np.int64) & model.PIXEL_MAX
+
+    control, words = model.read_beats(args.beats)
+    name = pathlib.Path(args.result).stem
+    failures = 0
+
+    # before a reset the output must be a beginning of the stream's own output
+    if args.resume is not None:
+        before = model.read_beats(args.result + ".before")
+        failures += compare(name + " before the reset", control, expected_beats(control, words), before)
+        control, words = control[args.resume:], words[args.resume:]
+
+    seen = model.read_beats(args.result)
+    failures += compare(name, control, expected_beats(control, words), seen, args.result + ".cycles")
     return 1 if failures else 0
 
 

@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/control}
 jobs=${JOBS:-2}
-cases=${CASES:-"frames errors saturation random1 random2 random3"}
+cases=${CASES:-"frames errors saturation reset random1 random2 random3"}
 mkdir -p "$build"
 
 rtl="$root/rtl/mce_pkg.sv $root/rtl/mce_ingress.sv $root/rtl/mce_seq.sv $root/rtl/mce_egress.sv"
@@ -51,13 +51,20 @@ run_ingress() {
 run_system() {
   local name=$1 valid=$2 ready=$3 out=$4 seed=$5
   local result="$build/system_${name}_${valid}_${ready}_${out}.hex"
+  local reset=() resume=()
+  if [ -f "$build/$name.hex.reset" ]; then
+    read -r reset_beat resume_beat < "$build/$name.hex.reset"
+    reset=(+reset_beat=$reset_beat +resume=$resume_beat)
+    resume=(--resume "$resume_beat")
+  fi
   "$build/obj_tb_system/tb_system" +verilator+seed+$seed +beats="$build/$name.hex" +result="$result" \
-    +valid=$valid +ready=$ready +out=$out > "$result.out" 2>&1 || { cat "$result.out"; return 1; }
+    +valid=$valid +ready=$ready +out=$out "${reset[@]}" > "$result.out" 2>&1 || { cat "$result.out"; return 1; }
   grep -h "^system" "$result.out" || true
-  python3 "$here/check_system.py" "$build/$name.hex" "$result"
+  python3 "$here/check_system.py" "$build/$name.hex" "$result" "${resume[@]}"
 }
 
 for name in $cases; do
+  rm -f "$build/$name.hex.reset"
   python3 "$here/streams.py" "$name" "$build/$name.hex"
   record run_ingress "$name" 100 100 1
   record run_ingress "$name" 60 40 2

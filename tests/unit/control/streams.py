@@ -195,11 +195,26 @@ def case_random(seed):
     return chunks
 
 
+def case_reset():
+    # the reset comes in pass two of the second frame, and the stream goes on
+    # with the last beats of a line, which are dropped, then a frame
+    chunks = good(128, 64, 80) + good(256, 64, 81) + good(128, 96, 82) + good(128, 64, 83)
+    return chunks
+
+
+def reset_points(chunks):
+    lengths = np.cumsum([np.asarray(c).size for c, _ in chunks])
+    reset_beat = int(lengths[4] + 1500)
+    resume = int(lengths[5] - 5)
+    return reset_beat, resume
+
+
 CASES = {
     "frames": case_frames,
     "large": case_large,
     "errors": case_errors,
     "saturation": case_saturation,
+    "reset": case_reset,
     "random1": lambda: case_random(1),
     "random2": lambda: case_random(2),
     "random3": lambda: case_random(3),
@@ -211,7 +226,11 @@ def main():
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("output")
     args = parser.parse_args()
-    model.write_beats(args.output, [join(CASES[args.case]())])
+    chunks = CASES[args.case]()
+    model.write_beats(args.output, [join(chunks)])
+    if args.case == "reset":
+        reset_beat, resume = reset_points(chunks)
+        pathlib.Path(args.output + ".reset").write_text(f"{reset_beat} {resume}\n")
     return 0
 
 

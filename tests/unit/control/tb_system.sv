@@ -3,6 +3,10 @@ module tb_system;
 
   logic clk = 1'b0;
   logic rst;
+  logic power_reset;
+  logic traffic_reset;
+
+  assign rst = power_reset | traffic_reset;
 
   always #5 clk = ~clk;
 
@@ -85,6 +89,9 @@ module tb_system;
   int ready_percent;
   int out_percent;
   int result_file;
+  int reset_beat;
+  int resume_beat;
+  int reset_left;
   int cycle_file;
   int cycle;
   int idle_cycles;
@@ -93,7 +100,8 @@ module tb_system;
   string result_path;
 
   initial begin
-    rst = 1'b1;
+    power_reset = 1'b1;
+    traffic_reset = 1'b0;
     s_axis_tvalid = 1'b0;
     m_axis_tready = 1'b0;
     take_pass_one = 1'b0;
@@ -102,30 +110,55 @@ module tb_system;
     if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 100;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
     if (!$value$plusargs("out=%d", out_percent)) out_percent = 100;
+    if (!$value$plusargs("reset_beat=%d", reset_beat)) reset_beat = -1;
+    if (!$value$plusargs("resume=%d", resume_beat)) resume_beat = 0;
     for (int i = 0; i < MAX_BEATS; i++) beats[i] = '1;
     $readmemh(beat_path, beats);
     beat_count = 0;
     while (beats[beat_count][67:64] != 4'hf) beat_count++;
-    result_file = $fopen(result_path, "w");
+    result_file = $fopen(reset_beat < 0 ? result_path : {result_path, ".before"}, "w");
     cycle_file = $fopen({result_path, ".cycles"}, "w");
     cycle = 0;
     next_beat = 0;
     idle_cycles = 0;
     output_beats = 0;
     repeat (6) @(negedge clk);
-    rst = 1'b0;
+    power_reset = 1'b0;
   end
+
+  // a synchronous reset acts at its first edge, so the ports are judged from the second
+  logic reset_held = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    reset_held <= rst;
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      // neither port may move during reset
-      if (cycle > 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) $fatal(1, "port active in reset");
-      s_axis_tvalid <= 1'b0;
-      m_axis_tready <= 1'b0;
+      // neither port may move during reset, and a beat is offered from the first cycle after it
+      if (reset_held && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) $fatal(1, "port active in reset");
+      s_axis_tvalid <= next_beat < beat_count;
+      s_axis_tdata <= beats[next_beat][63:0];
+      s_axis_tuser <= beats[next_beat][66:65];
+      s_axis_tlast <= beats[next_beat][64];
+      m_axis_tready <= 1'b1;
+      if (traffic_reset) begin
+        reset_left--;
+        if (reset_left == 0) traffic_reset <= 1'b0;
+      end
+    end else if (next_beat == reset_beat) begin
+      // reset in mid-traffic, and the stream goes on from another beat
+      traffic_reset <= 1'b1;
+      reset_left = 4;
+      reset_beat = -1;
+      next_beat = resume_beat;
+      $fwrite(result_file, "F0000000000000000\n");
+      $fclose(result_file);
+      $fclose(cycle_file);
+      result_file = $fopen(result_path, "w");
+      cycle_file = $fopen({result_path, ".cycles"}, "w");
+      $display("system: reset after %0d output beats", output_beats);
     end else begin
       if (s_axis_tvalid && s_axis_tready) begin
         $fwrite(cycle_file, "I %0d\n", cycle);
