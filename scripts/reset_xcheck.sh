@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# four-state reset simulation of mce_top
-#   reset_xcheck.sh [-r FILE]... OUT_DIR
-# -r FILE takes the place of the design file with the same name.
-# SIM_RUN holds the simulator command, which is given -f LIST.
-# exit 0: every control output known, 1: one is unknown or wrong, 2: the check could not run
+# usage: reset_xcheck.sh [-r FILE]... OUT_DIR
+# -r puts FILE in place of the design file of the same name. SIM_RUN is the
+# simulator command and is given -f LIST. exit 1 means a control output was
+# unknown or active in reset, exit 2 that the check could not run.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -56,9 +55,9 @@ for source in $sources; do
 done
 
 # bench
-# The data inputs are left unknown, because nothing may depend on them while
-# tvalid is low. tready of the output is held low in reset and for a while
-# after, so that an output register without a reset cannot be flushed clean.
+# the data inputs stay unknown while tvalid is low, since nothing may depend on
+# them then. m_axis_tready is held low in reset and for a while after, so an
+# output register without a reset is not flushed clean.
 cat > "$out/tb_reset_xcheck.sv" <<'EOF'
 `timescale 1ps/1ps
 
