@@ -43,6 +43,7 @@ module mce_banks
   logic [2:0][22:0]      row_step;
 
   logic [2:0]            sweep_request;
+  logic [2:0][2:0]       sweep_row;
   logic [2:0]            level_set;
   logic [2:0]            sweep_grant;
   logic [2:0]            sweep_done;
@@ -88,6 +89,7 @@ module mce_banks
     .column_step         (column_step[0]),
     .row_step            (row_step[0]),
     .sweep_request       (sweep_request[0]),
+    .sweep_row           (sweep_row[0]),
     .level_set           (level_set[0]),
     .sweep_grant         (sweep_grant[0]),
     .sweep_done          (sweep_done[0]),
@@ -124,6 +126,7 @@ module mce_banks
     .column_step         (column_step[1]),
     .row_step            (row_step[1]),
     .sweep_request       (sweep_request[1]),
+    .sweep_row           (sweep_row[1]),
     .level_set           (level_set[1]),
     .sweep_grant         (sweep_grant[1]),
     .sweep_done          (sweep_done[1]),
@@ -160,6 +163,7 @@ module mce_banks
     .column_step         (column_step[2]),
     .row_step            (row_step[2]),
     .sweep_request       (sweep_request[2]),
+    .sweep_row           (sweep_row[2]),
     .level_set           (level_set[2]),
     .sweep_grant         (sweep_grant[2]),
     .sweep_done          (sweep_done[2]),
@@ -177,6 +181,7 @@ module mce_banks
     .scan_en            (scan_en),
     .cfg_set            (cfg_set),
     .sweep_request      (sweep_request),
+    .request_row        (sweep_row),
     .level_set          (level_set),
     .sweep_grant        (sweep_grant),
     .sweep_done         (sweep_done),

@@ -31,6 +31,7 @@ module mce_hist
   output logic [22:0]      row_step,
 
   output logic             sweep_request,
+  output logic [2:0]       sweep_row,
   output logic             level_set,
   input  logic             sweep_grant,
   input  logic             sweep_done,
@@ -49,8 +50,7 @@ module mce_hist
     GEOMETRY,
     COUNT,
     DRAIN,
-    SWEEP_WAIT,
-    SWEEP,
+    FINAL,
     MAPPED,
     RELEASE
   } state_t;
@@ -63,6 +63,12 @@ module mce_hist
   logic   geometry_busy;
   logic   accept;
   logic   count_finished;
+  logic   counting;
+  logic   sweeping;
+  logic   sweep_parity;
+  logic [3:0] rows_counted;
+  logic [3:0] rows_swept;
+  logic   blocked;
 
   level_cfg_t level_cfg;
 
@@ -73,11 +79,30 @@ module mce_hist
 
   // level state
   assign geometry_start = (state == LOAD);
-  assign cnt_ready = (state == COUNT) & ~phase;
+  assign cnt_ready = (state == COUNT) & ~phase & ~blocked;
   assign accept = cnt_valid & cnt_ready;
   assign map_ready = (state == MAPPED);
-  assign sweep_request = (state == SWEEP_WAIT);
+  assign counting = (state == COUNT) | (state == DRAIN) | (state == FINAL);
   assign pipeline_enable = (state == COUNT) | (state == DRAIN) | (state == MAPPED) | (state == RELEASE);
+
+  // a tile row is swept once the count stream, which runs in raster order, has left it,
+  // so only the last row waits for the end of counting
+  assign sweep_request = counting & ~sweeping & (rows_swept < rows_counted);
+  assign sweep_row = rows_swept[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || state == IDLE) begin
+      sweeping <= 1'b0;
+      sweep_parity <= 1'b0;
+      rows_swept <= 4'd0;
+    end else if (sweep_grant) begin
+      sweeping <= 1'b1;
+      sweep_parity <= rows_swept[0];
+    end else if (sweep_done) begin
+      sweeping <= 1'b0;
+      rows_swept <= rows_swept + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,16 +134,11 @@ module mce_hist
         end
         DRAIN: begin
           if (count_finished) begin
-            state <= SWEEP_WAIT;
+            state <= FINAL;
           end
         end
-        SWEEP_WAIT: begin
-          if (sweep_grant) begin
-            state <= SWEEP;
-          end
-        end
-        SWEEP: begin
-          if (sweep_done) begin
+        FINAL: begin
+          if (rows_swept == 4'd8) begin
             state <= MAPPED;
           end
         end
@@ -210,24 +230,34 @@ module mce_hist
   logic       last_c;
   logic       last_d;
   logic       last_e;
-  logic       parity_b;
-  logic       parity_c;
-  logic       parity_d;
-  logic       parity_e;
-  logic [7:0] address_b;
-  logic [7:0] address_c;
-  logic [7:0] address_d;
-  logic [7:0] address_e;
+  logic [2:0] row_b;
+  logic [2:0] row_c;
+  logic [2:0] row_d;
+  logic [2:0] row_e;
+  logic [5:0] bin_b;
+  logic [5:0] bin_c;
+  logic [5:0] bin_d;
+  logic [5:0] bin_e;
   logic [2:0] column_b;
   logic [2:0] column_c;
   logic [2:0] column_d;
   logic       forward_c;
   logic       forward_d;
   logic       forward;
+  logic       issue;
+  logic [7:0] address_b;
+  logic [7:0] address_e;
+
+  // an update waits before its read while the row two above, which shares its macro,
+  // is not yet swept
+  assign blocked = valid_b & (row_b >= 3'd2) & (rows_swept < {1'b0, row_b} - 4'd1);
+  assign issue = valid_b & ~phase & ~blocked;
+  assign address_b = {row_b[2:1], bin_b};
+  assign address_e = {row_e[2:1], bin_e};
 
   // an update that read its word while the previous update to the same word was still
   // being incremented takes that result from the write register
-  assign forward = valid_d & (parity_d == parity_b) & (address_d == address_b);
+  assign forward = valid_d & (row_d == row_b) & (bin_d == bin_b);
 
   always_ff @(posedge pipeline_clk) begin
     if (rst) begin
@@ -236,31 +266,44 @@ module mce_hist
       valid_d <= 1'b0;
       valid_e <= 1'b0;
     end else begin
-      valid_b <= valid_a;
-      valid_c <= valid_b;
+      valid_b <= valid_a | (valid_b & ~issue);
+      valid_c <= issue;
       valid_d <= valid_c;
       valid_e <= valid_d;
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
-    last_b <= last_a;
-    parity_b <= tile_row[0];
-    address_b <= {tile_row[2:1], bin_a};
-    column_b <= tile_column;
+    if (valid_a) begin
+      last_b <= last_a;
+      row_b <= tile_row;
+      bin_b <= bin_a;
+      column_b <= tile_column;
+    end
     last_c <= last_b;
-    parity_c <= parity_b;
-    address_c <= address_b;
+    row_c <= row_b;
+    bin_c <= bin_b;
     column_c <= column_b;
     forward_c <= forward;
     last_d <= last_c;
-    parity_d <= parity_c;
-    address_d <= address_c;
+    row_d <= row_c;
+    bin_d <= bin_c;
     column_d <= column_c;
     forward_d <= forward_c;
     last_e <= last_d;
-    parity_e <= parity_d;
-    address_e <= address_d;
+    row_e <= row_d;
+    bin_e <= bin_d;
+  end
+
+  // rows below the last written update are complete
+  always_ff @(posedge clk) begin
+    if (rst || state == IDLE) begin
+      rows_counted <= 4'd0;
+    end else if (count_finished) begin
+      rows_counted <= 4'd8;
+    end else if (valid_e && {1'b0, row_e} > rows_counted) begin
+      rows_counted <= {1'b0, row_e};
+    end
   end
 
   assign count_finished = valid_e & last_e;
@@ -273,7 +316,7 @@ module mce_hist
   always_comb begin
     if (forward_d) begin
       count_word = write_word;
-    end else if (parity_d) begin
+    end else if (row_d[0]) begin
       count_word = odd_word;
     end else begin
       count_word = even_word;
@@ -292,32 +335,31 @@ module mce_hist
     end
   end
 
-  // bank ports
+  // bank ports: during counting the sweep takes the macro of the row it sweeps
   logic [1:0]        bank_read;
   logic [1:0]        bank_write;
   logic [1:0][7:0]   bank_address;
-  logic [127:0]      bank_write_data;
+  logic [1:0][127:0] bank_write_data;
   logic [1:0][127:0] bank_read_data;
-  logic              sweep_owner;
   logic              map_owner;
 
-  assign sweep_owner = (state == SWEEP);
   assign map_owner = (state == MAPPED) | (state == RELEASE);
-  assign bank_write_data = sweep_owner ? sweep_write_word : write_word;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (sweep_owner) begin
-        bank_read[p] = sweep_read[p];
-        bank_write[p] = sweep_write[p];
-        bank_address[p] = sweep_address[p];
-      end else if (map_owner) begin
+      bank_write_data[p] = write_word;
+      if (map_owner) begin
         bank_read[p] = map_read;
         bank_write[p] = 1'b0;
         bank_address[p] = (p == 1) ? map_odd_address : map_even_address;
+      end else if (sweeping && sweep_parity == 1'(p)) begin
+        bank_read[p] = sweep_read[p];
+        bank_write[p] = sweep_write[p];
+        bank_address[p] = sweep_address[p];
+        bank_write_data[p] = sweep_write_word;
       end else begin
-        bank_read[p] = valid_b & (parity_b == 1'(p));
-        bank_write[p] = valid_e & (parity_e == 1'(p));
+        bank_read[p] = issue & (row_b[0] == 1'(p));
+        bank_write[p] = valid_e & (row_e[0] == 1'(p));
         bank_address[p] = bank_write[p] ? address_e : address_b;
       end
     end
@@ -328,7 +370,7 @@ module mce_hist
     .read       (bank_read[0]),
     .write      (bank_write[0]),
     .addr       (bank_address[0]),
-    .write_data (bank_write_data),
+    .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
   );
 
@@ -337,7 +379,7 @@ module mce_hist
     .read       (bank_read[1]),
     .write      (bank_write[1]),
     .addr       (bank_address[1]),
-    .write_data (bank_write_data),
+    .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])
   );
 

@@ -7,15 +7,11 @@ module mce_sweep_lane #(
   input  logic [15:0]           pixels,
   input  logic [11:0]           limit,
 
-  input  logic                  excess_valid,
-  input  logic [TILE_BITS-1:0]  excess_tile,
-  input  logic [5:0]            excess_bin,
-  input  logic [TILES-1:0][15:0] excess_word,
-
-  input  logic                  map_valid,
-  input  logic [TILE_BITS-1:0]  map_tile,
-  input  logic [5:0]            map_bin,
-  input  logic [TILES-1:0][15:0] map_word,
+  input  logic                  item_valid,
+  input  logic                  item_map,
+  input  logic [TILE_BITS-1:0]  item_tile,
+  input  logic [5:0]            item_bin,
+  input  logic [TILES-1:0][15:0] read_word,
 
   input  logic                  finish_start,
   output logic                  finish_busy,
@@ -25,81 +21,56 @@ module mce_sweep_lane #(
 
   localparam logic [25:0] SCALE = 26'(4095 << 14);
 
-  logic [TILES-1:0][15:0] clipped_sum;
-  logic [TILES-1:0][11:0] first;
   logic [TILES-1:0][15:0] sum;
+  logic [TILES-1:0][11:0] first;
   logic [TILES-1:0][9:0]  share;
   logic [TILES-1:0][5:0]  rest;
   logic [TILES-1:0][15:0] first_cdf;
   logic [TILES-1:0][25:0] reciprocal;
 
-  // excess pass: clip, then add up the clipped counts of each tile
-  logic [15:0]          excess_field;
-  logic                 excess_valid_1;
-  logic [TILE_BITS-1:0] excess_tile_1;
-  logic [5:0]           excess_bin_1;
-  logic [11:0]          excess_clipped_1;
+  // clip
+  logic [15:0]          field;
+  logic                 valid_1;
+  logic                 map_1;
+  logic [TILE_BITS-1:0] tile_1;
+  logic [5:0]           bin_1;
+  logic [11:0]          clipped_1;
 
-  assign excess_field = excess_word[excess_tile];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      excess_valid_1 <= 1'b0;
-    end else begin
-      excess_valid_1 <= excess_valid;
-    end
-    excess_tile_1 <= excess_tile;
-    excess_bin_1 <= excess_bin;
-    excess_clipped_1 <= (excess_field > {4'd0, limit}) ? limit : excess_field[11:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (excess_valid_1) begin
-      if (excess_bin_1 == 6'd0) begin
-        clipped_sum[excess_tile_1] <= {4'd0, excess_clipped_1};
-        first[excess_tile_1] <= excess_clipped_1;
-      end else begin
-        clipped_sum[excess_tile_1] <= clipped_sum[excess_tile_1] + {4'd0, excess_clipped_1};
-      end
-    end
-  end
-
-  // map pass: clip again
-  logic [15:0]          map_field;
-  logic                 map_valid_1;
-  logic [TILE_BITS-1:0] map_tile_1;
-  logic [5:0]           map_bin_1;
-  logic [11:0]          map_clipped_1;
-
-  assign map_field = map_word[map_tile];
+  assign field = read_word[item_tile];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      map_valid_1 <= 1'b0;
+      valid_1 <= 1'b0;
     end else begin
-      map_valid_1 <= map_valid;
+      valid_1 <= item_valid;
     end
-    map_tile_1 <= map_tile;
-    map_bin_1 <= map_bin;
-    map_clipped_1 <= (map_field > {4'd0, limit}) ? limit : map_field[11:0];
+    map_1 <= item_map;
+    tile_1 <= item_tile;
+    bin_1 <= item_bin;
+    clipped_1 <= (field > {4'd0, limit}) ? limit : field[11:0];
   end
 
   // running sum, closed in one clock: restart select and a three-input add with
-  // the remainder bit as carry in
+  // the remainder bit as carry in; the excess pass uses the same register without share
   logic [15:0]          sum_base;
+  logic [15:0]          sum_share;
   logic                 sum_carry;
   logic [15:0]          sum_next;
   logic                 valid_2;
   logic [TILE_BITS-1:0] tile_2;
   logic [15:0]          cdf_2;
 
-  assign sum_base = (map_bin_1 == 6'd0) ? 16'd0 : sum[map_tile_1];
-  assign sum_carry = (map_bin_1 < rest[map_tile_1]);
-  assign sum_next = sum_base + {4'd0, map_clipped_1} + {6'd0, share[map_tile_1]} + {15'd0, sum_carry};
+  assign sum_base = (bin_1 == 6'd0) ? 16'd0 : sum[tile_1];
+  assign sum_share = map_1 ? {6'd0, share[tile_1]} : 16'd0;
+  assign sum_carry = map_1 & (bin_1 < rest[tile_1]);
+  assign sum_next = sum_base + {4'd0, clipped_1} + sum_share + {15'd0, sum_carry};
 
   always_ff @(posedge clk) begin
-    if (map_valid_1) begin
-      sum[map_tile_1] <= sum_next;
+    if (valid_1) begin
+      sum[tile_1] <= sum_next;
+      if (!map_1 && bin_1 == 6'd0) begin
+        first[tile_1] <= clipped_1;
+      end
     end
   end
 
@@ -107,9 +78,9 @@ module mce_sweep_lane #(
     if (rst) begin
       valid_2 <= 1'b0;
     end else begin
-      valid_2 <= map_valid_1;
+      valid_2 <= valid_1 & map_1;
     end
-    tile_2 <= map_tile_1;
+    tile_2 <= tile_1;
     cdf_2 <= sum_next;
   end
 
@@ -219,7 +190,7 @@ module mce_sweep_lane #(
   always_ff @(posedge clk) begin
     case (finish)
       FINISH_EXCESS: begin
-        excess <= pixels - clipped_sum[finish_tile];
+        excess <= pixels - sum[finish_tile];
       end
       FINISH_SPLIT: begin
         share[finish_tile] <= excess[15:6];

@@ -65,6 +65,7 @@ module tb_mce_banks;
   int released;
   int sweep_cycles;
   int map_wait_cycles;
+  int blocked_cycles [3];
 
   typedef enum int {WAIT_RELEASE, COUNTING, WAIT_MAPS, MAPPING, FINISHED} step_t;
 
@@ -132,6 +133,7 @@ module tb_mce_banks;
     released = 0;
     sweep_cycles = 0;
     map_wait_cycles = 0;
+    blocked_cycles = '{0, 0, 0};
     cfg_set = '0;
     cnt_valid = '0;
     cnt_x = '0;
@@ -170,6 +172,9 @@ module tb_mce_banks;
   always @(negedge clk) begin
     if (!rst) begin
       cycle <= cycle + 1;
+      blocked_cycles[0] += int'(dut.u_hist0.blocked);
+      blocked_cycles[1] += int'(dut.u_hist1.blocked);
+      blocked_cycles[2] += int'(dut.u_hist2.blocked);
 
       // a frame's configuration set is loaded once the frame two before it is done
       if (released < frame_total) begin
@@ -282,6 +287,7 @@ module tb_mce_banks;
           && due_head[0] == due_tail[0] && due_head[1] == due_tail[1] && due_head[2] == due_tail[2]) begin
         $display("FIGURE last_level0_count_to_map_cycles %0d", sweep_cycles);
         $display("FIGURE sweep_lanes %0d", SWEEP_LANES);
+        $display("count updates held for a sweep: %0d %0d %0d clocks", blocked_cycles[0], blocked_cycles[1], blocked_cycles[2]);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
           $fatal(1, "bank unit test failed");

@@ -11,14 +11,11 @@ module tb_mce_sweep_lane #(
 
   logic [15:0]            pixels;
   logic [11:0]            limit;
-  logic                   excess_valid;
-  logic [TILE_BITS-1:0]   excess_tile;
-  logic [5:0]             excess_bin;
-  logic [TILES-1:0][15:0] excess_word;
-  logic                   map_valid;
-  logic [TILE_BITS-1:0]   map_tile;
-  logic [5:0]             map_bin;
-  logic [TILES-1:0][15:0] map_word;
+  logic                   item_valid;
+  logic                   item_map;
+  logic [TILE_BITS-1:0]   item_tile;
+  logic [5:0]             item_bin;
+  logic [TILES-1:0][15:0] read_word;
   logic                   finish_start;
   logic                   finish_busy;
   logic [TILES-1:0][15:0] write_word;
@@ -69,15 +66,16 @@ module tb_mce_sweep_lane #(
       for (int t = 0; t < TILES; t++) begin
         @(negedge clk);
         for (int u = 0; u < TILES; u++) begin
-          excess_word[u] = 16'(histogram[u][b]);
+          read_word[u] = 16'(histogram[u][b]);
         end
-        excess_valid = 1'b1;
-        excess_tile = TILE_BITS'(t);
-        excess_bin = 6'(b);
+        item_valid = 1'b1;
+        item_map = 1'b0;
+        item_tile = TILE_BITS'(t);
+        item_bin = 6'(b);
       end
     end
     @(negedge clk);
-    excess_valid = 1'b0;
+    item_valid = 1'b0;
     repeat (3) @(negedge clk);
     finish_start = 1'b1;
     @(negedge clk);
@@ -92,14 +90,15 @@ module tb_mce_sweep_lane #(
       for (int t = 0; t < TILES; t++) begin
         @(negedge clk);
         for (int u = 0; u < TILES; u++) begin
-          map_word[u] = 16'(histogram[u][b]);
+          read_word[u] = 16'(histogram[u][b]);
         end
-        map_valid = 1'b1;
-        map_tile = TILE_BITS'(t);
-        map_bin = 6'(b);
+        item_valid = 1'b1;
+        item_map = 1'b1;
+        item_tile = TILE_BITS'(t);
+        item_bin = 6'(b);
       end
       @(negedge clk);
-      map_valid = 1'b0;
+      item_valid = 1'b0;
       repeat (6) @(negedge clk);
       for (int t = 0; t < TILES; t++) begin
         if (write_word[t] == 16'(expected[t][b])) begin
@@ -113,15 +112,12 @@ module tb_mce_sweep_lane #(
   endtask
 
   initial begin
-    excess_valid = 1'b0;
-    map_valid = 1'b0;
+    item_valid = 1'b0;
+    item_map = 1'b0;
     finish_start = 1'b0;
-    excess_tile = '0;
-    excess_bin = '0;
-    map_tile = '0;
-    map_bin = '0;
-    excess_word = '0;
-    map_word = '0;
+    item_tile = '0;
+    item_bin = '0;
+    read_word = '0;
     repeat (3) @(negedge clk);
     rst = 1'b0;
 
