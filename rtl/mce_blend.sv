@@ -33,7 +33,7 @@ module mce_blend
   localparam bit BAND = (LEVEL != 2);
 
   logic [7:0] valid;
-  logic [6:0] set;
+  logic [5:0] set;
   logic [6:0] negative;
   logic [6:0] zero;
 
@@ -46,7 +46,7 @@ module mce_blend
   end
 
   always_ff @(posedge clk) begin
-    set <= {set[5:0], map_set};
+    set <= {set[4:0], map_set};
     negative <= {negative[5:0], BAND & map_value[15]};
     zero <= {zero[5:0], BAND & (map_value == 16'd0)};
   end
@@ -93,7 +93,7 @@ module mce_blend
 
   always_ff @(posedge clk) begin
     bank_read <= map_valid;
-    bank_even_address <= {row[0] ? row_next[2:1] : row[2:1], bin};
+    bank_even_address <= {row_next[2:1], bin};
     bank_odd_address <= {row[2:1], bin};
     x_1 <= map_x;
     y_1 <= map_y;
@@ -113,7 +113,7 @@ module mce_blend
   logic       column_flat_2;
   logic       row_flat_2;
   logic [2:0] column_2;
-  logic [2:0] row_2;
+  logic       row_parity_2;
 
   assign column_origin = (column_1 == 3'd0) ? 10'(tile_width[7:1]) : column_bound[column_1 - 3'd1];
   assign row_origin = (row_1 == 3'd0) ? 10'(tile_height[6:1]) : row_bound[row_1 - 3'd1];
@@ -126,25 +126,25 @@ module mce_blend
     column_flat_2 <= column_flat_1;
     row_flat_2 <= row_flat_1;
     column_2 <= column_1;
-    row_2 <= row_1;
+    row_parity_2 <= row_1[0];
   end
 
   // stage 3: far weights (r * floor(2**23 / T) + 2**15) >> 16
-  logic [31:0] column_product;
-  logic [31:0] row_product;
+  logic [23:0] column_product;
+  logic [23:0] row_product;
   logic [7:0]  column_weight_3;
   logic [7:0]  row_weight_3;
   logic [2:0]  column_3;
   logic        row_parity_3;
 
-  assign column_product = column_remainder_2 * column_step + 32'h8000;
-  assign row_product = row_remainder_2 * row_step + 32'h8000;
+  assign column_product = 24'(column_remainder_2 * column_step) + 24'h8000;
+  assign row_product = 24'(row_remainder_2 * row_step) + 24'h8000;
 
   always_ff @(posedge clk) begin
     column_weight_3 <= column_flat_2 ? 8'd0 : column_product[23:16];
     row_weight_3 <= row_flat_2 ? 8'd0 : row_product[23:16];
     column_3 <= column_2;
-    row_parity_3 <= row_2[0];
+    row_parity_3 <= row_parity_2;
   end
 
   // stage 4: four neighbouring mappings as a corner and three differences
@@ -192,10 +192,10 @@ module mce_blend
   end
 
   // stage 6: mixed across rows, V = (top * wy0 + bottom * wy1 + 2**15) >> 16
-  logic signed [29:0] mixed;
+  logic signed [28:0] mixed;
   logic [11:0]        mixed_6;
 
-  assign mixed = $signed({2'b0, top_5, 8'd0}) + drop_5 * $signed({1'b0, row_weight_5}) + 30'sd32768;
+  assign mixed = $signed({1'b0, top_5, 8'd0}) + drop_5 * $signed({1'b0, row_weight_5}) + 29'sd32768;
 
   always_ff @(posedge clk) begin
     mixed_6 <= mixed[27:16];

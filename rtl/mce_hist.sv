@@ -70,9 +70,6 @@ module mce_hist
   logic [3:0] rows_swept;
   logic   blocked;
 
-  level_cfg_t level_cfg;
-
-  assign level_cfg = cfg_set[set].level[LEVEL];
   assign tile_width = 8'(cfg_set[set].width >> (3 + LEVEL));
   assign tile_height = 7'(cfg_set[set].height >> (3 + LEVEL));
   assign level_set = set;
@@ -184,7 +181,7 @@ module mce_hist
 
   mce_hist_bin u_count_bin (
     .value (cnt_value),
-    .shift (level_cfg.shift),
+    .shift (cfg_set[set].level[LEVEL].shift),
     .band  (LEVEL != 2),
     .bin   (count_bin)
   );

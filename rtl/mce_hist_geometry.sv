@@ -14,8 +14,8 @@ module mce_hist_geometry (
   logic [4:0]  cycle;
   logic [9:0]  column_sum;
   logic [9:0]  row_sum;
-  logic [8:0]  column_remainder;
-  logic [8:0]  row_remainder;
+  logic [7:0]  column_remainder;
+  logic [7:0]  row_remainder;
   logic [8:0]  column_trial;
   logic [8:0]  row_trial;
   logic        numerator_bit;
@@ -23,8 +23,8 @@ module mce_hist_geometry (
   // bound j is j*T + T/2, the first position whose tile index reaches j,
   // and step is 2**23 / T for the interpolation weights
   assign numerator_bit = (cycle == 5'd0);
-  assign column_trial = {column_remainder[7:0], numerator_bit};
-  assign row_trial = {row_remainder[7:0], numerator_bit};
+  assign column_trial = {column_remainder, numerator_bit};
+  assign row_trial = {row_remainder, numerator_bit};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,23 +57,23 @@ module mce_hist_geometry (
   // restoring division of 2**23, one quotient bit a clock
   always_ff @(posedge clk) begin
     if (start) begin
-      column_remainder <= 9'd0;
-      row_remainder <= 9'd0;
+      column_remainder <= 8'd0;
+      row_remainder <= 8'd0;
       column_step <= 23'd0;
       row_step <= 23'd0;
     end else if (busy) begin
       if (column_trial >= {1'b0, tile_width}) begin
-        column_remainder <= column_trial - {1'b0, tile_width};
+        column_remainder <= 8'(column_trial - {1'b0, tile_width});
         column_step <= {column_step[21:0], 1'b1};
       end else begin
-        column_remainder <= column_trial;
+        column_remainder <= column_trial[7:0];
         column_step <= {column_step[21:0], 1'b0};
       end
       if (row_trial >= {2'd0, tile_height}) begin
-        row_remainder <= row_trial - {2'd0, tile_height};
+        row_remainder <= 8'(row_trial - {2'd0, tile_height});
         row_step <= {row_step[21:0], 1'b1};
       end else begin
-        row_remainder <= row_trial;
+        row_remainder <= row_trial[7:0];
         row_step <= {row_step[21:0], 1'b0};
       end
     end

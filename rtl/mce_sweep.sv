@@ -82,17 +82,15 @@ module mce_sweep
   end
 
   // tile size and clip limit of the granted level
-  level_cfg_t  level_cfg;
   logic [7:0]  tile_width;
   logic [6:0]  tile_height;
   logic [15:0] pixels;
   logic [11:0] limit;
-  logic [23:0] limit_product;
+  logic [21:0] limit_product;
 
-  assign level_cfg = cfg_set[level_set[level]].level[level];
   assign tile_width = 8'(cfg_set[level_set[level]].width >> (3 + level));
   assign tile_height = 7'(cfg_set[level_set[level]].height >> (3 + level));
-  assign limit_product = level_cfg.clip * pixels + 24'd512;
+  assign limit_product = 22'(cfg_set[level_set[level]].level[level].clip * pixels) + 22'd512;
 
   always_ff @(posedge clk) begin
     if (state == SETUP_PIXELS) begin

@@ -90,9 +90,9 @@ module mce_sweep_lane #(
   logic [13:0]          difference_3;
   logic                 valid_4;
   logic [TILE_BITS-1:0] tile_4;
-  logic [26:0]          low_4;
-  logic [26:0]          high_4;
-  logic [27:0]          scaled;
+  logic [25:0]          low_4;
+  logic [12:0]          high_4;
+  logic [25:0]          scaled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,11 +105,12 @@ module mce_sweep_lane #(
     tile_3 <= tile_2;
     difference_3 <= 14'(cdf_2 - first_cdf[tile_2]);
     tile_4 <= tile_3;
-    low_4 <= difference_3 * reciprocal[tile_3][12:0];
-    high_4 <= difference_3 * reciprocal[tile_3][25:13];
+    low_4 <= 26'(difference_3 * reciprocal[tile_3][12:0]);
+    high_4 <= 13'(difference_3 * reciprocal[tile_3][25:13]);
   end
 
-  assign scaled = {1'b0, low_4} + {high_4[14:0], 13'd0} + 28'h2000;
+  // only the bits up to 25 are kept, because a mapping never exceeds 4095
+  assign scaled = low_4 + {high_4, 13'd0} + 26'h2000;
 
   always_ff @(posedge clk) begin
     if (valid_4) begin

@@ -33,4 +33,4 @@ verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style 
   "$root/tests/unit/banks/tb_mce_banks.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 frames=$(cut -d' ' -f1 "$cases/sizes.txt")
-"$build/obj/tb_mce_banks" +cases="$cases" +frames="$frames" +gap="$gap" +verilator+seed+"$seed"
+"$build/obj/tb_mce_banks" +cases="$cases" +frames="$frames" +gap="$gap" +verilator+seed+"$seed" ${RESET_AT:+"+reset_at=$RESET_AT"}

@@ -59,6 +59,8 @@ module tb_mce_banks;
 
   int frame_total;
   int gap_percent;
+  int reset_at;
+  int reset_hold;
   int cycle;
   int passed;
   int failed;
@@ -117,6 +119,9 @@ module tb_mce_banks;
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 0;
     end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
     $readmemh({directory, "/frames.hex"}, frames);
     $readmemh({directory, "/count0.hex"}, count0);
     $readmemh({directory, "/count1.hex"}, count1);
@@ -147,6 +152,17 @@ module tb_mce_banks;
     map_value = '0;
     map_set = '0;
     map_done = '0;
+    restart();
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+  end
+
+  // every frame starts again from the first after a reset
+  task automatic restart();
+    released = 0;
+    cnt_valid = '0;
+    map_valid = '0;
+    map_done = '0;
     for (int level = 0; level < 3; level++) begin
       step[level] = WAIT_RELEASE;
       frame[level] = 0;
@@ -157,8 +173,25 @@ module tb_mce_banks;
       done_frames[level] = 0;
       due_tail[level] = 0;
     end
-    repeat (5) @(negedge clk);
-    rst = 1'b0;
+  endtask
+
+  // a reset in mid-traffic: nothing is accepted or answered while it lasts
+  always @(negedge clk) begin
+    if (reset_at != 0 && cycle == reset_at && !rst) begin
+      $display("reset at cycle %0d", cycle);
+      rst = 1'b1;
+      reset_hold = 4;
+      restart();
+    end else if (rst && reset_hold > 0) begin
+      if (cnt_ready != '0 || map_ready != '0) begin
+        fail("ready during reset");
+      end
+      reset_hold--;
+      if (reset_hold == 0) begin
+        rst = 1'b0;
+        reset_at = 0;
+      end
+    end
   end
 
   // drive and check on the falling edge, so every registered output is settled
