@@ -292,6 +292,9 @@ module mce_hist
     bin_e <= bin_d;
   end
 
+  // the early sweeps rely on each level's updates arriving line by line
+  count_order: assert property (@(posedge clk) disable iff (rst) valid_b |-> ({1'b0, row_b} >= rows_counted));
+
   // rows below the last written update are complete
   always_ff @(posedge clk) begin
     if (rst || state == IDLE) begin

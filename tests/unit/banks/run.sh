@@ -16,7 +16,7 @@ sed "s/parameter int SWEEP_LANES = [0-9]*;/parameter int SWEEP_LANES = $lanes;/"
 
 python3 "$root/tests/unit/banks/banks_cases.py" "$cases" --suite "$suite" --seed "$seed"
 
-verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_mce_banks -Mdir "$build/obj" -o tb_mce_banks \
   "$build/mce_pkg.sv" \
   "$root/tb/models/fakeram_256x128.sv" \
