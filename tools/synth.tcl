@@ -58,7 +58,7 @@ set_thread_count $threads
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # unit borders stay, so that every cell carries its unit's path
 set units {mce_ingress mce_seq mce_pyramid mce_recon mce_banks mce_hist mce_sweep mce_blend mce_egress mce_sync}
