@@ -44,7 +44,7 @@ module mce_hist
   output logic [127:0]     odd_word
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     LOAD,
     GEOMETRY,
