@@ -12,6 +12,7 @@ module mce_blend
   input  logic [9:0]       map_y,
   input  logic [15:0]      map_value,
   input  logic             map_set,
+  input  logic             level_set,
 
   input  logic [7:0]       tile_width,
   input  logic [6:0]       tile_height,
@@ -33,7 +34,6 @@ module mce_blend
   localparam bit BAND = (LEVEL != 2);
 
   logic [7:0] valid;
-  logic [5:0] set;
   logic [6:0] negative;
   logic [6:0] zero;
 
@@ -46,10 +46,12 @@ module mce_blend
   end
 
   always_ff @(posedge clk) begin
-    set <= {set[4:0], map_set};
     negative <= {negative[5:0], BAND & map_value[15]};
     zero <= {zero[5:0], BAND & (map_value == 16'd0)};
   end
+
+  // the level holds its frame's configuration set, so the request's own set only confirms it
+  request_set: assert property (@(posedge clk) disable iff (rst) map_valid |-> (map_set == level_set));
 
   // bin and tile indices
   logic [5:0] bin;
@@ -60,7 +62,7 @@ module mce_blend
 
   mce_hist_bin u_bin (
     .value (map_value),
-    .shift (cfg_set[map_set].level[LEVEL].shift),
+    .shift (cfg_set[level_set].level[LEVEL].shift),
     .band  (BAND),
     .bin   (bin)
   );
@@ -206,7 +208,7 @@ module mce_blend
   logic [21:0] amplified;
   logic [15:0] amplitude_7;
 
-  assign gain = cfg_set[set[5]].level[LEVEL].gain;
+  assign gain = cfg_set[level_set].level[LEVEL].gain;
   assign amplified = mixed_6 * gain + 22'd32;
 
   always_ff @(posedge clk) begin

@@ -133,22 +133,12 @@ module mce_sweep_lane #(
   logic [15:0]          divisor;
   logic [15:0]          remainder;
   logic [4:0]           quotient_bit;
-  logic [16:0]          high_trial;
-  logic                 high_quotient;
-  logic [15:0]          high_remainder;
-  logic [16:0]          low_trial;
-  logic                 low_quotient;
-  logic [15:0]          low_remainder;
+  logic [16:0]          trial;
+  logic                 quotient;
 
   assign finish_busy = (finish != FINISH_IDLE);
-
-  // two quotient bits a clock
-  assign high_trial = {remainder, SCALE[quotient_bit]};
-  assign high_quotient = (high_trial >= {1'b0, divisor});
-  assign high_remainder = high_quotient ? 16'(high_trial - {1'b0, divisor}) : high_trial[15:0];
-  assign low_trial = {high_remainder, SCALE[quotient_bit - 5'd1]};
-  assign low_quotient = (low_trial >= {1'b0, divisor});
-  assign low_remainder = low_quotient ? 16'(low_trial - {1'b0, divisor}) : low_trial[15:0];
+  assign trial = {remainder, SCALE[quotient_bit]};
+  assign quotient = (trial >= {1'b0, divisor});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,7 +162,7 @@ module mce_sweep_lane #(
           finish <= FINISH_DIVIDE;
         end
         FINISH_DIVIDE: begin
-          if (quotient_bit == 5'd1) begin
+          if (quotient_bit == 5'd0) begin
             if (finish_tile == TILE_BITS'(TILES - 1)) begin
               finish <= FINISH_IDLE;
             end else begin
@@ -204,14 +194,11 @@ module mce_sweep_lane #(
         quotient_bit <= 5'd25;
       end
       FINISH_DIVIDE: begin
-        quotient_bit <= quotient_bit - 5'd2;
-        remainder <= low_remainder;
-        // a tile whose first bin holds every pixel has no span and maps to zero
-        if (divisor == 16'd0) begin
-          reciprocal[finish_tile] <= 26'd0;
-        end else begin
-          reciprocal[finish_tile] <= {reciprocal[finish_tile][23:0], high_quotient, low_quotient};
-        end
+        quotient_bit <= quotient_bit - 5'd1;
+        remainder <= quotient ? 16'(trial - {1'b0, divisor}) : trial[15:0];
+        // a divisor of 0 leaves no span to normalize: every cdf - cdf0 is then 0, so any
+        // quotient gives the zero mappings
+        reciprocal[finish_tile] <= {reciprocal[finish_tile][24:0], quotient};
       end
       default: begin
       end
