@@ -1,0 +1,52 @@
+FLOW_OUT ?= build/flow
+FLOW_NETLIST ?= build/synth/mce_top.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_STAGE = $(FLOW_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS)
+
+.PHONY: floorplan power-grid global-place place place-ci picture slot-map check-floorplan check-floorplan-cases
+
+floorplan: $(FLOW_OUT)/1_floorplan.odb
+power-grid: $(FLOW_OUT)/2_power_grid.odb
+global-place: $(FLOW_OUT)/3_global.odb
+place: $(FLOW_OUT)/4_place.odb
+
+$(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl flow/libraries.tcl flow/pin_order.txt $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_OUT)
+	$(FLOW_STAGE) -log $(FLOW_OUT)/1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_OUT)/2_power_grid.odb: $(FLOW_OUT)/1_floorplan.odb flow/power_grid.tcl
+	$(FLOW_STAGE) -log $(FLOW_OUT)/2_power_grid.log flow/power_grid.tcl
+
+$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb flow/global_place.tcl flow/slot_map.txt
+	$(FLOW_STAGE) -log $(FLOW_OUT)/3_global.log flow/global_place.tcl
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb flow/detail_place.tcl flow/slot_residuals.tcl
+	$(FLOW_STAGE) -log $(FLOW_OUT)/4_place.log flow/detail_place.tcl
+
+# the flow through global placement, with the checks that stop a landing
+place-ci: $(FLOW_OUT)/3_global.odb
+	$(FLOW_STAGE) -log $(FLOW_OUT)/place_ci.log flow/ci_checks.tcl
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/ci_place.def
+
+# slot map, generated from the macro pins and the macro row
+slot-map:
+	$(TCLSH) flow/slot_map.tcl $(FLOW_PLATFORM) > flow/slot_map.txt
+
+picture: runs/placement.png
+
+runs/placement.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/4_place.def PICTURE_WIDTH=800 PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# floorplan targets on a placed layout
+CHECK_DEF ?= $(FLOW_OUT)/4_place.def
+CHECK_SETTINGS ?= flow/settings.tcl
+check-floorplan:
+	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# each damaged input must make the check fail
+check-floorplan-cases: $(FLOW_OUT)/4_place.odb
+	sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_OUT)/4_place.def > $(FLOW_OUT)/floorplan_turned_macro.def
+	! $(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/floorplan_turned_macro.def
+	! $(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_SETTINGS=tests/cases/floorplan_signals_m9.tcl

@@ -1,0 +1,279 @@
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/2_power_grid.odb
+source flow/libraries.tcl
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# slot map
+set handle [open flow/slot_map.txt]
+while {[gets $handle line] >= 0} {
+  switch [lindex $line 0] {
+    channel {
+      lassign $line - index west east west_macro east_macro
+      set channel_of($west_macro) [list $west $east east]
+      set channel_of($east_macro) [list $west $east west]
+    }
+    slot {
+      lassign $line - macro pin face_x y
+      set slot($macro,$pin) [list $face_x $y]
+    }
+  }
+}
+close $handle
+
+# macros by their place in the row; the slot map counts from the row's south-west corner
+set macro_of {}
+set origin_x 1e12
+set origin_y 1e12
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach {pattern face} $macro_row {
+    if {[string match "*$pattern.*" [$inst getName]]} {
+      dict set macro_of [$inst getName] $pattern
+      set origin_x [expr {min($origin_x, [[$inst getBBox] xMin])}]
+      set origin_y [expr {min($origin_y, [[$inst getBBox] yMin])}]
+    }
+  }
+}
+if {[dict size $macro_of] != [llength $macro_row] / 2} {
+  error "slot placement: [dict size $macro_of] of [expr {[llength $macro_row] / 2}] macros found"
+}
+
+# slice registers and the macro pin each one serves
+# a register is traced back from D and forward from Q, through up to four cells, registers included
+proc macro_pin_behind {iterm depth} {
+  global macro_of slice_trace_depth
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > $slice_trace_depth} {
+    return {}
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {[dict exists $macro_of [$inst getName]]} {
+        return [list $depth [dict get $macro_of [$inst getName]] [[$driver getMTerm] getName]]
+      }
+      return {}
+    }
+    set best {}
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input isClocked]} {
+        continue
+      }
+      if {[$master isSequential] && [[$input getMTerm] getName] ne "D"} {
+        continue
+      }
+      set found [macro_pin_behind $input [expr {$depth + 1}]]
+      if {[llength $found] && ([llength $best] == 0 || [lindex $found 0] < [lindex $best 0])} {
+        set best $found
+      }
+    }
+    return $best
+  }
+  return {}
+}
+
+proc macro_pin_ahead {iterm depth} {
+  global macro_of slice_trace_depth
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > $slice_trace_depth} {
+    return {}
+  }
+  set best {}
+  set loads [$net getITerms]
+  if {[llength $loads] > 32} {
+    return {}
+  }
+  foreach load $loads {
+    if {![$load isInputSignal] || [$load isClocked]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {[dict exists $macro_of [$inst getName]] && [string match wd_in* [[$load getMTerm] getName]]} {
+        return [list $depth [dict get $macro_of [$inst getName]] [[$load getMTerm] getName]]
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} {
+        continue
+      }
+      set found [macro_pin_ahead $output [expr {$depth + 1}]]
+      if {[llength $found] && ([llength $best] == 0 || [lindex $found 0] < [lindex $best 0])} {
+        set best $found
+      }
+    }
+  }
+  return $best
+}
+
+set sliced {}
+set untraced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} {
+    continue
+  }
+  set name [$inst getName]
+  set wanted 0
+  foreach pattern $slice_patterns {
+    if {[string match $pattern $name]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    continue
+  }
+  set behind {}
+  set ahead {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "D"} {
+      set behind [macro_pin_behind $iterm 0]
+    } elseif {[$iterm isOutputSignal]} {
+      set found [macro_pin_ahead $iterm 0]
+      if {[llength $found]} {
+        set ahead $found
+      }
+    }
+  }
+  if {[llength $ahead] && ([llength $behind] == 0 || [lindex $ahead 0] <= [lindex $behind 0])} {
+    set found $ahead
+  } else {
+    set found $behind
+  }
+  if {[llength $found] == 0} {
+    incr untraced
+    continue
+  }
+  lappend sliced [list [lindex $found 0] $inst {*}[lrange $found 1 2]]
+}
+puts "slot placement: [llength $sliced] sliced registers, $untraced matched by name but reach no macro pin"
+
+# rows of each channel, keyed by channel and lower edge
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_bottom [[$block getCoreArea] yMin]
+foreach macro [array names channel_of] {
+  lassign $channel_of($macro) west east side
+  set channel_box($macro) [list [expr {$origin_x + round($west * $dbu)}] [expr {$origin_x + round($east * $dbu)}] $side]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro [array names channel_box] {
+    lassign $channel_box($macro) west east
+    if {[$box xMin] >= $west && [$box xMax] <= $east} {
+      set channel_row($west,[$box yMin]) $row
+      lappend rows_at([$box yMin]) $row
+      set occupied($row) {}
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [[$inst getMaster] isBlock] || ![info exists rows_at([$box yMin])]} {
+    continue
+  }
+  foreach row [lsort -unique $rows_at([$box yMin])] {
+    set row_box [$row getBBox]
+    if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]} {
+      lappend occupied($row) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# first free site in a row from one end, or -1 when the row is full
+proc free_site {row width from} {
+  global occupied site_width
+  set box [$row getBBox]
+  if {$from eq "west"} {
+    set x [$box xMin]
+    while {$x + $width <= [$box xMax]} {
+      set clear 1
+      foreach span $occupied($row) {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+          set x [expr {[$box xMin] + (([lindex $span 1] - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  } else {
+    set x [expr {[$box xMax] - $width}]
+    while {$x >= [$box xMin]} {
+      set clear 1
+      foreach span $occupied($row) {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+          set x [expr {[$box xMin] + (([lindex $span 0] - $width - [$box xMin]) / $site_width) * $site_width}]
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  }
+  return -1
+}
+
+# registers nearest their pin go first, so that a full row pushes the farther ones out
+set records {}
+set placed 0
+foreach entry [lsort -integer -index 0 $sliced] {
+  lassign $entry depth inst macro pin
+  lassign $channel_box($macro) west east side
+  set slot_y [expr {$origin_y + round([lindex $slot($macro,$pin) 1] * $dbu)}]
+  set home [expr {$rows_bottom + (($slot_y - $rows_bottom) / $row_height) * $row_height}]
+  set width [[$inst getMaster] getWidth]
+  set from [expr {$side eq "east" ? "west" : "east"}]
+  set done 0
+  for {set step 0} {$step < 40 && !$done} {incr step} {
+    foreach offset [lsort -unique [list $step [expr {-$step}]]] {
+      set key "$west,[expr {$home + $offset * $row_height}]"
+      if {![info exists channel_row($key)]} {
+        continue
+      }
+      set row $channel_row($key)
+      set x [free_site $row $width $from]
+      if {$x < 0} {
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend occupied($row) [list $x [expr {$x + $width}]]
+      lappend records [format "%s %s %s %.3f %.3f %.3f" [$inst getName] $macro $pin [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$slot_y / double($dbu)}]]
+      incr placed
+      set done 1
+      break
+    }
+  }
+}
+puts "slot placement: $placed of [llength $sliced] registers placed in their channels"
+set handle [open $out/slots.txt w]
+puts $handle "# register macro pin channel_west channel_east slot_y"
+puts $handle [join $records "\n"]
+close $handle
+
+# the rest, timing-driven
+global_placement -timing_driven -density $place_density
+
+write_db $out/3_global.odb
+write_def $out/3_global.def

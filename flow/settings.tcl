@@ -1,0 +1,54 @@
+# floorplan
+set core_utilization 0.53
+set core_aspect 2.0
+set site asap7sc7p5t
+
+# the outline snaps to 2.16 um, the least height that is a whole number of rows and of M4 tracks, so the macro pins stay on track
+set outline_grid 2.16
+
+# macro row, west to east, with the pin face of each macro
+set macro_row {
+  u_line0                     east
+  u_line3                     west
+  u_banks.u_hist0.u_bank_even east
+  u_banks.u_hist0.u_bank_odd  west
+  u_banks.u_hist1.u_bank_even east
+  u_banks.u_hist1.u_bank_odd  west
+  u_banks.u_hist2.u_bank_even east
+  u_banks.u_hist2.u_bank_odd  west
+  u_line1                     east
+  u_line2                     west
+}
+set channel_widths {28.0 14.0 14.0 14.0 14.0}
+set macro_row_width 317.32
+
+# keep-outs around the macros
+set macro_halo_x 0.5
+set macro_halo_y 1.08
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# sweep lanes, south of the level-1 pair
+set sweep_pattern u_banks.u_sweep.*
+set sweep_pair {u_banks.u_hist1.u_bank_even u_banks.u_hist1.u_bank_odd}
+set sweep_density 0.55
+
+# pins
+set pin_order_file flow/pin_order.txt
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_pitch 1.92
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_pin_layer M9
+
+# placement
+set place_density 0.60
+set placed_utilization_limit 0.62
+set slice_patterns {*word* *read_data*}
+set slice_trace_depth 4
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
