@@ -20,8 +20,8 @@ module mce_hist_geometry (
   logic [8:0]  row_trial;
   logic        numerator_bit;
 
-  // bound j is j*T + T/2, the first position whose tile index reaches j,
-  // and step is 2**23 / T for the interpolation weights
+  // bound j is j*T + T/2: a pixel at or past it blends from tile j onward, and a count
+  // position moved on by T/2 reaches it in tile j; step is 2**23 / T for the weights
   assign numerator_bit = (cycle == 5'd0);
   assign column_trial = {column_remainder, numerator_bit};
   assign row_trial = {row_remainder, numerator_bit};
