@@ -383,10 +383,10 @@ module mce_hist
     .read_data  (bank_read_data[1])
   );
 
-  // word valid bits stand in for clearing the macros. Counting runs line by line and a
+  // valid bits stand in for clearing the macros. Counting runs line by line and a
   // row is swept before the row two below it is counted, so each macro has at most one
   // row in use and one bit per bin covers it; the bits are cleared when that row is swept.
-  logic [1:0][63:0] word_valid;
+  logic [1:0][63:0] bin_valid;
   logic [1:0]       valid_read;
   logic [1:0]       valid_read_q;
   logic [1:0]       valid_mask;
@@ -397,9 +397,9 @@ module mce_hist
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (rst || release_done || (sweep_done && sweep_parity == 1'(p))) begin
-        word_valid[p] <= '0;
+        bin_valid[p] <= '0;
       end else if (valid_e && row_e[0] == 1'(p)) begin
-        word_valid[p][bin_e] <= 1'b1;
+        bin_valid[p][bin_e] <= 1'b1;
       end
     end
   end
@@ -407,7 +407,7 @@ module mce_hist
   // the mask follows the wrapper's two-clock read
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      valid_read[p] <= word_valid[p][bank_address[p][5:0]] | map_owner;
+      valid_read[p] <= bin_valid[p][bank_address[p][5:0]] | map_owner;
       valid_read_q[p] <= bank_read[p] & ~bank_write[p];
       if (valid_read_q[p]) begin
         valid_mask[p] <= valid_read[p];
