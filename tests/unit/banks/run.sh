@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: run.sh LANES SUITE [GAP_PERCENT] [SEED]
 set -e
 lanes=${1:-8}
 suite=${2:-quick}

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: run_lane.sh TILES
 set -e
 tiles=${1:-1}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
