@@ -59,6 +59,10 @@ def frame_list(rng, suite):
                            kind="full"))
     frames.append(dict(width=160, height=96, clip=[0, 255, 16], shift=[5, 5, 7],
                        gain=[128, 64, 512], kind="random", spread=[300, 3000, 0]))
+    frames.append(dict(width=1024, height=64, clip=[40, 60, 80], shift=[6, 7, 8],
+                       gain=[64, 64, 64], kind="random", spread=[600, 2000, 0]))
+    frames.append(dict(width=128, height=768, clip=[48, 24, 96], shift=[7, 6, 8],
+                       gain=[96, 64, 32], kind="block"))
     if suite == "full":
         frames.append(dict(width=1024, height=768, clip=[48, 48, 48], shift=[6, 6, 8],
                            gain=[64, 80, 64], kind="block"))
