@@ -35,6 +35,8 @@ module mce_banks
   logic [2:0][7:0]       bank_odd_address;
   logic [2:0][127:0]     even_word;
   logic [2:0][127:0]     odd_word;
+  logic [2:0][127:0]     map_even_word;
+  logic [2:0][127:0]     map_odd_word;
   logic [2:0][7:0]       tile_width;
   logic [2:0][6:0]       tile_height;
   logic [2:0][6:0][9:0]  column_bound;
@@ -98,7 +100,9 @@ module mce_banks
     .sweep_write         (sweep_write),
     .sweep_write_word    (sweep_write_word),
     .even_word           (even_word[0]),
-    .odd_word            (odd_word[0])
+    .odd_word            (odd_word[0]),
+    .map_even_word       (map_even_word[0]),
+    .map_odd_word        (map_odd_word[0])
   );
 
   mce_hist #(.LEVEL(1)) u_hist1 (
@@ -135,7 +139,9 @@ module mce_banks
     .sweep_write         (sweep_write),
     .sweep_write_word    (sweep_write_word),
     .even_word           (even_word[1]),
-    .odd_word            (odd_word[1])
+    .odd_word            (odd_word[1]),
+    .map_even_word       (map_even_word[1]),
+    .map_odd_word        (map_odd_word[1])
   );
 
   mce_hist #(.LEVEL(2)) u_hist2 (
@@ -172,7 +178,9 @@ module mce_banks
     .sweep_write         (sweep_write),
     .sweep_write_word    (sweep_write_word),
     .even_word           (even_word[2]),
-    .odd_word            (odd_word[2])
+    .odd_word            (odd_word[2]),
+    .map_even_word       (map_even_word[2]),
+    .map_odd_word        (map_odd_word[2])
   );
 
   mce_sweep u_sweep (
@@ -212,8 +220,8 @@ module mce_banks
     .bank_read         (bank_read[0]),
     .bank_even_address (bank_even_address[0]),
     .bank_odd_address  (bank_odd_address[0]),
-    .bank_even_word    (even_word[0]),
-    .bank_odd_word     (odd_word[0]),
+    .bank_even_word    (map_even_word[0]),
+    .bank_odd_word     (map_odd_word[0]),
     .map_out_valid     (map_out_valid[0]),
     .map_out_value     (map_out_value[0])
   );
@@ -237,8 +245,8 @@ module mce_banks
     .bank_read         (bank_read[1]),
     .bank_even_address (bank_even_address[1]),
     .bank_odd_address  (bank_odd_address[1]),
-    .bank_even_word    (even_word[1]),
-    .bank_odd_word     (odd_word[1]),
+    .bank_even_word    (map_even_word[1]),
+    .bank_odd_word     (map_odd_word[1]),
     .map_out_valid     (map_out_valid[1]),
     .map_out_value     (map_out_value[1])
   );
@@ -262,8 +270,8 @@ module mce_banks
     .bank_read         (bank_read[2]),
     .bank_even_address (bank_even_address[2]),
     .bank_odd_address  (bank_odd_address[2]),
-    .bank_even_word    (even_word[2]),
-    .bank_odd_word     (odd_word[2]),
+    .bank_even_word    (map_even_word[2]),
+    .bank_odd_word     (map_odd_word[2]),
     .map_out_valid     (map_out_valid[2]),
     .map_out_value     (map_out_value[2])
   );

@@ -41,7 +41,9 @@ module mce_hist
   input  logic [127:0]     sweep_write_word,
 
   output logic [127:0]     even_word,
-  output logic [127:0]     odd_word
+  output logic [127:0]     odd_word,
+  output logic [127:0]     map_even_word,
+  output logic [127:0]     map_odd_word
 );
 
   typedef enum logic [2:0] {
@@ -407,7 +409,7 @@ module mce_hist
   // the mask follows the wrapper's two-clock read
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      valid_read[p] <= bin_valid[p][bank_address[p][5:0]] | map_owner;
+      valid_read[p] <= bin_valid[p][bank_address[p][5:0]];
       valid_read_q[p] <= bank_read[p] & ~bank_write[p];
       if (valid_read_q[p]) begin
         valid_mask[p] <= valid_read[p];
@@ -417,5 +419,9 @@ module mce_hist
 
   assign even_word = bank_read_data[0] & {128{valid_mask[0]}};
   assign odd_word = bank_read_data[1] & {128{valid_mask[1]}};
+
+  // every word holds a mapping once the level is swept, so the blend takes the words unmasked
+  assign map_even_word = bank_read_data[0];
+  assign map_odd_word = bank_read_data[1];
 
 endmodule
