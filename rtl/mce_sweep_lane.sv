@@ -25,7 +25,6 @@ module mce_sweep_lane #(
   logic [TILES-1:0][11:0] first;
   logic [TILES-1:0][9:0]  share;
   logic [TILES-1:0][5:0]  rest;
-  logic [TILES-1:0][15:0] first_cdf;
   logic [TILES-1:0][25:0] reciprocal;
 
   // clip
@@ -50,20 +49,28 @@ module mce_sweep_lane #(
     clipped_1 <= (field > {4'd0, limit}) ? limit : field[11:0];
   end
 
-  // running sum, closed in one clock: restart select and a three-input add with
-  // the remainder bit as carry in; the excess pass uses the same register without share
+  // running sum, closed in one clock: restart select and a three-input add with the
+  // remainder bit as carry in. The map pass restarts at 0 so that the register holds
+  // cdf - cdf0 directly; the excess pass adds the clipped counts alone, from bin 0.
   logic [15:0]          sum_base;
   logic [15:0]          sum_share;
   logic                 sum_carry;
   logic [15:0]          sum_next;
   logic                 valid_2;
   logic [TILE_BITS-1:0] tile_2;
-  logic [15:0]          cdf_2;
+  logic [13:0]          span_2;
 
   assign sum_base = (bin_1 == 6'd0) ? 16'd0 : sum[tile_1];
   assign sum_share = map_1 ? {6'd0, share[tile_1]} : 16'd0;
   assign sum_carry = map_1 & (bin_1 < rest[tile_1]);
-  assign sum_next = sum_base + {4'd0, clipped_1} + sum_share + {15'd0, sum_carry};
+
+  always_comb begin
+    if (map_1 && bin_1 == 6'd0) begin
+      sum_next = 16'd0;
+    end else begin
+      sum_next = sum_base + {4'd0, clipped_1} + sum_share + {15'd0, sum_carry};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
@@ -81,17 +88,19 @@ module mce_sweep_lane #(
       valid_2 <= valid_1 & map_1;
     end
     tile_2 <= tile_1;
-    cdf_2 <= sum_next;
+    span_2 <= sum_next[13:0];
   end
 
-  // normalize, ((cdf - cdf0) * R + 2**13) >> 14 over two stages
+  // normalize, ((cdf - cdf0) * R + 2**13) >> 14, with R taken in three parts
   logic                 valid_3;
   logic [TILE_BITS-1:0] tile_3;
-  logic [13:0]          difference_3;
+  logic [22:0]          part_low_3;
+  logic [22:0]          part_middle_3;
+  logic [21:0]          part_high_3;
   logic                 valid_4;
   logic [TILE_BITS-1:0] tile_4;
-  logic [25:0]          low_4;
-  logic [12:0]          high_4;
+  logic [25:0]          partial_4;
+  logic [7:0]           part_high_4;
   logic [25:0]          scaled;
 
   always_ff @(posedge clk) begin
@@ -103,14 +112,16 @@ module mce_sweep_lane #(
       valid_4 <= valid_3;
     end
     tile_3 <= tile_2;
-    difference_3 <= 14'(cdf_2 - first_cdf[tile_2]);
+    part_low_3 <= span_2 * reciprocal[tile_2][8:0];
+    part_middle_3 <= span_2 * reciprocal[tile_2][17:9];
+    part_high_3 <= span_2 * reciprocal[tile_2][25:18];
     tile_4 <= tile_3;
-    low_4 <= 26'(difference_3 * reciprocal[tile_3][12:0]);
-    high_4 <= 13'(difference_3 * reciprocal[tile_3][25:13]);
+    partial_4 <= {3'd0, part_low_3} + {part_middle_3[16:0], 9'd0};
+    part_high_4 <= part_high_3[7:0];
   end
 
   // only the bits up to 25 are kept, because a mapping never exceeds 4095
-  assign scaled = low_4 + {high_4, 13'd0} + 26'h2000;
+  assign scaled = partial_4 + {part_high_4, 18'd0} + 26'h2000;
 
   always_ff @(posedge clk) begin
     if (valid_4) begin
@@ -130,6 +141,7 @@ module mce_sweep_lane #(
   finish_t              finish;
   logic [TILE_BITS-1:0] finish_tile;
   logic [15:0]          excess;
+  logic [15:0]          first_cdf;
   logic [15:0]          divisor;
   logic [15:0]          remainder;
   logic [4:0]           quotient_bit;
@@ -186,10 +198,10 @@ module mce_sweep_lane #(
       FINISH_SPLIT: begin
         share[finish_tile] <= excess[15:6];
         rest[finish_tile] <= excess[5:0];
-        first_cdf[finish_tile] <= {4'd0, first[finish_tile]} + {6'd0, excess[15:6]} + {15'd0, excess[5:0] != 6'd0};
+        first_cdf <= {4'd0, first[finish_tile]} + {6'd0, excess[15:6]} + {15'd0, excess[5:0] != 6'd0};
       end
       FINISH_DIVISOR: begin
-        divisor <= pixels - first_cdf[finish_tile];
+        divisor <= pixels - first_cdf;
         remainder <= 16'd0;
         quotient_bit <= 5'd25;
       end
