@@ -7,20 +7,15 @@ read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
-# sliced registers may be resized now, so the legalizer gets them back
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # repair at the slow corner
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+
+# sliced registers stay fixed, so that the legalizer places the rest around them
 detailed_placement
+set block [ord::get_db_block]
 check_placement -verbose
 
 # results
@@ -30,6 +25,30 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_design_area
 source flow/slot_residuals.tcl
+
+# cell counts and the SLVT share, taps apart
+set cells 0
+set added 0
+set slvt 0
+set taps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getSourceType] eq "DIST"} {
+    incr taps
+    continue
+  }
+  incr cells
+  if {[$inst getSourceType] eq "TIMING"} {
+    incr added
+  }
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+puts [format "cells: %d standard cells, %d of them added by repair, %d taps, SLVT %.1f%%" $cells $added $taps [expr {100.0 * $slvt / $cells}]]
 
 write_db $out/4_place.odb
 write_def $out/4_place.def

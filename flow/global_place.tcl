@@ -234,15 +234,25 @@ proc free_site {row width from} {
 }
 
 # registers nearest their pin go first, so that a full row pushes the farther ones out
+# a register that finds no row within 40 of its slot is left to global placement, and counts as a miss
 set records {}
 set placed 0
+foreach macro [array names channel_of] {
+  set channel_key [lindex $channel_of($macro) 0]
+  set slice_count($channel_key) 0
+  set inside($channel_key) 0
+  set near($channel_key) 0
+}
 foreach entry [lsort -integer -index 0 $sliced] {
   lassign $entry depth inst macro pin
   lassign $channel_box($macro) west east side
+  set channel_key [lindex $channel_of($macro) 0]
+  incr slice_count($channel_key)
   set slot_y [expr {$origin_y + round([lindex $slot($macro,$pin) 1] * $dbu)}]
   set home [expr {$rows_bottom + (($slot_y - $rows_bottom) / $row_height) * $row_height}]
   set width [[$inst getMaster] getWidth]
   set from [expr {$side eq "east" ? "west" : "east"}]
+  lappend records [format "%s %s %s %.3f %.3f %.3f" [$inst getName] $macro $pin [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$slot_y / double($dbu)}]]
   set done 0
   for {set step 0} {$step < 40 && !$done} {incr step} {
     foreach offset [lsort -unique [list $step [expr {-$step}]]] {
@@ -255,11 +265,18 @@ foreach entry [lsort -integer -index 0 $sliced] {
       if {$x < 0} {
         continue
       }
+      # a sliced register of the sweep leaves the sweep's fence for its channel
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
       $inst setOrient [$row getOrient]
       $inst setLocation $x [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
       lappend occupied($row) [list $x [expr {$x + $width}]]
-      lappend records [format "%s %s %s %.3f %.3f %.3f" [$inst getName] $macro $pin [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$slot_y / double($dbu)}]]
+      incr inside($channel_key)
+      if {abs([[$row getBBox] yMin] + $row_height / 2 - $slot_y) <= $row_height} {
+        incr near($channel_key)
+      }
       incr placed
       set done 1
       break
@@ -267,6 +284,10 @@ foreach entry [lsort -integer -index 0 $sliced] {
   }
 }
 puts "slot placement: $placed of [llength $sliced] registers placed in their channels"
+foreach channel_key [lsort -real [array names slice_count]] {
+  puts [format "slot placement: channel at %.2f um, %d registers, %d in the channel, %d within one row of their slots" \
+    $channel_key $slice_count($channel_key) $inside($channel_key) $near($channel_key)]
+}
 set handle [open $out/slots.txt w]
 puts $handle "# register macro pin channel_west channel_east slot_y"
 puts $handle [join $records "\n"]
