@@ -50,5 +50,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells: %d standard cells, %d of them added by repair, %d taps, SLVT %.1f%%" $cells $added $taps [expr {100.0 * $slvt / $cells}]]
 
+# static drop, an estimate from default activity and the typical-only macro views, fed at the M9 straps
+report_power
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS
+}
+
 write_db $out/4_place.odb
 write_def $out/4_place.def
