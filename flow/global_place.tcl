@@ -179,6 +179,7 @@ foreach row [$block getRows] {
       set channel_row($west,[$box yMin]) $row
       lappend rows_at([$box yMin]) $row
       set occupied($row) {}
+      set slice_used($row) 0
     }
   }
 }
@@ -261,6 +262,9 @@ foreach entry [lsort -integer -index 0 $sliced] {
         continue
       }
       set row $channel_row($key)
+      if {$slice_used($row) + $width > $slice_row_fill * [[$row getBBox] dx]} {
+        continue
+      }
       set x [free_site $row $width $from]
       if {$x < 0} {
         continue
@@ -273,6 +277,7 @@ foreach entry [lsort -integer -index 0 $sliced] {
       $inst setLocation $x [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
       lappend occupied($row) [list $x [expr {$x + $width}]]
+      incr slice_used($row) $width
       incr inside($channel_key)
       if {abs([[$row getBBox] yMin] + $row_height / 2 - $slot_y) <= $row_height} {
         incr near($channel_key)
