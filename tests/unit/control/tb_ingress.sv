@@ -74,8 +74,10 @@ module tb_ingress;
   int cycle;
   int idle_cycles;
 
+  // a design that never settles fails instead of running on
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle > 60 * beat_count + 100000) $fatal(1, "ingress bench: no end after %0d cycles", cycle);
   end
 
   initial begin

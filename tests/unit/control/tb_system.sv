@@ -129,8 +129,10 @@ module tb_system;
   // a synchronous reset acts at its first edge, so the ports are judged from the second
   logic reset_held = 1'b0;
 
+  // a design that never settles fails instead of running on
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle > 60 * beat_count + 100000) $fatal(1, "system: no end after %0d cycles", cycle);
     reset_held <= rst;
   end
 
