@@ -16,11 +16,24 @@ foreach line [split $messages "\n"] {
 }
 
 # no endpoint or register left untimed
+# an endpoint that a set_max_delay bounds counts as constrained, as sign-off counts the reset synchronizer's input
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock
-set messages [string trim [utl::teeStringEnd]]
-if {$messages ne ""} {
-  lappend failures "unconstrained: [join [lrange [split $messages "\n"] 0 10] " "]"
+set messages [utl::teeStringEnd]
+foreach line [split $messages "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint eq "" || [llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+    lappend failures "unconstrained: $name"
+  }
+}
+if {[regexp -nocase {unclocked|no clock} $messages]} {
+  lappend failures "unclocked: [lindex [split [string trim $messages] "\n"] 0]"
 }
 
 # macros inside the core, on the grid, apart

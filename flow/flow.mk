@@ -1,6 +1,6 @@
 FLOW_OUT ?= build/flow
 FLOW_NETLIST ?= build/synth/mce_top.v
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_STAGE = $(FLOW_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS)
