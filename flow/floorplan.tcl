@@ -13,7 +13,6 @@ source flow/libraries.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design mce_top
-read_sdc $::env(FLOW_SDC)
 
 # outline from the netlist's area
 set block [ord::get_db_block]

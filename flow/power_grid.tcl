@@ -11,8 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# the chip grid lands on M9, so the block's supply pins are its M9 straps
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -38,7 +37,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen -dont_add_pins
 
 # supply pins
-# the grid's own pins would also stub every lower layer at the edge, so each M9 strap is made a pin instead
+# the chip grid lands on M9, so every M9 strap becomes a pin; the grid's own pins would also stub each lower layer at the edge
 set block [ord::get_db_block]
 set pin_layer [[ord::get_db_tech] findLayer $supply_pin_layer]
 foreach name {VDD VSS} {
