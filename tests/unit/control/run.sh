@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# unit tests of the ingress, sequencer and egress in Verilator
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
