@@ -7,16 +7,18 @@ read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
-# repair at the slow corner
+# legal places first, with the sliced registers fixed so that the rest go around them
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup
-
-# sliced registers stay fixed, so that the legalizer places the rest around them
 detailed_placement
-set block [ord::get_db_block]
+
+# setup repair at the slow corner, from legal places
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
+set block [ord::get_db_block]
 
 # results
 estimate_parasitics -placement

@@ -254,38 +254,38 @@ foreach entry [lsort -integer -index 0 $sliced] {
   set width [[$inst getMaster] getWidth]
   set from [expr {$side eq "east" ? "west" : "east"}]
   lappend records [format "%s %s %s %.3f %.3f %.3f" [$inst getName] $macro $pin [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$slot_y / double($dbu)}]]
-  set done 0
-  for {set step 0} {$step < 40 && !$done} {incr step} {
-    foreach offset [lsort -unique [list $step [expr {-$step}]]] {
-      set key "$west,[expr {$home + $offset * $row_height}]"
-      if {![info exists channel_row($key)]} {
-        continue
-      }
-      set row $channel_row($key)
-      if {$slice_used($row) + $width > $slice_row_fill * [[$row getBBox] dx]} {
-        continue
-      }
-      set x [free_site $row $width $from]
-      if {$x < 0} {
-        continue
-      }
-      # a sliced register of the sweep leaves the sweep's fence for its channel
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] removeInst $inst
-      }
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [[$row getBBox] yMin]
-      $inst setPlacementStatus FIRM
-      lappend occupied($row) [list $x [expr {$x + $width}]]
-      incr slice_used($row) $width
-      incr inside($channel_key)
-      if {abs([[$row getBBox] yMin] + $row_height / 2 - $slot_y) <= $row_height} {
-        incr near($channel_key)
-      }
-      incr placed
-      set done 1
-      break
+  set offsets {}
+  for {set offset -40} {$offset <= 40} {incr offset} {
+    lappend offsets [list $offset [expr {abs($home + $offset * $row_height + $row_height / 2 - $slot_y)}]]
+  }
+  foreach entry [lsort -integer -index 1 $offsets] {
+    set key "$west,[expr {$home + [lindex $entry 0] * $row_height}]"
+    if {![info exists channel_row($key)]} {
+      continue
     }
+    set row $channel_row($key)
+    if {$slice_used($row) + $width > $slice_row_fill * [[$row getBBox] dx]} {
+      continue
+    }
+    set x [free_site $row $width $from]
+    if {$x < 0} {
+      continue
+    }
+    # a sliced register of the sweep leaves the sweep's fence for its channel
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend occupied($row) [list $x [expr {$x + $width}]]
+    incr slice_used($row) $width
+    incr inside($channel_key)
+    if {abs([[$row getBBox] yMin] + $row_height / 2 - $slot_y) <= $row_height} {
+      incr near($channel_key)
+    }
+    incr placed
+    break
   }
 }
 puts "slot placement: $placed of [llength $sliced] registers placed in their channels"
