@@ -16,6 +16,11 @@
     "rtl/mce_sweep.sv",
     "rtl/mce_blend.sv",
     "rtl/mce_banks.sv",
+    "rtl/mce_line_fifo.sv",
+    "rtl/mce_line_arbiter.sv",
+    "rtl/mce_line_window.sv",
+    "rtl/mce_line_reader.sv",
+    "rtl/mce_pyr_level.sv",
     "rtl/mce_pyramid.sv",
     "rtl/mce_recon.sv",
     "rtl/mce_top.sv"

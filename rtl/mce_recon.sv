@@ -33,16 +33,410 @@ module mce_recon
   output logic                 out_eof
 );
 
-  assign busy = 1'b0;
-  assign ring_fetched = '0;
-  assign r1_push = 1'b0;
-  assign r1_pixel = '0;
-  assign r1_pop = 1'b0;
-  assign out_valid = 1'b0;
-  assign out_pixel = '0;
-  assign out_set = 1'b0;
-  assign out_first = 1'b0;
-  assign out_eol = 1'b0;
-  assign out_eof = 1'b0;
+  localparam int OUT_DELAY = 8;
+
+  logic        clk_recon;
+  logic        frame_set;
+  logic [10:0] width;
+  logic [9:0]  height;
+  logic [9:0]  last_x;
+  logic [9:0]  last_col2;
+  logic [7:0]  words;
+
+  assign last_x = 10'(width - 11'd1);
+  assign last_col2 = 10'((width >> 2) - 11'd1);
+  assign words = 8'(width >> 4);
+
+  mce_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (clk_recon)
+  );
+
+  always_ff @(posedge clk_recon) begin
+    if (rst) begin
+      frame_set <= 1'b0;
+      width <= 11'd128;
+      height <= 10'd64;
+    end else if (start) begin
+      frame_set <= start_set;
+      width <= cfg_set[start_set].width;
+      height <= cfg_set[start_set].height;
+    end
+  end
+
+  // band-delay ring of M0 in L1 and L2, one word index across both
+  logic [255:0] ring_write_word;
+  logic [3:0]   ring_write_position;
+  logic         ring_write_full;
+  logic [15:0]  ring_written;
+  logic [15:0]  ring_fetch_index;
+  logic [7:0]   ring_fetch_addr;
+  logic         ring_read_request;
+  logic [7:0]   ring_read_addr;
+  logic         ring_read_grant;
+  logic         ring_read_valid;
+  logic [255:0] ring_read_word;
+  logic         ring_ready;
+  logic [15:0]  ring_pixel;
+  logic         ring_pop;
+  logic [1:0][1:0] ring_grant;
+  logic [1:0][1:0] ring_valid;
+  logic [1:0]   ring_mem_read;
+  logic [1:0]   ring_mem_write;
+  logic [1:0][7:0] ring_mem_addr;
+  logic [1:0][255:0] ring_mem_word;
+  logic [1:0][255:0] ring_data;
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      ring_write_position <= '0;
+      ring_write_full <= 1'b0;
+      ring_written <= '0;
+    end else begin
+      if (map_out_valid[0]) begin
+        ring_write_word[16 * ring_write_position +: 16] <= map_out_value[0];
+        ring_write_position <= ring_write_position + 4'd1;
+      end
+      if (map_out_valid[0] & (ring_write_position == 4'd15)) begin
+        ring_write_full <= 1'b1;
+      end else if (ring_write_full) begin
+        ring_write_full <= 1'b0;
+        ring_written <= ring_written + 16'd1;
+      end
+    end
+  end
+
+  assign ring_fetch_addr = ring_fetch_index[7:0];
+  assign ring_fetched = ring_fetch_index;
+  assign ring_read_grant = ring_fetch_index[8] ? ring_grant[1][1] : ring_grant[0][1];
+  assign ring_read_valid = ring_valid[0][1] | ring_valid[1][1];
+  assign ring_read_word = ring_valid[1][1] ? ring_data[1] : ring_data[0];
+
+  mce_line_reader #(.DEPTH(6)) u_ring_reader (
+    .clk         (clk_recon),
+    .rst         (rst),
+    .clear       (start),
+    .words       (words),
+    .fetch_index (ring_fetch_index),
+    .fetch_line  (),
+    .fetch_word  (),
+    .fetch_addr  (ring_fetch_addr),
+    .fetch_allow (ring_fetch_index < ring_written),
+    .read_request(ring_read_request),
+    .read_addr   (ring_read_addr),
+    .read_grant  (ring_read_grant),
+    .read_valid  (ring_read_valid),
+    .read_data   (ring_read_word),
+    .pop         (ring_pop),
+    .ready       (ring_ready),
+    .pixel       (ring_pixel)
+  );
+
+  // the writer never waits, so it goes first on its macro
+  for (genvar bank = 0; bank < 2; bank++) begin : g_ring
+    mce_line_arbiter #(.PORTS(2)) u_arbiter (
+      .clk           (clk_recon),
+      .rst           (rst),
+      .request       ({ring_read_request & (ring_fetch_index[8] == bank[0]), ring_write_full & (ring_written[8] == bank[0])}),
+      .write         (2'b01),
+      .addr          ({ring_read_addr, ring_written[7:0]}),
+      .write_word    ({256'd0, ring_write_word}),
+      .grant         (ring_grant[bank]),
+      .read_valid    (ring_valid[bank]),
+      .mem_read      (ring_mem_read[bank]),
+      .mem_write     (ring_mem_write[bank]),
+      .mem_addr      (ring_mem_addr[bank]),
+      .mem_write_word(ring_mem_word[bank])
+    );
+  end
+
+  mce_sram_256x256 u_line1 (
+    .clk       (clk_recon),
+    .read      (ring_mem_read[0]),
+    .write     (ring_mem_write[0]),
+    .addr      (ring_mem_addr[0]),
+    .write_data(ring_mem_word[0]),
+    .read_data (ring_data[0])
+  );
+
+  mce_sram_256x256 u_line2 (
+    .clk       (clk_recon),
+    .read      (ring_mem_read[1]),
+    .write     (ring_mem_write[1]),
+    .addr      (ring_mem_addr[1]),
+    .write_data(ring_mem_word[1]),
+    .read_data (ring_data[1])
+  );
+
+  // R1 = M1 + E(M2): mapped residual groups of two or three lines a column
+  logic [9:0]  m2_row;
+  logic [9:0]  m2_column;
+  logic [1:0]  m2_index;
+  logic [17:0] m2_sum;
+  logic [17:0] m2_vertical;
+  logic        m2_group_end;
+  logic [2:0][17:0] hm;
+  logic [9:0]  hm_column;
+  logic        hm_new;
+  logic        hm_last;
+  logic [20:0] m2_even;
+  logic [20:0] m2_odd;
+  logic        pair_push;
+  logic [31:0] pair_entry;
+  logic        pair_empty;
+  logic [31:0] pair_head;
+  logic        pair_half;
+  logic        m1_empty;
+  logic [15:0] m1_head;
+  logic        join_go;
+  logic [16:0] r1_sum;
+  logic [15:0] e_value;
+
+  always_comb begin
+    logic [17:0] value;
+    value = {3'b000, map_out_value[2][14:0]};
+    m2_group_end = m2_row[0] ? (m2_index == 2'd1) : (m2_index == 2'd2);
+    if (m2_row[0]) begin
+      m2_vertical = m2_sum + (value << 2);
+    end else if (m2_index == 2'd1) begin
+      m2_vertical = m2_sum + (value << 2) + (value << 1);
+    end else begin
+      m2_vertical = m2_sum + value;
+    end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      m2_row <= '0;
+      m2_column <= '0;
+      m2_index <= '0;
+      m2_sum <= '0;
+      hm_new <= 1'b0;
+      hm_last <= 1'b0;
+    end else begin
+      hm_new <= 1'b0;
+      hm_last <= hm_new & (hm_column == last_col2);
+      if (map_out_valid[2]) begin
+        if (m2_group_end) begin
+          m2_index <= '0;
+          m2_sum <= '0;
+          hm[0] <= m2_vertical;
+          hm[1] <= hm[0];
+          hm[2] <= hm[1];
+          hm_column <= m2_column;
+          hm_new <= 1'b1;
+          if (m2_column == last_col2) begin
+            m2_column <= '0;
+            m2_row <= m2_row + 10'd1;
+          end else begin
+            m2_column <= m2_column + 10'd1;
+          end
+        end else begin
+          m2_index <= m2_index + 2'd1;
+          m2_sum <= m2_vertical;
+        end
+      end
+    end
+  end
+
+  // two fine columns a coarse column, mirrored at both ends
+  always_comb begin
+    pair_push = 1'b0;
+    m2_even = '0;
+    m2_odd = '0;
+    if (hm_last) begin
+      pair_push = 1'b1;
+      m2_even = {2'b00, hm[1], 1'b0} + ({1'b0, hm[0], 2'b00} + {2'b00, hm[0], 1'b0});
+      m2_odd = {1'b0, hm[0], 2'b00} + {1'b0, hm[1], 2'b00};
+    end else if (hm_new & (hm_column == 10'd1)) begin
+      pair_push = 1'b1;
+      m2_even = {2'b00, hm[0], 1'b0} + ({1'b0, hm[1], 2'b00} + {2'b00, hm[1], 1'b0});
+      m2_odd = {1'b0, hm[1], 2'b00} + {1'b0, hm[0], 2'b00};
+    end else if (hm_new & (hm_column != 10'd0)) begin
+      pair_push = 1'b1;
+      m2_even = {3'b000, hm[2]} + {3'b000, hm[0]} + ({1'b0, hm[1], 2'b00} + {2'b00, hm[1], 1'b0});
+      m2_odd = {1'b0, hm[1], 2'b00} + {1'b0, hm[0], 2'b00};
+    end
+    pair_entry = {16'((m2_odd + 21'd32) >> 6), 16'((m2_even + 21'd32) >> 6)};
+  end
+
+  mce_line_fifo #(.WIDTH(32), .DEPTH(16), .PUSHES(1)) u_pairs (
+    .clk       (clk_recon),
+    .rst       (rst),
+    .clear     (start),
+    .push_count(pair_push),
+    .push_data (pair_entry),
+    .pop       (join_go & pair_half),
+    .empty     (pair_empty),
+    .head      (pair_head),
+    .count     ()
+  );
+
+  mce_line_fifo #(.WIDTH(16), .DEPTH(16), .PUSHES(1)) u_m1 (
+    .clk       (clk_recon),
+    .rst       (rst),
+    .clear     (start),
+    .push_count(map_out_valid[1]),
+    .push_data (map_out_value[1]),
+    .pop       (join_go),
+    .empty     (m1_empty),
+    .head      (m1_head),
+    .count     ()
+  );
+
+  assign join_go = ~m1_empty & ~pair_empty;
+  assign e_value = pair_half ? pair_head[31:16] : pair_head[15:0];
+  assign r1_sum = {m1_head[15], m1_head} + {1'b0, e_value};
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      pair_half <= 1'b0;
+      r1_push <= 1'b0;
+    end else begin
+      r1_push <= join_go;
+      if (join_go) begin
+        pair_half <= ~pair_half;
+        if (r1_sum[16] != r1_sum[15]) begin
+          r1_pixel <= r1_sum[16] ? 16'h8000 : 16'h7fff;
+        end else begin
+          r1_pixel <= r1_sum[15:0];
+        end
+      end
+    end
+  end
+
+  // output: out = M0 + E(R1), clamped
+  logic [9:0]  ty;
+  logic [9:0]  tx;
+  logic        out_step;
+  logic        out_go;
+  logic        r1_step;
+  logic        r1_event;
+  logic        r1_line_even;
+  logic [19:0] vertical;
+  logic [2:0][19:0] he;
+  logic        he_first;
+  logic        he_second;
+  logic [22:0] pair_even;
+  logic [22:0] pair_odd;
+  logic [16:0] e_q;
+  logic [OUT_DELAY-1:0][15:0] m0_tap;
+  logic [OUT_DELAY-1:0]       m0_valid;
+  logic [17:0] out_sum;
+  logic [13:0] out_value;
+  logic        out_push;
+  logic [9:0]  oy;
+  logic [9:0]  ox;
+  logic        running;
+  logic [1:0]  out_count;
+  logic        out_empty;
+  logic [17:0] out_head;
+
+  // every odd column closes an R1 column, and column 1 closes the previous line
+  assign r1_event = tx[0] & ~((ty == 10'd0) & (tx == 10'd1));
+  assign r1_step = r1_event & (((tx == 10'd1) ? ty - 10'd1 : ty) < height);
+  assign r1_line_even = ~((tx == 10'd1) ? ~ty[0] : ty[0]);
+  assign out_go = running & (out_count < 2'd2)
+                & (~(ty < height) | ring_ready)
+                & (~r1_step | r1_ready);
+  assign out_step = out_go;
+  assign ring_pop = out_step & (ty < height);
+  assign r1_pop = out_step & r1_step;
+
+  always_comb begin
+    logic signed [19:0] old_tap;
+    logic signed [19:0] mid_tap;
+    logic signed [19:0] new_tap;
+    old_tap = 20'($signed(r1_taps[0]));
+    mid_tap = 20'($signed(r1_taps[1]));
+    new_tap = 20'($signed(r1_taps[2]));
+    if (r1_line_even) begin
+      vertical = old_tap + new_tap + (mid_tap <<< 2) + (mid_tap <<< 1);
+    end else begin
+      vertical = (mid_tap + new_tap) <<< 2;
+    end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      ty <= '0;
+      tx <= '0;
+      running <= start;
+      m0_valid <= '0;
+      oy <= '0;
+      ox <= '0;
+    end else if (out_step) begin
+      if (tx == last_x) begin
+        tx <= '0;
+        ty <= ty + 10'd1;
+      end else begin
+        tx <= tx + 10'd1;
+      end
+
+      if (r1_event) begin
+        he[0] <= vertical;
+        he[1] <= he[0];
+        he[2] <= he[1];
+        he_first <= (tx == 10'd3);
+        he_second <= (tx == 10'd5);
+      end
+      if (he_first) begin
+        pair_even <= 23'($signed(he[2]) * 2) + 23'($signed(he[1]) * 6);
+        pair_odd <= 23'($signed(he[1]) * 4) + 23'($signed(he[2]) * 4);
+      end else if (he_second) begin
+        pair_even <= 23'($signed(he[0]) * 2) + 23'($signed(he[1]) * 6);
+        pair_odd <= 23'($signed(he[1]) * 4) + 23'($signed(he[0]) * 4);
+      end else begin
+        pair_even <= 23'($signed(he[2])) + 23'($signed(he[0])) + 23'($signed(he[1]) * 6);
+        pair_odd <= 23'($signed(he[1]) * 4) + 23'($signed(he[0]) * 4);
+      end
+      if (tx[0]) begin
+        e_q <= 17'(($signed(pair_even) + 23'sd32) >>> 6);
+      end else begin
+        e_q <= 17'(($signed(pair_odd) + 23'sd32) >>> 6);
+      end
+
+      m0_tap[0] <= ring_pixel;
+      m0_valid[0] <= (ty < height);
+      for (int i = 1; i < OUT_DELAY; i++) begin
+        m0_tap[i] <= m0_tap[i-1];
+        m0_valid[i] <= m0_valid[i-1];
+      end
+
+      if (out_push) begin
+        if (ox == last_x) begin
+          ox <= '0;
+          oy <= oy + 10'd1;
+          if (oy == height - 10'd1) begin
+            running <= 1'b0;
+          end
+        end else begin
+          ox <= ox + 10'd1;
+        end
+      end
+    end
+  end
+
+  assign out_sum = 18'($signed(m0_tap[OUT_DELAY-1])) + 18'($signed(e_q));
+  assign out_value = out_sum[17] ? 14'd0 : ((out_sum > 18'd16383) ? 14'd16383 : out_sum[13:0]);
+  assign out_push = out_step & m0_valid[OUT_DELAY-1];
+  assign busy = running;
+
+  mce_line_fifo #(.WIDTH(18), .DEPTH(2), .PUSHES(1)) u_out (
+    .clk       (clk_recon),
+    .rst       (rst),
+    .clear     (start),
+    .push_count(out_push),
+    .push_data ({out_value, (oy == 10'd0) & (ox == 10'd0), ox == last_x, (oy == height - 10'd1) & (ox == last_x), frame_set}),
+    .pop       (out_valid & out_ready),
+    .empty     (out_empty),
+    .head      (out_head),
+    .count     (out_count)
+  );
+
+  assign out_valid = ~out_empty;
+  assign {out_pixel, out_first, out_eol, out_eof, out_set} = out_head;
 
 endmodule

@@ -1,0 +1,53 @@
+module mce_line_fifo #(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 4,
+  parameter int PUSHES = 1
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          clear,
+  input  logic [$clog2(PUSHES+1)-1:0]   push_count,
+  input  logic [PUSHES-1:0][WIDTH-1:0]  push_data,
+  input  logic                          pop,
+  output logic                          empty,
+  output logic [WIDTH-1:0]              head,
+  output logic [$clog2(DEPTH+1)-1:0]    count
+);
+
+  localparam int PTR = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [PTR-1:0]              read_ptr;
+  logic [PTR-1:0]              write_ptr;
+
+  assign empty = (count == '0);
+  assign head = entry[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      for (int i = 0; i < PUSHES; i++) begin
+        if (i < int'(push_count)) begin
+          entry[PTR'((int'(write_ptr) + i) % DEPTH)] <= push_data[i];
+        end
+      end
+      write_ptr <= PTR'((int'(write_ptr) + int'(push_count)) % DEPTH);
+      if (pop) begin
+        read_ptr <= PTR'((int'(read_ptr) + 1) % DEPTH);
+      end
+      count <= count + ($clog2(DEPTH+1))'(push_count) - ($clog2(DEPTH+1))'(pop);
+    end
+  end
+
+  // overflow and underflow
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      assert (int'(count) + int'(push_count) - int'(pop) <= DEPTH) else $error("fifo overflow");
+      assert (!(pop && empty)) else $error("fifo underflow");
+    end
+  end
+
+endmodule

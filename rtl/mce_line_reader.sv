@@ -1,0 +1,111 @@
+module mce_line_reader #(
+  parameter int DEPTH = 2
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 clear,
+  input  logic [7:0]           words,
+
+  // next word to fetch
+  output logic [15:0]          fetch_index,
+  output logic [9:0]           fetch_line,
+  output logic [7:0]           fetch_word,
+  input  logic [7:0]           fetch_addr,
+  input  logic                 fetch_allow,
+
+  // memory port
+  output logic                 read_request,
+  output logic [7:0]           read_addr,
+  input  logic                 read_grant,
+  input  logic                 read_valid,
+  input  logic [255:0]         read_data,
+
+  // pixel stream
+  input  logic                 pop,
+  output logic                 ready,
+  output logic [15:0]          pixel
+);
+
+  localparam int COUNT = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0][255:0] read_word;
+  logic [COUNT-1:0]        held;
+  logic [COUNT-1:0]        in_flight;
+  logic [COUNT-1:0]        discard;
+  logic [3:0]              position;
+  logic                    leave;
+  logic                    arrive;
+  logic [COUNT-1:0]        kept;
+
+  assign ready = (held != '0);
+  assign pixel = read_word[0][15:0];
+  assign leave = pop & (position == 4'd15);
+  assign arrive = read_valid & (discard == '0);
+  assign kept = held - COUNT'(leave);
+
+  assign read_request = ~clear & fetch_allow & ((held + in_flight) < COUNT'(DEPTH));
+  assign read_addr = fetch_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      held <= '0;
+      in_flight <= '0;
+      position <= '0;
+      fetch_index <= '0;
+      fetch_line <= '0;
+      fetch_word <= '0;
+    end else begin
+      if (pop) begin
+        position <= position + 4'd1;
+      end
+
+      if (read_request & read_grant) begin
+        fetch_index <= fetch_index + 16'd1;
+        if (fetch_word == words - 8'd1) begin
+          fetch_word <= '0;
+          fetch_line <= fetch_line + 10'd1;
+        end else begin
+          fetch_word <= fetch_word + 8'd1;
+        end
+      end
+      in_flight <= in_flight + COUNT'(read_request & read_grant) - COUNT'(arrive);
+      held <= kept + COUNT'(arrive);
+
+      // the head word shifts out one pixel a pop, and leaves after sixteen
+      for (int i = 0; i < DEPTH; i++) begin
+        if (leave) begin
+          if (i + 1 < DEPTH) begin
+            read_word[i] <= read_word[(i + 1) % DEPTH];
+          end
+          if (arrive && COUNT'(i) == kept) begin
+            read_word[i] <= read_data;
+          end
+        end else begin
+          if (i == 0 && pop) begin
+            read_word[0] <= {16'd0, read_word[0][255:16]};
+          end
+          if (arrive && COUNT'(i) == held) begin
+            read_word[i] <= read_data;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard <= '0;
+    end else if (clear) begin
+      discard <= discard + in_flight - COUNT'(read_valid);
+    end else if (read_valid & (discard != '0)) begin
+      discard <= discard - COUNT'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      assert (!(pop && !ready)) else $error("line reader popped while empty");
+    end
+  end
+
+endmodule

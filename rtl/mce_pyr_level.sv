@@ -1,0 +1,357 @@
+module mce_pyr_level #(
+  parameter int LINE_PAD = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 start,
+  input  logic                 step,
+  input  logic [9:0]           last_x,
+  input  logic [9:0]           height,
+
+  // pixels at the current position
+  input  logic [13:0]          incoming,
+  input  logic [3:0][15:0]     own_taps,
+  input  logic [3:0][15:0]     coarse_taps,
+
+  // what the next step does
+  output logic [9:0]           line,
+  output logic [9:0]           column,
+  output logic                 own_input,
+  output logic                 own_pop,
+  output logic [1:0]           own_slot,
+  output logic                 coarse_pop,
+  output logic                 coarse_produce,
+  output logic                 coarse_feed,
+  output logic [13:0]          coarse_value,
+  output logic [9:0]           coarse_row,
+  output logic [9:0]           coarse_column,
+  output logic [1:0]           coarse_slot,
+  output logic                 expand_valid,
+  output logic                 expand_odd,
+  output logic [2:0][13:0]     expand_taps,
+  output logic [2:0][9:0]      expand_rows,
+  output logic [9:0]           expand_line,
+  output logic                 band_valid,
+  output logic [15:0]          band_value,
+  output logic [9:0]           band_x,
+  output logic [9:0]           band_y,
+  output logic                 band_last,
+  output logic                 finished
+);
+
+  localparam int BAND_DELAY = 12;
+
+  // A padded line closes its own right edge: the last coarse column comes at column
+  // width+1 and a spare coarse step at width+3 sends the last two fine columns, so a
+  // line never waits for the next one. Unpadded lines are closed by the next line.
+  localparam logic [9:0] PAD = 10'(LINE_PAD);
+  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd16 : 10'd0;
+
+  typedef struct packed {
+    logic           input_line;
+    logic           pop;
+    logic [1:0]     band_slot;
+    logic [4:0][2:0] select;
+  } own_line_t;
+
+  typedef struct packed {
+    logic           reduce;
+    logic           feed;
+    logic           pop;
+    logic           band;
+    logic           odd;
+    logic [9:0]     row;
+    logic [2:0][9:0] rows;
+    logic [2:0][2:0] select;
+  } coarse_line_t;
+
+  function automatic logic [9:0] mirror(input logic signed [11:0] index, input logic [9:0] length);
+    logic signed [11:0] folded;
+    folded = index;
+    if (folded < 0) begin
+      folded = -folded;
+    end
+    if (folded >= $signed({2'b00, length})) begin
+      folded = $signed({1'b0, length, 1'b0}) - 12'sd2 - folded;
+    end
+    return folded[9:0];
+  endfunction
+
+  function automatic own_line_t own_line(input logic [9:0] t, input logic [9:0] h);
+    own_line_t result;
+    logic [9:0] row;
+    result.input_line = (t < h);
+    result.pop = ({1'b0, t} <= {1'b0, h} + 11'd3);
+    result.band_slot = t[1:0];
+    for (int i = 0; i < 5; i++) begin
+      row = mirror($signed({2'b00, t}) - 12'sd4 + 12'(i), h);
+      result.select[i] = {(row == t) && (t < h), row[1:0]};
+    end
+    return result;
+  endfunction
+
+  function automatic coarse_line_t coarse_line(input logic [9:0] t, input logic [9:0] h);
+    coarse_line_t result;
+    logic [9:0] y;
+    logic [9:0] a;
+    logic [9:0] half;
+    half = h >> 1;
+    y = t - 10'd4;
+    a = y >> 1;
+    result.reduce = ~t[0] && (t >= 10'd2) && (t <= h);
+    result.feed = ~t[0] && (t >= 10'd2) && ({1'b0, t} <= {1'b0, h} + 11'd2);
+    result.pop = ({1'b0, t} <= {1'b0, h} + 11'd3);
+    result.band = (t >= 10'd4) && ({1'b0, t} <= {1'b0, h} + 11'd3);
+    result.odd = y[0];
+    result.row = (t - 10'd2) >> 1;
+    result.rows[0] = y[0] ? a : mirror($signed({2'b00, a}) - 12'sd1, half);
+    result.rows[1] = a;
+    result.rows[2] = mirror($signed({2'b00, a}) + 12'sd1, half);
+    for (int i = 0; i < 3; i++) begin
+      result.select[i] = {result.reduce && (result.rows[i] == result.row), result.rows[i][1:0]};
+    end
+    return result;
+  endfunction
+
+  // positions of the step, the coarse columns and the band output
+  logic [9:0]       t;
+  logic [9:0]       x;
+  own_line_t        own;
+  own_line_t        own_next;
+  logic [9:0]       coarse_t;
+  logic [9:0]       coarse_x;
+  logic [9:0]       coarse_last;
+  logic [9:0]       coarse_wrap;
+  logic [9:0]       line_end;
+  logic             real_column;
+  logic             spare_step;
+  coarse_line_t     coarse;
+  coarse_line_t     coarse_next;
+  logic [9:0]       band_t;
+  logic [9:0]       band_col;
+
+  // vertical reduce taps
+  logic [14:0]      a1_outer;
+  logic [14:0]      a1_inner;
+  logic [13:0]      a1_mid;
+  logic [4:0]       a1_tag;
+  logic [5:0][17:0] hr;
+  logic [4:0]       hr_tag;
+  logic [18:0]      hp_outer;
+  logic [18:0]      hp_inner;
+  logic [17:0]      hp_mid;
+  logic [4:0]       hp_tag;
+  logic [13:0]      g_q;
+  logic [4:0]       g_tag;
+  logic             coarse_event;
+
+  // expand and band
+  logic [2:0][13:0] expand_source;
+  logic [16:0]      vertical;
+  logic [2:0][16:0] he;
+  logic             he_first;
+  logic             he_second;
+  logic [19:0]      pair_even;
+  logic [19:0]      pair_odd;
+  logic [13:0]      e_q;
+  logic [BAND_DELAY-1:0][13:0] band_tap;
+  logic [BAND_DELAY-1:0]       band_tap_valid;
+  logic [15:0]      b_q;
+  logic             b_valid;
+  logic [10:0]      band_end;
+
+  assign coarse_last = {1'b0, last_x[9:1]};
+  assign coarse_wrap = (LINE_PAD == 0) ? coarse_last : coarse_last + 10'd1;
+  assign line_end = last_x + PAD;
+  assign real_column = (x <= last_x);
+  assign band_end = {1'b0, height} + 11'd3;
+
+  // tag bits: valid, odd column, coarse step, left edge, right edge
+  localparam int TAG_VALID = 4;
+  localparam int TAG_ODD = 3;
+  localparam int TAG_EVENT = 2;
+  localparam int TAG_LEFT = 1;
+  localparam int TAG_RIGHT = 0;
+
+  logic event_column;
+  logic right_column;
+
+  always_comb begin
+    if (LINE_PAD == 0) begin
+      event_column = x[0] & ~((t == 10'd0) & (x == 10'd1));
+      right_column = (x == 10'd1);
+    end else begin
+      event_column = x[0] & (x >= 10'd3) & (x <= last_x + 10'd4);
+      right_column = (x == last_x + 10'd2);
+    end
+  end
+
+  assign coarse_event = g_tag[TAG_VALID] & g_tag[TAG_EVENT];
+  assign spare_step = (LINE_PAD != 0) & (coarse_x == coarse_wrap);
+
+  // step outputs
+  assign line = t;
+  assign column = x;
+  assign own_input = own.input_line & real_column;
+  assign own_pop = own.pop & real_column;
+  assign own_slot = own.band_slot;
+  assign coarse_pop = coarse_event & ~spare_step & coarse.pop;
+  assign coarse_produce = coarse_event & ~spare_step & coarse.reduce;
+  assign coarse_feed = coarse_event & ~spare_step & coarse.feed;
+  assign coarse_value = g_q;
+  assign coarse_row = coarse.row;
+  assign coarse_column = coarse_x;
+  assign coarse_slot = coarse.row[1:0];
+  assign expand_valid = coarse_event & ~spare_step & coarse.band;
+  assign expand_odd = coarse.odd;
+  assign expand_taps = expand_source;
+  assign expand_rows = coarse.rows;
+  assign expand_line = coarse_t - 10'd4;
+  assign band_valid = b_valid & (band_t >= 10'd4) & ({1'b0, band_t} <= band_end) & (band_col <= last_x);
+  assign band_value = b_q;
+  assign band_x = band_col;
+  assign band_y = band_t - 10'd4;
+  assign band_last = ({1'b0, band_t} == band_end) & (band_col == last_x);
+  assign finished = (t == height + 10'd4) & (x == TAIL);
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      expand_source[i] = coarse.select[i][2] ? g_q : coarse_taps[coarse.select[i][1:0]][13:0];
+    end
+    if (coarse.odd) begin
+      vertical = ({3'b000, expand_source[1]} + {3'b000, expand_source[2]}) << 2;
+    end else begin
+      vertical = {3'b000, expand_source[0]} + {3'b000, expand_source[2]} + ({1'b0, expand_source[1], 2'b00} + {2'b00, expand_source[1], 1'b0});
+    end
+  end
+
+  // line constants, prepared a line ahead
+  always_ff @(posedge clk) begin
+    own_next <= own_line(t + 10'd1, height);
+    coarse_next <= coarse_line(coarse_t + 10'd1, height);
+  end
+
+  // position counters
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      t <= '0;
+      x <= '0;
+      own <= own_line(10'd0, height);
+      coarse_t <= '0;
+      coarse_x <= '0;
+      coarse <= coarse_line(10'd0, height);
+      band_t <= '0;
+      band_col <= '0;
+    end else if (step) begin
+      if (x == line_end) begin
+        x <= '0;
+        t <= t + 10'd1;
+        own <= own_next;
+      end else begin
+        x <= x + 10'd1;
+      end
+      if (coarse_event) begin
+        if (coarse_x == coarse_wrap) begin
+          coarse_x <= '0;
+          coarse_t <= coarse_t + 10'd1;
+          coarse <= coarse_next;
+        end else begin
+          coarse_x <= coarse_x + 10'd1;
+        end
+      end
+      if (b_valid) begin
+        if (band_col == line_end) begin
+          band_col <= '0;
+          band_t <= band_t + 10'd1;
+        end else begin
+          band_col <= band_col + 10'd1;
+        end
+      end
+    end
+  end
+
+  // datapath, advancing one position a step
+  logic [4:0][13:0] tap;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      tap[i] = own.select[i][2] ? incoming : own_taps[own.select[i][1:0]][13:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      a1_tag <= '0;
+      hr_tag <= '0;
+      hp_tag <= '0;
+      g_tag <= '0;
+      band_tap_valid <= '0;
+      b_valid <= 1'b0;
+    end else if (step) begin
+      // vertical reduce, pairs then sum
+      a1_outer <= {1'b0, tap[0]} + {1'b0, tap[4]};
+      a1_inner <= {1'b0, tap[1]} + {1'b0, tap[3]};
+      a1_mid <= tap[2];
+      a1_tag <= {1'b1, x[0], event_column, x == 10'd3, right_column};
+
+      hr[0] <= {3'b000, a1_outer} + {1'b0, a1_inner, 2'b00} + ({2'b00, a1_mid, 2'b00} + {3'b000, a1_mid, 1'b0});
+      for (int i = 1; i < 6; i++) begin
+        hr[i] <= hr[i-1];
+      end
+      hr_tag <= a1_tag;
+
+      // horizontal reduce with mirrored edges
+      hp_mid <= hr[3];
+      hp_inner <= {1'b0, hr[4]} + {1'b0, hr[2]};
+      if (hr_tag[TAG_LEFT]) begin
+        hp_outer <= {hr[1], 1'b0};
+        hp_inner <= {hr[2], 1'b0};
+      end else if (hr_tag[TAG_RIGHT]) begin
+        hp_outer <= {1'b0, hr[5]} + {1'b0, hr[3]};
+      end else begin
+        hp_outer <= {1'b0, hr[5]} + {1'b0, hr[1]};
+      end
+      hp_tag <= hr_tag;
+
+      g_q <= 14'(({3'b000, hp_outer} + {1'b0, hp_inner, 2'b00} + ({2'b00, hp_mid, 2'b00} + {3'b000, hp_mid, 1'b0}) + 22'd128) >> 8);
+      g_tag <= hp_tag;
+
+      // vertical expand at each coarse column
+      if (coarse_event) begin
+        he[0] <= vertical;
+        he[1] <= he[0];
+        he[2] <= he[1];
+        he_first <= (coarse_x == ((LINE_PAD == 0) ? 10'd0 : coarse_wrap));
+        he_second <= (coarse_x == 10'd1);
+      end
+
+      // horizontal expand, two fine columns a coarse column
+      if (he_first) begin
+        pair_even <= {2'b00, he[2], 1'b0} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
+        pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, he[2], 2'b00};
+      end else if (he_second) begin
+        pair_even <= {2'b00, he[0], 1'b0} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
+        pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, he[0], 2'b00};
+      end else begin
+        pair_even <= {3'b000, he[2]} + {3'b000, he[0]} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
+        pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, he[0], 2'b00};
+      end
+      if (g_tag[TAG_ODD]) begin
+        e_q <= 14'((pair_even + 20'd32) >> 6);
+      end else begin
+        e_q <= 14'((pair_odd + 20'd32) >> 6);
+      end
+
+      // band, the level minus the expanded coarse level
+      band_tap[0] <= own_taps[own.band_slot][13:0];
+      band_tap_valid[0] <= 1'b1;
+      for (int i = 1; i < BAND_DELAY; i++) begin
+        band_tap[i] <= band_tap[i-1];
+        band_tap_valid[i] <= band_tap_valid[i-1];
+      end
+      b_q <= {2'b00, band_tap[BAND_DELAY-1]} - {2'b00, e_q};
+      b_valid <= band_tap_valid[BAND_DELAY-1];
+    end
+  end
+
+endmodule
