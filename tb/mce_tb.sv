@@ -12,7 +12,7 @@ module mce_tb;
   localparam logic [3:0] END_MARK = 4'hf;
   localparam logic [3:0] EMPTY_MARK = 4'he;
 
-  typedef enum int {SINK_ALWAYS, SINK_BURSTS, SINK_SLOW} sink_mode_t;
+  typedef enum int {SINK_ALWAYS, SINK_BURSTS} sink_mode_t;
 
   // design ports
   logic        clk_core;
@@ -98,6 +98,7 @@ module mce_tb;
   bit     first_accept_pending;
   bit     failed;
   bit     powered_up;
+  string  missed;
   longint first_beat_ns;
   longint last_beat_ns;
 
@@ -274,6 +275,7 @@ module mce_tb;
     cycle = 0;
     failed = 0;
     powered_up = 0;
+    missed = "";
     first_beat_ns = 0;
     last_beat_ns = 0;
     segment = 0;
@@ -384,14 +386,14 @@ module mce_tb;
   task automatic start_next_segment();
     int frame_beats;
     frame_beats = frame_width[0] * frame_height[0] / 4 + 2;
-    if (out_index >= frame_beats) begin
-      fail($sformatf("the reset came after the first frame had left (%0d of its %0d beats), so no frame was in pass two",
-                     out_index, frame_beats));
-    end
     $display("reset taken with %0d of %0d output beats of frame 0 sent and %0d input beats of frame 1 accepted",
              out_index, frame_beats, in_index - pass_one_index[1]);
+
+    // the run goes on to check the reset itself, and fails at its end
+    if (out_index >= frame_beats) begin
+      missed = "the reset came after frame 0 had left, so it did not meet two frames in flight";
+    end
     segment = 1;
-    sink_mode = SINK_ALWAYS;
     load_case(segment_case[1]);
   endtask
 
@@ -419,9 +421,6 @@ module mce_tb;
       if (stall_after_frame && frame_count > 1 && in_index == pass_two_end(0)) begin
         stall_left = LONG_STALL;
         $display("output held for %0d clocks from the end of frame 0's pass two", LONG_STALL);
-      end
-      if (reset_mid_frame && segment == 0 && frame_count > 1 && in_index == pass_two_end(0)) begin
-        sink_mode = SINK_SLOW;
       end
       if (reset_mid_frame && segment == 0 && frame_count > 1
           && in_index == pass_one_index[1] + frame_width[1] * frame_height[1] / 8) begin
@@ -570,9 +569,6 @@ module mce_tb;
         sink_left--;
         next_m_ready = sink_on;
       end
-      SINK_SLOW: begin
-        next_m_ready = $urandom_range(31) == 0;
-      end
       default: begin
         next_m_ready = 1;
       end
@@ -606,6 +602,10 @@ module mce_tb;
       $display("FIGURE sweep_lanes %0d", sweep_lanes);
     end
     $display("test %s: %0d frames checked in %0d clocks", test, frames_done, cycle);
+    if (missed != "") begin
+      fail(missed);
+      return;
+    end
     $display("BENCH PASS");
     $finish;
   endtask
