@@ -73,6 +73,9 @@ module mce_tb;
   int pass_one_index [MAX_FRAMES];
   int pass_two_index [MAX_FRAMES];
   longint pass_one_cycle [MAX_FRAMES];
+  longint pass_one_done_cycle [MAX_FRAMES];
+  longint pass_two_cycle [MAX_FRAMES];
+  longint pass_two_done_cycle [MAX_FRAMES];
   int input_beat_count;
   int output_beat_count;
 
@@ -88,6 +91,7 @@ module mce_tb;
   bit     input_open;
   int     gap_left;
   int     stall_left;
+  int     stall_start_index;
   bit     sink_on;
   int     sink_left;
   int     idle_cycles;
@@ -286,6 +290,7 @@ module mce_tb;
     input_open = 0;
     gap_left = 0;
     stall_left = 0;
+    stall_start_index = 0;
     sink_on = 1;
     sink_left = 0;
     idle_cycles = 0;
@@ -417,10 +422,19 @@ module mce_tb;
             first_beat_ns = longint'($realtime);
           end
         end
+        if (pass_two_index[frame] == in_index + 1) begin
+          pass_one_done_cycle[frame] = cycle;
+        end
+        if (pass_two_index[frame] == in_index) begin
+          pass_two_cycle[frame] = cycle;
+        end
+        if (pass_two_index[frame] >= 0 && pass_two_end(frame) == in_index) begin
+          pass_two_done_cycle[frame] = cycle;
+        end
       end
       if (stall_after_frame && frame_count > 1 && in_index == pass_two_end(0)) begin
         stall_left = LONG_STALL;
-        $display("output held for %0d clocks from the end of frame 0's pass two", LONG_STALL);
+        stall_start_index = in_index;
       end
       if (reset_mid_frame && segment == 0 && frame_count > 1
           && in_index == pass_one_index[1] + frame_width[1] * frame_height[1] / 8) begin
@@ -553,6 +567,15 @@ module mce_tb;
   task automatic sink_edge();
     if (stall_left > 0) begin
       stall_left--;
+      if (stall_left == 0) begin
+        $display("output held for %0d clocks from the end of frame 0's pass two, while %0d input beats were taken",
+                 LONG_STALL, in_index - stall_start_index - 1);
+
+        // set 1 is free, so the next configuration packet must not wait for the output
+        if (in_index - stall_start_index - 1 < 3) begin
+          missed = "the configuration packet of frame 1 was not taken while the output was held, although a set was free";
+        end
+      end
       next_m_ready = 0;
       idle_cycles = 0;
       return;
@@ -585,8 +608,10 @@ module mce_tb;
       worst = -longint'(cycle);
       for (int frame = 0; frame + 1 < pass_one_seen; frame++) begin
         overhead = pass_one_cycle[frame + 1] - pass_one_cycle[frame] - 3 * frame_width[frame] * frame_height[frame];
-        $display("frame %0d (%0dx%0d): %0d clocks to the next frame, %0d over 3 per pixel", frame, frame_width[frame],
-                 frame_height[frame], pass_one_cycle[frame + 1] - pass_one_cycle[frame], overhead);
+        $display("frame %0d (%0dx%0d): pass one %0d clocks, wait %0d, pass two %0d, wait %0d; %0d clocks to the next frame, %0d over 3 per pixel",
+                 frame, frame_width[frame], frame_height[frame], pass_one_done_cycle[frame] - pass_one_cycle[frame],
+                 pass_two_cycle[frame] - pass_one_done_cycle[frame], pass_two_done_cycle[frame] - pass_two_cycle[frame],
+                 pass_one_cycle[frame + 1] - pass_two_done_cycle[frame], pass_one_cycle[frame + 1] - pass_one_cycle[frame], overhead);
         if (overhead > worst) begin
           worst = overhead;
         end
