@@ -47,17 +47,29 @@ module mce_pyramid
   output logic [2:0][15:0]     r1_taps
 );
 
-  typedef enum logic [1:0] {IDLE, START, RUN, FLUSH} state_t;
+  typedef enum logic [1:0] {IDLE, START, RUN} state_t;
 
   // request queue entry: column, line, value, last
   localparam int ENTRY = 10 + 10 + 16 + 1;
 
-  state_t      state;
-  logic        pass_two;
-  logic        frame_set;
-  logic [10:0] width;
-  logic [9:0]  height;
-  logic        start;
+  // level 0 and level 1 each hold the frame they work on, since at a hand-over
+  // level 0 starts the next frame while level 1 still finishes the previous one
+  state_t      state0;
+  state_t      state1;
+  logic        pending1;
+  logic        pass0;
+  logic        pass1;
+  logic        set0;
+  logic        set1;
+  logic [10:0] width0;
+  logic [9:0]  height0;
+  logic [10:0] width1;
+  logic [9:0]  height_l1;
+  logic        start0;
+  logic        start1;
+  logic [2:0]  count_set;
+  logic [2:0]  map_frame_set;
+  logic [7:0]  words_expand;
   logic        clk_pyramid;
 
   // frame sizes
@@ -70,22 +82,36 @@ module mce_pyramid
   logic [7:0]  words_g1;
   logic [7:0]  words_g2;
   logic [7:0]  words_r1;
+  logic [9:0]  r1_height;
   logic [7:0]  base_g2;
   logic [7:0]  base_r1;
   logic [7:0]  base_r1_odd;
 
-  assign last_x0 = 10'(width - 11'd1);
-  assign last_x1 = 10'((width >> 1) - 11'd1);
-  assign height1 = height >> 1;
-  assign last_row2 = (height >> 2) - 10'd1;
-  assign last_col2 = 10'((width >> 2) - 11'd1);
-  assign words0 = 8'(width >> 2);
-  assign words_g1 = 8'(width >> 3);
-  assign words_g2 = 8'(width >> 4);
-  assign words_r1 = 8'(width >> 5);
+  assign last_x0 = 10'(width0 - 11'd1);
+  assign words0 = 8'(width0 >> 2);
+  assign words_expand = 8'(width0 >> 3);
+  assign last_x1 = 10'((width1 >> 1) - 11'd1);
+  assign height1 = height_l1 >> 1;
+  assign last_row2 = (height_l1 >> 2) - 10'd1;
+  assign last_col2 = 10'((width1 >> 2) - 11'd1);
+  assign words_g1 = 8'(width1 >> 3);
+  assign words_g2 = 8'(width1 >> 4);
   assign base_g2 = words_g1;
-  assign base_r1 = words_g1 + words_g2;
-  assign base_r1_odd = base_r1 + words_r1;
+
+  // R1 lines sit at the top of L3 with the sizes of their own frame, so the next
+  // frame's G1 and G2 windows, which end at word 192 at most, never reach them
+  always_ff @(posedge clk_pyramid) begin
+    if (rst) begin
+      words_r1 <= 8'd4;
+      r1_height <= 10'd32;
+    end else if (recon_start) begin
+      words_r1 <= 8'(width0 >> 5);
+      r1_height <= height0 >> 1;
+    end
+  end
+
+  assign base_r1 = 8'd0 - (words_r1 << 1);
+  assign base_r1_odd = 8'd0 - words_r1;
 
   // level engines
   logic             step0;
@@ -128,13 +154,16 @@ module mce_pyramid
   logic [9:0]       band_y1;
   logic             band_last1;
   logic             finished1;
-  logic             flush_turn;
   logic [9:0]       column1;
   logic             pad1;
+  logic             lockstep1;
 
   // windows
   logic [3:0][15:0] taps0;
   logic [3:0][15:0] taps_g1;
+  logic [3:0][15:0] taps_expand;
+  logic             ready_expand;
+  logic [9:0]       line1;
   logic [3:0][15:0] taps_g2;
   logic             ready0;
   logic             ready_g1;
@@ -174,40 +203,90 @@ module mce_pyramid
   );
 
   // frame control
-  assign start = (state == START);
-  assign recon_start = start & pass_two;
-  assign recon_set = frame_set;
+  logic pass_two_allowed;
+
+  assign start0 = (state0 == START);
+  assign start1 = (state1 == START);
+  assign recon_start = start0 & pass0;
+  assign recon_set = set0;
   assign queues_empty = (&cnt_empty) & (&map_empty);
+
+  // pass two takes the ring, the R1 lines and level 1 from the frame before
+  assign pass_two_allowed = ~recon_busy & (state1 == IDLE) & ~pending1 & queues_empty;
 
   always_ff @(posedge clk_pyramid) begin
     if (rst) begin
-      state <= IDLE;
-      pass_two <= 1'b0;
-      frame_set <= 1'b0;
-      width <= 11'd128;
-      height <= 10'd64;
+      state0 <= IDLE;
+      pass0 <= 1'b0;
+      set0 <= 1'b0;
+      width0 <= 11'd128;
+      height0 <= 10'd64;
+      pending1 <= 1'b0;
+      count_set[0] <= 1'b0;
+      map_frame_set[0] <= 1'b0;
     end else begin
-      case (state)
+      case (state0)
         IDLE: begin
-          if (in_valid & in_first & (in_pass | ~recon_busy)) begin
-            state <= START;
-            pass_two <= in_pass;
-            frame_set <= in_set;
-            width <= cfg_set[in_set].width;
-            height <= cfg_set[in_set].height;
+          if (in_valid & in_first & ~pending1 & (~in_pass | pass_two_allowed)) begin
+            state0 <= START;
+            pass0 <= in_pass;
+            set0 <= in_set;
+            width0 <= cfg_set[in_set].width;
+            height0 <= cfg_set[in_set].height;
+            pending1 <= 1'b1;
+            if (in_pass) begin
+              map_frame_set[0] <= in_set;
+            end else begin
+              count_set[0] <= in_set;
+            end
           end
         end
         START: begin
-          state <= RUN;
-        end
-        RUN: begin
-          if (finished0) begin
-            state <= FLUSH;
-          end
+          state0 <= RUN;
         end
         default: begin
-          if (finished1 & queues_empty) begin
-            state <= IDLE;
+          if (finished0) begin
+            state0 <= IDLE;
+          end
+        end
+      endcase
+      if (start1) begin
+        pending1 <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst) begin
+      state1 <= IDLE;
+      pass1 <= 1'b0;
+      set1 <= 1'b0;
+      width1 <= 11'd128;
+      height_l1 <= 10'd64;
+      count_set[2:1] <= '0;
+      map_frame_set[2:1] <= '0;
+    end else begin
+      case (state1)
+        IDLE: begin
+          if (pending1 & (state0 != START)) begin
+            state1 <= START;
+            pass1 <= pass0;
+            set1 <= set0;
+            width1 <= width0;
+            height_l1 <= height0;
+            if (pass0) begin
+              map_frame_set[2:1] <= {2{set0}};
+            end else begin
+              count_set[2:1] <= {2{set0}};
+            end
+          end
+        end
+        START: begin
+          state1 <= RUN;
+        end
+        default: begin
+          if (finished1) begin
+            state1 <= IDLE;
           end
         end
       endcase
@@ -225,10 +304,10 @@ module mce_pyramid
                  | released_any & ((band_y1 - 10'd2 < released_row)
                  | ((band_y1 - 10'd2 == released_row) & (band_x1[9:4] < released_words[5:0])));
 
-  assign ok_band0 = pass_two ? ((map_count[0] < 3'd4) & ring_free) : (cnt_count[0] < 2'd2);
-  assign ok_band1 = pass_two ? ((map_count[1] < 3'd4) & r1_free) : (cnt_count[1] < 2'd2);
-  assign ok_coarse1 = pass_two | (cnt_count[2] < 2'd2);
-  assign ok_expand1 = ~pass_two | (m2_count <= 3'd3);
+  assign ok_band0 = pass0 ? ((map_count[0] < 3'd4) & ring_free) : (cnt_count[0] < 2'd2);
+  assign ok_band1 = pass1 ? ((map_count[1] < 3'd4) & r1_free) : (cnt_count[1] < 2'd2);
+  assign ok_coarse1 = pass1 | (cnt_count[2] < 2'd2);
+  assign ok_expand1 = ~pass1 | (m2_count <= 3'd3);
 
   assign go1 = (~own_pop1 | ready_g1)
              & (~coarse_pop1 | ready_g2)
@@ -237,50 +316,44 @@ module mce_pyramid
              & (~expand_valid1 | ok_expand1)
              & ~finished1;
 
-  assign go0 = (state == RUN) & ~finished0
+  assign go0 = (state0 == RUN) & ~finished0
              & (~own_pop0 | ready0)
-             & (~coarse_pop0 | ready_g1)
+             & (~coarse_pop0 | ready_expand)
              & (~band_valid0 | ok_band0)
-             & (~coarse_feed0 | (go1 & ~pad1));
+             & (~coarse_produce0 | (go1 & lockstep1));
 
-  // level 1 closes each line on its own, between the lines that level 0 hands it
+  // level 1 takes each G1 pixel in step with level 0, and makes its padding and its
+  // last four lines on its own, while level 0 reads the G1 lines through a reader of its own
   assign pad1 = (column1 > last_x1);
+  assign lockstep1 = (state1 == RUN) & ~pending1 & (line1 < height1) & ~pad1;
   assign in_ready = go0 & own_input0;
   assign step0 = go0 & (~own_input0 | in_valid);
   always_comb begin
-    if ((state == RUN) & ~pad1) begin
-      step1 = step0 & coarse_feed0;
+    if (lockstep1) begin
+      step1 = step0 & coarse_produce0;
     end else begin
-      step1 = ((state == RUN) | (state == FLUSH)) & go1 & flush_turn;
+      step1 = (state1 == RUN) & go1;
     end
   end
 
   always_ff @(posedge clk_pyramid) begin
-    if (rst | start) begin
-      flush_turn <= 1'b0;
-    end else begin
-      flush_turn <= ~flush_turn;
-    end
-  end
-
-  always_ff @(posedge clk_pyramid) begin
-    if (!rst && state == RUN && in_valid && in_ready) begin
-      assert (in_x == column0 && in_y == line0 && in_pass == pass_two) else $error("input pixel out of order");
+    if (!rst && state0 == RUN && in_valid && in_ready) begin
+      assert (in_x == column0 && in_y == line0 && in_pass == pass0) else $error("input pixel out of order");
       assert (in_first == (line0 == 10'd0 && column0 == 10'd0)) else $error("input first flag");
-      assert (in_last == (line0 == height - 10'd1 && column0 == last_x0)) else $error("input last flag");
+      assert (in_last == (line0 == height0 - 10'd1 && column0 == last_x0)) else $error("input last flag");
     end
   end
 
   mce_pyr_level u_level0 (
     .clk           (clk_pyramid),
     .rst           (rst),
-    .start         (start),
+    .start         (start0),
     .step          (step0),
     .last_x        (last_x0),
-    .height        (height),
+    .height        (height0),
     .incoming      (in_pixel),
     .own_taps      (taps0),
-    .coarse_taps   (taps_g1),
+    .coarse_taps   (taps_expand),
     .line          (line0),
     .column        (column0),
     .own_input     (own_input0),
@@ -309,14 +382,14 @@ module mce_pyramid
   mce_pyr_level #(.LINE_PAD(14)) u_level1 (
     .clk           (clk_pyramid),
     .rst           (rst),
-    .start         (start),
+    .start         (start1),
     .step          (step1),
     .last_x        (last_x1),
     .height        (height1),
     .incoming      (coarse_value0),
     .own_taps      (taps_g1),
     .coarse_taps   (taps_g2),
-    .line          (),
+    .line          (line1),
     .column        (column1),
     .own_input     (),
     .own_pop       (own_pop1),
@@ -358,7 +431,7 @@ module mce_pyramid
   mce_line_window u_window0 (
     .clk          (clk_pyramid),
     .rst          (rst),
-    .clear        (start),
+    .clear        (start0),
     .base         (8'd0),
     .words        (words0),
     .pop          (step0 & own_pop0),
@@ -403,7 +476,7 @@ module mce_pyramid
   );
 
   // L3: G1 window, G2 window and two R1 lines
-  localparam int PORTS3 = 8;
+  localparam int PORTS3 = 9;
 
   logic [PORTS3-1:0]            request3;
   logic [PORTS3-1:0]            write3;
@@ -417,18 +490,18 @@ module mce_pyramid
   logic [255:0]                 mem_write_word3;
   logic [255:0]                 read_word3;
 
-  assign pop_g1 = (step0 & coarse_pop0) | ((state == FLUSH) & step1 & own_pop1);
+  assign pop_g1 = step1 & own_pop1;
 
   mce_line_window u_window_g1 (
     .clk          (clk_pyramid),
     .rst          (rst),
-    .clear        (start),
+    .clear        (start1),
     .base         (8'd0),
     .words        (words_g1),
     .pop          (pop_g1),
     .ready        (ready_g1),
     .taps         (taps_g1),
-    .write_line   ((state == RUN) & coarse_produce0),
+    .write_line   (lockstep1),
     .write_slot   (coarse_slot0),
     .write_pixel  ({2'b00, coarse_value0}),
     .read_request (request3[1]),
@@ -436,16 +509,40 @@ module mce_pyramid
     .read_grant   (grant3[1]),
     .read_valid   (read_valid3[1]),
     .read_data    (read_word3),
-    .write_request(request3[6]),
-    .write_addr   (addr3[6]),
-    .write_word   (write_word3[6]),
-    .write_grant  (grant3[6])
+    .write_request(request3[7]),
+    .write_addr   (addr3[7]),
+    .write_word   (write_word3[7]),
+    .write_grant  (grant3[7])
+  );
+
+  // the G1 lines again, for the expand of level 0, read only
+  mce_line_window u_window_expand (
+    .clk          (clk_pyramid),
+    .rst          (rst),
+    .clear        (start0),
+    .base         (8'd0),
+    .words        (words_expand),
+    .pop          (step0 & coarse_pop0),
+    .ready        (ready_expand),
+    .taps         (taps_expand),
+    .write_line   (1'b0),
+    .write_slot   (2'b00),
+    .write_pixel  (16'd0),
+    .read_request (request3[2]),
+    .read_addr    (addr3[2]),
+    .read_grant   (grant3[2]),
+    .read_valid   (read_valid3[2]),
+    .read_data    (read_word3),
+    .write_request(),
+    .write_addr   (),
+    .write_word   (),
+    .write_grant  (1'b0)
   );
 
   mce_line_window u_window_g2 (
     .clk          (clk_pyramid),
     .rst          (rst),
-    .clear        (start),
+    .clear        (start1),
     .base         (base_g2),
     .words        (words_g2),
     .pop          (step1 & coarse_pop1),
@@ -454,15 +551,15 @@ module mce_pyramid
     .write_line   (coarse_produce1),
     .write_slot   (coarse_slot1),
     .write_pixel  ({2'b00, coarse_value1}),
-    .read_request (request3[2]),
-    .read_addr    (addr3[2]),
-    .read_grant   (grant3[2]),
-    .read_valid   (read_valid3[2]),
+    .read_request (request3[3]),
+    .read_addr    (addr3[3]),
+    .read_grant   (grant3[3]),
+    .read_valid   (read_valid3[3]),
     .read_data    (read_word3),
-    .write_request(request3[7]),
-    .write_addr   (addr3[7]),
-    .write_word   (write_word3[7]),
-    .write_grant  (grant3[7])
+    .write_request(request3[8]),
+    .write_addr   (addr3[8]),
+    .write_word   (write_word3[8]),
+    .write_grant  (grant3[8])
   );
 
   // R1 lines: written from the reconstruct, read three lines a row
@@ -507,10 +604,10 @@ module mce_pyramid
   end
 
   assign request3[0] = r1_write_full;
-  assign write3 = 8'b1100_0001;
+  assign write3 = 9'b1_1000_0001;
   assign addr3[0] = (r1_write_row[0] ? base_r1_odd : base_r1) + r1_write_words;
   assign write_word3[0] = r1_write_word;
-  assign write_word3[5:1] = '0;
+  assign write_word3[6:1] = '0;
 
   always_comb begin
     for (int role = 0; role < 3; role++) begin
@@ -521,7 +618,7 @@ module mce_pyramid
       case (role)
         0: r1_fetch_row[role] = even ? ((half == 10'd0) ? 10'd1 : half - 10'd1) : half;
         1: r1_fetch_row[role] = half;
-        default: r1_fetch_row[role] = (half + 10'd1 == height1) ? height1 - 10'd2 : half + 10'd1;
+        default: r1_fetch_row[role] = (half + 10'd1 == r1_height) ? r1_height - 10'd2 : half + 10'd1;
       endcase
       r1_fetch_addr[role] = (r1_fetch_row[role][0] ? base_r1_odd : base_r1) + r1_fetch_word[role];
       r1_fetch_allow[role] = (r1_fetch_row[role] < r1_write_row)
@@ -530,7 +627,7 @@ module mce_pyramid
   end
 
   for (genvar role = 0; role < 3; role++) begin : g_r1_reader
-    mce_line_reader #(.DEPTH(2)) u_reader (
+    mce_line_reader #(.DEPTH((role == 0) ? 4 : 2)) u_reader (
       .clk         (clk_pyramid),
       .rst         (rst),
       .clear       (recon_start),
@@ -540,10 +637,10 @@ module mce_pyramid
       .fetch_word  (r1_fetch_word[role]),
       .fetch_addr  (r1_fetch_addr[role]),
       .fetch_allow (r1_fetch_allow[role]),
-      .read_request(request3[3 + role]),
-      .read_addr   (addr3[3 + role]),
-      .read_grant  (grant3[3 + role]),
-      .read_valid  (read_valid3[3 + role]),
+      .read_request(request3[4 + role]),
+      .read_addr   (addr3[4 + role]),
+      .read_grant  (grant3[4 + role]),
+      .read_valid  (read_valid3[4 + role]),
       .read_data   (read_word3),
       .pop         (r1_pop),
       .ready       (r1_reader_ready[role]),
@@ -559,7 +656,7 @@ module mce_pyramid
       released_any <= 1'b0;
       released_row <= '0;
       released_words <= '0;
-    end else if (request3[3] & grant3[3] & ~r1_fetch_line[0][0] & (r1_fetch_line[0] >= 10'd2)) begin
+    end else if (request3[4] & grant3[4] & ~r1_fetch_line[0][0] & (r1_fetch_line[0] >= 10'd2)) begin
       released_any <= 1'b1;
       released_row <= r1_fetch_row[0];
       released_words <= r1_fetch_word[0] + 8'd1;
@@ -591,11 +688,11 @@ module mce_pyramid
   );
 
   // counts, one queue a level
-  assign cnt_push[0] = step0 & band_valid0 & ~pass_two;
+  assign cnt_push[0] = step0 & band_valid0 & ~pass0;
   assign cnt_entry[0] = {band_x0, band_y0, band_value0, band_last0};
-  assign cnt_push[1] = step1 & band_valid1 & ~pass_two;
+  assign cnt_push[1] = step1 & band_valid1 & ~pass1;
   assign cnt_entry[1] = {band_x1, band_y1, band_value1, band_last1};
-  assign cnt_push[2] = step1 & coarse_produce1 & ~pass_two;
+  assign cnt_push[2] = step1 & coarse_produce1 & ~pass1;
   assign cnt_entry[2] = {coarse_column1, coarse_row1, 2'b00, coarse_value1, (coarse_row1 == last_row2) & (coarse_column1 == last_col2)};
 
   for (genvar level = 0; level < 3; level++) begin : g_count
@@ -613,13 +710,13 @@ module mce_pyramid
 
     assign cnt_valid[level] = ~cnt_empty[level];
     assign {cnt_x[level], cnt_y[level], cnt_value[level], cnt_last[level]} = cnt_head[level];
-    assign cnt_set[level] = frame_set;
+    assign cnt_set[level] = count_set[level];
   end
 
   // map requests of the bands
-  assign map_push[0] = step0 & band_valid0 & pass_two;
+  assign map_push[0] = step0 & band_valid0 & pass0;
   assign map_entry[0] = {band_x0, band_y0, band_value0, band_last0};
-  assign map_push[1] = step1 & band_valid1 & pass_two;
+  assign map_push[1] = step1 & band_valid1 & pass1;
   assign map_entry[1] = {band_x1, band_y1, band_value1, band_last1};
 
   for (genvar level = 0; level < 2; level++) begin : g_map
@@ -640,7 +737,7 @@ module mce_pyramid
   always_comb begin
     m2_push_count = '0;
     m2_entry = '0;
-    if (step1 & expand_valid1 & pass_two) begin
+    if (step1 & expand_valid1 & pass1) begin
       if (expand_odd1) begin
         m2_push_count = 2'd2;
         m2_entry[0] = {coarse_column1, expand_rows1[1], 2'b00, expand_taps1[1], 1'b0};
@@ -673,21 +770,23 @@ module mce_pyramid
   for (genvar level = 0; level < 3; level++) begin : g_map_port
     assign map_valid[level] = ~map_empty[level] & map_ready[level];
     assign {map_x[level], map_y[level], map_value[level], map_done[level]} = map_head[level];
-    assign map_set[level] = frame_set;
+    assign map_set[level] = map_frame_set[level];
   end
 
   // words of the bands sent, for the line memory interlocks
   always_ff @(posedge clk_pyramid) begin
-    if (rst | start) begin
+    if (rst | start0) begin
       band0_pushed <= '0;
+    end else if (map_push[0]) begin
+      band0_pushed <= band0_pushed + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | start1) begin
       band1_pushed <= '0;
-    end else begin
-      if (map_push[0]) begin
-        band0_pushed <= band0_pushed + 20'd1;
-      end
-      if (map_push[1]) begin
-        band1_pushed <= band1_pushed + 20'd1;
-      end
+    end else if (map_push[1]) begin
+      band1_pushed <= band1_pushed + 20'd1;
     end
   end
 

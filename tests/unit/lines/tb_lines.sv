@@ -110,9 +110,29 @@ module tb_lines;
   longint cycle;
   int done_seen [3];
 
+  // stall causes of level 0 while it runs
+  int stall_ring;
+  int stall_own;
+  int stall_expand;
+  int stall_level1;
+  int stall_queue;
+  int stall_input;
+  int stall_other;
+  always_ff @(posedge clk) begin
+    if (!rst && u_pyramid.state0 == 2 && !u_pyramid.finished0 && !u_pyramid.step0) begin
+      if (u_pyramid.band_valid0 && u_pyramid.pass0 && !u_pyramid.ring_free) stall_ring <= stall_ring + 1;
+      else if (u_pyramid.own_pop0 && !u_pyramid.ready0) stall_own <= stall_own + 1;
+      else if (u_pyramid.coarse_pop0 && !u_pyramid.ready_expand) stall_expand <= stall_expand + 1;
+      else if (u_pyramid.coarse_produce0 && !(u_pyramid.go1 && u_pyramid.lockstep1)) stall_level1 <= stall_level1 + 1;
+      else if (u_pyramid.band_valid0 && !u_pyramid.ok_band0) stall_queue <= stall_queue + 1;
+      else if (u_pyramid.own_input0 && !in_valid) stall_input <= stall_input + 1;
+      else stall_other <= stall_other + 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cycle > longint'(frames) * longint'(pixels) * ((sink_mode == 2) ? 48 : 12) + 64'd200000) begin
-      $display("TIMEOUT state %0d t0 %0d x0 %0d t1 %0d/%0d b1 %0d/%0d ring %0d out %0d/%0d", u_pyramid.state, u_pyramid.line0, u_pyramid.column0,
+      $display("TIMEOUT state %0d t0 %0d x0 %0d t1 %0d/%0d b1 %0d/%0d ring %0d out %0d/%0d", u_pyramid.state0, u_pyramid.line0, u_pyramid.column0,
                u_pyramid.u_level1.t, u_pyramid.u_level1.x, u_pyramid.band_y1, u_pyramid.band_x1, ring_fetched, u_recon.oy, u_recon.ox);
       $display("  r1 written %0d/%0d released %0d/%0d fetch %0d/%0d %0d/%0d %0d/%0d ready %b ring_ready %b out_count %0d ty/tx %0d/%0d m1 %0d pairs %0d",
                u_pyramid.r1_write_row, u_pyramid.r1_write_words, u_pyramid.released_row, u_pyramid.released_words,
@@ -132,6 +152,8 @@ module tb_lines;
         $fdisplay(count_file, "%0d %0d %0d %0d %0d", level, cnt_x[level], cnt_y[level], $signed(cnt_value[level]), cnt_last[level]);
       end
     end
+    if (!rst && u_pyramid.start0) $display("cycle %0d pass %0d starts, reconstruct busy %0d", cycle, u_pyramid.pass0, recon_busy);
+    if (!rst && out_valid && out_ready && out_eof) $display("cycle %0d last output pixel", cycle);
     if (!rst && out_valid && out_ready) begin
       $fdisplay(out_file, "%0d %0d %0d %0d", out_pixel, out_first, out_eol, out_eof);
     end
@@ -208,6 +230,7 @@ module tb_lines;
       cfg_set[s].height = 10'(height);
     end
     cycle = 0;
+    stall_ring = 0; stall_own = 0; stall_expand = 0; stall_level1 = 0; stall_queue = 0; stall_input = 0; stall_other = 0;
     cnt_turn = 1'b0;
     delay_valid = '0;
     feed_frame = 0;
@@ -217,15 +240,17 @@ module tb_lines;
     repeat (3) @(posedge clk);
     driving = 1'b1;
     while (driving) @(posedge clk);
-    while (recon_busy || out_valid || u_pyramid.state != 0) begin
+    while (recon_busy || out_valid || u_pyramid.state0 != 0 || u_pyramid.state1 != 0) begin
       @(posedge clk);
       if (cycle > longint'(frames) * longint'(pixels) * ((sink_mode == 2) ? 48 : 12) + 64'd200000) begin
-        $display("TIMEOUT state %0d t0 %0d x0 %0d t1 %0d b1 %0d/%0d ring %0d out %0d/%0d", u_pyramid.state, u_pyramid.line0, u_pyramid.column0,
+        $display("TIMEOUT state %0d t0 %0d x0 %0d t1 %0d b1 %0d/%0d ring %0d out %0d/%0d", u_pyramid.state0, u_pyramid.line0, u_pyramid.column0,
                  u_pyramid.u_level1.t, u_pyramid.band_y1, u_pyramid.band_x1, ring_fetched, u_recon.oy, u_recon.ox);
         break;
       end
     end
     repeat (20) @(posedge clk);
+    $display("level 0 stalls: ring %0d own %0d expand %0d level1 %0d queue %0d input %0d other %0d",
+             stall_ring, stall_own, stall_expand, stall_level1, stall_queue, stall_input, stall_other);
     $display("done at cycle %0d, map_done %0d %0d %0d", cycle, done_seen[0], done_seen[1], done_seen[2]);
     $fclose(count_file);
     $fclose(out_file);
