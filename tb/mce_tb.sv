@@ -571,9 +571,10 @@ module mce_tb;
         $display("output held for %0d clocks from the end of frame 0's pass two, while %0d input beats were taken",
                  LONG_STALL, in_index - stall_start_index - 1);
 
-        // set 1 is free, so the next configuration packet must not wait for the output
+        // set 1 is free, so at least the next configuration packet must get in
         if (in_index - stall_start_index - 1 < 3) begin
-          missed = "the configuration packet of frame 1 was not taken while the output was held, although a set was free";
+          missed = {"frame 1 did not stream in while the output was held, not even its configuration packet, ",
+                    "so no write of the next frame met an unread line word"};
         end
       end
       next_m_ready = 0;
