@@ -204,12 +204,16 @@ module mce_pyramid
 
   // frame control
   logic pass_two_allowed;
+  logic pass_one_allowed;
 
   assign start0 = (state0 == START);
   assign start1 = (state1 == START);
   assign recon_start = start0 & pass0;
   assign recon_set = set0;
   assign queues_empty = (&cnt_empty) & (&map_empty);
+
+  // pass one keeps off the R1 rows that the last frame left at the top of L0
+  assign pass_one_allowed = ~recon_busy | (cfg_set[in_set].width[10:2] <= {1'b0, r1_tail_base});
 
   // pass two takes the ring, the R1 lines and level 1 from the frame before
   assign pass_two_allowed = ~recon_busy & (state1 == IDLE) & ~pending1 & queues_empty;
@@ -227,7 +231,7 @@ module mce_pyramid
     end else begin
       case (state0)
         IDLE: begin
-          if (in_valid & in_first & ~pending1 & (~in_pass | pass_two_allowed)) begin
+          if (in_valid & in_first & ~pending1 & (in_pass ? pass_two_allowed : pass_one_allowed)) begin
             state0 <= START;
             pass0 <= in_pass;
             set0 <= in_set;
@@ -300,7 +304,7 @@ module mce_pyramid
   logic ok_expand1;
 
   assign ring_free = ((band0_pushed >> 4) < ({4'd0, ring_fetched} + 20'd512));
-  assign r1_free = (band_y1 < 10'd2)
+  assign r1_free = (band_y1 + 10'd2 >= r1_height) ? r1_tail_open : (band_y1 < 10'd2)
                  | released_any & ((band_y1 - 10'd2 < released_row)
                  | ((band_y1 - 10'd2 == released_row) & (band_x1[9:4] < released_words[5:0])));
 
@@ -420,8 +424,8 @@ module mce_pyramid
   logic         write_request0;
   logic [7:0]   write_addr0;
   logic [255:0] write_word0;
-  logic [1:0]   grant0;
-  logic [1:0]   read_valid0;
+  logic [5:0]   grant0;
+  logic [5:0]   read_valid0;
   logic         mem_read0;
   logic         mem_write0;
   logic [7:0]   mem_addr0;
@@ -451,13 +455,13 @@ module mce_pyramid
     .write_grant  (grant0[1])
   );
 
-  mce_line_arbiter #(.PORTS(2)) u_arbiter0 (
+  mce_line_arbiter #(.PORTS(6)) u_arbiter0 (
     .clk           (clk_pyramid),
     .rst           (rst),
-    .request       ({write_request0, read_request0}),
-    .write         (2'b10),
-    .addr          ({write_addr0, read_addr0}),
-    .write_word    ({write_word0, 256'd0}),
+    .request       ({r1_read_request & r1_fetch_tail, r1_hold_valid & r1_write_tail, write_request0, read_request0}),
+    .write         (6'b000110),
+    .addr          ({r1_read_addr, r1_tail_addr, write_addr0, read_addr0}),
+    .write_word    ({768'd0, r1_hold_word, write_word0, 256'd0}),
     .grant         (grant0),
     .read_valid    (read_valid0),
     .mem_read      (mem_read0),
@@ -562,37 +566,56 @@ module mce_pyramid
     .write_grant  (grant3[8])
   );
 
-  // R1 lines: written from the reconstruct, read three lines a row
-  logic [255:0] r1_write_word;
+  // R1 lines: written from the reconstruct, read three lines a row. The last two rows
+  // go to the top of L0 once level 0 has left the frame, so level 1 can finish the
+  // frame without waiting for the output to release an L3 line.
+  logic [239:0] r1_write_word;
+  logic [255:0] r1_hold_word;
+  logic         r1_hold_valid;
   logic [3:0]   r1_write_position;
-  logic         r1_write_full;
   logic [9:0]   r1_write_row;
   logic [7:0]   r1_write_words;
+  logic         r1_write_tail;
+  logic         r1_write_grant;
+  logic [7:0]   r1_tail_base;
+  logic [7:0]   r1_tail_addr;
+  logic         r1_tail_open;
   logic [2:0][15:0] r1_fetch_index;
   logic [2:0][9:0]  r1_fetch_line;
   logic [2:0][7:0]  r1_fetch_word;
   logic [2:0][9:0]  r1_fetch_row;
+  logic [2:0]       r1_fetch_tail;
   logic [2:0][7:0]  r1_fetch_addr;
   logic [2:0]       r1_fetch_allow;
   logic [2:0]       r1_reader_ready;
+  logic [2:0]       r1_read_request;
+  logic [2:0][7:0]  r1_read_addr;
+
+  assign r1_tail_base = base_r1;
+  assign r1_write_tail = (r1_write_row + 10'd2 >= r1_height);
+  assign r1_write_grant = r1_write_tail ? grant0[2] : grant3[0];
+  assign r1_tail_addr = ((r1_write_row + 10'd1 == r1_height) ? base_r1_odd : base_r1) + r1_write_words;
 
   always_ff @(posedge clk_pyramid) begin
     if (rst | recon_start) begin
       r1_write_position <= '0;
-      r1_write_full <= 1'b0;
+      r1_hold_valid <= 1'b0;
       r1_write_row <= '0;
       r1_write_words <= '0;
     end else begin
       if (r1_push) begin
-        r1_write_word[16 * r1_write_position +: 16] <= r1_pixel;
+        if (r1_write_position != 4'd15) begin
+          r1_write_word[16 * r1_write_position +: 16] <= r1_pixel;
+        end
         r1_write_position <= r1_write_position + 4'd1;
       end
       if (r1_push & (r1_write_position == 4'd15)) begin
-        r1_write_full <= 1'b1;
-      end else if (grant3[0]) begin
-        r1_write_full <= 1'b0;
+        r1_hold_word <= {r1_pixel, r1_write_word};
+        r1_hold_valid <= 1'b1;
+      end else if (r1_write_grant) begin
+        r1_hold_valid <= 1'b0;
       end
-      if (grant3[0]) begin
+      if (r1_write_grant) begin
         if (r1_write_words == words_r1 - 8'd1) begin
           r1_write_words <= '0;
           r1_write_row <= r1_write_row + 10'd1;
@@ -603,10 +626,19 @@ module mce_pyramid
     end
   end
 
-  assign request3[0] = r1_write_full;
+  // the top of L0 is open to the R1 rows once level 0 has finished their frame
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | recon_start) begin
+      r1_tail_open <= 1'b0;
+    end else if ((state0 == RUN) & finished0 & pass0) begin
+      r1_tail_open <= 1'b1;
+    end
+  end
+
+  assign request3[0] = r1_hold_valid & ~r1_write_tail;
   assign write3 = 9'b1_1000_0001;
   assign addr3[0] = (r1_write_row[0] ? base_r1_odd : base_r1) + r1_write_words;
-  assign write_word3[0] = r1_write_word;
+  assign write_word3[0] = r1_hold_word;
   assign write_word3[6:1] = '0;
 
   always_comb begin
@@ -620,13 +652,28 @@ module mce_pyramid
         1: r1_fetch_row[role] = half;
         default: r1_fetch_row[role] = (half + 10'd1 == r1_height) ? r1_height - 10'd2 : half + 10'd1;
       endcase
-      r1_fetch_addr[role] = (r1_fetch_row[role][0] ? base_r1_odd : base_r1) + r1_fetch_word[role];
+      r1_fetch_tail[role] = (r1_fetch_row[role] + 10'd2 >= r1_height);
+      if (r1_fetch_tail[role]) begin
+        r1_fetch_addr[role] = ((r1_fetch_row[role] + 10'd1 == r1_height) ? base_r1_odd : base_r1) + r1_fetch_word[role];
+      end else begin
+        r1_fetch_addr[role] = (r1_fetch_row[role][0] ? base_r1_odd : base_r1) + r1_fetch_word[role];
+      end
       r1_fetch_allow[role] = (r1_fetch_row[role] < r1_write_row)
                            | ((r1_fetch_row[role] == r1_write_row) & (r1_fetch_word[role] < r1_write_words));
     end
   end
 
   for (genvar role = 0; role < 3; role++) begin : g_r1_reader
+    logic         grant;
+    logic         valid;
+    logic [255:0] data;
+
+    assign request3[4 + role] = r1_read_request[role] & ~r1_fetch_tail[role];
+    assign addr3[4 + role] = r1_read_addr[role];
+    assign grant = r1_fetch_tail[role] ? grant0[3 + role] : grant3[4 + role];
+    assign valid = read_valid0[3 + role] | read_valid3[4 + role];
+    assign data = read_valid0[3 + role] ? read_word0 : read_word3;
+
     mce_line_reader #(.DEPTH((role == 0) ? 4 : 2)) u_reader (
       .clk         (clk_pyramid),
       .rst         (rst),
@@ -637,11 +684,11 @@ module mce_pyramid
       .fetch_word  (r1_fetch_word[role]),
       .fetch_addr  (r1_fetch_addr[role]),
       .fetch_allow (r1_fetch_allow[role]),
-      .read_request(request3[4 + role]),
-      .read_addr   (addr3[4 + role]),
-      .read_grant  (grant3[4 + role]),
-      .read_valid  (read_valid3[4 + role]),
-      .read_data   (read_word3),
+      .read_request(r1_read_request[role]),
+      .read_addr   (r1_read_addr[role]),
+      .read_grant  (grant),
+      .read_valid  (valid),
+      .read_data   (data),
       .pop         (r1_pop),
       .ready       (r1_reader_ready[role]),
       .pixel       (r1_taps[role])
@@ -795,6 +842,7 @@ module mce_pyramid
     if (!rst) begin
       assert (!(map_push[0] && !ring_free)) else $error("band-delay ring word written before its last read");
       assert (!(map_push[1] && !r1_free)) else $error("R1 word written before its last read");
+      assert (!(r1_push && r1_write_position == 4'd15 && r1_hold_valid && !r1_write_grant)) else $error("R1 word held too long");
     end
   end
 
