@@ -40,6 +40,13 @@ module mce_pyramid
   output logic                 recon_set,
   input  logic                 recon_busy,
   input  logic [15:0]          ring_fetched,
+  output logic                 band_start,
+  output logic                 band_push,
+  output logic [15:0]          band_value,
+  input  logic                 band_ready,
+  input  logic                 band_out_valid,
+  input  logic [15:0]          band_out_value,
+  output logic                 band_out_pop,
   input  logic                 r1_push,
   input  logic [15:0]          r1_pixel,
   input  logic                 r1_pop,
@@ -70,6 +77,8 @@ module mce_pyramid
   logic [2:0]  count_set;
   logic [2:0]  map_frame_set;
   logic [7:0]  words_expand;
+  logic [9:0]  count_height;
+  logic [9:0]  count_last_x;
   logic        clk_pyramid;
 
   // frame sizes
@@ -216,7 +225,7 @@ module mce_pyramid
   assign pass_one_allowed = ~recon_busy | (cfg_set[in_set].width[10:2] <= {1'b0, r1_tail_base});
 
   // pass two takes the ring, the R1 lines and level 1 from the frame before
-  assign pass_two_allowed = ~recon_busy & (state1 == IDLE) & ~pending1 & queues_empty;
+  assign pass_two_allowed = ~recon_busy & (state1 == IDLE) & ~pending1;
 
   always_ff @(posedge clk_pyramid) begin
     if (rst) begin
@@ -299,16 +308,17 @@ module mce_pyramid
 
   // steps: level 1 follows level 0 while both read the G1 window, then flushes alone
   logic ok_band0;
+  logic band_tail0;
   logic ok_band1;
   logic ok_coarse1;
   logic ok_expand1;
 
   assign ring_free = ((band0_pushed >> 4) < ({4'd0, ring_fetched} + 20'd512));
-  assign r1_free = (band_y1 + 10'd2 >= r1_height) ? r1_tail_open : (band_y1 < 10'd2)
+  assign r1_free = (band_y1 + 10'd3 >= r1_height) ? r1_tail_free : (band_y1 < 10'd2)
                  | released_any & ((band_y1 - 10'd2 < released_row)
                  | ((band_y1 - 10'd2 == released_row) & (band_x1[9:4] < released_words[5:0])));
 
-  assign ok_band0 = pass0 ? ((map_count[0] < 3'd4) & ring_free) : (cnt_count[0] < 2'd2);
+  assign ok_band0 = pass0 ? ((map_count[0] < 3'd4) & ring_free) : (band_tail0 ? band_ready : (cnt_count[0] < 2'd2));
   assign ok_band1 = pass1 ? ((map_count[1] < 3'd4) & r1_free) : (cnt_count[1] < 2'd2);
   assign ok_coarse1 = pass1 | (cnt_count[2] < 2'd2);
   assign ok_expand1 = ~pass1 | (m2_count <= 3'd3);
@@ -566,7 +576,7 @@ module mce_pyramid
     .write_grant  (grant3[8])
   );
 
-  // R1 lines: written from the reconstruct, read three lines a row. The last two rows
+  // R1 lines: written from the reconstruct, read three lines a row. The last three rows
   // go to the top of L0 once level 0 has left the frame, so level 1 can finish the
   // frame without waiting for the output to release an L3 line.
   logic [239:0] r1_write_word;
@@ -580,6 +590,8 @@ module mce_pyramid
   logic [7:0]   r1_tail_base;
   logic [7:0]   r1_tail_addr;
   logic         r1_tail_open;
+  logic         r1_tail_free;
+  logic [7:0]   r1_tail_word;
   logic [2:0][15:0] r1_fetch_index;
   logic [2:0][9:0]  r1_fetch_line;
   logic [2:0][7:0]  r1_fetch_word;
@@ -591,10 +603,17 @@ module mce_pyramid
   logic [2:0]       r1_read_request;
   logic [2:0][7:0]  r1_read_addr;
 
-  assign r1_tail_base = base_r1;
-  assign r1_write_tail = (r1_write_row + 10'd2 >= r1_height);
+  // the last three rows, in order from the top of L0 down by three lines
+  function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [9:0] rows, input logic [7:0] words, input logic [7:0] word);
+    logic [9:0] left;
+    left = rows - row;
+    return word - 8'(left) * words;
+  endfunction
+
+  assign r1_tail_base = 8'd0 - (words_r1 + (words_r1 << 1));
+  assign r1_write_tail = (r1_write_row + 10'd3 >= r1_height);
   assign r1_write_grant = r1_write_tail ? grant0[2] : grant3[0];
-  assign r1_tail_addr = ((r1_write_row + 10'd1 == r1_height) ? base_r1_odd : base_r1) + r1_write_words;
+  assign r1_tail_addr = tail_addr(r1_write_row, r1_height, words_r1, r1_write_words);
 
   always_ff @(posedge clk_pyramid) begin
     if (rst | recon_start) begin
@@ -635,6 +654,11 @@ module mce_pyramid
     end
   end
 
+  // a word at the top of L0 is free once level 0 has passed it on its last line
+  assign r1_tail_word = tail_addr(band_y1, r1_height, words_r1, {2'b00, band_x1[9:4]});
+  assign r1_tail_free = r1_tail_open
+                      | ((state0 == RUN) & pass0 & (line0 == height0 + 10'd3) & (column0 > {r1_tail_word, 2'b11}));
+
   assign request3[0] = r1_hold_valid & ~r1_write_tail;
   assign write3 = 9'b1_1000_0001;
   assign addr3[0] = (r1_write_row[0] ? base_r1_odd : base_r1) + r1_write_words;
@@ -652,9 +676,9 @@ module mce_pyramid
         1: r1_fetch_row[role] = half;
         default: r1_fetch_row[role] = (half + 10'd1 == r1_height) ? r1_height - 10'd2 : half + 10'd1;
       endcase
-      r1_fetch_tail[role] = (r1_fetch_row[role] + 10'd2 >= r1_height);
+      r1_fetch_tail[role] = (r1_fetch_row[role] + 10'd3 >= r1_height);
       if (r1_fetch_tail[role]) begin
-        r1_fetch_addr[role] = ((r1_fetch_row[role] + 10'd1 == r1_height) ? base_r1_odd : base_r1) + r1_fetch_word[role];
+        r1_fetch_addr[role] = tail_addr(r1_fetch_row[role], r1_height, words_r1, r1_fetch_word[role]);
       end else begin
         r1_fetch_addr[role] = (r1_fetch_row[role][0] ? base_r1_odd : base_r1) + r1_fetch_word[role];
       end
@@ -734,9 +758,47 @@ module mce_pyramid
     .read_data (read_word3)
   );
 
+  // band FIFO: the last four lines of band 0 in pass one go through L2
+  logic [9:0] drain_x;
+  logic [9:0] drain_y;
+  logic       drain_last;
+  logic       drain_push;
+
+  assign band_tail0 = (band_y0 + 10'd4 >= height0);
+  assign band_start = start0 & ~pass0;
+  assign band_push = step0 & band_valid0 & ~pass0 & band_tail0;
+  assign band_value = band_value0;
+  assign drain_last = (drain_y == count_height - 10'd1) & (drain_x == count_last_x);
+  assign drain_push = band_out_valid & (cnt_count[0] < 2'd2);
+  assign band_out_pop = drain_push;
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst) begin
+      count_height <= 10'd64;
+      count_last_x <= 10'd127;
+    end else if (band_start) begin
+      count_height <= height0;
+      count_last_x <= last_x0;
+    end
+  end
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | band_start) begin
+      drain_x <= '0;
+      drain_y <= height0 - 10'd4;
+    end else if (drain_push) begin
+      if (drain_x == count_last_x) begin
+        drain_x <= '0;
+        drain_y <= drain_y + 10'd1;
+      end else begin
+        drain_x <= drain_x + 10'd1;
+      end
+    end
+  end
+
   // counts, one queue a level
-  assign cnt_push[0] = step0 & band_valid0 & ~pass0;
-  assign cnt_entry[0] = {band_x0, band_y0, band_value0, band_last0};
+  assign cnt_push[0] = (step0 & band_valid0 & ~pass0 & ~band_tail0) | drain_push;
+  assign cnt_entry[0] = drain_push ? {drain_x, drain_y, band_out_value, drain_last} : {band_x0, band_y0, band_value0, band_last0};
   assign cnt_push[1] = step1 & band_valid1 & ~pass1;
   assign cnt_entry[1] = {band_x1, band_y1, band_value1, band_last1};
   assign cnt_push[2] = step1 & coarse_produce1 & ~pass1;
@@ -842,6 +904,7 @@ module mce_pyramid
     if (!rst) begin
       assert (!(map_push[0] && !ring_free)) else $error("band-delay ring word written before its last read");
       assert (!(map_push[1] && !r1_free)) else $error("R1 word written before its last read");
+      assert (!(drain_push && step0 && band_valid0 && !pass0 && !band_tail0)) else $error("band FIFO drain met a direct count");
       assert (!(r1_push && r1_write_position == 4'd15 && r1_hold_valid && !r1_write_grant)) else $error("R1 word held too long");
     end
   end

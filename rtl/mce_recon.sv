@@ -12,6 +12,15 @@ module mce_recon
   output logic                 busy,
   output logic [15:0]          ring_fetched,
 
+  // band FIFO of level 0 in pass one
+  input  logic                 band_start,
+  input  logic                 band_push,
+  input  logic [15:0]          band_value,
+  output logic                 band_ready,
+  output logic                 band_out_valid,
+  output logic [15:0]          band_out_value,
+  input  logic                 band_out_pop,
+
   // map responses
   input  logic [2:0]           map_out_valid,
   input  logic [2:0][15:0]     map_out_value,
@@ -81,8 +90,8 @@ module mce_recon
   logic         ring_ready;
   logic [15:0]  ring_pixel;
   logic         ring_pop;
-  logic [1:0][1:0] ring_grant;
-  logic [1:0][1:0] ring_valid;
+  logic [1:0][3:0] ring_grant;
+  logic [1:0][3:0] ring_valid;
   logic [1:0]   ring_mem_read;
   logic [1:0]   ring_mem_write;
   logic [1:0][7:0] ring_mem_addr;
@@ -110,9 +119,9 @@ module mce_recon
 
   assign ring_fetch_addr = ring_fetch_index[7:0];
   assign ring_fetched = ring_fetch_index;
-  assign ring_read_grant = ring_fetch_index[8] ? ring_grant[1][1] : ring_grant[0][1];
-  assign ring_read_valid = ring_valid[0][1] | ring_valid[1][1];
-  assign ring_read_word = ring_valid[1][1] ? ring_data[1] : ring_data[0];
+  assign ring_read_grant = ring_fetch_index[8] ? ring_grant[1][2] : ring_grant[0][1];
+  assign ring_read_valid = ring_valid[0][1] | ring_valid[1][2];
+  assign ring_read_word = ring_valid[1][2] ? ring_data[1] : ring_data[0];
 
   mce_line_reader #(.DEPTH(6)) u_ring_reader (
     .clk         (clk_recon),
@@ -134,22 +143,104 @@ module mce_recon
     .pixel       (ring_pixel)
   );
 
-  // the writer never waits, so it goes first on its macro
-  for (genvar bank = 0; bank < 2; bank++) begin : g_ring
-    mce_line_arbiter #(.PORTS(2)) u_arbiter (
-      .clk           (clk_recon),
-      .rst           (rst),
-      .request       ({ring_read_request & (ring_fetch_index[8] == bank[0]), ring_write_full & (ring_written[8] == bank[0])}),
-      .write         (2'b01),
-      .addr          ({ring_read_addr, ring_written[7:0]}),
-      .write_word    ({256'd0, ring_write_word}),
-      .grant         (ring_grant[bank]),
-      .read_valid    (ring_valid[bank]),
-      .mem_read      (ring_mem_read[bank]),
-      .mem_write     (ring_mem_write[bank]),
-      .mem_addr      (ring_mem_addr[bank]),
-      .mem_write_word(ring_mem_word[bank])
-    );
+  // pass one puts the last four lines of band 0 into L2 at one pixel a clock, and
+  // level 0 counts them from there at its own rate while pass two starts; the old
+  // frame's output must have read L2 first
+  logic [239:0] band_write_word;
+  logic [255:0] band_hold_word;
+  logic         band_hold_valid;
+  logic [3:0]   band_write_position;
+  logic [8:0]   band_written;
+  logic [15:0]  band_fetch_index;
+  logic         band_read_request;
+  logic [7:0]   band_read_addr;
+  logic         band_ready_out;
+
+  assign band_ready = ~running;
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | band_start) begin
+      band_write_position <= '0;
+      band_hold_valid <= 1'b0;
+      band_written <= '0;
+    end else begin
+      if (band_push) begin
+        if (band_write_position != 4'd15) begin
+          band_write_word[16 * band_write_position +: 16] <= band_value;
+        end
+        band_write_position <= band_write_position + 4'd1;
+      end
+      if (band_push & (band_write_position == 4'd15)) begin
+        band_hold_word <= {band_value, band_write_word};
+        band_hold_valid <= 1'b1;
+      end else if (band_hold_valid & ring_grant[1][1]) begin
+        band_hold_valid <= 1'b0;
+        band_written <= band_written + 9'd1;
+      end
+    end
+  end
+
+  mce_line_reader #(.DEPTH(2)) u_band_reader (
+    .clk         (clk_recon),
+    .rst         (rst),
+    .clear       (band_start),
+    .words       (words),
+    .fetch_index (band_fetch_index),
+    .fetch_line  (),
+    .fetch_word  (),
+    .fetch_addr  (band_fetch_index[7:0]),
+    .fetch_allow (band_fetch_index < {7'd0, band_written}),
+    .read_request(band_read_request),
+    .read_addr   (band_read_addr),
+    .read_grant  (ring_grant[1][3]),
+    .read_valid  (ring_valid[1][3]),
+    .read_data   (ring_data[1]),
+    .pop         (band_out_pop),
+    .ready       (band_ready_out),
+    .pixel       (band_out_value)
+  );
+
+  assign band_out_valid = band_ready_out;
+
+  // the writers never wait, so they go first on their macros
+  mce_line_arbiter #(.PORTS(2)) u_arbiter1 (
+    .clk           (clk_recon),
+    .rst           (rst),
+    .request       ({ring_read_request & ~ring_fetch_index[8], ring_write_full & ~ring_written[8]}),
+    .write         (2'b01),
+    .addr          ({ring_read_addr, ring_written[7:0]}),
+    .write_word    ({256'd0, ring_write_word}),
+    .grant         (ring_grant[0][1:0]),
+    .read_valid    (ring_valid[0][1:0]),
+    .mem_read      (ring_mem_read[0]),
+    .mem_write     (ring_mem_write[0]),
+    .mem_addr      (ring_mem_addr[0]),
+    .mem_write_word(ring_mem_word[0])
+  );
+
+  mce_line_arbiter #(.PORTS(4)) u_arbiter2 (
+    .clk           (clk_recon),
+    .rst           (rst),
+    .request       ({band_read_request, ring_read_request & ring_fetch_index[8], band_hold_valid, ring_write_full & ring_written[8]}),
+    .write         (4'b0011),
+    .addr          ({band_read_addr, ring_read_addr, band_written[7:0], ring_written[7:0]}),
+    .write_word    ({512'd0, band_hold_word, ring_write_word}),
+    .grant         (ring_grant[1]),
+    .read_valid    (ring_valid[1]),
+    .mem_read      (ring_mem_read[1]),
+    .mem_write     (ring_mem_write[1]),
+    .mem_addr      (ring_mem_addr[1]),
+    .mem_write_word(ring_mem_word[1])
+  );
+
+  assign ring_grant[0][3:2] = '0;
+  assign ring_valid[0][3:2] = '0;
+
+  always_ff @(posedge clk_recon) begin
+    if (!rst) begin
+      assert (!(band_push && band_write_position == 4'd15 && band_hold_valid)) else $error("band FIFO word held too long");
+      assert (!(ring_write_full && ring_written[8] && (band_fetch_index < {7'd0, band_written}))) else $error("ring word written over an unread band FIFO word");
+    end
   end
 
   mce_sram_256x256 u_line1 (

@@ -79,6 +79,13 @@ module mce_top
   logic              recon_set;
   logic              recon_busy;
   logic [15:0]       ring_fetched;
+  logic              band_start;
+  logic              band_push;
+  logic [15:0]       band_value;
+  logic              band_ready;
+  logic              band_out_valid;
+  logic [15:0]       band_out_value;
+  logic              band_out_pop;
   logic              r1_push;
   logic [15:0]       r1_pixel;
   logic              r1_pop;
@@ -186,6 +193,13 @@ module mce_top
     .recon_set   (recon_set),
     .recon_busy  (recon_busy),
     .ring_fetched(ring_fetched),
+    .band_start  (band_start),
+    .band_push   (band_push),
+    .band_value  (band_value),
+    .band_ready  (band_ready),
+    .band_out_valid(band_out_valid),
+    .band_out_value(band_out_value),
+    .band_out_pop(band_out_pop),
     .r1_push     (r1_push),
     .r1_pixel    (r1_pixel),
     .r1_pop      (r1_pop),
@@ -225,6 +239,13 @@ module mce_top
     .start_set    (recon_set),
     .busy         (recon_busy),
     .ring_fetched (ring_fetched),
+    .band_start   (band_start),
+    .band_push    (band_push),
+    .band_value   (band_value),
+    .band_ready   (band_ready),
+    .band_out_valid(band_out_valid),
+    .band_out_value(band_out_value),
+    .band_out_pop (band_out_pop),
     .map_out_valid(map_out_valid),
     .map_out_value(map_out_value),
     .r1_push      (r1_push),

@@ -51,6 +51,13 @@ module tb_lines;
   logic recon_set;
   logic recon_busy;
   logic [15:0] ring_fetched;
+  logic band_start;
+  logic band_push;
+  logic [15:0] band_value;
+  logic band_ready;
+  logic band_out_valid;
+  logic [15:0] band_out_value;
+  logic band_out_pop;
   logic r1_push;
   logic [15:0] r1_pixel;
   logic r1_pop;
@@ -73,12 +80,16 @@ module tb_lines;
     .map_ready(map_ready), .map_valid(map_valid), .map_x(map_x), .map_y(map_y), .map_value(map_value),
     .map_set(map_set), .map_done(map_done),
     .recon_start(recon_start), .recon_set(recon_set), .recon_busy(recon_busy), .ring_fetched(ring_fetched),
+    .band_start(band_start), .band_push(band_push), .band_value(band_value), .band_ready(band_ready),
+    .band_out_valid(band_out_valid), .band_out_value(band_out_value), .band_out_pop(band_out_pop),
     .r1_push(r1_push), .r1_pixel(r1_pixel), .r1_pop(r1_pop), .r1_ready(r1_ready), .r1_taps(r1_taps)
   );
 
   mce_recon u_recon (
     .clk(clk), .rst(rst), .scan_en(1'b0), .cfg_set(cfg_set),
     .start(recon_start), .start_set(recon_set), .busy(recon_busy), .ring_fetched(ring_fetched),
+    .band_start(band_start), .band_push(band_push), .band_value(band_value), .band_ready(band_ready),
+    .band_out_valid(band_out_valid), .band_out_value(band_out_value), .band_out_pop(band_out_pop),
     .map_out_valid(map_out_valid), .map_out_value(map_out_value),
     .r1_push(r1_push), .r1_pixel(r1_pixel), .r1_pop(r1_pop), .r1_ready(r1_ready), .r1_taps(r1_taps),
     .out_valid(out_valid), .out_ready(out_ready), .out_pixel(out_pixel), .out_set(out_set),
