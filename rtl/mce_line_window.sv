@@ -1,4 +1,6 @@
-module mce_line_window (
+module mce_line_window #(
+  parameter bit WRITES = 1'b1
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 clear,
@@ -37,32 +39,20 @@ module mce_line_window (
   logic [1:0]     discard;
   logic [7:0]     arrive_index;
   logic [7:0]     arrive_index_next;
-  logic [7:0]     write_index;
-  logic [2:0][15:0] held_pixel;
   logic           leave;
   logic           cur_free;
   logic           arrive;
-  logic [255:0]   merged_word;
 
   assign ready = cur_valid;
   assign leave = pop & (column == 2'd3);
   assign cur_free = ~cur_valid | leave;
   assign arrive = read_valid & (discard == 2'd0);
 
-  // taps at the current column
+  // the current column always sits at the bottom of the word
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      taps[slot] = cur_word[(int'(column) * 4 + slot) * 16 +: 16];
+      taps[slot] = cur_word[16 * slot +: 16];
     end
-  end
-
-  // the incoming line replaces its slot in the word it leaves
-  always_comb begin
-    merged_word = cur_word;
-    for (int col = 0; col < 3; col++) begin
-      merged_word[(col * 4 + int'(write_slot)) * 16 +: 16] = held_pixel[col];
-    end
-    merged_word[(12 + int'(write_slot)) * 16 +: 16] = write_pixel;
   end
 
   // prefetch, at most two words held or in flight
@@ -96,7 +86,7 @@ module mce_line_window (
           fetch_index <= fetch_index + 8'd1;
         end
       end
-      in_flight <= in_flight + 2'(read_request & read_grant) - 2'(read_valid & (discard == 2'd0));
+      in_flight <= in_flight + 2'(read_request & read_grant) - 2'(arrive);
 
       if (arrive) begin
         arrive_index <= arrive_index_next;
@@ -119,10 +109,15 @@ module mce_line_window (
             cur_index <= arrive_index;
           end
         end
-      end else if (arrive) begin
-        next_word <= read_data;
-        next_index <= arrive_index;
-        next_valid <= 1'b1;
+      end else begin
+        if (pop) begin
+          cur_word <= {64'd0, cur_word[255:64]};
+        end
+        if (arrive) begin
+          next_word <= read_data;
+          next_index <= arrive_index;
+          next_valid <= 1'b1;
+        end
       end
     end
   end
@@ -138,29 +133,48 @@ module mce_line_window (
     end
   end
 
-  // read, modify and write back the word the column stream leaves
-  always_ff @(posedge clk) begin
-    if (rst | clear) begin
-      write_request <= 1'b0;
-    end else begin
-      if (pop & write_line & (column != 2'd3)) begin
-        held_pixel[column] <= write_pixel;
-      end
-      if (leave & write_line) begin
-        write_word <= merged_word;
-        write_index <= cur_index;
-        write_request <= 1'b1;
-      end else if (write_grant) begin
+  // each column goes back with the incoming line in its slot, and the word is
+  // written once its last column has passed
+  if (WRITES) begin : g_write
+    logic [7:0] write_index;
+    logic [3:0][15:0] column_word;
+
+    always_comb begin
+      column_word = taps;
+      column_word[write_slot] = write_pixel;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst | clear) begin
         write_request <= 1'b0;
+      end else begin
+        if (pop & write_line) begin
+          write_word[64 * column +: 64] <= column_word;
+        end
+        if (leave & write_line) begin
+          write_index <= cur_index;
+          write_request <= 1'b1;
+        end else if (write_grant) begin
+          write_request <= 1'b0;
+        end
       end
     end
-  end
 
-  assign write_addr = base + write_index;
+    assign write_addr = base + write_index;
+
+    always_ff @(posedge clk) begin
+      if (!rst && !clear) begin
+        assert (!(pop && write_line && column == 2'd0 && write_request && !write_grant)) else $error("line window write overrun");
+      end
+    end
+  end else begin : g_read_only
+    assign write_request = 1'b0;
+    assign write_addr = '0;
+    assign write_word = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
-      assert (!(leave && write_line && write_request && !write_grant)) else $error("line window write overrun");
       assert (!(pop && !cur_valid)) else $error("line window popped while empty");
     end
   end

@@ -204,13 +204,6 @@ module mce_pyramid
   logic [7:0]       released_words;
   logic             released_any;
 
-  mce_clock_gate u_gate (
-    .clk        (clk),
-    .enable     (1'b1),
-    .test_enable(scan_en),
-    .gated_clk  (clk_pyramid)
-  );
-
   // frame control
   logic pass_two_allowed;
   logic pass_one_allowed;
@@ -456,22 +449,22 @@ module mce_pyramid
     .write_pixel  ({2'b00, in_pixel}),
     .read_request (read_request0),
     .read_addr    (read_addr0),
-    .read_grant   (grant0[0]),
-    .read_valid   (read_valid0[0]),
+    .read_grant   (grant0[1]),
+    .read_valid   (read_valid0[1]),
     .read_data    (read_word0),
     .write_request(write_request0),
     .write_addr   (write_addr0),
     .write_word   (write_word0),
-    .write_grant  (grant0[1])
+    .write_grant  (grant0[0])
   );
 
   mce_line_arbiter #(.PORTS(6)) u_arbiter0 (
     .clk           (clk_pyramid),
     .rst           (rst),
-    .request       ({r1_read_request & r1_fetch_tail, r1_hold_valid & r1_write_tail, write_request0, read_request0}),
-    .write         (6'b000110),
-    .addr          ({r1_read_addr, r1_tail_addr, write_addr0, read_addr0}),
-    .write_word    ({768'd0, r1_hold_word, write_word0, 256'd0}),
+    .request       ({r1_read_request & r1_fetch_tail, r1_hold_valid & r1_write_tail, read_request0, write_request0}),
+    .write         (6'b000101),
+    .addr          ({r1_read_addr, r1_tail_addr, read_addr0, write_addr0}),
+    .write_word    ({768'd0, r1_hold_word, 256'd0, write_word0}),
     .grant         (grant0),
     .read_valid    (read_valid0),
     .mem_read      (mem_read0),
@@ -518,19 +511,19 @@ module mce_pyramid
     .write_line   (lockstep1),
     .write_slot   (coarse_slot0),
     .write_pixel  ({2'b00, coarse_value0}),
-    .read_request (request3[1]),
-    .read_addr    (addr3[1]),
-    .read_grant   (grant3[1]),
-    .read_valid   (read_valid3[1]),
+    .read_request (request3[3]),
+    .read_addr    (addr3[3]),
+    .read_grant   (grant3[3]),
+    .read_valid   (read_valid3[3]),
     .read_data    (read_word3),
-    .write_request(request3[7]),
-    .write_addr   (addr3[7]),
-    .write_word   (write_word3[7]),
-    .write_grant  (grant3[7])
+    .write_request(request3[1]),
+    .write_addr   (addr3[1]),
+    .write_word   (write_word3[1]),
+    .write_grant  (grant3[1])
   );
 
   // the G1 lines again, for the expand of level 0, read only
-  mce_line_window u_window_expand (
+  mce_line_window #(.WRITES(1'b0)) u_window_expand (
     .clk          (clk_pyramid),
     .rst          (rst),
     .clear        (start0),
@@ -542,10 +535,10 @@ module mce_pyramid
     .write_line   (1'b0),
     .write_slot   (2'b00),
     .write_pixel  (16'd0),
-    .read_request (request3[2]),
-    .read_addr    (addr3[2]),
-    .read_grant   (grant3[2]),
-    .read_valid   (read_valid3[2]),
+    .read_request (request3[4]),
+    .read_addr    (addr3[4]),
+    .read_grant   (grant3[4]),
+    .read_valid   (read_valid3[4]),
     .read_data    (read_word3),
     .write_request(),
     .write_addr   (),
@@ -565,15 +558,15 @@ module mce_pyramid
     .write_line   (coarse_produce1),
     .write_slot   (coarse_slot1),
     .write_pixel  ({2'b00, coarse_value1}),
-    .read_request (request3[3]),
-    .read_addr    (addr3[3]),
-    .read_grant   (grant3[3]),
-    .read_valid   (read_valid3[3]),
+    .read_request (request3[5]),
+    .read_addr    (addr3[5]),
+    .read_grant   (grant3[5]),
+    .read_valid   (read_valid3[5]),
     .read_data    (read_word3),
-    .write_request(request3[8]),
-    .write_addr   (addr3[8]),
-    .write_word   (write_word3[8]),
-    .write_grant  (grant3[8])
+    .write_request(request3[2]),
+    .write_addr   (addr3[2]),
+    .write_word   (write_word3[2]),
+    .write_grant  (grant3[2])
   );
 
   // R1 lines: written from the reconstruct, read three lines a row. The last three rows
@@ -605,9 +598,9 @@ module mce_pyramid
 
   // the last three rows, in order from the top of L0 down by three lines
   function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [9:0] rows, input logic [7:0] words, input logic [7:0] word);
-    logic [9:0] left;
-    left = rows - row;
-    return word - 8'(left) * words;
+    logic [1:0] left;
+    left = 2'(rows - row);
+    return word - (left[1] ? (words << 1) : 8'd0) - (left[0] ? words : 8'd0);
   endfunction
 
   assign r1_tail_base = 8'd0 - (words_r1 + (words_r1 << 1));
@@ -660,10 +653,10 @@ module mce_pyramid
                       | ((state0 == RUN) & pass0 & (line0 == height0 + 10'd3) & (column0 > {r1_tail_word, 2'b11}));
 
   assign request3[0] = r1_hold_valid & ~r1_write_tail;
-  assign write3 = 9'b1_1000_0001;
+  assign write3 = 9'b0_0000_0111;
   assign addr3[0] = (r1_write_row[0] ? base_r1_odd : base_r1) + r1_write_words;
   assign write_word3[0] = r1_hold_word;
-  assign write_word3[6:1] = '0;
+  assign write_word3[8:3] = '0;
 
   always_comb begin
     for (int role = 0; role < 3; role++) begin
@@ -692,13 +685,13 @@ module mce_pyramid
     logic         valid;
     logic [255:0] data;
 
-    assign request3[4 + role] = r1_read_request[role] & ~r1_fetch_tail[role];
-    assign addr3[4 + role] = r1_read_addr[role];
-    assign grant = r1_fetch_tail[role] ? grant0[3 + role] : grant3[4 + role];
-    assign valid = read_valid0[3 + role] | read_valid3[4 + role];
+    assign request3[6 + role] = r1_read_request[role] & ~r1_fetch_tail[role];
+    assign addr3[6 + role] = r1_read_addr[role];
+    assign grant = r1_fetch_tail[role] ? grant0[3 + role] : grant3[6 + role];
+    assign valid = read_valid0[3 + role] | read_valid3[6 + role];
     assign data = read_valid0[3 + role] ? read_word0 : read_word3;
 
-    mce_line_reader #(.DEPTH((role == 0) ? 4 : 2)) u_reader (
+    mce_line_reader #(.DEPTH((role == 0) ? 3 : 2)) u_reader (
       .clk         (clk_pyramid),
       .rst         (rst),
       .clear       (recon_start),
@@ -727,7 +720,7 @@ module mce_pyramid
       released_any <= 1'b0;
       released_row <= '0;
       released_words <= '0;
-    end else if (request3[4] & grant3[4] & ~r1_fetch_line[0][0] & (r1_fetch_line[0] >= 10'd2)) begin
+    end else if (request3[6] & grant3[6] & ~r1_fetch_line[0][0] & (r1_fetch_line[0] >= 10'd2)) begin
       released_any <= 1'b1;
       released_row <= r1_fetch_row[0];
       released_words <= r1_fetch_word[0] + 8'd1;
@@ -908,5 +901,28 @@ module mce_pyramid
       assert (!(r1_push && r1_write_position == 4'd15 && r1_hold_valid && !r1_write_grant)) else $error("R1 word held too long");
     end
   end
+
+  // clock of the unit: on while a frame, a queue, the R1 lines or the band FIFO
+  // drain is active, and for a few clocks after, so that reads in flight land
+  logic       active;
+  logic [3:0] linger;
+
+  assign active = (state0 != IDLE) | (state1 != IDLE) | pending1 | in_valid
+                | ~queues_empty | recon_busy | r1_push | r1_hold_valid | band_out_valid;
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | active) begin
+      linger <= 4'd15;
+    end else if (linger != 4'd0) begin
+      linger <= linger - 4'd1;
+    end
+  end
+
+  mce_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (rst | active | (linger != 4'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (clk_pyramid)
+  );
 
 endmodule

@@ -56,13 +56,6 @@ module mce_recon
   assign last_col2 = 10'((width >> 2) - 11'd1);
   assign words = 8'(width >> 4);
 
-  mce_clock_gate u_gate (
-    .clk        (clk),
-    .enable     (1'b1),
-    .test_enable(scan_en),
-    .gated_clk  (clk_recon)
-  );
-
   always_ff @(posedge clk_recon) begin
     if (rst) begin
       frame_set <= 1'b0;
@@ -123,7 +116,7 @@ module mce_recon
   assign ring_read_valid = ring_valid[0][1] | ring_valid[1][2];
   assign ring_read_word = ring_valid[1][2] ? ring_data[1] : ring_data[0];
 
-  mce_line_reader #(.DEPTH(6)) u_ring_reader (
+  mce_line_reader #(.DEPTH(5)) u_ring_reader (
     .clk         (clk_recon),
     .rst         (rst),
     .clear       (start),
@@ -529,5 +522,29 @@ module mce_recon
 
   assign out_valid = ~out_empty;
   assign {out_pixel, out_first, out_eol, out_eof, out_set} = out_head;
+
+  // clock of the unit: on while the output runs, responses or the band FIFO move,
+  // or pixels wait for the egress, and for a few clocks after
+  logic       active;
+  logic [3:0] linger;
+
+  assign active = start | band_start | running | band_push | band_hold_valid | band_out_valid
+                | (band_fetch_index < {7'd0, band_written}) | (|map_out_valid) | (m2_index != 2'd0)
+                | hm_new | hm_last | ~m1_empty | ~pair_empty | r1_push | ring_write_full | ~out_empty;
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | active) begin
+      linger <= 4'd15;
+    end else if (linger != 4'd0) begin
+      linger <= linger - 4'd1;
+    end
+  end
+
+  mce_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (rst | active | (linger != 4'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (clk_recon)
+  );
 
 endmodule
