@@ -21,7 +21,6 @@ module mce_pyr_level #(
   output logic [1:0]           own_slot,
   output logic                 coarse_pop,
   output logic                 coarse_produce,
-  output logic                 coarse_feed,
   output logic [13:0]          coarse_value,
   output logic [9:0]           coarse_row,
   output logic [9:0]           coarse_column,
@@ -39,7 +38,7 @@ module mce_pyr_level #(
   output logic                 finished
 );
 
-  localparam int BAND_DELAY = 12;
+  localparam int BAND_DELAY = 13;
 
   // A padded line closes its own right edge: the last coarse column comes at column
   // width+1 and a spare coarse step at width+3 sends the last two fine columns, so a
@@ -56,7 +55,6 @@ module mce_pyr_level #(
 
   typedef struct packed {
     logic           reduce;
-    logic           feed;
     logic           pop;
     logic           band;
     logic           odd;
@@ -65,51 +63,65 @@ module mce_pyr_level #(
     logic [2:0][2:0] select;
   } coarse_line_t;
 
-  function automatic logic [9:0] mirror(input logic signed [11:0] index, input logic [9:0] length);
-    logic signed [11:0] folded;
-    folded = index;
-    if (folded < 0) begin
-      folded = -folded;
-    end
-    if (folded >= $signed({2'b00, length})) begin
-      folded = $signed({1'b0, length, 1'b0}) - 12'sd2 - folded;
-    end
-    return folded[9:0];
-  endfunction
-
+  // Taps of a line, from the line number alone. Inside the frame the slot of tap i
+  // is (t + i) mod 4; at the top edge row t-4+i folds to 4-i-t, at the bottom edge
+  // to 2h+2-t-i, and since h is a multiple of four only the low bits matter.
   function automatic own_line_t own_line(input logic [9:0] t, input logic [9:0] h);
     own_line_t result;
-    logic [9:0] row;
+    logic top;
+    logic bottom;
+    logic [1:0] slot;
+    logic entering;
     result.input_line = (t < h);
     result.pop = ({1'b0, t} <= {1'b0, h} + 11'd3);
     result.band_slot = t[1:0];
     for (int i = 0; i < 5; i++) begin
-      row = mirror($signed({2'b00, t}) - 12'sd4 + 12'(i), h);
-      result.select[i] = {(row == t) && (t < h), row[1:0]};
+      top = ({1'b0, t} < 11'(4 - i));
+      bottom = ({1'b0, t} + 11'(i) >= {1'b0, h} + 11'd4);
+      if (top) begin
+        slot = 2'(-(int'(t[1:0]) + i));
+        entering = (t < h) && (int'(t) * 2 == 4 - i);
+      end else if (bottom) begin
+        slot = 2'(2 - int'(t[1:0]) - i);
+        entering = 1'b0;
+      end else begin
+        slot = 2'(int'(t[1:0]) + i);
+        entering = (t < h) && (i == 4);
+      end
+      result.select[i] = {entering, slot};
     end
     return result;
   endfunction
 
+  // coarse rows of a band line: with k = t/2 the band row is 2k-4, its coarse rows
+  // k-3, k-2 and k-1, and k-1 is the coarse row made on this line
   function automatic coarse_line_t coarse_line(input logic [9:0] t, input logic [9:0] h);
     coarse_line_t result;
-    logic [9:0] y;
-    logic [9:0] a;
+    logic [9:0] k;
     logic [9:0] half;
+    logic top;
+    logic bottom;
     half = h >> 1;
-    y = t - 10'd4;
-    a = y >> 1;
+    k = t >> 1;
+    top = (k == 10'd2);
+    bottom = (k == half + 10'd1);
     result.reduce = ~t[0] && (t >= 10'd2) && (t <= h);
-    result.feed = ~t[0] && (t >= 10'd2) && ({1'b0, t} <= {1'b0, h} + 11'd2);
     result.pop = ({1'b0, t} <= {1'b0, h} + 11'd3);
     result.band = (t >= 10'd4) && ({1'b0, t} <= {1'b0, h} + 11'd3);
-    result.odd = y[0];
-    result.row = (t - 10'd2) >> 1;
-    result.rows[0] = y[0] ? a : mirror($signed({2'b00, a}) - 12'sd1, half);
-    result.rows[1] = a;
-    result.rows[2] = mirror($signed({2'b00, a}) + 12'sd1, half);
-    for (int i = 0; i < 3; i++) begin
-      result.select[i] = {result.reduce && (result.rows[i] == result.row), result.rows[i][1:0]};
+    result.odd = t[0];
+    result.row = k - 10'd1;
+    result.rows[1] = k - 10'd2;
+    if (t[0]) begin
+      result.rows[0] = k - 10'd2;
+    end else if (top) begin
+      result.rows[0] = 10'd1;
+    end else begin
+      result.rows[0] = k - 10'd3;
     end
+    result.rows[2] = bottom ? half - 10'd2 : k - 10'd1;
+    result.select[0] = {result.reduce & ~t[0] & top, result.rows[0][1:0]};
+    result.select[1] = {1'b0, result.rows[1][1:0]};
+    result.select[2] = {result.reduce & ~bottom, result.rows[2][1:0]};
     return result;
   endfunction
 
@@ -149,6 +161,13 @@ module mce_pyr_level #(
   logic [2:0][13:0] expand_source;
   logic [16:0]      vertical;
   logic [2:0][16:0] he;
+  logic [2:0][13:0] expand_held;
+  logic             expand_held_odd;
+  logic             expand_pending;
+  logic             expand_first;
+  logic             expand_second;
+  logic [16:0]      pair_left;
+  logic [16:0]      pair_right;
   logic             he_first;
   logic             he_second;
   logic [19:0]      pair_even;
@@ -197,7 +216,6 @@ module mce_pyr_level #(
   assign own_slot = own.band_slot;
   assign coarse_pop = coarse_event & ~spare_step & coarse.pop;
   assign coarse_produce = coarse_event & ~spare_step & coarse.reduce;
-  assign coarse_feed = coarse_event & ~spare_step & coarse.feed;
   assign coarse_value = g_q;
   assign coarse_row = coarse.row;
   assign coarse_column = coarse_x;
@@ -218,17 +236,24 @@ module mce_pyr_level #(
     for (int i = 0; i < 3; i++) begin
       expand_source[i] = coarse.select[i][2] ? g_q : coarse_taps[coarse.select[i][1:0]][13:0];
     end
-    if (coarse.odd) begin
-      vertical = ({3'b000, expand_source[1]} + {3'b000, expand_source[2]}) << 2;
+    if (expand_held_odd) begin
+      vertical = ({3'b000, expand_held[1]} + {3'b000, expand_held[2]}) << 2;
     end else begin
-      vertical = {3'b000, expand_source[0]} + {3'b000, expand_source[2]} + ({1'b0, expand_source[1], 2'b00} + {2'b00, expand_source[1], 1'b0});
+      vertical = {3'b000, expand_held[0]} + {3'b000, expand_held[2]} + ({1'b0, expand_held[1], 2'b00} + {2'b00, expand_held[1], 1'b0});
     end
+    pair_left = he_second ? he[0] : he[2];
+    pair_right = he_first ? he[2] : he[0];
   end
 
-  // line constants, prepared a line ahead
+  // line constants, prepared a line ahead in two steps
+  logic [9:0] own_target;
+  logic [9:0] coarse_target;
+
   always_ff @(posedge clk) begin
-    own_next <= own_line(t + 10'd1, height);
-    coarse_next <= coarse_line(coarse_t + 10'd1, height);
+    own_target <= t + 10'd1;
+    coarse_target <= coarse_t + 10'd1;
+    own_next <= own_line(own_target, height);
+    coarse_next <= coarse_line(coarse_target, height);
   end
 
   // position counters
@@ -287,6 +312,7 @@ module mce_pyr_level #(
       g_tag <= '0;
       band_tap_valid <= '0;
       b_valid <= 1'b0;
+      expand_pending <= 1'b0;
     end else if (step) begin
       // vertical reduce, pairs then sum
       a1_outer <= {1'b0, tap[0]} + {1'b0, tap[4]};
@@ -316,27 +342,26 @@ module mce_pyr_level #(
       g_q <= 14'(({3'b000, hp_outer} + {1'b0, hp_inner, 2'b00} + ({2'b00, hp_mid, 2'b00} + {3'b000, hp_mid, 1'b0}) + 22'd128) >> 8);
       g_tag <= hp_tag;
 
-      // vertical expand at each coarse column
+      // vertical expand, one step after each coarse column
+      expand_pending <= coarse_event;
       if (coarse_event) begin
+        expand_held <= expand_source;
+        expand_held_odd <= coarse.odd;
+        expand_first <= (coarse_x == ((LINE_PAD == 0) ? 10'd0 : coarse_wrap));
+        expand_second <= (coarse_x == 10'd1);
+      end
+      if (expand_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
         he[2] <= he[1];
-        he_first <= (coarse_x == ((LINE_PAD == 0) ? 10'd0 : coarse_wrap));
-        he_second <= (coarse_x == 10'd1);
+        he_first <= expand_first;
+        he_second <= expand_second;
       end
 
-      // horizontal expand, two fine columns a coarse column
-      if (he_first) begin
-        pair_even <= {2'b00, he[2], 1'b0} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
-        pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, he[2], 2'b00};
-      end else if (he_second) begin
-        pair_even <= {2'b00, he[0], 1'b0} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
-        pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, he[0], 2'b00};
-      end else begin
-        pair_even <= {3'b000, he[2]} + {3'b000, he[0]} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
-        pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, he[0], 2'b00};
-      end
-      if (g_tag[TAG_ODD]) begin
+      // horizontal expand, two fine columns a coarse column, mirrored at the edges
+      pair_even <= {3'b000, pair_left} + {3'b000, pair_right} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
+      pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, pair_right, 2'b00};
+      if (~g_tag[TAG_ODD]) begin
         e_q <= 14'((pair_even + 20'd32) >> 6);
       end else begin
         e_q <= 14'((pair_odd + 20'd32) >> 6);

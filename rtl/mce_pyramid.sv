@@ -96,13 +96,9 @@ module mce_pyramid
   logic [7:0]  base_r1;
   logic [7:0]  base_r1_odd;
 
-  assign last_x0 = 10'(width0 - 11'd1);
   assign words0 = 8'(width0 >> 2);
   assign words_expand = 8'(width0 >> 3);
-  assign last_x1 = 10'((width1 >> 1) - 11'd1);
   assign height1 = height_l1 >> 1;
-  assign last_row2 = (height_l1 >> 2) - 10'd1;
-  assign last_col2 = 10'((width1 >> 2) - 11'd1);
   assign words_g1 = 8'(width1 >> 3);
   assign words_g2 = 8'(width1 >> 4);
   assign base_g2 = words_g1;
@@ -134,7 +130,6 @@ module mce_pyramid
   logic [1:0]       own_slot0;
   logic             coarse_pop0;
   logic             coarse_produce0;
-  logic             coarse_feed0;
   logic [13:0]      coarse_value0;
   logic [9:0]       coarse_row0;
   logic [9:0]       coarse_column0;
@@ -227,6 +222,7 @@ module mce_pyramid
       set0 <= 1'b0;
       width0 <= 11'd128;
       height0 <= 10'd64;
+      last_x0 <= 10'd127;
       pending1 <= 1'b0;
       count_set[0] <= 1'b0;
       map_frame_set[0] <= 1'b0;
@@ -239,6 +235,7 @@ module mce_pyramid
             set0 <= in_set;
             width0 <= cfg_set[in_set].width;
             height0 <= cfg_set[in_set].height;
+            last_x0 <= 10'(cfg_set[in_set].width - 11'd1);
             pending1 <= 1'b1;
             if (in_pass) begin
               map_frame_set[0] <= in_set;
@@ -269,6 +266,9 @@ module mce_pyramid
       set1 <= 1'b0;
       width1 <= 11'd128;
       height_l1 <= 10'd64;
+      last_x1 <= 10'd63;
+      last_row2 <= 10'd15;
+      last_col2 <= 10'd31;
       count_set[2:1] <= '0;
       map_frame_set[2:1] <= '0;
     end else begin
@@ -280,6 +280,9 @@ module mce_pyramid
             set1 <= set0;
             width1 <= width0;
             height_l1 <= height0;
+            last_x1 <= 10'((width0 >> 1) - 11'd1);
+            last_row2 <= (height0 >> 2) - 10'd1;
+            last_col2 <= 10'((width0 >> 2) - 11'd1);
             if (pass0) begin
               map_frame_set[2:1] <= {2{set0}};
             end else begin
@@ -368,7 +371,6 @@ module mce_pyramid
     .own_slot      (own_slot0),
     .coarse_pop    (coarse_pop0),
     .coarse_produce(coarse_produce0),
-    .coarse_feed   (coarse_feed0),
     .coarse_value  (coarse_value0),
     .coarse_row    (coarse_row0),
     .coarse_column (coarse_column0),
@@ -403,7 +405,6 @@ module mce_pyramid
     .own_slot      (),
     .coarse_pop    (coarse_pop1),
     .coarse_produce(coarse_produce1),
-    .coarse_feed   (),
     .coarse_value  (coarse_value1),
     .coarse_row    (coarse_row1),
     .coarse_column (coarse_column1),

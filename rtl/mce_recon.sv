@@ -116,7 +116,7 @@ module mce_recon
   assign ring_read_valid = ring_valid[0][1] | ring_valid[1][2];
   assign ring_read_word = ring_valid[1][2] ? ring_data[1] : ring_data[0];
 
-  mce_line_reader #(.DEPTH(5)) u_ring_reader (
+  mce_line_reader #(.DEPTH(6)) u_ring_reader (
     .clk         (clk_recon),
     .rst         (rst),
     .clear       (start),
@@ -268,6 +268,7 @@ module mce_recon
   logic [20:0] m2_even;
   logic [20:0] m2_odd;
   logic        pair_push;
+  logic        pair_ready;
   logic [31:0] pair_entry;
   logic        pair_empty;
   logic [31:0] pair_head;
@@ -327,23 +328,33 @@ module mce_recon
 
   // two fine columns a coarse column, mirrored at both ends
   always_comb begin
-    pair_push = 1'b0;
+    pair_ready = 1'b0;
     m2_even = '0;
     m2_odd = '0;
     if (hm_last) begin
-      pair_push = 1'b1;
+      pair_ready = 1'b1;
       m2_even = {2'b00, hm[1], 1'b0} + ({1'b0, hm[0], 2'b00} + {2'b00, hm[0], 1'b0});
       m2_odd = {1'b0, hm[0], 2'b00} + {1'b0, hm[1], 2'b00};
     end else if (hm_new & (hm_column == 10'd1)) begin
-      pair_push = 1'b1;
+      pair_ready = 1'b1;
       m2_even = {2'b00, hm[0], 1'b0} + ({1'b0, hm[1], 2'b00} + {2'b00, hm[1], 1'b0});
       m2_odd = {1'b0, hm[1], 2'b00} + {1'b0, hm[0], 2'b00};
     end else if (hm_new & (hm_column != 10'd0)) begin
-      pair_push = 1'b1;
+      pair_ready = 1'b1;
       m2_even = {3'b000, hm[2]} + {3'b000, hm[0]} + ({1'b0, hm[1], 2'b00} + {2'b00, hm[1], 1'b0});
       m2_odd = {1'b0, hm[1], 2'b00} + {1'b0, hm[0], 2'b00};
     end
-    pair_entry = {16'((m2_odd + 21'd32) >> 6), 16'((m2_even + 21'd32) >> 6)};
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      pair_push <= 1'b0;
+    end else begin
+      pair_push <= pair_ready;
+      if (pair_ready) begin
+        pair_entry <= {16'((m2_odd + 21'd32) >> 6), 16'((m2_even + 21'd32) >> 6)};
+      end
+    end
   end
 
   mce_line_fifo #(.WIDTH(32), .DEPTH(16), .PUSHES(1)) u_pairs (
@@ -401,6 +412,8 @@ module mce_recon
   logic        r1_line_even;
   logic [19:0] vertical;
   logic [2:0][19:0] he;
+  logic [19:0] pair_left;
+  logic [19:0] pair_right;
   logic        he_first;
   logic        he_second;
   logic [22:0] pair_even;
@@ -428,6 +441,9 @@ module mce_recon
   assign out_step = out_go;
   assign ring_pop = out_step & (ty < height);
   assign r1_pop = out_step & r1_step;
+
+  assign pair_left = he_second ? he[0] : he[2];
+  assign pair_right = he_first ? he[2] : he[0];
 
   always_comb begin
     logic signed [19:0] old_tap;
@@ -466,16 +482,8 @@ module mce_recon
         he_first <= (tx == 10'd3);
         he_second <= (tx == 10'd5);
       end
-      if (he_first) begin
-        pair_even <= 23'($signed(he[2]) * 2) + 23'($signed(he[1]) * 6);
-        pair_odd <= 23'($signed(he[1]) * 4) + 23'($signed(he[2]) * 4);
-      end else if (he_second) begin
-        pair_even <= 23'($signed(he[0]) * 2) + 23'($signed(he[1]) * 6);
-        pair_odd <= 23'($signed(he[1]) * 4) + 23'($signed(he[0]) * 4);
-      end else begin
-        pair_even <= 23'($signed(he[2])) + 23'($signed(he[0])) + 23'($signed(he[1]) * 6);
-        pair_odd <= 23'($signed(he[1]) * 4) + 23'($signed(he[0]) * 4);
-      end
+      pair_even <= 23'($signed(pair_left)) + 23'($signed(pair_right)) + (23'($signed(he[1])) <<< 2) + (23'($signed(he[1])) <<< 1);
+      pair_odd <= (23'($signed(he[1])) <<< 2) + (23'($signed(pair_right)) <<< 2);
       if (tx[0]) begin
         e_q <= 17'(($signed(pair_even) + 23'sd32) >>> 6);
       end else begin
