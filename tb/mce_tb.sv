@@ -9,6 +9,7 @@ module mce_tb;
   localparam int IDLE_LIMIT = 200000;
   localparam int DRAIN_CYCLES = 2000;
   localparam int CYCLE_SLACK = 2;
+  localparam int RESET_MARGIN = 64;
   localparam logic [3:0] END_MARK = 4'hf;
   localparam logic [3:0] EMPTY_MARK = 4'he;
 
@@ -87,7 +88,6 @@ module mce_tb;
   int     reset_edges;
   int     release_edges;
   bit     in_reset;
-  bit     released;
   bit     input_open;
   int     gap_left;
   int     stall_left;
@@ -215,6 +215,8 @@ module mce_tb;
 
   // settings of each run
   initial begin
+    cycle = 0;
+    failed = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "none";
     end
@@ -271,20 +273,16 @@ module mce_tb;
         check_cycles = 1;
       end
       default: begin
-        $display("BENCH FAIL: unknown test %s", test);
-        $finish;
+        fail({"unknown test ", test});
       end
     endcase
 
-    cycle = 0;
-    failed = 0;
     powered_up = 0;
     missed = "";
     first_beat_ns = 0;
     last_beat_ns = 0;
     segment = 0;
     in_reset = 1;
-    released = 0;
     reset_edges = 0;
     release_edges = 0;
     input_open = 0;
@@ -308,7 +306,6 @@ module mce_tb;
     held_tlast = 0;
     load_case(segment_case[0]);
 
-    // the first beat is offered while the reset is still asserted
     next_rst_n = 0;
     next_s_valid = 0;
     next_s_beat = '0;
@@ -395,8 +392,8 @@ module mce_tb;
              out_index, frame_beats, in_index - pass_one_index[1]);
 
     // the run goes on to check the reset itself, and fails at its end
-    if (out_index >= frame_beats) begin
-      missed = "the reset came after frame 0 had left, so it did not meet two frames in flight";
+    if (out_index >= frame_beats || pass_one_seen < 2) begin
+      missed = "frame 1 had not started pass one before frame 0 left, so the reset did not meet two frames in flight";
     end
     segment = 1;
     load_case(segment_case[1]);
@@ -436,17 +433,21 @@ module mce_tb;
         stall_left = LONG_STALL;
         stall_start_index = in_index;
       end
-      if (reset_mid_frame && segment == 0 && frame_count > 1
-          && in_index == pass_one_index[1] + frame_width[1] * frame_height[1] / 8) begin
-        next_rst_n = 0;
-        input_open = 0;
-        in_reset = 1;
-      end
       in_index++;
       idle_cycles = 0;
     end
     if (first_accept_pending && rst_core_n) begin
       first_accept_delay++;
+    end
+
+    // reset once frame 1 is half through pass one, or earlier if frame 0 is about to leave
+    if (reset_mid_frame && segment == 0 && !in_reset && frame_count > 1) begin
+      if (pass_one_seen > 1 && in_index > pass_one_index[1] + frame_width[1] * frame_height[1] / 8
+          || out_index + RESET_MARGIN >= frame_width[0] * frame_height[0] / 4 + 2) begin
+        next_rst_n = 0;
+        input_open = 0;
+        in_reset = 1;
+      end
     end
 
     if (!input_open || in_index >= input_beat_count) begin
