@@ -11,11 +11,13 @@ module mce_line_reader #(
   output logic [9:0]           fetch_line,
   output logic [7:0]           fetch_word,
   input  logic [7:0]           fetch_addr,
+  input  logic                 fetch_select,
   input  logic                 fetch_allow,
 
   // memory port
   output logic                 read_request,
   output logic [7:0]           read_addr,
+  output logic                 read_select,
   input  logic                 read_grant,
   input  logic                 read_valid,
   input  logic [255:0]         read_data,
@@ -43,8 +45,27 @@ module mce_line_reader #(
   assign arrive = read_valid & (discard == '0);
   assign kept = held - COUNT'(leave);
 
-  assign read_request = ~clear & fetch_allow & ((held + in_flight) < COUNT'(DEPTH));
-  assign read_addr = fetch_addr;
+  // the address and permission of the next fetch are registered, so a fetch waits
+  // one clock after the one before while they follow the new position
+  logic       settled;
+  logic       allow_q;
+  logic [7:0] addr_q;
+  logic       select_q;
+
+  always_ff @(posedge clk) begin
+    allow_q <= fetch_allow;
+    addr_q <= fetch_addr;
+    select_q <= fetch_select;
+    if (rst | clear) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= ~(read_request & read_grant);
+    end
+  end
+
+  assign read_request = ~clear & settled & allow_q & ((held + in_flight) < COUNT'(DEPTH));
+  assign read_addr = addr_q;
+  assign read_select = select_q;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin

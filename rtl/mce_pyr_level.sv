@@ -38,13 +38,13 @@ module mce_pyr_level #(
   output logic                 finished
 );
 
-  localparam int BAND_DELAY = 13;
+  localparam int BAND_DELAY = 14;
 
   // A padded line closes its own right edge: the last coarse column comes at column
   // width+1 and a spare coarse step at width+3 sends the last two fine columns, so a
   // line never waits for the next one. Unpadded lines are closed by the next line.
   localparam logic [9:0] PAD = 10'(LINE_PAD);
-  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd16 : 10'd0;
+  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd16 : 10'd2;
 
   typedef struct packed {
     logic           input_line;
@@ -145,13 +145,13 @@ module mce_pyr_level #(
   // vertical reduce taps
   logic [14:0]      a1_outer;
   logic [14:0]      a1_inner;
-  logic [13:0]      a1_mid;
+  logic [16:0]      a1_mid;
   logic [4:0]       a1_tag;
   logic [5:0][17:0] hr;
   logic [4:0]       hr_tag;
   logic [18:0]      hp_outer;
   logic [18:0]      hp_inner;
-  logic [17:0]      hp_mid;
+  logic [20:0]      hp_mid;
   logic [4:0]       hp_tag;
   logic [13:0]      g_q;
   logic [4:0]       g_tag;
@@ -167,6 +167,10 @@ module mce_pyr_level #(
   logic             expand_first;
   logic             expand_second;
   logic [16:0]      pair_left;
+  logic [17:0]      pair_sides;
+  logic [19:0]      pair_centre;
+  logic [16:0]      pair_centre4;
+  logic [16:0]      pair_right4;
   logic [16:0]      pair_right;
   logic             he_first;
   logic             he_second;
@@ -317,17 +321,17 @@ module mce_pyr_level #(
       // vertical reduce, pairs then sum
       a1_outer <= {1'b0, tap[0]} + {1'b0, tap[4]};
       a1_inner <= {1'b0, tap[1]} + {1'b0, tap[3]};
-      a1_mid <= tap[2];
+      a1_mid <= {1'b0, tap[2], 2'b00} + {2'b00, tap[2], 1'b0};
       a1_tag <= {1'b1, x[0], event_column, x == 10'd3, right_column};
 
-      hr[0] <= {3'b000, a1_outer} + {1'b0, a1_inner, 2'b00} + ({2'b00, a1_mid, 2'b00} + {3'b000, a1_mid, 1'b0});
+      hr[0] <= {3'b000, a1_outer} + {1'b0, a1_inner, 2'b00} + {1'b0, a1_mid};
       for (int i = 1; i < 6; i++) begin
         hr[i] <= hr[i-1];
       end
       hr_tag <= a1_tag;
 
       // horizontal reduce with mirrored edges
-      hp_mid <= hr[3];
+      hp_mid <= {1'b0, hr[3], 2'b00} + {2'b00, hr[3], 1'b0};
       hp_inner <= {1'b0, hr[4]} + {1'b0, hr[2]};
       if (hr_tag[TAG_LEFT]) begin
         hp_outer <= {hr[1], 1'b0};
@@ -339,7 +343,7 @@ module mce_pyr_level #(
       end
       hp_tag <= hr_tag;
 
-      g_q <= 14'(({3'b000, hp_outer} + {1'b0, hp_inner, 2'b00} + ({2'b00, hp_mid, 2'b00} + {3'b000, hp_mid, 1'b0}) + 22'd128) >> 8);
+      g_q <= 14'(({3'b000, hp_outer} + {1'b0, hp_inner, 2'b00} + {1'b0, hp_mid} + 22'd128) >> 8);
       g_tag <= hp_tag;
 
       // vertical expand, one step after each coarse column
@@ -359,9 +363,13 @@ module mce_pyr_level #(
       end
 
       // horizontal expand, two fine columns a coarse column, mirrored at the edges
-      pair_even <= {3'b000, pair_left} + {3'b000, pair_right} + ({1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0});
-      pair_odd <= {1'b0, he[1], 2'b00} + {1'b0, pair_right, 2'b00};
-      if (~g_tag[TAG_ODD]) begin
+      pair_sides <= {1'b0, pair_left} + {1'b0, pair_right};
+      pair_centre <= {1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0};
+      pair_centre4 <= he[1];
+      pair_right4 <= pair_right;
+      pair_even <= {2'b00, pair_sides} + pair_centre;
+      pair_odd <= {1'b0, pair_centre4, 2'b00} + {1'b0, pair_right4, 2'b00};
+      if (g_tag[TAG_ODD]) begin
         e_q <= 14'((pair_even + 20'd32) >> 6);
       end else begin
         e_q <= 14'((pair_odd + 20'd32) >> 6);

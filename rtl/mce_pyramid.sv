@@ -92,6 +92,7 @@ module mce_pyramid
   logic [7:0]  words_g2;
   logic [7:0]  words_r1;
   logic [9:0]  r1_height;
+  logic [9:0]  r1_tail_row;
   logic [7:0]  base_g2;
   logic [7:0]  base_r1;
   logic [7:0]  base_r1_odd;
@@ -109,9 +110,11 @@ module mce_pyramid
     if (rst) begin
       words_r1 <= 8'd4;
       r1_height <= 10'd32;
+      r1_tail_row <= 10'd29;
     end else if (recon_start) begin
       words_r1 <= 8'(width0 >> 5);
       r1_height <= height0 >> 1;
+      r1_tail_row <= (height0 >> 1) - 10'd3;
     end
   end
 
@@ -195,6 +198,8 @@ module mce_pyramid
   logic [19:0]      band1_pushed;
   logic             ring_free;
   logic             r1_free;
+  logic [7:0]       r1_tail_base;
+  logic             r1_tail_open;
   logic [9:0]       released_row;
   logic [7:0]       released_words;
   logic             released_any;
@@ -309,10 +314,60 @@ module mce_pyramid
   logic ok_coarse1;
   logic ok_expand1;
 
-  assign ring_free = ((band0_pushed >> 4) < ({4'd0, ring_fetched} + 20'd512));
-  assign r1_free = (band_y1 + 10'd3 >= r1_height) ? r1_tail_free : (band_y1 < 10'd2)
-                 | released_any & ((band_y1 - 10'd2 < released_row)
-                 | ((band_y1 - 10'd2 == released_row) & (band_x1[9:4] < released_words[5:0])));
+  // The interlocks are registered for the band word and the one after it, which is
+  // safe because a word only ever becomes free, and a band crosses one word in 16 steps.
+  function automatic logic r1_word_free(input logic [9:0] row, input logic [7:0] word, input logic tail_open,
+                                        input logic [9:0] tail_row, input logic last_line, input logic [9:0] column,
+                                        input logic [7:0] tail_base, input logic [7:0] words, input logic any,
+                                        input logic [9:0] rel_row, input logic [7:0] rel_words);
+    logic [7:0] addr;
+    if (row >= tail_row) begin
+      addr = tail_base + ((row == tail_row + 10'd2) ? (words << 1) : 8'd0) + ((row == tail_row + 10'd1) ? words : 8'd0) + word;
+      return tail_open | (last_line & (column > {addr, 2'b11}));
+    end
+    return (row < 10'd2) | (any & ((row - 10'd2 < rel_row) | ((row - 10'd2 == rel_row) & (word < rel_words))));
+  endfunction
+
+  logic [9:0] r1_next_row;
+  logic [7:0] r1_next_word;
+  logic       r1_last_line;
+
+  assign r1_last_line = (state0 == RUN) & pass0 & (line0 == height0 + 10'd3);
+  assign r1_next_row = ({2'b00, band_x1[9:4]} + 8'd1 == words_r1) ? band_y1 + 10'd1 : band_y1;
+  assign r1_next_word = ({2'b00, band_x1[9:4]} + 8'd1 == words_r1) ? 8'd0 : {2'b00, band_x1[9:4]} + 8'd1;
+
+  logic       ring_free_here;
+  logic       ring_free_next;
+  logic [3:0] ring_free_word;
+  logic       r1_free_here;
+  logic       r1_free_next;
+  logic [5:0] r1_free_word;
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | start0) begin
+      ring_free_here <= 1'b0;
+      ring_free_next <= 1'b0;
+      ring_free_word <= '0;
+    end else begin
+      ring_free_here <= ((band0_pushed >> 4) < ({4'd0, ring_fetched} + 20'd512));
+      ring_free_next <= ((band0_pushed >> 4) + 20'd1 < ({4'd0, ring_fetched} + 20'd512));
+      ring_free_word <= band0_pushed[7:4];
+    end
+    if (rst | start1) begin
+      r1_free_here <= 1'b0;
+      r1_free_next <= 1'b0;
+      r1_free_word <= '0;
+    end else begin
+      r1_free_here <= r1_word_free(band_y1, {2'b00, band_x1[9:4]}, r1_tail_open, r1_tail_row, r1_last_line, column0,
+                                   r1_tail_base, words_r1, released_any, released_row, released_words);
+      r1_free_next <= r1_word_free(r1_next_row, r1_next_word, r1_tail_open, r1_tail_row, r1_last_line, column0,
+                                   r1_tail_base, words_r1, released_any, released_row, released_words);
+      r1_free_word <= band_x1[9:4];
+    end
+  end
+
+  assign ring_free = (band0_pushed[7:4] == ring_free_word) ? ring_free_here : ring_free_next;
+  assign r1_free = (band_x1[9:4] == r1_free_word) ? r1_free_here : r1_free_next;
 
   assign ok_band0 = pass0 ? ((map_count[0] < 3'd4) & ring_free) : (band_tail0 ? band_ready : (cnt_count[0] < 2'd2));
   assign ok_band1 = pass1 ? ((map_count[1] < 3'd4) & r1_free) : (cnt_count[1] < 2'd2);
@@ -388,7 +443,7 @@ module mce_pyramid
     .finished      (finished0)
   );
 
-  mce_pyr_level #(.LINE_PAD(14)) u_level1 (
+  mce_pyr_level #(.LINE_PAD(16)) u_level1 (
     .clk           (clk_pyramid),
     .rst           (rst),
     .start         (start1),
@@ -462,7 +517,7 @@ module mce_pyramid
   mce_line_arbiter #(.PORTS(6)) u_arbiter0 (
     .clk           (clk_pyramid),
     .rst           (rst),
-    .request       ({r1_read_request & r1_fetch_tail, r1_hold_valid & r1_write_tail, read_request0, write_request0}),
+    .request       ({r1_read_request & r1_read_tail, r1_hold_valid & r1_write_tail, read_request0, write_request0}),
     .write         (6'b000101),
     .addr          ({r1_read_addr, r1_tail_addr, read_addr0, write_addr0}),
     .write_word    ({768'd0, r1_hold_word, 256'd0, write_word0}),
@@ -581,11 +636,7 @@ module mce_pyramid
   logic [7:0]   r1_write_words;
   logic         r1_write_tail;
   logic         r1_write_grant;
-  logic [7:0]   r1_tail_base;
   logic [7:0]   r1_tail_addr;
-  logic         r1_tail_open;
-  logic         r1_tail_free;
-  logic [7:0]   r1_tail_word;
   logic [2:0][15:0] r1_fetch_index;
   logic [2:0][9:0]  r1_fetch_line;
   logic [2:0][7:0]  r1_fetch_word;
@@ -596,6 +647,7 @@ module mce_pyramid
   logic [2:0]       r1_reader_ready;
   logic [2:0]       r1_read_request;
   logic [2:0][7:0]  r1_read_addr;
+  logic [2:0]       r1_read_tail;
 
   // the last three rows, in order from the top of L0 down by three lines
   function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [9:0] rows, input logic [7:0] words, input logic [7:0] word);
@@ -648,11 +700,6 @@ module mce_pyramid
     end
   end
 
-  // a word at the top of L0 is free once level 0 has passed it on its last line
-  assign r1_tail_word = tail_addr(band_y1, r1_height, words_r1, {2'b00, band_x1[9:4]});
-  assign r1_tail_free = r1_tail_open
-                      | ((state0 == RUN) & pass0 & (line0 == height0 + 10'd3) & (column0 > {r1_tail_word, 2'b11}));
-
   assign request3[0] = r1_hold_valid & ~r1_write_tail;
   assign write3 = 9'b0_0000_0111;
   assign addr3[0] = (r1_write_row[0] ? base_r1_odd : base_r1) + r1_write_words;
@@ -686,9 +733,9 @@ module mce_pyramid
     logic         valid;
     logic [255:0] data;
 
-    assign request3[6 + role] = r1_read_request[role] & ~r1_fetch_tail[role];
+    assign request3[6 + role] = r1_read_request[role] & ~r1_read_tail[role];
     assign addr3[6 + role] = r1_read_addr[role];
-    assign grant = r1_fetch_tail[role] ? grant0[3 + role] : grant3[6 + role];
+    assign grant = r1_read_tail[role] ? grant0[3 + role] : grant3[6 + role];
     assign valid = read_valid0[3 + role] | read_valid3[6 + role];
     assign data = read_valid0[3 + role] ? read_word0 : read_word3;
 
@@ -701,9 +748,11 @@ module mce_pyramid
       .fetch_line  (r1_fetch_line[role]),
       .fetch_word  (r1_fetch_word[role]),
       .fetch_addr  (r1_fetch_addr[role]),
+      .fetch_select(r1_fetch_tail[role]),
       .fetch_allow (r1_fetch_allow[role]),
       .read_request(r1_read_request[role]),
       .read_addr   (r1_read_addr[role]),
+      .read_select (r1_read_tail[role]),
       .read_grant  (grant),
       .read_valid  (valid),
       .read_data   (data),

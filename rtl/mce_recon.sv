@@ -68,6 +68,19 @@ module mce_recon
     end
   end
 
+  // map responses are registered before any logic
+  logic [2:0]       response_valid;
+  logic [2:0][15:0] response_value;
+
+  always_ff @(posedge clk_recon) begin
+    if (rst) begin
+      response_valid <= '0;
+    end else begin
+      response_valid <= map_out_valid;
+    end
+    response_value <= map_out_value;
+  end
+
   // band-delay ring of M0 in L1 and L2, one word index across both
   logic [255:0] ring_write_word;
   logic [3:0]   ring_write_position;
@@ -78,6 +91,7 @@ module mce_recon
   logic         ring_read_request;
   logic [7:0]   ring_read_addr;
   logic         ring_read_grant;
+  logic         ring_read_bank;
   logic         ring_read_valid;
   logic [255:0] ring_read_word;
   logic         ring_ready;
@@ -97,11 +111,11 @@ module mce_recon
       ring_write_full <= 1'b0;
       ring_written <= '0;
     end else begin
-      if (map_out_valid[0]) begin
-        ring_write_word[16 * ring_write_position +: 16] <= map_out_value[0];
+      if (response_valid[0]) begin
+        ring_write_word[16 * ring_write_position +: 16] <= response_value[0];
         ring_write_position <= ring_write_position + 4'd1;
       end
-      if (map_out_valid[0] & (ring_write_position == 4'd15)) begin
+      if (response_valid[0] & (ring_write_position == 4'd15)) begin
         ring_write_full <= 1'b1;
       end else if (ring_write_full) begin
         ring_write_full <= 1'b0;
@@ -112,7 +126,7 @@ module mce_recon
 
   assign ring_fetch_addr = ring_fetch_index[7:0];
   assign ring_fetched = ring_fetch_index;
-  assign ring_read_grant = ring_fetch_index[8] ? ring_grant[1][2] : ring_grant[0][1];
+  assign ring_read_grant = ring_read_bank ? ring_grant[1][2] : ring_grant[0][1];
   assign ring_read_valid = ring_valid[0][1] | ring_valid[1][2];
   assign ring_read_word = ring_valid[1][2] ? ring_data[1] : ring_data[0];
 
@@ -125,9 +139,11 @@ module mce_recon
     .fetch_line  (),
     .fetch_word  (),
     .fetch_addr  (ring_fetch_addr),
+    .fetch_select(ring_fetch_index[8]),
     .fetch_allow (ring_fetch_index < ring_written),
     .read_request(ring_read_request),
     .read_addr   (ring_read_addr),
+    .read_select (ring_read_bank),
     .read_grant  (ring_read_grant),
     .read_valid  (ring_read_valid),
     .read_data   (ring_read_word),
@@ -182,9 +198,11 @@ module mce_recon
     .fetch_line  (),
     .fetch_word  (),
     .fetch_addr  (band_fetch_index[7:0]),
+    .fetch_select(1'b1),
     .fetch_allow (band_fetch_index < {7'd0, band_written}),
     .read_request(band_read_request),
     .read_addr   (band_read_addr),
+    .read_select (),
     .read_grant  (ring_grant[1][3]),
     .read_valid  (ring_valid[1][3]),
     .read_data   (ring_data[1]),
@@ -199,7 +217,7 @@ module mce_recon
   mce_line_arbiter #(.PORTS(2)) u_arbiter1 (
     .clk           (clk_recon),
     .rst           (rst),
-    .request       ({ring_read_request & ~ring_fetch_index[8], ring_write_full & ~ring_written[8]}),
+    .request       ({ring_read_request & ~ring_read_bank, ring_write_full & ~ring_written[8]}),
     .write         (2'b01),
     .addr          ({ring_read_addr, ring_written[7:0]}),
     .write_word    ({256'd0, ring_write_word}),
@@ -214,7 +232,7 @@ module mce_recon
   mce_line_arbiter #(.PORTS(4)) u_arbiter2 (
     .clk           (clk_recon),
     .rst           (rst),
-    .request       ({band_read_request, ring_read_request & ring_fetch_index[8], band_hold_valid, ring_write_full & ring_written[8]}),
+    .request       ({band_read_request, ring_read_request & ring_read_bank, band_hold_valid, ring_write_full & ring_written[8]}),
     .write         (4'b0011),
     .addr          ({band_read_addr, ring_read_addr, band_written[7:0], ring_written[7:0]}),
     .write_word    ({512'd0, band_hold_word, ring_write_word}),
@@ -258,17 +276,26 @@ module mce_recon
   logic [9:0]  m2_row;
   logic [9:0]  m2_column;
   logic [1:0]  m2_index;
-  logic [17:0] m2_sum;
-  logic [17:0] m2_vertical;
   logic        m2_group_end;
+  logic [17:0] m2_weighted;
+  logic        m2_weighted_valid;
+  logic        m2_weighted_end;
+  logic [9:0]  m2_weighted_column;
+  logic [17:0] m2_sum;
   logic [2:0][17:0] hm;
   logic [9:0]  hm_column;
   logic        hm_new;
   logic        hm_last;
+  logic        hm_first;
+  logic        hm_second;
+  logic [17:0] m2_centre;
+  logic [17:0] m2_left;
+  logic [17:0] m2_right;
+  logic        pair_ready;
+  logic        pair_summed;
   logic [20:0] m2_even;
   logic [20:0] m2_odd;
   logic        pair_push;
-  logic        pair_ready;
   logic [31:0] pair_entry;
   logic        pair_empty;
   logic [31:0] pair_head;
@@ -279,39 +306,29 @@ module mce_recon
   logic [16:0] r1_sum;
   logic [15:0] e_value;
 
-  always_comb begin
-    logic [17:0] value;
-    value = {3'b000, map_out_value[2][14:0]};
-    m2_group_end = m2_row[0] ? (m2_index == 2'd1) : (m2_index == 2'd2);
-    if (m2_row[0]) begin
-      m2_vertical = m2_sum + (value << 2);
-    end else if (m2_index == 2'd1) begin
-      m2_vertical = m2_sum + (value << 2) + (value << 1);
-    end else begin
-      m2_vertical = m2_sum + value;
-    end
-  end
+  // weights of the lines: 1, 6, 1 for an even R1 row, 4, 4 for an odd one
+  assign m2_group_end = m2_row[0] ? (m2_index == 2'd1) : (m2_index == 2'd2);
 
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
       m2_row <= '0;
       m2_column <= '0;
       m2_index <= '0;
-      m2_sum <= '0;
-      hm_new <= 1'b0;
-      hm_last <= 1'b0;
+      m2_weighted_valid <= 1'b0;
     end else begin
-      hm_new <= 1'b0;
-      hm_last <= hm_new & (hm_column == last_col2);
-      if (map_out_valid[2]) begin
+      m2_weighted_valid <= response_valid[2];
+      if (response_valid[2]) begin
+        if (m2_row[0]) begin
+          m2_weighted <= {1'b0, response_value[2][14:0], 2'b00};
+        end else if (m2_index == 2'd1) begin
+          m2_weighted <= {1'b0, response_value[2][14:0], 2'b00} + {2'b00, response_value[2][14:0], 1'b0};
+        end else begin
+          m2_weighted <= {3'b000, response_value[2][14:0]};
+        end
+        m2_weighted_end <= m2_group_end;
+        m2_weighted_column <= m2_column;
         if (m2_group_end) begin
           m2_index <= '0;
-          m2_sum <= '0;
-          hm[0] <= m2_vertical;
-          hm[1] <= hm[0];
-          hm[2] <= hm[1];
-          hm_column <= m2_column;
-          hm_new <= 1'b1;
           if (m2_column == last_col2) begin
             m2_column <= '0;
             m2_row <= m2_row + 10'd1;
@@ -320,7 +337,33 @@ module mce_recon
           end
         end else begin
           m2_index <= m2_index + 2'd1;
-          m2_sum <= m2_vertical;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      m2_sum <= '0;
+      hm_new <= 1'b0;
+      hm_last <= 1'b0;
+    end else begin
+      hm_new <= 1'b0;
+      hm_last <= hm_new & (hm_column == last_col2);
+      if (m2_weighted_valid & m2_weighted_end) begin
+        hm_first <= (m2_weighted_column == 10'd0);
+        hm_second <= (m2_weighted_column == 10'd1);
+      end
+      if (m2_weighted_valid) begin
+        if (m2_weighted_end) begin
+          m2_sum <= '0;
+          hm[0] <= m2_sum + m2_weighted;
+          hm[1] <= hm[0];
+          hm[2] <= hm[1];
+          hm_column <= m2_weighted_column;
+          hm_new <= 1'b1;
+        end else begin
+          m2_sum <= m2_sum + m2_weighted;
         end
       end
     end
@@ -328,30 +371,31 @@ module mce_recon
 
   // two fine columns a coarse column, mirrored at both ends
   always_comb begin
-    pair_ready = 1'b0;
-    m2_even = '0;
-    m2_odd = '0;
+    pair_ready = hm_last | (hm_new & ~hm_first);
+    m2_centre = hm[1];
+    m2_left = hm[2];
+    m2_right = hm[0];
     if (hm_last) begin
-      pair_ready = 1'b1;
-      m2_even = {2'b00, hm[1], 1'b0} + ({1'b0, hm[0], 2'b00} + {2'b00, hm[0], 1'b0});
-      m2_odd = {1'b0, hm[0], 2'b00} + {1'b0, hm[1], 2'b00};
-    end else if (hm_new & (hm_column == 10'd1)) begin
-      pair_ready = 1'b1;
-      m2_even = {2'b00, hm[0], 1'b0} + ({1'b0, hm[1], 2'b00} + {2'b00, hm[1], 1'b0});
-      m2_odd = {1'b0, hm[1], 2'b00} + {1'b0, hm[0], 2'b00};
-    end else if (hm_new & (hm_column != 10'd0)) begin
-      pair_ready = 1'b1;
-      m2_even = {3'b000, hm[2]} + {3'b000, hm[0]} + ({1'b0, hm[1], 2'b00} + {2'b00, hm[1], 1'b0});
-      m2_odd = {1'b0, hm[1], 2'b00} + {1'b0, hm[0], 2'b00};
+      m2_centre = hm[0];
+      m2_left = hm[1];
+      m2_right = hm[1];
+    end else if (hm_second) begin
+      m2_left = hm[0];
     end
   end
 
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
+      pair_summed <= 1'b0;
       pair_push <= 1'b0;
     end else begin
-      pair_push <= pair_ready;
+      pair_summed <= pair_ready;
       if (pair_ready) begin
+        m2_even <= {3'b000, m2_left} + {3'b000, m2_right} + ({1'b0, m2_centre, 2'b00} + {2'b00, m2_centre, 1'b0});
+        m2_odd <= {1'b0, m2_centre, 2'b00} + {1'b0, m2_right, 2'b00};
+      end
+      pair_push <= pair_summed;
+      if (pair_summed) begin
         pair_entry <= {16'((m2_odd + 21'd32) >> 6), 16'((m2_even + 21'd32) >> 6)};
       end
     end
@@ -373,8 +417,8 @@ module mce_recon
     .clk       (clk_recon),
     .rst       (rst),
     .clear     (start),
-    .push_count(map_out_valid[1]),
-    .push_data (map_out_value[1]),
+    .push_count(response_valid[1]),
+    .push_data (response_value[1]),
     .pop       (join_go),
     .empty     (m1_empty),
     .head      (m1_head),
@@ -537,8 +581,8 @@ module mce_recon
   logic [3:0] linger;
 
   assign active = start | band_start | running | band_push | band_hold_valid | band_out_valid
-                | (band_fetch_index < {7'd0, band_written}) | (|map_out_valid) | (m2_index != 2'd0)
-                | hm_new | hm_last | ~m1_empty | ~pair_empty | r1_push | ring_write_full | ~out_empty;
+                | (band_fetch_index < {7'd0, band_written}) | (|map_out_valid) | (|response_valid) | (m2_index != 2'd0)
+                | m2_weighted_valid | hm_new | hm_last | pair_summed | pair_push | ~m1_empty | ~pair_empty | r1_push | ring_write_full | ~out_empty;
 
   always_ff @(posedge clk_recon) begin
     if (rst | active) begin
