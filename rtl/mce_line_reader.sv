@@ -1,5 +1,6 @@
 module mce_line_reader #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int SETTLE = 1
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -46,7 +47,8 @@ module mce_line_reader #(
   assign kept = held - COUNT'(leave);
 
   // the address and permission of the next fetch are registered, so a fetch waits
-  // one clock after the one before while they follow the new position
+  // SETTLE clocks after the one before while they follow the new position
+  logic [1:0] quiet;
   logic       settled;
   logic       allow_q;
   logic [7:0] addr_q;
@@ -56,12 +58,14 @@ module mce_line_reader #(
     allow_q <= fetch_allow;
     addr_q <= fetch_addr;
     select_q <= fetch_select;
-    if (rst | clear) begin
-      settled <= 1'b0;
-    end else begin
-      settled <= ~(read_request & read_grant);
+    if (rst | clear | (read_request & read_grant)) begin
+      quiet <= 2'(SETTLE);
+    end else if (quiet != 2'd0) begin
+      quiet <= quiet - 2'd1;
     end
   end
+
+  assign settled = (quiet == 2'd0);
 
   assign read_request = ~clear & settled & allow_q & ((held + in_flight) < COUNT'(DEPTH));
   assign read_addr = addr_q;

@@ -38,11 +38,13 @@ module mce_pyr_level #(
   output logic                 finished
 );
 
-  localparam int BAND_DELAY = 14;
+  localparam int BAND_DELAY = 15;
 
   // A padded line closes its own right edge: the last coarse column comes at column
   // width+1 and a spare coarse step at width+3 sends the last two fine columns, so a
-  // line never waits for the next one. Unpadded lines are closed by the next line.
+  // line never waits for the next one. The padding must exceed the band delay by
+  // two for the last band pixel to leave inside the line. Unpadded lines are closed
+  // by the next line.
   localparam logic [9:0] PAD = 10'(LINE_PAD);
   localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd16 : 10'd2;
 
@@ -146,6 +148,8 @@ module mce_pyr_level #(
   logic [14:0]      a1_outer;
   logic [14:0]      a1_inner;
   logic [16:0]      a1_mid;
+  logic [4:0][13:0] a0_tap;
+  logic [4:0]       a0_tag;
   logic [4:0]       a1_tag;
   logic [5:0][17:0] hr;
   logic [4:0]       hr_tag;
@@ -310,6 +314,7 @@ module mce_pyr_level #(
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
+      a0_tag <= '0;
       a1_tag <= '0;
       hr_tag <= '0;
       hp_tag <= '0;
@@ -319,10 +324,12 @@ module mce_pyr_level #(
       expand_pending <= 1'b0;
     end else if (step) begin
       // vertical reduce, pairs then sum
-      a1_outer <= {1'b0, tap[0]} + {1'b0, tap[4]};
-      a1_inner <= {1'b0, tap[1]} + {1'b0, tap[3]};
-      a1_mid <= {1'b0, tap[2], 2'b00} + {2'b00, tap[2], 1'b0};
-      a1_tag <= {1'b1, x[0], event_column, x == 10'd3, right_column};
+      a0_tap <= tap;
+      a0_tag <= {1'b1, x[0], event_column, x == 10'd3, right_column};
+      a1_outer <= {1'b0, a0_tap[0]} + {1'b0, a0_tap[4]};
+      a1_inner <= {1'b0, a0_tap[1]} + {1'b0, a0_tap[3]};
+      a1_mid <= {1'b0, a0_tap[2], 2'b00} + {2'b00, a0_tap[2], 1'b0};
+      a1_tag <= a0_tag;
 
       hr[0] <= {3'b000, a1_outer} + {1'b0, a1_inner, 2'b00} + {1'b0, a1_mid};
       for (int i = 1; i < 6; i++) begin

@@ -314,27 +314,51 @@ module mce_pyramid
   logic ok_coarse1;
   logic ok_expand1;
 
-  // The interlocks are registered for the band word and the one after it, which is
-  // safe because a word only ever becomes free, and a band crosses one word in 16 steps.
-  function automatic logic r1_word_free(input logic [9:0] row, input logic [7:0] word, input logic tail_open,
-                                        input logic [9:0] tail_row, input logic last_line, input logic [9:0] column,
-                                        input logic [7:0] tail_base, input logic [7:0] words, input logic any,
-                                        input logic [9:0] rel_row, input logic [7:0] rel_words);
+  // The interlocks are registered for the band word and the one after it, in two
+  // stages, which is safe because a word only ever becomes free, and a band crosses
+  // one word in 16 steps.
+  typedef struct packed {
+    logic       tail;
     logic [7:0] addr;
-    if (row >= tail_row) begin
-      addr = tail_base + ((row == tail_row + 10'd2) ? (words << 1) : 8'd0) + ((row == tail_row + 10'd1) ? words : 8'd0) + word;
-      return tail_open | (last_line & (column > {addr, 2'b11}));
+    logic [9:0] row;
+    logic [7:0] word;
+  } r1_word_t;
+
+  function automatic r1_word_t r1_word_of(input logic [9:0] row, input logic [7:0] word, input logic [9:0] tail_row,
+                                          input logic [7:0] tail_base, input logic [7:0] words);
+    r1_word_t result;
+    result.tail = (row >= tail_row);
+    result.addr = tail_base + ((row == tail_row + 10'd2) ? (words << 1) : 8'd0) + ((row == tail_row + 10'd1) ? words : 8'd0) + word;
+    result.row = row - 10'd2;
+    result.word = word;
+    return result;
+  endfunction
+
+  function automatic logic r1_word_free(input r1_word_t place, input logic tail_open, input logic last_line,
+                                        input logic [9:0] column, input logic any, input logic [9:0] rel_row,
+                                        input logic [7:0] rel_words);
+    if (place.tail) begin
+      return tail_open | (last_line & (column > {place.addr, 2'b11}));
     end
-    return (row < 10'd2) | (any & ((row - 10'd2 < rel_row) | ((row - 10'd2 == rel_row) & (word < rel_words))));
+    return place.row[9] | (any & ((place.row < rel_row) | ((place.row == rel_row) & (place.word < rel_words))));
   endfunction
 
   logic [9:0] r1_next_row;
   logic [7:0] r1_next_word;
   logic       r1_last_line;
+  r1_word_t   r1_place_here;
+  r1_word_t   r1_place_next;
+  logic [5:0] r1_place_word;
 
   assign r1_last_line = (state0 == RUN) & pass0 & (line0 == height0 + 10'd3);
   assign r1_next_row = ({2'b00, band_x1[9:4]} + 8'd1 == words_r1) ? band_y1 + 10'd1 : band_y1;
   assign r1_next_word = ({2'b00, band_x1[9:4]} + 8'd1 == words_r1) ? 8'd0 : {2'b00, band_x1[9:4]} + 8'd1;
+
+  always_ff @(posedge clk_pyramid) begin
+    r1_place_here <= r1_word_of(band_y1, {2'b00, band_x1[9:4]}, r1_tail_row, r1_tail_base, words_r1);
+    r1_place_next <= r1_word_of(r1_next_row, r1_next_word, r1_tail_row, r1_tail_base, words_r1);
+    r1_place_word <= band_x1[9:4];
+  end
 
   logic       ring_free_here;
   logic       ring_free_next;
@@ -358,11 +382,9 @@ module mce_pyramid
       r1_free_next <= 1'b0;
       r1_free_word <= '0;
     end else begin
-      r1_free_here <= r1_word_free(band_y1, {2'b00, band_x1[9:4]}, r1_tail_open, r1_tail_row, r1_last_line, column0,
-                                   r1_tail_base, words_r1, released_any, released_row, released_words);
-      r1_free_next <= r1_word_free(r1_next_row, r1_next_word, r1_tail_open, r1_tail_row, r1_last_line, column0,
-                                   r1_tail_base, words_r1, released_any, released_row, released_words);
-      r1_free_word <= band_x1[9:4];
+      r1_free_here <= r1_word_free(r1_place_here, r1_tail_open, r1_last_line, column0, released_any, released_row, released_words);
+      r1_free_next <= r1_word_free(r1_place_next, r1_tail_open, r1_last_line, column0, released_any, released_row, released_words);
+      r1_free_word <= r1_place_word;
     end
   end
 
@@ -443,7 +465,7 @@ module mce_pyramid
     .finished      (finished0)
   );
 
-  mce_pyr_level #(.LINE_PAD(16)) u_level1 (
+  mce_pyr_level #(.LINE_PAD(18)) u_level1 (
     .clk           (clk_pyramid),
     .rst           (rst),
     .start         (start1),
@@ -657,7 +679,10 @@ module mce_pyramid
   endfunction
 
   assign r1_tail_base = 8'd0 - (words_r1 + (words_r1 << 1));
-  assign r1_write_tail = (r1_write_row + 10'd3 >= r1_height);
+  always_ff @(posedge clk_pyramid) begin
+    r1_write_tail <= (r1_write_row >= r1_tail_row);
+  end
+
   assign r1_write_grant = r1_write_tail ? grant0[2] : grant3[0];
   assign r1_tail_addr = tail_addr(r1_write_row, r1_height, words_r1, r1_write_words);
 
@@ -706,25 +731,36 @@ module mce_pyramid
   assign write_word3[0] = r1_hold_word;
   assign write_word3[8:3] = '0;
 
-  always_comb begin
+  // rows of the three readers, registered before their addresses are formed
+  logic [2:0][9:0] r1_row_q;
+  logic [2:0][7:0] r1_word_q;
+
+  always_ff @(posedge clk_pyramid) begin
     for (int role = 0; role < 3; role++) begin
       logic [9:0] half;
       logic       even;
       half = r1_fetch_line[role] >> 1;
       even = ~r1_fetch_line[role][0];
       case (role)
-        0: r1_fetch_row[role] = even ? ((half == 10'd0) ? 10'd1 : half - 10'd1) : half;
-        1: r1_fetch_row[role] = half;
-        default: r1_fetch_row[role] = (half + 10'd1 == r1_height) ? r1_height - 10'd2 : half + 10'd1;
+        0: r1_row_q[role] <= even ? ((half == 10'd0) ? 10'd1 : half - 10'd1) : half;
+        1: r1_row_q[role] <= half;
+        default: r1_row_q[role] <= (half + 10'd1 == r1_height) ? r1_height - 10'd2 : half + 10'd1;
       endcase
-      r1_fetch_tail[role] = (r1_fetch_row[role] + 10'd3 >= r1_height);
+      r1_word_q[role] <= r1_fetch_word[role];
+    end
+  end
+
+  always_comb begin
+    for (int role = 0; role < 3; role++) begin
+      r1_fetch_row[role] = r1_row_q[role];
+      r1_fetch_tail[role] = (r1_row_q[role] >= r1_tail_row);
       if (r1_fetch_tail[role]) begin
-        r1_fetch_addr[role] = tail_addr(r1_fetch_row[role], r1_height, words_r1, r1_fetch_word[role]);
+        r1_fetch_addr[role] = tail_addr(r1_row_q[role], r1_height, words_r1, r1_word_q[role]);
       end else begin
-        r1_fetch_addr[role] = (r1_fetch_row[role][0] ? base_r1_odd : base_r1) + r1_fetch_word[role];
+        r1_fetch_addr[role] = (r1_row_q[role][0] ? base_r1_odd : base_r1) + r1_word_q[role];
       end
-      r1_fetch_allow[role] = (r1_fetch_row[role] < r1_write_row)
-                           | ((r1_fetch_row[role] == r1_write_row) & (r1_fetch_word[role] < r1_write_words));
+      r1_fetch_allow[role] = (r1_row_q[role] < r1_write_row)
+                           | ((r1_row_q[role] == r1_write_row) & (r1_word_q[role] < r1_write_words));
     end
   end
 
@@ -739,7 +775,7 @@ module mce_pyramid
     assign valid = read_valid0[3 + role] | read_valid3[6 + role];
     assign data = read_valid0[3 + role] ? read_word0 : read_word3;
 
-    mce_line_reader #(.DEPTH((role == 0) ? 3 : 2)) u_reader (
+    mce_line_reader #(.DEPTH((role == 0) ? 3 : 2), .SETTLE(2)) u_reader (
       .clk         (clk_pyramid),
       .rst         (rst),
       .clear       (recon_start),
@@ -772,8 +808,8 @@ module mce_pyramid
       released_words <= '0;
     end else if (request3[6] & grant3[6] & ~r1_fetch_line[0][0] & (r1_fetch_line[0] >= 10'd2)) begin
       released_any <= 1'b1;
-      released_row <= r1_fetch_row[0];
-      released_words <= r1_fetch_word[0] + 8'd1;
+      released_row <= r1_row_q[0];
+      released_words <= r1_word_q[0] + 8'd1;
     end
   end
 

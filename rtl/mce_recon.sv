@@ -42,7 +42,7 @@ module mce_recon
   output logic                 out_eof
 );
 
-  localparam int OUT_DELAY = 8;
+  localparam int OUT_DELAY = 10;
 
   logic        clk_recon;
   logic        frame_set;
@@ -449,17 +449,32 @@ module mce_recon
   // output: out = M0 + E(R1), clamped
   logic [9:0]  ty;
   logic [9:0]  tx;
+  logic [9:0]  ty_next;
+  logic [9:0]  tx_next;
   logic        out_step;
   logic        out_go;
-  logic        r1_step;
+  logic        need_ring;
   logic        r1_event;
+  logic        r1_step;
   logic        r1_line_even;
+  logic        column_odd;
+  logic        column_three;
+  logic        column_five;
+  logic [2:0][15:0] taps_q;
+  logic        taps_even;
+  logic        taps_first;
+  logic        taps_second;
+  logic        shift_pending;
   logic [19:0] vertical;
   logic [2:0][19:0] he;
   logic [19:0] pair_left;
   logic [19:0] pair_right;
   logic        he_first;
   logic        he_second;
+  logic [20:0] pair_sides;
+  logic [22:0] pair_centre;
+  logic [19:0] pair_centre4;
+  logic [19:0] pair_right4;
   logic [22:0] pair_even;
   logic [22:0] pair_odd;
   logic [16:0] e_q;
@@ -475,16 +490,48 @@ module mce_recon
   logic        out_empty;
   logic [17:0] out_head;
 
-  // every odd column closes an R1 column, and column 1 closes the previous line
-  assign r1_event = tx[0] & ~((ty == 10'd0) & (tx == 10'd1));
-  assign r1_step = r1_event & (((tx == 10'd1) ? ty - 10'd1 : ty) < height);
-  assign r1_line_even = ~((tx == 10'd1) ? ~ty[0] : ty[0]);
+  // What each position needs is kept in flags, set from the position after it.
+  // Every odd column closes an R1 column, and column 1 closes the previous line.
   assign out_go = running & (out_count < 2'd2)
-                & (~(ty < height) | ring_ready)
+                & (~need_ring | ring_ready)
                 & (~r1_step | r1_ready);
   assign out_step = out_go;
-  assign ring_pop = out_step & (ty < height);
+  assign ring_pop = out_step & need_ring;
   assign r1_pop = out_step & r1_step;
+
+  always_comb begin
+    tx_next = tx + 10'd1;
+    ty_next = ty;
+    if (tx == last_x) begin
+      tx_next = '0;
+      ty_next = ty + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      tx <= '0;
+      ty <= '0;
+      need_ring <= 1'b1;
+      r1_event <= 1'b0;
+      r1_step <= 1'b0;
+      r1_line_even <= 1'b1;
+      column_odd <= 1'b0;
+      column_three <= 1'b0;
+      column_five <= 1'b0;
+    end else if (out_step) begin
+      tx <= tx_next;
+      ty <= ty_next;
+      need_ring <= (ty_next < height);
+      r1_event <= tx_next[0] & ~((ty_next == 10'd0) & (tx_next == 10'd1));
+      r1_step <= tx_next[0] & ~((ty_next == 10'd0) & (tx_next == 10'd1))
+               & (((tx_next == 10'd1) ? ty_next - 10'd1 : ty_next) < height);
+      r1_line_even <= (tx_next == 10'd1) ? ty_next[0] : ~ty_next[0];
+      column_odd <= tx_next[0];
+      column_three <= (tx_next == 10'd3);
+      column_five <= (tx_next == 10'd5);
+    end
+  end
 
   assign pair_left = he_second ? he[0] : he[2];
   assign pair_right = he_first ? he[2] : he[0];
@@ -493,10 +540,10 @@ module mce_recon
     logic signed [19:0] old_tap;
     logic signed [19:0] mid_tap;
     logic signed [19:0] new_tap;
-    old_tap = 20'($signed(r1_taps[0]));
-    mid_tap = 20'($signed(r1_taps[1]));
-    new_tap = 20'($signed(r1_taps[2]));
-    if (r1_line_even) begin
+    old_tap = 20'($signed(taps_q[0]));
+    mid_tap = 20'($signed(taps_q[1]));
+    new_tap = 20'($signed(taps_q[2]));
+    if (taps_even) begin
       vertical = old_tap + new_tap + (mid_tap <<< 2) + (mid_tap <<< 1);
     end else begin
       vertical = (mid_tap + new_tap) <<< 2;
@@ -505,37 +552,43 @@ module mce_recon
 
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
-      ty <= '0;
-      tx <= '0;
       running <= start;
       m0_valid <= '0;
+      shift_pending <= 1'b0;
       oy <= '0;
       ox <= '0;
     end else if (out_step) begin
-      if (tx == last_x) begin
-        tx <= '0;
-        ty <= ty + 10'd1;
-      end else begin
-        tx <= tx + 10'd1;
-      end
-
+      // R1 taps, then the vertical expand one step later
+      shift_pending <= r1_event;
       if (r1_event) begin
+        taps_q <= r1_taps;
+        taps_even <= r1_line_even;
+        taps_first <= column_three;
+        taps_second <= column_five;
+      end
+      if (shift_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
         he[2] <= he[1];
-        he_first <= (tx == 10'd3);
-        he_second <= (tx == 10'd5);
+        he_first <= taps_first;
+        he_second <= taps_second;
       end
-      pair_even <= 23'($signed(pair_left)) + 23'($signed(pair_right)) + (23'($signed(he[1])) <<< 2) + (23'($signed(he[1])) <<< 1);
-      pair_odd <= (23'($signed(he[1])) <<< 2) + (23'($signed(pair_right)) <<< 2);
-      if (tx[0]) begin
+
+      // horizontal expand in two stages
+      pair_sides <= 21'($signed(pair_left)) + 21'($signed(pair_right));
+      pair_centre <= (23'($signed(he[1])) <<< 2) + (23'($signed(he[1])) <<< 1);
+      pair_centre4 <= he[1];
+      pair_right4 <= pair_right;
+      pair_even <= 23'($signed(pair_sides)) + pair_centre;
+      pair_odd <= (23'($signed(pair_centre4)) <<< 2) + (23'($signed(pair_right4)) <<< 2);
+      if (column_odd) begin
         e_q <= 17'(($signed(pair_even) + 23'sd32) >>> 6);
       end else begin
         e_q <= 17'(($signed(pair_odd) + 23'sd32) >>> 6);
       end
 
       m0_tap[0] <= ring_pixel;
-      m0_valid[0] <= (ty < height);
+      m0_valid[0] <= need_ring;
       for (int i = 1; i < OUT_DELAY; i++) begin
         m0_tap[i] <= m0_tap[i-1];
         m0_valid[i] <= m0_valid[i-1];
