@@ -1,7 +1,7 @@
 package mce_pkg;
 
   // sweep lanes, 4 or 8
-  parameter int SWEEP_LANES = 8;
+  parameter int SWEEP_LANES = 4;
 
   localparam int PIXEL_BITS = 14;
   localparam int X_BITS = 10;
