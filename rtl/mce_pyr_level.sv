@@ -38,7 +38,7 @@ module mce_pyr_level #(
   output logic                 finished
 );
 
-  localparam int BAND_DELAY = 15;
+  localparam int BAND_DELAY = 16;
 
   // A padded line closes its own right edge: the last coarse column comes at column
   // width+1 and a spare coarse step at width+3 sends the last two fine columns, so a
@@ -46,7 +46,7 @@ module mce_pyr_level #(
   // two for the last band pixel to leave inside the line. Unpadded lines are closed
   // by the next line.
   localparam logic [9:0] PAD = 10'(LINE_PAD);
-  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd16 : 10'd2;
+  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd18 : 10'd2;
 
   typedef struct packed {
     logic           input_line;
@@ -139,6 +139,10 @@ module mce_pyr_level #(
   logic [9:0]       line_end;
   logic             real_column;
   logic             spare_step;
+  logic             at_end;
+  logic             band_row_ok;
+  logic             band_row_ok_ahead;
+  logic             band_column_ok;
   coarse_line_t     coarse;
   coarse_line_t     coarse_next;
   logic [9:0]       band_t;
@@ -157,6 +161,9 @@ module mce_pyr_level #(
   logic [18:0]      hp_inner;
   logic [20:0]      hp_mid;
   logic [4:0]       hp_tag;
+  logic [21:0]      hs_pair;
+  logic [21:0]      hs_mid;
+  logic [4:0]       hs_tag;
   logic [13:0]      g_q;
   logic [4:0]       g_tag;
   logic             coarse_event;
@@ -190,7 +197,7 @@ module mce_pyr_level #(
   assign coarse_last = {1'b0, last_x[9:1]};
   assign coarse_wrap = (LINE_PAD == 0) ? coarse_last : coarse_last + 10'd1;
   assign line_end = last_x + PAD;
-  assign real_column = (x <= last_x);
+
   assign band_end = {1'b0, height} + 11'd3;
 
   // tag bits: valid, odd column, coarse step, left edge, right edge
@@ -214,7 +221,7 @@ module mce_pyr_level #(
   end
 
   assign coarse_event = g_tag[TAG_VALID] & g_tag[TAG_EVENT];
-  assign spare_step = (LINE_PAD != 0) & (coarse_x == coarse_wrap);
+
 
   // step outputs
   assign line = t;
@@ -233,12 +240,12 @@ module mce_pyr_level #(
   assign expand_taps = expand_source;
   assign expand_rows = coarse.rows;
   assign expand_line = coarse_t - 10'd4;
-  assign band_valid = b_valid & (band_t >= 10'd4) & ({1'b0, band_t} <= band_end) & (band_col <= last_x);
+  assign band_valid = b_valid & band_row_ok & band_column_ok;
   assign band_value = b_q;
   assign band_x = band_col;
   assign band_y = band_t - 10'd4;
   assign band_last = ({1'b0, band_t} == band_end) & (band_col == last_x);
-  assign finished = (t == height + 10'd4) & (x == TAIL);
+  assign finished = at_end;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -264,40 +271,59 @@ module mce_pyr_level #(
     coarse_next <= coarse_line(coarse_target, height);
   end
 
-  // position counters
+  // the band row after the current one, ready before the band reaches it
+  always_ff @(posedge clk) begin
+    band_row_ok_ahead <= (band_t + 10'd1 >= 10'd4) & ({1'b0, band_t} + 11'd1 <= band_end);
+  end
+
+  // position counters, with flags for the position they hold
   always_ff @(posedge clk) begin
     if (rst | start) begin
       t <= '0;
       x <= '0;
+      real_column <= 1'b1;
+      at_end <= 1'b0;
       own <= own_line(10'd0, height);
       coarse_t <= '0;
       coarse_x <= '0;
+      spare_step <= 1'b0;
       coarse <= coarse_line(10'd0, height);
       band_t <= '0;
       band_col <= '0;
+      band_row_ok <= 1'b0;
+      band_column_ok <= 1'b1;
     end else if (step) begin
       if (x == line_end) begin
         x <= '0;
         t <= t + 10'd1;
         own <= own_next;
+        real_column <= 1'b1;
+        at_end <= (t == height + 10'd3) & (TAIL == 10'd0);
       end else begin
         x <= x + 10'd1;
+        real_column <= (x < last_x);
+        at_end <= (t == height + 10'd4) & (x + 10'd1 == TAIL);
       end
       if (coarse_event) begin
         if (coarse_x == coarse_wrap) begin
           coarse_x <= '0;
           coarse_t <= coarse_t + 10'd1;
           coarse <= coarse_next;
+          spare_step <= 1'b0;
         end else begin
           coarse_x <= coarse_x + 10'd1;
+          spare_step <= (LINE_PAD != 0) & (coarse_x + 10'd1 == coarse_wrap);
         end
       end
       if (b_valid) begin
         if (band_col == line_end) begin
           band_col <= '0;
           band_t <= band_t + 10'd1;
+          band_row_ok <= band_row_ok_ahead;
+          band_column_ok <= 1'b1;
         end else begin
           band_col <= band_col + 10'd1;
+          band_column_ok <= (band_col < last_x);
         end
       end
     end
@@ -318,6 +344,7 @@ module mce_pyr_level #(
       a1_tag <= '0;
       hr_tag <= '0;
       hp_tag <= '0;
+      hs_tag <= '0;
       g_tag <= '0;
       band_tap_valid <= '0;
       b_valid <= 1'b0;
@@ -350,8 +377,12 @@ module mce_pyr_level #(
       end
       hp_tag <= hr_tag;
 
-      g_q <= 14'(({3'b000, hp_outer} + {1'b0, hp_inner, 2'b00} + {1'b0, hp_mid} + 22'd128) >> 8);
-      g_tag <= hp_tag;
+      hs_pair <= {3'b000, hp_outer} + {1'b0, hp_inner, 2'b00};
+      hs_mid <= {1'b0, hp_mid} + 22'd128;
+      hs_tag <= hp_tag;
+
+      g_q <= 14'(({1'b0, hs_pair} + {1'b0, hs_mid}) >> 8);
+      g_tag <= hs_tag;
 
       // vertical expand, one step after each coarse column
       expand_pending <= coarse_event;

@@ -93,6 +93,10 @@ module mce_pyramid
   logic [7:0]  words_r1;
   logic [9:0]  r1_height;
   logic [9:0]  r1_tail_row;
+  logic [9:0]  r1_tail_row1;
+  logic [9:0]  r1_tail_row2;
+  logic [7:0]  r1_tail_base1;
+  logic [7:0]  r1_tail_base2;
   logic [7:0]  base_g2;
   logic [7:0]  base_r1;
   logic [7:0]  base_r1_odd;
@@ -161,8 +165,7 @@ module mce_pyramid
   logic [9:0]       band_y1;
   logic             band_last1;
   logic             finished1;
-  logic [9:0]       column1;
-  logic             pad1;
+  logic             own_input1;
   logic             lockstep1;
 
   // windows
@@ -170,7 +173,6 @@ module mce_pyramid
   logic [3:0][15:0] taps_g1;
   logic [3:0][15:0] taps_expand;
   logic             ready_expand;
-  logic [9:0]       line1;
   logic [3:0][15:0] taps_g2;
   logic             ready0;
   logic             ready_g1;
@@ -187,6 +189,8 @@ module mce_pyramid
   logic [1:0][ENTRY-1:0] map_entry;
   logic [2:0][ENTRY-1:0] map_head;
   logic [2:0]       map_empty;
+  logic [2:0]       map_pop;
+  logic [2:0]       map_held;
   logic [1:0][2:0]  map_count;
   logic [1:0]       m2_push_count;
   logic [2:0][ENTRY-1:0] m2_entry;
@@ -212,7 +216,7 @@ module mce_pyramid
   assign start1 = (state1 == START);
   assign recon_start = start0 & pass0;
   assign recon_set = set0;
-  assign queues_empty = (&cnt_empty) & (&map_empty);
+  assign queues_empty = (&cnt_empty) & (&map_empty) & ~(|map_held);
 
   // pass one keeps off the R1 rows that the last frame left at the top of L0
   assign pass_one_allowed = ~recon_busy | (cfg_set[in_set].width[10:2] <= {1'b0, r1_tail_base});
@@ -324,11 +328,10 @@ module mce_pyramid
     logic [7:0] word;
   } r1_word_t;
 
-  function automatic r1_word_t r1_word_of(input logic [9:0] row, input logic [7:0] word, input logic [9:0] tail_row,
-                                          input logic [7:0] tail_base, input logic [7:0] words);
+  function automatic r1_word_t r1_word_of(input logic [9:0] row, input logic [7:0] word);
     r1_word_t result;
-    result.tail = (row >= tail_row);
-    result.addr = tail_base + ((row == tail_row + 10'd2) ? (words << 1) : 8'd0) + ((row == tail_row + 10'd1) ? words : 8'd0) + word;
+    result.tail = (row >= r1_tail_row);
+    result.addr = ((row == r1_tail_row2) ? r1_tail_base2 : (row == r1_tail_row1) ? r1_tail_base1 : r1_tail_base) + word;
     result.row = row - 10'd2;
     result.word = word;
     return result;
@@ -354,12 +357,24 @@ module mce_pyramid
   assign r1_next_row = ({2'b00, band_x1[9:4]} + 8'd1 == words_r1) ? band_y1 + 10'd1 : band_y1;
   assign r1_next_word = ({2'b00, band_x1[9:4]} + 8'd1 == words_r1) ? 8'd0 : {2'b00, band_x1[9:4]} + 8'd1;
 
+  logic [9:0] r1_here_row;
+  logic [7:0] r1_here_word;
+  logic [9:0] r1_ahead_row;
+  logic [7:0] r1_ahead_word;
+  logic [5:0] r1_here_index;
+
   always_ff @(posedge clk_pyramid) begin
-    r1_place_here <= r1_word_of(band_y1, {2'b00, band_x1[9:4]}, r1_tail_row, r1_tail_base, words_r1);
-    r1_place_next <= r1_word_of(r1_next_row, r1_next_word, r1_tail_row, r1_tail_base, words_r1);
-    r1_place_word <= band_x1[9:4];
+    r1_here_row <= band_y1;
+    r1_here_word <= {2'b00, band_x1[9:4]};
+    r1_ahead_row <= r1_next_row;
+    r1_ahead_word <= r1_next_word;
+    r1_here_index <= band_x1[9:4];
+    r1_place_here <= r1_word_of(r1_here_row, r1_here_word);
+    r1_place_next <= r1_word_of(r1_ahead_row, r1_ahead_word);
+    r1_place_word <= r1_here_index;
   end
 
+  logic [19:0] ring_limit;
   logic       ring_free_here;
   logic       ring_free_next;
   logic [3:0] ring_free_word;
@@ -367,14 +382,19 @@ module mce_pyramid
   logic       r1_free_next;
   logic [5:0] r1_free_word;
 
+  // the last ring word that may be written, behind the reader by one clock
+  always_ff @(posedge clk_pyramid) begin
+    ring_limit <= {4'd0, ring_fetched} + 20'd511;
+  end
+
   always_ff @(posedge clk_pyramid) begin
     if (rst | start0) begin
       ring_free_here <= 1'b0;
       ring_free_next <= 1'b0;
       ring_free_word <= '0;
     end else begin
-      ring_free_here <= ((band0_pushed >> 4) < ({4'd0, ring_fetched} + 20'd512));
-      ring_free_next <= ((band0_pushed >> 4) + 20'd1 < ({4'd0, ring_fetched} + 20'd512));
+      ring_free_here <= ((band0_pushed >> 4) <= ring_limit);
+      ring_free_next <= ((band0_pushed >> 4) < ring_limit);
       ring_free_word <= band0_pushed[7:4];
     end
     if (rst | start1) begin
@@ -411,8 +431,7 @@ module mce_pyramid
 
   // level 1 takes each G1 pixel in step with level 0, and makes its padding and its
   // last four lines on its own, while level 0 reads the G1 lines through a reader of its own
-  assign pad1 = (column1 > last_x1);
-  assign lockstep1 = (state1 == RUN) & ~pending1 & (line1 < height1) & ~pad1;
+  assign lockstep1 = (state1 == RUN) & ~pending1 & own_input1;
   assign in_ready = go0 & own_input0;
   assign step0 = go0 & (~own_input0 | in_valid);
   always_comb begin
@@ -475,9 +494,9 @@ module mce_pyramid
     .incoming      (coarse_value0),
     .own_taps      (taps_g1),
     .coarse_taps   (taps_g2),
-    .line          (line1),
-    .column        (column1),
-    .own_input     (),
+    .line          (),
+    .column        (),
+    .own_input     (own_input1),
     .own_pop       (own_pop1),
     .own_slot      (),
     .coarse_pop    (coarse_pop1),
@@ -672,19 +691,26 @@ module mce_pyramid
   logic [2:0]       r1_read_tail;
 
   // the last three rows, in order from the top of L0 down by three lines
-  function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [9:0] rows, input logic [7:0] words, input logic [7:0] word);
-    logic [1:0] left;
-    left = 2'(rows - row);
-    return word - (left[1] ? (words << 1) : 8'd0) - (left[0] ? words : 8'd0);
+  function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [7:0] word);
+    return ((row == r1_tail_row2) ? r1_tail_base2 : (row == r1_tail_row1) ? r1_tail_base1 : r1_tail_base) + word;
   endfunction
 
   assign r1_tail_base = 8'd0 - (words_r1 + (words_r1 << 1));
+
+  // rows and bases of the three tail rows, settled long before the first is needed
+  always_ff @(posedge clk_pyramid) begin
+    r1_tail_row1 <= r1_tail_row + 10'd1;
+    r1_tail_row2 <= r1_tail_row + 10'd2;
+    r1_tail_base1 <= r1_tail_base + words_r1;
+    r1_tail_base2 <= r1_tail_base + (words_r1 << 1);
+  end
+
   always_ff @(posedge clk_pyramid) begin
     r1_write_tail <= (r1_write_row >= r1_tail_row);
   end
 
   assign r1_write_grant = r1_write_tail ? grant0[2] : grant3[0];
-  assign r1_tail_addr = tail_addr(r1_write_row, r1_height, words_r1, r1_write_words);
+  assign r1_tail_addr = tail_addr(r1_write_row, r1_write_words);
 
   always_ff @(posedge clk_pyramid) begin
     if (rst | recon_start) begin
@@ -750,17 +776,29 @@ module mce_pyramid
     end
   end
 
+  logic [2:0][7:0] r1_base_q;
+  logic [2:0][9:0] r1_row_qq;
+  logic [2:0][7:0] r1_word_qq;
+
+  always_ff @(posedge clk_pyramid) begin
+    for (int role = 0; role < 3; role++) begin
+      r1_fetch_tail[role] <= (r1_row_q[role] >= r1_tail_row);
+      if (r1_row_q[role] >= r1_tail_row) begin
+        r1_base_q[role] <= (r1_row_q[role] == r1_tail_row2) ? r1_tail_base2 : (r1_row_q[role] == r1_tail_row1) ? r1_tail_base1 : r1_tail_base;
+      end else begin
+        r1_base_q[role] <= r1_row_q[role][0] ? base_r1_odd : base_r1;
+      end
+      r1_row_qq[role] <= r1_row_q[role];
+      r1_word_qq[role] <= r1_word_q[role];
+    end
+  end
+
   always_comb begin
     for (int role = 0; role < 3; role++) begin
-      r1_fetch_row[role] = r1_row_q[role];
-      r1_fetch_tail[role] = (r1_row_q[role] >= r1_tail_row);
-      if (r1_fetch_tail[role]) begin
-        r1_fetch_addr[role] = tail_addr(r1_row_q[role], r1_height, words_r1, r1_word_q[role]);
-      end else begin
-        r1_fetch_addr[role] = (r1_row_q[role][0] ? base_r1_odd : base_r1) + r1_word_q[role];
-      end
-      r1_fetch_allow[role] = (r1_row_q[role] < r1_write_row)
-                           | ((r1_row_q[role] == r1_write_row) & (r1_word_q[role] < r1_write_words));
+      r1_fetch_row[role] = r1_row_qq[role];
+      r1_fetch_addr[role] = r1_base_q[role] + r1_word_qq[role];
+      r1_fetch_allow[role] = (r1_row_qq[role] < r1_write_row)
+                           | ((r1_row_qq[role] == r1_write_row) & (r1_word_qq[role] < r1_write_words));
     end
   end
 
@@ -775,7 +813,7 @@ module mce_pyramid
     assign valid = read_valid0[3 + role] | read_valid3[6 + role];
     assign data = read_valid0[3 + role] ? read_word0 : read_word3;
 
-    mce_line_reader #(.DEPTH((role == 0) ? 3 : 2), .SETTLE(2)) u_reader (
+    mce_line_reader #(.DEPTH((role == 0) ? 3 : 2), .SETTLE(3)) u_reader (
       .clk         (clk_pyramid),
       .rst         (rst),
       .clear       (recon_start),
@@ -808,8 +846,8 @@ module mce_pyramid
       released_words <= '0;
     end else if (request3[6] & grant3[6] & ~r1_fetch_line[0][0] & (r1_fetch_line[0] >= 10'd2)) begin
       released_any <= 1'b1;
-      released_row <= r1_row_q[0];
-      released_words <= r1_word_q[0] + 8'd1;
+      released_row <= r1_row_qq[0];
+      released_words <= r1_word_qq[0] + 8'd1;
     end
   end
 
@@ -914,7 +952,7 @@ module mce_pyramid
       .clear     (1'b0),
       .push_count(map_push[level]),
       .push_data (map_entry[level]),
-      .pop       (map_valid[level]),
+      .pop       (map_pop[level]),
       .empty     (map_empty[level]),
       .head      (map_head[level]),
       .count     (map_count[level])
@@ -949,15 +987,30 @@ module mce_pyramid
     .clear     (1'b0),
     .push_count(m2_push_count),
     .push_data (m2_entry),
-    .pop       (map_valid[2]),
+    .pop       (map_pop[2]),
     .empty     (map_empty[2]),
     .head      (map_head[2]),
     .count     (m2_count)
   );
 
+  // requests leave from registers, and go while the level is ready
   for (genvar level = 0; level < 3; level++) begin : g_map_port
-    assign map_valid[level] = ~map_empty[level] & map_ready[level];
-    assign {map_x[level], map_y[level], map_value[level], map_done[level]} = map_head[level];
+    assign map_valid[level] = map_held[level] & map_ready[level];
+    assign map_pop[level] = ~map_empty[level] & (~map_held[level] | map_valid[level]);
+
+    always_ff @(posedge clk_pyramid) begin
+      if (rst) begin
+        map_held[level] <= 1'b0;
+      end else if (map_pop[level]) begin
+        map_held[level] <= 1'b1;
+      end else if (map_valid[level]) begin
+        map_held[level] <= 1'b0;
+      end
+      if (map_pop[level]) begin
+        {map_x[level], map_y[level], map_value[level], map_done[level]} <= map_head[level];
+      end
+    end
+
     assign map_set[level] = map_frame_set[level];
   end
 

@@ -52,7 +52,7 @@ module mce_recon
   logic [9:0]  last_col2;
   logic [7:0]  words;
 
-  assign last_x = 10'(width - 11'd1);
+
   assign last_col2 = 10'((width >> 2) - 11'd1);
   assign words = 8'(width >> 4);
 
@@ -61,10 +61,12 @@ module mce_recon
       frame_set <= 1'b0;
       width <= 11'd128;
       height <= 10'd64;
+      last_x <= 10'd127;
     end else if (start) begin
       frame_set <= start_set;
       width <= cfg_set[start_set].width;
       height <= cfg_set[start_set].height;
+      last_x <= 10'(cfg_set[start_set].width - 11'd1);
     end
   end
 
@@ -293,6 +295,15 @@ module mce_recon
   logic [17:0] m2_right;
   logic        pair_ready;
   logic        pair_summed;
+  logic        pair_parted;
+  logic        pair_chosen;
+  logic [17:0] m2_left_q;
+  logic [17:0] m2_right_q;
+  logic [17:0] m2_centre_q;
+  logic [18:0] m2_sides;
+  logic [20:0] m2_centre6;
+  logic [17:0] m2_centre4;
+  logic [17:0] m2_right4;
   logic [20:0] m2_even;
   logic [20:0] m2_odd;
   logic        pair_push;
@@ -386,13 +397,28 @@ module mce_recon
 
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
+      pair_chosen <= 1'b0;
+      pair_parted <= 1'b0;
       pair_summed <= 1'b0;
       pair_push <= 1'b0;
     end else begin
-      pair_summed <= pair_ready;
+      pair_chosen <= pair_ready;
       if (pair_ready) begin
-        m2_even <= {3'b000, m2_left} + {3'b000, m2_right} + ({1'b0, m2_centre, 2'b00} + {2'b00, m2_centre, 1'b0});
-        m2_odd <= {1'b0, m2_centre, 2'b00} + {1'b0, m2_right, 2'b00};
+        m2_left_q <= m2_left;
+        m2_right_q <= m2_right;
+        m2_centre_q <= m2_centre;
+      end
+      pair_parted <= pair_chosen;
+      if (pair_chosen) begin
+        m2_sides <= {1'b0, m2_left_q} + {1'b0, m2_right_q};
+        m2_centre6 <= {1'b0, m2_centre_q, 2'b00} + {2'b00, m2_centre_q, 1'b0};
+        m2_centre4 <= m2_centre_q;
+        m2_right4 <= m2_right_q;
+      end
+      pair_summed <= pair_parted;
+      if (pair_parted) begin
+        m2_even <= {2'b00, m2_sides} + m2_centre6;
+        m2_odd <= {1'b0, m2_centre4, 2'b00} + {1'b0, m2_right4, 2'b00};
       end
       pair_push <= pair_summed;
       if (pair_summed) begin
@@ -469,8 +495,6 @@ module mce_recon
   logic [2:0][19:0] he;
   logic [19:0] pair_left;
   logic [19:0] pair_right;
-  logic        he_first;
-  logic        he_second;
   logic [20:0] pair_sides;
   logic [22:0] pair_centre;
   logic [19:0] pair_centre4;
@@ -481,6 +505,7 @@ module mce_recon
   logic [OUT_DELAY-1:0][15:0] m0_tap;
   logic [OUT_DELAY-1:0]       m0_valid;
   logic [17:0] out_sum;
+  logic        out_sum_valid;
   logic [13:0] out_value;
   logic        out_push;
   logic [9:0]  oy;
@@ -499,19 +524,42 @@ module mce_recon
   assign ring_pop = out_step & need_ring;
   assign r1_pop = out_step & r1_step;
 
+  // flags of the line after the current one, ready before the output reaches it
+  logic wrap;
+  logic line_valid;
+  logic line_valid_ahead;
+  logic above_valid;
+  logic first_line;
+  logic one_next;
+  logic odd_next;
+  logic line_next;
+  logic above_next;
+  logic first_next;
+  logic event_next;
+
+  always_ff @(posedge clk_recon) begin
+    line_valid_ahead <= (ty + 10'd1 < height);
+  end
+
   always_comb begin
-    tx_next = tx + 10'd1;
-    ty_next = ty;
-    if (tx == last_x) begin
-      tx_next = '0;
-      ty_next = ty + 10'd1;
-    end
+    wrap = (tx == last_x);
+    tx_next = wrap ? 10'd0 : tx + 10'd1;
+    ty_next = wrap ? ty + 10'd1 : ty;
+    one_next = ~wrap & (tx == 10'd0);
+    odd_next = ~wrap & ~tx[0];
+    line_next = wrap ? line_valid_ahead : line_valid;
+    above_next = wrap ? line_valid : above_valid;
+    first_next = ~wrap & first_line;
+    event_next = odd_next & ~(first_next & one_next);
   end
 
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
       tx <= '0;
       ty <= '0;
+      line_valid <= 1'b1;
+      above_valid <= 1'b1;
+      first_line <= 1'b1;
       need_ring <= 1'b1;
       r1_event <= 1'b0;
       r1_step <= 1'b0;
@@ -522,19 +570,19 @@ module mce_recon
     end else if (out_step) begin
       tx <= tx_next;
       ty <= ty_next;
-      need_ring <= (ty_next < height);
-      r1_event <= tx_next[0] & ~((ty_next == 10'd0) & (tx_next == 10'd1));
-      r1_step <= tx_next[0] & ~((ty_next == 10'd0) & (tx_next == 10'd1))
-               & (((tx_next == 10'd1) ? ty_next - 10'd1 : ty_next) < height);
-      r1_line_even <= (tx_next == 10'd1) ? ty_next[0] : ~ty_next[0];
-      column_odd <= tx_next[0];
-      column_three <= (tx_next == 10'd3);
-      column_five <= (tx_next == 10'd5);
+      line_valid <= line_next;
+      above_valid <= above_next;
+      first_line <= first_next;
+      need_ring <= line_next;
+      r1_event <= event_next;
+      r1_step <= event_next & (one_next ? above_next : line_next);
+      r1_line_even <= one_next ? ty_next[0] : ~ty_next[0];
+      column_odd <= odd_next;
+      column_three <= ~wrap & (tx == 10'd2);
+      column_five <= ~wrap & (tx == 10'd4);
     end
   end
 
-  assign pair_left = he_second ? he[0] : he[2];
-  assign pair_right = he_first ? he[2] : he[0];
 
   always_comb begin
     logic signed [19:0] old_tap;
@@ -554,6 +602,7 @@ module mce_recon
     if (rst | start) begin
       running <= start;
       m0_valid <= '0;
+      out_sum_valid <= 1'b0;
       shift_pending <= 1'b0;
       oy <= '0;
       ox <= '0;
@@ -566,12 +615,14 @@ module mce_recon
         taps_first <= column_three;
         taps_second <= column_five;
       end
+      // the mirrored operands are chosen as the column shifts in: after the shift
+      // he[0] is the new column and he[2] the one two back
       if (shift_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
         he[2] <= he[1];
-        he_first <= taps_first;
-        he_second <= taps_second;
+        pair_left <= taps_second ? vertical : he[1];
+        pair_right <= taps_first ? he[1] : vertical;
       end
 
       // horizontal expand in two stages
@@ -586,6 +637,9 @@ module mce_recon
       end else begin
         e_q <= 17'(($signed(pair_odd) + 23'sd32) >>> 6);
       end
+
+      out_sum <= 18'($signed(m0_tap[OUT_DELAY-1])) + 18'($signed(e_q));
+      out_sum_valid <= m0_valid[OUT_DELAY-1];
 
       m0_tap[0] <= ring_pixel;
       m0_valid[0] <= need_ring;
@@ -608,9 +662,8 @@ module mce_recon
     end
   end
 
-  assign out_sum = 18'($signed(m0_tap[OUT_DELAY-1])) + 18'($signed(e_q));
   assign out_value = out_sum[17] ? 14'd0 : ((out_sum > 18'd16383) ? 14'd16383 : out_sum[13:0]);
-  assign out_push = out_step & m0_valid[OUT_DELAY-1];
+  assign out_push = out_step & out_sum_valid;
   assign busy = running;
 
   mce_line_fifo #(.WIDTH(18), .DEPTH(2), .PUSHES(1)) u_out (
@@ -635,7 +688,7 @@ module mce_recon
 
   assign active = start | band_start | running | band_push | band_hold_valid | band_out_valid
                 | (band_fetch_index < {7'd0, band_written}) | (|map_out_valid) | (|response_valid) | (m2_index != 2'd0)
-                | m2_weighted_valid | hm_new | hm_last | pair_summed | pair_push | ~m1_empty | ~pair_empty | r1_push | ring_write_full | ~out_empty;
+                | m2_weighted_valid | hm_new | hm_last | pair_chosen | pair_parted | pair_summed | pair_push | ~m1_empty | ~pair_empty | r1_push | ring_write_full | ~out_empty;
 
   always_ff @(posedge clk_recon) begin
     if (rst | active) begin
