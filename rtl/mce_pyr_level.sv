@@ -67,19 +67,21 @@ module mce_pyr_level #(
 
   // Taps of a line, from the line number alone. Inside the frame the slot of tap i
   // is (t + i) mod 4; at the top edge row t-4+i folds to 4-i-t, at the bottom edge
-  // to 2h+2-t-i, and since h is a multiple of four only the low bits matter.
-  function automatic own_line_t own_line(input logic [9:0] t, input logic [9:0] h);
+  // to 2h+2-t-i, and since h is a multiple of four only the low bits matter. The
+  // bottom edge starts at line h+4-i, which is kept in a register for each tap.
+  function automatic own_line_t own_line(input logic [9:0] t, input logic [9:0] h, input logic [10:0] last_pop,
+                                         input logic [4:0][10:0] fold);
     own_line_t result;
     logic top;
     logic bottom;
     logic [1:0] slot;
     logic entering;
     result.input_line = (t < h);
-    result.pop = ({1'b0, t} <= {1'b0, h} + 11'd3);
+    result.pop = ({1'b0, t} <= last_pop);
     result.band_slot = t[1:0];
     for (int i = 0; i < 5; i++) begin
       top = ({1'b0, t} < 11'(4 - i));
-      bottom = ({1'b0, t} + 11'(i) >= {1'b0, h} + 11'd4);
+      bottom = ({1'b0, t} >= fold[i]);
       if (top) begin
         slot = 2'(-(int'(t[1:0]) + i));
         entering = (t < h) && (int'(t) * 2 == 4 - i);
@@ -171,7 +173,7 @@ module mce_pyr_level #(
   // expand and band
   logic [2:0][13:0] expand_source;
   logic [16:0]      vertical;
-  logic [2:0][16:0] he;
+  logic [1:0][16:0] he;
   logic [2:0][13:0] expand_held;
   logic             expand_held_odd;
   logic             expand_pending;
@@ -183,8 +185,6 @@ module mce_pyr_level #(
   logic [16:0]      pair_centre4;
   logic [16:0]      pair_right4;
   logic [16:0]      pair_right;
-  logic             he_first;
-  logic             he_second;
   logic [19:0]      pair_even;
   logic [19:0]      pair_odd;
   logic [13:0]      e_q;
@@ -256,18 +256,25 @@ module mce_pyr_level #(
     end else begin
       vertical = {3'b000, expand_held[0]} + {3'b000, expand_held[2]} + ({1'b0, expand_held[1], 2'b00} + {2'b00, expand_held[1], 1'b0});
     end
-    pair_left = he_second ? he[0] : he[2];
-    pair_right = he_first ? he[2] : he[0];
   end
 
   // line constants, prepared a line ahead in two steps
   logic [9:0] own_target;
   logic [9:0] coarse_target;
+  logic [10:0] last_pop;
+  logic [4:0][10:0] fold;
+
+  always_ff @(posedge clk) begin
+    last_pop <= {1'b0, height} + 11'd3;
+    for (int i = 0; i < 5; i++) begin
+      fold[i] <= {1'b0, height} + 11'(4 - i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     own_target <= t + 10'd1;
     coarse_target <= coarse_t + 10'd1;
-    own_next <= own_line(own_target, height);
+    own_next <= own_line(own_target, height, last_pop, fold);
     coarse_next <= coarse_line(coarse_target, height);
   end
 
@@ -283,7 +290,7 @@ module mce_pyr_level #(
       x <= '0;
       real_column <= 1'b1;
       at_end <= 1'b0;
-      own <= own_line(10'd0, height);
+      own <= own_line(10'd0, height, {1'b0, height} + 11'd3, '{default: 11'd2047});
       coarse_t <= '0;
       coarse_x <= '0;
       spare_step <= 1'b0;
@@ -395,9 +402,8 @@ module mce_pyr_level #(
       if (expand_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
-        he[2] <= he[1];
-        he_first <= expand_first;
-        he_second <= expand_second;
+        pair_left <= expand_second ? vertical : he[1];
+        pair_right <= expand_first ? he[1] : vertical;
       end
 
       // horizontal expand, two fine columns a coarse column, mirrored at the edges

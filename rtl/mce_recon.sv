@@ -315,6 +315,9 @@ module mce_recon
   logic [15:0] m1_head;
   logic        join_go;
   logic [16:0] r1_sum;
+  logic        join_valid;
+  logic [15:0] join_m1;
+  logic [15:0] join_e;
   logic [15:0] e_value;
 
   // weights of the lines: 1, 6, 1 for an even R1 row, 4, 4 for an odd one
@@ -453,16 +456,23 @@ module mce_recon
 
   assign join_go = ~m1_empty & ~pair_empty;
   assign e_value = pair_half ? pair_head[31:16] : pair_head[15:0];
-  assign r1_sum = {m1_head[15], m1_head} + {1'b0, e_value};
+  assign r1_sum = {join_m1[15], join_m1} + {1'b0, join_e};
 
+  // the two halves are registered, then summed and saturated
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
       pair_half <= 1'b0;
+      join_valid <= 1'b0;
       r1_push <= 1'b0;
     end else begin
-      r1_push <= join_go;
+      join_valid <= join_go;
       if (join_go) begin
         pair_half <= ~pair_half;
+        join_m1 <= m1_head;
+        join_e <= e_value;
+      end
+      r1_push <= join_valid;
+      if (join_valid) begin
         if (r1_sum[16] != r1_sum[15]) begin
           r1_pixel <= r1_sum[16] ? 16'h8000 : 16'h7fff;
         end else begin
@@ -492,7 +502,7 @@ module mce_recon
   logic        taps_second;
   logic        shift_pending;
   logic [19:0] vertical;
-  logic [2:0][19:0] he;
+  logic [1:0][19:0] he;
   logic [19:0] pair_left;
   logic [19:0] pair_right;
   logic [20:0] pair_sides;
@@ -616,11 +626,10 @@ module mce_recon
         taps_second <= column_five;
       end
       // the mirrored operands are chosen as the column shifts in: after the shift
-      // he[0] is the new column and he[2] the one two back
+      // he[0] is the new column and he[1], before the shift, the one two back
       if (shift_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
-        he[2] <= he[1];
         pair_left <= taps_second ? vertical : he[1];
         pair_right <= taps_first ? he[1] : vertical;
       end
@@ -688,7 +697,7 @@ module mce_recon
 
   assign active = start | band_start | running | band_push | band_hold_valid | band_out_valid
                 | (band_fetch_index < {7'd0, band_written}) | (|map_out_valid) | (|response_valid) | (m2_index != 2'd0)
-                | m2_weighted_valid | hm_new | hm_last | pair_chosen | pair_parted | pair_summed | pair_push | ~m1_empty | ~pair_empty | r1_push | ring_write_full | ~out_empty;
+                | m2_weighted_valid | hm_new | hm_last | pair_chosen | pair_parted | pair_summed | pair_push | ~m1_empty | ~pair_empty | join_valid | r1_push | ring_write_full | ~out_empty;
 
   always_ff @(posedge clk_recon) begin
     if (rst | active) begin
