@@ -30,21 +30,34 @@ module mce_line_reader #(
 );
 
   localparam int COUNT = $clog2(DEPTH + 1);
+  localparam int SPARES = DEPTH - 1;
+  localparam int POINTER = (SPARES > 1) ? $clog2(SPARES) : 1;
 
-  logic [DEPTH-1:0][255:0] read_word;
-  logic [COUNT-1:0]        held;
-  logic [COUNT-1:0]        in_flight;
-  logic [COUNT-1:0]        discard;
-  logic [3:0]              position;
-  logic                    leave;
-  logic                    arrive;
-  logic [COUNT-1:0]        kept;
+  // the head word shifts out one pixel a pop; the words behind it wait in a ring
+  logic [255:0]             read_word;
+  logic [SPARES-1:0][255:0] spare_word;
+  logic                     head_valid;
+  logic [COUNT-1:0]         spares;
+  logic [POINTER-1:0]       spare_head;
+  logic [POINTER-1:0]       spare_tail;
+  logic [COUNT-1:0]         held;
+  logic [COUNT-1:0]         in_flight;
+  logic [COUNT-1:0]         discard;
+  logic [3:0]               position;
+  logic                     leave;
+  logic                     arrive;
+  logic                     head_free;
 
-  assign ready = (held != '0);
-  assign pixel = read_word[0][15:0];
+  assign ready = head_valid;
+  assign pixel = read_word[15:0];
   assign leave = pop & (position == 4'd15);
   assign arrive = read_valid & (discard == '0);
-  assign kept = held - COUNT'(leave);
+  assign head_free = ~head_valid | leave;
+  assign held = COUNT'(head_valid) + spares;
+
+  function automatic logic [POINTER-1:0] step_pointer(input logic [POINTER-1:0] pointer);
+    return (int'(pointer) == SPARES - 1) ? '0 : pointer + POINTER'(1);
+  endfunction
 
   // the address and permission of the next fetch are registered, so a fetch waits
   // SETTLE clocks after the one before while they follow the new position
@@ -73,7 +86,10 @@ module mce_line_reader #(
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      held <= '0;
+      head_valid <= 1'b0;
+      spares <= '0;
+      spare_head <= '0;
+      spare_tail <= '0;
       in_flight <= '0;
       position <= '0;
       fetch_index <= '0;
@@ -94,24 +110,32 @@ module mce_line_reader #(
         end
       end
       in_flight <= in_flight + COUNT'(read_request & read_grant) - COUNT'(arrive);
-      held <= kept + COUNT'(arrive);
 
-      // the head word shifts out one pixel a pop, and leaves after sixteen
-      for (int i = 0; i < DEPTH; i++) begin
-        if (leave) begin
-          if (i + 1 < DEPTH) begin
-            read_word[i] <= read_word[(i + 1) % DEPTH];
-          end
-          if (arrive && COUNT'(i) == kept) begin
-            read_word[i] <= read_data;
+      if (head_free) begin
+        if (spares != '0) begin
+          read_word <= spare_word[spare_head];
+          spare_head <= step_pointer(spare_head);
+          head_valid <= 1'b1;
+          if (arrive) begin
+            spare_word[spare_tail] <= read_data;
+            spare_tail <= step_pointer(spare_tail);
+          end else begin
+            spares <= spares - COUNT'(1);
           end
         end else begin
-          if (i == 0 && pop) begin
-            read_word[0] <= {16'd0, read_word[0][255:16]};
+          head_valid <= arrive;
+          if (arrive) begin
+            read_word <= read_data;
           end
-          if (arrive && COUNT'(i) == held) begin
-            read_word[i] <= read_data;
-          end
+        end
+      end else begin
+        if (pop) begin
+          read_word <= {16'd0, read_word[255:16]};
+        end
+        if (arrive) begin
+          spare_word[spare_tail] <= read_data;
+          spare_tail <= step_pointer(spare_tail);
+          spares <= spares + COUNT'(1);
         end
       end
     end

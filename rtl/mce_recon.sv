@@ -99,38 +99,59 @@ module mce_recon
   logic         ring_ready;
   logic [15:0]  ring_pixel;
   logic         ring_pop;
-  logic [1:0][3:0] ring_grant;
-  logic [1:0][3:0] ring_valid;
+  logic [1:0][2:0] ring_grant;
+  logic [1:0][2:0] ring_valid;
   logic [1:0]   ring_mem_read;
   logic [1:0]   ring_mem_write;
   logic [1:0][7:0] ring_mem_addr;
   logic [1:0][255:0] ring_mem_word;
   logic [1:0][255:0] ring_data;
 
+  // One writer fills the ring with M0 in pass two and the band FIFO in pass one.
+  // The two never meet: band FIFO writes wait for the old output to finish, and
+  // the next M0 comes only once level 0 has counted the band FIFO. Every frame's
+  // M0 fills whole words, so the writer stands at a word start when they change.
+  logic        band_mode;
+  logic        write_push;
+  logic [15:0] write_pixel;
+
+  assign write_push = band_push | response_valid[0];
+  assign write_pixel = band_push ? band_value : response_value[0];
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      band_mode <= 1'b0;
+    end else if (band_push) begin
+      band_mode <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_recon) begin
     if (rst | start) begin
       ring_write_position <= '0;
       ring_write_full <= 1'b0;
-      ring_written <= '0;
     end else begin
-      if (response_valid[0]) begin
-        ring_write_word[16 * ring_write_position +: 16] <= response_value[0];
+      if (write_push) begin
+        ring_write_word[16 * ring_write_position +: 16] <= write_pixel;
         ring_write_position <= ring_write_position + 4'd1;
       end
-      if (response_valid[0] & (ring_write_position == 4'd15)) begin
-        ring_write_full <= 1'b1;
-      end else if (ring_write_full) begin
-        ring_write_full <= 1'b0;
-        ring_written <= ring_written + 16'd1;
-      end
+      ring_write_full <= write_push & (ring_write_position == 4'd15);
+    end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (rst | start) begin
+      ring_written <= '0;
+    end else if (ring_write_full & ~band_mode) begin
+      ring_written <= ring_written + 16'd1;
     end
   end
 
   assign ring_fetch_addr = ring_fetch_index[7:0];
   assign ring_fetched = ring_fetch_index;
-  assign ring_read_grant = ring_read_bank ? ring_grant[1][2] : ring_grant[0][1];
-  assign ring_read_valid = ring_valid[0][1] | ring_valid[1][2];
-  assign ring_read_word = ring_valid[1][2] ? ring_data[1] : ring_data[0];
+  assign ring_read_grant = ring_read_bank ? ring_grant[1][1] : ring_grant[0][1];
+  assign ring_read_valid = ring_valid[0][1] | ring_valid[1][1];
+  assign ring_read_word = ring_valid[1][1] ? ring_data[1] : ring_data[0];
 
   mce_line_reader #(.DEPTH(6)) u_ring_reader (
     .clk         (clk_recon),
@@ -157,10 +178,6 @@ module mce_recon
   // pass one puts the last four lines of band 0 into L2 at one pixel a clock, and
   // level 0 counts them from there at its own rate while pass two starts; the old
   // frame's output must have read L2 first
-  logic [239:0] band_write_word;
-  logic [255:0] band_hold_word;
-  logic         band_hold_valid;
-  logic [3:0]   band_write_position;
   logic [8:0]   band_written;
   logic [15:0]  band_fetch_index;
   logic         band_read_request;
@@ -171,23 +188,9 @@ module mce_recon
 
   always_ff @(posedge clk_recon) begin
     if (rst | band_start) begin
-      band_write_position <= '0;
-      band_hold_valid <= 1'b0;
       band_written <= '0;
-    end else begin
-      if (band_push) begin
-        if (band_write_position != 4'd15) begin
-          band_write_word[16 * band_write_position +: 16] <= band_value;
-        end
-        band_write_position <= band_write_position + 4'd1;
-      end
-      if (band_push & (band_write_position == 4'd15)) begin
-        band_hold_word <= {band_value, band_write_word};
-        band_hold_valid <= 1'b1;
-      end else if (band_hold_valid & ring_grant[1][1]) begin
-        band_hold_valid <= 1'b0;
-        band_written <= band_written + 9'd1;
-      end
+    end else if (ring_write_full & band_mode) begin
+      band_written <= band_written + 9'd1;
     end
   end
 
@@ -205,8 +208,8 @@ module mce_recon
     .read_request(band_read_request),
     .read_addr   (band_read_addr),
     .read_select (),
-    .read_grant  (ring_grant[1][3]),
-    .read_valid  (ring_valid[1][3]),
+    .read_grant  (ring_grant[1][2]),
+    .read_valid  (ring_valid[1][2]),
     .read_data   (ring_data[1]),
     .pop         (band_out_pop),
     .ready       (band_ready_out),
@@ -219,7 +222,7 @@ module mce_recon
   mce_line_arbiter #(.PORTS(2)) u_arbiter1 (
     .clk           (clk_recon),
     .rst           (rst),
-    .request       ({ring_read_request & ~ring_read_bank, ring_write_full & ~ring_written[8]}),
+    .request       ({ring_read_request & ~ring_read_bank, ring_write_full & ~band_mode & ~ring_written[8]}),
     .write         (2'b01),
     .addr          ({ring_read_addr, ring_written[7:0]}),
     .write_word    ({256'd0, ring_write_word}),
@@ -231,28 +234,29 @@ module mce_recon
     .mem_write_word(ring_mem_word[0])
   );
 
-  mce_line_arbiter #(.PORTS(4)) u_arbiter2 (
+  mce_line_arbiter #(.PORTS(3)) u_arbiter2 (
     .clk           (clk_recon),
     .rst           (rst),
-    .request       ({band_read_request, ring_read_request & ring_read_bank, band_hold_valid, ring_write_full & ring_written[8]}),
-    .write         (4'b0011),
-    .addr          ({band_read_addr, ring_read_addr, band_written[7:0], ring_written[7:0]}),
-    .write_word    ({512'd0, band_hold_word, ring_write_word}),
-    .grant         (ring_grant[1]),
-    .read_valid    (ring_valid[1]),
+    .request       ({band_read_request, ring_read_request & ring_read_bank, ring_write_full & (band_mode | ring_written[8])}),
+    .write         (3'b001),
+    .addr          ({band_read_addr, ring_read_addr, band_mode ? band_written[7:0] : ring_written[7:0]}),
+    .write_word    ({512'd0, ring_write_word}),
+    .grant         (ring_grant[1][2:0]),
+    .read_valid    (ring_valid[1][2:0]),
     .mem_read      (ring_mem_read[1]),
     .mem_write     (ring_mem_write[1]),
     .mem_addr      (ring_mem_addr[1]),
     .mem_write_word(ring_mem_word[1])
   );
 
-  assign ring_grant[0][3:2] = '0;
-  assign ring_valid[0][3:2] = '0;
+  assign ring_grant[0][2] = 1'b0;
+  assign ring_valid[0][2] = 1'b0;
 
   always_ff @(posedge clk_recon) begin
     if (!rst) begin
-      assert (!(band_push && band_write_position == 4'd15 && band_hold_valid)) else $error("band FIFO word held too long");
-      assert (!(ring_write_full && ring_written[8] && (band_fetch_index < {7'd0, band_written}))) else $error("ring word written over an unread band FIFO word");
+      assert (!(ring_write_full && !band_mode && ring_written[8] && (band_fetch_index < {7'd0, band_written}))) else $error("ring word written over an unread band FIFO word");
+      assert (!(band_push && response_valid[0])) else $error("M0 met the band FIFO");
+      assert (!(band_push && !band_mode && ring_write_position != 4'd0)) else $error("band FIFO started inside an M0 word");
     end
   end
 
@@ -695,7 +699,7 @@ module mce_recon
   logic       active;
   logic [3:0] linger;
 
-  assign active = start | band_start | running | band_push | band_hold_valid | band_out_valid
+  assign active = start | band_start | running | band_push | band_out_valid
                 | (band_fetch_index < {7'd0, band_written}) | (|map_out_valid) | (|response_valid) | (m2_index != 2'd0)
                 | m2_weighted_valid | hm_new | hm_last | pair_chosen | pair_parted | pair_summed | pair_push | ~m1_empty | ~pair_empty | join_valid | r1_push | ring_write_full | ~out_empty;
 

@@ -121,6 +121,16 @@ module tb_lines;
   longint cycle;
   int done_seen [3];
 
+  // largest queue fillings in the reconstruct
+  int most_pairs;
+  int most_m1;
+  int most_m2;
+  always_ff @(posedge clk) begin
+    if (int'(u_recon.u_pairs.count) > most_pairs) most_pairs <= int'(u_recon.u_pairs.count);
+    if (int'(u_recon.u_m1.count) > most_m1) most_m1 <= int'(u_recon.u_m1.count);
+    if (int'(u_pyramid.u_queue_m2.count) > most_m2) most_m2 <= int'(u_pyramid.u_queue_m2.count);
+  end
+
   // stall causes of level 0 while it runs
   int stall_ring;
   int stall_own;
@@ -241,6 +251,7 @@ module tb_lines;
       cfg_set[s].height = 10'(height);
     end
     cycle = 0;
+    most_pairs = 0; most_m1 = 0; most_m2 = 0;
     stall_ring = 0; stall_own = 0; stall_expand = 0; stall_level1 = 0; stall_queue = 0; stall_input = 0; stall_other = 0;
     cnt_turn = 1'b0;
     delay_valid = '0;
@@ -260,6 +271,7 @@ module tb_lines;
       end
     end
     repeat (20) @(posedge clk);
+    $display("largest queues: pairs %0d m1 %0d m2 %0d", most_pairs, most_m1, most_m2);
     $display("level 0 stalls: ring %0d own %0d expand %0d level1 %0d queue %0d input %0d other %0d",
              stall_ring, stall_own, stall_expand, stall_level1, stall_queue, stall_input, stall_other);
     $display("done at cycle %0d, map_done %0d %0d %0d", cycle, done_seen[0], done_seen[1], done_seen[2]);
