@@ -38,7 +38,7 @@ module mce_pyr_level #(
   output logic                 finished
 );
 
-  localparam int BAND_DELAY = 16;
+  localparam int BAND_DELAY = 17;
 
   // A padded line closes its own right edge: the last coarse column comes at column
   // width+1 and a spare coarse step at width+3 sends the last two fine columns, so a
@@ -46,7 +46,7 @@ module mce_pyr_level #(
   // two for the last band pixel to leave inside the line. Unpadded lines are closed
   // by the next line.
   localparam logic [9:0] PAD = 10'(LINE_PAD);
-  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd18 : 10'd2;
+  localparam logic [9:0] TAIL = (LINE_PAD == 0) ? 10'd20 : 10'd2;
 
   typedef struct packed {
     logic           input_line;
@@ -99,19 +99,18 @@ module mce_pyr_level #(
 
   // coarse rows of a band line: with k = t/2 the band row is 2k-4, its coarse rows
   // k-3, k-2 and k-1, and k-1 is the coarse row made on this line
-  function automatic coarse_line_t coarse_line(input logic [9:0] t, input logic [9:0] h);
+  function automatic coarse_line_t coarse_line(input logic [9:0] t, input logic [9:0] h, input logic [10:0] last_pop,
+                                               input logic [9:0] past_half, input logic [9:0] half_less);
     coarse_line_t result;
     logic [9:0] k;
-    logic [9:0] half;
     logic top;
     logic bottom;
-    half = h >> 1;
     k = t >> 1;
     top = (k == 10'd2);
-    bottom = (k == half + 10'd1);
+    bottom = (k == past_half);
     result.reduce = ~t[0] && (t >= 10'd2) && (t <= h);
-    result.pop = ({1'b0, t} <= {1'b0, h} + 11'd3);
-    result.band = (t >= 10'd4) && ({1'b0, t} <= {1'b0, h} + 11'd3);
+    result.pop = ({1'b0, t} <= last_pop);
+    result.band = (t >= 10'd4) && ({1'b0, t} <= last_pop);
     result.odd = t[0];
     result.row = k - 10'd1;
     result.rows[1] = k - 10'd2;
@@ -122,7 +121,7 @@ module mce_pyr_level #(
     end else begin
       result.rows[0] = k - 10'd3;
     end
-    result.rows[2] = bottom ? half - 10'd2 : k - 10'd1;
+    result.rows[2] = bottom ? half_less : k - 10'd1;
     result.select[0] = {result.reduce & ~t[0] & top, result.rows[0][1:0]};
     result.select[1] = {1'b0, result.rows[1][1:0]};
     result.select[2] = {result.reduce & ~bottom, result.rows[2][1:0]};
@@ -163,6 +162,11 @@ module mce_pyr_level #(
   logic [18:0]      hp_inner;
   logic [20:0]      hp_mid;
   logic [4:0]       hp_tag;
+  logic [17:0]      outer_a;
+  logic [17:0]      outer_b;
+  logic [17:0]      inner_a;
+  logic [17:0]      inner_b;
+  logic [17:0]      centre;
   logic [21:0]      hs_pair;
   logic [21:0]      hs_mid;
   logic [4:0]       hs_tag;
@@ -173,7 +177,11 @@ module mce_pyr_level #(
   // expand and band
   logic [2:0][13:0] expand_source;
   logic [16:0]      vertical;
-  logic [1:0][16:0] he;
+  logic [2:0][16:0] he;
+  logic             he_first;
+  logic             he_second;
+  logic             operand_pending;
+  logic [16:0]      pair_middle;
   logic [2:0][13:0] expand_held;
   logic             expand_held_odd;
   logic             expand_pending;
@@ -263,9 +271,13 @@ module mce_pyr_level #(
   logic [9:0] coarse_target;
   logic [10:0] last_pop;
   logic [4:0][10:0] fold;
+  logic [9:0] past_half;
+  logic [9:0] half_less;
 
   always_ff @(posedge clk) begin
     last_pop <= {1'b0, height} + 11'd3;
+    past_half <= (height >> 1) + 10'd1;
+    half_less <= (height >> 1) - 10'd2;
     for (int i = 0; i < 5; i++) begin
       fold[i] <= {1'b0, height} + 11'(4 - i);
     end
@@ -275,7 +287,7 @@ module mce_pyr_level #(
     own_target <= t + 10'd1;
     coarse_target <= coarse_t + 10'd1;
     own_next <= own_line(own_target, height, last_pop, fold);
-    coarse_next <= coarse_line(coarse_target, height);
+    coarse_next <= coarse_line(coarse_target, height, last_pop, past_half, half_less);
   end
 
   // the band row after the current one, ready before the band reaches it
@@ -294,7 +306,7 @@ module mce_pyr_level #(
       coarse_t <= '0;
       coarse_x <= '0;
       spare_step <= 1'b0;
-      coarse <= coarse_line(10'd0, height);
+      coarse <= coarse_line(10'd0, height, {1'b0, height} + 11'd3, (height >> 1) + 10'd1, (height >> 1) - 10'd2);
       band_t <= '0;
       band_col <= '0;
       band_row_ok <= 1'b0;
@@ -356,6 +368,7 @@ module mce_pyr_level #(
       band_tap_valid <= '0;
       b_valid <= 1'b0;
       expand_pending <= 1'b0;
+      operand_pending <= 1'b0;
     end else if (step) begin
       // vertical reduce, pairs then sum
       a0_tap <= tap;
@@ -371,17 +384,18 @@ module mce_pyr_level #(
       end
       hr_tag <= a1_tag;
 
-      // horizontal reduce with mirrored edges
-      hp_mid <= {1'b0, hr[3], 2'b00} + {2'b00, hr[3], 1'b0};
-      hp_inner <= {1'b0, hr[4]} + {1'b0, hr[2]};
-      if (hr_tag[TAG_LEFT]) begin
-        hp_outer <= {hr[1], 1'b0};
-        hp_inner <= {hr[2], 1'b0};
-      end else if (hr_tag[TAG_RIGHT]) begin
-        hp_outer <= {1'b0, hr[5]} + {1'b0, hr[3]};
-      end else begin
-        hp_outer <= {1'b0, hr[5]} + {1'b0, hr[1]};
-      end
+      // horizontal reduce with mirrored edges; the operands are picked as the
+      // sample shifts in, by the edge of the column that enters, so that after
+      // the shift outer is hr1 or hr5 with hr1 or hr3, and inner hr2 or hr4 with hr2
+      outer_a <= a1_tag[TAG_LEFT] ? hr[0] : hr[4];
+      outer_b <= a1_tag[TAG_RIGHT] ? hr[2] : hr[0];
+      inner_a <= a1_tag[TAG_LEFT] ? hr[1] : hr[3];
+      inner_b <= hr[1];
+      centre <= hr[2];
+
+      hp_mid <= {1'b0, centre, 2'b00} + {2'b00, centre, 1'b0};
+      hp_inner <= {1'b0, inner_a} + {1'b0, inner_b};
+      hp_outer <= {1'b0, outer_a} + {1'b0, outer_b};
       hp_tag <= hr_tag;
 
       hs_pair <= {3'b000, hp_outer} + {1'b0, hp_inner, 2'b00};
@@ -399,21 +413,28 @@ module mce_pyr_level #(
         expand_first <= (coarse_x == ((LINE_PAD == 0) ? 10'd0 : coarse_wrap));
         expand_second <= (coarse_x == 10'd1);
       end
+      operand_pending <= expand_pending;
       if (expand_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
-        pair_left <= expand_second ? vertical : he[1];
-        pair_right <= expand_first ? he[1] : vertical;
+        he[2] <= he[1];
+        he_first <= expand_first;
+        he_second <= expand_second;
+      end
+      if (operand_pending) begin
+        pair_left <= he_second ? he[0] : he[2];
+        pair_right <= he_first ? he[2] : he[0];
+        pair_middle <= he[1];
       end
 
       // horizontal expand, two fine columns a coarse column, mirrored at the edges
       pair_sides <= {1'b0, pair_left} + {1'b0, pair_right};
-      pair_centre <= {1'b0, he[1], 2'b00} + {2'b00, he[1], 1'b0};
-      pair_centre4 <= he[1];
+      pair_centre <= {1'b0, pair_middle, 2'b00} + {2'b00, pair_middle, 1'b0};
+      pair_centre4 <= pair_middle;
       pair_right4 <= pair_right;
       pair_even <= {2'b00, pair_sides} + pair_centre;
       pair_odd <= {1'b0, pair_centre4, 2'b00} + {1'b0, pair_right4, 2'b00};
-      if (g_tag[TAG_ODD]) begin
+      if (~g_tag[TAG_ODD]) begin
         e_q <= 14'((pair_even + 20'd32) >> 6);
       end else begin
         e_q <= 14'((pair_odd + 20'd32) >> 6);

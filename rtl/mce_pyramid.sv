@@ -484,7 +484,7 @@ module mce_pyramid
     .finished      (finished0)
   );
 
-  mce_pyr_level #(.LINE_PAD(18)) u_level1 (
+  mce_pyr_level #(.LINE_PAD(20)) u_level1 (
     .clk           (clk_pyramid),
     .rst           (rst),
     .start         (start1),
