@@ -23,6 +23,15 @@ module mce_line_fifo #(
   assign empty = (count == '0);
   assign head = entry[read_ptr];
 
+  function automatic logic [PTR-1:0] advance(input logic [PTR-1:0] pointer, input int steps);
+    logic [PTR:0] sum;
+    sum = {1'b0, pointer} + (PTR+1)'(steps);
+    if (sum >= (PTR+1)'(DEPTH)) begin
+      sum = sum - (PTR+1)'(DEPTH);
+    end
+    return sum[PTR-1:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       read_ptr <= '0;
@@ -31,12 +40,12 @@ module mce_line_fifo #(
     end else begin
       for (int i = 0; i < PUSHES; i++) begin
         if (i < int'(push_count)) begin
-          entry[PTR'((int'(write_ptr) + i) % DEPTH)] <= push_data[i];
+          entry[advance(write_ptr, i)] <= push_data[i];
         end
       end
-      write_ptr <= PTR'((int'(write_ptr) + int'(push_count)) % DEPTH);
+      write_ptr <= advance(write_ptr, int'(push_count));
       if (pop) begin
-        read_ptr <= PTR'((int'(read_ptr) + 1) % DEPTH);
+        read_ptr <= advance(read_ptr, 1);
       end
       count <= count + ($clog2(DEPTH+1))'(push_count) - ($clog2(DEPTH+1))'(pop);
     end

@@ -518,6 +518,28 @@ module mce_pyramid
     .finished      (finished1)
   );
 
+  // R1 line store
+  logic [239:0] r1_write_word;
+  logic [255:0] r1_hold_word;
+  logic         r1_hold_valid;
+  logic [3:0]   r1_write_position;
+  logic [9:0]   r1_write_row;
+  logic [7:0]   r1_write_words;
+  logic         r1_write_tail;
+  logic         r1_write_grant;
+  logic [7:0]   r1_tail_addr;
+  logic [2:0][15:0] r1_fetch_index;
+  logic [2:0][9:0]  r1_fetch_line;
+  logic [2:0][7:0]  r1_fetch_word;
+  logic [2:0][9:0]  r1_fetch_row;
+  logic [2:0]       r1_fetch_tail;
+  logic [2:0][7:0]  r1_fetch_addr;
+  logic [2:0]       r1_fetch_allow;
+  logic [2:0]       r1_reader_ready;
+  logic [2:0]       r1_read_request;
+  logic [2:0][7:0]  r1_read_addr;
+  logic [2:0]       r1_read_tail;
+
   // L0: G0 window, four lines of four columns a word
   logic         read_request0;
   logic [7:0]   read_addr0;
@@ -669,26 +691,6 @@ module mce_pyramid
   // R1 lines: written from the reconstruct, read three lines a row. The last three rows
   // go to the top of L0 once level 0 has left the frame, so level 1 can finish the
   // frame without waiting for the output to release an L3 line.
-  logic [239:0] r1_write_word;
-  logic [255:0] r1_hold_word;
-  logic         r1_hold_valid;
-  logic [3:0]   r1_write_position;
-  logic [9:0]   r1_write_row;
-  logic [7:0]   r1_write_words;
-  logic         r1_write_tail;
-  logic         r1_write_grant;
-  logic [7:0]   r1_tail_addr;
-  logic [2:0][15:0] r1_fetch_index;
-  logic [2:0][9:0]  r1_fetch_line;
-  logic [2:0][7:0]  r1_fetch_word;
-  logic [2:0][9:0]  r1_fetch_row;
-  logic [2:0]       r1_fetch_tail;
-  logic [2:0][7:0]  r1_fetch_addr;
-  logic [2:0]       r1_fetch_allow;
-  logic [2:0]       r1_reader_ready;
-  logic [2:0]       r1_read_request;
-  logic [2:0][7:0]  r1_read_addr;
-  logic [2:0]       r1_read_tail;
 
   // the last three rows, in order from the top of L0 down by three lines
   function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [7:0] word);

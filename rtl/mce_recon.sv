@@ -45,6 +45,7 @@ module mce_recon
   localparam int OUT_DELAY = 10;
 
   logic        clk_recon;
+  logic        running;
   logic        frame_set;
   logic [10:0] width;
   logic [9:0]  height;
@@ -524,7 +525,6 @@ module mce_recon
   logic        out_push;
   logic [9:0]  oy;
   logic [9:0]  ox;
-  logic        running;
   logic [1:0]  out_count;
   logic        out_empty;
   logic [17:0] out_head;
