@@ -101,6 +101,7 @@ module mce_pyramid
   logic [7:0]  base_r1;
   logic [7:0]  base_r1_odd;
 
+  // a 1024-wide L0 window has 256 words, which the window takes as 0
   assign words0 = 8'(width0 >> 2);
   assign words_expand = 8'(width0 >> 3);
   assign height1 = height_l1 >> 1;
@@ -1039,6 +1040,9 @@ module mce_pyramid
       assert (!(map_push[0] && !ring_free)) else $error("band-delay ring word written before its last read");
       assert (!(map_push[1] && !r1_free)) else $error("R1 word written before its last read");
       assert (!(drain_push && step0 && band_valid0 && !pass0 && !band_tail0)) else $error("band FIFO drain met a direct count");
+      // L3 holds the G1 and G2 windows from word 0 and two R1 lines at the top
+      assert (!(state1 == START && recon_busy && (words_g1 + words_g2 > base_r1))) else $error("L3 windows reach the R1 lines");
+      assert (!(state0 == START && !pass0 && recon_busy && (width0[10:2] > {1'b0, r1_tail_base}))) else $error("L0 window reaches the R1 rows");
       assert (!(r1_push && r1_write_position == 4'd15 && r1_hold_valid && !r1_write_grant)) else $error("R1 word held too long");
     end
   end
