@@ -67,7 +67,6 @@ module mce_pyramid
   logic        pass0;
   logic        pass1;
   logic        set0;
-  logic        set1;
   logic [10:0] width0;
   logic [9:0]  height0;
   logic [10:0] width1;
@@ -139,8 +138,6 @@ module mce_pyramid
   logic             coarse_pop0;
   logic             coarse_produce0;
   logic [13:0]      coarse_value0;
-  logic [9:0]       coarse_row0;
-  logic [9:0]       coarse_column0;
   logic [1:0]       coarse_slot0;
   logic             band_valid0;
   logic [15:0]      band_value0;
@@ -200,7 +197,6 @@ module mce_pyramid
 
   // line memory interlocks
   logic [19:0]      band0_pushed;
-  logic [19:0]      band1_pushed;
   logic             ring_free;
   logic             r1_free;
   logic [7:0]       r1_tail_base;
@@ -273,7 +269,6 @@ module mce_pyramid
     if (rst) begin
       state1 <= IDLE;
       pass1 <= 1'b0;
-      set1 <= 1'b0;
       width1 <= 11'd128;
       height_l1 <= 10'd64;
       last_x1 <= 10'd63;
@@ -287,7 +282,6 @@ module mce_pyramid
           if (pending1 & (state0 != START)) begin
             state1 <= START;
             pass1 <= pass0;
-            set1 <= set0;
             width1 <= width0;
             height_l1 <= height0;
             last_x1 <= 10'((width0 >> 1) - 11'd1);
@@ -469,8 +463,8 @@ module mce_pyramid
     .coarse_pop    (coarse_pop0),
     .coarse_produce(coarse_produce0),
     .coarse_value  (coarse_value0),
-    .coarse_row    (coarse_row0),
-    .coarse_column (coarse_column0),
+    .coarse_row    (),
+    .coarse_column (),
     .coarse_slot   (coarse_slot0),
     .expand_valid  (),
     .expand_odd    (),
@@ -532,7 +526,6 @@ module mce_pyramid
   logic [2:0][15:0] r1_fetch_index;
   logic [2:0][9:0]  r1_fetch_line;
   logic [2:0][7:0]  r1_fetch_word;
-  logic [2:0][9:0]  r1_fetch_row;
   logic [2:0]       r1_fetch_tail;
   logic [2:0][7:0]  r1_fetch_addr;
   logic [2:0]       r1_fetch_allow;
@@ -798,7 +791,6 @@ module mce_pyramid
 
   always_comb begin
     for (int role = 0; role < 3; role++) begin
-      r1_fetch_row[role] = r1_row_qq[role];
       r1_fetch_addr[role] = r1_base_q[role] + r1_word_qq[role];
       r1_fetch_allow[role] = (r1_row_qq[role] < r1_write_row)
                            | ((r1_row_qq[role] == r1_write_row) & (r1_word_qq[role] < r1_write_words));
@@ -1023,14 +1015,6 @@ module mce_pyramid
       band0_pushed <= '0;
     end else if (map_push[0]) begin
       band0_pushed <= band0_pushed + 20'd1;
-    end
-  end
-
-  always_ff @(posedge clk_pyramid) begin
-    if (rst | start1) begin
-      band1_pushed <= '0;
-    end else if (map_push[1]) begin
-      band1_pushed <= band1_pushed + 20'd1;
     end
   end
 
