@@ -33,7 +33,7 @@ module mce_line_reader #(
   localparam int SPARES = DEPTH - 1;
   localparam int POINTER = (SPARES > 1) ? $clog2(SPARES) : 1;
 
-  // the head word shifts out one pixel a pop; the words behind it wait in a ring
+  // the head word shifts out one pixel a pop, the words behind it wait in a ring
   logic [255:0]             read_word;
   logic [SPARES-1:0][255:0] spare_word;
   logic                     head_valid;

@@ -66,9 +66,9 @@ module mce_pyr_level #(
   } coarse_line_t;
 
   // Taps of a line, from the line number alone. Inside the frame the slot of tap i
-  // is (t + i) mod 4; at the top edge row t-4+i folds to 4-i-t, at the bottom edge
-  // to 2h+2-t-i, and since h is a multiple of four only the low bits matter. The
-  // bottom edge starts at line h+4-i, which is kept in a register for each tap.
+  // is (t + i) mod 4. At the top edge row t-4+i folds to 4-i-t and at the bottom
+  // edge to 2h+2-t-i, and since h is a multiple of four only the low bits matter.
+  // The bottom edge starts at line h+4-i, which is kept in a register for each tap.
   function automatic own_line_t own_line(input logic [9:0] t, input logic [9:0] h, input logic [10:0] last_pop,
                                          input logic [4:0][10:0] fold);
     own_line_t result;
@@ -97,8 +97,8 @@ module mce_pyr_level #(
     return result;
   endfunction
 
-  // coarse rows of a band line: with k = t/2 the band row is 2k-4, its coarse rows
-  // k-3, k-2 and k-1, and k-1 is the coarse row made on this line
+  // With k = t/2 the band row of a line is 2k-4, its coarse rows are k-3, k-2 and
+  // k-1, and k-1 is the coarse row made on this line.
   function automatic coarse_line_t coarse_line(input logic [9:0] t, input logic [9:0] h, input logic [10:0] last_pop,
                                                input logic [9:0] past_half, input logic [9:0] half_less);
     coarse_line_t result;
@@ -384,9 +384,10 @@ module mce_pyr_level #(
       end
       hr_tag <= a1_tag;
 
-      // horizontal reduce with mirrored edges; the operands are picked as the
-      // sample shifts in, by the edge of the column that enters, so that after
-      // the shift outer is hr1 or hr5 with hr1 or hr3, and inner hr2 or hr4 with hr2
+      // horizontal reduce with mirrored edges
+      // The operands are picked as the sample shifts in, by the edge of the column
+      // that enters, so after the shift outer is hr1 or hr5 with hr1 or hr3, and
+      // inner is hr2 or hr4 with hr2.
       outer_a <= a1_tag[TAG_LEFT] ? hr[0] : hr[4];
       outer_b <= a1_tag[TAG_RIGHT] ? hr[2] : hr[0];
       inner_a <= a1_tag[TAG_LEFT] ? hr[1] : hr[3];

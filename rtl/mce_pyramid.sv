@@ -56,7 +56,7 @@ module mce_pyramid
 
   typedef enum logic [1:0] {IDLE, START, RUN} state_t;
 
-  // request queue entry: column, line, value, last
+  // request queue entry of column, line, value and last flag
   localparam int ENTRY = 10 + 10 + 16 + 1;
 
   // level 0 and level 1 each hold the frame they work on, since at a hand-over
@@ -306,7 +306,7 @@ module mce_pyramid
     end
   end
 
-  // steps: level 1 follows level 0 while both read the G1 window, then flushes alone
+  // step conditions
   logic ok_band0;
   logic band_tail0;
   logic ok_band1;
@@ -534,7 +534,7 @@ module mce_pyramid
   logic [2:0][7:0]  r1_read_addr;
   logic [2:0]       r1_read_tail;
 
-  // L0: G0 window, four lines of four columns a word
+  // L0 with the G0 window, four lines of four columns a word
   logic         read_request0;
   logic [7:0]   read_addr0;
   logic         write_request0;
@@ -595,7 +595,7 @@ module mce_pyramid
     .read_data (read_word0)
   );
 
-  // L3: G1 window, G2 window and two R1 lines
+  // L3 with the G1 and G2 windows and two R1 lines
   localparam int PORTS3 = 9;
 
   logic [PORTS3-1:0]            request3;
@@ -682,9 +682,9 @@ module mce_pyramid
     .write_grant  (grant3[2])
   );
 
-  // R1 lines: written from the reconstruct, read three lines a row. The last three rows
-  // go to the top of L0 once level 0 has left the frame, so level 1 can finish the
-  // frame without waiting for the output to release an L3 line.
+  // R1 lines are written from the reconstruct and read three lines a row. The last
+  // three rows go to the top of L0 once level 0 has left the frame, so level 1 can
+  // finish the frame without waiting for the output to release an L3 line.
 
   // the last three rows, in order from the top of L0 down by three lines
   function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [7:0] word);
@@ -870,7 +870,7 @@ module mce_pyramid
     .read_data (read_word3)
   );
 
-  // band FIFO: the last four lines of band 0 in pass one go through L2
+  // band FIFO of the last four lines of band 0 in pass one
   logic [9:0] drain_x;
   logic [9:0] drain_y;
   logic       drain_last;

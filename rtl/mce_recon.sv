@@ -176,9 +176,9 @@ module mce_recon
     .pixel       (ring_pixel)
   );
 
-  // pass one puts the last four lines of band 0 into L2 at one pixel a clock, and
-  // level 0 counts them from there at its own rate while pass two starts; the old
-  // frame's output must have read L2 first
+  // Pass one puts the last four lines of band 0 into L2 at one pixel a clock, and
+  // level 0 counts them from there at its own rate while pass two starts. The old
+  // frame's output must have read L2 first.
   logic [8:0]   band_written;
   logic [15:0]  band_fetch_index;
   logic         band_read_request;
@@ -279,7 +279,7 @@ module mce_recon
     .read_data (ring_data[1])
   );
 
-  // R1 = M1 + E(M2): mapped residual groups of two or three lines a column
+  // R1 = M1 + E(M2) from mapped residual groups of two or three lines a column
   logic [9:0]  m2_row;
   logic [9:0]  m2_column;
   logic [1:0]  m2_index;
@@ -487,7 +487,7 @@ module mce_recon
     end
   end
 
-  // output: out = M0 + E(R1), clamped
+  // output, out = M0 + E(R1) clamped
   logic [9:0]  ty;
   logic [9:0]  tx;
   logic [9:0]  ty_next;
@@ -629,8 +629,8 @@ module mce_recon
         taps_first <= column_three;
         taps_second <= column_five;
       end
-      // the mirrored operands are chosen as the column shifts in: after the shift
-      // he[0] is the new column and he[1], before the shift, the one two back
+      // The mirrored operands are chosen as the column shifts in. After the shift
+      // he[0] is the new column, and he[1] before the shift is the one two back.
       if (shift_pending) begin
         he[0] <= vertical;
         he[1] <= he[0];
