@@ -5,6 +5,7 @@ module mce_pyramid
   input  logic                 rst,
   input  logic                 scan_en,
   input  frame_cfg_t [1:0]     cfg_set,
+  input  logic [1:0]           set_loaded,
 
   // input pixels
   input  logic                 in_valid,
@@ -92,6 +93,9 @@ module mce_pyramid
   logic [7:0]  words_r1;
   logic [9:0]  r1_height;
   logic [9:0]  r1_tail_row;
+  logic [9:0]  r1_tail_first;
+  logic        r1_tail_decided;
+  logic        r1_tail_used;
   logic [9:0]  r1_tail_row1;
   logic [9:0]  r1_tail_row2;
   logic [7:0]  r1_tail_base1;
@@ -114,13 +118,14 @@ module mce_pyramid
     if (rst) begin
       words_r1 <= 8'd4;
       r1_height <= 10'd32;
-      r1_tail_row <= 10'd29;
+      r1_tail_first <= 10'd29;
     end else if (recon_start) begin
       words_r1 <= 8'(width0 >> 5);
       r1_height <= height0 >> 1;
-      r1_tail_row <= (height0 >> 1) - 10'd3;
+      r1_tail_first <= (height0 >> 1) - 10'd3;
     end
   end
+
 
   assign base_r1 = 8'd0 - (words_r1 << 1);
   assign base_r1_odd = 8'd0 - words_r1;
@@ -216,7 +221,7 @@ module mce_pyramid
   assign queues_empty = (&cnt_empty) & (&map_empty) & ~(|map_held);
 
   // pass one keeps off the R1 rows that the last frame left at the top of L0
-  assign pass_one_allowed = ~recon_busy | (cfg_set[in_set].width[10:2] <= {1'b0, r1_tail_base});
+  assign pass_one_allowed = ~recon_busy | ~r1_tail_used | (cfg_set[in_set].width[10:2] <= {1'b0, r1_tail_base});
 
   // pass two takes the ring, the R1 lines and level 1 from the frame before
   assign pass_two_allowed = ~recon_busy & (state1 == IDLE) & ~pending1;
@@ -313,6 +318,32 @@ module mce_pyramid
   logic ok_coarse1;
   logic ok_expand1;
 
+  // The last three R1 rows go to the top of L0 only when the next frame, as far as
+  // its packet is in, fits below them; else they stay in L3 and wait for the output.
+  // The choice is made when level 1 first reaches them, before any is written, and
+  // only while level 0 is still on their frame; the interlocks then settle for a
+  // few clocks before the first of them goes out.
+  logic       tail_reached;
+  logic [1:0] tail_settle;
+
+  assign tail_reached = band_valid1 & pass1 & (band_y1 >= r1_tail_first);
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | recon_start) begin
+      r1_tail_decided <= 1'b0;
+      r1_tail_used <= 1'b0;
+      tail_settle <= 2'd3;
+    end else if (tail_reached & ~r1_tail_decided) begin
+      r1_tail_decided <= 1'b1;
+      r1_tail_used <= (state0 == RUN) & pass0 & set_loaded[~set0]
+                    & (cfg_set[~set0].width[10:2] <= {1'b0, r1_tail_base});
+    end else if (r1_tail_decided & (tail_settle != 2'd0)) begin
+      tail_settle <= tail_settle - 2'd1;
+    end
+  end
+
+  assign r1_tail_row = r1_tail_used ? r1_tail_first : 10'h3ff;
+
   // The interlocks are registered for the band word and the one after it, in two
   // stages, which is safe because a word only ever becomes free, and a band crosses
   // one word in 16 steps.
@@ -404,7 +435,8 @@ module mce_pyramid
   end
 
   assign ring_free = (band0_pushed[7:4] == ring_free_word) ? ring_free_here : ring_free_next;
-  assign r1_free = (band_x1[9:4] == r1_free_word) ? r1_free_here : r1_free_next;
+  assign r1_free = ((band_x1[9:4] == r1_free_word) ? r1_free_here : r1_free_next)
+                 & ((r1_tail_decided & (tail_settle == 2'd0)) | ~tail_reached);
 
   assign ok_band0 = pass0 ? ((map_count[0] < 3'd4) & ring_free) : (band_tail0 ? band_ready : (cnt_count[0] < 2'd2));
   assign ok_band1 = pass1 ? ((map_count[1] < 3'd4) & r1_free) : (cnt_count[1] < 2'd2);
@@ -1026,7 +1058,7 @@ module mce_pyramid
       assert (!(drain_push && step0 && band_valid0 && !pass0 && !band_tail0)) else $error("band FIFO drain met a direct count");
       // L3 holds the G1 and G2 windows from word 0 and two R1 lines at the top
       assert (!(state1 == START && recon_busy && (words_g1 + words_g2 > base_r1))) else $error("L3 windows reach the R1 lines");
-      assert (!(state0 == START && !pass0 && recon_busy && (width0[10:2] > {1'b0, r1_tail_base}))) else $error("L0 window reaches the R1 rows");
+      assert (!(state0 == START && !pass0 && recon_busy && r1_tail_used && (width0[10:2] > {1'b0, r1_tail_base}))) else $error("L0 window reaches the R1 rows");
       assert (!(r1_push && r1_write_position == 4'd15 && r1_hold_valid && !r1_write_grant)) else $error("R1 word held too long");
     end
   end

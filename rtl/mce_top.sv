@@ -166,6 +166,7 @@ module mce_top
     .rst         (rst),
     .scan_en     (scan_en),
     .cfg_set     (cfg_set),
+    .set_loaded  (set_loaded),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_pixel    (in_pixel),

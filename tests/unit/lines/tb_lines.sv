@@ -72,7 +72,7 @@ module tb_lines;
   logic out_eof;
 
   mce_pyramid u_pyramid (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .cfg_set(cfg_set),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .cfg_set(cfg_set), .set_loaded(2'b11),
     .in_valid(in_valid), .in_ready(in_ready), .in_pixel(in_pixel), .in_x(in_x), .in_y(in_y),
     .in_pass(in_pass), .in_set(in_set), .in_first(in_first), .in_last(in_last),
     .cnt_valid(cnt_valid), .cnt_ready(cnt_ready), .cnt_x(cnt_x), .cnt_y(cnt_y), .cnt_value(cnt_value),
