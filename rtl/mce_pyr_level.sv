@@ -433,12 +433,12 @@ module mce_pyr_level #(
       pair_centre <= {1'b0, pair_middle, 2'b00} + {2'b00, pair_middle, 1'b0};
       pair_centre4 <= pair_middle;
       pair_right4 <= pair_right;
-      pair_even <= {2'b00, pair_sides} + pair_centre;
-      pair_odd <= {1'b0, pair_centre4, 2'b00} + {1'b0, pair_right4, 2'b00};
+      pair_even <= {2'b00, pair_sides} + pair_centre + 20'd32;
+      pair_odd <= {1'b0, pair_centre4, 2'b00} + {1'b0, pair_right4, 2'b00} + 20'd32;
       if (~g_tag[TAG_ODD]) begin
-        e_q <= 14'((pair_even + 20'd32) >> 6);
+        e_q <= 14'(pair_even >> 6);
       end else begin
-        e_q <= 14'((pair_odd + 20'd32) >> 6);
+        e_q <= 14'(pair_odd >> 6);
       end
 
       // band, the level minus the expanded coarse level

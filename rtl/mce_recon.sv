@@ -643,12 +643,12 @@ module mce_recon
       pair_centre <= (23'($signed(he[1])) <<< 2) + (23'($signed(he[1])) <<< 1);
       pair_centre4 <= he[1];
       pair_right4 <= pair_right;
-      pair_even <= 23'($signed(pair_sides)) + pair_centre;
-      pair_odd <= (23'($signed(pair_centre4)) <<< 2) + (23'($signed(pair_right4)) <<< 2);
+      pair_even <= 23'($signed(pair_sides)) + pair_centre + 23'sd32;
+      pair_odd <= (23'($signed(pair_centre4)) <<< 2) + (23'($signed(pair_right4)) <<< 2) + 23'sd32;
       if (column_odd) begin
-        e_q <= 17'(($signed(pair_even) + 23'sd32) >>> 6);
+        e_q <= 17'($signed(pair_even) >>> 6);
       end else begin
-        e_q <= 17'(($signed(pair_odd) + 23'sd32) >>> 6);
+        e_q <= 17'($signed(pair_odd) >>> 6);
       end
 
       out_sum <= 18'($signed(m0_tap[OUT_DELAY-1])) + 18'($signed(e_q));
