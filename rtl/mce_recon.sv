@@ -435,7 +435,7 @@ module mce_recon
     end
   end
 
-  mce_line_fifo #(.WIDTH(32), .DEPTH(16), .PUSHES(1)) u_pairs (
+  mce_line_fifo #(.WIDTH(32), .DEPTH(8), .PUSHES(1)) u_pairs (
     .clk       (clk_recon),
     .rst       (rst),
     .clear     (start),
@@ -447,7 +447,7 @@ module mce_recon
     .count     ()
   );
 
-  mce_line_fifo #(.WIDTH(16), .DEPTH(16), .PUSHES(1)) u_m1 (
+  mce_line_fifo #(.WIDTH(16), .DEPTH(8), .PUSHES(1)) u_m1 (
     .clk       (clk_recon),
     .rst       (rst),
     .clear     (start),
