@@ -126,7 +126,6 @@ module mce_pyramid
     end
   end
 
-
   assign base_r1 = 8'd0 - (words_r1 << 1);
   assign base_r1_odd = 8'd0 - words_r1;
 
@@ -318,36 +317,11 @@ module mce_pyramid
   logic ok_coarse1;
   logic ok_expand1;
 
-  // The last three R1 rows go to the top of L0 only when the next frame, as far as
-  // its packet is in, fits below them; else they stay in L3 and wait for the output.
-  // The choice is made when level 1 first reaches them, before any is written, and
-  // only while level 0 is still on their frame; the interlocks then settle for a
-  // few clocks before the first of them goes out.
-  logic       tail_reached;
-  logic [1:0] tail_settle;
-
-  assign tail_reached = band_valid1 & pass1 & (band_y1 >= r1_tail_first);
-
-  always_ff @(posedge clk_pyramid) begin
-    if (rst | recon_start) begin
-      r1_tail_decided <= 1'b0;
-      r1_tail_used <= 1'b0;
-      tail_settle <= 2'd3;
-    end else if (tail_reached & ~r1_tail_decided) begin
-      r1_tail_decided <= 1'b1;
-      r1_tail_used <= (state0 == RUN) & pass0 & set_loaded[~set0]
-                    & (cfg_set[~set0].width[10:2] <= {1'b0, r1_tail_base});
-    end else if (r1_tail_decided & (tail_settle != 2'd0)) begin
-      tail_settle <= tail_settle - 2'd1;
-    end
-  end
-
-  assign r1_tail_row = r1_tail_used ? r1_tail_first : 10'h3ff;
-
   // The interlocks are registered for the band word and the one after it, in two
   // stages, which is safe because a word only ever becomes free, and a band crosses
   // one word in 16 steps.
   typedef struct packed {
+    logic       candidate;
     logic       tail;
     logic [7:0] addr;
     logic [9:0] row;
@@ -356,6 +330,7 @@ module mce_pyramid
 
   function automatic r1_word_t r1_word_of(input logic [9:0] row, input logic [7:0] word);
     r1_word_t result;
+    result.candidate = (row >= r1_tail_first) & (row < r1_height);
     result.tail = (row >= r1_tail_row);
     result.addr = ((row == r1_tail_row2) ? r1_tail_base2 : (row == r1_tail_row1) ? r1_tail_base1 : r1_tail_base) + word;
     result.row = row - 10'd2;
@@ -363,9 +338,12 @@ module mce_pyramid
     return result;
   endfunction
 
-  function automatic logic r1_word_free(input r1_word_t place, input logic tail_open, input logic last_line,
-                                        input logic [9:0] column, input logic any, input logic [9:0] rel_row,
-                                        input logic [7:0] rel_words);
+  function automatic logic r1_word_free(input r1_word_t place, input logic settled, input logic tail_open,
+                                        input logic last_line, input logic [9:0] column, input logic any,
+                                        input logic [9:0] rel_row, input logic [7:0] rel_words);
+    if (place.candidate & ~settled) begin
+      return 1'b0;
+    end
     if (place.tail) begin
       return tail_open | (last_line & (column > {place.addr, 2'b11}));
     end
@@ -408,6 +386,45 @@ module mce_pyramid
   logic       r1_free_next;
   logic [5:0] r1_free_word;
 
+  // The last three R1 rows go to the top of L0 only when the next frame, as far as
+  // its packet is in, fits below them; else they stay in L3 and wait for the output.
+  // The choice is made when level 1 first reaches them, before any is written, and
+  // only while level 0 is still on their frame; the interlocks then settle for a
+  // few clocks before the first of them goes out.
+  logic       tail_reached;
+  logic [1:0] tail_settle;
+  logic       tail_settled;
+
+  // the places follow the band a few clocks late, so they count once they are of this frame
+  logic [1:0] place_age;
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | start1) begin
+      place_age <= 2'd3;
+    end else if (place_age != 2'd0) begin
+      place_age <= place_age - 2'd1;
+    end
+  end
+
+  assign tail_reached = r1_place_here.candidate & pass1 & (state1 == RUN) & (place_age == 2'd0);
+  assign tail_settled = r1_tail_decided & (tail_settle == 2'd0);
+
+  always_ff @(posedge clk_pyramid) begin
+    if (rst | recon_start) begin
+      r1_tail_decided <= 1'b0;
+      r1_tail_used <= 1'b0;
+      tail_settle <= 2'd3;
+    end else if (tail_reached & ~r1_tail_decided) begin
+      r1_tail_decided <= 1'b1;
+      r1_tail_used <= (state0 == RUN) & pass0 & set_loaded[~set0]
+                    & (cfg_set[~set0].width[10:2] <= {1'b0, r1_tail_base});
+    end else if (r1_tail_decided & (tail_settle != 2'd0)) begin
+      tail_settle <= tail_settle - 2'd1;
+    end
+  end
+
+  assign r1_tail_row = r1_tail_used ? r1_tail_first : 10'h3ff;
+
   // the last ring word that may be written, behind the reader by one clock
   always_ff @(posedge clk_pyramid) begin
     ring_limit <= {4'd0, ring_fetched} + 20'd511;
@@ -428,15 +445,16 @@ module mce_pyramid
       r1_free_next <= 1'b0;
       r1_free_word <= '0;
     end else begin
-      r1_free_here <= r1_word_free(r1_place_here, r1_tail_open, r1_last_line, column0, released_any, released_row, released_words);
-      r1_free_next <= r1_word_free(r1_place_next, r1_tail_open, r1_last_line, column0, released_any, released_row, released_words);
+      r1_free_here <= r1_word_free(r1_place_here, tail_settled, r1_tail_open, r1_last_line, column0, released_any,
+                                   released_row, released_words);
+      r1_free_next <= r1_word_free(r1_place_next, tail_settled, r1_tail_open, r1_last_line, column0, released_any,
+                                   released_row, released_words);
       r1_free_word <= r1_place_word;
     end
   end
 
   assign ring_free = (band0_pushed[7:4] == ring_free_word) ? ring_free_here : ring_free_next;
-  assign r1_free = ((band_x1[9:4] == r1_free_word) ? r1_free_here : r1_free_next)
-                 & ((r1_tail_decided & (tail_settle == 2'd0)) | ~tail_reached);
+  assign r1_free = (band_x1[9:4] == r1_free_word) ? r1_free_here : r1_free_next;
 
   assign ok_band0 = pass0 ? ((map_count[0] < 3'd4) & ring_free) : (band_tail0 ? band_ready : (cnt_count[0] < 2'd2));
   assign ok_band1 = pass1 ? ((map_count[1] < 3'd4) & r1_free) : (cnt_count[1] < 2'd2);
