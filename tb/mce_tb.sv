@@ -56,7 +56,7 @@ module mce_tb;
 
   // test settings
   string      test;
-  string      segment_case [2];
+  string      segment_case [3];
   int         segment_count;
   int         segment;
   bit         source_gaps;
@@ -228,6 +228,7 @@ module mce_tb;
     segment_count = 1;
     segment_case[0] = test;
     segment_case[1] = "";
+    segment_case[2] = "";
     source_gaps = 0;
     sink_mode = SINK_ALWAYS;
     check_cycles = 0;
@@ -246,20 +247,24 @@ module mce_tb;
       end
       "sizes": begin
         source_gaps = 1;
+        sink_mode = SINK_BURSTS;
         check_cycles = 1;
       end
       "errors": begin
         source_gaps = 1;
+        sink_mode = SINK_BURSTS;
       end
       "reset": begin
-        segment_count = 2;
+        segment_count = 3;
         segment_case[0] = "reset_cut";
-        segment_case[1] = "reset_clean";
+        segment_case[1] = "reset_pass_two";
+        segment_case[2] = "reset_clean";
         reset_mid_frame = 1;
         check_cycles = 1;
       end
       "bins": begin
         source_gaps = 1;
+        sink_mode = SINK_BURSTS;
         check_cycles = 1;
       end
       "forwarding": begin
@@ -355,7 +360,7 @@ module mce_tb;
         powered_up = 1;
         first_accept_pending = 1;
         first_accept_delay = 0;
-        if (reset_mid_frame && segment == 0 && in_index > 0) begin
+        if (reset_mid_frame && segment + 1 < segment_count && in_index > 0) begin
           start_next_segment();
         end else begin
           input_open = 1;
@@ -388,15 +393,15 @@ module mce_tb;
   task automatic start_next_segment();
     int frame_beats;
     frame_beats = frame_width[0] * frame_height[0] / 4 + 2;
-    $display("reset taken with %0d of %0d output beats of frame 0 sent and %0d input beats of frame 1 accepted",
-             out_index, frame_beats, in_index - pass_one_index[1]);
+    $display("reset taken in case %s with %0d output beats sent and %0d of %0d input beats taken",
+             segment_case[segment], out_index, in_index, input_beat_count);
 
     // the run goes on to check the reset itself, and fails at its end
-    if (out_index >= frame_beats || pass_one_seen < 2) begin
+    if (segment == 0 && (out_index >= frame_beats || pass_one_seen < 2)) begin
       missed = "frame 1 had not started pass one before frame 0 left, so the reset did not meet two frames in flight";
     end
-    segment = 1;
-    load_case(segment_case[1]);
+    segment++;
+    load_case(segment_case[segment]);
   endtask
 
   // input stream
@@ -440,10 +445,12 @@ module mce_tb;
       first_accept_delay++;
     end
 
-    // reset once frame 1 is half through pass one, or earlier if frame 0 is about to leave
-    if (reset_mid_frame && segment == 0 && !in_reset && frame_count > 1) begin
-      if (pass_one_seen > 1 && in_index > pass_one_index[1] + frame_width[1] * frame_height[1] / 8
-          || out_index + RESET_MARGIN >= frame_width[0] * frame_height[0] / 4 + 2) begin
+    // first reset once frame 1 is half through pass one, or earlier if frame 0 is
+    // about to leave, second reset with frame 1 three fifths through pass two
+    if (reset_mid_frame && !in_reset && segment + 1 < segment_count && frame_count > 1) begin
+      if (segment == 0 && pass_one_seen > 1 && in_index > pass_one_index[1] + frame_width[1] * frame_height[1] / 8
+          || segment == 0 && out_index + RESET_MARGIN >= frame_width[0] * frame_height[0] / 4 + 2
+          || segment == 1 && pass_two_index[1] >= 0 && in_index > pass_two_index[1] + frame_width[1] * frame_height[1] * 3 / 20) begin
         next_rst_n = 0;
         input_open = 0;
         in_reset = 1;
