@@ -27,9 +27,12 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module mce_tb 
 
 cases: $(TB_CASE_OUTPUTS)
 
-$(TB_CASE_INPUTS) &: tests/cases/make_cases.py tests/cases/cases.toml
+# the generator rewrites only the files that change, so the model reruns only for those
+$(TB_CASES)/.inputs: tests/cases/make_cases.py tests/cases/cases.toml
 	$(PYTHON) tests/cases/make_cases.py $(TB_CASES) $(TB_CASE_NAMES)
-	touch $(TB_CASE_INPUTS)
+	touch $@
+
+$(TB_CASE_INPUTS): $(TB_CASES)/.inputs ;
 
 $(TB_CASES)/%.out.hex: $(TB_CASES)/%.in.hex model/mce_model.py rtl/mce_pkg.sv
 	$(PYTHON) model/mce_model.py --lanes $(TB_LANES) $< $@
@@ -50,4 +53,3 @@ test-fullframe: $(TB_CASES)/fullframe.out.hex $(TB_PROGRAM)
 
 $(TB_CASES)/fullframe.in.hex: tests/cases/make_cases.py tests/cases/cases.toml
 	$(PYTHON) tests/cases/make_cases.py $(TB_CASES) fullframe
-	touch $@

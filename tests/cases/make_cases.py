@@ -229,7 +229,7 @@ def main():
         text = "\n".join(case_lines(cases[name]["item"], zlib.crc32(name.encode()))) + "\n"
         path = arguments.folder / f"{name}.in.hex"
 
-        # unchanged files keep their time stamps, so the model is not rerun
+        # unchanged files keep their time stamps
         if not path.exists() or path.read_text() != text:
             path.write_text(text)
             print(f"wrote {path} ({text.count(chr(10)) - 1} beats)")
