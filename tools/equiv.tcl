@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
-# tclsh tools/equiv.tcl DESIGN_JSON NETLIST OUT_DIR THREADS HINTS_DIR
-lassign $argv design_json netlist out_dir threads hints
+# tclsh tools/equiv.tcl rtl DESIGN_JSON NETLIST OUT_DIR THREADS HINTS_DIR
+# tclsh tools/equiv.tcl netlist GOLDEN_NETLIST NETLIST OUT_DIR THREADS
+lassign $argv kind golden netlist out_dir threads hints
 set platform $env(FLOW_HOME)/platforms/asap7
 
 proc slurp {path} {
@@ -16,7 +17,29 @@ proc spill {path text} {
   close $handle
 }
 
-foreach input [list $design_json $netlist] {
+# scan_out becomes an inner wire, and taps, fill and decap go, since they have no Liberty view
+proc copy_netlist {from to} {
+  set text [slurp $from]
+  if {![regexp -indices {module\s+\w+\s*\([^;]*\);} $text header]} {
+    puts stderr "equiv: no module header in $from"
+    exit 5
+  }
+  lassign $header first last
+  set head [string range $text $first $last]
+  regsub {,\s*scan_out\s*\)} $head ")" head
+  regsub {\(\s*scan_out\s*,} $head "(" head
+  regsub {,\s*scan_out\s*,} $head "," head
+  set text [string replace $text $first $last $head]
+  regsub {output\s+(\[[^\]]+\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
+  regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);$} $text {} text
+  spill $to $text
+}
+
+if {$kind ni {rtl netlist}} {
+  puts stderr "equiv: the first word is rtl or netlist"
+  exit 5
+}
+foreach input [list $golden $netlist design.json] {
   if {![file isfile $input]} {
     puts stderr "equiv: $input is missing"
     exit 5
@@ -24,7 +47,7 @@ foreach input [list $design_json $netlist] {
 }
 
 # sources from the design description
-set description [slurp $design_json]
+set description [slurp [expr {$kind eq "rtl" ? $golden : "design.json"}]]
 regexp {"top"\s*:\s*"([^"]+)"} $description -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list
 set sources [lmap source [regexp -all -inline {"[^"]+"} $file_list] { file normalize [string trim $source {"}] }]
@@ -47,62 +70,58 @@ set library_flags {}
 foreach library $libraries {
   lappend library_flags --lib $library
 }
-
-# reference without the scan outputs, which only the layout drives
-if {[catch {exec gatesyn ref --top $top {*}$library_flags --threads $threads --remove-port scan_out \
-  --findings $work/in/findings.txt -o $work/in/ref.v {*}$sources >& $work/ref.log}]} {
-  puts stderr "equiv: the RTL reference could not be written, see $work/ref.log"
-  exit 4
-}
-
-# candidate copy with scan_out turned into an inner wire
-set text [slurp $netlist]
-if {![regexp -indices {module\s+\w+\s*\([^;]*\);} $text header]} {
-  puts stderr "equiv: no module header in $netlist"
-  exit 5
-}
-lassign $header first last
-set head [string range $text $first $last]
-regsub {,\s*scan_out\s*\)} $head ")" head
-regsub {\(\s*scan_out\s*,} $head "(" head
-regsub {,\s*scan_out\s*,} $head "," head
-set text [string replace $text $first $last $head]
-regsub {output\s+(\[[^\]]+\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
-
-# taps, fill and decap have no Liberty view and no logic
-regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);$} $text {} text
-spill $work/in/net.v $text
-
-if {$hints ne "" && [file isdirectory $hints]} {
-  exec cp -rL $hints $work/in/hints
-}
-
-# an x of the RTL may take any value where the reference has one
-set golden_x free
-if {[regexp -line {^\s*(x|undriven|full_case|parallel_case)\s} [slurp $work/in/findings.txt]]} {
-  set golden_x dont_care
-}
-
 set quoted [lmap library $libraries { format '%s' $library }]
+
+copy_netlist $netlist $work/in/net.v
+
 set job [list \
-  "input_paths:" \
-  "  - \['in/ref.v', 'in/ref.v.boxes'\]" \
-  "  - \['in/net.v', 'in/ref.v.boxes'\]" \
   "verilog_design1_top: '$top'" \
   "verilog_design2_top: '$top'" \
   "liberty_files: \[[join $quoted {, }]\]" \
-  "mode: replace" \
-  "golden_x: $golden_x" \
-  "coarse_cells: true" \
   "clock: \['clk_core'\]" \
   "constants: {scan_en: 0}" \
-  "clock_gates: as_enables" \
   "threads: $threads" \
-  "budget_wall_s: 3000" \
   "report_json: report.json" \
   "log_file: eqcheck.log"]
-if {[file isdirectory $work/in/hints]} {
-  lappend job "hints: \['in/hints'\]"
+
+if {$kind eq "rtl"} {
+
+  # reference of the RTL without the scan outputs, which only the layout drives
+  if {[catch {exec gatesyn ref --top $top {*}$library_flags --threads $threads --remove-port scan_out \
+    --findings $work/in/findings.txt -o $work/in/ref.v {*}$sources >& $work/ref.log}]} {
+    puts stderr "equiv: the RTL reference could not be written, see $work/ref.log"
+    exit 4
+  }
+  if {$hints ne "" && [file isdirectory $hints]} {
+    exec cp -rL $hints $work/in/hints
+    lappend job "hints: \['in/hints'\]"
+  }
+
+  # an x of the RTL may take any value where the reference has one
+  set golden_x free
+  if {[regexp -line {^\s*(x|undriven|full_case|parallel_case)\s} [slurp $work/in/findings.txt]]} {
+    set golden_x dont_care
+  }
+  lappend job \
+    "input_paths:" \
+    "  - \['in/ref.v', 'in/ref.v.boxes'\]" \
+    "  - \['in/net.v', 'in/ref.v.boxes'\]" \
+    "mode: replace" \
+    "reset: {rst_core_n: 0}" \
+    "reset_cycles: 4" \
+    "golden_x: $golden_x" \
+    "coarse_cells: true" \
+    "clock_gates: as_enables" \
+    "budget_wall_s: 3000"
+
+} else {
+
+  # two netlists of one synthesis keep their register names, so they pair one to one
+  copy_netlist $golden $work/in/golden.v
+  lappend job \
+    "input_paths: \['in/golden.v', 'in/net.v'\]" \
+    "registers: paired" \
+    "budget_wall_s: 1200"
 }
 spill $work/job.yaml "[join $job \n]\n"
 
@@ -113,4 +132,4 @@ if {$status} {
   puts stderr "equiv: not proved (exit $code), see $work/eqcheck.log"
   exit [expr {$code eq "" ? 5 : $code}]
 }
-puts "equiv: $netlist equals the RTL"
+puts "equiv: $netlist equals [expr {$kind eq "rtl" ? "the RTL" : $golden}]"

@@ -17,7 +17,7 @@ SIGNOFF_THREADS := 4
 # synthesis: design description, output folder, threads
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# equivalence check: design description, netlist, output folder, threads, hints folder
+# equivalence check: rtl and the design description, or netlist and a golden netlist; then the netlist, output folder, threads and hints folder
 EQUIV_RUN = $(TCLSH) tools/equiv.tcl
 
 .PHONY: tools-check
