@@ -15,7 +15,7 @@ include tools/tools.mk
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint equiv-synth equiv-ci ci
+.PHONY: all synth lint equiv-synth equiv-place equiv-ci ci
 all: synth
 
 # synthesis
@@ -32,14 +32,15 @@ $(SYNTH_OUT)/$(TOP).v: design.json $(wildcard $(RTL_FILES)) constraints/func.sdc
 lint:
 	verilator --lint-only --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
 
-# equivalence with the RTL
+# equivalence: the synthesized netlist against the RTL, then the placed netlist against the synthesized one
 equiv-synth: $(SYNTH_OUT)/$(TOP).v
-	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
-	cat $(SYNTH_OUT)/cells_by_unit.txt
-	$(EQUIV_RUN) design.json $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth $(EQUIV_THREADS) $(SYNTH_OUT)/hints
+	$(EQUIV_RUN) rtl design.json $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth $(EQUIV_THREADS) $(SYNTH_OUT)/hints
+
+equiv-place:
+	$(EQUIV_RUN) netlist $(SYNTH_OUT)/$(TOP).v $(EQUIV_NETLIST) $(EQUIV_OUT)/place $(EQUIV_THREADS)
 
 equiv-ci:
-	$(EQUIV_RUN) design.json $(EQUIV_NETLIST) $(EQUIV_OUT)/place $(EQUIV_THREADS) $(SYNTH_OUT)/hints
+	$(MAKE) --no-print-directory -k equiv-synth equiv-place
 
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
