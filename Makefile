@@ -3,7 +3,7 @@
 TOP := mce_top
 SYNTH_OUT := build/synth
 EQUIV_OUT := build/equiv
-EQUIV_NETLIST ?= build/flow/4_place.v
+EQUIV_NETLIST ?= build/flow/ci_place.v
 
 include tools/tools.mk
 -include model/model.mk
@@ -44,7 +44,8 @@ equiv-ci:
 
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint synth slvt-share place-ci equiv-ci early check-floorplan
+# place-ci ends with the floorplan check on the layout it placed
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint synth slvt-share place-ci equiv-ci early
 
 ci:
 	@passed=0; failed=0; failures=""; \
