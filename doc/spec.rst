@@ -4,7 +4,7 @@ mirano-mce specification
 
 mirano-mce is the multiscale contrast enhancement engine of an infrared
 surveillance and driver-vision processor. It is one flat ASAP7 block, top
-module ``mce_top``, with about 50,000 standard cells and ten SRAM macros,
+module ``mce_top``, with about 70,000 standard cells and ten SRAM macros,
 timed on one clock, ``clk_core``, at 943 ps (1.06 GHz). One instance serves
 four 1024x768 sensors at 60 frames/s, frame by frame.
 
@@ -209,25 +209,28 @@ The unit split, the unit ports and the transfer rules between units are given
 in the document "Units and interfaces". The rates below are the ones the
 schedule needs.
 
-=====================  =====================================  ===============
+=====================  =====================================  ==================
 Unit                   Work                                   Rate
-=====================  =====================================  ===============
+=====================  =====================================  ==================
 ``mce_ingress``        TUSER decode, configuration checks,    1 px/clk
                        pass tracking, zero fill
-``mce_pyramid``        reduce, expand, bands, line windows    1 px/clk at G0
-``mce_hist``           read-increment-write of bank words     level 0: 1
-                                                              update per 2 clk
-``mce_sweep``          clip, spread, cumulate, normalize      1 word per
-                                                              ``8/SWEEP_LANES``
-                                                              clk
+``mce_pyramid``        reduce, expand, bands, line windows,   1 px/clk at G0
+                       ``R1`` lines
+``mce_hist``           read-increment-write of bank words     level 0: 1 update
+                                                              per 2 clk
+``mce_sweep``          clip, spread, cumulate, normalize      1 tile row per
+                                                              grant, about 340
+                                                              clk at 4 lanes
 ``mce_blend``          tile selects, bilinear mix, gain       1 px/clk at
                                                               level 0
-``mce_recon``          ``R1``, output, clamp                  1 px/clk
+``mce_recon``          band-delay ring, ``R1``, output,       1 px/clk
+                       clamp
 ``mce_egress``         beats, status packets, skid buffer     1 beat/clk
-=====================  =====================================  ===============
+=====================  =====================================  ==================
 
 Bank read data, line read data and every port are registered before any
-logic. A map request is answered exactly ``BLEND_LATENCY`` (8) clocks later.
+logic, with the one exception given in the section Port budgets. A map
+request is answered exactly ``BLEND_LATENCY`` (8) clocks later.
 
 Two loops are fixed by the architecture, because a loop cannot be pipelined.
 A sweep lane closes each tile's running sum in one clock: one three-input
@@ -238,6 +241,14 @@ one to the tile's field in cycle 2 and writes it back in cycle 3. Reads use
 even cycles and writes odd ones. An update whose word is still in flight
 takes the incremented word from the write register instead of the macro.
 
+The sweep takes one tile row of one level per grant. It reads the row's 64
+words once to clip and sum the counts, computes each tile's excess, share and
+reciprocal, and reads the words again to write the mappings back. The excess
+pass reads a word every ``8/SWEEP_LANES`` clocks and the mapping pass every
+two clocks, and the reciprocals take 29 clocks a tile, so a row takes about
+340 clocks at 4 lanes and 250 at 8. Requests are served oldest first, the
+lower level first on a tie.
+
 Memories
 ========
 
@@ -245,7 +256,8 @@ Histogram banks
 ---------------
 
 Each level has two ``fakeram_256x128`` macros, one for even and one for odd
-tile rows. A word holds one bin of the eight tiles of a tile row.
+tile rows, owned by that level's ``mce_hist``. A word holds one bin of the
+eight tiles of a tile row.
 
 ==========  ===========================================================
 Item        Layout
@@ -260,108 +272,169 @@ Each macro holds four tile rows of 64 bins, 256 words. A pixel's four
 neighbouring tiles lie in tile rows ``k`` and ``k + 1``, which have opposite
 parity, so one read of each macro at the pixel's bin gives all four. Near the
 top and bottom edges both rows are the same tile row, read from one macro.
-Level 0
-sees one read and one write every two clocks in pass one and two reads every
-clock in pass two. Each word has a valid bit, and a word that is not valid
-reads as zero counts. Releasing a level clears its valid bits, which replaces
-a clear of 256 words between frames.
+
+Counting runs line by line, and each tile row is swept as soon as counting has
+left it. An update to tile row ``k`` waits before its read until row
+``k - 2``, which shares its macro, has been swept. Each macro therefore holds
+at most one tile row of counts at a time, and it keeps one valid bit per bin
+(64 per macro) for that row in place of clearing its words. A word whose bit
+is clear reads as zero counts. The bits of a macro are cleared when its row
+has been swept, when the level is released and at reset.
+
+==============  =========================================================
+Phase           Port use of one level
+==============  =========================================================
+Counting        one read and one write every two clocks (level 0), reads
+                on even clocks and writes on odd ones
+Sweep of a row  the macro of that row, with the excess reads, then the
+                mapping reads and writes; counting goes on in the other
+                macro
+Mapping         one read of each macro every clock (level 0)
+==============  =========================================================
 
 Line memories
 -------------
 
-Four ``fakeram7_256x256`` macros hold 16 pixels of 16 bits per word, so a line
-of 1024 pixels takes 64 words.
+Four ``fakeram7_256x256`` macros hold 16 pixels of 16 bits per word. A line
+window word holds four columns of four lines, so a window of four lines of
+``W`` pixels takes ``W/4`` words. Lines that are only streamed (``M0``, the
+band FIFO and ``R1``) hold 16 pixels of one line per word.
 
-=======  ==============================================  ================
-Macro    Contents                                        Words at W = 1024
-=======  ==============================================  ================
-L0       G0 window, four lines, shared by reduce and     4 x 64 = 256
-         band 0
-L1, L2   pass two: band-delay ring of ``M0``, exactly    8 x 64 = 512
-         eight lines                                     of 512
-L1, L2   pass one: level-0 band FIFO, the last four      4 x 64 = 256
-         band-0 lines
-L3       G1 window, four lines of 512                    4 x 32 = 128
-L3       G2 window, three lines of 256                   3 x 16 = 48
-L3       ``R1`` window, two lines of 512                 2 x 32 = 64
-=======  ==============================================  ================
+=======  ===============  ======================================  ======================  ============
+Macro    Owner            Contents                                Words                   At W = 1024
+=======  ===============  ======================================  ======================  ============
+L0       ``mce_pyramid``  G0 window, four lines, shared by        ``[0, W/4)``            256
+                          reduce and band 0
+L0       ``mce_pyramid``  last three ``R1`` rows of a frame,      ``[256-3W/32, 256)``    96
+                          when they fit above the next frame
+L3       ``mce_pyramid``  G1 window, four lines of ``W/2``        ``[0, W/8)``            128
+L3       ``mce_pyramid``  G2 window, four lines of ``W/4``        ``[W/8, 3W/16)``        64
+L3       ``mce_pyramid``  ``R1``, two lines of ``W/2``, even      ``[256-W/16, 256)``     64
+                          rows first
+L1, L2   ``mce_recon``    pass two: band-delay ring of ``M0``,    all 512 words           512
+                          word ``i`` in L1 if ``i mod 512`` is
+                          below 256, else in L2
+L2       ``mce_recon``    pass one: band FIFO, the last four      ``[0, W/4)``            256
+                          band-0 lines
+=======  ===============  ======================================  ======================  ============
+
+Level 0 reads the G1 lines a second time for its expand, through a read-only
+window on the same L3 words. At W = 1024 L3 has no spare word.
 
 The ring depth follows from the output order. Output rows leave at one pixel
-per clock in raster order, 12 lines behind the pass-two input, and an
-``M0`` row is made 4 lines behind the input, so it waits exactly 8 lines. A
-ring of 7.5 lines (480 words) would let row 108 overwrite words 32 to 63 of
-row 100 before they are read.
+per clock in raster order, 12 lines behind the pass-two input, and an ``M0``
+row is made 4 lines behind the input, so it waits exactly 8 lines. A ring of
+7.5 lines (480 words) would let row 108 overwrite words 32 to 63 of row 100
+before they are read. L0 and the ring have no spare word. The skew between
+writer and reader is held in line-word registers beside each macro. A ring
+write waits until the reader has fetched the word 512 places back, and the
+pass-two front end stalls together with the reconstruct, so a hold on
+``m_axis_tready`` can never let a write overtake an unread word.
 
-L0 and the ring have no spare word. The skew between writer and reader
-(pixels between the write and read positions plus the difference in pipeline
-depth) is held in line-word registers beside each macro, and the reader loads
-each word at least two words ahead of the writer. The pass-two front end
-stalls together with the reconstruct, so a hold on ``m_axis_tready`` can never
-let a write overtake an unread word.
+The words in use per phase of a frame are as follows at W = 1024.
 
-The two frames overlap in the line memories. While the old frame drains its
-band-delay ring, the next frame's pass one writes its band FIFO into L1 and
-L2, and every such write waits until the old frame has read that word. In L3
-the old frame keeps up to five ``R1`` lines (160 words at W = 1024) beside the
-new frame's G1 and G2 windows as they fill. The planned schedule peaks at 224
-of 256 words, and a new write into L3 waits while L3 has no free word, so no
-sink behaviour can overrun it. In steady state L3 uses 240 of 256 words.
+===================  ===================  ===========  ===================  ==================
+Phase                L0                   L1           L2                   L3
+===================  ===================  ===========  ===================  ==================
+Pass one             G0 window, 256       none         band FIFO, 256, in   G1 and G2
+                                                       its last four lines  windows, 192
+Pass two             G0 window, 256       ring, 256    band FIFO read out   G1 and G2
+                                                       by level 0, then     windows and
+                                                       ring, 256            ``R1``, 256
+Drain into the next  last three ``R1``    ring, read   ring, read out,      old ``R1``, 64,
+frame's pass one     rows, 96, above the  out          then the next band   next windows
+                     next G0 window                    FIFO                 below, up to 192
+===================  ===================  ===========  ===================  ==================
+
+Two frames overlap in the line memories as follows.
+
+* The next frame's G1 and G2 windows end at word ``3W'/16``, 192 at most,
+  and the old frame's ``R1`` lines start at ``256 - W/16``, 192 at least, so
+  they never meet in L3.
+* The last three ``R1`` rows of a frame (rows ``H/2 - 3`` to ``H/2 - 1``) go
+  to the top of L0 only when the next frame's configuration packet is in and
+  its G0 window fits below them (``W'/4 <= 256 - 3W/32``). The choice is made
+  when level 1 of the pyramid first reaches those rows, while level 0 is still
+  on the old frame. Each word is written once level 0 has passed it on its
+  last line. Otherwise the rows stay in L3, where each waits for the output to
+  release the line it replaces. A next frame whose G0 window would reach the
+  rows in L0 waits for the reconstruct to finish the old frame before its
+  pass one starts.
+* The next frame's band FIFO occupies ring words that the old frame may still
+  read, so its writes wait until the reconstruct has made the old frame's last
+  output pixel. The next frame's ``M0`` comes only after level 0 has counted
+  the band FIFO, so the two never meet in L2.
 
 Schedule and throughput
 =======================
 
-In a sustained stream of frames a frame takes at most ::
+In a sustained stream of frames a frame must take at most ::
 
     3*W*H + 48000/SWEEP_LANES
 
 cycles, measured from one frame's first pass-one beat to the next frame's,
-while the output is never held. The level-0 banks bound the period: counting
-takes ``2*W*H`` cycles and mapping ``W*H``. The schedule keeps them busy.
+while the output is never held. The level-0 banks bound the period, because
+counting takes ``2*W*H`` cycles and mapping ``W*H``. A frame runs as follows.
 
 1. Pass one is accepted at one pixel per clock for its first four lines,
    because band 0 lags the input by four lines, and at one pixel per two
-   clocks after.
-2. After the last input line the pyramid makes the bottom four lines of band
-   0 at one pixel per clock into the band FIFO, which level 0 drains at one
-   update per two clocks. Levels 1 and 2 finish first and are swept during
-   that drain.
-3. Pass two is accepted at one pixel per clock as soon as the pyramid is
-   free. The even level-0 macro is swept during the last tile row of
-   counting, which updates only the odd macro, and the odd macro during the
-   first half tile row of pass two, which reads only tile row 0.
-4. In the pass-two drain the level-1 stage makes every remaining ``R1`` row
-   before it is released. The pyramid is then handed to the next frame level
-   by level: the level-0 stage once the last band-0 lines are mapped, the
-   level-1 stage once the last ``R1`` row is made. The next frame's pass one
-   starts while the reconstruct drains the ring. The level-1 and level-2
-   valid bits are cleared after the last ``R1`` row.
+   clocks after. A level's first update of a frame waits about 27 clocks while
+   the level loads its configuration set and computes its tile bounds and weight
+   steps.
+2. Each tile row is swept as soon as counting has left it, so only the last
+   tile row of each level waits for the end of counting.
+3. The pyramid makes the bottom four lines of band 0 at one pixel per clock
+   into the band FIFO, and level 0 counts them from there at one update per
+   two clocks while pass two starts.
+4. Pass two is accepted at one pixel per clock once the reconstruct has
+   finished the previous frame and level 1 of the pyramid is free. Its band-0
+   map requests wait until level 0 has counted the band FIFO and swept its
+   last tile row.
+5. Level 0 of the pyramid takes the next frame's pass one as soon as it has
+   finished pass two. Level 1 first makes every remaining ``R1`` row of the
+   old frame, and the next frame waits for it at its first coarse line.
+6. Each bank level is released ``BLEND_LATENCY + 2`` clocks after its last
+   map request, and the next frame's updates of that level wait until then.
 
-The level-0 banks then idle only during the first four lines of pass one, so
-the period is ``3*W*H + 4*W`` plus the pipeline latency.
+The overhead over ``3*W*H`` therefore comes from the old frame's tail. A small
+frame after a wide one waits at its band FIFO for the old output. A wide frame
+after a wide one cannot take the last ``R1`` rows into L0, so level 1 ends the
+old frame only as fast as the output frees L3, and the next frame's pass one
+waits for level 1. The sweeps are hidden behind counting at every size in the
+table below.
 
-=================  =============  ======================  ======================
-Frame              ``SWEEP_       Planned overhead        Bound
-                   LANES``        (cycles)                ``48000/SWEEP_LANES``
-=================  =============  ======================  ======================
-1024 wide          8              4,300                   6,000
-1024 wide          4              4,300                   12,000
-128 x 64           8              3,400                   6,000
-128 x 64           4              7,670                   12,000
-=================  =============  ======================  ======================
+``SWEEP_LANES`` takes 4 or 8, the values in the accepted range that divide the
+eight tiles of a word. Five to seven lanes would take two clocks a word, as
+four do, and sweep at the speed of four lanes.
 
-At W = 1024 the level-0 sweep (about ``13300/SWEEP_LANES`` cycles) is hidden
-behind counting and the overhead is ``4*W`` plus about 200 cycles of latency.
-At 128 x 64 the sweeps are no longer hidden. A lane count that does not divide
-the eight tiles of a word gains nothing: five to seven lanes still take two
-clocks a word, as four do, so they sweep at the speed of four lanes. Seven
-lanes then miss the bound at 128 x 64 (about 7,670 cycles against 6,857), and
-five or six cost cells for lanes that idle. ``SWEEP_LANES`` is therefore 4 or
-8, set in ``mce_pkg``.
+The testbench's ``workload`` run streams frames of 1024 x 64 and 128 x 64
+back to back with different configurations and prints
+``FIGURE frame_overhead_cycles``, the largest, over its frames, of the cycles
+from one frame's first pass-one beat to the next frame's, less ``3*W*H``. The
+goal is ``frame_overhead_cycles * SWEEP_LANES`` at most 48,000. The figures
+below were measured at commit 52a6bfd, the eight-lane rows with
+``SWEEP_LANES`` changed in a copy of ``mce_pkg``.
 
-The testbench measures the overhead on back-to-back frames of 1024 x 64 and
-128 x 64 (the largest, over its frames, of the cycles between first pass-one
-beats, less three per pixel) and reports it with ``SWEEP_LANES``. The goal is
-an overhead times ``SWEEP_LANES`` of at most 48,000.
+==============================================  =====  =========  ============
+Run                                             Lanes  Overhead   Times lanes
+==============================================  =====  =========  ============
+``workload``, worst frame (128 x 64 after       4      5,873      23,492
+1024 x 64)
+``workload``, worst frame                       8      5,640      45,120
+Three 1024 x 64 frames, middle frame            4      8,394      33,576
+The same                                        8      8,394      67,152
+Line unit test, two 1024 x 64 frames            none   5,269
+==============================================  =====  =========  ============
+
+The run on three 1024 x 64 frames used the ``workload`` bench with its input
+replaced, and is not among the bench's cases. The line unit test
+(``tests/unit/lines``, run as ``check_lines.py`` with ``--width 1024 --height
+64 --frames 2`` and no stalls) has the pyramid and the reconstruct alone, with
+a count port that takes every second clock and map responses at the fixed
+latency, so it leaves out the bank side. At 4 lanes every run meets the goal.
+At 8 lanes 1024-wide frames back to back would miss it, which is one reason
+for ``SWEEP_LANES`` = 4. The full 1024x768 frame is run by a longer test
+outside the sign-off bench.
 
 Clocking and reset
 ==================
@@ -380,12 +453,27 @@ Mode        Period       Conditions
 ``rst_core_n`` passes the two-stage synchronizer ``mce_sync``, and every
 register with a reset then resets synchronously on ``rst``.
 
-Clock gates (ICG cells behind ``mce_clock_gate``) gate the sweep lanes, the
-pyramid, each level's histogram pipeline and the reconstruct path, and the
-sequencer opens each by phase. ``scan_en`` is the test enable of every gate. Every
-gate is also enabled while ``rst`` is asserted, because the gated registers
-reset synchronously and need clock edges to clear, while the sequencer that
-opens the gates is itself held in reset.
+Six clock gates (ICG cells behind ``mce_clock_gate``) are placed in the RTL.
+
+========================  ==========================  ============================
+Gate                      Clock of                    Enabled
+========================  ==========================  ============================
+``mce_pyramid``           the whole unit              while a frame, queue, ``R1``
+                                                      write or band FIFO read is
+                                                      active, and 15 clocks after
+``mce_recon``             the whole unit              while the output, map
+                                                      responses or the band FIFO
+                                                      move, and 15 clocks after
+``mce_banks``, one per    count pipeline and blend    while the level counts, is
+level                     of the level                mapped or is being released
+``mce_sweep``             the sweep lanes             while a row is being swept
+========================  ==========================  ============================
+
+Every gate is also enabled while ``rst`` is asserted, because the gated
+registers reset synchronously and need clock edges to clear. ``scan_en`` is
+the test enable of every gate. The synthesis adds gates of its own for groups
+of 16 or more register bits that share an enable (1,097 at commit 52a6bfd),
+also with ``scan_en`` as test enable.
 
 Macro clock and hold
 --------------------
@@ -432,9 +520,10 @@ Ports                                  Mode   Constraint               Budget
 =====================================  =====  =======================  ========
 
 ``m_axis_tready`` has the longest input delay because it passes through the
-stream switch's arbiter. Every port is registered at the block edge, except
-that ``s_axis_tready`` and ``m_axis_tready`` may pass one gate level on the
-way to or from the skid registers. ``rst_core_n`` enters only the
+stream switch's arbiter. Every port is registered at the block edge, and
+``s_axis_tready`` comes straight from a register. The one exception is
+``m_axis_tready``, which passes one gate to the load enable of the output
+registers and their skid register. ``rst_core_n`` enters only the
 synchronizer.
 
 Scan
@@ -449,20 +538,23 @@ chains.
 Floorplan
 =========
 
-The outline follows from the area at 53% starting utilization.
+The outline follows from the area at 53% starting utilization. The flow
+takes the area from the synthesized netlist, so the figures below are those
+of the synthesis at commit 52a6bfd, before scan.
 
 =====================================================  ===========
 Item                                                   um2
 =====================================================  ===========
 Six ``fakeram_256x128``, 16.72 x 84 um                 8,427
 Four ``fakeram7_256x256``, 33.25 x 84 um               11,172
-Standard cells with scan                               about 7,500
-Total placed area                                      about 27,100
-Core at 53%                                            about 51,000
+Standard cells, before scan                            10,758
+Total placed area                                      30,357
+Core at 53%                                            about 57,300
 =====================================================  ===========
 
-A 2:1 rectangle of 51,000 um2 with its long edge south is about 320 x 160 um
-(319.8 x 159.9 um). The first synthesis fixes the exact outline.
+A 2:1 rectangle of 57,300 um2 with its long edge south is about 339 x 169 um.
+The plan assumed 7,500 um2 of standard cells and a core of about 320 x
+160 um. The macro row below fits either outline.
 
 The ten macros stand unrotated in one row along the north edge, flush with
 it, with one vertical alignment so that bit ``i`` of every word lies at the
@@ -482,15 +574,19 @@ Bank pair channels and the L1/L2 channel        4 x 14
 Row                                             317.3
 ==============================================  ========
 
-The L0/L3 channel holds two four-line windows, about 2,600 flops, which need
-about 1,130 um2 of rows where a 14 um channel offers about 840, so it is 28 um
-wide. The other channels are 14 um, the narrowest that still
-gets tap cells. The sweep lanes are a bit-sliced block south of the level-1
-pair, and shared 128-bit read and write buses on M6 come down that pair's
-channel from all three bank pairs. Data flows west to east: the input stream
-on the south-west edge feeds the ingress and pyramid below L0 and L3, the
-bands rise to the banks, and the reconstruct below L1 and L2 feeds the output
-stream on the south-east edge.
+The plan put about 2,600 flops in the L0/L3 channel, which need about
+1,130 um2 of rows where a 14 um channel offers about 840, so it is 28 um
+wide. The other channels are 14 um, the narrowest that still gets tap cells.
+As built, the pyramid holds about 5,500 line-word register bits and the
+reconstruct about 2,800 (section Cell budget), and the first placements found
+4,608 sliced registers for the L0/L3 channel and 2,296 for the L1/L2 channel
+(run record "Channel capacity"). The channel widths are therefore set by the
+layout runs and checked by the floorplan check. The sweep lanes are a
+bit-sliced block south of the level-1 pair, and shared 128-bit read and write
+buses on M6 come down that pair's channel from all three bank pairs. Data
+flows west to east: the input stream on the south-west edge feeds the ingress
+and pyramid below L0 and L3, the bands rise to the banks, and the reconstruct
+below L1 and L2 feeds the output stream on the south-east edge.
 
 Pins
 ----
@@ -513,18 +609,47 @@ rail, with each 256x256 macro at 1.5 mW and each 256x128 macro at 1.0 mW
 Cell budget
 ===========
 
-The plan below is replaced by measured counts after the first synthesis,
-when ``SWEEP_LANES`` is set and any unit that differs from its line by more
-than a third is planned again. Hold buffers come on top.
+The synthesis (``make synth``) counts cells by unit. The table compares the
+plan with the synthesis at commit 52a6bfd, at the built ``SWEEP_LANES`` of 4
+and, in a copy of ``mce_pkg``, at 8. Cell counts include the macros, one cell
+each, and exclude scan and hold buffers.
 
-==========================================  ============
-Unit                                        Planned cells
-==========================================  ============
-Ingress, egress, sequencer, reset, gates    4,000
-Pyramid with line-word registers            13,000
-Tile histograms with bank-word registers    5,000
-Sweep, 8 lanes of about 1,500               12,000
-Blend, three levels                         9,000
-Reconstruct                                 7,000
-Total                                       50,000
-==========================================  ============
+=========================================  ========  ==========  ==========
+Unit                                       Planned   8 lanes     4 lanes
+=========================================  ========  ==========  ==========
+Ingress, egress, sequencer, reset, gates   4,000     3,427       3,424
+Pyramid with line-word registers           13,000    26,643      26,704
+Tile histograms with bank-word registers   5,000     11,407      11,190
+Sweep, 8 lanes of about 1,500              12,000    12,299      7,883
+Blend, three levels                        9,000     9,867       9,853
+Reconstruct                                7,000     10,474      10,476
+Total                                      50,000    74,117      69,530
+=========================================  ========  ==========  ==========
+
+``SWEEP_LANES`` is 4, the setting nearest the planned 50,000. The first full
+synthesis (commit 3964545) gave 74,552 cells at 8 lanes and 70,550 at 4. At 4
+lanes the sweep is 31% above the 6,000 that four lanes of 1,500 would take.
+
+Three units are more than a third above the plan.
+
+* The pyramid has 26,704 cells against 13,000 (+105%). It holds 9,784
+  registers, of which about 5,550 bits are line words in flight: a current,
+  a next and a write-back word in each of the G0, G1 and G2 windows (2,304),
+  two words in the read-only expand window (448), seven words in the three
+  ``R1`` readers (1,792), the ``R1`` writer (496) and the read registers of
+  L0 and L3 (512).
+* The tile histograms have 11,190 cells against 5,000 (+124%). Each level
+  holds 853 registers: two 128-bit read registers, the 128-bit write
+  register, 128 valid bits and the tile bounds and weight steps, besides the
+  eight 16-bit incrementers and the 128-bit port selects between counting,
+  sweep and blend.
+* The reconstruct has 10,476 cells against 7,000 (+50%). It holds 4,353
+  registers, of which 2,816 bits are line words: six words in the ring reader
+  (1,536), two in the band FIFO reader (512), the ring writer (256) and the
+  read registers of L1 and L2 (512).
+
+Registers dominate across the block. There are 20,312, and the only flop of
+the kit in use (``DFFHQNx1``, chosen because it has a scan twin) has an
+inverted output alone, so most registers carry an inverter (16,588 inverters
+in the netlist). The 1,103 clock-gate cells come on top. Layout adds hold
+buffers at the macro inputs.
