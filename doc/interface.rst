@@ -44,6 +44,13 @@ Both streams follow AXI4-Stream handshakes. A beat moves in a cycle where
 beyond the throughput of the specification, section Schedule and throughput,
 and ``m_axis_tready`` may be low for any number of cycles.
 
+``s_axis_tready`` is driven from a register, and the input port is
+registered, so the block takes input beats into a four-entry buffer ahead of
+the logic that uses them. Once the block stops taking beats from that buffer,
+for example while a configuration packet waits for a set or while an
+abandoned frame is filled, at most four beats are taken from the waiting beat
+on, and ``s_axis_tready`` then stays low until the block goes on.
+
 Beats
 =====
 
@@ -110,10 +117,11 @@ Beat   Bits      Field
 1      63:48     zero
 =====  ========  ========================================================
 
-Frame cycles count from the cycle in which the first pass-one pixel is taken,
-received or filled, to the cycle in which the frame's last pixel beat is sent.
-A status-only packet reports 0. The testbench masks this field, because the
-reference model cannot know it.
+Frame cycles are the number of clock cycles from the port transfer of the
+frame's first pass-one beat to the port transfer of its last output pixel
+beat. A frame abandoned before any pass-one beat was taken reports 0, and so
+does a status-only packet. The testbench compares this field with its own
+count of the port cycles instead of the model, which cannot know it.
 
 Dropped pixel beats are the pixel beats accepted and dropped after the
 previous configuration packet and before this one. The first configuration
@@ -126,8 +134,9 @@ Configuration sets
 The block keeps two configuration sets, because the next frame's packet
 arrives while the previous frame still drains. Packets load the sets in
 strict alternation, set 0 first after a reset. A set is released when its
-status packet has been sent. While the next set is still loaded,
-``s_axis_tready`` is low for the beats of a configuration packet. Whether a
+status packet has been sent. While the next set is still loaded, a
+configuration packet waits at the head of the input buffer, and
+``s_axis_tready`` falls once the buffer is full (section Ports). Whether a
 packet arrives inside a frame is judged by the input passes alone, so the
 previous frame's drain never makes a packet an error.
 
@@ -159,8 +168,9 @@ Outcomes
 The three flags of a pixel beat and ``config_in_frame`` abandon the frame at
 the failing beat. The rest of the frame is then completed inside the block.
 Every pixel that the frame is still owed, in either pass, is taken as 0 and
-made at the pass rate while ``s_axis_tready`` stays low for pixel beats. The
-frame is counted, swept and mapped as any other, releases its banks and line
+made at the pass rate. No beat is used during this fill, so the input buffer
+fills and ``s_axis_tready`` falls until the fill has ended. The frame is
+counted, swept and mapped as any other, releases its banks and line
 memories in the usual way, and its output keeps the full ``H`` lines of
 ``W / 4`` beats, so framing by ``tlast`` holds on the output even when the
 error came in pass two. The reference model predicts the output from the two
@@ -259,36 +269,49 @@ at the ports.
      - Each update sees the one before it, forwarded from the write register
        while that is still in flight. Counts are exact for any run of pixels
        in one tile and bin.
-   * - Sweep against pass-two reads of a bank macro
-     - Pass-two reads of a macro wait until the sweep has written every word
-       of it. The even level-0 macro is swept during the last tile row of
-       counting and the odd one during the first half tile row of pass two.
+   * - Count update into a bank macro row that is being swept
+     - Held until the sweep ends. An update to tile row ``k`` waits before
+       its read until row ``k - 2``, in the same macro, has been swept, and
+       that sweep clears the macro's valid bits, so the update counts from
+       zero.
+   * - Sweep against pass-two reads of a bank level
+     - Map requests of a level wait until all eight tile rows of it have
+       been swept.
    * - Next frame's counts against the previous frame's pass-two reads of a
        level
-     - The next frame's updates to a level wait until the previous frame has
-       made its last map request of that level. Releasing the level clears
-       its valid bits, so the next frame counts from zero. An abandoned
-       frame releases its levels in the same way.
+     - The next frame's updates to a level wait until the level is released,
+       ``BLEND_LATENCY + 2`` clocks after the previous frame's last map
+       request of that level. The release clears the level's valid bits, so
+       the next frame counts from zero. An abandoned frame releases its
+       levels in the same way.
    * - Band-delay writer against its reader within a frame
      - A write waits until the word's last read. The pass-two front end
        stalls with the reconstruct, so a held output never lets a write
        overtake an unread word.
    * - Next frame's pass-one band FIFO against the previous frame's unread
        ring rows in L1 and L2
-     - Every write to L1 and L2 waits until the previous frame has read that
-       word. When the sink stalls, the next frame's pass one stops with it,
-       and ``s_axis_tready`` stays low, until the words are read.
+     - The band FIFO writes wait until the reconstruct has made the previous
+       frame's last output pixel. When the sink stalls, the next frame's
+       pass one stops at its last four lines until then, and
+       ``s_axis_tready`` falls once the input buffer is full.
    * - Next frame's G1 and G2 windows against the previous frame's ``R1``
        lines in L3
-     - A write of the next frame into L3 waits while L3 has no free word.
+     - They use separate words of L3, so neither waits.
+   * - Next frame's G0 window against the previous frame's last ``R1`` rows
+       in L0
+     - The rows go to L0 only when the next frame's window fits below them.
+       A next frame that would reach them starts pass one only after the
+       reconstruct has finished the previous frame.
    * - Configuration packet during the previous frame's drain
      - Taken into the free set, and the previous frame keeps its own set
-       until its status packet. While neither set is free, ``s_axis_tready``
-       is low for the packet.
+       until its status packet. While neither set is free, the packet waits
+       in the input buffer, at most three beats behind it are taken, and
+       ``s_axis_tready`` then stays low until a set is released.
    * - Output backpressure while the next frame streams in
-     - The next frame continues until it needs a line word or a bank level
-       that the previous frame still holds, and then stalls. The output is
-       the same bit for bit as without backpressure.
+     - The next frame continues until it needs a line word, a bank level or
+       level 1 of the pyramid while the previous frame still holds it, and
+       then stalls. The output is the same bit for bit as without
+       backpressure.
    * - Status-only packet behind a frame that is draining
      - Sent after that frame's output and status packet.
    * - Reset in mid-frame
