@@ -89,6 +89,7 @@ if {[catch {detailed_placement} message]} {
   lappend failures "legalization: $message"
 }
 write_def $out/ci_place.def
+write_verilog $out/ci_place.v
 
 puts "placement checks: [llength $macros] macros, [llength $failures] failures"
 foreach failure $failures {

@@ -60,3 +60,4 @@ foreach net {VDD VSS} {
 
 write_db $out/4_place.odb
 write_def $out/4_place.def
+write_verilog $out/4_place.v

@@ -26,9 +26,12 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb flow/detail_place.tcl flow/slo
 	$(FLOW_STAGE) -log $(FLOW_OUT)/4_place.log flow/detail_place.tcl
 
 # the flow through global placement, with the checks that stop a landing
+# both checks run, and either fails the target
 place-ci: $(FLOW_OUT)/3_global.odb
-	$(FLOW_STAGE) -log $(FLOW_OUT)/place_ci.log flow/ci_checks.tcl
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/ci_place.def
+	status=0; \
+	$(FLOW_STAGE) -log $(FLOW_OUT)/place_ci.log flow/ci_checks.tcl || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/ci_place.def || status=1; \
+	exit $$status
 
 # slot map, generated from the macro pins and the macro row
 slot-map:
