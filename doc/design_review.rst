@@ -138,6 +138,13 @@ compares the output bit for bit with the reference model.
      - medium
      - The output frame keeps its full size, so framing by ``tlast`` holds.
      - ``+test=errors``
+   * - --
+     - Architecture changes after the first review. The changes given in the
+       specification, sections Memories and Schedule and throughput, get the
+       same review, and its findings follow in this table.
+     - --
+     - --
+     - --
 
 The review also found sound, and the testbench still covers: 16-bit counts
 for the largest tile of 12,288 pixels (``+test=sizes``), the one-deep
