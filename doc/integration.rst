@@ -2,8 +2,9 @@
 Integration notes
 ===================
 
-mirano-mce is placed as one hard block of about 320 x 160 um, with its long
-edge south against the stream switch. It has one clock, one reset and full
+mirano-mce is placed as one hard block of about 340 x 170 um, with its long
+edge south against the stream switch. The flow sizes the outline from the
+synthesized netlist, so the final figure comes with the hand-off LEF. It has one clock, one reset and full
 scan, and it takes its supply from the chip grid on M9.
 
 Ports and pins
@@ -17,11 +18,10 @@ it, so the switch and the block abut without routing. ``rst_core_n``,
 ``scan_en``, ``scan_in`` and ``scan_out`` are the 18 west pins. Port meanings
 and the stream rules are given in the interface document.
 
-Every port is registered at the block edge, apart from one gate level on
-``s_axis_tready`` and ``m_axis_tready``. The block was timed with a
-``BUFx4_ASAP7_75t_R`` driving every input and 3.0 fF on every output, and
-with the port budgets of the specification, section Port budgets. The chip
-must meet the remaining part of each period outside the block.
+Every port is registered at the block edge, with the one exception of
+``m_axis_tready``. The drive, load and budget of every port are given in the
+specification, section Port budgets, and the chip must meet the remaining
+part of each period outside the block.
 
 Clock and reset
 ===============
