@@ -286,9 +286,9 @@ Phase           Port use of one level
 ==============  =========================================================
 Counting        one read and one write every two clocks (level 0), reads
                 on even clocks and writes on odd ones
-Sweep of a row  the macro of that row, with the excess reads, then the
-                mapping reads and writes; counting goes on in the other
-                macro
+Sweep of a row  the macro of that row, for the excess reads and then the
+                mapping reads and writes, while counting goes on in the
+                other macro
 Mapping         one read of each macro every clock (level 0)
 ==============  =========================================================
 
@@ -310,7 +310,7 @@ L0       ``mce_pyramid``  last three ``R1`` rows of a frame,      ``[256-3W/32, 
 L3       ``mce_pyramid``  G1 window, four lines of ``W/2``        ``[0, W/8)``            128
 L3       ``mce_pyramid``  G2 window, four lines of ``W/4``        ``[W/8, 3W/16)``        64
 L3       ``mce_pyramid``  ``R1``, two lines of ``W/2``, even      ``[256-W/16, 256)``     64
-                          rows first
+                          rows in the lower half
 L1, L2   ``mce_recon``    pass two: band-delay ring of ``M0``,    all 512 words           512
                           word ``i`` in L1 if ``i mod 512`` is
                           below 256, else in L2
@@ -354,9 +354,9 @@ Two frames overlap in the line memories as follows.
 * The last three ``R1`` rows of a frame (rows ``H/2 - 3`` to ``H/2 - 1``) go
   to the top of L0 only when the next frame's configuration packet is in and
   its G0 window fits below them (``W'/4 <= 256 - 3W/32``). The choice is made
-  when level 1 of the pyramid first reaches those rows, while level 0 is still
-  on the old frame. Each word is written once level 0 has passed it on its
-  last line. Otherwise the rows stay in L3, where each waits for the output to
+  when level 1 of the pyramid first reaches those rows, and the rows go to L0
+  only if level 0 is then still in the old frame's pass two. Each word is
+  written once level 0 has passed it on its last line. Otherwise the rows stay in L3, where each waits for the output to
   release the line it replaces. A next frame whose G0 window would reach the
   rows in L0 waits for the reconstruct to finish the old frame before its
   pass one starts.
@@ -378,7 +378,7 @@ counting takes ``2*W*H`` cycles and mapping ``W*H``. A frame runs as follows.
 
 1. Pass one is accepted at one pixel per clock for its first four lines,
    because band 0 lags the input by four lines, and at one pixel per two
-   clocks after. A level's first update of a frame waits about 27 clocks while
+   clocks after. A level's first update of a frame waits 27 clocks while
    the level loads its configuration set and computes its tile bounds and weight
    steps.
 2. Each tile row is swept as soon as counting has left it, so only the last
@@ -400,8 +400,9 @@ The overhead over ``3*W*H`` therefore comes from the old frame's tail. A small
 frame after a wide one waits at its band FIFO for the old output. A wide frame
 after a wide one cannot take the last ``R1`` rows into L0, so level 1 ends the
 old frame only as fast as the output frees L3, and the next frame's pass one
-waits for level 1. The sweeps are hidden behind counting at every size in the
-table below.
+waits for level 1. Of the sweeps only the last tile row of each level comes
+after counting, so eight lanes save little (233 clocks in the workload, none
+for 1024-wide frames back to back).
 
 ``SWEEP_LANES`` takes 4 or 8, the values in the accepted range that divide the
 eight tiles of a word. Five to seven lanes would take two clocks a word, as
@@ -431,7 +432,8 @@ replaced, and is not among the bench's cases. The line unit test
 (``tests/unit/lines``, run as ``check_lines.py`` with ``--width 1024 --height
 64 --frames 2`` and no stalls) has the pyramid and the reconstruct alone, with
 a count port that takes every second clock and map responses at the fixed
-latency, so it leaves out the bank side. At 4 lanes every run meets the goal.
+latency, so it leaves out the bank side. Its figure is the cycles between the
+two pass-one starts that it prints, less ``3*W*H``. At 4 lanes every run meets the goal.
 At 8 lanes 1024-wide frames back to back would miss it, which is one reason
 for ``SWEEP_LANES`` = 4. The full 1024x768 frame is run by a longer test
 outside the sign-off bench.
