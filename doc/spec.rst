@@ -474,8 +474,10 @@ level                     of the level                mapped or is being release
 Every gate is also enabled while ``rst`` is asserted, because the gated
 registers reset synchronously and need clock edges to clear. ``scan_en`` is
 the test enable of every gate. The synthesis adds gates of its own for groups
-of 16 or more register bits that share an enable (1,097 at commit 52a6bfd),
-also with ``scan_en`` as test enable.
+of 16 or more register bits that share an enable (1,097 at commit 52a6bfd).
+It ties their test enable low, so the scan step must connect it to
+``scan_en`` as well, or mode ``shift`` would leave the registers behind them
+without a clock.
 
 Macro clock and hold
 --------------------
