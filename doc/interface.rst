@@ -120,8 +120,8 @@ Beat   Bits      Field
 Frame cycles are the number of clock cycles from the port transfer of the
 frame's first pass-one beat to the port transfer of its last output pixel
 beat. A frame abandoned before any pass-one beat was taken reports 0, and so
-does a status-only packet. The testbench compares this field with its own
-count of the port cycles instead of the model, which cannot know it.
+does a status-only packet. The reference model writes this field as 0, and
+the testbench checks it against its own count of port cycles instead.
 
 Dropped pixel beats are the pixel beats accepted and dropped after the
 previous configuration packet and before this one. The first configuration
@@ -168,8 +168,9 @@ Outcomes
 The three flags of a pixel beat and ``config_in_frame`` abandon the frame at
 the failing beat. The rest of the frame is then completed inside the block.
 Every pixel that the frame is still owed, in either pass, is taken as 0 and
-made at the pass rate. No beat is used during this fill, so the input buffer
-fills and ``s_axis_tready`` falls until the fill has ended. The frame is
+made at the pass rate. No beat is used during this fill, so once the input
+buffer is full ``s_axis_tready`` stays low until the fill has ended. The
+frame is
 counted, swept and mapped as any other, releases its banks and line
 memories in the usual way, and its output keeps the full ``H`` lines of
 ``W / 4`` beats, so framing by ``tlast`` holds on the output even when the
