@@ -652,8 +652,8 @@ Three units are more than a third above the plan.
   (1,536), two in the band FIFO reader (512), the ring writer (256) and the
   read registers of L1 and L2 (512).
 
-Registers dominate across the block. There are 20,312, and the only flop of
-the kit in use (``DFFHQNx1``, chosen because it has a scan twin) has an
+Registers dominate across the block. There are 20,312, all of them
+``DFFHQN`` flops, the kit's flops that have a scan twin. These have an
 inverted output alone, so most registers carry an inverter (16,588 inverters
-in the netlist). The 1,103 clock-gate cells come on top. Layout adds hold
-buffers at the macro inputs.
+in the netlist). The netlist also holds 1,103 clock-gate cells. Layout adds
+hold buffers at the macro inputs.
