@@ -219,7 +219,7 @@ Signal              Width  From  Meaning
 
 The band-0 step of pass two waits while the ring word that its ``M0`` will
 fill lies 512 words or more ahead of ``ring_fetched``. ``r1_push`` has no
-ready. The pyramid issues an ``M1`` request only while the ``R1`` word that
+ready. The pyramid sends an ``M1`` request only while the ``R1`` word that
 its result will fill is free, and the reconstruct keeps queues of eight for
 ``M1`` and for the expanded ``M2`` pairs. The band FIFO writer and the ``M0``
 writer share one write register in ``mce_recon``. They never meet, because
