@@ -149,7 +149,11 @@ module mce_line_window #(
         write_request <= 1'b0;
       end else begin
         if (pop & write_line) begin
-          write_word[64 * column +: 64] <= column_word;
+          for (int c = 0; c < 4; c++) begin
+            if (column == 2'(c)) begin
+              write_word[64 * c +: 64] <= column_word;
+            end
+          end
         end
         if (leave & write_line) begin
           write_index <= cur_index;

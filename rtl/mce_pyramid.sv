@@ -766,8 +766,10 @@ module mce_pyramid
       r1_write_words <= '0;
     end else begin
       if (r1_push) begin
-        if (r1_write_position != 4'd15) begin
-          r1_write_word[16 * r1_write_position +: 16] <= r1_pixel;
+        for (int p = 0; p < 15; p++) begin
+          if (r1_write_position == 4'(p)) begin
+            r1_write_word[16 * p +: 16] <= r1_pixel;
+          end
         end
         r1_write_position <= r1_write_position + 4'd1;
       end

@@ -133,7 +133,11 @@ module mce_recon
       ring_write_full <= 1'b0;
     end else begin
       if (write_push) begin
-        ring_write_word[16 * ring_write_position +: 16] <= write_pixel;
+        for (int p = 0; p < 16; p++) begin
+          if (ring_write_position == 4'(p)) begin
+            ring_write_word[16 * p +: 16] <= write_pixel;
+          end
+        end
         ring_write_position <= ring_write_position + 4'd1;
       end
       ring_write_full <= write_push & (ring_write_position == 4'd15);
