@@ -39,8 +39,11 @@ slot-map:
 
 picture: runs/placement.png
 
+# cells are drawn only from about 0.25 um a pixel, so the picture is drawn large and scaled down
+IMAGE_CONVERT ?= convert
 runs/placement.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/4_place.def PICTURE_WIDTH=800 PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/4_place.def PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $(FLOW_OUT))/placement.png $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(IMAGE_CONVERT) $(FLOW_OUT)/placement.png -resize 800x -colors 64 $@
 
 # floorplan targets on a placed layout
 CHECK_DEF ?= $(FLOW_OUT)/4_place.def

@@ -27,14 +27,9 @@ Level 2   14     513           513         513
 L1/L2     14     2,296         1,944       2,002
 ========  =====  ============  ==========  ============
 
-Run P1 filled the channel rows completely. Global routing then reported:
-
-::
-
-   14% of the die asks for more than detailed routing can fill, up to 279%
-   near (39.9, 101.5) um
-
-which is the read half of the L0/L3 channel. The wires of the word
+Run P1 filled the channel rows completely. Global routing then found 14% of
+the die over capacity, at most 279% near (39.9, 101.5) um, which is the read
+half of the L0/L3 channel. The wires of the word
 multiplexers cross the rows there, and full rows leave them no room. Rows
 filled to 85% (P3) still overflowed (8% of the die, peak 149%), and rows
 filled to 75% (P2) routed without overflow, but only 75.1% of the sliced
