@@ -34,8 +34,11 @@ place-ci: $(FLOW_OUT)/3_global.odb
 	exit $$status
 
 # slot map, generated from the macro pins and the macro row
-slot-map:
-	$(TCLSH) flow/slot_map.tcl $(FLOW_PLATFORM) > flow/slot_map.txt
+slot-map: flow/slot_map.txt
+
+flow/slot_map.txt: flow/slot_map.tcl flow/settings.tcl
+	$(TCLSH) flow/slot_map.tcl $(FLOW_PLATFORM) > $@.new
+	mv $@.new $@
 
 picture: runs/placement.png
 

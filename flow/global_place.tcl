@@ -47,6 +47,17 @@ if {[dict size $macro_of] != [llength $macro_row] / 2} {
   error "slot placement: [dict size $macro_of] of [expr {[llength $macro_row] / 2}] macros found"
 }
 
+# the slot map must describe this floorplan, so every macro face is checked against it
+foreach {name pattern} $macro_of {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set face [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set mapped [expr {$origin_x + round([lindex $slot($pattern,rd_out\[0\]) 0] * $dbu)}]
+  if {abs($face - $mapped) > 1} {
+    error "slot placement: the slot map puts the face of $pattern at [expr {$mapped / double($dbu)}] um, the floorplan at [expr {$face / double($dbu)}] um"
+  }
+}
+
 # slice registers and the macro pin each one serves
 # a register is traced back from D and forward from Q, through up to four cells, registers included
 proc macro_pin_behind {iterm depth} {

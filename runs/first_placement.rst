@@ -13,6 +13,8 @@ four row fills.
 .. image:: placement.png
    :width: 600
 
+The pictures are drawn by ``make picture`` from the placed DEF.
+
 The floorplan check passed on every run (1,003 checks: outline 2:1 with the
 long edge south, 52.7% starting utilization and 53.5 to 53.6% after
 placement, macro order, faces, abutment and channel widths, halos, pin sides
