@@ -1,0 +1,87 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "scan swap: no scan_en net"
+}
+
+# plain flops to their scan twins
+# every flop keeps its name, drive and Vt flavour, and its fence group
+# SI is tied to the flop's own QN until the chains are stitched, which is legal and does nothing while scan_en is low
+set plain {}
+foreach inst [$block getInsts] {
+  if {[string match DFFHQNx* [[$inst getMaster] getName]]} {
+    lappend plain $inst
+  }
+}
+
+set swapped 0
+foreach inst $plain {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x\d+)_(ASAP7_\w+)$} $master_name -> drive flavour]} {
+    error "scan swap: unexpected flop $master_name"
+  }
+  set twin [$db findMaster SDFH${drive}_$flavour]
+  if {$twin eq "NULL"} {
+    error "scan swap: no scan twin for $master_name"
+  }
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    set iterm [$inst findITerm $pin]
+    dict set nets $pin [$iterm getNet]
+  }
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block ${name}_qn]
+  }
+  set group [$inst getGroup]
+
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach pin {D CLK QN} {
+    set net [dict get $nets $pin]
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SI] connect [dict get $nets QN]
+  [$scan_flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
+  incr swapped
+}
+
+# test enables of the clock gates
+# the synthesis ties the test enable of the gates it infers to a tie-low cell, so shift would leave their registers unclocked
+set gates 0
+set gates_tied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$net ne "NULL" && !$tied} {
+    error "scan swap: [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie-low cell"
+  }
+  $iterm disconnect
+  $iterm connect $scan_enable
+  incr gates_tied
+}
+
+puts "scan swap: $swapped flops to scan flops, $gates_tied of $gates clock gates moved to scan_en"
