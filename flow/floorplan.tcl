@@ -14,6 +14,9 @@ source flow/libraries.tcl
 read_verilog $::env(FLOW_NETLIST)
 link_design mce_top
 
+# scan flops in place of the plain ones, before the outline is sized
+source flow/scan_swap.tcl
+
 # outline from the netlist's area
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

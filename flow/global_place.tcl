@@ -312,5 +312,8 @@ close $handle
 # the rest, timing-driven
 global_placement -timing_driven -density $place_density
 
+# scan chains, stitched by where the flops landed
+source flow/scan_stitch.tcl
+
 write_db $out/3_global.odb
 write_def $out/3_global.def
