@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set chain_count 8
-set column_width [expr {round(2.16 * $dbu)}]
+
+# columns one SDFHx1 wide gave the shortest walk of the widths tried between 0.54 and 8.64 um
+set column_width [expr {round(1.35 * $dbu)}]
 
 # scan flops and where global placement left them
 # the synchronizer's flops stay together, first stage ahead of the second, so that no chain ends on the first stage

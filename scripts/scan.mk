@@ -1,0 +1,26 @@
+SCAN_OUT := build/scan
+SCAN_DEF ?= $(FLOW_OUT)/4_place.def
+SCAN_NETLIST ?= $(FLOW_OUT)/4_place.v
+SCAN_CHAINS ?= $(FLOW_OUT)/chains.txt
+SCAN_THREADS ?= 4
+
+.PHONY: scan-check scan-ci scan-shift scan-cases
+
+scan-check:
+	SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) -no_init -exit scripts/check_chains.tcl
+
+# the chains as the CI's global placement leaves them
+scan-ci:
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FLOW_OUT)/ci_place.def
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --threads $(SCAN_THREADS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_OUT)/shift
+
+# one SI moved a flop back must fail both checks (exit 1), and a missing chain list must stop them (exit 2)
+scan-cases:
+	mkdir -p $(SCAN_OUT)
+	SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BROKEN=$(SCAN_OUT)/moved_si $(OPENROAD) -no_init -exit tests/cases/scan_moved_si.tcl
+	SCAN_DEF=$(SCAN_OUT)/moved_si.def SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) -no_init -exit scripts/check_chains.tcl; test $$? -eq 1
+	$(PYTHON) scripts/scan_shift.py --threads $(SCAN_THREADS) $(SCAN_OUT)/moved_si.v $(SCAN_CHAINS) $(SCAN_OUT)/shift_moved_si; test $$? -eq 1
+	SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_OUT)/no_such_chains.txt $(OPENROAD) -no_init -exit scripts/check_chains.tcl; test $$? -eq 2
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_OUT)/no_such_chains.txt $(SCAN_OUT)/shift_no_chains; test $$? -eq 2
