@@ -4,21 +4,22 @@ First placement
 
 Run R1 placed the first synthesized netlist of the full RTL (69,530 cells,
 20,312 registers, 11,094 um2 of standard cells beside 19,599 um2 of macros)
-with the flow's committed settings. The outline came out at 341.28 x
+with the plan's settings, before the flow took in scan. The outline came out at 341.28 x
 170.64 um, which leaves 24.0 um of the core's width beside the planned macro
 row of 317.32 um. Runs R2 to R5 placed the same netlist with the L0/L3
 channel at 38 um and the L1/L2 channel at 24 um (a row of 337.32 um), at
 four row fills.
 
+The pictures are drawn by ``make picture`` from the placed DEF. The one
+below is R6, the netlist with scan flops and the committed settings.
+
 .. image:: placement.png
    :width: 600
-
-The pictures are drawn by ``make picture`` from the placed DEF.
 
 The floorplan check passed on every run (1,003 checks: outline 2:1 with the
 long edge south, 52.7% starting utilization and 53.5 to 53.6% after
 placement, macro order, faces, abutment and channel widths, halos, pin sides
-and order, routing layers). The placement checks of CI passed on R1: the
+and order, routing layers). The placement checks of CI passed on R1 and R6: the
 layout constraints read without a warning, no endpoint is untimed, the
 macros are legal and every supply pin reaches the M9 pins.
 
@@ -67,6 +68,33 @@ SLVT share               2.2%           3.9%
 Design area (um2)        31,198         31,179
 Static drop VDD, VSS     0.66%, 0.59%   0.89%, 0.85%
 =======================  =============  =============
+
+Scan
+====
+
+Runs R6 to R8 repeat the placement after the flow took in the scan swap
+(every flop to its SDFH twin before the outline is sized) and the stitch of
+eight chains of 2,539 flops after global placement. The scan flops are a
+quarter wider, so the standard cells grow to 12,574 um2 and the outline to
+349.92 x 174.96 um, 32.6 um wider than the planned row.
+
+=======  ==========  ========  ========  ===========  ===================
+Run      Channels    Row fill  WNS (ps)  Slots        Global routing
+=======  ==========  ========  ========  ===========  ===================
+R6       28 and 14   75%       -133.6    61.2%        no overflow
+R7       44 and 28   75%       +17.0     83.3%        6%, peak 137%
+R8       44 and 28   85%       +36.9     92.2%        13%, peak 235%
+=======  ==========  ========  ========  ===========  ===================
+
+R6 misses timing on the level-1 blend again (``column_weight_4`` to
+``drop_5``, -133.6 ps, TNS -6,281 ps) through a chain of FAx1 cells, and
+the scan flops' slower clock-to-output adds to it. That path met in R7 and
+R8, so it is sensitive to where placement puts the blend. No setting tried
+meets the slot target with scan and leaves a channel that routes: the wider
+flops need more row than R8 gives at 85% fill, and the L0/L3 channel
+already overflows there. The register count in the line channels has to
+fall (the ring reader's prefetch words and the window words are most of
+it), or the channels grow beyond the outline's spare width.
 
 Not run: the clock tree, hold, detailed routing and DRC. Timing is from
 placement parasitics with ideal clocks in the layout constraints, which time

@@ -24,9 +24,14 @@ R2   first netlist, 38 and 24 um, rows 75%  placement  +22.3     0         --   
 R3   first netlist, 38 and 24 um, rows 80%  placement  +26.6     0         --         --   5%, peak 138%   31,186      53.6%  73,533  93.1%
 R4   first netlist, 38 and 24 um, rows 85%  placement  +17.4     0         --         --   7%, peak 156%   31,179      53.5%  73,504  98.0%
 R5   first netlist, 38 and 24 um, rows 90%  placement  +19.4     0         --         --   7%, peak 149%   31,208      53.6%  73,531  99.6%
+R6   with scan, plan widths, rows 75%       placement  -133.6    -6,281    --         --   none            32,850      53.7%  75,344  61.2%
+R7   with scan, 44 and 28 um, rows 75%      placement  +17.0     0         --         --   6%, peak 137%   32,772      53.5%  74,244  83.3%
+R8   with scan, 44 and 28 um, rows 85%      placement  +36.9     0         --         --   13%, peak 235%  32,916      53.8%  76,202  92.2%
 ===  =====================================  =========  ========  ========  =========  ===  ==============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release and
 are recorded in `Channel capacity <channel_capacity.rst>`_. Runs R1 to R5
-placed the first synthesized netlist and are recorded in `First placement
+placed the first synthesized netlist, and R6 to R8 the same netlist after
+the scan swap and stitch; both sets are recorded in `First placement
 <first_placement.rst>`_.
+
