@@ -4,11 +4,11 @@ First placement
 
 Run R1 placed the first synthesized netlist of the full RTL (69,530 cells,
 20,312 registers, 11,094 um2 of standard cells beside 19,599 um2 of macros)
-with the plan's settings, before the flow took in scan. The outline came out at 341.28 x
-170.64 um, which leaves 24.0 um of the core's width beside the planned macro
-row of 317.32 um. Runs R2 to R5 placed the same netlist with the L0/L3
-channel at 38 um and the L1/L2 channel at 24 um (a row of 337.32 um), at
-four row fills.
+with the plan's settings, before the flow took in scan. The outline came out
+at 341.28 x 170.64 um, which leaves 24.0 um of the core's width beside the
+planned macro row of 317.32 um. Runs R2 to R5 placed the same netlist with
+the L0/L3 channel at 38 um and the L1/L2 channel at 24 um (a row of
+337.32 um), at four row fills.
 
 The pictures are drawn by ``make picture`` from the placed DEF. The one
 below is R6, the netlist with scan flops and the committed settings.
@@ -17,10 +17,10 @@ below is R6, the netlist with scan flops and the committed settings.
    :width: 600
 
 The floorplan check passed on every run (1,003 checks: outline 2:1 with the
-long edge south, 52.7% starting utilization and 53.5 to 53.6% after
+long edge south, 52.5 to 52.7% starting utilization and 53.5 to 53.8% after
 placement, macro order, faces, abutment and channel widths, halos, pin sides
-and order, routing layers). The placement checks of CI passed on R1 and R6: the
-layout constraints read without a warning, no endpoint is untimed, the
+and order, routing layers). The placement checks of CI passed on R1 and R6:
+the layout constraints read without a warning, no endpoint is untimed, the
 macros are legal and every supply pin reaches the M9 pins.
 
 Slot placement found 9,074 sliced registers: 5,096 for the L0/L3 channel,
