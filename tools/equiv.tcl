@@ -112,7 +112,7 @@ if {$kind eq "rtl"} {
     "golden_x: $golden_x" \
     "coarse_cells: true" \
     "clock_gates: as_enables" \
-    "budget_wall_s: 3000"
+    "budget_wall_s: 1200"
 
 } else {
 
