@@ -28,6 +28,7 @@ def cell_models(platform, folder):
     models = os.path.join(folder, "cells.v")
     if os.path.exists(models):
         return models
+    os.makedirs(folder, exist_ok=True)
     libraries = []
     for group in ("INVBUF", "SIMPLE", "AO", "OA", "SEQ"):
         for flavour in ("RVT", "LVT", "SLVT"):
