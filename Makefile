@@ -3,7 +3,8 @@
 TOP := mce_top
 SYNTH_OUT := build/synth
 EQUIV_OUT := build/equiv
-EQUIV_NETLIST ?= build/flow/ci_place.v
+FLOW_OUT ?= build/flow
+EQUIV_NETLIST ?= $(FLOW_OUT)/ci_place.v
 
 include tools/tools.mk
 -include model/model.mk

@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/mce.toml
 SIGNOFF_OUT := build/signoff
-EARLY_DB ?= build/flow/ci_place.def
+EARLY_DB ?= $(FLOW_OUT)/ci_place.def
 
 .PHONY: signoff signoff-ci early early-synth signoff-validate
 
