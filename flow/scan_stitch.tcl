@@ -27,6 +27,18 @@ if {[llength $synchronizer]} {
   set first {}
   foreach inst $synchronizer {
     set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
     if {$net ne "NULL" && [llength [$net getBTerms]]} {
       lappend first $inst
     }

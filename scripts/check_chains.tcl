@@ -174,7 +174,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set ending ""
   while {$ending eq ""} {
     if {$net eq "NULL"} {
-      set ending "an unconnected pin after [lindex $names end]"
+      set ending "at an unconnected QN after [lindex $names end]"
       break
     }
     set flops {}
@@ -191,7 +191,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {[llength $flops] == 1 && [llength $ports] == 0} {
       lassign [lindex $flops 0] inst count
       if {[dict exists $chain_of [$inst getName]]} {
-        set ending "chain $index returns to [$inst getName]"
+        set ending "in a loop back to [$inst getName]"
         break
       }
       dict set chain_of [$inst getName] $index
@@ -201,13 +201,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
     } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
       lassign [lindex $ports 0] port count
       incr inversions $count
-      set ending $port
+      set ending "at $port"
     } else {
-      set ending "chain $index reaches [llength $flops] scan inputs and [llength $ports] scan outputs $from"
+      set ending "in [llength $flops] scan inputs and [llength $ports] scan outputs $from"
     }
   }
   lappend lengths [llength $names]
-  expect {$ending eq "scan_out\[$index\]"} "chain $index: ends at $ending"
+  expect {$ending eq "at scan_out\[$index\]"} "chain $index: ends $ending"
   expect {$inversions % 2 == 0} "chain $index: an odd number of inverters on its wires"
   expect {$names eq [dict get $listed $index]} "chain $index: [llength $names] flops traced, [llength [dict get $listed $index]] listed, or in another order"
   if {[llength $names]} {
