@@ -9,6 +9,7 @@ if {$scan_enable eq "NULL"} {
 # plain flops to their scan twins
 # every flop keeps its name, drive and Vt flavour, and its fence group
 # SI is tied to the flop's own QN until the chains are stitched, which is legal and does nothing while scan_en is low
+# scan_en gets no tree of its own here, because the repair after placement buffers it like any other wide net
 set plain {}
 foreach inst [$block getInsts] {
   if {[string match DFFHQNx* [[$inst getMaster] getName]]} {
