@@ -23,7 +23,7 @@ def read_lengths(path):
     return [lengths[index] for index in range(CHAINS)]
 
 
-# cell models from the slow Liberty files, which every flavour shares
+# cell models from the slow corner's Liberty files, whose functions hold at every corner
 def cell_models(platform, folder):
     models = os.path.join(folder, "cells.v")
     if os.path.exists(models):
@@ -41,7 +41,7 @@ def cell_models(platform, folder):
                 with opener(source, "rb") as reader, open(target, "wb") as writer:
                     shutil.copyfileobj(reader, writer)
                 libraries.append(target)
-    # the clock gates have no function in the Liberty, so their own model replaces them
+    # the clock gates have no function in the Liberty, so the testbench's own model in tb/models stands in
     commands = [f"read_liberty -ignore_miss_func {library}" for library in libraries]
     commands.append(f"write_verilog -noattr {models}.tmp")
     subprocess.run([os.environ.get("YOSYS", "yosys"), "-q", "-p", "; ".join(commands)], check=True)
