@@ -10,6 +10,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include signoff/signoff.mk
 -include scripts/*.mk
 
