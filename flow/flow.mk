@@ -54,8 +54,8 @@ CHECK_SETTINGS ?= flow/settings.tcl
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# each damaged input must make the check fail
+# each damaged input must make the check fail on a miss, exit status 1, and not for want of an input
 check-floorplan-cases: $(FLOW_OUT)/4_place.odb
 	sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_OUT)/4_place.def > $(FLOW_OUT)/floorplan_turned_macro.def
-	! $(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/floorplan_turned_macro.def
-	! $(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_SETTINGS=tests/cases/floorplan_signals_m9.tcl
+	CHECK_DEF=$(FLOW_OUT)/floorplan_turned_macro.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1
+	CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_SETTINGS=tests/cases/floorplan_signals_m9.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1

@@ -51,7 +51,7 @@ set place_density 0.60
 set placed_utilization_limit 0.62
 set slice_patterns {*word* *read_data*}
 set slice_trace_depth 4
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # share of a channel row that slices may fill, the rest being left to their multiplexers and wires
 set slice_row_fill 0.75
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
