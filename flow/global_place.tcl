@@ -170,7 +170,12 @@ foreach inst [$block getInsts] {
     incr untraced
     continue
   }
-  lappend sliced [list [lindex $found 0] $inst {*}[lrange $found 1 2]]
+  # the sweep's words serve all three bank pairs over shared buses, which come down the channel of the pair above the sweep
+  lassign $found depth macro pin
+  if {[string match $sweep_pattern $name] && [string match u_banks.* $macro]} {
+    set macro [lindex $sweep_pair 0]
+  }
+  lappend sliced [list $depth $inst $macro $pin]
 }
 puts "slot placement: [llength $sliced] sliced registers, $untraced matched by name but reach no macro pin"
 
