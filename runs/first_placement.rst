@@ -11,7 +11,7 @@ the L0/L3 channel at 38 um and the L1/L2 channel at 24 um (a row of
 337.32 um), at four row fills.
 
 The pictures are drawn by ``make picture`` from the placed DEF. The one
-below is R6, the netlist with scan flops and the committed settings.
+below is R9, the netlist with scan flops and the committed settings.
 
 .. image:: placement.png
    :width: 600
@@ -23,10 +23,24 @@ and order, routing layers). The placement checks of CI passed on R1 and R6:
 the layout constraints read without a warning, no endpoint is untimed, the
 macros are legal and every supply pin reaches the M9 pins.
 
-Slot placement found 9,074 sliced registers: 5,096 for the L0/L3 channel,
+In R1, slot placement found 9,074 sliced registers: 5,096 for the L0/L3 channel,
 2,570 for L1/L2 and 1,408 for the three bank pairs. Another 830 registers
 have "word" in their name but reach no macro pin within four cells (word
 counters and the sweep lanes' inner words), and are placed with the rest.
+The two line channels hold these registers (R9):
+
+======================================================  ======  =========
+Registers                                               L0/L3   L1/L2
+======================================================  ======  =========
+Macro read data (``u_line*.read_data``)                 512     512
+Window words (``u_window*``: cur, next, write)          2,752
+R1 reader words (``g_r1_reader``: spare, read)          1,406
+R1 hold and write words                                 496
+Ring reader words (``u_ring_reader``: spare, read)              1,289
+Band reader words (``u_band_reader``: spare, read)              512
+Ring write word                                                 256
+Total                                                   5,166   2,569
+======================================================  ======  =========
 
 =======  ==========  ========  ========  ===========  ===================
 Run      Channels    Row fill  WNS (ps)  Slots        Global routing
@@ -84,12 +98,21 @@ Run      Channels    Row fill  WNS (ps)  Slots        Global routing
 R6       28 and 14   75%       -133.6    61.2%        no overflow
 R7       44 and 28   75%       +17.0     83.3%        6%, peak 137%
 R8       44 and 28   85%       +36.9     92.2%        13%, peak 235%
+R9       28 and 14   75%       -171.6    60.9%        6%, peak 131%
 =======  ==========  ========  ========  ===========  ===================
+
+R9 is R6 with the sweep's 256 word registers moved from the level-0 and
+level-2 channels, where the trace had met their buses first, to the level-1
+channel, where the plan runs the shared bank buses.
 
 R6 misses timing on the level-1 blend again (``column_weight_4`` to
 ``drop_5``, -133.6 ps, TNS -6,281 ps) through a chain of FAx1 cells, and
-the scan flops' slower clock-to-output adds to it. That path met in R7 and
-R8, so it is sensitive to where placement puts the blend. No setting tried
+the scan flops' slower clock-to-output adds to it. R9 misses on the level-0
+blend (``column_remainder_2`` to ``column_weight_3``, -171.6 ps). These
+paths met in R7 and R8, so they are sensitive to where placement puts the
+blends. Setup repair in R9 started from -447 ps on 8,673 endpoints, most of
+them the scan enable pins, which the layout constraints time from an input
+delay of 380 ps across 20,312 flops. No setting tried
 meets the slot target with scan and leaves a channel that routes: the wider
 flops need more row than R8 gives at 85% fill, and the L0/L3 channel
 already overflows there. The register count in the line channels has to

@@ -27,11 +27,11 @@ R5   first netlist, 38 and 24 um, rows 90%  placement  +19.4     0         --   
 R6   with scan, plan widths, rows 75%       placement  -133.6    -6,281    --         --   none            32,850      53.7%  75,344  61.2%
 R7   with scan, 44 and 28 um, rows 75%      placement  +17.0     0         --         --   6%, peak 137%   32,772      53.5%  74,244  83.3%
 R8   with scan, 44 and 28 um, rows 85%      placement  +36.9     0         --         --   13%, peak 235%  32,916      53.8%  76,202  92.2%
+R9   as R6, sweep words at level 1          placement  -171.6    -10,725   --         --   6%, peak 131%   32,891      53.7%  76,097  60.9%
 ===  =====================================  =========  ========  ========  =========  ===  ==============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release and
 are recorded in `Channel capacity <channel_capacity.rst>`_. Runs R1 to R5
-placed the first synthesized netlist, and R6 to R8 the same netlist after
+placed the first synthesized netlist, and R6 to R9 the same netlist after
 the scan swap and stitch; both sets are recorded in `First placement
 <first_placement.rst>`_.
-
