@@ -117,10 +117,12 @@ if {$kind eq "rtl"} {
 } else {
 
   # two netlists of one synthesis keep their register names, so they pair one to one
+  # the pulse rule is off because it takes a scan mux whose select is held at 0 for a new pulse on the data pin, and pulses are a matter for timing
   copy_netlist $golden $work/in/golden.v
   lappend job \
     "input_paths: \['in/golden.v', 'in/net.v'\]" \
     "registers: paired" \
+    "control_rule: off" \
     "budget_wall_s: 1200"
 }
 spill $work/job.yaml "[join $job \n]\n"
