@@ -1,0 +1,82 @@
+BACKEND_THREADS ?= 8
+SETUP_SDC ?= constraints/func.sdc
+LAYOUT_HOOK ?= tools/layout_hook.tcl
+BACKEND_STAGE = $(FLOW_ENV) SETUP_SDC=$(SETUP_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR) -no_init -exit -threads $(BACKEND_THREADS)
+VIEWS_OUT ?= build/views
+PYTHON_EXE ?= python3
+
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef
+FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route finish gds views check-ports signoff-full signoff-scripts
+
+cts: $(FLOW_OUT)/5_cts.odb
+route: $(FLOW_OUT)/6_route.odb
+finish: $(FLOW_OUT)/final.def
+gds: $(FLOW_OUT)/final.gds
+
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb flow/cts.tcl $(FLOW_SDC) $(SETUP_SDC) $(LAYOUT_HOOK)
+	$(BACKEND_STAGE) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb flow/route.tcl
+	$(BACKEND_STAGE) -log $(FLOW_OUT)/6_route.log flow/route.tcl
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v &: $(FLOW_OUT)/6_route.odb flow/finish.tcl
+	$(BACKEND_STAGE) -log $(FLOW_OUT)/final.log flow/finish.tcl
+
+# cells come from the platform's GDS; the macros have no drawn view and stay black boxes
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $< mce_top $@ $(FLOW_LEFS) -- $(FLOW_CELL_GDS) > $(FLOW_OUT)/gds.log 2>&1 || (cat $(FLOW_OUT)/gds.log; exit 1)
+	cat $(FLOW_OUT)/gds.log
+
+# hand-off views
+VIEW_CORNERS := ss tt ff
+VIEW_ENV = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
+
+views: $(VIEWS_OUT)/mce_top.gds $(VIEWS_OUT)/mce_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mce_top_$(corner).lib)
+
+$(VIEWS_OUT)/mce_top.gds: $(FLOW_OUT)/final.gds
+	mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/mce_top.lef $(VIEWS_OUT)/mce_top.v $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/mce_top.sdc &: $(FLOW_OUT)/final.odb flow/views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS_OUT)
+	$(VIEW_ENV) $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/views.log flow/views.tcl
+
+$(VIEWS_OUT)/timing_model.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS_OUT)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_OUT)/mce_top_%.lib: $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/timing_model.sdc flow/views_liberty.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_OUT)/timing_model.sdc $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/liberty_$*.log flow/views_liberty.tcl
+
+# skew and insertion delay at the port registers
+check-ports: $(FLOW_OUT)/final.def
+	PORTS_DEF=$(FLOW_OUT)/final.def PORTS_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) -no_init -exit scripts/check_ports.tcl
+
+# the project's own checks on the final layout and netlist, each run even where an earlier one failed
+SIGNOFF_SCRIPTS = \
+  "scan-check SCAN_DEF=$(FLOW_OUT)/final.def" \
+  "scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v" \
+  "reset-xcheck" \
+  "slvt-share SLVT_NETLIST=$(FLOW_OUT)/final.v" \
+  "check-floorplan CHECK_DEF=$(FLOW_OUT)/final.def" \
+  "check-ports"
+
+signoff-scripts: $(FLOW_OUT)/final.def
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# from the synthesized netlist to GDS and views, then the whole sign-off run and the project's own checks
+signoff-full:
+	$(MAKE) --no-print-directory $(FLOW_OUT)/final.gds views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT)/mce || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status

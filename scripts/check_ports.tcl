@@ -1,0 +1,81 @@
+# skew and insertion delay at the port registers, on the routed layout at the slow and fast corners
+# every register that a stream port reaches or is reached from must see the clock within 5% of the period of their mean
+set platform $::env(FLOW_HOME)/platforms/asap7
+set share_limit 0.05
+
+define_corners ss ff
+foreach {corner process} {ss SS ff FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+if {[catch {read_def $::env(PORTS_DEF)} message]} {
+  puts "port registers: cannot read the layout: $message"
+  exit 2
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(PORTS_SPEF)
+}
+
+# registers behind the stream ports
+set ports [get_ports {s_axis_* m_axis_*}]
+set clock_pins {}
+foreach port [get_ports -filter "direction == input" {s_axis_* m_axis_*}] {
+  foreach pin [all_fanout -from $port -endpoints_only -flat] {
+    foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock == 1"] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+}
+foreach port [get_ports -filter "direction == output" {s_axis_* m_axis_*}] {
+  foreach pin [all_fanin -to $port -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    if {[get_property $pin is_clock]} {
+      dict set clock_pins [get_full_name $pin] $pin
+    }
+  }
+}
+if {[dict size $clock_pins] == 0} {
+  puts "port registers: none found"
+  exit 2
+}
+
+# arrival of the rising edge at each corner, midway between early and late
+set period [get_property [get_clocks clk_core] period]
+set limit [expr {$share_limit * $period}]
+set failures 0
+foreach corner {ss ff} {
+  set times {}
+  dict for {name pin} $clock_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising clk_core $corner]} {
+      lappend times [list $name [sta::time_sta_ui [dict get $rising clk_core $corner]]]
+    }
+  }
+  set values [lmap entry $times {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set outside [lmap entry $times {expr {abs([lindex $entry 1] - $mean) > $limit ? [lindex $entry 0] : [continue]}}]
+  puts [format "port registers at %s: %d, insertion delay mean %.1f ps, from %.1f to %.1f, skew %.1f ps, %d beyond %.1f ps of the mean" \
+    $corner [llength $values] $mean $low $high [expr {$high - $low}] [llength $outside] $limit]
+  foreach name [lrange $outside 0 9] {
+    puts "  beyond the limit: $name"
+  }
+  incr failures [llength $outside]
+}
+exit [expr {$failures ? 1 : 0}]
