@@ -48,6 +48,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # scan ports
-# scan_out has no use with scan_en low, but its chain flops still get the output stream's budget rather than an exception
+# the chains carry no function with scan_en low, but their ports keep the stream budgets rather than an exception
+set_input_delay {*}$outside -max 380 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

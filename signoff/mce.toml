@@ -33,6 +33,13 @@ modes = ["shift"]
 output_ns = [0.0, 0.400]
 input_ns = [0.0, 0.470]
 
+# scan ports in func, at the stream budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+
 # scan ports in shift
 [[timing.port]]
 name = "scan_*"
