@@ -29,3 +29,6 @@ tools-check:
 	@$(PNR) -version | head -1
 	@$(SIM) --version | head -1
 	@$(EQUIV) --version | head -1
+
+# four-state simulation: the caller adds -f LIST
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
