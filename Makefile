@@ -47,7 +47,7 @@ equiv-ci:
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
 # place-ci ends with the floorplan check on the layout it placed
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint synth slvt-share place-ci equiv-ci early
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci early
 
 ci:
 	@passed=0; failed=0; failures=""; \
