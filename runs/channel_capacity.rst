@@ -48,6 +48,8 @@ until the architecture is reviewed again; with them the slot target fails.
 P5 shows the widths that pass both routing and most of the slot target.
 
 Not checked in these runs: hold, the clock tree, detailed routing and DRC.
-Timing is from placement parasitics with ideal clocks, and the static drop
-(1.2% on each supply in P2) is an estimate from default activity and the
-typical-only macro views.
+Timing is from placement parasitics with ideal clocks in the sign-off
+constraints of mode ``func`` (scan enable held low), which the flow read
+before it took the layout constraints, and no scan flops had been swapped
+in. The static drop (1.2% on each supply in P2) is an estimate from default
+activity and the typical-only macro views.
