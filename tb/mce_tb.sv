@@ -10,6 +10,7 @@ module mce_tb;
   localparam int DRAIN_CYCLES = 2000;
   localparam int CYCLE_SLACK = 2;
   localparam int RESET_MARGIN = 64;
+  localparam int PAUSE_CYCLES = 256;
   localparam logic [3:0] END_MARK = 4'hf;
   localparam logic [3:0] EMPTY_MARK = 4'he;
 
@@ -65,6 +66,7 @@ module mce_tb;
   bit         measure_overhead;
   bit         stall_after_frame;
   bit         reset_mid_frame;
+  bit         pause_frames;
   real        period_ns;
 
   // frames of the loaded input
@@ -90,6 +92,7 @@ module mce_tb;
   bit     in_reset;
   bit     input_open;
   int     gap_left;
+  int     paused_frame;
   int     stall_left;
   int     stall_start_index;
   bit     sink_on;
@@ -235,6 +238,7 @@ module mce_tb;
     measure_overhead = 0;
     stall_after_frame = 0;
     reset_mid_frame = 0;
+    pause_frames = 0;
     case (test)
       "workload": begin
         check_cycles = 1;
@@ -249,10 +253,12 @@ module mce_tb;
         source_gaps = 1;
         sink_mode = SINK_BURSTS;
         check_cycles = 1;
+        pause_frames = 1;
       end
       "errors": begin
         source_gaps = 1;
         sink_mode = SINK_BURSTS;
+        check_cycles = 1;
       end
       "reset": begin
         segment_count = 3;
@@ -292,6 +298,7 @@ module mce_tb;
     release_edges = 0;
     input_open = 0;
     gap_left = 0;
+    paused_frame = -1;
     stall_left = 0;
     stall_start_index = 0;
     sink_on = 1;
@@ -454,6 +461,18 @@ module mce_tb;
         next_rst_n = 0;
         input_open = 0;
         in_reset = 1;
+      end
+    end
+
+    // Before the pass one of every frame but the first, the source waits until the
+    // frame two back has sent its status and then a while longer, so that the
+    // packet is loaded before its frame starts at the port.
+    if (pause_frames && !(s_axis_tvalid && !accepted)) begin
+      for (int frame = 1; frame < frame_count; frame++) begin
+        if (pass_one_index[frame] == in_index && (paused_frame != frame || out_frame + 1 < frame)) begin
+          paused_frame = frame;
+          gap_left = PAUSE_CYCLES;
+        end
       end
     end
 
