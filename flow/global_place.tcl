@@ -27,7 +27,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# macros by their place in the row; the slot map counts from the row's south-west corner
+# macro row origin, from which the slot map counts
 set macro_of {}
 set origin_x 1e12
 set origin_y 1e12

@@ -1,4 +1,3 @@
-# tclsh flow/slot_map.tcl PLATFORM_DIR > flow/slot_map.txt
 source flow/settings.tcl
 set platform [lindex $argv 0]
 

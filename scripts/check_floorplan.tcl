@@ -1,4 +1,3 @@
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF and CHECK_SETTINGS in the environment
 set failures {}
 set checks 0
 
@@ -44,7 +43,7 @@ expect {[near [expr {$core_height / $outline_grid}] [expr {round($core_height / 
   [format "outline: the height %.3f um is off the %.2f um grid" $core_height $outline_grid]
 
 # utilization
-# the starting figure counts the netlist's own cells and the macros; cells the flow added, taps and repair buffers, come on top
+# the starting figure counts the netlist's own cells and the macros, without the taps and repair buffers that the flow adds
 set macro_area 0.0
 set netlist_area 0.0
 set placed_area 0.0
@@ -72,7 +71,7 @@ expect {$starting >= $core_utilization - 0.03 && $starting <= $core_utilization 
 expect {$placed <= $placed_utilization_limit} \
   [format "utilization: %.1f%% placed, over %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
 
-# macro row: order, faces, abutment and channels
+# macro order, faces, abutment and channels
 expect {[llength $macros] == [llength $macro_row] / 2} "macros: [llength $macros] in the layout, [expr {[llength $macro_row] / 2}] planned"
 set row_top [$core yMax]
 set row_bottom ""
@@ -116,7 +115,7 @@ if {$row_west ne ""} {
   expect {[near $row_width $macro_row_width 0.06]} [format "macros: the row is %.3f um, not %.2f" $row_width $macro_row_width]
 }
 
-# keep-outs: no cell but the flow's taps within a macro's halo
+# keep-outs around the macros
 set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 set intruders 0
@@ -170,7 +169,7 @@ if {$sweep_box ne ""} {
   expect {$centre >= $pair_west && $centre <= $pair_east && [$sweep_box yMax] <= $row_bottom} "sweep: the fence is not south of the level-1 pair"
 }
 
-# pins: sides, layers and order
+# pin sides, layers and order
 set handle [open $pin_order_file]
 set order(south) {}
 set order(west) {}
@@ -239,7 +238,7 @@ foreach port $order(west) {
   set last $y
 }
 
-# routing layers: signals on M1 to M7
+# routing layers
 set top_signal [$tech findLayer M7]
 foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
   foreach name $layers {
