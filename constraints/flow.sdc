@@ -45,8 +45,11 @@ set_false_path -hold -from [get_ports rst_core_n]
 
 # scan ports
 # scan_en is left free here, unlike in the sign-off modes, so that repair sees the shift paths for hold and builds the scan_en tree within one period
-set scan_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$outside -max 380 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+# its budget is the whole functional period, still four times tighter than shift (1000 ps in at 5000 ps), since a 380 ps input delay over 20,000 enables drove most of the repair at placement
+set scan_in_ports [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 380 $scan_in_ports
+set_input_delay {*}$outside -min 0 $scan_in_ports
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
