@@ -19,7 +19,8 @@ module mce_sweep_lane #(
   output logic [TILES-1:0][15:0] write_word
 );
 
-  localparam logic [25:0] SCALE = 26'(4095 << 14);
+  // the dividend, read from bit 25 down; a quotient bit past 25 reads 0
+  localparam logic [31:0] SCALE = 32'(4095 << 14);
 
   logic [TILES-1:0][15:0] sum;
   logic [TILES-1:0][11:0] first;
