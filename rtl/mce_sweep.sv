@@ -87,10 +87,17 @@ module mce_sweep
   logic [15:0] pixels;
   logic [11:0] limit;
   logic [21:0] limit_product;
+  logic        granted_set;
+  frame_cfg_t  granted_cfg;
+  level_cfg_t  granted_level;
 
-  assign tile_width = 8'(cfg_set[level_set[level]].width >> (3 + level));
-  assign tile_height = 7'(cfg_set[level_set[level]].height >> (3 + level));
-  assign limit_product = 22'(cfg_set[level_set[level]].level[level].clip * pixels) + 22'd512;
+  // the level is 0, 1 or 2, so its bit 1 alone picks level 2
+  assign granted_set = level[1] ? level_set[2] : (level[0] ? level_set[1] : level_set[0]);
+  assign granted_cfg = cfg_set[granted_set];
+  assign granted_level = level[1] ? granted_cfg.level[2] : (level[0] ? granted_cfg.level[1] : granted_cfg.level[0]);
+  assign tile_width = 8'(granted_cfg.width >> (3 + level));
+  assign tile_height = 7'(granted_cfg.height >> (3 + level));
+  assign limit_product = 22'(granted_level.clip * pixels) + 22'd512;
 
   always_ff @(posedge clk) begin
     if (state == SETUP_PIXELS) begin
@@ -228,9 +235,13 @@ module mce_sweep
   );
 
   logic [127:0] read_word;
+  logic [127:0] odd_word;
+  logic [127:0] even_word;
   logic [127:0] selected_word;
 
-  assign selected_word = pipe_parity[2] ? bank_odd_word[level] : bank_even_word[level];
+  assign odd_word = level[1] ? bank_odd_word[2] : (level[0] ? bank_odd_word[1] : bank_odd_word[0]);
+  assign even_word = level[1] ? bank_even_word[2] : (level[0] ? bank_even_word[1] : bank_even_word[0]);
+  assign selected_word = pipe_parity[2] ? odd_word : even_word;
 
   always_ff @(posedge lane_clk) begin
     if (pipe_valid[2]) begin
