@@ -20,8 +20,17 @@ module mce_line_fifo #(
   logic [PTR-1:0]              read_ptr;
   logic [PTR-1:0]              write_ptr;
 
+  // the read pointer stays below DEPTH; the values past it read the last entry
+  logic [(1 << PTR)-1:0][WIDTH-1:0] entry_view;
+
+  always_comb begin
+    for (int i = 0; i < (1 << PTR); i++) begin
+      entry_view[i] = entry[(i < DEPTH) ? i : DEPTH - 1];
+    end
+  end
+
   assign empty = (count == '0);
-  assign head = entry[read_ptr];
+  assign head = entry_view[read_ptr];
 
   function automatic logic [PTR-1:0] advance(input logic [PTR-1:0] pointer, input int steps);
     logic [PTR:0] sum;
