@@ -59,6 +59,15 @@ module mce_line_reader #(
     return (int'(pointer) == SPARES - 1) ? '0 : pointer + POINTER'(1);
   endfunction
 
+  // the head pointer stays below SPARES; the values past it read the last spare
+  logic [(1 << POINTER)-1:0][255:0] spare_view;
+
+  always_comb begin
+    for (int i = 0; i < (1 << POINTER); i++) begin
+      spare_view[i] = spare_word[(i < SPARES) ? i : SPARES - 1];
+    end
+  end
+
   // the address and permission of the next fetch are registered, so a fetch waits
   // SETTLE clocks after the one before while they follow the new position
   logic [1:0] quiet;
@@ -113,7 +122,7 @@ module mce_line_reader #(
 
       if (head_free) begin
         if (spares != '0) begin
-          read_word <= spare_word[spare_head];
+          read_word <= spare_view[spare_head];
           spare_head <= step_pointer(spare_head);
           head_valid <= 1'b1;
           if (arrive) begin
