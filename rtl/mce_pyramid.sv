@@ -736,11 +736,6 @@ module mce_pyramid
   // three rows go to the top of L0 once level 0 has left the frame, so level 1 can
   // finish the frame without waiting for the output to release an L3 line.
 
-  // the last three rows, in order from the top of L0 down by three lines
-  function automatic logic [7:0] tail_addr(input logic [9:0] row, input logic [7:0] word);
-    return ((row == r1_tail_row2) ? r1_tail_base2 : (row == r1_tail_row1) ? r1_tail_base1 : r1_tail_base) + word;
-  endfunction
-
   assign r1_tail_base = 8'd0 - (words_r1 + (words_r1 << 1));
 
   // rows and bases of the three tail rows, settled long before the first is needed
@@ -756,7 +751,9 @@ module mce_pyramid
   end
 
   assign r1_write_grant = r1_write_tail ? grant0[2] : grant3[0];
-  assign r1_tail_addr = tail_addr(r1_write_row, r1_write_words);
+
+  // the last three rows, in order from the top of L0 down by three lines
+  assign r1_tail_addr = ((r1_write_row == r1_tail_row2) ? r1_tail_base2 : (r1_write_row == r1_tail_row1) ? r1_tail_base1 : r1_tail_base) + r1_write_words;
 
   always_ff @(posedge clk_pyramid) begin
     if (rst | recon_start) begin
