@@ -106,19 +106,24 @@ module mce_blend
   end
 
   // stage 2: remainders r = u - 2*T*k
-  logic [9:0] column_origin;
-  logic [9:0] row_origin;
-  logic [8:0] column_remainder;
-  logic [8:0] row_remainder;
-  logic [8:0] column_remainder_2;
-  logic [8:0] row_remainder_2;
-  logic       column_flat_2;
-  logic       row_flat_2;
-  logic [2:0] column_2;
-  logic       row_parity_2;
+  logic [7:0][9:0] column_origins;
+  logic [7:0][9:0] row_origins;
+  logic [9:0]      column_origin;
+  logic [9:0]      row_origin;
+  logic [8:0]      column_remainder;
+  logic [8:0]      row_remainder;
+  logic [8:0]      column_remainder_2;
+  logic [8:0]      row_remainder_2;
+  logic            column_flat_2;
+  logic            row_flat_2;
+  logic [2:0]      column_2;
+  logic            row_parity_2;
 
-  assign column_origin = (column_1 == 3'd0) ? 10'(tile_width[7:1]) : column_bound[column_1 - 3'd1];
-  assign row_origin = (row_1 == 3'd0) ? 10'(tile_height[6:1]) : row_bound[row_1 - 3'd1];
+  // the origin of tile k is the bound of tile k - 1, and the half tile for tile 0
+  assign column_origins = {column_bound, 10'(tile_width[7:1])};
+  assign row_origins = {row_bound, 10'(tile_height[6:1])};
+  assign column_origin = column_origins[column_1];
+  assign row_origin = row_origins[row_1];
   assign column_remainder = 9'({x_1 - column_origin, 1'b1}) - 9'(tile_width[0]);
   assign row_remainder = 9'({y_1 - row_origin, 1'b1}) - 9'(tile_height[0]);
 
