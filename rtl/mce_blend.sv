@@ -136,32 +136,43 @@ module mce_blend
     row_parity_2 <= row_1[0];
   end
 
-  // stage 3: far weights (r * floor(2**23 / T) + 2**15) >> 16
-  logic [23:0] column_product;
-  logic [23:0] row_product;
-  logic [7:0]  column_weight_3;
-  logic [7:0]  row_weight_3;
-  logic [2:0]  column_3;
+  // stage 3: far weights (r * floor(2**23 / T) + 2**15) >> 16, the product in two parts of r
+  logic [23:0] column_low_3;
+  logic [18:0] column_high_3;
+  logic [23:0] row_low_3;
+  logic [18:0] row_high_3;
+  logic        column_flat_3;
+  logic        row_flat_3;
+  logic [7:0]  column_near_3;
+  logic [7:0]  column_far_3;
   logic        row_parity_3;
+  logic [2:0]  column_next_2;
 
-  assign column_product = 24'(column_remainder_2 * column_step) + 24'h8000;
-  assign row_product = 24'(row_remainder_2 * row_step) + 24'h8000;
+  assign column_next_2 = (column_2 == 3'd7) ? 3'd7 : column_2 + 3'd1;
 
   always_ff @(posedge clk) begin
-    column_weight_3 <= column_flat_2 ? 8'd0 : column_product[23:16];
-    row_weight_3 <= row_flat_2 ? 8'd0 : row_product[23:16];
-    column_3 <= column_2;
+    column_low_3 <= 24'(column_remainder_2[4:0] * column_step) + 24'h8000;
+    column_high_3 <= 19'(column_remainder_2[8:5] * column_step);
+    row_low_3 <= 24'(row_remainder_2[4:0] * row_step) + 24'h8000;
+    row_high_3 <= 19'(row_remainder_2[8:5] * row_step);
+    column_flat_3 <= column_flat_2;
+    row_flat_3 <= row_flat_2;
+    column_near_3 <= 8'd1 << column_2;
+    column_far_3 <= 8'd1 << column_next_2;
     row_parity_3 <= row_parity_2;
   end
 
-  // stage 4: four neighbouring mappings as a corner and three differences
-  logic [127:0] top_word;
-  logic [127:0] bottom_word;
-  logic [2:0]   column_far;
+  // stage 4: four neighbouring mappings as a corner and three differences, and the weights
+  logic [11:0]  even_near;
+  logic [11:0]  even_far;
+  logic [11:0]  odd_near;
+  logic [11:0]  odd_far;
   logic [11:0]  top_near;
   logic [11:0]  top_far;
   logic [11:0]  bottom_near;
   logic [11:0]  bottom_far;
+  logic [23:0]  column_product;
+  logic [23:0]  row_product;
   logic [11:0]  corner_4;
   logic signed [12:0] top_slope_4;
   logic signed [12:0] left_slope_4;
@@ -169,13 +180,26 @@ module mce_blend
   logic [7:0]   column_weight_4;
   logic [7:0]   row_weight_4;
 
-  assign top_word = row_parity_3 ? bank_odd_word : bank_even_word;
-  assign bottom_word = row_parity_3 ? bank_even_word : bank_odd_word;
-  assign column_far = (column_3 == 3'd7) ? 3'd7 : column_3 + 3'd1;
-  assign top_near = top_word[16 * column_3 +: 12];
-  assign top_far = top_word[16 * column_far +: 12];
-  assign bottom_near = bottom_word[16 * column_3 +: 12];
-  assign bottom_far = bottom_word[16 * column_far +: 12];
+  // the columns are picked from each word first, so the row parity only swaps four fields
+  always_comb begin
+    even_near = '0;
+    even_far = '0;
+    odd_near = '0;
+    odd_far = '0;
+    for (int k = 0; k < 8; k++) begin
+      even_near |= bank_even_word[16 * k +: 12] & {12{column_near_3[k]}};
+      even_far |= bank_even_word[16 * k +: 12] & {12{column_far_3[k]}};
+      odd_near |= bank_odd_word[16 * k +: 12] & {12{column_near_3[k]}};
+      odd_far |= bank_odd_word[16 * k +: 12] & {12{column_far_3[k]}};
+    end
+  end
+
+  assign top_near = row_parity_3 ? odd_near : even_near;
+  assign top_far = row_parity_3 ? odd_far : even_far;
+  assign bottom_near = row_parity_3 ? even_near : odd_near;
+  assign bottom_far = row_parity_3 ? even_far : odd_far;
+  assign column_product = column_low_3 + {column_high_3, 5'd0};
+  assign row_product = row_low_3 + {row_high_3, 5'd0};
 
   always_ff @(posedge clk) begin
     corner_4 <= top_near;
@@ -183,8 +207,8 @@ module mce_blend
     left_slope_4 <= $signed({1'b0, bottom_near}) - $signed({1'b0, top_near});
     twist_4 <= $signed({2'b0, bottom_far}) - $signed({2'b0, bottom_near})
              - $signed({2'b0, top_far}) + $signed({2'b0, top_near});
-    column_weight_4 <= column_weight_3;
-    row_weight_4 <= row_weight_3;
+    column_weight_4 <= column_flat_3 ? 8'd0 : column_product[23:16];
+    row_weight_4 <= row_flat_3 ? 8'd0 : row_product[23:16];
   end
 
   // stage 5: top row and the bottom-minus-top difference, mixed across columns
@@ -208,26 +232,35 @@ module mce_blend
     mixed_6 <= mixed[27:16];
   end
 
-  // stage 7: gain
+  // stage 7: gain, in two parts of g; the level's gain is held in a register
   logic [9:0]  gain;
-  logic [21:0] amplified;
-  logic [15:0] amplitude_7;
-
-  assign gain = cfg_set[level_set].level[LEVEL].gain;
-  assign amplified = mixed_6 * gain + 22'd32;
+  logic [16:0] amplified_low_7;
+  logic [16:0] amplified_high_7;
 
   always_ff @(posedge clk) begin
-    amplitude_7 <= amplified[21:6];
+    gain <= cfg_set[level_set].level[LEVEL].gain;
+    amplified_low_7 <= mixed_6 * gain[4:0];
+    amplified_high_7 <= mixed_6 * gain[9:5];
   end
 
-  // output: sign restored, saturated
+  // output: A = (V * g + 32) >> 6, and -A = (31 - V * g) >> 6 from the complemented parts, saturated
+  logic [21:0] amplified;
+  logic [21:0] negated;
+  logic [15:0] amplitude;
+  logic [15:0] negated_amplitude;
+
+  assign amplified = 22'(amplified_low_7) + {amplified_high_7, 5'd0} + 22'd32;
+  assign negated = ~22'(amplified_low_7) + ~{amplified_high_7, 5'd0} + 22'd33;
+  assign amplitude = amplified[21:6];
+  assign negated_amplitude = negated[21:6];
+
   always_ff @(posedge clk) begin
     if (zero[6]) begin
       map_out_value <= 16'd0;
     end else if (negative[6]) begin
-      map_out_value <= (amplitude_7 > 16'd32767) ? 16'h8000 : -amplitude_7;
+      map_out_value <= amplitude[15] ? 16'h8000 : negated_amplitude;
     end else begin
-      map_out_value <= (amplitude_7 > 16'd32767) ? 16'h7fff : amplitude_7[15:0];
+      map_out_value <= amplitude[15] ? 16'h7fff : amplitude;
     end
   end
 
