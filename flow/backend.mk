@@ -1,7 +1,8 @@
 BACKEND_THREADS ?= 8
-SETUP_SDC ?= constraints/func.sdc
 LAYOUT_HOOK ?= tools/layout_hook.tcl
-BACKEND_STAGE = $(FLOW_ENV) SETUP_SDC=$(SETUP_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR) -no_init -exit -threads $(BACKEND_THREADS)
+ROUTED_REPAIR ?= tools/routed_repair.tcl
+ROUTE_TIME_LIMIT ?= 1200
+BACKEND_STAGE = $(FLOW_ENV) LAYOUT_HOOK=$(LAYOUT_HOOK) ROUTED_REPAIR=$(ROUTED_REPAIR) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(PNR) -no_init -exit -threads $(BACKEND_THREADS)
 VIEWS_OUT ?= build/views
 PYTHON_EXE ?= python3
 
@@ -10,17 +11,17 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds views check-ports signoff-full signoff-scripts
+.PHONY: cts route finish gds views check-ports signoff-full signoff-scripts routed-picture
 
 cts: $(FLOW_OUT)/5_cts.odb
 route: $(FLOW_OUT)/6_route.odb
 finish: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb flow/cts.tcl $(FLOW_SDC) $(SETUP_SDC) $(LAYOUT_HOOK)
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb flow/cts.tcl $(FLOW_SDC) $(LAYOUT_HOOK)
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb flow/route.tcl
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb flow/route.tcl $(ROUTED_REPAIR)
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/6_route.log flow/route.tcl
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v &: $(FLOW_OUT)/6_route.odb flow/finish.tcl
@@ -80,3 +81,10 @@ signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT)/mce || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
+
+# picture of the routed layout for the run records
+routed-picture: runs/routed.png
+
+runs/routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $(FLOW_OUT))/routed.png $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(IMAGE_CONVERT) $(FLOW_OUT)/routed.png -resize 800x -colors 64 $@

@@ -231,8 +231,12 @@ foreach {macro_name net_name} $macro_net {
 }
 
 # timing with the built tree
+# scan_en is free in the layout constraints so that hold repair sees the shift paths, but its 380 ps input delay cannot be met into
+# the test enables of the clock gates, and a repair that sees ends out of reach trades slack on every other path for area
+# its setup is therefore left to sign-off's shift mode, which times it at 5 ns with 1 ns of input delay
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "tree:"
@@ -245,32 +249,22 @@ set handle [open $out/macro_clock.txt w]
 puts $handle [join $macro_report "\n"]
 close $handle
 
-# setup at the slow corner, in the functional mode that sign-off times
-# the layout constraints leave scan_en free, and its paths into the test enables of the clock gates cannot meet their 380 ps input delay
-# a repair that sees those ends out of reach trades slack on every other path for area, so setup is repaired with scan_en held low
-read_sdc $::env(SETUP_SDC)
-set_propagated_clock [all_clocks]
-set_opt_config -close_reachable 1
+# setup at the slow corner, then hold at both
 repair_timing -setup
-
-# hold at both corners, with scan_en free again so that the shift paths are repaired too
-unset_case_analysis [get_ports scan_en]
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement
 
-# results, hold with scan_en free and setup in the functional mode
+# results
 estimate_parasitics -placement
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
-read_sdc $::env(SETUP_SDC)
-set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
 report_clock_skew -corner ss -digits 1
 report_clock_skew -hold -corner ff -digits 1
 puts "hold buffers: $hold_buffers"

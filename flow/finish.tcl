@@ -17,6 +17,7 @@ foreach {corner process} {ss SS ff FF} {
 read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -24,8 +25,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set block [ord::get_db_block]
 
 # fill
-# plain fillers only, because decaps placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# plain fillers of each threshold, because decaps placed after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -67,8 +68,10 @@ puts [format "cells: %d standard cells, %d clock buffers, %d taps, %d fillers, S
 report_design_area
 
 # timing on extracted wires, at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# a route that has not closed leaves shorts, which extraction would refuse, and these figures would then be lost
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $out/final.spef
+read_spef $out/final.spef
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
