@@ -82,87 +82,91 @@ module mce_blend
     row_low = map_y < 10'(tile_height[6:1]);
   end
 
-  // stage 1: bank addresses, the upper tile row and the one below share a read
-  logic [2:0] row_next;
-  logic [9:0] x_1;
-  logic [9:0] y_1;
-  logic [2:0] column_1;
-  logic [2:0] row_1;
-  logic       column_flat_1;
-  logic       row_flat_1;
+  // stage 1: bank addresses, the upper tile row and the one below share a read, and the
+  // remainders r = u - 2*T*k, where the origin of tile k is the bound of tile k - 1, and the
+  // half tile for tile 0; u is odd exactly when T is even, so the remainder has no borrow
+  logic [2:0]      row_next;
+  logic [7:0][9:0] column_origins;
+  logic [7:0][9:0] row_origins;
+  logic [9:0]      column_origin;
+  logic [9:0]      row_origin;
+  logic [7:0]      column_offset;
+  logic [7:0]      row_offset;
+  logic [8:0]      column_remainder_1;
+  logic [8:0]      row_remainder_1;
+  logic [2:0]      column_1;
+  logic            row_parity_1;
+  logic            column_flat_1;
+  logic            row_flat_1;
 
   assign row_next = row + 3'd1;
+  assign column_origins = {column_bound, 10'(tile_width[7:1])};
+  assign row_origins = {row_bound, 10'(tile_height[6:1])};
+  assign column_origin = column_origins[column];
+  assign row_origin = row_origins[row];
+  assign column_offset = 8'(map_x - column_origin);
+  assign row_offset = 8'(map_y - row_origin);
 
   always_ff @(posedge clk) begin
     bank_read <= map_valid;
     bank_even_address <= {row_next[2:1], bin};
     bank_odd_address <= {row[2:1], bin};
-    x_1 <= map_x;
-    y_1 <= map_y;
+    column_remainder_1 <= {column_offset, ~tile_width[0]};
+    row_remainder_1 <= {row_offset, ~tile_height[0]};
     column_1 <= column;
-    row_1 <= row;
+    row_parity_1 <= row[0];
     column_flat_1 <= column_low | (column == 3'd7);
     row_flat_1 <= row_low | (row == 3'd7);
   end
 
-  // stage 2: remainders r = u - 2*T*k
-  logic [7:0][9:0] column_origins;
-  logic [7:0][9:0] row_origins;
-  logic [9:0]      column_origin;
-  logic [9:0]      row_origin;
-  logic [8:0]      column_remainder;
-  logic [8:0]      row_remainder;
-  logic [8:0]      column_remainder_2;
-  logic [8:0]      row_remainder_2;
-  logic            column_flat_2;
-  logic            row_flat_2;
-  logic [2:0]      column_2;
-  logic            row_parity_2;
+  // stage 2: far weights (r * floor(2**23 / T) + 2**15) >> 16, the product in two parts of r
+  logic [2:0]  column_next_1;
+  logic [23:0] column_low_2;
+  logic [18:0] column_high_2;
+  logic [23:0] row_low_2;
+  logic [18:0] row_high_2;
+  logic        column_flat_2;
+  logic        row_flat_2;
+  logic [7:0]  column_near_2;
+  logic [7:0]  column_far_2;
+  logic        row_parity_2;
 
-  // the origin of tile k is the bound of tile k - 1, and the half tile for tile 0
-  assign column_origins = {column_bound, 10'(tile_width[7:1])};
-  assign row_origins = {row_bound, 10'(tile_height[6:1])};
-  assign column_origin = column_origins[column_1];
-  assign row_origin = row_origins[row_1];
-  assign column_remainder = 9'({x_1 - column_origin, 1'b1}) - 9'(tile_width[0]);
-  assign row_remainder = 9'({y_1 - row_origin, 1'b1}) - 9'(tile_height[0]);
+  assign column_next_1 = (column_1 == 3'd7) ? 3'd7 : column_1 + 3'd1;
 
   always_ff @(posedge clk) begin
-    column_remainder_2 <= column_remainder;
-    row_remainder_2 <= row_remainder;
+    column_low_2 <= 24'(column_remainder_1[4:0] * column_step) + 24'h8000;
+    column_high_2 <= 19'(column_remainder_1[8:5] * column_step);
+    row_low_2 <= 24'(row_remainder_1[4:0] * row_step) + 24'h8000;
+    row_high_2 <= 19'(row_remainder_1[8:5] * row_step);
     column_flat_2 <= column_flat_1;
     row_flat_2 <= row_flat_1;
-    column_2 <= column_1;
-    row_parity_2 <= row_1[0];
+    column_near_2 <= 8'd1 << column_1;
+    column_far_2 <= 8'd1 << column_next_1;
+    row_parity_2 <= row_parity_1;
   end
 
-  // stage 3: far weights (r * floor(2**23 / T) + 2**15) >> 16, the product in two parts of r
-  logic [23:0] column_low_3;
-  logic [18:0] column_high_3;
-  logic [23:0] row_low_3;
-  logic [18:0] row_high_3;
-  logic        column_flat_3;
-  logic        row_flat_3;
+  // stage 3: the two parts summed
+  logic [23:0] column_product;
+  logic [23:0] row_product;
+  logic [7:0]  column_weight_3;
+  logic [7:0]  row_weight_3;
   logic [7:0]  column_near_3;
   logic [7:0]  column_far_3;
   logic        row_parity_3;
-  logic [2:0]  column_next_2;
 
-  assign column_next_2 = (column_2 == 3'd7) ? 3'd7 : column_2 + 3'd1;
+  assign column_product = column_low_2 + {column_high_2, 5'd0};
+  assign row_product = row_low_2 + {row_high_2, 5'd0};
 
   always_ff @(posedge clk) begin
-    column_low_3 <= 24'(column_remainder_2[4:0] * column_step) + 24'h8000;
-    column_high_3 <= 19'(column_remainder_2[8:5] * column_step);
-    row_low_3 <= 24'(row_remainder_2[4:0] * row_step) + 24'h8000;
-    row_high_3 <= 19'(row_remainder_2[8:5] * row_step);
-    column_flat_3 <= column_flat_2;
-    row_flat_3 <= row_flat_2;
-    column_near_3 <= 8'd1 << column_2;
-    column_far_3 <= 8'd1 << column_next_2;
+    column_weight_3 <= column_flat_2 ? 8'd0 : column_product[23:16];
+    row_weight_3 <= row_flat_2 ? 8'd0 : row_product[23:16];
+    column_near_3 <= column_near_2;
+    column_far_3 <= column_far_2;
     row_parity_3 <= row_parity_2;
   end
 
-  // stage 4: four neighbouring mappings as a corner and three differences, and the weights
+  // stage 4: four neighbouring mappings as a corner and three differences, and the
+  // product of the two far weights
   logic [11:0]  even_near;
   logic [11:0]  even_far;
   logic [11:0]  odd_near;
@@ -171,14 +175,13 @@ module mce_blend
   logic [11:0]  top_far;
   logic [11:0]  bottom_near;
   logic [11:0]  bottom_far;
-  logic [23:0]  column_product;
-  logic [23:0]  row_product;
   logic [11:0]  corner_4;
   logic signed [12:0] top_slope_4;
   logic signed [12:0] left_slope_4;
   logic signed [13:0] twist_4;
   logic [7:0]   column_weight_4;
   logic [7:0]   row_weight_4;
+  logic [15:0]  cross_weight_4;
 
   // the columns are picked from each word first, so the row parity only swaps four fields
   always_comb begin
@@ -198,8 +201,6 @@ module mce_blend
   assign top_far = row_parity_3 ? odd_far : even_far;
   assign bottom_near = row_parity_3 ? even_near : odd_near;
   assign bottom_far = row_parity_3 ? even_far : odd_far;
-  assign column_product = column_low_3 + {column_high_3, 5'd0};
-  assign row_product = row_low_3 + {row_high_3, 5'd0};
 
   always_ff @(posedge clk) begin
     corner_4 <= top_near;
@@ -207,26 +208,42 @@ module mce_blend
     left_slope_4 <= $signed({1'b0, bottom_near}) - $signed({1'b0, top_near});
     twist_4 <= $signed({2'b0, bottom_far}) - $signed({2'b0, bottom_near})
              - $signed({2'b0, top_far}) + $signed({2'b0, top_near});
-    column_weight_4 <= column_flat_3 ? 8'd0 : column_product[23:16];
-    row_weight_4 <= row_flat_3 ? 8'd0 : row_product[23:16];
+    column_weight_4 <= column_weight_3;
+    row_weight_4 <= row_weight_3;
+    cross_weight_4 <= column_weight_3 * row_weight_3;
   end
 
-  // stage 5: top row and the bottom-minus-top difference, mixed across columns
-  logic [19:0]        top_5;
-  logic signed [21:0] drop_5;
-  logic [7:0]         row_weight_5;
+  // stage 5: V * 2**16 = corner * 2**16 + (top slope * wx1 + left slope * wy1) * 2**8
+  // + twist * wx1 * wy1, the twist product in two bytes of wx1 * wy1
+  logic [11:0]        corner_5;
+  logic signed [20:0] top_part_5;
+  logic signed [20:0] left_part_5;
+  logic signed [21:0] twist_low_5;
+  logic signed [21:0] twist_high_5;
 
   always_ff @(posedge clk) begin
-    top_5 <= 20'($signed({8'd0, corner_4, 8'd0}) + top_slope_4 * $signed({1'b0, column_weight_4}));
-    drop_5 <= 22'($signed({left_slope_4, 8'd0}) + twist_4 * $signed({1'b0, column_weight_4}));
-    row_weight_5 <= row_weight_4;
+    corner_5 <= corner_4;
+    top_part_5 <= top_slope_4 * $signed({1'b0, column_weight_4});
+    left_part_5 <= left_slope_4 * $signed({1'b0, row_weight_4});
+    twist_low_5 <= twist_4 * $signed({1'b0, cross_weight_4[7:0]});
+    twist_high_5 <= twist_4 * $signed({1'b0, cross_weight_4[15:8]});
   end
 
-  // stage 6: mixed across rows, V = (top * wy0 + bottom * wy1 + 2**15) >> 16
-  logic signed [28:0] mixed;
+  // stage 6: the parts summed and rounded, V = (top * wy0 + bottom * wy1 + 2**15) >> 16
+  logic signed [29:0] corner_term;
+  logic signed [29:0] top_term;
+  logic signed [29:0] left_term;
+  logic signed [29:0] twist_low_term;
+  logic signed [29:0] twist_high_term;
+  logic signed [29:0] mixed;
   logic [11:0]        mixed_6;
 
-  assign mixed = $signed({1'b0, top_5, 8'd0}) + drop_5 * $signed({1'b0, row_weight_5}) + 29'sd32768;
+  assign corner_term = $signed({2'b0, corner_5, 16'd0});
+  assign top_term = 30'(top_part_5);
+  assign left_term = 30'(left_part_5);
+  assign twist_low_term = 30'(twist_low_5);
+  assign twist_high_term = 30'(twist_high_5);
+  assign mixed = corner_term + (top_term <<< 8) + (left_term <<< 8) + twist_low_term + (twist_high_term <<< 8) + 30'sd32768;
 
   always_ff @(posedge clk) begin
     mixed_6 <= mixed[27:16];
