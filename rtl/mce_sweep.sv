@@ -85,6 +85,7 @@ module mce_sweep
   logic [7:0]  tile_width;
   logic [6:0]  tile_height;
   logic [15:0] pixels;
+  logic [7:0]  clip;
   logic [11:0] limit;
   logic [21:0] limit_product;
   logic        granted_set;
@@ -97,11 +98,13 @@ module mce_sweep
   assign granted_level = level[1] ? granted_cfg.level[2] : (level[0] ? granted_cfg.level[1] : granted_cfg.level[0]);
   assign tile_width = 8'(granted_cfg.width >> (3 + level));
   assign tile_height = 7'(granted_cfg.height >> (3 + level));
-  assign limit_product = 22'(granted_level.clip * pixels) + 22'd512;
+  assign limit_product = 22'(clip * pixels) + 22'd512;
 
   always_ff @(posedge clk) begin
+    // the clip factor is taken with the tile size, so the limit product starts from registers
     if (state == SETUP_PIXELS) begin
       pixels <= tile_width * tile_height;
+      clip <= granted_level.clip;
     end
     if (state == SETUP_LIMIT) begin
       limit <= limit_product[21:10];
