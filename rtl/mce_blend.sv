@@ -214,36 +214,57 @@ module mce_blend
   end
 
   // stage 5: V * 2**16 = corner * 2**16 + (top slope * wx1 + left slope * wy1) * 2**8
-  // + twist * wx1 * wy1, the twist product in two bytes of wx1 * wy1
+  // + twist * wx1 * wy1, each product taken in nibbles of its weight
   logic [11:0]        corner_5;
-  logic signed [20:0] top_part_5;
-  logic signed [20:0] left_part_5;
-  logic signed [21:0] twist_low_5;
-  logic signed [21:0] twist_high_5;
+  logic signed [16:0] top_low_5;
+  logic signed [16:0] top_high_5;
+  logic signed [16:0] left_low_5;
+  logic signed [16:0] left_high_5;
+  logic signed [17:0] twist_0_5;
+  logic signed [17:0] twist_1_5;
+  logic signed [17:0] twist_2_5;
+  logic signed [17:0] twist_3_5;
 
   always_ff @(posedge clk) begin
     corner_5 <= corner_4;
-    top_part_5 <= top_slope_4 * $signed({1'b0, column_weight_4});
-    left_part_5 <= left_slope_4 * $signed({1'b0, row_weight_4});
-    twist_low_5 <= twist_4 * $signed({1'b0, cross_weight_4[7:0]});
-    twist_high_5 <= twist_4 * $signed({1'b0, cross_weight_4[15:8]});
+    top_low_5 <= top_slope_4 * $signed({1'b0, column_weight_4[3:0]});
+    top_high_5 <= top_slope_4 * $signed({1'b0, column_weight_4[7:4]});
+    left_low_5 <= left_slope_4 * $signed({1'b0, row_weight_4[3:0]});
+    left_high_5 <= left_slope_4 * $signed({1'b0, row_weight_4[7:4]});
+    twist_0_5 <= twist_4 * $signed({1'b0, cross_weight_4[3:0]});
+    twist_1_5 <= twist_4 * $signed({1'b0, cross_weight_4[7:4]});
+    twist_2_5 <= twist_4 * $signed({1'b0, cross_weight_4[11:8]});
+    twist_3_5 <= twist_4 * $signed({1'b0, cross_weight_4[15:12]});
   end
 
   // stage 6: the parts summed and rounded, V = (top * wy0 + bottom * wy1 + 2**15) >> 16
   logic signed [29:0] corner_term;
-  logic signed [29:0] top_term;
-  logic signed [29:0] left_term;
-  logic signed [29:0] twist_low_term;
-  logic signed [29:0] twist_high_term;
+  logic signed [29:0] slope_low_term;
+  logic signed [29:0] slope_high_term;
+  logic signed [29:0] twist_0_term;
+  logic signed [29:0] twist_1_term;
+  logic signed [29:0] twist_2_term;
+  logic signed [29:0] twist_3_term;
+  logic signed [29:0] top_low_term;
+  logic signed [29:0] top_high_term;
+  logic signed [29:0] left_low_term;
+  logic signed [29:0] left_high_term;
   logic signed [29:0] mixed;
   logic [11:0]        mixed_6;
 
   assign corner_term = $signed({2'b0, corner_5, 16'd0});
-  assign top_term = 30'(top_part_5);
-  assign left_term = 30'(left_part_5);
-  assign twist_low_term = 30'(twist_low_5);
-  assign twist_high_term = 30'(twist_high_5);
-  assign mixed = corner_term + (top_term <<< 8) + (left_term <<< 8) + twist_low_term + (twist_high_term <<< 8) + 30'sd32768;
+  assign top_low_term = 30'(top_low_5);
+  assign top_high_term = 30'(top_high_5);
+  assign left_low_term = 30'(left_low_5);
+  assign left_high_term = 30'(left_high_5);
+  assign twist_0_term = 30'(twist_0_5);
+  assign twist_1_term = 30'(twist_1_5);
+  assign twist_2_term = 30'(twist_2_5);
+  assign twist_3_term = 30'(twist_3_5);
+  assign slope_low_term = (top_low_term <<< 8) + (left_low_term <<< 8);
+  assign slope_high_term = (top_high_term <<< 12) + (left_high_term <<< 12);
+  assign mixed = corner_term + slope_low_term + slope_high_term + twist_0_term + (twist_1_term <<< 4)
+               + (twist_2_term <<< 8) + (twist_3_term <<< 12) + 30'sd32768;
 
   always_ff @(posedge clk) begin
     mixed_6 <= mixed[27:16];
