@@ -3,9 +3,9 @@ Mutants
 =======
 
 The sign-off mutant check draws 30 mutants over all modules (26 must be
-caught) and 20 in control logic (14 must be caught). The run
-``signoff run signoff/mce.toml --only design,bench,coverage,mutants`` on the
-tree of commit ``fdeddf9`` gave:
+caught) and 20 in control logic (14 must be caught). CI's run of
+``signoff run signoff/mce.toml --only lock,design,bench,mutants`` on commit
+``e2eef1a`` gave:
 
 =================  ===============  =====
 Draw               Caught           Bar
@@ -14,8 +14,9 @@ All modules        23 of 30         26
 Control logic      20 of 20         14
 =================  ===============  =====
 
-Coverage in the same run was 98.96% of lines and 97.91% of branches, and the
-eight bench runs took 18.3 s of simulation.
+A run with coverage on the tree of the blend retiming (commit ``dd4590a``
+with its later edits) drew the same mutants with the same verdicts, and
+measured 98.98% of lines and 97.94% of branches.
 
 The first run with a passing testbench caught 22 and 18. Three survivors
 then got tests: two packets with a size error now open the forwarding run,

@@ -9,7 +9,7 @@ signoff: build/flow/final.def build/flow/final.gds $(SYNTH_OUT)/mce_top.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/mce
 
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci
 
 # constraints on the placed design, and on the synthesized netlist while no placement exists
 early:
