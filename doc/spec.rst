@@ -615,20 +615,21 @@ Cell budget
 
 The synthesis (``make synth``) counts cells by unit. The table compares the
 plan with the synthesis at commit 52a6bfd, at the built ``SWEEP_LANES`` of 4
-and, in a copy of ``mce_pkg``, at 8. Cell counts include the macros, one cell
-each, and exclude scan and hold buffers.
+and, in a copy of ``mce_pkg``, at 8, and with the synthesis of CI's run at
+commit e2eef1a, after the blend and sweep stages were split for timing. Cell
+counts include the macros, one cell each, and exclude scan and hold buffers.
 
-=========================================  ========  ==========  ==========
-Unit                                       Planned   8 lanes     4 lanes
-=========================================  ========  ==========  ==========
-Ingress, egress, sequencer, reset, gates   4,000     3,427       3,424
-Pyramid with line-word registers           13,000    26,643      26,704
-Tile histograms with bank-word registers   5,000     11,407      11,190
-Sweep, 8 lanes of about 1,500              12,000    12,299      7,883
-Blend, three levels                        9,000     9,867       9,853
-Reconstruct                                7,000     10,474      10,476
-Total                                      50,000    74,117      69,530
-=========================================  ========  ==========  ==========
+=========================================  ========  ==========  ==========  ==========
+Unit                                       Planned   8 lanes     4 lanes     e2eef1a
+=========================================  ========  ==========  ==========  ==========
+Ingress, egress, sequencer, reset, gates   4,000     3,427       3,424       3,412
+Pyramid with line-word registers           13,000    26,643      26,704      26,667
+Tile histograms with bank-word registers   5,000     11,407      11,190      11,248
+Sweep, 8 lanes of about 1,500              12,000    12,299      7,883       7,936
+Blend, three levels                        9,000     9,867       9,853       11,995
+Reconstruct                                7,000     10,474      10,476      10,409
+Total                                      50,000    74,117      69,530      71,667
+=========================================  ========  ==========  ==========  ==========
 
 ``SWEEP_LANES`` is 4, the setting nearest the planned 50,000. The first full
 synthesis (commit 3964545) gave 74,552 cells at 8 lanes and 70,550 at 4. At 4
