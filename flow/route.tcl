@@ -41,8 +41,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+# only the ends that miss get buffers here: with slack kept in hand everywhere, 62 missing ends took 2,507 buffers
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -hold_missed_only
 puts "hold buffers on global routes: [expr {[llength [$block getInsts]] - $before}]"
 detailed_placement
 check_placement

@@ -11,27 +11,33 @@ registers within one row of their slots. Hold, routing and DRC are not
 reached at this stage. The macro views are typical only, so every figure
 that includes macro timing or power is an estimate.
 
-===  =====================================  =========  ========  ========  =========  ===  ==============  ==========  =====  ======  =====
-Run  Netlist and settings                   Stage      WNS (ps)  TNS (ps)  Hold (ps)  DRC  Overflow        Area (um2)  Util   Cells   Slots
-===  =====================================  =========  ========  ========  =========  ===  ==============  ==========  =====  ======  =====
-P1   early RTL, plan widths, rows full      placement  +4.6      0         --         --   14%, peak 279%  30,201      53.2%  70,669  87.9%
-P2   early RTL, plan widths, rows 75%       placement  +6.1      0         --         --   none            30,175      53.2%  70,289  75.1%
-P3   early RTL, plan widths, rows 85%       placement  -184.8    -1,541    --         --   8%, peak 149%   30,182      53.2%  70,350  81.6%
-P4   early RTL, L1/L2 22 um, rows full      placement  -9.4      -15.3     --         --   not run         30,176      53.2%  70,290  96.5%
-P5   early RTL, 36 and 22 um, rows 75%      placement  +22.7     0         --         --   5%, peak 140%   30,164      53.1%  70,200  93.0%
-R1   no scan, plan widths, rows 75%         placement  +24.3     0         --         --   none            31,175      53.5%  73,582  69.0%
-R2   no scan, 38 and 24 um, rows 75%        placement  -0.4      -0.4      --         --   none            31,162      53.5%  73,284  87.4%
-R3   no scan, 38 and 24 um, rows 80%        placement  +6.7      0         --         --   6%, peak 144%   31,184      53.5%  73,615  93.1%
-R4   no scan, 38 and 24 um, rows 85%        placement  -10.7     -15.3     --         --   7%, peak 147%   31,198      53.6%  73,588  98.0%
-R5   no scan, 38 and 24 um, rows 90%        placement  +12.5     0         --         --   7%, peak 148%   31,165      53.5%  73,351  99.6%
-R6   scan, plan widths, rows 75%            placement  -73.3     -3,005    --         --   none            32,836      53.6%  75,438  61.2%
-R7   scan, 44 and 28 um, rows 75%           placement  -126.3    -13,432   --         --   6%, peak 132%   33,078      54.0%  79,525  83.3%
-R8   scan, 44 and 28 um, rows 85%           placement  -104.0    -3,709    --         --   12%, peak 189%  32,880      53.7%  76,072  92.2%
-R9   scan, plan widths, second netlist      placement  -171.6    -10,725   --         --   6%, peak 131%   32,891      53.7%  76,097  60.9%
-===  =====================================  =========  ========  ========  =========  ===  ==============  ==========  =====  ======  =====
+===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
+Run  Netlist and settings                   Stage      WNS (ps)  TNS (ps)  Hold (ps)  DRC    Overflow         Area (um2)  Util   Cells   Slots
+===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
+P1   early RTL, plan widths, rows full      placement  +4.6      0         --         --     14%, peak 279%   30,201      53.2%  70,669  87.9%
+P2   early RTL, plan widths, rows 75%       placement  +6.1      0         --         --     none             30,175      53.2%  70,289  75.1%
+P3   early RTL, plan widths, rows 85%       placement  -184.8    -1,541    --         --     8%, peak 149%    30,182      53.2%  70,350  81.6%
+P4   early RTL, L1/L2 22 um, rows full      placement  -9.4      -15.3     --         --     not run          30,176      53.2%  70,290  96.5%
+P5   early RTL, 36 and 22 um, rows 75%      placement  +22.7     0         --         --     5%, peak 140%    30,164      53.1%  70,200  93.0%
+R1   no scan, plan widths, rows 75%         placement  +24.3     0         --         --     none             31,175      53.5%  73,582  69.0%
+R2   no scan, 38 and 24 um, rows 75%        placement  -0.4      -0.4      --         --     none             31,162      53.5%  73,284  87.4%
+R3   no scan, 38 and 24 um, rows 80%        placement  +6.7      0         --         --     6%, peak 144%    31,184      53.5%  73,615  93.1%
+R4   no scan, 38 and 24 um, rows 85%        placement  -10.7     -15.3     --         --     7%, peak 147%    31,198      53.6%  73,588  98.0%
+R5   no scan, 38 and 24 um, rows 90%        placement  +12.5     0         --         --     7%, peak 148%    31,165      53.5%  73,351  99.6%
+R6   scan, plan widths, rows 75%            placement  -73.3     -3,005    --         --     none             32,836      53.6%  75,438  61.2%
+R7   scan, 44 and 28 um, rows 75%           placement  -126.3    -13,432   --         --     6%, peak 132%    33,078      54.0%  79,525  83.3%
+R8   scan, 44 and 28 um, rows 85%           placement  -104.0    -3,709    --         --     12%, peak 189%   32,880      53.7%  76,072  92.2%
+R9   scan, plan widths, second netlist      placement  -171.6    -10,725   --         --     6%, peak 131%    32,891      53.7%  76,097  60.9%
+S1   scan, plan widths, netlist of 84c9969  sign-off   -133.4    -1,026    -20.9      3,333  none, peak 139%  33,954      55%    84,845  --
+S2   scan, plan widths, netlist of fdeddf9  routed     +41.7     0         +6.1       3,178  none             34,040      54%    83,917  --
+===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
 the sign-off constraints of mode ``func``, and are recorded in `Channel
 capacity <channel_capacity.rst>`_. Runs R1 to R8 placed the first
 synthesized netlist and R9 the second, in the layout constraints, and are
-recorded in `First placement <first_placement.rst>`_.
+recorded in `First placement <first_placement.rst>`_. Runs S1 to S3 went on
+through the clock tree and routing, and are recorded in `First routing
+<first_signoff.rst>`_. Their WNS, TNS and hold are at SS and FF on
+extracted wires, from sign-off where the stage says so and from the flow's
+own extraction otherwise, and DRC counts the router's violations.

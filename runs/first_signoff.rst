@@ -1,0 +1,127 @@
+=============
+First routing
+=============
+
+Runs S1 to S3 took the placed design through the clock tree, routing, fill,
+the GDS merge and sign-off (``make signoff-full``, stages in
+``flow/cts.tcl``, ``flow/route.tcl``, ``flow/finish.tcl`` and
+``flow/gds.py``). Each started from the placement of the netlist that
+synthesis gave at the time, with the committed floorplan settings (L0/L3
+channel 28 um, the others 14 um, rows 75%). The RTL changed between the runs
+(blend and sweep timing), so each run has its own netlist. S1 and S3 went
+through sign-off; S2 ended with the flow's own figures.
+
+Clock tree
+==========
+
+The tree is built with the macros' clock pins taken off, on LVT buffers with
+clock wires estimated on M5. Every macro then hangs on the net of the
+register tree that feeds the clock gates of its own slice registers, or a
+net above it, through a buffer of its own at its pin, chosen so that its edge
+comes 30 to 40 ps ahead of those registers at FF. The lead at SS is about one
+and a half times that, which the setup paths into the macros can afford.
+
+Macro clock arrivals in S2, after the tree and before repair (ps, mean over
+the slice registers of each macro):
+
+===================================  ====================  =======  ==========  =======  ==========
+Macro                                Buffer                SS       Lead at SS  FF       Lead at FF
+===================================  ====================  =======  ==========  =======  ==========
+``u_banks.u_hist0.u_bank_even``      two BUFx2             311.5    39.5        164.0    34.5
+``u_banks.u_hist0.u_bank_odd``       BUFx6f                286.2    66.3        163.8    36.2
+``u_banks.u_hist1.u_bank_even``      three BUFx2           304.0    62.0        159.3    47.6
+``u_banks.u_hist1.u_bank_odd``       BUFx2                 315.5    49.4        169.6    38.2
+``u_banks.u_hist2.u_bank_even``      BUFx6f                308.1    67.3        179.8    38.6
+``u_banks.u_hist2.u_bank_odd``       two BUFx2             334.1    45.3        179.9    37.6
+``u_pyramid.u_line0``                BUFx3                 294.3    60.0        161.4    39.0
+``u_pyramid.u_line3``                BUFx6f                286.4    69.8        164.7    38.9
+``u_recon.u_line1``                  BUFx3                 296.5    52.5        167.3    35.3
+``u_recon.u_line2``                  BUFx6f                300.9    60.8        178.0    34.5
+===================================  ====================  =======  ==========  =======  ==========
+
+Nine macros land within 30 to 40 ps at FF. The level-1 even bank is 47.6 ps
+ahead, because three BUFx2 from its entry net were the slowest choice offered.
+The register tree spans 265 to 459 ps at SS (clock gates in two levels), with
+at most 34 ps of slew at a register at SS.
+
+Repair and the scan_en budget
+=============================
+
+In S1 the setup repair after the tree stalled on the paths from ``scan_en``
+into the test enables of the clock gates, which missed by 354 ps. The layout
+constraints give ``scan_en`` the 380 ps input delay of the stream inputs, and
+the gates near the root take their clock about 80 ps after the port, so the
+whole ``scan_en`` tree must fit in about 130 ps. The repair took that end as
+out of reach and traded slack elsewhere for area: blend paths that met before
+the tree ended at -197.9 ps.
+
+.. code-block:: text
+
+   0 |  0 |     0 |   0 | 0 | 0 | +0.0% | -353.932 | -33763.0 |  655 | u_recon.clockgate$_118/SE
+   1s|  0 |  9891 |   0 | 0 | 2 | -0.1% | -257.706 |-168525.9 | 4500 | u_recon.clockgate$_118/SE
+   final                          -0.1% | -197.334 | -50928.9 | 1094 | u_banks.u_blend0.drop_5[21]$_DFF_P_/D
+
+Sign-off times ``scan_en`` only in mode ``shift`` (5 ns, 1 ns input delay),
+so the stages after placement now take ``set_false_path -setup -from
+[get_ports scan_en]`` on top of the layout constraints, with the reason in
+the scripts, and keep its hold paths. With that the tree stage met setup
+(+15.3 ps in S2, on placement estimates).
+
+Hold buffers: 2,027 after the tree and 2,507 on global routes in S2, 4,534
+in all against the 5,000 budgeted. On global routes 62 ends missed hold and
+took 2,507 buffers, because the repair also pads ends that already meet the
+margin. S3 repairs only the ends that miss at that stage.
+
+Routing
+=======
+
+Global routing ends without overflow. In S1 it found 6 to 8% of the die above
+what detailed routing can fill, with the peak (132 to 139%) at the mouth of
+the L0/L3 channel, and detailed routing does not close there. The picture
+(S1, drawn by ``make routed-picture``) shows the wires massed over L0, L3 and
+their channel at the west end of the macro row.
+
+.. image:: routed.png
+   :width: 600
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 3178 violations are left after 12 rounds; this call does not close the route.
+   Violations left: 498 Lef58EolKeepOut on M4, 302 Lef58EolKeepOut on M5, 273 Short on M6, ...
+     45 at ( 57.64 89.32 ) - ( 58.95 90.72 ): more nets than tracks
+
+All but 10 of the 3,333 violations of S1 lie between x = 40 and 90 um and
+y = 80 and 140 um, that is in the L0/L3 channel (x = 49.6 to 77.6 um) and at its mouth. The
+channel holds the slice registers of L0 and L3 (5,166 in S1), the 1,044
+signal pins of the two macros and the wires down to the pyramid below it. Of
+the hold buffers only 116 stand in the channel. The cause is the channel's
+width: the placement runs R7 and R8 used 44 um for it, and the committed 28 um
+is the plan's value. A route that has not closed also leaves shorts, so the
+flow's own extraction runs with ``-allow_connection_faults``.
+
+Sign-off
+========
+
+S1 was stopped after 47 minutes, with the decks, power and drop still to
+run, to free the machine for S3. Its netlist was older than the RTL and the
+synthesized netlist by then, so its equivalence lines do not judge the flow.
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/SS: -0.13335 ns, u_pyramid.u_line3.read_data[126]$_DFFE_PP_/QN to
+                 u_pyramid.g_r1_reader[0].u_reader.read_word[126]$_DFFE_PP_/D; 25 of 43515 endpoints miss
+   OPEN  slack   hold/func/FF: -0.020855 ns, u_pyramid.u_window0.cur_word[17]$_DFFE_PP_/QN to
+                 u_pyramid.u_window0.cur_word[5]$_DFFE_PP_/SI; 8 of 43514 endpoints miss
+   OPEN  electrical  slew/func/SS: 1026 pins over; worst u_pyramid._38697_/B2 0.7259 ns (at most 0.32)
+   OPEN  lvs     shorts: 420 shorts: net20373 to net28111 to u_pyramid._05362_ ...
+   OPEN  equiv   registers: 514 of 20314 registers' next states differ from the synthesised netlist
+
+The setup miss and the slews are wires that detour around the crowded
+channel (an SDFHx1 driving 27.5 fF, then an INVx1 driving 31 fF at 512 ps of
+slew). S1 had no repair on extracted wires. S2 and S3 repair after detailed
+routing, with routing and extraction in each round, and S2 ended at +41.7 ps
+setup and +6.1 ps hold on the flow's extraction.
+
+The checks antenna, grid, placement, parasitics and corners passed in S1 but
+failed on their rows in ``signoff/pending``, which must be removed.
+
