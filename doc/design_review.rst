@@ -7,7 +7,11 @@ concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Every fault below was shown with a failing case, and the
 plan was fixed before the RTL was written. R1 to R8 come from that review, and
-S1 to S4 from a second reading of the plan. The specification and the
+S1 to S4 from a second reading of the plan. A1 to A3 come from the same kind
+of review of the architecture as built (per-bin valid bits, tile rows swept
+as soon as counting leaves them, four sweep lanes, the line-memory layout,
+the zero fill and the registered input ready), which worked frame pairs,
+output stalls and errors through the RTL in simulation. The specification and the
 interface document carry each fix, and the reference model follows them.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
@@ -52,9 +56,11 @@ compares the output bit for bit with the reference model.
        old tail lasts 8,192.
      - high
      - The drain makes every remaining ``R1`` row before the level-1 stage
-       and banks are released. Hand-over is level by level, L3 keeps up to
-       five old ``R1`` lines (at most 224 of 256 words), and a new write to
-       L3 waits while it is short.
+       and banks are released, and hand-over is level by level. As built,
+       the old frame's ``R1`` lines sit at the top of L3, clear of the next
+       frame's windows, and its last three ``R1`` rows move to the top of L0
+       when the next frame fits below them (specification, section
+       Memories).
      - ``+test=workload`` (1024 x 64 then 128 x 64 with other settings) and
        ``+test=mixed``, with an L3 occupancy assertion
    * - R4
@@ -115,7 +121,9 @@ compares the output bit for bit with the reference model.
        previous frame's unread output rows.
      - high
      - Every write to L1 and L2 waits until the previous frame has read that
-       word, and the next frame's pass one stalls with it.
+       word. As built, the next frame's band FIFO writes wait until the
+       reconstruct has made the old frame's last output pixel, and the next
+       frame's pass one stalls with them.
      - ``+test=backpressure`` (20,000-clock stall while the next frame
        streams in)
    * - S2
@@ -138,15 +146,48 @@ compares the output bit for bit with the reference model.
      - medium
      - The output frame keeps its full size, so framing by ``tlast`` holds.
      - ``+test=errors``
-   * - --
-     - Architecture changes after the first review. The changes given in the
-       specification, sections Memories and Schedule and throughput, get the
-       same review, and its findings follow in this table.
-     - --
-     - --
-     - --
+   * - A1
+     - A 1024-wide frame followed by a frame wider than 640 pixels (1024 x 64
+       after 1024 x 64, 672 x 64 after 1024 x 768). The last three ``R1``
+       rows of the old frame (96 words) fit at the top of L0 only when the
+       next G0 window is at most 160 words, so they stay in L3 and the next
+       frame's level 1 waits for the old output. The overhead over
+       ``3*W*H`` was 8,394 and 8,746 cycles, within 12,000 at four sweep
+       lanes but over 6,000 at eight, since this wait does not depend on the
+       lanes.
+     - medium
+     - ``SWEEP_LANES`` is 4, and the specification gives the measured worst
+       case and its cause.
+     - ``+test=workload`` (now with 1024 x 64 after 1024 x 64 and 672 x 64
+       after it), ``FIGURE frame_overhead_cycles`` 8,746
+   * - A2
+     - The workload run reported 5,873 cycles of overhead, against a worst
+       case of 8,746 that it did not contain, so the throughput goal was
+       judged on an understated figure.
+     - medium
+     - The workload includes the worst frame pairs of A1.
+     - ``+test=workload``
+   * - A3
+     - The documents still described the plan where the RTL had changed it:
+       one valid bit per bank word, the old sweep schedule, the L3 layout,
+       and ``s_axis_tready`` falling on the beat that needs it. A testbench
+       written from them would expect behaviour the RTL does not have.
+     - medium
+     - The specification, the interface document and the unit document
+       were rewritten from the RTL, with an ordering row for a count update
+       that meets the sweep of its macro's row and the four beats that the
+       input buffer takes after ``s_axis_tready`` falls.
+     - No run; the documents were compared with the RTL
 
-The review also found sound, and the testbench still covers: 16-bit counts
+The review of the architecture as built found sound: the sweep of a tile row
+during counting (a row is granted only after the next row's first write, and
+at 128 x 64 a level-2 tile row spans about 2,048 clocks against a row sweep of
+about 330), the per-bin valid bits, two frames in flight without deadlock or
+assertion for 1024, 128, 640 and 672-wide pairs and two 1024 x 768 frames
+under output stalls of 20,000 and 90,000 clocks, the zero fill and the
+configuration sets under errors while the previous frame drains, and the
+four-entry input buffer. The first review also found sound, and the
+testbench still covers: 16-bit counts
 for the largest tile of 12,288 pixels (``+test=sizes``), the one-deep
 forwarding of the four-clock update when every update hits one word
 (``+test=forwarding``), and the period of about ``3*W*H + 4*W``

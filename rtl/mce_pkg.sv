@@ -1,6 +1,7 @@
 package mce_pkg;
 
-  // sweep lanes, 4 or 8
+  // sweep lanes
+  // 8 lanes miss the frame bound of 6,000 cycles on back-to-back 1024-wide frames, whose wait on the old R1 rows does not depend on the lanes
   parameter int SWEEP_LANES = 4;
 
   localparam int PIXEL_BITS = 14;
