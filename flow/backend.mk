@@ -54,7 +54,8 @@ $(VIEWS_OUT)/mce_top_%.lib: $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/timing_model.
 	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_OUT)/timing_model.sdc $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/liberty_$*.log flow/views_liberty.tcl
 
 # skew and insertion delay at the port registers
-check-ports: $(FLOW_OUT)/final.def
+# the checks take the layout as it stands, with no prerequisites, so that a newer RTL file never starts the flow again under them
+check-ports:
 	PORTS_DEF=$(FLOW_OUT)/final.def PORTS_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) -no_init -exit scripts/check_ports.tcl
 
 # the project's own checks on the final layout and netlist, each run even where an earlier one failed
@@ -66,7 +67,7 @@ SIGNOFF_SCRIPTS = \
   "check-floorplan CHECK_DEF=$(FLOW_OUT)/final.def" \
   "check-ports"
 
-signoff-scripts: $(FLOW_OUT)/final.def
+signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "== $$step"; \

@@ -21,28 +21,30 @@ net above it, through a buffer of its own at its pin, chosen so that its edge
 comes 30 to 40 ps ahead of those registers at FF. The lead at SS is about one
 and a half times that, which the setup paths into the macros can afford.
 
-Macro clock arrivals in S2, after the tree and before repair (ps, mean over
-the slice registers of each macro):
+Macro clock arrivals in S3, after the tree and before repair (ps, with the
+mean over the slice registers of each macro):
 
-===================================  ====================  =======  ==========  =======  ==========
-Macro                                Buffer                SS       Lead at SS  FF       Lead at FF
-===================================  ====================  =======  ==========  =======  ==========
-``u_banks.u_hist0.u_bank_even``      two BUFx2             311.5    39.5        164.0    34.5
-``u_banks.u_hist0.u_bank_odd``       BUFx6f                286.2    66.3        163.8    36.2
-``u_banks.u_hist1.u_bank_even``      three BUFx2           304.0    62.0        159.3    47.6
-``u_banks.u_hist1.u_bank_odd``       BUFx2                 315.5    49.4        169.6    38.2
-``u_banks.u_hist2.u_bank_even``      BUFx6f                308.1    67.3        179.8    38.6
-``u_banks.u_hist2.u_bank_odd``       two BUFx2             334.1    45.3        179.9    37.6
-``u_pyramid.u_line0``                BUFx3                 294.3    60.0        161.4    39.0
-``u_pyramid.u_line3``                BUFx6f                286.4    69.8        164.7    38.9
-``u_recon.u_line1``                  BUFx3                 296.5    52.5        167.3    35.3
-``u_recon.u_line2``                  BUFx6f                300.9    60.8        178.0    34.5
-===================================  ====================  =======  ==========  =======  ==========
+===================================  ===============  =====  =====  ====  =====  =====  ====
+Macro                                Buffer           Macro  Slice  Lead  Macro  Slice  Lead
+                                                      SS     SS     SS    FF     FF     FF
+===================================  ===============  =====  =====  ====  =====  =====  ====
+``u_banks.u_hist0.u_bank_even``      BUFx6f           300.6  367.8  67.1  179.3  212.8  33.5
+``u_banks.u_hist0.u_bank_odd``       two BUFx2        333.3  376.9  43.6  180.8  218.2  37.4
+``u_banks.u_hist1.u_bank_even``      three BUFx2      340.8  389.6  48.9  186.6  226.1  39.5
+``u_banks.u_hist1.u_bank_odd``       BUFx3            326.9  386.6  59.7  185.9  224.2  38.3
+``u_banks.u_hist2.u_bank_even``      BUFx4            330.2  388.4  58.2  191.3  224.0  32.7
+``u_banks.u_hist2.u_bank_odd``       BUFx2            348.2  393.0  44.9  196.1  228.9  32.8
+``u_pyramid.u_line0``                BUFx4            300.2  364.2  64.0  170.4  205.3  34.9
+``u_pyramid.u_line3``                BUFx4            304.8  370.5  65.7  174.2  209.2  35.1
+``u_recon.u_line1``                  BUFx6f           297.4  366.7  69.2  173.1  212.4  39.3
+``u_recon.u_line2``                  BUFx6f           302.3  366.3  64.0  176.7  212.6  35.9
+===================================  ===============  =====  =====  ====  =====  =====  ====
 
-Nine macros land within 30 to 40 ps at FF. The level-1 even bank is 47.6 ps
-ahead, because three BUFx2 from its entry net were the slowest choice offered.
-The register tree spans 265 to 459 ps at SS (clock gates in two levels), with
-at most 34 ps of slew at a register at SS.
+Every macro lands within 30 to 40 ps at FF. In S2 the level-1 even bank came
+47.6 ps ahead, because three BUFx2 from its entry net were the slowest choice
+offered. The tree builder reports 369 to 460 ps of latency and 90.5 ps of
+skew at SS, with 39.9 ps of slew at most at a register, and the timer sees
+275 to 499 ps over all sinks, since the clock gates stand in two levels.
 
 Repair and the scan_en budget
 =============================
@@ -70,7 +72,8 @@ the scripts, and keep its hold paths. With that the tree stage met setup
 Hold buffers: 2,027 after the tree and 2,507 on global routes in S2, 4,534
 in all against the 5,000 budgeted. On global routes 62 ends missed hold and
 took 2,507 buffers, because the repair also pads ends that already meet the
-margin. S3 repairs only the ends that miss at that stage.
+margin. S3 repairs only the ends that miss at that stage, and took 2,426
+after the tree and 155 on global routes.
 
 Routing
 =======
