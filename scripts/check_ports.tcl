@@ -30,22 +30,29 @@ foreach corner {ss ff} {
 }
 
 # registers behind the stream ports
-set ports [get_ports {s_axis_* m_axis_*}]
+proc clock_pin_of {pin} {
+  foreach candidate [get_pins -of_objects [$pin instance]] {
+    if {[get_property $candidate lib_pin_name] eq "CLK"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 set clock_pins {}
 foreach port [get_ports -filter "direction == input" {s_axis_* m_axis_*}] {
-  foreach pin [all_fanout -from $port -endpoints_only -flat] {
-    foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock == 1"] {
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    set clock_pin [clock_pin_of [$path_end pin]]
+    if {$clock_pin ne ""} {
       dict set clock_pins [get_full_name $clock_pin] $clock_pin
     }
   }
 }
 foreach port [get_ports -filter "direction == output" {s_axis_* m_axis_*}] {
-  foreach pin [all_fanin -to $port -startpoints_only -flat] {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    if {[get_property $pin is_clock]} {
-      dict set clock_pins [get_full_name $pin] $pin
+  foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    set start [[[$path_end path] start_path] pin]
+    if {![$start is_top_level_port]} {
+      dict set clock_pins [get_full_name $start] $start
     }
   }
 }
