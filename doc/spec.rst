@@ -658,3 +658,20 @@ Registers dominate across the block. There are 20,312, all of them
 inverted output alone, so most registers carry an inverter (16,588 inverters
 in the netlist). The netlist also holds 1,103 clock-gate cells. Layout adds
 hold buffers at the macro inputs.
+
+Sign-off level
+==============
+
+The block is signed off as one flat level, ``mce``, configured by
+``signoff/mce.toml`` with the locked limits of ``signoff/mce.limits.toml``,
+in modes ``func`` and ``shift``. The block has no hardened partition, so
+flat timing across a hierarchy is the level's own timing, and the sign-off
+run times it.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9ab6550. Its logic last changed at e2eef1a (the
+blend and sweep stages split for timing after placement), and 9ab6550 only
+adds a comment to ``mce_pkg``. From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
