@@ -128,3 +128,40 @@ setup and +6.1 ps hold on the flow's extraction.
 The checks antenna, grid, placement, parasitics and corners passed in S1 but
 failed on their rows in ``signoff/pending``, which must be removed.
 
+S3 took the netlist of commit e2eef1a (the synthesis after the blend stage-5
+split) through ``make views``, with the router held to 600 s, and then
+through the whole sign-off run and the project's own checks. The routed
+netlist of S3 is equivalent to the RTL (sign-off's equiv check fails only on
+its pending row).
+
+=======================================  ==========  ==========  ==========
+Figure                                   S1          S2          S3
+=======================================  ==========  ==========  ==========
+Setup after the tree, estimated (ps)     +9.8        +15.3       +1.0
+Hold after the tree, estimated (ps)      +6.9        +6.8        +5.9
+Hold buffers after the tree              2,010       2,027       2,426
+Hold buffers on global routes            2,877       2,507       155
+Router violations left                   3,333       3,178       5,528
+Setup, flow's extraction, SS (ps)        --          +41.7       -17.9
+Hold, flow's extraction (ps)             --          +6.1        +3.5
+Standard cells (no fill or taps)         84,845      83,917      82,149
+Design area (um2)                        33,954      34,040      33,894
+=======================================  ==========  ==========  ==========
+
+The S3 miss on the flow's extraction is the same path as S1's, from
+``u_pyramid.u_line3.read_data[127]`` through three INVx1 of 233, 129 and 87
+ps on wires that leave the channel. The own checks on S3 gave:
+
+=============================  ==========================================
+Check                          Result
+=============================  ==========================================
+Chain check                    37 of 37 passed, eight chains of 2,621 and
+                               2,622 flops
+Shift simulation               passed
+Reset check                    passed
+SLVT share                     6.6% of 82,149 cells (limit 28%)
+Floorplan check                could not run on the routed DEF (an odb
+                               method that a routed wire does not have)
+Port registers                 see below
+=============================  ==========================================
+

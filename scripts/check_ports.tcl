@@ -30,7 +30,11 @@ foreach corner {ss ff} {
 }
 
 # registers behind the stream ports
+# clock gates that a port enables are no registers, and their clock comes from higher up the tree
 proc clock_pin_of {pin} {
+  if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+    return ""
+  }
   foreach candidate [get_pins -of_objects [$pin instance]] {
     if {[get_property $candidate lib_pin_name] eq "CLK"} {
       return $candidate
