@@ -168,3 +168,35 @@ Port registers                 passed: 80 registers, 348.8 ps mean
                                the period) from the mean
 =============================  ==========================================
 
+
+Sign-off of S3 meets setup and hold in both modes at every corner on its own
+extraction. The repair on extracted wires closed the miss of S1.
+
+======  ============  ============  ============
+Mode    Corner        Setup (ps)    Hold (ps)
+======  ============  ============  ============
+func    SS            +22.6         +11.1
+func    TT            +214.7        +9.2
+func    FF            +274.2        +4.0
+shift   SS, TT, FF    over +840     +11.1, +9.2, +4.0
+======  ============  ============  ============
+
+The worst setup path runs from ``u_pyramid.r1_free_word[0]`` to
+``u_pyramid.u_window_expand.cur_word[176]``, the next from
+``u_pyramid.u_line3.read_data[127]`` to the R1 reader (+23.6 ps). The worst
+hold path is ``u_banks.u_sweep.g_lane[1].u_lane.span_2[7]`` to
+``sum[23]`` at FF.
+
+.. code-block:: text
+
+   OPEN  electrical  slew/func/SS: 80 pins over; worst u_pyramid._42598_/C2 0.5 ns (at most 0.32)
+   OPEN  electrical  slew/func/TT: 7 pins over; worst u_pyramid._42598_/C2 0.3246 ns (at most 0.32)
+   OPEN  lvs     shorts: 433 shorts: clknet_0_u_pyramid__10657_ to clknet_0_u_pyramid__10760_ ...
+   OPEN  structure   unread_input: s_axis_tdata[62], s_axis_tdata[63]
+   OPEN  crossings   other/rst_core_n: matches no crossing that an earlier entry has not taken
+
+The shorts and the slews are the L0/L3 channel again: the router's 5,528
+violations include shorts between clock and signal nets there, and the
+slews are wires that it left long around the crowding. equiv, rtl, antenna,
+grid, placement, parasitics, corners and slack pass, and fail only on their
+rows in ``signoff/pending``.

@@ -30,6 +30,7 @@ R8   scan, 44 and 28 um, rows 85%           placement  -104.0    -3,709    --   
 R9   scan, plan widths, second netlist      placement  -171.6    -10,725   --         --     6%, peak 131%    32,891      53.7%  76,097  60.9%
 S1   scan, plan widths, netlist of 84c9969  sign-off   -133.4    -1,026    -20.9      3,333  none, peak 139%  33,954      55%    84,845  --
 S2   scan, plan widths, netlist of fdeddf9  routed     +41.7     0         +6.1       3,178  none             34,040      54%    83,917  --
+S3   scan, plan widths, netlist of e2eef1a  sign-off   +22.6     0         +4.0       5,528  none             33,894      54%    82,149  --
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
