@@ -59,11 +59,10 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "outside reset pin, sampled by the two-stage synchronizer in u_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are chain cells behind scan muxes, and the tester holds rst_core_n inactive"
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 15 and 14 of the last pixel lane; the input ignores the top two bits of every pixel, and in a configuration packet these bits are reserved"
 
 [power]
 workload = "test=workload"
