@@ -199,4 +199,17 @@ The shorts and the slews are the L0/L3 channel again: the router's 5,528
 violations include shorts between clock and signal nets there, and the
 slews are wires that it left long around the crowding. equiv, rtl, antenna,
 grid, placement, parasitics, corners and slack pass, and fail only on their
-rows in ``signoff/pending``.
+rows in ``signoff/pending``, as do macros, power, clocks, sdc, constrained
+and exceptions. The clocks check held the clock slew at TT and the port
+registers to its limits, and the project's own port register check agrees.
+
+Not checked
+===========
+
+S3 ran for 55 minutes and was stopped before ir, drc, routing, gatesim and
+mutants had reported, so it gave no verdict line and wrote no
+``runs/signoff.csv``. The router's own count (5,528 violations) and the 433
+LVS shorts show that drc and routing would fail. S1 was stopped the same way
+after 47 minutes. The next run needs the L0/L3 channel widened in the
+floorplan settings, the stale pending rows removed, and about an hour of the
+machine to itself.
