@@ -57,11 +57,13 @@ whole ``scan_en`` tree must fit in about 130 ps. The repair took that end as
 out of reach and traded slack elsewhere for area: blend paths that met before
 the tree ended at -197.9 ps.
 
-.. code-block:: text
-
-   0 |  0 |     0 |   0 | 0 | 0 | +0.0% | -353.932 | -33763.0 |  655 | u_recon.clockgate$_118/SE
-   1s|  0 |  9891 |   0 | 0 | 2 | -0.1% | -257.706 |-168525.9 | 4500 | u_recon.clockgate$_118/SE
-   final                          -0.1% | -197.334 | -50928.9 | 1094 | u_banks.u_blend0.drop_5[21]$_DFF_P_/D
+===========================  ==========  ============  ==============
+Step of the setup repair     WNS (ps)    TNS (ps)      Failing ends
+===========================  ==========  ============  ==============
+Start                        -353.9      -33,763       655
+After the first sizing       -257.7      -168,526      4,500
+End                          -197.3      -50,929       1,094
+===========================  ==========  ============  ==============
 
 Sign-off times ``scan_en`` only in mode ``shift`` (5 ns, 1 ns input delay),
 so the stages after placement now take ``set_false_path -setup -from
@@ -87,11 +89,10 @@ their channel at the west end of the macro row.
 .. image:: routed.png
    :width: 600
 
-.. code-block:: text
-
-   [WARNING DRT-9910] 3178 violations are left after 12 rounds; this call does not close the route.
-   Violations left: 498 Lef58EolKeepOut on M4, 302 Lef58EolKeepOut on M5, 273 Short on M6, ...
-     45 at ( 57.64 89.32 ) - ( 58.95 90.72 ): more nets than tracks
+In S2 the router left 3,178 violations after 12 rounds, mostly end-of-line
+keep-out and spacing faults on M2 to M6 and 273 shorts on M6, and named the
+worst spot (57.64, 89.32) to (58.95, 90.72) um as having more nets than
+tracks.
 
 All but 10 of the 3,333 violations of S1 lie between x = 40 and 90 um and
 y = 80 and 140 um, that is in the L0/L3 channel (x = 49.6 to 77.6 um) and at its mouth. The
