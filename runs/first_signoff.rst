@@ -89,9 +89,9 @@ their channel at the west end of the macro row.
 .. image:: routed.png
    :width: 600
 
-In S2 the router left 3,178 violations after 12 rounds, mostly end-of-line
-keep-out and spacing faults on M2 to M6 and 273 shorts on M6, and named the
-worst spot (57.64, 89.32) to (58.95, 90.72) um as having more nets than
+In S1 the router left 3,333 violations after 5 rounds (S2 3,178 after 12),
+mostly end-of-line keep-out and spacing faults on M2 to M6 and 273 shorts on
+M6, and named the worst spot (57.64, 89.32) to (58.95, 90.72) um as having more nets than
 tracks.
 
 All but 10 of the 3,333 violations of S1 lie between x = 40 and 90 um and
