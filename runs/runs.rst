@@ -28,6 +28,7 @@ R6   scan, plan widths, rows 75%            placement  -73.3     -3,005    --   
 R7   scan, 44 and 28 um, rows 75%           placement  -126.3    -13,432   --         --     6%, peak 132%    33,078      54.0%  79,525  83.3%
 R8   scan, 44 and 28 um, rows 85%           placement  -104.0    -3,709    --         --     12%, peak 189%   32,880      53.7%  76,072  92.2%
 R9   scan, plan widths, second netlist      placement  -171.6    -10,725   --         --     6%, peak 131%    32,891      53.7%  76,097  60.9%
+P10  scan, plan widths, netlist of e2eef1a  placement  +16.5     0         --         --     not run          33,158      53.0%  76,520  58.7%
 S1   scan, plan widths, netlist of 84c9969  sign-off   -133.4    -1,026    -20.9      3,333  none, peak 139%  33,954      55%    84,845  --
 S2   scan, plan widths, netlist of fdeddf9  routed     +41.7     0         +6.1       3,178  none             34,040      54%    83,917  --
 S3   scan, plan widths, netlist of e2eef1a  sign-off   +22.6     0         +4.0       5,528  none             33,894      54%    82,149  --
@@ -37,7 +38,9 @@ Runs P1 to P5 placed a synthesis of the RTL before its first release, in
 the sign-off constraints of mode ``func``, and are recorded in `Channel
 capacity <channel_capacity.rst>`_. Runs R1 to R8 placed the first
 synthesized netlist and R9 the second, in the layout constraints, and are
-recorded in `First placement <first_placement.rst>`_. Runs S1 to S3 went on
+recorded in `First placement <first_placement.rst>`_. P10 placed the netlist of
+e2eef1a, after the blend and sweep stages were split for timing (commit
+messages of fdeddf9 to e2eef1a give each step's slack before repair). Runs S1 to S3 went on
 through the clock tree and routing, and are recorded in `First routing
 <first_signoff.rst>`_. Their WNS, TNS and hold are at SS and FF on
 extracted wires, from sign-off where the stage says so and from the flow's
