@@ -29,7 +29,7 @@ reported. Records are in `runs/`.
 | Bit-exact against the reference model | 8 of 8 bench runs pass; a 1024x768 frame passes (`make test-fullframe`) | CI, e2eef1a | met |
 | Frame period: overhead x `SWEEP_LANES` at most 48,000 | 8,746 x 4 = 34,984 | CI workload run, e2eef1a | met |
 | Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20 | CI, e2eef1a | open |
-| Coverage: 90% of lines and branches | 98.98% and 97.94% | coverage run, dd4590a | met |
+| Coverage: 90% of lines and branches | 98.98% and 97.94% | CI, 984c66a | met |
 | About 50,000 cells | 71,667 after synthesis, 82,149 routed (`SWEEP_LANES` 4) | CI, e2eef1a; S3 | over plan, see the specification's cell budget |
 | `clk_core` 943 ps at SS, 28 ps uncertainty, 5% OCV | placed WNS +16.5 ps; routed +22.6 ps (SS), +214.7 (TT), +274.2 (FF) | P10, e2eef1a; S3 sign-off | met |
 | Hold at SS and FF, 8 ps uncertainty | +11.1 ps (SS), +9.2 (TT), +4.0 (FF) | S3 sign-off | met |
