@@ -62,8 +62,8 @@ Open, each in `signoff/pending` with its figure:
 * Detailed routing does not close in the L0/L3 channel, which at the plan's
   28 um holds twice the slice registers the plan expected. The LVS shorts,
   the slew misses and the router violations all lie there. Placement runs
-  with a 44 um channel (R7, R8) show the way, within the outline's 32.6 um of
-  spare width.
+  R7 and R8 used a 44 um channel, which the outline's spare width beside the
+  macro row (about 33 to 37 um) can take.
 * The slot target (58.7% against 95%) follows from the same channel load.
 * Mutants: 23 of 30 caught; the seven survivors reach no output under legal
   streams (`runs/mutants.rst`).
