@@ -1,6 +1,9 @@
 include = "signoff/mce.limits.toml"
 design = "design.json"
 
+# the gate-level runs and the decks take several times the default time-outs at this size
+patience = 4
+
 [files]
 synth = "build/synth/mce_top.v"
 def = "build/flow/final.def"
