@@ -569,28 +569,38 @@ the level-1 pair, the level-2 pair, L1 and L2. Each channel holds its macros'
 word registers and hold buffers in bit slices at the pin heights, placed by
 script from a slot map.
 
+A word register is a register on a macro port: the read-data register of the
+wrapper, whose D is the macro's ``rd_out`` bit, or a write-word register that
+reaches ``wd_in`` through the write select alone. These are the sliced
+registers. Each takes a free site in the channel row at its pin's height,
+which is its slot, or the nearest row with room. The registers behind them
+(line readers, window words, band readers) are placed with their logic.
+
 ==============================================  ========
 Row item                                        um
 ==============================================  ========
 Macros, 6 x 16.72 + 4 x 33.25                   233.3
 L0/L3 channel, two four-line windows            28
-Bank pair channels and the L1/L2 channel        4 x 14
-Row                                             317.3
+Level-1 pair channel, with the sweep's buses    24
+Level-0 and level-2 pair channels, L1/L2        3 x 14
+Row                                             327.3
 ==============================================  ========
 
-The plan put about 2,600 flops in the L0/L3 channel, which need about
-1,130 um2 of rows where a 14 um channel offers about 840, so it is 28 um
-wide. The other channels are 14 um, the narrowest that still gets tap cells.
-As built, the pyramid holds about 5,500 line-word register bits and the
-reconstruct about 2,800 (section Cell budget), and the first placements found
-4,608 sliced registers for the L0/L3 channel and 2,296 for the L1/L2 channel
-(run record "Channel capacity"). The channel widths are therefore set by the
-layout runs and checked by the floorplan check. The sweep lanes are a
-bit-sliced block south of the level-1 pair, and shared 128-bit read and write
-buses on M6 come down that pair's channel from all three bank pairs. Data
-flows west to east: the input stream on the south-west edge feeds the ingress
-and pyramid below L0 and L3, the bands rise to the banks, and the reconstruct
-below L1 and L2 feeds the output stream on the south-east edge.
+As built there are 3,584 sliced registers, 1,536 of them in the L0/L3
+channel and 768 in the L1/L2 channel. A 28 um channel row at 75% fill takes
+15 of them, so the L0/L3 channel needs about 103 of its 283 rows that face
+pins. The first layouts also sliced the registers up to four cells behind
+the pins (9,514 in all, 5,546 in the L0/L3 channel). Every output of those
+registers had to leave the channel by its 28 um mouth, so detailed routing
+did not close there (run records "First routing" and "Channel slicing").
+The sweep lanes are a bit-sliced block south of the level-1 pair, and shared
+128-bit read and write buses on M6 come down that pair's channel from all
+three bank pairs, so that channel is 24 um. The outline keeps 26.9 um of the
+core width spare.
+
+Data flows west to east. The input stream on the south-west edge feeds the
+ingress and pyramid below L0 and L3, the bands rise to the banks, and the
+reconstruct below L1 and L2 feeds the output stream on the south-east edge.
 
 Pins
 ----

@@ -59,11 +59,13 @@ foreach {name pattern} $macro_of {
 }
 
 # slice registers and the macro pin each one serves
-# a register is traced back from D and forward from Q, through up to four cells, registers included
-proc macro_pin_behind {iterm depth} {
-  global macro_of slice_trace_depth
+# a slice register is a word register of a macro port: the read-data register on rd_out, or a write-word register that
+# reaches wd_in through the write select alone. Registers further in follow their logic, because the channel's
+# mouth cannot carry all their wires (run record "Channel slicing")
+proc macro_pin_behind {iterm} {
+  global macro_of
   set net [$iterm getNet]
-  if {$net eq "NULL" || $depth > $slice_trace_depth} {
+  if {$net eq "NULL"} {
     return {}
   }
   foreach driver [$net getITerms] {
@@ -71,27 +73,9 @@ proc macro_pin_behind {iterm depth} {
       continue
     }
     set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      if {[dict exists $macro_of [$inst getName]]} {
-        return [list $depth [dict get $macro_of [$inst getName]] [[$driver getMTerm] getName]]
-      }
-      return {}
+    if {[[$inst getMaster] isBlock] && [dict exists $macro_of [$inst getName]]} {
+      return [list 0 [dict get $macro_of [$inst getName]] [[$driver getMTerm] getName]]
     }
-    set best {}
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input isClocked]} {
-        continue
-      }
-      if {[$master isSequential] && [[$input getMTerm] getName] ne "D"} {
-        continue
-      }
-      set found [macro_pin_behind $input [expr {$depth + 1}]]
-      if {[llength $found] && ([llength $best] == 0 || [lindex $found 0] < [lindex $best 0])} {
-        set best $found
-      }
-    }
-    return $best
   }
   return {}
 }
@@ -116,6 +100,9 @@ proc macro_pin_ahead {iterm depth} {
       if {[dict exists $macro_of [$inst getName]] && [string match wd_in* [[$load getMTerm] getName]]} {
         return [list $depth [dict get $macro_of [$inst getName]] [[$load getMTerm] getName]]
       }
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -153,7 +140,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "D"} {
-      set behind [macro_pin_behind $iterm 0]
+      set behind [macro_pin_behind $iterm]
     } elseif {[$iterm isOutputSignal]} {
       set found [macro_pin_ahead $iterm 0]
       if {[llength $found]} {

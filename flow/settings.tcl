@@ -19,8 +19,8 @@ set macro_row {
   u_line1                     east
   u_line2                     west
 }
-set channel_widths {28.0 14.0 14.0 14.0 14.0}
-set macro_row_width 317.32
+set channel_widths {28.0 14.0 24.0 14.0 14.0}
+set macro_row_width 327.32
 
 # keep-outs around the macros
 set macro_halo_x 0.5
