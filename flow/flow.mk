@@ -48,14 +48,23 @@ runs/placement.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/4_place.def PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $(FLOW_OUT))/placement.png $(OPENROAD) -no_init -exit flow/picture.tcl
 	$(IMAGE_CONVERT) $(FLOW_OUT)/placement.png -resize 800x -colors 64 $@
 
-# floorplan targets on a placed layout
+# floorplan targets on a placed or routed layout
 CHECK_DEF ?= $(FLOW_OUT)/4_place.def
 CHECK_SETTINGS ?= flow/settings.tcl
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # each damaged input must make the check fail on a miss, exit status 1, and not for want of an input
-check-floorplan-cases: $(FLOW_OUT)/4_place.odb
-	sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_OUT)/4_place.def > $(FLOW_OUT)/floorplan_turned_macro.def
-	CHECK_DEF=$(FLOW_OUT)/floorplan_turned_macro.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1
+# the cases take the layouts as they stand, with no prerequisites, and write their copies outside the flow's folder
+CHECK_CASES_OUT ?= build/check_cases
+CHECK_ROUTED_DEF ?= $(FLOW_OUT)/final.def
+check-floorplan-cases:
+	mkdir -p $(CHECK_CASES_OUT)
+	sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_OUT)/4_place.def > $(CHECK_CASES_OUT)/floorplan_turned_macro.def
+	CHECK_DEF=$(CHECK_CASES_OUT)/floorplan_turned_macro.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1
 	CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_SETTINGS=tests/cases/floorplan_signals_m9.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1
+	sed -f tests/cases/floorplan_signal_on_m8.sed $(CHECK_ROUTED_DEF) > $(CHECK_CASES_OUT)/floorplan_signal_on_m8.def
+	! cmp -s $(CHECK_ROUTED_DEF) $(CHECK_CASES_OUT)/floorplan_signal_on_m8.def
+	CHECK_DEF=$(CHECK_CASES_OUT)/floorplan_signal_on_m8.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASES_OUT)/floorplan_signal_on_m8.log; \
+	status=$$?; cat $(CHECK_CASES_OUT)/floorplan_signal_on_m8.log; test $$status -eq 1
+	grep -q "^FAIL routing: 1 signal nets above M7" $(CHECK_CASES_OUT)/floorplan_signal_on_m8.log

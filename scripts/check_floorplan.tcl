@@ -1,5 +1,6 @@
 set failures {}
 set checks 0
+set skipped ""
 
 proc expect {condition message} {
   global failures checks
@@ -51,6 +52,10 @@ set cells {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fillers and decaps would make a filled layout read as full
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   set placed_area [expr {$placed_area + $area}]
   if {[$master isBlock]} {
@@ -251,22 +256,56 @@ foreach port [array names place] {
   set layer [$tech findLayer [lindex $place($port) 2]]
   expect {[$layer getRoutingLevel] <= [$top_signal getRoutingLevel]} "routing: pin $port on [$layer getName]"
 }
-set high_wires 0
+# routed wires and vias of every signal net
+# the wire is decoded step by step because this build's dbWire has no shape list
+set top_level [$top_signal getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
+set high_nets {}
+set high_segments 0
+set high_vias 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
-      incr high_wires
-      break
+  incr routed_nets
+  set high 0
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_VIA} {
+      if {[[[$decoder getVia] getTopLayer] getRoutingLevel] > $top_level} {
+        incr high_vias
+        set high 1
+      }
+    } elseif {$step == $odb::dbWireDecoder_TECH_VIA} {
+      if {[[[$decoder getTechVia] getTopLayer] getRoutingLevel] > $top_level} {
+        incr high_vias
+        set high 1
+      }
+    } elseif {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+      if {![info exists level($layer)]} {
+        set level($layer) [$layer getRoutingLevel]
+      }
+      if {$level($layer) > $top_level} {
+        incr high_segments
+        set high 1
+      }
     }
   }
+  if {$high} {
+    lappend high_nets [$net getName]
+  }
 }
-expect {$high_wires == 0} "routing: $high_wires signal nets above M7"
+if {$routed_nets} {
+  expect {[llength $high_nets] == 0} \
+    "routing: [llength $high_nets] signal nets above M7 ($high_segments wire steps, $high_vias vias), first [lindex $high_nets 0]"
+} else {
+  set skipped "routing: no routed wires in the layout, so the signal wire layers were not checked"
+}
 
-puts [format "floorplan: %.2f x %.2f um, %.1f%% from the netlist, %.1f%% placed, %d macros, %d pins" \
-  $core_width $core_height [expr {100 * $starting}] [expr {100 * $placed}] [llength $macros] [array size place]]
+puts [format "floorplan: %.2f x %.2f um, %.1f%% from the netlist, %.1f%% placed, %d macros, %d pins, %d routed nets" \
+  $core_width $core_height [expr {100 * $starting}] [expr {100 * $placed}] [llength $macros] [array size place] $routed_nets]
 
 } message]} {
   puts "floorplan check could not run: $message"
@@ -275,6 +314,9 @@ puts [format "floorplan: %.2f x %.2f um, %.1f%% from the netlist, %.1f%% placed,
 
 foreach failure $failures {
   puts "FAIL $failure"
+}
+if {$skipped ne ""} {
+  puts "SKIP $skipped"
 }
 puts "floorplan check: [expr {$checks - [llength $failures]}] of $checks passed"
 exit [expr {[llength $failures] ? 1 : 0}]
