@@ -65,6 +65,7 @@ SIGNOFF_SCRIPTS = \
   "reset-xcheck" \
   "slvt-share SLVT_NETLIST=$(FLOW_OUT)/final.v" \
   "check-floorplan CHECK_DEF=$(FLOW_OUT)/final.def" \
+  "check-slots SLOTS_DEF=$(FLOW_OUT)/final.def" \
   "check-ports"
 
 signoff-scripts:

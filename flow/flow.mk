@@ -5,7 +5,7 @@ FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_STAGE = $(FLOW_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS)
 
-.PHONY: floorplan power-grid global-place place place-ci picture slot-map check-floorplan check-floorplan-cases
+.PHONY: floorplan power-grid global-place place place-ci picture slot-map check-floorplan check-floorplan-cases check-slots check-slots-cases
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 power-grid: $(FLOW_OUT)/2_power_grid.odb
@@ -68,3 +68,20 @@ check-floorplan-cases:
 	CHECK_DEF=$(CHECK_CASES_OUT)/floorplan_signal_on_m8.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASES_OUT)/floorplan_signal_on_m8.log; \
 	status=$$?; cat $(CHECK_CASES_OUT)/floorplan_signal_on_m8.log; test $$status -eq 1
 	grep -q "^FAIL routing: 1 signal nets above M7" $(CHECK_CASES_OUT)/floorplan_signal_on_m8.log
+
+# sliced registers against their slots on the final layout
+SLOTS_DEF ?= $(FLOW_OUT)/final.def
+SLOTS_FILE ?= $(FLOW_OUT)/slots.txt
+check-slots:
+	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=$(SLOTS_FILE) $(OPENROAD) -no_init -exit scripts/check_slots.tcl
+
+# every slot moved 5 um north must fail on the share (exit 1)
+# a broken, empty or missing slot list, or a missing layout, must stop the check (exit 2)
+check-slots-cases:
+	mkdir -p $(CHECK_CASES_OUT)
+	awk -f tests/cases/slots_shifted.awk $(SLOTS_FILE) > $(CHECK_CASES_OUT)/slots_shifted.txt
+	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=$(CHECK_CASES_OUT)/slots_shifted.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 1
+	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=tests/cases/slots_unparsed.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2
+	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=/dev/null $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2
+	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=tests/cases/no_such_slots.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2
+	SLOTS_DEF=$(CHECK_CASES_OUT)/no_such_layout.def SLOTS_FILE=$(SLOTS_FILE) $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2
