@@ -103,6 +103,8 @@ set macro_buffers {
   BUFx2_ASAP7_75t_R
   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 }
 set macro_report {}
 foreach {macro_name net_name} $macro_net {
