@@ -5,7 +5,7 @@ FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_STAGE = $(FLOW_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS)
 
-.PHONY: floorplan power-grid global-place place place-ci picture slot-map check-floorplan check-floorplan-cases check-slots check-slots-cases
+.PHONY: floorplan power-grid global-place place route-estimate place-ci picture slot-map check-floorplan check-floorplan-cases check-slots check-slots-cases
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 power-grid: $(FLOW_OUT)/2_power_grid.odb
@@ -24,6 +24,10 @@ $(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb flow/global_place.tcl flo
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb flow/detail_place.tcl flow/slot_residuals.tcl
 	$(FLOW_STAGE) -log $(FLOW_OUT)/4_place.log flow/detail_place.tcl
+
+# global routes of the placement, to judge a floorplan or placement change before the tree
+route-estimate: $(FLOW_OUT)/4_place.odb flow/route_estimate.tcl
+	$(FLOW_STAGE) -log $(FLOW_OUT)/route_estimate.log flow/route_estimate.tcl
 
 # the flow through global placement, with the checks that stop a landing
 # both checks run, and either fails the target
