@@ -87,10 +87,10 @@ Checks inside the design
 Assertions on internal signals were considered for draws 6, 15, 19 and 23
 (the count queue pushed only in pass one, the wrapper's read data loaded only
 after a read, every gate enabled in reset, no pop of an empty expand window).
-None was added, because none could catch a mutant. The check's netlist keeps
-only the ports of ``mce_top``, so a testbench check that names an internal
-signal does not compile on it, and a check bound to an RTL module binds to
-nothing there. The function checks also require a testbench that does not
+None was added, because none could catch a mutant. The check's netlist is one
+module that keeps the RTL's memory and clock gate instances but none of its
+signal names, so a testbench check that names an internal signal does not
+compile on it, and a check bound to an RTL module binds to nothing there. The function checks also require a testbench that does not
 reach inside ``dut``, and the gate-level runs use the same testbench on
 netlists without the RTL hierarchy.
 
