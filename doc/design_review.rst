@@ -11,7 +11,10 @@ S1 to S4 from a second reading of the plan. A1 to A3 come from the same kind
 of review of the architecture as built (per-bin valid bits, tile rows swept
 as soon as counting leaves them, four sweep lanes, the line-memory layout,
 the zero fill and the registered input ready), which worked frame pairs,
-output stalls and errors through the RTL in simulation. The specification and the
+output stalls and errors through the RTL in simulation. C1 is the fault that
+the first routing showed, and C2 to C5 come from a review of the changed
+floorplan, made the same way from the requirements and the specification
+alone. The specification and the
 interface document carry each fix, and the reference model follows them.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
@@ -178,6 +181,48 @@ compares the output bit for bit with the reference model.
        that meets the sweep of its macro's row and the four beats that the
        input buffer takes after ``s_axis_tready`` falls.
      - No run; the documents were compared with the RTL
+   * - C1
+     - Layout S3 sliced every register up to four cells from a macro pin,
+       9,514 in all and 5,546 in the L0/L3 channel. Every output of the
+       readers and window words left by the channel's 28 um mouth, and
+       detailed routing ended with 5,528 violations and 433 shorts there.
+     - high
+     - Only the word registers on the macro ports are sliced (3,584), and
+       the level-1 pair channel is 24 um for the sweep's buses.
+     - Runs P11 to P16, layout S5 (no router violation)
+   * - C2
+     - The requirement places the bank-word and line-word registers by
+       script, and the plan's cell budget counts 8,368 line-word bits, of
+       which the slices now hold 2,304.
+     - high
+     - None. The word registers on the line ports hold the line words, and
+       slicing the readers and window words behind them in aprons under the
+       channel mouths left 11 to 12% of the die over capacity and missed
+       setup by 633 to 792 ps on global routes.
+     - Runs P17 and P18
+   * - C3
+     - The L0/L3 mouth carries 1,556 nets against 1,797 vertical tracks on M3,
+       M5 and M7 before straps, and the L1/L2 mouth 788 against 897.
+     - high
+     - None. Global routing of S5 finds 0.6% of the die over what detailed
+       routing can fill, and detailed routing ends with no violation.
+     - Layout S5, sign-off checks routing, drc and lvs
+   * - C4
+     - The floorplan table still gave the pre-scan areas of commit 52a6bfd,
+       by which the 354.24 x 177.12 um core is 48.4% full, and claimed that
+       the row fits a 320 um outline.
+     - medium
+     - The table gives the areas of the netlist that sized the core, the
+       halos are stated, and the outline is derived from the row.
+     - Floorplan check (utilization, row width)
+   * - C5
+     - The sweep's buses were said to come down the level-1 pair channel on
+       M6, which runs east to west, and bit ``i`` was said to lie at one
+       height in every macro, which holds only within a macro type.
+     - low
+     - Corrected in the specification. The slot map reads every pin's
+       height from the macro's LEF.
+     - No run; the specification was corrected
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and
@@ -193,3 +238,8 @@ forwarding of the four-clock update when every update hits one word
 (``+test=forwarding``), and the period of about ``3*W*H + 4*W``
 (``+test=workload``). Static IR drop could not be checked from the plan,
 which gave no logic power or strap pitch, and is left to the power-grid run.
+The review of the changed floorplan found sound: the row of 327.3 um with its
+26.9 um of spare core width, the most word registers in one channel row (8
+against 15 at 75% fill in the L0/L3 channel) with room for five hold buffers
+an input, hold at the macro inputs with the macro clock 30 to 40 ps early, and
+the read and update paths from the channels to the logic below.

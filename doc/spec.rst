@@ -543,28 +543,32 @@ Floorplan
 =========
 
 The outline follows from the area at 53% starting utilization. The flow
-takes the area from the synthesized netlist, so the figures below are those
-of the synthesis at commit 52a6bfd, before scan.
+takes the area from the synthesized netlist after the scan flops are swapped
+in, so the figures below are those of layout S5 (the synthesis of commit
+e2eef1a).
 
 =====================================================  ===========
 Item                                                   um2
 =====================================================  ===========
 Six ``fakeram_256x128``, 16.72 x 84 um                 8,427
 Four ``fakeram7_256x256``, 33.25 x 84 um               11,172
-Standard cells, before scan                            10,758
-Total placed area                                      30,357
-Core at 53%                                            about 57,300
+Standard cells with scan flops                         12,954
+Total placed area                                      32,553
+Core at 53%                                            61,420
 =====================================================  ===========
 
-A 2:1 rectangle of 57,300 um2 with its long edge south is about 339 x 169 um.
-The plan assumed 7,500 um2 of standard cells and a core of about 320 x
-160 um. The macro row below fits either outline.
+A 2:1 rectangle of 61,420 um2 is 350.5 x 175.2 um. The height is rounded up
+to 177.12 um, a whole number of 2.16 um steps, so that the macro pins stay on
+M4 tracks, and the core is 354.24 x 177.12 um. The netlist then fills 51.9%
+of it, 1.1 points under 53% because of the rounding. The macros keep 0.5 um
+of halo on their long edges and 1.08 um on their short edges. The plan
+assumed 7,500 um2 of standard cells and a core of about 320 x 160 um.
 
 The ten macros stand unrotated in one row along the north edge, flush with
-it, with one vertical alignment so that bit ``i`` of every word lies at the
-same height. Their pins lie on one 84 um edge (M4), so the macros are mirrored
-in pairs facing a shared slice channel, and back-to-back edges abut with only
-the halo between them. West to east the row is L0, L3, the level-0 bank pair,
+it, with one vertical alignment so that bit ``i`` of every word of one macro
+type lies at the same height. Their pins lie on one 84 um edge (M4), so the
+macros are mirrored in pairs facing a shared slice channel, and back-to-back
+edges abut with only the halo between them. West to east the row is L0, L3, the level-0 bank pair,
 the level-1 pair, the level-2 pair, L1 and L2. Each channel holds its macros'
 word registers and hold buffers in bit slices at the pin heights, placed by
 script from a slot map.
@@ -593,10 +597,10 @@ pins. The first layouts also sliced the registers up to four cells behind
 the pins (9,514 in all, 5,546 in the L0/L3 channel). Every output of those
 registers had to leave the channel by its 28 um mouth, so detailed routing
 did not close there (run records "First routing" and "Channel slicing").
-The sweep lanes are a bit-sliced block south of the level-1 pair, and shared
-128-bit read and write buses on M6 come down that pair's channel from all
-three bank pairs, so that channel is 24 um. The outline keeps 26.9 um of the
-core width spare.
+The sweep lanes are a bit-sliced block south of the level-1 pair. Shared
+128-bit read and write buses cross the macros from all three bank pairs on
+M6 and come down that pair's channel on the vertical layers, so that channel
+is 24 um. The outline keeps 26.9 um of the core width spare.
 
 Data flows west to east. The input stream on the south-west edge feeds the
 ingress and pyramid below L0 and L3, the bands rise to the banks, and the
