@@ -32,6 +32,16 @@ P10  scan, plan widths, netlist of e2eef1a  placement  +16.5     0         --   
 S1   scan, plan widths, netlist of 84c9969  sign-off   -133.4    -1,026    -20.9      3,333  none, peak 139%  33,954      55%    84,845  --
 S2   scan, plan widths, netlist of fdeddf9  routed     +41.7     0         +6.1       3,178  none             34,040      54%    83,917  --
 S3   scan, plan widths, netlist of e2eef1a  sign-off   +22.6     0         +4.0       5,528  none             33,894      54%    82,149  --
+P11  S3's slicing, 44 and 28 um             placement  -179.2    -3,207    --         --     5.6%, peak 126%  --          --     78,054  79.5%
+P12  read-data registers only               placement  +15.7     0         --         --     0.1%, peak 114%  --          --     76,359  100%
+P13  up to one cell from a pin              placement  +19.8     0         --         --     0.1%, peak 114%  --          --     76,323  100%
+P14  up to two cells from a pin             placement  -6.7      -6.7      --         --     2.6%, peak 119%  --          --     76,558  99.7%
+P15  word registers, plan widths            placement  +26.3     0         --         --     1.1%, peak 118%  --          --     76,317  100%
+P16  word registers, level-1 pair 24 um     placement  -4.4      -4.4      --         --     0.5%, peak 118%  --          --     75,982  100%
+P17  P16 and aprons, rows 75%               placement  -792.0    -85,686   --         --     12%, peak 196%   --          --     80,637  100%
+P18  P16 and aprons, rows 40%               placement  -633.2    -85,570   --         --     11%, peak 195%   --          --     77,821  100%
+S4   P16, netlist of e2eef1a                routed     +22.0     0         +5.8       0      none, peak 118%  33,935      54%    82,293  --
+S5   S4 with longer macro clock chains      sign-off   +12.3     0         +6.6       0      none, peak 116%  33,940      54%    82,423  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -45,3 +55,8 @@ through the clock tree and routing, and are recorded in `First routing
 <first_signoff.rst>`_. Their WNS, TNS and hold are at SS and FF on
 extracted wires, from sign-off where the stage says so and from the flow's
 own extraction otherwise, and DRC counts the router's violations.
+Runs P11 to P18 placed the netlist of e2eef1a with other slicing of the
+channel registers, and are judged on global routes before the tree (WNS and
+TNS there, overflow as the share of the die over what detailed routing can
+fill). They are recorded in `Channel slicing <channel_slicing.rst>`_, and S4
+and S5 in `Clean routing <clean_routing.rst>`_.
