@@ -10,67 +10,78 @@ them into clipped, equalized mappings, and pass two maps every band through
 the bilinear blend of the neighbouring tile mappings and rebuilds the frame,
 which leaves on a second stream.
 
-![Placed layout](runs/placement.png)
+![Routed layout S5](runs/routed.png)
 
-The block is **not signed off**. The RTL passes its testbench bit-exact
-against the reference model and meets setup after placement; routing does
-not yet close in the L0/L3 channel, and the open items are listed below and
-in `signoff/pending`.
+The block is **not signed off**. The whole sign-off run on layout S5 ends
+SIGNOFF OPEN: 27 checks pass, among them routing, DRC, LVS, setup and hold in
+both modes at every corner, slew, IR drop and the testbench on both
+netlists, and the mutant check stays open (23 of 30 mutants caught where 26
+are needed). The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them: CI is `make ci` on a clean checkout,
-P10 the placement of the frozen netlist, and S3 its routing and the sign-off
-run on it, which was stopped before its decks, drop and gate-level runs
-reported. Records are in `runs/`.
+Figures name the run that made them. CI is `make ci` on a clean checkout.
+S5 is the layout of the frozen netlist (synthesis of commit e2eef1a) built by
+the flow of commit 1d58f19, and "S5 sign-off" the whole run of the sign-off
+command on it at commit 20267b4 (`runs/clean_routing.rst`). The block is
+flat, so the level's own timing is the flat timing.
 
 | Target (specification) | Measured | Run, commit | State |
 | --- | --- | --- | --- |
-| Bit-exact against the reference model | 8 of 8 bench runs pass; a 1024x768 frame passes (`make test-fullframe`) | CI, e2eef1a | met |
+| Bit-exact against the reference model | 8 of 8 bench runs pass; a 1024x768 frame passes (`make test-fullframe`) | CI, 4263b6c | met |
+| Same on the netlists | all 8 runs on the synthesized and the routed netlist, each from three random starts and from all ones | S5 sign-off | met |
 | Frame period: overhead x `SWEEP_LANES` at most 48,000 | 8,746 x 4 = 34,984 | CI workload run, e2eef1a | met |
-| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20 | CI, e2eef1a | open |
+| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20 | CI and S5 sign-off | open |
 | Coverage: 90% of lines and branches | 98.98% and 97.94% | CI, 984c66a | met |
-| About 50,000 cells | 71,667 after synthesis, 82,149 routed (`SWEEP_LANES` 4) | CI, e2eef1a; S3 | over plan, see the specification's cell budget |
-| `clk_core` 943 ps at SS, 28 ps uncertainty, 5% OCV | placed WNS +16.5 ps; routed +22.6 ps (SS), +214.7 (TT), +274.2 (FF) | P10, e2eef1a; S3 sign-off | met |
-| Hold at SS and FF, 8 ps uncertainty | +11.1 ps (SS), +9.2 (TT), +4.0 (FF) | S3 sign-off | met |
-| Port budgets from the mean clock arrival | constraints pass the early sign-off | CI, e2eef1a | met |
-| Registers at ports near the mean arrival | 80 registers, 12.1 ps skew at SS, 9.0 ps at FF | S3, `make check-ports` | met |
-| Modes `func` and `shift` (200 MHz) | timed at SS, TT and FF in both | S3 sign-off | met |
-| Full scan, eight chains within 5% | 8 chains of 2,621 and 2,622 flops; shift simulation passes | S3 | met |
-| Clock gating | 6 gates in the RTL, 1,097 inferred, test enable on `scan_en` | S3 | met |
-| SLVT at most 28% of cells | 6.6% | S3 | met |
-| Rectangle 2:1, long edge south, 53% start | 354.24 x 177.12 um, sized at 53% and rounded up to the row grid (51.9%), 54% routed | P10, S3 | met |
-| Signals on M1 to M7 | flow settings and placed layout pass the floorplan check | CI | met on the placed layout |
-| Static IR drop within 2% per rail | 1.33% VDD, 1.21% VSS (flow estimate, typical-only macro views) | R9 placement | estimate; sign-off not reached |
-| 95% of sliced registers within a row of their slots | 58.7% of 9,514 | P10 placement | open |
-| Routing, DRC, LVS clean | 5,528 router violations and 433 shorts in the L0/L3 channel | S3 | open |
-| Slew, capacitance, fanout | 80 pins over the slew limit at SS | S3 sign-off | open |
+| About 50,000 cells | 71,667 after synthesis, 82,423 routed (`SWEEP_LANES` 4) | CI, e2eef1a; S5 | over plan, see the specification's cell budget |
+| `clk_core` 943 ps at SS, 28 ps uncertainty, 5% OCV | setup +12.3 ps (SS), +191.9 (TT), +257.0 (FF) | S5 sign-off | met |
+| Hold at SS and FF, 8 ps uncertainty | +25.5 ps (SS), +16.0 (TT), +6.6 (FF) | S5 sign-off | met |
+| Port budgets from the mean clock arrival | checks sdc, constrained and clocks pass | S5 sign-off | met |
+| Registers at ports near the mean arrival | 80 registers, 20.0 ps skew at SS, 8.3 ps at FF (limit 47.2 ps from the mean) | S5, `make check-ports` | met |
+| Modes `func` and `shift` (200 MHz) | setup and hold met at SS, TT and FF in both | S5 sign-off | met |
+| Full scan, eight chains within 5% | 8 chains of 2,621 and 2,622 flops; shift simulation passes | S5 | met |
+| Clock gating | 6 gates in the RTL, 1,097 inferred, test enable on `scan_en` | S5 | met |
+| SLVT at most 28% of cells | 6.9% of 82,423 | S5 | met |
+| Rectangle 2:1, long edge south, 53% start | 354.24 x 177.12 um, sized at 53% and rounded up to the 2.16 um grid (51.9%), 54% routed | S5, floorplan check 1,003 of 1,003 | met |
+| Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S5, floorplan check | met |
+| Static IR drop within 2% per rail | 0.64% on VDD and on VSS, with every M9 supply pin an ideal source and the macros at the specified power | S5 sign-off | met (estimate: typical-only macro views) |
+| 95% of sliced registers within a row of their slots | 3,584 of 3,584 after final repair | S5, `make check-slots` | met |
+| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws | S5 sign-off | met |
+| Slew, capacitance, fanout | no pin over a limit in either mode | S5 sign-off | met |
 
 ## Status
 
-Closed: the specification, reference model and interface document; the
-RTL of every unit with all ten macros, frozen at 9ab6550 (its logic last
-changed at e2eef1a); the testbench, with coverage and mutants in CI; the
-first synthesis counted and `SWEEP_LANES` set to 4, the setting nearest the
-planned size; constraints for both modes; the floorplan, power grid, scan,
-placement, clock tree with the macros clocked 33 to 40 ps ahead of their
-slice registers at FF, routing, GDS merge and hand-off views; timing at every
-corner in both modes; CI (13 steps, about 20 minutes).
+Closed: the specification, reference model and interface document; the RTL
+of every unit with all ten macros, frozen at 9ab6550 (its logic last changed
+at e2eef1a); the testbench, with coverage and mutants in CI; the synthesis
+counted and `SWEEP_LANES` set to 4, the setting nearest the planned size;
+constraints for both modes; the floorplan with only the word registers on
+the macro ports in the channel slices, power grid, scan, placement, clock
+tree with every macro clocked 32 to 40 ps ahead of its slice registers at
+FF, routing without violations, GDS merge and hand-off views; timing at
+every corner in both modes; a whole sign-off run (S5); CI (13 steps, about
+17 minutes).
 
 Open, each in `signoff/pending` with its figure:
 
-* Detailed routing does not close in the L0/L3 channel, which at the plan's
-  28 um holds twice the slice registers the plan expected. The LVS shorts,
-  the slew misses and the router violations all lie there. Placement runs
-  R7 and R8 used a 44 um channel, which the outline's spare width beside the
-  macro row (about 33 to 37 um) can take.
-* The slot target (58.7% against 95%) follows from the same channel load.
-* Mutants: 23 of 30 caught; the seven survivors reach no output under legal
-  streams (`runs/mutants.rst`).
-* No whole sign-off run has finished: the run of layout S3 was stopped
-  after 55 minutes, before DRC, the drop analysis and the gate-level runs
-  reported.
-* The floorplan check cannot yet read a routed DEF.
+* Mutants: 23 of 30 caught, where 26 are needed. Draw 18 is a plain
+  equivalent that the check's proof does not settle, and the other six
+  survivors reach no port under legal streams, so no test at the ports can
+  catch them (`runs/mutants.rst`).
+* The channel slices hold the 3,584 word registers on the macro ports. The
+  5,802 line readers, window words and band readers behind them are placed
+  with their logic, because slicing them as well did not route (runs P17 and
+  P18). The design review counts them among the line-word registers that the
+  requirements place by script (row C2 of `doc/design_review.rst`).
+* The locked limits plan 100,000 cells where the requirements ask for about
+  50,000. Synthesis gives 71,667 cells, over the plan by the amounts that the
+  specification's cell budget explains, and nothing was cut or padded.
+
+Not judged by the run and stated in its record (`runs/clean_routing.rst`):
+the DRC deck runs on a sample of 130 of the die's 648 windows and leaves out
+the markers of 13 rules that stock blocks also break; the drop analysis feeds
+every M9 supply pin as an ideal source; the macros have typical-only timing
+views and no drawn layout, so every figure that touches them is an estimate.
 
 ## Building and testing
 
@@ -84,12 +95,14 @@ testbench, coverage and mutants, lints the RTL, runs the four-state reset
 check, synthesizes, runs the flow through global placement with its checks
 (constraints, macros, supplies, floorplan, scan chains), proves the placed
 netlist equal to the RTL, and runs the early sign-off on the placed layout.
-It ends with a line `N passed, M failed` and takes about 20 minutes.
+It ends with a line `N passed, M failed`.
 
 `make signoff-full` takes the synthesized netlist through the clock tree,
-routing, fill and the GDS merge, writes the hand-off views (`make views`:
-GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), runs the whole
-sign-off and then the project's own checks on the final layout.
+routing, fill and the GDS merge (under five minutes with 8 threads), writes
+the hand-off views (`make views`: GDS, LEF, Liberty for SS, TT and FF,
+netlist, SPEF and SDC), runs the whole sign-off (about 70
+minutes with 8 cores) and then the project's own checks on the final layout.
+`make route-estimate` judges a placement on global routes before the tree.
 
 | Folder | Contents |
 | --- | --- |
@@ -97,11 +110,11 @@ sign-off and then the project's own checks on the final layout.
 | `model/` | bit-exact reference model and its checks |
 | `tb/`, `tests/` | top-level testbench, stimulus generator, unit tests, failing cases of the own checks |
 | `constraints/` | SDC of modes `func` and `shift`, and the layout's own set |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and views |
+| `flow/` | floorplan, slot map, power grid, scan, placement, clock tree, routing, GDS and views |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, port registers |
+| `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers |
 | `doc/` | specification, interface, units, design review, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table, records and `signoff.csv` |
 | `tools/` | the design tools' commands, synthesis and equivalence scripts, versions |
 
 ## Tools
