@@ -7,7 +7,10 @@ with the floorplan of run P16: only the word registers on the macro ports
 in the channel slices, and the level-1 pair channel at 24 um (record
 "Channel slicing"). S4 ran the flow of commit 40ceb4f and S5 that of commit
 1d58f19, which offers longer buffer chains at a macro clock pin. Both ran
-with 8 threads and took under four minutes from the netlist to the GDS.
+with 8 threads and took under four minutes from the netlist to the GDS. A
+clean clone of commit 4263b6c rebuilt S5 with ``make build/flow/final.gds``,
+and its synthesized netlist and final DEF have the same SHA-256 as those of
+S5.
 
 .. image:: routed.png
    :width: 600

@@ -4,9 +4,8 @@ EARLY_DB ?= $(FLOW_OUT)/ci_place.def
 
 .PHONY: signoff signoff-ci early early-synth signoff-validate
 
-# every check, on the routed layout
-signoff: build/flow/final.def build/flow/final.gds $(SYNTH_OUT)/mce_top.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/mce
+# the level from the netlist to GDS and views, every check on it, and the project's own checks
+signoff: signoff-full
 
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci

@@ -44,7 +44,7 @@ flat, so the level's own timing is the flat timing.
 | SLVT at most 28% of cells | 6.9% of 82,423 | S5 | met |
 | Rectangle 2:1, long edge south, 53% start | 354.24 x 177.12 um, sized at 53% and rounded up to the 2.16 um grid (51.9%), 54% routed | S5, floorplan check 1,003 of 1,003 | met |
 | Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S5, floorplan check | met |
-| Static IR drop within 2% per rail | 0.64% on VDD and on VSS, with every M9 supply pin an ideal source and the macros at the specified power | S5 sign-off | met (estimate: typical-only macro views) |
+| Static IR drop within 2% per rail | 0.64% on VDD and on VSS on the workload run (57.4 mW at TT), with every M9 supply pin an ideal source and the specified macro power added to the macros' Liberty figures | S5 sign-off | met (estimate: typical-only macro views) |
 | 95% of sliced registers within a row of their slots | 3,584 of 3,584 after final repair | S5, `make check-slots` | met |
 | Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws | S5 sign-off | met |
 | Slew, capacitance, fanout | no pin over a limit in either mode | S5 sign-off | met |
@@ -97,7 +97,7 @@ check, synthesizes, runs the flow through global placement with its checks
 netlist equal to the RTL, and runs the early sign-off on the placed layout.
 It ends with a line `N passed, M failed`.
 
-`make signoff-full` takes the synthesized netlist through the clock tree,
+`make signoff` takes the synthesized netlist through the clock tree,
 routing, fill and the GDS merge (under five minutes with 8 threads), writes
 the hand-off views (`make views`: GDS, LEF, Liberty for SS, TT and FF,
 netlist, SPEF and SDC), runs the whole sign-off (about 70
