@@ -139,9 +139,14 @@ Not checked or left open
 ========================
 
 The mutant check catches 23 of 30 mutants, where 26 are needed, and stays
-open in ``signoff/pending`` (record "Mutants"). The DRC deck ran on 130 of
-the die's 648 windows, as the command draws them, and did not judge the
-62,380 markers of the 13 rules that stock blocks also break. The macros have
+open in ``signoff/pending`` (record "Mutants"). The DRC deck runs on 130 of
+the die's 648 windows, as the command draws them, and does not judge the
+markers of the 13 or 14 rules that stock blocks also break (62,380 in the
+whole run). Five further draws of the drc check alone (``signoff run
+signoff/mce.toml --only drc --seed N`` with N from 2 to 6, 10 to 12 minutes
+each on 12 to 14 cores) passed as well, with 60,450 to 61,817 such markers.
+The draws may overlap, and how much of the die they cover together was not
+measured. The macros have
 typical-only timing views and no drawn layout, so every figure that touches
 them is an estimate. The drop analysis feeds every M9 supply pin as an ideal
 source, so the chip's own grid above M9 adds to its figure.

@@ -46,7 +46,7 @@ flat, so the level's own timing is the flat timing.
 | Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S5, floorplan check | met |
 | Static IR drop within 2% per rail | 0.64% on VDD and on VSS on the workload run (57.4 mW at TT), with every M9 supply pin an ideal source and the specified macro power added to the macros' Liberty figures | S5 sign-off | met (estimate: typical-only macro views) |
 | 95% of sliced registers within a row of their slots | 3,584 of 3,584 after final repair | S5, `make check-slots` | met |
-| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws | S5 sign-off | met |
+| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws, and on five further draws | S5 sign-off; drc alone with seeds 2 to 6 | met |
 | Slew, capacitance, fanout | no pin over a limit in either mode | S5 sign-off | met |
 
 ## Status
