@@ -45,7 +45,7 @@ flat, so the level's own timing is the flat timing.
 | Rectangle 2:1, long edge south, 53% start | 354.24 x 177.12 um, sized at 53% and rounded up to the 2.16 um grid (51.9%), 54% routed | S5, floorplan check 1,003 of 1,003 | met |
 | Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S5, floorplan check | met |
 | Static IR drop within 2% per rail | 0.64% on VDD and on VSS on the workload run (57.4 mW at TT), with every M9 supply pin an ideal source and the specified macro power added to the macros' Liberty figures | S5 sign-off | met (estimate: typical-only macro views) |
-| 95% of sliced registers within a row of their slots | 3,584 of 3,584 after final repair | S5, `make check-slots` | met |
+| 95% of sliced registers within a row of their slots | 3,584 of 3,584 word registers after final repair (see the open items for the registers behind them) | S5, `make check-slots` | met |
 | Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws, and on five further draws | S5 sign-off; drc alone with seeds 2 to 6 | met |
 | Slew, capacitance, fanout | no pin over a limit in either mode | S5 sign-off | met |
 
@@ -79,7 +79,7 @@ Open, each in `signoff/pending` with its figure:
 
 Not judged by the run and stated in its record (`runs/clean_routing.rst`):
 the DRC deck runs on a sample of 130 of the die's 648 windows and leaves out
-the markers of 13 rules that stock blocks also break; the drop analysis feeds
+the markers of 13 or 14 rules that stock blocks also break; the drop analysis feeds
 every M9 supply pin as an ideal source; the macros have typical-only timing
 views and no drawn layout, so every figure that touches them is an estimate.
 
