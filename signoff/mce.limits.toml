@@ -47,3 +47,8 @@ macro_mw.fakeram7_256x256 = 1.5
 figure = "frame_overhead"
 value = "bench_frame_overhead_cycles * bench_sweep_lanes"
 max = 48000
+
+# outline at RTL freeze: 53% starting utilization of the frozen netlist, 2:1, rounded up to the 2.16 um macro pin grid (354.24 x 177.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 62750
