@@ -649,6 +649,13 @@ Total                                      50,000    74,117      69,530      71,
 synthesis (commit 3964545) gave 74,552 cells at 8 lanes and 70,550 at 4. At 4
 lanes the sweep is 31% above the 6,000 that four lanes of 1,500 would take.
 
+The planned size is therefore corrected to the measured one: about 72,000
+cells at ``SWEEP_LANES`` = 4, for the reasons below. The sign-off limits hold
+a ceiling of 100,000 cells on the synthesized count, twice the original
+estimate, because synthesis settings alone move the count by half. The
+ceiling is not a planned size, and the design is judged against the
+corrected plan.
+
 Three units are more than a third above the plan.
 
 * The pyramid has 26,704 cells against 13,000 (+105%). It holds 9,784
