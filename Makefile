@@ -6,6 +6,11 @@ EQUIV_OUT := build/equiv
 FLOW_OUT ?= build/flow
 EQUIV_NETLIST ?= $(FLOW_OUT)/ci_place.v
 
+# sources count by content, not by date, so that a fresh checkout of the same files rebuilds nothing
+# a stamp is rewritten only when the hash of its files changes, and a missing file names a stamp that no rule makes
+STAMPS := build/stamps
+content = $(shell mkdir -p $(STAMPS) && sums=$$(sha256sum $(2)) && sum=$$(echo "$$sums" | sha256sum) && { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && echo $(STAMPS)/$(1) || echo $(STAMPS)/missing-input-of-$(1))
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -25,7 +30,7 @@ synth: $(SYNTH_OUT)/$(TOP).v
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
 	cat $(SYNTH_OUT)/cells_by_unit.txt
 
-$(SYNTH_OUT)/$(TOP).v: design.json $(wildcard $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
+$(SYNTH_OUT)/$(TOP).v: $(call content,synth,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl)
 	mkdir -p $(SYNTH_OUT)
 	rm -f $@
 	$(SYNTH_RUN) design.json $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)

@@ -18,17 +18,17 @@ route: $(FLOW_OUT)/6_route.odb
 finish: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb flow/cts.tcl $(FLOW_SDC) $(LAYOUT_HOOK)
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call content,cts,flow/cts.tcl $(FLOW_SDC) $(LAYOUT_HOOK))
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb flow/route.tcl $(ROUTED_REPAIR)
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb $(call content,route,flow/route.tcl $(ROUTED_REPAIR))
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/6_route.log flow/route.tcl
 
-$(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v &: $(FLOW_OUT)/6_route.odb flow/finish.tcl
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v &: $(FLOW_OUT)/6_route.odb $(call content,finish,flow/finish.tcl)
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/final.log flow/finish.tcl
 
 # cells come from the platform's GDS; the macros have no drawn view and stay black boxes
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(call content,gds,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $< mce_top $@ $(FLOW_LEFS) -- $(FLOW_CELL_GDS) > $(FLOW_OUT)/gds.log 2>&1 || (cat $(FLOW_OUT)/gds.log; exit 1)
 	cat $(FLOW_OUT)/gds.log
 

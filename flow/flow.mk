@@ -12,17 +12,17 @@ power-grid: $(FLOW_OUT)/2_power_grid.odb
 global-place: $(FLOW_OUT)/3_global.odb
 place: $(FLOW_OUT)/4_place.odb
 
-$(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/settings.tcl flow/libraries.tcl flow/pin_order.txt $(FLOW_NETLIST)
+$(FLOW_OUT)/1_floorplan.odb: $(call content,floorplan,flow/floorplan.tcl flow/scan_swap.tcl flow/settings.tcl flow/libraries.tcl flow/pin_order.txt) $(FLOW_NETLIST)
 	mkdir -p $(FLOW_OUT)
 	$(FLOW_STAGE) -log $(FLOW_OUT)/1_floorplan.log flow/floorplan.tcl
 
-$(FLOW_OUT)/2_power_grid.odb: $(FLOW_OUT)/1_floorplan.odb flow/power_grid.tcl
+$(FLOW_OUT)/2_power_grid.odb: $(FLOW_OUT)/1_floorplan.odb $(call content,power_grid,flow/power_grid.tcl)
 	$(FLOW_STAGE) -log $(FLOW_OUT)/2_power_grid.log flow/power_grid.tcl
 
-$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/slot_map.txt $(FLOW_SDC)
+$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb $(call content,global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/slot_map.txt $(FLOW_SDC))
 	$(FLOW_STAGE) -log $(FLOW_OUT)/3_global.log flow/global_place.tcl
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb flow/detail_place.tcl flow/slot_residuals.tcl
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb $(call content,detail_place,flow/detail_place.tcl flow/slot_residuals.tcl)
 	$(FLOW_STAGE) -log $(FLOW_OUT)/4_place.log flow/detail_place.tcl
 
 # global routes of the placement, to judge a floorplan or placement change before the tree
@@ -40,7 +40,7 @@ place-ci: $(FLOW_OUT)/3_global.odb
 # slot map, generated from the macro pins and the macro row
 slot-map: flow/slot_map.txt
 
-flow/slot_map.txt: flow/slot_map.tcl flow/settings.tcl
+flow/slot_map.txt: $(call content,slot_map,flow/slot_map.tcl flow/settings.tcl)
 	$(TCLSH) flow/slot_map.tcl $(FLOW_PLATFORM) > $@.new
 	mv $@.new $@
 
