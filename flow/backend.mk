@@ -11,7 +11,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds views check-ports signoff-full signoff-scripts routed-picture
+.PHONY: cts route finish gds views views-cases check-ports signoff-full signoff-scripts routed-picture
 
 cts: $(FLOW_OUT)/5_cts.odb
 route: $(FLOW_OUT)/6_route.odb
@@ -33,25 +33,60 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py
 	cat $(FLOW_OUT)/gds.log
 
 # hand-off views
+# every view comes from the released database, and the manifest ties them to the checkout and the layout
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VIEW_ENV = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
+VIEW_FILES = mce_top.gds mce_top.lef mce_top.v mce_top.spef \
+  $(foreach corner,$(VIEW_CORNERS),mce_top_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),mce_top_$(mode).sdc) \
+  pin_order.txt slot_map.txt
 
-views: $(VIEWS_OUT)/mce_top.gds $(VIEWS_OUT)/mce_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mce_top_$(corner).lib)
+views: $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
+	$(TCLSH) scripts/check_liberty.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mce_top_$(corner).lib)
+	flow/views_manifest.sh $(VIEWS_OUT) $(FLOW_OUT)/final.def $(VIEW_FILES)
+	cat $(VIEWS_OUT)/MANIFEST
 
 $(VIEWS_OUT)/mce_top.gds: $(FLOW_OUT)/final.gds
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS_OUT)/mce_top.lef $(VIEWS_OUT)/mce_top.v $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/mce_top.sdc &: $(FLOW_OUT)/final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS_OUT)/mce_top.v: $(FLOW_OUT)/final.v
+	mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/mce_top.spef: $(FLOW_OUT)/final.spef
+	mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/pin_order.txt $(VIEWS_OUT)/slot_map.txt: $(VIEWS_OUT)/%: flow/%
+	mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/mce_top.lef: $(FLOW_OUT)/final.odb flow/views.tcl
 	mkdir -p $(VIEWS_OUT)
 	$(VIEW_ENV) $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/views.log flow/views.tcl
+
+$(VIEWS_OUT)/mce_top_%.sdc: constraints/%.sdc $(FLOW_OUT)/final.odb $(VIEWS_OUT)/mce_top.spef flow/views_sdc.tcl
+	mkdir -p $(VIEWS_OUT)
+	$(VIEW_ENV) VIEW_MODE=$* $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/sdc_$*.log flow/views_sdc.tcl
 
 $(VIEWS_OUT)/timing_model.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_OUT)/mce_top_%.lib: $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/timing_model.sdc flow/views_liberty.tcl
+$(VIEWS_OUT)/mce_top_%.lib: $(FLOW_OUT)/final.odb $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/timing_model.sdc flow/views_liberty.tcl
 	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_OUT)/timing_model.sdc $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/liberty_$*.log flow/views_liberty.tcl
+
+# a view without hold arcs and a TT view that is a copy of SS must fail the check (exit 1), and a missing view must stop it (exit 2)
+# the cases take the views as they stand, with no prerequisites, so that they never start the flow
+views-cases:
+	mkdir -p $(CHECK_CASES_OUT)
+	sed -f tests/cases/liberty_no_hold.sed $(VIEWS_OUT)/mce_top_tt.lib > $(CHECK_CASES_OUT)/liberty_no_hold.lib
+	! cmp -s $(VIEWS_OUT)/mce_top_tt.lib $(CHECK_CASES_OUT)/liberty_no_hold.lib
+	$(TCLSH) scripts/check_liberty.tcl $(VIEWS_OUT)/mce_top_ss.lib $(CHECK_CASES_OUT)/liberty_no_hold.lib $(VIEWS_OUT)/mce_top_ff.lib; test $$? -eq 1
+	$(TCLSH) scripts/check_liberty.tcl $(VIEWS_OUT)/mce_top_ss.lib $(VIEWS_OUT)/mce_top_ss.lib $(VIEWS_OUT)/mce_top_ff.lib; test $$? -eq 1
+	$(TCLSH) scripts/check_liberty.tcl $(VIEWS_OUT)/mce_top_ss.lib $(CHECK_CASES_OUT)/no_such_view.lib $(VIEWS_OUT)/mce_top_ff.lib; test $$? -eq 2
 
 # skew and insertion delay at the port registers
 # the checks take the layout as it stands, with no prerequisites, so that a newer RTL file never starts the flow again under them
