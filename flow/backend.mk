@@ -11,7 +11,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds views views-cases check-ports signoff-full signoff-scripts routed-picture
+.PHONY: cts route finish gds views views-cases check-ports signoff-full signoff-scripts routed-picture floorplan-picture
 
 cts: $(FLOW_OUT)/5_cts.odb
 route: $(FLOW_OUT)/6_route.odb
@@ -125,3 +125,9 @@ routed-picture: runs/routed.png
 runs/routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $(FLOW_OUT))/routed.png $(OPENROAD) -no_init -exit flow/picture.tcl
 	$(IMAGE_CONVERT) $(FLOW_OUT)/routed.png -resize 800x -colors 64 $@
+
+# floorplan picture for the README: units, slices, channels, macros and pin sides of the final DEF, without wires
+floorplan-picture: runs/floorplan.png
+
+runs/floorplan.png: $(FLOW_OUT)/final.def $(FLOW_OUT)/slots.txt flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py $(FLOW_OUT)/final.def $(FLOW_OUT)/slots.txt $@ $(FLOW_LEFS)

@@ -1,0 +1,247 @@
+# python flow/floorplan_picture.py LAYOUT.def SLOTS.txt OUT.png LEF...
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, slots_file, out_file = sys.argv[1:4]
+lef_files = sys.argv[4:]
+
+# units by instance name, first match wins
+units = [
+    ("u_ingress", "ingress (u_ingress)", 0x1f77b4),
+    ("u_pyramid", "pyramid (u_pyramid)", 0x2ca02c),
+    ("u_banks.u_hist", "histograms (u_banks.u_hist*)", 0xff7f0e),
+    ("u_banks.u_sweep", "sweep (u_banks.u_sweep)", 0xd62728),
+    ("u_banks.u_blend", "blend (u_banks.u_blend*)", 0x9467bd),
+    ("u_recon", "reconstruct (u_recon)", 0x17becf),
+    ("u_egress", "egress (u_egress)", 0xe377c2),
+    ("u_seq", "sequencer (u_seq)", 0xbcbd22),
+    ("", "clock tree, buffers, other", 0xa0a0a0),
+]
+slice_colour = 0x000000
+macro_colour = 0xd8d8d8
+channel_colour = 0xfff0b0
+pin_groups = [
+    ("s_axis_", "input stream", 0x1f77b4),
+    ("m_axis_", "output stream", 0xe377c2),
+    ("clk_core", "clk_core", 0x000000),
+    ("", "reset and scan", 0x8c564b),
+]
+skipped_masters = ("FILLER", "TAPCELL")
+
+# cell sizes
+sizes = {}
+for path in lef_files:
+    master = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+
+with open(slots_file) as slots:
+    sliced = {line.split()[0] for line in slots if line.strip() and not line.startswith("#")}
+if not sliced:
+    sys.exit(f"floorplan picture: no sliced registers in {slots_file}")
+
+# placed instances and pins of the layout
+component = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
+pin_start = re.compile(r"^\s*- (\S+) \+ NET")
+pin_place = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+units_per_micron = 1000
+die = None
+cells = []
+macros = []
+pins = []
+section = None
+pin_name = None
+with open(def_file) as layout_def:
+    for line in layout_def:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units_per_micron = int(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+            die = [value / units_per_micron for value in numbers[:4]]
+        elif line.startswith("COMPONENTS"):
+            section = "components"
+        elif line.startswith("PINS"):
+            section = "pins"
+        elif line.startswith("END COMPONENTS") or line.startswith("END PINS"):
+            section = None
+        elif section == "components":
+            match = component.match(line)
+            if not match:
+                continue
+            name, master, x, y, orientation = match.groups()
+            if master.startswith(skipped_masters):
+                continue
+            if master not in sizes:
+                sys.exit(f"floorplan picture: no LEF size for {master}")
+            width, height = sizes[master]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = (int(x) / units_per_micron, int(y) / units_per_micron, width, height)
+            if width > 5 and height > 5:
+                macros.append((name, box))
+            else:
+                cells.append((name, box))
+        elif section == "pins":
+            match = pin_start.match(line)
+            if match:
+                pin_name = match.group(1)
+            match = pin_place.search(line)
+            if match and pin_name:
+                pins.append((pin_name, int(match.group(1)) / units_per_micron, int(match.group(2)) / units_per_micron))
+                pin_name = None
+if die is None or not cells or not macros:
+    sys.exit(f"floorplan picture: {def_file} has no die area, cells or macros")
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("floorplan")
+layers = {}
+
+
+def layer(key):
+    if key not in layers:
+        layers[key] = layout.layer(len(layers) + 1, 0)
+    return layers[key]
+
+
+def add_box(key, x, y, width, height):
+    top.shapes(layer(key)).insert(db.DBox(x, y, x + width, y + height))
+
+
+def add_outline(key, x0, y0, x1, y1, width):
+    corners = [db.DPoint(x0, y0), db.DPoint(x0, y1), db.DPoint(x1, y1), db.DPoint(x1, y0), db.DPoint(x0, y0)]
+    top.shapes(layer(key)).insert(db.DPath(corners, width))
+
+
+def add_text(key, text, x, y, size, vertical=False, centred=True):
+    rotation = db.DTrans.R90 if vertical else db.DTrans.R0
+    label = db.DText(text, db.DTrans(rotation, db.DVector(x, y)))
+    label.size = size
+    label.halign = db.HAlign.HAlignCenter if centred else db.HAlign.HAlignLeft
+    label.valign = db.VAlign.VAlignCenter
+    top.shapes(layer(key)).insert(label)
+
+
+# standard cells by unit, sliced registers on their own layer
+drawn_slices = 0
+for name, (x, y, width, height) in cells:
+    if name in sliced:
+        add_box("slices", x, y, width, height)
+        drawn_slices += 1
+        continue
+    for prefix, label, colour in units:
+        if name.startswith(prefix):
+            add_box(prefix, x, y, width, height)
+            break
+
+if drawn_slices != len(sliced):
+    sys.exit(f"floorplan picture: {drawn_slices} of the {len(sliced)} sliced registers in {slots_file} are placed in {def_file}")
+
+# macros, named without the wrapper's u_ram
+macros.sort(key=lambda item: item[1][0])
+for name, (x, y, width, height) in macros:
+    add_box("macros", x, y, width, height)
+    short = re.sub(r"\.u_ram$", "", name).replace("u_banks.", "").replace("u_pyramid.", "").replace("u_recon.", "")
+    add_text("labels", short, x + width / 2, y + height / 2, 3.2, vertical=True)
+
+# channels between facing macros
+for (_, west), (_, east) in zip(macros, macros[1:]):
+    left = west[0] + west[2]
+    right = east[0]
+    if right - left < 5:
+        continue
+    bottom = min(west[1], east[1])
+    top_edge = max(west[1] + west[3], east[1] + east[3])
+    add_box("channels", left, bottom, right - left, top_edge - bottom)
+
+# die outline and pins, drawn outside the edge so that they are not covered by cells
+die_x0, die_y0, die_x1, die_y1 = die
+add_outline("die", die_x0, die_y0, die_x1, die_y1, 0.4)
+spans = {}
+for name, x, y in pins:
+    if name in ("VDD", "VSS"):
+        continue
+    for prefix, label, colour in pin_groups:
+        if name.startswith(prefix):
+            break
+    if y <= die_y0 + 1:
+        add_box("pin " + label, x - 0.4, die_y0 - 4, 0.8, 4)
+        side = "south"
+    else:
+        add_box("pin " + label, die_x0 - 4, y - 0.4, 4, 0.8)
+        side = "west"
+    low, high = spans.get((label, side), (x if side == "south" else y, x if side == "south" else y))
+    position = x if side == "south" else y
+    spans[(label, side)] = (min(low, position), max(high, position))
+for (label, side), (low, high) in spans.items():
+    if side == "south":
+        add_text("labels", label, (low + high) / 2, die_y0 - 9, 4)
+    else:
+        add_text("labels", label, die_x0 - 10, (low + high) / 2, 4, vertical=True)
+
+# legend below the die
+legend = [(prefix, label) for prefix, label, colour in units]
+legend += [("slices", "sliced registers"), ("macros", "macros"), ("channels", "slice channels")]
+columns = 3
+row_height = 9
+legend_top = die_y0 - 20
+column_width = (die_x1 - die_x0) / columns
+for index, (key, label) in enumerate(legend):
+    x = die_x0 + (index % columns) * column_width
+    y = legend_top - (index // columns) * row_height
+    add_box(key, x, y - 5, 5, 5)
+    add_text("legend", label, x + 8, y - 2.5, 4, centred=False)
+legend_bottom = legend_top - ((len(legend) + columns - 1) // columns) * row_height
+
+# drawing styles, in drawing order
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "1")
+view.set_config("apply-text-trans", "true")
+view.set_config("default-text-size", "4")
+view.set_config("text-color", "#000000")
+view.set_config("text-visible", "true")
+view.create_layout(False)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().cell("floorplan")
+
+
+def style(key, fill, frame=None):
+    if key not in layers:
+        return
+    properties = lay.LayerPropertiesNode()
+    info = layout.get_info(layers[key])
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = fill
+    properties.frame_color = fill if frame is None else frame
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
+
+style("channels", channel_colour)
+style("macros", macro_colour, 0x303030)
+for prefix, label, colour in units:
+    style(prefix, colour)
+style("slices", slice_colour)
+style("die", 0x000000)
+for prefix, label, colour in pin_groups:
+    style("pin " + label, colour)
+style("labels", 0x000000)
+style("legend", 0x000000)
+
+view.max_hier()
+view.zoom_box(db.DBox(die_x0 - 16, legend_bottom - 2, die_x1 + 4, die_y1 + 4))
+width = 1000
+height = int(width * (die_y1 + 4 - legend_bottom + 2) / (die_x1 - die_x0 + 20))
+view.save_image(out_file, width, height)
+print(f"floorplan picture: {len(cells)} cells, {drawn_slices} sliced registers, {len(macros)} macros, {len(pins)} pins from {def_file}")

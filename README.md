@@ -10,7 +10,7 @@ them into clipped, equalized mappings, and pass two maps every band through
 the bilinear blend of the neighbouring tile mappings and rebuilds the frame,
 which leaves on a second stream.
 
-![Routed layout S5](runs/routed.png)
+![Floorplan of layout S5: units, slice channels, macros and pin sides, drawn from its final DEF by make floorplan-picture](runs/floorplan.png)
 
 The block is **not signed off**. The whole sign-off run on layout S5 ends
 SIGNOFF OPEN: 27 checks pass, among them routing, DRC, LVS, setup and hold in
