@@ -11,7 +11,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds views views-cases check-ports signoff-full signoff-scripts routed-picture floorplan-picture
+.PHONY: cts route finish gds views views-cases check-ports signoff-full signoff-scripts routed-picture floorplan-picture clock-insertion
 
 cts: $(FLOW_OUT)/5_cts.odb
 route: $(FLOW_OUT)/6_route.odb
@@ -92,6 +92,12 @@ views-cases:
 # the checks take the layout as it stands, with no prerequisites, so that a newer RTL file never starts the flow again under them
 check-ports:
 	PORTS_DEF=$(FLOW_OUT)/final.def PORTS_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) -no_init -exit scripts/check_ports.tcl
+
+# clock arrival at the registers and at the macros, for the chip's tree, one corner a session
+clock-insertion:
+	for corner in ss ff; do \
+	  INSERTION_CORNER=$$corner INSERTION_ODB=$(FLOW_OUT)/final.odb INSERTION_SPEF=$(FLOW_OUT)/final.spef $(PNR) -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_insertion.tcl || exit 1; \
+	done
 
 # the project's own checks on the final layout and netlist, each run even where an earlier one failed
 SIGNOFF_SCRIPTS = \
