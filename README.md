@@ -112,7 +112,7 @@ minutes with 8 cores) and then the project's own checks on the final layout.
 | `constraints/` | SDC of modes `func` and `shift`, and the layout's own set |
 | `flow/` | floorplan, slot map, power grid, scan, placement, clock tree, routing, GDS and views |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers |
+| `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers, Liberty views; clock insertion |
 | `doc/` | specification, interface, units, design review, integration notes |
 | `runs/` | run table, records and `signoff.csv` |
 | `tools/` | the design tools' commands, synthesis and equivalence scripts, versions |
