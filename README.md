@@ -10,7 +10,7 @@ them into clipped, equalized mappings, and pass two maps every band through
 the bilinear blend of the neighbouring tile mappings and rebuilds the frame,
 which leaves on a second stream.
 
-![Routed layout S5](runs/routed.png)
+![Floorplan of layout S5: units, slice channels, macros and pin sides, drawn from its final DEF by make floorplan-picture](runs/floorplan.png)
 
 The block is **not signed off**. The whole sign-off run on layout S5 ends
 SIGNOFF OPEN: 27 checks pass, among them routing, DRC, LVS, setup and hold in
@@ -110,7 +110,7 @@ minutes with 8 cores) and then the project's own checks on the final layout.
 | `constraints/` | SDC of modes `func` and `shift`, and the layout's own set |
 | `flow/` | floorplan, slot map, power grid, scan, placement, clock tree, routing, GDS and views |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers |
+| `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers, Liberty views; clock insertion |
 | `doc/` | specification, interface, units, design review, integration notes |
 | `runs/` | run table, records and `signoff.csv` |
 | `tools/` | the design tools' commands, synthesis and equivalence scripts, versions |
