@@ -42,11 +42,20 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# clock gates in SLVT, as the tree's buffers below
+# with LVT the tree reached 500 ps at SS, and OCV charges 5% of every path's own part of it on both sides
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $fast_gate
+  }
+}
+
 # register tree
 # the slew bound is set at SS so that the registers see under 60 ps at TT
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew 25 \
   -max_sink_slew 70 \
   -sink_clustering_size 24 \
