@@ -296,6 +296,12 @@ foreach channel_key [lsort -real [array names slice_count]] {
   puts [format "slot placement: channel at %.2f um, %d registers, %d in the channel, %d within one row of their slots" \
     $channel_key $slice_count($channel_key) $inside($channel_key) $near($channel_key)]
 }
+
+# line words behind the read-data registers, when the settings ask for them
+if {$line_slices} {
+  source flow/line_slices.tcl
+}
+
 set handle [open $out/slots.txt w]
 puts $handle "# register macro pin channel_west channel_east slot_y"
 puts $handle [join $records "\n"]
