@@ -42,6 +42,9 @@ P17  P16 and aprons, rows 75%               placement  -792.0    -85,686   --   
 P18  P16 and aprons, rows 40%               placement  -633.2    -85,570   --         --     11%, peak 195%   --          --     77,821  100%
 S4   P16, netlist of e2eef1a                routed     +22.0     0         +5.8       0      none, peak 118%  33,935      54%    82,293  --
 S5   S4 with longer macro clock chains      sign-off   +12.3     0         +6.6       0      none, peak 116%  33,940      54%    82,423  100%
+P19  P16 and window words, L0/L3 53.8 um    routed     +28.8     0         +3.7       0      none, peak 119%  33,802      54%    81,016  100%
+P20  P19 and every R1 reader word           placement  -356.9    -10,889   --         --     4.9%, peak 138%  --          --     76,469  68.8%
+P21  P19 and the R1 reader head words       routed     +15.1     0         +5.2       0      none, peak 120%  33,877      54%    81,528  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -59,4 +62,8 @@ Runs P11 to P18 placed the netlist of e2eef1a with other slicing of the
 channel registers, and are judged on global routes before the tree (WNS and
 TNS there, overflow as the share of the die over what detailed routing can
 fill). They are recorded in `Channel slicing <channel_slicing.rst>`_, and S4
-and S5 in `Clean routing <clean_routing.rst>`_.
+and S5 in `Clean routing <clean_routing.rst>`_. Runs P19 to P21 widened the
+L0/L3 channel into the spare core width and sliced window and reader words
+beside their read-data registers, as that record describes. P20 is judged on
+global routes before the tree, and P19 and P21 went on through routing, so
+their rows give the flow's routed figures as for S4.

@@ -70,9 +70,13 @@ Open, each in `signoff/pending` with its figure:
   catch them (`runs/mutants.rst`).
 * The channel slices hold the 3,584 word registers on the macro ports. The
   5,802 line readers, window words and band readers behind them are placed
-  with their logic, because slicing them as well did not route (runs P17 and
-  P18). The design review counts them among the line-word registers that the
-  requirements place by script (row C2 of `doc/design_review.rst`).
+  with their logic, because slicing them in aprons did not route (runs P17
+  and P18). With the L0/L3 channel widened into all the spare core width,
+  the 1,984 window words fit and route clean (run P19, a setting that is off
+  in the flow), but most reader words do not fit, since each channel row
+  faces only about two bits (runs P20 and P21). The design review counts
+  them among the line-word registers that the requirements place by script
+  (row C2 of `doc/design_review.rst`).
 * The locked limits plan 100,000 cells where the requirements ask for about
   50,000. Synthesis gives 71,667 cells, over the plan by the amounts that the
   specification's cell budget explains, and nothing was cut or padded.
