@@ -75,6 +75,9 @@ foreach inst [$block getInsts] {
   lappend line_words [list $macro $bit $name $inst $pin]
 }
 puts "line slices: [llength $line_words] registers, $line_untraced matched by name but fed from no read-data register"
+if {![llength $line_words]} {
+  error "line slices: no register matches [join $line_slice_patterns] and is fed from a read-data register"
+}
 
 # slot placement of the line words
 # each bit's registers go out together from the face, after its read-data register, so the sort must keep the order
