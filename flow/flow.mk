@@ -19,7 +19,7 @@ $(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/settings
 $(FLOW_OUT)/2_power_grid.odb: $(FLOW_OUT)/1_floorplan.odb flow/power_grid.tcl
 	$(FLOW_STAGE) -log $(FLOW_OUT)/2_power_grid.log flow/power_grid.tcl
 
-$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/slot_map.txt $(FLOW_SDC)
+$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb flow/global_place.tcl flow/lane_slices.tcl flow/scan_stitch.tcl flow/slot_map.txt $(FLOW_SDC)
 	$(FLOW_STAGE) -log $(FLOW_OUT)/3_global.log flow/global_place.tcl
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb flow/detail_place.tcl flow/slot_residuals.tcl

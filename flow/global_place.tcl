@@ -301,6 +301,9 @@ puts $handle "# register macro pin channel_west channel_east slot_y"
 puts $handle [join $records "\n"]
 close $handle
 
+# lane slices of the sweep, added to the slot list
+source flow/lane_slices.tcl
+
 # the rest, timing-driven
 global_placement -timing_driven -density $place_density
 

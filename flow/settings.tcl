@@ -35,6 +35,17 @@ set sweep_pattern u_banks.u_sweep.*
 set sweep_pair {u_banks.u_hist1.u_bank_even u_banks.u_hist1.u_bank_odd}
 set sweep_density 0.55
 
+# lane slices under the level-1 pair, lane 0 west
+# each tile field takes one column per tile, the tiles of a field side by side, fields west to east as listed with their bits
+# bit i of a field of up to lane_word_bits bits sits lane_bit_pitch rows above bit i - 1, as the pins of a tile's word rise
+# with the bit; a wider field spreads its bits evenly over the same rows
+set lane_count 4
+set lane_tiles 2
+set lane_word_bits 16
+set lane_fields {first 12 reciprocal 26 sum 16 share 10 rest 6}
+set lane_bit_pitch 3
+set lane_register_pattern {^u_banks\.u_sweep\.g_lane\[([0-9]+)\]\.u_lane\.([a-z_0-9]+)\[([0-9]+)\]}
+
 # pins
 set pin_order_file flow/pin_order.txt
 set south_pin_layer M5
