@@ -79,12 +79,15 @@ SLOTS_FILE ?= $(FLOW_OUT)/slots.txt
 check-slots:
 	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=$(SLOTS_FILE) $(OPENROAD) -no_init -exit scripts/check_slots.tcl
 
-# every slot moved 5 um north must fail on the share (exit 1)
+# every slot moved 5 um north, or every lane column 5 um east, must fail on the share (exit 1)
 # a broken, empty or missing slot list, or a missing layout, must stop the check (exit 2)
 check-slots-cases:
 	mkdir -p $(CHECK_CASES_OUT)
 	awk -f tests/cases/slots_shifted.awk $(SLOTS_FILE) > $(CHECK_CASES_OUT)/slots_shifted.txt
 	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=$(CHECK_CASES_OUT)/slots_shifted.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 1
+	awk -f tests/cases/slots_lanes_shifted.awk $(SLOTS_FILE) > $(CHECK_CASES_OUT)/slots_lanes_shifted.txt
+	grep -q " lane" $(CHECK_CASES_OUT)/slots_lanes_shifted.txt
+	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=$(CHECK_CASES_OUT)/slots_lanes_shifted.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 1
 	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=tests/cases/slots_unparsed.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2
 	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=/dev/null $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2
 	SLOTS_DEF=$(SLOTS_DEF) SLOTS_FILE=tests/cases/no_such_slots.txt $(OPENROAD) -no_init -exit scripts/check_slots.tcl; test $$? -eq 2

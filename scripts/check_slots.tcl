@@ -15,7 +15,7 @@ while {[gets $handle line] >= 0} {
   if {[llength $fields] != 6 || ![string is double -strict $west] || ![string is double -strict $east] || ![string is double -strict $slot_y] || $west > $east} {
     error "line $line_number of $::env(SLOTS_FILE) does not parse: $line"
   }
-  lappend slots [list $name $west $east $slot_y]
+  lappend slots [list $name $west $east $slot_y [string match lane* $macro]]
 }
 close $handle
 if {![llength $slots]} {
@@ -42,13 +42,16 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 # registers against their slots
 # coordinates are absolute, as slot placement wrote them, with the die origin at 0 0
 set near 0
+set lane_total 0
+set lane_near 0
 set missing {}
 set worst_name ""
 set worst 0.0
 set worst_x 0.0
 set worst_y 0.0
 foreach slot $slots {
-  lassign $slot name west east slot_y
+  lassign $slot name west east slot_y in_lane
+  incr lane_total $in_lane
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     lappend missing $name
@@ -61,6 +64,7 @@ foreach slot $slots {
   set offset [expr {abs($centre_y - $slot_y)}]
   if {$outside == 0.0 && $offset <= $row_height} {
     incr near
+    incr lane_near $in_lane
   } elseif {max($outside, $offset) > $worst} {
     set worst [expr {max($outside, $offset)}]
     set worst_name $name
@@ -71,8 +75,9 @@ foreach slot $slots {
 
 set total [llength $slots]
 set share [expr {double($near) / $total}]
-puts [format "slots: %d of %d sliced registers (%.1f%%) in their channels and within %.2f um of their slots, %d no longer in the netlist" \
+puts [format "slots: %d of %d sliced registers (%.1f%%) in their channels or lane columns and within %.2f um of their slots, %d no longer in the netlist" \
   $near $total [expr {100 * $share}] $row_height [llength $missing]]
+puts [format "slots: %d of the %d lane registers at their slots" $lane_near $lane_total]
 foreach name [lrange $missing 0 9] {
   puts "slots: $name is not in the layout"
 }
@@ -80,7 +85,7 @@ if {[llength $missing] > 10} {
   puts "slots: [expr {[llength $missing] - 10}] more are not in the layout"
 }
 if {$worst_name ne ""} {
-  puts [format "slots: largest miss %s, %.2f um outside its channel and %.2f um from its slot" $worst_name $worst_x $worst_y]
+  puts [format "slots: largest miss %s, %.2f um outside its channel or column and %.2f um from its slot" $worst_name $worst_x $worst_y]
 }
 
 } message]} {
