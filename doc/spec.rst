@@ -597,10 +597,50 @@ pins. The first layouts also sliced the registers up to four cells behind
 the pins (9,514 in all, 5,546 in the L0/L3 channel). Every output of those
 registers had to leave the channel by its 28 um mouth, so detailed routing
 did not close there (run records "First routing" and "Channel slicing").
-The sweep lanes are a bit-sliced block south of the level-1 pair. Shared
-128-bit read and write buses cross the macros from all three bank pairs on
-M6 and come down that pair's channel on the vertical layers, so that channel
-is 24 um. The outline keeps 26.9 um of the core width spare.
+Shared 128-bit read and write buses of the sweep cross the macros from all
+three bank pairs on M6 and come down the level-1 pair's channel on the
+vertical layers, so that channel is 24 um. The outline keeps 26.9 um of the
+core width spare.
+
+Sweep lanes
+-----------
+
+The sweep has a fence south of the level-1 pair, as wide as the pair
+(57.44 um) and as tall as the sweep's cells need at 55% density (41.92 um in
+layout L1, from 50.12 to 92.04 um). Its top edge is the pair's halo. The four
+lanes stand side by side in it, lane 0 to the west, each 14.36 um wide, and
+their tile fields are placed by script in bit slices. Every field of a tile
+is a column of its bits, and the two tiles of a lane put their columns of one
+field next to each other. The columns are 1.436 um wide, so one bit row of a
+lane holds ten scan flops (1.35 um each) with a site or two between them.
+
+======  ==============  ====  ===============================================
+Column  Register        Bits  Row of bit ``i``, counted from the band's foot
+======  ==============  ====  ===============================================
+1, 2    ``first``       12    ``3*i``
+3, 4    ``reciprocal``  26    ``floor(i*48/26)``
+5, 6    ``sum``         16    ``3*i``
+7, 8    ``share``       10    ``3*i``
+9, 10   ``rest``        6     ``3*i``
+======  ==============  ====  ===============================================
+
+The odd column of each pair is tile 0 of the lane and the even column tile
+1, so lane ``k`` holds tiles ``2k`` and ``2k+1``. The bits rise with their
+index as the pins of a tile's field rise on the macro face, but the rows
+cannot lie at the pins' heights, which are all north of the fence. The band
+is 48 rows (12.96 um) tall and ends one halo under the pair. Bit ``i`` of a
+field lies three rows above bit ``i-1``, so the bits of one weight of
+``sum``, ``share``, ``rest`` and ``first`` share a row, and the 26 reciprocal
+bits spread evenly over the same 48 rows. The slot map lists a ``lane`` slot
+for each of the 560 bits, and the slot check counts them with the 3,584
+channel registers, 4,144 in all. The lanes' write-word registers are word registers and sit in
+the level-1 pair channel at their ``wd_in`` pins.
+
+The lanes' control, the words that a lane shares between its tiles (clipped
+count, excess, first cdf, divisor, remainder and the multiplier stages), the
+sweep's read word, its request, address and pipeline registers, and all the
+logic are left to global placement, which fills the rest of the fence
+around the slices (run record "Lane slicing").
 
 Data flows west to east. The input stream on the south-west edge feeds the
 ingress and pyramid below L0 and L3, the bands rise to the banks, and the
