@@ -297,7 +297,7 @@ foreach channel_key [lsort -real [array names slice_count]] {
     $channel_key $slice_count($channel_key) $inside($channel_key) $near($channel_key)]
 }
 set handle [open $out/slots.txt w]
-puts $handle "# register macro_or_lane pin_or_field west east slot_y"
+puts $handle "# register macro pin channel_west channel_east slot_y"
 puts $handle [join $records "\n"]
 close $handle
 
