@@ -42,6 +42,9 @@ P17  P16 and aprons, rows 75%               placement  -792.0    -85,686   --   
 P18  P16 and aprons, rows 40%               placement  -633.2    -85,570   --         --     11%, peak 195%   --          --     77,821  100%
 S4   P16, netlist of e2eef1a                routed     +22.0     0         +5.8       0      none, peak 118%  33,935      54%    82,293  --
 S5   S4 with longer macro clock chains      sign-off   +12.3     0         +6.6       0      none, peak 116%  33,940      54%    82,423  100%
+L1   S5 and lane slices                     routed     +19.4     0         +2.2       0      none, peak 117%  33,922      54%    81,107  100%
+L2   L1, placement seed 2                   placement  +29.0     0         --         --     0.3%, peak 112%  --          --     76,128  100%
+L3   L1, placement seed 3                   placement  -6.5      -14.3     --         --     0.8%, peak 119%  --          --     76,517  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -59,4 +62,8 @@ Runs P11 to P18 placed the netlist of e2eef1a with other slicing of the
 channel registers, and are judged on global routes before the tree (WNS and
 TNS there, overflow as the share of the die over what detailed routing can
 fill). They are recorded in `Channel slicing <channel_slicing.rst>`_, and S4
-and S5 in `Clean routing <clean_routing.rst>`_.
+and S5 in `Clean routing <clean_routing.rst>`_. Runs L1 to L3 placed the
+sweep lanes' tile fields in bit slices, at three draws of global placement,
+and are recorded in `Lane slicing <lane_slicing.rst>`_. L2 and L3 are
+judged on global routes like P11 to P18, and L1 went on to a routed layout
+whose figures are the flow's own at SS and FF.
