@@ -45,6 +45,9 @@ S5   S4 with longer macro clock chains      sign-off   +12.3     0         +6.6 
 P19  P16 and window words, L0/L3 53.8 um    routed     +28.8     0         +3.7       0      none, peak 119%  33,802      54%    81,016  100%
 P20  P19 and every R1 reader word           placement  -356.9    -10,889   --         --     4.9%, peak 138%  --          --     76,469  68.8%
 P21  P19 and the R1 reader head words       routed     +15.1     0         +5.2       0      none, peak 120%  33,877      54%    81,528  100%
+L1   S5 and lane slices                     routed     +19.4     0         +2.2       0      none, peak 117%  33,922      54%    81,107  100%
+L2   L1, placement seed 2                   placement  +29.0     0         --         --     0.3%, peak 112%  --          --     76,128  100%
+L3   L1, placement seed 3                   placement  -6.5      -14.3     --         --     0.8%, peak 119%  --          --     76,517  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -66,4 +69,8 @@ and S5 in `Clean routing <clean_routing.rst>`_. Runs P19 to P21 widened the
 L0/L3 channel into the spare core width and sliced window and reader words
 beside their read-data registers, as that record describes. P20 is judged on
 global routes before the tree, and P19 and P21 went on through routing, so
-their rows give the flow's routed figures as for S4.
+their rows give the flow's routed figures as for S4. Runs L1 to L3 placed the
+sweep lanes' tile fields in bit slices, at three draws of global placement,
+and are recorded in `Lane slicing <lane_slicing.rst>`_. L2 and L3 are
+judged on global routes like P11 to P18, and L1 went on to a routed layout
+whose figures are the flow's own at SS and FF.
