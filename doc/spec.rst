@@ -479,6 +479,16 @@ It ties their test enable low, so the scan step must connect it to
 ``scan_en`` as well, or mode ``shift`` would leave the registers behind them
 without a clock.
 
+Clock tree
+----------
+
+The tree's buffers are SLVT, and the clock gates are swapped to their SLVT
+form before it is built. The constraints derate every cell and wire by 5%
+on each side, and the part of the tree that a path's two clocks do not share
+is charged on both, so the tree is kept short. An LVT tree reached the
+registers 347 to 442 ps after the pin at SS, and the SLVT tree 227 to 294 ps
+(run record "SLVT clock tree").
+
 Macro clock and hold
 --------------------
 
@@ -577,30 +587,42 @@ A word register is a register on a macro port: the read-data register of the
 wrapper, whose D is the macro's ``rd_out`` bit, or a write-word register that
 reaches ``wd_in`` through the write select alone. These are the sliced
 registers. Each takes a free site in the channel row at its pin's height,
-which is its slot, or the nearest row with room. The registers behind them
-(line readers, window words, band readers) are placed with their logic.
+which is its slot, or the nearest row with room.
+
+The L0/L3 channel also holds line words behind the read-data registers: the
+current and next words of the G0, G1, G2 and expand windows (1,984) and the
+head words of the three ``R1`` readers (762). These are shift registers in
+bit order, so bit ``i`` loads from read bit ``i`` and only the lowest bits
+leave the channel. Each takes a site beside the read-data register of the
+bit that feeds it, in the same row where there is room. A reader word fed
+from both macros goes to the side that holds fewer. The other line words
+(the rest of the ``R1`` readers, and the ring and band readers of L1 and L2)
+are placed with their logic, because the channel rows have no room for them
+(run record "Channel slicing", runs P19 to P21).
 
 ==============================================  ========
 Row item                                        um
 ==============================================  ========
 Macros, 6 x 16.72 + 4 x 33.25                   233.3
-L0/L3 channel, two four-line windows            28
+L0/L3 channel, with the window and head words   53.8
 Level-1 pair channel, with the sweep's buses    24
 Level-0 and level-2 pair channels, L1/L2        3 x 14
-Row                                             327.3
+Row                                             353.1
 ==============================================  ========
 
-As built there are 3,584 sliced registers, 1,536 of them in the L0/L3
-channel and 768 in the L1/L2 channel. A 28 um channel row at 75% fill takes
-15 of them, so the L0/L3 channel needs about 103 of its 283 rows that face
-pins. The first layouts also sliced the registers up to four cells behind
-the pins (9,514 in all, 5,546 in the L0/L3 channel). Every output of those
-registers had to leave the channel by its 28 um mouth, so detailed routing
-did not close there (run records "First routing" and "Channel slicing").
-Shared 128-bit read and write buses of the sweep cross the macros from all
-three bank pairs on M6 and come down the level-1 pair's channel on the
-vertical layers, so that channel is 24 um. The outline keeps 26.9 um of the
-core width spare.
+There are 3,584 word registers, 1,536 of them in the L0/L3 channel and 768
+in the L1/L2 channel, and 2,746 line words in the L0/L3 channel, so 6,330
+registers fill the channels. A channel row of 0.27 um faces about 1.9 bits
+of each macro of a pair, so every register per bit takes about 2.5 um of
+row. The line words fill about 61% of a 53.8 um row beside the read pins.
+The first layouts sliced every register up to four cells behind the pins
+into a 28 um channel (9,514 in all, 5,546 in the L0/L3 channel), and
+detailed routing did not close at its mouth (run records "First routing"
+and "Channel slicing"). Shared 128-bit read and write buses of the sweep
+cross the macros from all three bank pairs on M6 and come down the level-1
+pair's channel on the vertical layers, so that channel is 24 um. The macro
+row takes all but 1.1 um of the core width, which the halos at its two ends
+keep.
 
 Sweep lanes
 -----------
@@ -632,8 +654,8 @@ is 48 rows (12.96 um) tall and ends one halo under the pair. Bit ``i`` of a
 field lies three rows above bit ``i-1``, so the bits of one weight of
 ``sum``, ``share``, ``rest`` and ``first`` share a row, and the 26 reciprocal
 bits spread evenly over the same 48 rows. The slot map lists a ``lane`` slot
-for each of the 560 bits, and the slot check counts them with the 3,584
-channel registers, 4,144 in all. The lanes' write-word registers are word registers and sit in
+for each of the 560 bits, and the slot check counts them with the 6,330
+channel registers, 6,890 in all. The lanes' write-word registers are word registers and sit in
 the level-1 pair channel at their ``wd_in`` pins.
 
 The lanes' control, the words that a lane shares between its tiles (clipped

@@ -22,9 +22,9 @@ set macro_row {
 set channel_widths {28.0 14.0 24.0 14.0 14.0}
 set macro_row_width 327.32
 
-# line slices, off in layout S5
+# line slices
 # the window words need the spare core width in the L0/L3 channel, and 0.56 um is left at each end of the row for the halos
-set line_slices 0
+set line_slices 1
 if {$line_slices} {
   set channel_widths {53.8 14.0 24.0 14.0 14.0}
   set macro_row_width 353.12
@@ -76,5 +76,5 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set slice_row_fill 0.75
 
 # registers behind the read-data registers that go into the line slices, and how far back their data inputs are traced
-set line_slice_patterns {u_pyramid.u_window*.cur_word* u_pyramid.u_window*.next_word*}
+set line_slice_patterns {u_pyramid.u_window*.cur_word* u_pyramid.u_window*.next_word* u_pyramid.g_r1_reader*.u_reader.read_word*}
 set line_slice_trace_depth 3
