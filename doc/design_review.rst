@@ -14,7 +14,10 @@ the zero fill and the registered input ready), which worked frame pairs,
 output stalls and errors through the RTL in simulation. C1 is the fault that
 the first routing showed, and C2 to C5 come from a review of the changed
 floorplan, made the same way from the requirements and the specification
-alone. The specification and the
+alone. C6 to C8 come from the same review of the floorplan as changed
+again: the L0/L3 channel widened to 53.8 um with the window words and the
+``R1`` head words, the sweep lanes in bit slices and the clock tree in
+SLVT. The specification and the
 interface document carry each fix, and the reference model follows them.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
@@ -193,13 +196,16 @@ compares the output bit for bit with the reference model.
    * - C2
      - The requirement places the bank-word and line-word registers by
        script, and the plan's cell budget counts 8,368 line-word bits, of
-       which the slices now hold 2,304.
+       which the slices held 2,304.
      - high
-     - None. The word registers on the line ports hold the line words, and
-       slicing the readers and window words behind them in aprons under the
-       channel mouths left 11 to 12% of the die over capacity and missed
-       setup by 633 to 792 ps on global routes.
-     - Runs P17 and P18
+     - In part. The window words and the ``R1`` head words (2,746) now
+       stand beside their read-data registers in the widened L0/L3
+       channel, so the slices hold 5,050 line-word bits. The other 3,318
+       stay with their logic. Aprons under the channel mouths left 11 to
+       12% of the die over capacity and missed setup by 633 to 792 ps on
+       global routes, and every ``R1`` reader word beside its read-data
+       register missed by 357 ps.
+     - Runs P17 to P21, and the pending row on line-word slices
    * - C3
      - The L0/L3 mouth carries 1,556 nets against 1,797 vertical tracks on M3,
        M5 and M7 before straps, and the L1/L2 mouth 788 against 897.
@@ -223,6 +229,33 @@ compares the output bit for bit with the reference model.
      - Corrected in the specification. The slot map reads every pin's
        height from the macro's LEF.
      - No run; the specification was corrected
+   * - C6
+     - The core of 354.24 x 177.12 um is 62,743 um2, 7 um2 under the
+       die-area goal of 62,750 um2, and the specification gave no spacing
+       between core and die. A spacing of one row (0.27 um) on each side
+       makes a die of 63,030 um2, and the next height step one of
+       64,283 um2.
+     - medium
+     - The specification states that the die is the core, with the pins on
+       its edge, and that the outline cannot grow.
+     - Sign-off goal on the die area, floorplan check
+   * - C7
+     - The row of 353.12 um fits the 354.24 um core with 0.5 um of halo at
+       each end only if back-to-back macros touch. With 0.5 um of halo at
+       each of the four back-to-back joints, as the specification read, the
+       row would be 356.12 um.
+     - low
+     - The specification states that back-to-back edges touch and each
+       halo lies over the neighbour.
+     - Floorplan check (macros inside the core, no overlap)
+   * - C8
+     - Row C2 still gave 2,304 of the 8,368 line-word bits in the slices.
+       The L1 and L2 ring and band readers (2,048 bits) would need ten
+       registers a bit, about 26 um of a 14 um channel, and the row has
+       0.12 um left.
+     - low
+     - Row C2 is updated with the new figures. The layout does not change.
+     - Pending row on line-word slices
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and
@@ -242,4 +275,14 @@ The review of the changed floorplan found sound: the row of 327.3 um with its
 26.9 um of spare core width, the most word registers in one channel row (8
 against 15 at 75% fill in the L0/L3 channel) with room for five hold buffers
 an input, hold at the macro inputs with the macro clock 30 to 40 ps early, and
-the read and update paths from the channels to the logic below.
+the read and update paths from the channels to the logic below. The review
+of the floorplan as changed again found sound: the L0/L3 rows facing the
+read pins, which carry 25 to 26 registers against 29 at 75% of the usable
+52.8 um, and 32.7 um of flops where the specification gives 61%; 3,454
+vertical tracks at the widened L0/L3 mouth and 1,541 at the level-1 mouth
+against about 660 nets; the sweep fence of 57.44 x 41.92 um with the lane
+band of 48 rows, ten flops of 1.35 um to a 14.36 um lane row; about 26 ps
+of OCV charge on an unshared SLVT tree of 294 ps; and the SLVT share. It
+could not check, from the specification alone, hold at the read-data
+registers against the early macro clock, since the specification gives no
+macro clock-to-output time.

@@ -507,7 +507,7 @@ Scan flop clock to output at FF                    35 to 48
 The six 256x128 macros have 138 inputs each and the four 256x256 macros 266,
 so 1,892 inputs would need 15 to 28 ps each from buffers, about five buffers
 an input. The macros' clock pins therefore sit on the register tree and are
-clocked 30 to 40 ps ahead of their slice registers. The setup paths into the
+clocked 30 to 40 ps ahead of their slice registers at FF. The setup paths into the
 macros have about 400 ps of slack at SS and can afford the lost time. Up to
 5,000 hold buffers are budgeted in the slice channels for what remains.
 These figures rest on a typical-only macro model and are estimates.
@@ -569,7 +569,10 @@ Core at 53%                                            61,420
 
 A 2:1 rectangle of 61,420 um2 is 350.5 x 175.2 um. The height is rounded up
 to 177.12 um, a whole number of 2.16 um steps, so that the macro pins stay on
-M4 tracks, and the core is 354.24 x 177.12 um. The netlist then fills 51.9%
+M4 tracks, and the core is 354.24 x 177.12 um. The die is the core, with the
+pins on its edge, so its area is 62,743 um2 against the limits' goal of at
+most 62,750 um2. The next height step would give 64,283 um2, so the outline
+cannot grow, and the macro row may take no more of its width. The netlist then fills 51.9%
 of it, 1.1 points under 53% because of the rounding. The macros keep 0.5 um
 of halo on their long edges and 1.08 um on their short edges. The plan
 assumed 7,500 um2 of standard cells and a core of about 320 x 160 um.
@@ -578,7 +581,7 @@ The ten macros stand unrotated in one row along the north edge, flush with
 it, with one vertical alignment so that bit ``i`` of every word of one macro
 type lies at the same height. Their pins lie on one 84 um edge (M4), so the
 macros are mirrored in pairs facing a shared slice channel, and back-to-back
-edges abut with only the halo between them. West to east the row is L0, L3, the level-0 bank pair,
+edges touch, so that each macro's halo there lies over its neighbour. West to east the row is L0, L3, the level-0 bank pair,
 the level-1 pair, the level-2 pair, L1 and L2. Each channel holds its macros'
 word registers and hold buffers in bit slices at the pin heights, placed by
 script from a slot map.
