@@ -97,7 +97,7 @@ foreach entry [lsort -real -index 1 $lane_registers] {
         }
       }
     }
-    if {2 * $x + $width > 2 * $east} {
+    if {2 * $x + $width > 2 * $east || $x + $width > [$fence xMax]} {
       continue
     }
     $inst setOrient [$row getOrient]
