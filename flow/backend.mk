@@ -117,11 +117,11 @@ signoff-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# from the synthesized netlist to GDS and views, then the whole sign-off run and the project's own checks
+# the test streams, the level from the synthesized netlist to GDS and views, then the whole sign-off run and the project's own checks
 # SIGNOFF_FLAGS passes --record or --release to the run
 SIGNOFF_FLAGS ?=
 signoff-full:
-	$(MAKE) --no-print-directory $(FLOW_OUT)/final.gds views
+	$(MAKE) --no-print-directory cases $(FLOW_OUT)/final.gds views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mce || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
