@@ -554,7 +554,7 @@ Floorplan
 
 The outline follows from the area at 53% starting utilization. The flow
 takes the area from the synthesized netlist after the scan flops are swapped
-in, so the figures below are those of layout S5 (the synthesis of commit
+in, so the figures below are those of layouts S5 and S6 (the synthesis of commit
 e2eef1a).
 
 =====================================================  ===========

@@ -48,6 +48,9 @@ P21  P19 and the R1 reader head words       routed     +15.1     0         +5.2 
 L1   S5 and lane slices                     routed     +19.4     0         +2.2       0      none, peak 117%  33,922      54%    81,107  100%
 L2   L1, placement seed 2                   placement  +29.0     0         --         --     0.3%, peak 112%  --          --     76,128  100%
 L3   L1, placement seed 3                   placement  -6.5      -14.3     --         --     0.8%, peak 119%  --          --     76,517  100%
+T1   S5's placement, SLVT tree              routed     +25.5     0         +4.5       0      none, peak 114%  33,714      54%    79,643  100%
+T2   P21, SLVT tree                         routed     +39.8     0         +6.0       0      none, peak 120%  33,831      54%    80,850  100%
+S6   P21, L1 and SLVT tree, hold margin 9   sign-off   +31.8     0         +6.7       0      none, peak 120%  33,773      54%    80,423  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -73,4 +76,8 @@ their rows give the flow's routed figures as for S4. Runs L1 to L3 placed the
 sweep lanes' tile fields in bit slices, at three draws of global placement,
 and are recorded in `Lane slicing <lane_slicing.rst>`_. L2 and L3 are
 judged on global routes like P11 to P18, and L1 went on to a routed layout
-whose figures are the flow's own at SS and FF.
+whose figures are the flow's own at SS and FF. T1 took S5's placement through the
+tree, routing and finish with an SLVT tree (record `SLVT clock tree
+<slvt_tree.rst>`_), T2 did the same with P21's placement, and S6 joins the
+line slices of P21, the lane slices of L1 and the SLVT tree (record `Closure
+<closure.rst>`_).

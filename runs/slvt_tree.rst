@@ -44,9 +44,11 @@ one hold miss is a port path::
   fail hold/func/FF: -0.00075 ns (at least 0), scan_in[0] to u_ingress.edge_data[10]$_DFF_P_/SI; 1 of 44830 endpoints miss, by 0.00075 ns in all
 
 The flow's own extraction read that path 5.3 ps longer than sign-off's. The
-repair on extracted wires worked to a hold margin of 2 ps, and from commit
-3468f5c it works to 6 ps. The SLVT tree and gates are in ``flow/cts.tcl``
+repair on extracted wires worked to a hold margin of 2 ps. Commit 3468f5c
+raised it to 6 ps, and commit 07fb5ee to 9 ps after layout S6 (record
+"Closure"). The SLVT tree and gates are in ``flow/cts.tcl``
 from commit de62ac7. The scan shift simulation passed on T1's netlist with a
-model of the SLVT gate beside that of the RVT gate. Not run on T1: the rest
-of the sign-off command, since the layout that followed changed the
-floorplan as well.
+model of the SLVT gate beside that of the RVT gate. The sign-off command's
+equivalence and structure checks passed on T1 as well, with the SLVT gates
+in the netlist. Not run on T1: the rest of the sign-off command, since the
+layout that followed changed the floorplan as well.
