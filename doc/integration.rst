@@ -7,10 +7,10 @@ mirano-mce is placed as one hard block, ``mce_top``, of 354.24 x 177.12 um
 clock, ``clk_core``, one asynchronous reset, ``rst_core_n``, and eight scan
 chains, and it takes its supply from the chip grid on M9.
 
-The figures below belong to layout S5, the netlist of commit e2eef1a taken
-through the flow of commit 1d58f19, and each names the run that measured it.
-They are refreshed when the release database is built. S5 is not signed off,
-and the section Open items and estimates lists what the chip must allow for.
+The figures below belong to layout S6, the released database: the netlist
+of commit e2eef1a taken through the flow of the release commit. Each names
+the run that measured it. S6 is not signed off, and the section Open items
+and estimates lists what the chip must allow for.
 
 Outline and pins
 ================
@@ -69,7 +69,7 @@ M9         block grid, the supply pins                chip grid lands on the
 
 The LEF abstract obstructs M1 to M9 over the whole outline, so the chip
 routes no signal across the block. In the layout itself every routed signal
-wire and via lies on M2 to M7 (floorplan check, 1,003 of 1,003 passed on S5).
+wire and via lies on M2 to M7 (floorplan check, 1,003 of 1,003 passed on S6).
 
 Clock
 =====
@@ -85,31 +85,31 @@ registers and the block's port registers see it together.
 ======================  ======  =====  =====  =====  ======
 Clock pins              Corner  Min    Max    Mean   Spread
 ======================  ======  =====  =====  =====  ======
-Registers (20,971)      SS      347.0  442.4  370.5  95.3
-Registers               FF      197.2  249.7  211.9  52.6
-Macros (10)             SS      283.6  358.7  312.2  75.1
-Macros                  FF      167.7  192.6  176.4  24.8
-Port registers (80)     SS      355.8  375.8  365.8  20.0
-Port registers          FF      206.7  215.0  212.0  8.3
+Registers (20,971)      SS      259.9  320.0  280.9  60.2
+Registers               FF      161.6  207.3  178.5  45.6
+Macros (10)             SS      206.0  264.6  242.7  58.6
+Macros                  FF      132.6  150.8  142.8  18.3
+Port registers (80)     SS      268.8  290.4  280.8  21.6
+Port registers          FF      169.4  182.6  178.1  13.3
 ======================  ======  =====  =====  =====  ======
 
 Times are in ps from the pin to the rising edge at each clock pin, taken
 midway between the early and the late arrival under the functional
-constraints (5% OCV, a BUFx4 driving the pin) with S5's extracted
+constraints (5% OCV, a BUFx4 driving the pin) with S6's extracted
 parasitics. Clock gates are not counted as sinks. The register and macro rows
-come from ``make clock-insertion`` on S5 at commit 8be4f29, and the port rows
-from ``make check-ports`` on S5. The port registers are the registers that a
-stream port reaches or is reached from, and their spread is the skew that the
-port budgets see. Each must lie within 47.2 ps (5% of the period) of their
-mean, and on S5 ``make check-ports`` finds them within 10.0 ps at SS.
+come from ``make clock-insertion`` on S6, and the port rows from ``make
+check-ports`` on S6. The port registers are the registers that a stream port
+reaches or is reached from, and their spread is the skew that the port
+budgets see. Each must lie within 47.2 ps (5% of the period) of their mean,
+and on S6 the spread is 21.6 ps at SS.
 
 The input and output delays of the SDC views count from the arrival at the
 register nearest the mean over all registers, which each view names as its
 reference pin. The Liberty views carry the block's tree as minimum and
 maximum clock tree path arcs on ``clk_core``, with the setup and hold arcs of
 the inputs and the clock-to-output arcs of the outputs measured from the pin.
-Because the port registers are clocked about 366 ps after the pin at SS, the
-hold arcs on the inputs are large and positive (178 to 230 ps at SS). The
+Because the port registers are clocked about 281 ps after the pin at SS, the
+hold arcs on the inputs are large and positive (up to 167 to 197 ps at SS). The
 chip meets them by delivering the edge to the pin early, as above.
 
 Reset
@@ -147,7 +147,7 @@ Scan
 ====
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` through all 20,971
-registers, the synchronizer's included. On S5 five chains hold 2,621 flops and
+registers, the synchronizer's included. On S6 five chains hold 2,621 flops and
 three hold 2,622 (chain check, 37 of 37 passed). The SRAM macros are not on
 the chains. ``scan_en`` selects the chains and is also the test enable of
 every clock gate, and the chains shift at 200 MHz.
@@ -164,10 +164,10 @@ Mode       Period  ``scan_en``  Scan port constraints
 Both modes hold ``scan_en`` constant, so neither times its switching. On S5 at
 SS it reaches the last scan enable 1.16 ns after the pin (the shift
 constraints with the case analysis of ``scan_en`` removed, worst endpoint in
-``u_banks.u_hist0``). With 1.0 ns of input delay it settles 2.7 ns before the
-next shift edge. The shift simulation through every chain passed on S5's
-final netlist, and the S5 sign-off run met setup (+862.9 ps at SS) and hold
-(+6.6 ps at FF) in mode ``shift``.
+``u_banks.u_hist0``), a figure that was not measured again on S6. With
+1.0 ns of input delay it settles 2.7 ns before the next shift edge. The shift simulation through every chain passed on S6's
+final netlist, and the S6 sign-off run met setup (+848.4 ps at SS) and hold
+(+6.7 ps at FF) in mode ``shift``.
 
 Power
 =====
@@ -175,18 +175,19 @@ Power
 =============================  =======================================  ===========
 Figure                         Value                                    Run
 =============================  =======================================  ===========
-Power on the workload run, TT  57.4 mW, 38.4 mW of it in the macros     S5 sign-off
-Supply current at 0.7 V, TT    about 82 mA                              from the
+Power on the workload run, TT  59.2 mW, 38.4 mW of it in the macros     S6 sign-off
+                               and 9.8 mW in the clock network
+Supply current at 0.7 V, TT    about 85 mA                              from the
                                                                         above
-Static IR drop                 0.64% on VDD and on VSS (limit 2% per    S5 sign-off
-                               rail)
-SLVT share                     6.9% of 82,423 cells (limit 28%)         S5
+Static IR drop                 1.00% on VDD and 1.09% on VSS (limit 2%  S6 sign-off
+                               per rail)
+SLVT share                     11.3% of 80,423 cells (limit 28%)        S6
 =============================  =======================================  ===========
 
 The macro power is the macros' Liberty figures plus the specified 1.5 mW for
 each 256x256 macro and 1.0 mW for each 256x128 macro. The drop analysis
 feeds every M9 supply pin as an ideal source. The chip grid's own drop down
-to those pins adds to the block's 0.64%, and the two must share the 2% limit.
+to those pins adds to the block's 1.1%, and the two must share the 2% limit.
 
 Hand-off views
 ==============
@@ -198,7 +199,8 @@ timed input, a clock-to-output arc on every output, and clock-to-output
 times that fall from SS to TT to FF. The target then writes ``MANIFEST``,
 which gives the commit and ``git describe`` of the checkout, the SHA-256 of
 the final DEF as the identity of the layout, and the SHA-256 and size of
-every view. S5's final DEF has the SHA-256 ``169fc4ec14a15c10577f5beffd4fedd06fb9c70a6e37ff66aba2a99d0f44d4bd``.
+every view. S6's final DEF has the SHA-256
+``98b429b9d765faffdfe7a539e88d6e0853eeffc5e8691b612272f4756ebdbab9``.
 
 =========  ===========================  ======================================
 View       File                         Contents
@@ -224,16 +226,19 @@ The RTL and the reference model are those of the commit that the manifest
 names. The Liberty views are written from the functional constraints without
 their driving cells. The 5% OCV and the 10% derate of the macro views enter
 their setup, hold and minimum period arcs, but not their clock-to-output and
-clock tree arcs, which come out the same without them (checked on S5 at SS).
+clock tree arcs, which come out the same without them (checked on S5 at SS, and not measured again on S6).
 
 Open items and estimates
 ========================
 
 =================================  =============================================
-Item                               State on S5
+Item                               State on S6
 =================================  =============================================
-Sign-off                           the whole run ends SIGNOFF OPEN, 27 checks
-                                   passed and the mutant check open
+Sign-off                           the whole run ends SIGNOFF OPEN, 27
+                                   checks passed and the mutant check open, and
+                                   the release run, which allows nothing open,
+                                   ends SIGNOFF FAIL on the mutant
+                                   check alone
 Mutants                            23 of 30 caught where 26 are needed, which
                                    concerns the testbench and not the layout
 Macro timing views                 typical only, so every timing figure that
@@ -244,16 +249,14 @@ Macro layout                       the macros have no drawn layout, so the GDS
                                    do not cover their inside
 Power and IR drop                  estimates on the typical-only macro views,
                                    with every M9 pin an ideal source
-DRC                                run on 130 of the die's 648 windows and five
-                                   further draws, without the 13 or 14 rules
-                                   that stock blocks also break
-Slicing of the line words          the 5,802 readers, window words and band
-                                   readers behind the word registers are placed
-                                   with their logic, not in slices (design
-                                   review, row C2)
-Cell plan                          the locked limits plan 100,000 cells where
-                                   the requirements ask for about 50,000, and
-                                   synthesis gives 71,667
+DRC                                run on 130 of the die's 648 windows, without
+                                   the rules that stock blocks also break
+Slicing of the line words          about 3,000 reader words behind the word
+                                   registers (the rest of the ``R1`` readers,
+                                   and the ring and band readers of L1 and L2)
+                                   are placed with their logic, not in slices
+                                   (design review, rows C2 and C8)
 =================================  =============================================
 
-The run record "Clean routing" gives the sign-off run of S5 in full.
+The run records "Closure" and "Release 1.0" give the sign-off runs of S6 in
+full.
