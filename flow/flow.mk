@@ -62,10 +62,35 @@ check-floorplan:
 # the cases take the layouts as they stand, with no prerequisites, and write their copies outside the flow's folder
 CHECK_CASES_OUT ?= build/check_cases
 CHECK_ROUTED_DEF ?= $(FLOW_OUT)/final.def
+# the macro cases follow the plan of the layout, since the row plan has no stacks
+CHECK_MOVED_LOG = $(CHECK_CASES_OUT)/floorplan_stacks_moved.log
+CHECK_SIDES_LOG = $(CHECK_CASES_OUT)/floorplan_sides_settings.log
 check-floorplan-cases:
 	mkdir -p $(CHECK_CASES_OUT)
+ifeq ($(MACRO_PLAN),sides)
+	CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_MOVED=$(CHECK_CASES_OUT)/floorplan_stacks_moved.def $(OPENROAD) -no_init -exit tests/cases/floorplan_stacks_moved.tcl
+	CHECK_DEF=$(CHECK_CASES_OUT)/floorplan_stacks_moved.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_MOVED_LOG); \
+	status=$$?; cat $(CHECK_MOVED_LOG); test $$status -eq 1
+	grep -qF "FAIL macros: the row is off centre" $(CHECK_MOVED_LOG)
+	grep -qF "FAIL macros: u_line3 is not flush with the west edge" $(CHECK_MOVED_LOG)
+	grep -qF "FAIL macros: u_line0 is not fixed" $(CHECK_MOVED_LOG)
+	grep -qF "FAIL macros: u_line1 is not flush with the north edge" $(CHECK_MOVED_LOG)
+	grep -qF "FAIL macros: u_line2 is R0, not MX" $(CHECK_MOVED_LOG)
+	grep -qF "FAIL macros: u_line2 overlaps u_line1" $(CHECK_MOVED_LOG)
+	CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_SETTINGS=tests/cases/floorplan_sides_settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_SIDES_LOG); \
+	status=$$?; cat $(CHECK_SIDES_LOG); test $$status -eq 1
+	grep -qF "FAIL macros: 10 in the layout, 11 planned" $(CHECK_SIDES_LOG)
+	grep -qF "wide, not the macro frame's" $(CHECK_SIDES_LOG)
+	grep -qF "FAIL aprons: the apron of u_line3 runs into the halo" $(CHECK_SIDES_LOG)
+	grep -qF "FAIL aprons: 0 for u_line0" $(CHECK_SIDES_LOG)
+	grep -qF "FAIL aprons: 2 for u_line2" $(CHECK_SIDES_LOG)
+	grep -qF "FAIL aprons: the slot map puts the face of u_line1" $(CHECK_SIDES_LOG)
+	grep -qF "FAIL aprons: the apron of u_line1 leaves the core" $(CHECK_SIDES_LOG)
+	grep -qF "FAIL pins: scan_out[7] reaches" $(CHECK_SIDES_LOG)
+else
 	sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_OUT)/4_place.def > $(CHECK_CASES_OUT)/floorplan_turned_macro.def
 	CHECK_DEF=$(CHECK_CASES_OUT)/floorplan_turned_macro.def CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1
+endif
 	CHECK_DEF=$(FLOW_OUT)/4_place.def CHECK_SETTINGS=tests/cases/floorplan_signals_m9.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; test $$? -eq 1
 	sed -f tests/cases/floorplan_signal_on_m8.sed $(CHECK_ROUTED_DEF) > $(CHECK_CASES_OUT)/floorplan_signal_on_m8.def
 	! cmp -s $(CHECK_ROUTED_DEF) $(CHECK_CASES_OUT)/floorplan_signal_on_m8.def

@@ -17,6 +17,15 @@ proc near {a b tolerance} {
 if {[catch {
 
 source $::env(CHECK_SETTINGS)
+
+# release 1.0's settings name no plan, and stand every macro in the row
+if {![info exists macro_plan]} {
+  set macro_plan row
+}
+if {![info exists macro_faces]} {
+  set macro_faces $macro_row
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -76,8 +85,12 @@ expect {$starting >= $core_utilization - 0.03 && $starting <= $core_utilization 
 expect {$placed <= $placed_utilization_limit} \
   [format "utilization: %.1f%% placed, over %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
 
+# macro halos in database units
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+
 # macro order, faces, abutment and channels
-expect {[llength $macros] == [llength $macro_row] / 2} "macros: [llength $macros] in the layout, [expr {[llength $macro_row] / 2}] planned"
+expect {[llength $macros] == [llength $macro_faces] / 2} "macros: [llength $macros] in the layout, [expr {[llength $macro_faces] / 2}] planned"
 set row_top [$core yMax]
 set row_bottom ""
 set previous ""
@@ -120,9 +133,127 @@ if {$row_west ne ""} {
   expect {[near $row_width $macro_row_width 0.06]} [format "macros: the row is %.3f um, not %.2f" $row_width $macro_row_width]
 }
 
+# line macro stacks
+if {$macro_plan eq "sides"} {
+  expect {[near $core_width $macro_frame_width 0.001]} \
+    [format "macros: the core is %.3f um wide, not the macro frame's %.2f um" $core_width $macro_frame_width]
+
+  # the row is centred to the nearest site
+  if {$row_west ne ""} {
+    set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+    set west_margin [expr {($row_west - [$core xMin]) / $dbu}]
+    set east_margin [expr {([$core xMax] - $row_east) / $dbu}]
+    expect {abs($west_margin - $east_margin) <= $site_width + 0.001} \
+      [format "macros: the row is off centre, %.3f um from the west edge and %.3f um from the east edge" $west_margin $east_margin]
+  }
+
+  # each stack hangs from the north edge on its own edge, every macro right under the one above it
+  # the lower macros are mirrored north to south when the settings ask for it, so the read pins of a stack meet at the joint
+  if {![dict exists $macro_stacks west]} {
+    error "the settings have no west stack, under which the west pins go"
+  }
+  set stacked {}
+  foreach {edge stack} $macro_stacks {
+    if {$edge ni {west east}} {
+      error "macro stack on an unknown edge $edge"
+    }
+    set above ""
+    set stack_level 0
+    foreach pattern $stack {
+      set found [lmap inst $macros {expr {[string match "*$pattern.*" [$inst getName]] ? $inst : [continue]}}]
+      expect {[llength $found] == 1} "macros: [llength $found] match $pattern"
+      if {[llength $found] != 1} {
+        set above ""
+        incr stack_level
+        continue
+      }
+      set inst [lindex $found 0]
+      set box [$inst getBBox]
+      set mirrored [expr {$stack_level > 0 && $stack_lower_mirrored}]
+      if {$edge eq "west"} {
+        set wanted [expr {$mirrored ? "R180" : "MY"}]
+        expect {[$box xMin] == [$core xMin]} "macros: $pattern is not flush with the west edge"
+      } else {
+        set wanted [expr {$mirrored ? "MX" : "R0"}]
+        expect {[$box xMax] == [$core xMax]} "macros: $pattern is not flush with the east edge"
+      }
+      expect {[$inst getOrient] eq $wanted} "macros: $pattern is [$inst getOrient], not $wanted"
+      expect {[$inst isFixed]} "macros: $pattern is not fixed"
+      if {$stack_level == 0} {
+        expect {[$box yMax] == $row_top} "macros: $pattern is not flush with the north edge"
+      } elseif {$above ne ""} {
+        lassign $above above_pattern above_bottom
+        set gap [expr {($above_bottom - [$box yMax]) / $dbu}]
+        if {$gap < 0} {
+          set message [format "macros: %s overlaps %s above it by %.3f um" $pattern $above_pattern [expr {-$gap}]]
+        } else {
+          set message [format "macros: %s stands %.3f um below %s instead of touching it" $pattern $gap $above_pattern]
+        }
+        expect {$gap == 0} $message
+      }
+      set above [list $pattern [$box yMin]]
+      lappend stacked $pattern $edge $inst
+      lappend members($edge) $inst
+      incr stack_level
+    }
+  }
+
+  # aprons of the slot map
+  # the slot map counts from the south-west corner of the macros, and each apron must start at its macro's face and
+  # keep clear of every macro outside its own stack
+  set origin_x ""
+  foreach inst $macros {
+    set left [[$inst getBBox] xMin]
+    if {$origin_x eq "" || $left < $origin_x} {
+      set origin_x $left
+    }
+  }
+  set handle [open $slot_map_file]
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    if {![string match apron* $line]} {
+      continue
+    }
+    if {![regexp {^apron\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> pattern west east] || $west > $east} {
+      error "line $line_number of $slot_map_file does not parse: $line"
+    }
+    lappend aprons($pattern) [list [expr {$origin_x + round($west * $dbu)}] [expr {$origin_x + round($east * $dbu)}]]
+  }
+  close $handle
+  foreach {pattern edge inst} $stacked {
+    set records [expr {[info exists aprons($pattern)] ? [llength $aprons($pattern)] : 0}]
+    expect {$records == 1} "aprons: $records for $pattern in the slot map"
+    if {$records != 1} {
+      continue
+    }
+    lassign [lindex $aprons($pattern) 0] west east
+    set box [$inst getBBox]
+    if {$edge eq "west"} {
+      set face [$box xMax]
+      set start $west
+    } else {
+      set face [$box xMin]
+      set start $east
+    }
+    expect {abs($start - $face) <= 1} \
+      [format "aprons: the slot map puts the face of %s at %.3f um, the layout at %.3f um" $pattern [expr {$start / $dbu}] [expr {$face / $dbu}]]
+    expect {$west >= [$core xMin] && $east <= [$core xMax]} "aprons: the apron of $pattern leaves the core"
+    set crossed {}
+    foreach macro $macros {
+      if {$macro in $members($edge)} {
+        continue
+      }
+      set keep [$macro getBBox]
+      if {$west < [$keep xMax] + $halo_x && $east > [$keep xMin] - $halo_x && [$box yMin] < [$keep yMax] + $halo_y && [$box yMax] > [$keep yMin] - $halo_y} {
+        lappend crossed [$macro getName]
+      }
+    }
+    expect {[llength $crossed] == 0} "aprons: the apron of $pattern runs into the halo of [join $crossed {, }]"
+  }
+}
+
 # keep-outs around the macros
-set halo_x [expr {round($macro_halo_x * $dbu)}]
-set halo_y [expr {round($macro_halo_y * $dbu)}]
 set intruders 0
 foreach inst $cells {
   if {[$inst getSourceType] eq "DIST"} {
@@ -207,7 +338,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
-  set place($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName] [$box yMin] [$box xMin]]
+  set place($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName] [$box yMin] [$box xMin] [$box yMax]]
 }
 set half [expr {([$core xMin] + [$core xMax]) / 2}]
 set last -1
@@ -241,6 +372,18 @@ foreach port $order(west) {
   expect {$layer eq $west_pin_layer} "pins: $port is on $layer"
   expect {$y > $last} "pins: $port is out of order"
   set last $y
+}
+
+# west pins under the west stack
+if {$macro_plan eq "sides" && [info exists members(west)]} {
+  set stack_bottom [tcl::mathfunc::min {*}[lmap inst $members(west) {[$inst getBBox] yMin}]]
+  set pin_limit [expr {$stack_bottom - $halo_y}]
+  foreach port $order(west) {
+    if {[info exists place($port)]} {
+      expect {[lindex $place($port) 5] <= $pin_limit} \
+        [format "pins: %s reaches %.3f um, into the west stack's halo from %.3f um" $port [expr {[lindex $place($port) 5] / $dbu}] [expr {$pin_limit / $dbu}]]
+    }
+  }
 }
 
 # routing layers
