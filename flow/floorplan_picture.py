@@ -1,5 +1,6 @@
 # python flow/floorplan_picture.py LAYOUT.def SLOTS.txt OUT.png LEF...
 
+import fnmatch
 import re
 import sys
 
@@ -44,8 +45,20 @@ for path in lef_files:
             elif master and len(words) >= 4 and words[0] == "SIZE":
                 sizes[master] = (float(words[1]), float(words[3]))
 
+# sliced registers, and the span that the slots of each macro take
+sliced = set()
+slot_spans = {}
 with open(slots_file) as slots:
-    sliced = {line.split()[0] for line in slots if line.strip() and not line.startswith("#")}
+    for line in slots:
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        if len(fields) != 6:
+            sys.exit(f"floorplan picture: {slots_file} has a line that does not parse: {line.strip()}")
+        sliced.add(fields[0])
+        west, east = float(fields[3]), float(fields[4])
+        low, high = slot_spans.get(fields[1], (west, east))
+        slot_spans[fields[1]] = (min(low, west), max(high, east))
 if not sliced:
     sys.exit(f"floorplan picture: no sliced registers in {slots_file}")
 
@@ -57,6 +70,7 @@ units_per_micron = 1000
 die = None
 cells = []
 macros = []
+faces = {}
 pins = []
 section = None
 pin_name = None
@@ -88,6 +102,7 @@ with open(def_file) as layout_def:
             box = (int(x) / units_per_micron, int(y) / units_per_micron, width, height)
             if width > 5 and height > 5:
                 macros.append((name, box))
+                faces[name] = "east" if orientation in ("FN", "S") else "west"
             else:
                 cells.append((name, box))
         elif section == "pins":
@@ -154,14 +169,27 @@ for name, (x, y, width, height) in macros:
     add_text("labels", short, x + width / 2, y + height / 2, 3.2, vertical=True)
 
 # channels between facing macros
-for (_, west), (_, east) in zip(macros, macros[1:]):
+bordered = set()
+for (west_name, west), (east_name, east) in zip(macros, macros[1:]):
     left = west[0] + west[2]
     right = east[0]
-    if right - left < 5:
+    if right - left < 5 or faces[west_name] != "east" or faces[east_name] != "west":
         continue
     bottom = min(west[1], east[1])
     top_edge = max(west[1] + west[3], east[1] + east[3])
     add_box("channels", left, bottom, right - left, top_edge - bottom)
+    bordered.update((west_name, east_name))
+
+# aprons beside the faces of macros that have no channel, as wide as their slots reach
+for name, (x, y, width, height) in macros:
+    if name in bordered:
+        continue
+    reaches = [span for macro, span in slot_spans.items() if fnmatch.fnmatchcase(name, f"*{macro}.*")]
+    if not reaches:
+        continue
+    left = min(low for low, high in reaches)
+    right = max(high for low, high in reaches)
+    add_box("channels", left, y, right - left, height)
 
 # die outline and pins, drawn outside the edge so that they are not covered by cells
 die_x0, die_y0, die_x1, die_y1 = die
@@ -173,7 +201,8 @@ for name, x, y in pins:
     for prefix, label, colour in pin_groups:
         if name.startswith(prefix):
             break
-    if y <= die_y0 + 1:
+    # under the west stack the west pins start less than a micron above the south edge, so the nearer edge decides
+    if y - die_y0 < x - die_x0:
         add_box("pin " + label, x - 0.4, die_y0 - 4, 0.8, 4)
         side = "south"
     else:
