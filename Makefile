@@ -3,12 +3,23 @@
 TOP := mce_top
 SYNTH_OUT := build/synth
 EQUIV_OUT := build/equiv
+
+# macro plan of the layout, release 1.0's "row" or the trial "sides", each with a layout folder and stamps of its own
+MACRO_PLAN ?= row
+export MACRO_PLAN
+ifeq ($(MACRO_PLAN),sides)
+FLOW_OUT ?= build/flow-sides
+STAMPS := build/stamps-sides
+SLOT_MAP_FILE := flow/slot_map_sides.txt
+else
 FLOW_OUT ?= build/flow
+STAMPS := build/stamps
+SLOT_MAP_FILE := flow/slot_map.txt
+endif
 EQUIV_NETLIST ?= $(FLOW_OUT)/ci_place.v
 
 # sources count by content, not by date, so that a fresh checkout of the same files rebuilds nothing
 # a stamp is rewritten only when the hash of its files changes, and a missing file names a stamp that no rule makes
-STAMPS := build/stamps
 content = $(shell mkdir -p $(STAMPS) && sums=$$(sha256sum $(2)) && sum=$$(echo "$$sums" | sha256sum) && { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && echo $(STAMPS)/$(1) || echo $(STAMPS)/missing-input-of-$(1))
 
 include tools/tools.mk

@@ -59,7 +59,11 @@ $(VIEWS_OUT)/mce_top.spef: $(FLOW_OUT)/final.spef
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS_OUT)/pin_order.txt $(VIEWS_OUT)/slot_map.txt: $(VIEWS_OUT)/%: flow/%
+$(VIEWS_OUT)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/slot_map.txt: $(SLOT_MAP_FILE)
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 

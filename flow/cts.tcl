@@ -119,7 +119,7 @@ set macro_report {}
 foreach {macro_name net_name} $macro_net {
   set macro [$block findInst $macro_name]
   set clock_pin [$macro findITerm clk]
-  foreach {pattern face} $macro_row {
+  foreach {pattern face} $macro_faces {
     if {[string match "*$pattern.*" $macro_name]} {
       set registers [dict get $slice_registers $pattern]
     }

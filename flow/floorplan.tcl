@@ -73,6 +73,45 @@ foreach {pattern face} $macro_row {
   }
 }
 
+# line macro stacks
+# each stack stands flush with the north edge and its own short edge, pin face toward the core
+if {$macro_plan eq "sides"} {
+  if {abs($core_width - $macro_frame_width) > 1e-6} {
+    error [format "the core (%.2f um) is not the macro frame (%.2f um) that the slot map is drawn in" $core_width $macro_frame_width]
+  }
+  foreach {edge stack} $macro_stacks {
+    set top $core_height
+    set level 0
+    foreach pattern $stack {
+      set found {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$pattern.*" [$inst getName]]} {
+          lappend found $inst
+        }
+      }
+      if {[llength $found] != 1} {
+        error "macro stack: [llength $found] macros match $pattern"
+      }
+      set inst [lindex $found 0]
+      set master [$inst getMaster]
+      set width [expr {[$master getWidth] / double($dbu)}]
+      set height [expr {[$master getHeight] / double($dbu)}]
+      set top [expr {$top - $height}]
+      set x [expr {$edge eq "west" ? 0.0 : $core_width - $width}]
+      set mirrored [expr {$level > 0 && $stack_lower_mirrored}]
+      if {$edge eq "west"} {
+        set orientation [expr {$mirrored ? "R180" : "MY"}]
+      } else {
+        set orientation [expr {$mirrored ? "MX" : "R0"}]
+      }
+      place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation -exact
+      $inst setPlacementStatus FIRM
+      set row_bottom [expr {min($row_bottom, $top)}]
+      incr level
+    }
+  }
+}
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
@@ -167,12 +206,16 @@ foreach {group centre} [list $south_west [expr {$core_width / 4.0}] $south_east 
 }
 place_pin -pin_name clk_core -layer $south_pin_layer -location [list [expr {$core_width / 2.0}] 0] -force_to_die_boundary
 
-# west pins sit in the free part of the edge below the macro row
+# west pins sit in the free part of the edge below the macros
 set west_top [expr {$row_bottom - $macro_halo_y}]
-set start [expr {$west_top / 2.0 - ([llength $west] - 1) * $pin_pitch / 2.0}]
+set start [expr {$west_top / 2.0 - ([llength $west] - 1) * $west_pin_pitch / 2.0}]
+if {[info exists west_pin_track]} {
+  lassign $west_pin_track offset pitch
+  set start [expr {$offset + round(($start - $offset) / $pitch) * $pitch}]
+}
 foreach port $west {
   place_pin -pin_name $port -layer $west_pin_layer -location [list 0 $start] -force_to_die_boundary
-  set start [expr {$start + $pin_pitch}]
+  set start [expr {$start + $west_pin_pitch}]
 }
 
 write_db $out/1_floorplan.odb

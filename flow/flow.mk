@@ -5,7 +5,7 @@ FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_STAGE = $(FLOW_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS)
 
-.PHONY: floorplan power-grid global-place place route-estimate place-ci picture slot-map check-floorplan check-floorplan-cases check-slots check-slots-cases
+.PHONY: floorplan power-grid global-place place route-estimate route-heat place-ci picture slot-map check-floorplan check-floorplan-cases check-slots check-slots-cases
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 power-grid: $(FLOW_OUT)/2_power_grid.odb
@@ -19,7 +19,7 @@ $(FLOW_OUT)/1_floorplan.odb: $(call content,floorplan,flow/floorplan.tcl flow/sc
 $(FLOW_OUT)/2_power_grid.odb: $(FLOW_OUT)/1_floorplan.odb $(call content,power_grid,flow/power_grid.tcl)
 	$(FLOW_STAGE) -log $(FLOW_OUT)/2_power_grid.log flow/power_grid.tcl
 
-$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb $(call content,global_place,flow/global_place.tcl flow/line_slices.tcl flow/lane_slices.tcl flow/scan_stitch.tcl flow/slot_map.txt $(FLOW_SDC))
+$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb $(call content,global_place,flow/global_place.tcl flow/line_slices.tcl flow/lane_slices.tcl flow/scan_stitch.tcl $(SLOT_MAP_FILE) $(FLOW_SDC))
 	$(FLOW_STAGE) -log $(FLOW_OUT)/3_global.log flow/global_place.tcl
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb $(call content,detail_place,flow/detail_place.tcl flow/slot_residuals.tcl)
@@ -29,6 +29,10 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb $(call content,detail_place,fl
 route-estimate: $(FLOW_OUT)/4_place.odb flow/route_estimate.tcl
 	$(FLOW_STAGE) -log $(FLOW_OUT)/route_estimate.log flow/route_estimate.tcl
 
+# load of those routes against the tracks, drawn from their guides
+route-heat: route-estimate
+	$(PYTHON) flow/route_heat.py $(FLOW_OUT)/route_estimate.guide $(FLOW_OUT)/route_heat.png
+
 # the flow through global placement, with the checks that stop a landing
 # both checks run, and either fails the target
 place-ci: $(FLOW_OUT)/3_global.odb
@@ -37,10 +41,10 @@ place-ci: $(FLOW_OUT)/3_global.odb
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_OUT)/ci_place.def || status=1; \
 	exit $$status
 
-# slot map, generated from the macro pins and the macro row
-slot-map: flow/slot_map.txt
+# slot map, generated from the macro pins and the macro plan
+slot-map: $(SLOT_MAP_FILE)
 
-flow/slot_map.txt: $(call content,slot_map,flow/slot_map.tcl flow/settings.tcl)
+$(SLOT_MAP_FILE): $(call content,slot_map,flow/slot_map.tcl flow/settings.tcl)
 	$(TCLSH) flow/slot_map.tcl $(FLOW_PLATFORM) > $@.new
 	mv $@.new $@
 

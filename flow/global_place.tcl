@@ -11,13 +11,19 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # slot map
-set handle [open flow/slot_map.txt]
+set handle [open $slot_map_file]
 while {[gets $handle line] >= 0} {
   switch [lindex $line 0] {
     channel {
       lassign $line - index west east west_macro east_macro
       set channel_of($west_macro) [list $west $east east]
       set channel_of($east_macro) [list $west $east west]
+    }
+    apron {
+      lassign $line - macro west east
+      set face [dict get $macro_faces $macro]
+      set channel_of($macro) [list $west $east $face]
+      set apron($macro) 1
     }
     slot {
       lassign $line - macro pin face_x y
@@ -27,7 +33,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# macro row origin, from which the slot map counts
+# macro frame origin, from which the slot map counts
 set macro_of {}
 set origin_x 1e12
 set origin_y 1e12
@@ -35,7 +41,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach {pattern face} $macro_row {
+  foreach {pattern face} $macro_faces {
     if {[string match "*$pattern.*" [$inst getName]]} {
       dict set macro_of [$inst getName] $pattern
       set origin_x [expr {min($origin_x, [[$inst getBBox] xMin])}]
@@ -43,15 +49,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[dict size $macro_of] != [llength $macro_row] / 2} {
-  error "slot placement: [dict size $macro_of] of [expr {[llength $macro_row] / 2}] macros found"
+if {[dict size $macro_of] != [llength $macro_faces] / 2} {
+  error "slot placement: [dict size $macro_of] of [expr {[llength $macro_faces] / 2}] macros found"
 }
 
 # the slot map must describe this floorplan, so every macro face is checked against it
 foreach {name pattern} $macro_of {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set face [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set face [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
   set mapped [expr {$origin_x + round([lindex $slot($pattern,rd_out\[0\]) 0] * $dbu)}]
   if {abs($face - $mapped) > 1} {
     error "slot placement: the slot map puts the face of $pattern at [expr {$mapped / double($dbu)}] um, the floorplan at [expr {$face / double($dbu)}] um"
@@ -166,7 +172,8 @@ foreach inst [$block getInsts] {
 }
 puts "slot placement: [llength $sliced] sliced registers, $untraced matched by name but reach no macro pin"
 
-# rows of each channel, keyed by channel and lower edge
+# spans of each channel or apron, keyed by its west edge and the row's lower edge
+# a channel holds whole rows between its macros; an apron takes its width out of the core's rows beside the face
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows_bottom [[$block getCoreArea] yMin]
@@ -178,12 +185,20 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   foreach macro [array names channel_box] {
     lassign $channel_box($macro) west east
-    if {[$box xMin] >= $west && [$box xMax] <= $east} {
-      set channel_row($west,[$box yMin]) $row
-      lappend rows_at([$box yMin]) $row
-      set occupied($row) {}
-      set slice_used($row) 0
+    if {[info exists apron($macro)]} {
+      if {[$box xMin] >= $east || [$box xMax] <= $west} {
+        continue
+      }
+      set low [expr {[$box xMin] + (max($west, [$box xMin]) - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+      set channel_row($west,[$box yMin]) [list $row $low [expr {min($east, [$box xMax])}] $apron_row_fill]
+    } elseif {[$box xMin] >= $west && [$box xMax] <= $east} {
+      set channel_row($west,[$box yMin]) [list $row [$box xMin] [$box xMax] $slice_row_fill]
+    } else {
+      continue
     }
+    lappend rows_at([$box yMin]) $row
+    set occupied($row) {}
+    set slice_used($west,[$box yMin]) 0
   }
 }
 foreach inst [$block getInsts] {
@@ -199,18 +214,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# first free site in a row from one end, or -1 when the row is full
-proc free_site {row width from} {
+# first free site of a span from one end, or -1 when the span is full
+proc free_site {span width from} {
   global occupied site_width
-  set box [$row getBBox]
+  lassign $span row low high
+  set origin [[$row getBBox] xMin]
   if {$from eq "west"} {
-    set x [$box xMin]
-    while {$x + $width <= [$box xMax]} {
+    set x $low
+    while {$x + $width <= $high} {
       set clear 1
-      foreach span $occupied($row) {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+      foreach taken $occupied($row) {
+        if {$x < [lindex $taken 1] && $x + $width > [lindex $taken 0]} {
           set clear 0
-          set x [expr {[$box xMin] + (([lindex $span 1] - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+          set x [expr {$origin + (([lindex $taken 1] - $origin + $site_width - 1) / $site_width) * $site_width}]
           break
         }
       }
@@ -219,13 +235,13 @@ proc free_site {row width from} {
       }
     }
   } else {
-    set x [expr {[$box xMax] - $width}]
-    while {$x >= [$box xMin]} {
+    set x [expr {$origin + (($high - $width - $origin) / $site_width) * $site_width}]
+    while {$x >= $low} {
       set clear 1
-      foreach span $occupied($row) {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+      foreach taken $occupied($row) {
+        if {$x < [lindex $taken 1] && $x + $width > [lindex $taken 0]} {
           set clear 0
-          set x [expr {[$box xMin] + (([lindex $span 0] - $width - [$box xMin]) / $site_width) * $site_width}]
+          set x [expr {$origin + (([lindex $taken 0] - $width - $origin) / $site_width) * $site_width}]
           break
         }
       }
@@ -266,11 +282,12 @@ foreach entry [lsort -integer -index 0 $sliced] {
     if {![info exists channel_row($key)]} {
       continue
     }
-    set row $channel_row($key)
-    if {$slice_used($row) + $width > $slice_row_fill * [[$row getBBox] dx]} {
+    set span $channel_row($key)
+    set row [lindex $span 0]
+    if {$slice_used($key) + $width > [lindex $span 3] * ([lindex $span 2] - [lindex $span 1])} {
       continue
     }
-    set x [free_site $row $width $from]
+    set x [free_site $span $width $from]
     if {$x < 0} {
       continue
     }
@@ -282,7 +299,7 @@ foreach entry [lsort -integer -index 0 $sliced] {
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
     lappend occupied($row) [list $x [expr {$x + $width}]]
-    incr slice_used($row) $width
+    incr slice_used($key) $width
     incr inside($channel_key)
     if {abs([[$row getBBox] yMin] + $row_height / 2 - $slot_y) <= $row_height} {
       incr near($channel_key)

@@ -1,5 +1,5 @@
 # lane columns from the slot map, keyed by lane, tile, field and bit
-set handle [open flow/slot_map.txt]
+set handle [open $slot_map_file]
 while {[gets $handle line] >= 0} {
   if {[lindex $line 0] eq "lane"} {
     lassign $line - lane tile field bit west east y

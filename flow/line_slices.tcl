@@ -38,6 +38,8 @@ proc read_registers_behind {iterm depth} {
 # line words and the read pin each one is fed from
 set line_words {}
 set line_untraced 0
+set line_deeper {}
+set line_traced {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [$inst isFixed]} {
     continue
@@ -54,11 +56,28 @@ foreach inst [$block getInsts] {
   }
   set candidates [read_registers_behind [$inst findITerm D] 0]
   if {![llength $candidates]} {
-    incr line_untraced
+    lappend line_deeper $inst
     continue
   }
+  lappend line_traced [list $inst $name $candidates]
+}
 
-  # a register fed from both macros of a pair goes to the side that holds fewer so far
+# a register fed from both macros of a pair goes to the side that holds fewer so far
+# where the settings ask, the registers fed from one macro are counted first, so that the split evens out the faces
+if {[info exists line_single_first] && $line_single_first} {
+  set single {}
+  set several {}
+  foreach entry $line_traced {
+    if {[llength [lindex $entry 2]] == 1} {
+      lappend single $entry
+    } else {
+      lappend several $entry
+    }
+  }
+  set line_traced [concat $single $several]
+}
+foreach entry $line_traced {
+  lassign $entry inst name candidates
   set found {}
   foreach candidate $candidates {
     set macro [lindex $candidate 0]
@@ -73,6 +92,113 @@ foreach inst [$block getInsts] {
   incr line_side_count($macro)
   regexp {\[([0-9]+)\]} $pin -> bit
   lappend line_words [list $macro $bit $name $inst $pin]
+}
+
+# a word fed from other line words alone, such as a reader's output word behind its spare words, takes their pin
+if {[info exists line_write_patterns]} {
+  foreach entry $line_words {
+    lassign $entry macro bit name inst pin
+    set read_register($name) [list $macro $pin]
+  }
+  foreach inst $line_deeper {
+    set candidates [read_registers_behind [$inst findITerm D] 0]
+    if {![llength $candidates]} {
+      incr line_untraced
+      continue
+    }
+    set found {}
+    foreach candidate $candidates {
+      set macro [lindex $candidate 0]
+      if {![info exists line_side_count($macro)]} {
+        set line_side_count($macro) 0
+      }
+      if {![llength $found] || $line_side_count($macro) < $line_side_count([lindex $found 0])} {
+        set found $candidate
+      }
+    }
+    lassign $found macro pin
+    incr line_side_count($macro)
+    regexp {\[([0-9]+)\]} $pin -> bit
+    lappend line_words [list $macro $bit [$inst getName] $inst $pin]
+  }
+} else {
+  incr line_untraced [llength $line_deeper]
+}
+
+# writer words, beside the write-word register that each one feeds
+proc word_register_ahead {iterm depth} {
+  global write_register line_slice_trace_depth
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > $line_slice_trace_depth} {
+    return {}
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [$load isClocked]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      if {[[$load getMTerm] getName] eq "D" && [info exists write_register([$inst getName])]} {
+        return $write_register([$inst getName])
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set found [word_register_ahead $output [expr {$depth + 1}]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
+if {[info exists line_write_patterns]} {
+  foreach entry $sliced {
+    lassign $entry depth inst macro pin
+    if {[string match wd_in* $pin]} {
+      set write_register([$inst getName]) [list $macro $pin]
+    }
+  }
+  set write_untraced 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst isFixed]} {
+      continue
+    }
+    set name [$inst getName]
+    set wanted 0
+    foreach pattern $line_write_patterns {
+      if {[string match $pattern $name]} {
+        set wanted 1
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set ahead [word_register_ahead $iterm 0]
+        if {[llength $ahead]} {
+          set found $ahead
+        }
+      }
+    }
+    if {![llength $found]} {
+      incr write_untraced
+      continue
+    }
+    lassign $found macro pin
+    regexp {\[([0-9]+)\]} $pin -> bit
+    lappend line_words [list $macro $bit $name $inst $pin]
+  }
+  puts "line slices: $write_untraced writer words matched by name but reach no write pin"
+  incr line_untraced $write_untraced
 }
 puts "line slices: [llength $line_words] registers, $line_untraced matched by name but fed from no read-data register"
 if {![llength $line_words]} {
@@ -101,11 +227,12 @@ foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -index 2 $line_wor
     if {![info exists channel_row($key)]} {
       continue
     }
-    set row $channel_row($key)
-    if {$slice_used($row) + $width > $slice_row_fill * [[$row getBBox] dx]} {
+    set span $channel_row($key)
+    set row [lindex $span 0]
+    if {$slice_used($key) + $width > [lindex $span 3] * ([lindex $span 2] - [lindex $span 1])} {
       continue
     }
-    set x [free_site $row $width $from]
+    set x [free_site $span $width $from]
     if {$x < 0} {
       continue
     }
@@ -113,7 +240,7 @@ foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -index 2 $line_wor
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
     lappend occupied($row) [list $x [expr {$x + $width}]]
-    incr slice_used($row) $width
+    incr slice_used($key) $width
     incr line_placed
     if {abs([[$row getBBox] yMin] + $row_height / 2 - $slot_y) <= $row_height} {
       incr line_near

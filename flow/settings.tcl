@@ -6,6 +6,17 @@ set site asap7sc7p5t
 # the outline snaps to 2.16 um, the least height that is a whole number of rows and of M4 tracks, so the macro pins stay on track
 set outline_grid 2.16
 
+# macro plan
+# "row" stands all ten macros in one north row (release 1.0); "sides" stands the line macros in stacks on the short
+# edges with their pin faces toward the core, and the bank pairs in the north row, and was not adopted (run P23)
+set macro_plan row
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+  set macro_plan $::env(MACRO_PLAN)
+}
+if {$macro_plan ni {row sides}} {
+  error "settings: unknown macro plan $macro_plan"
+}
+
 # macro row, west to east, with the pin face of each macro
 set macro_row {
   u_line0                     east
@@ -28,6 +39,41 @@ set line_slices 1
 if {$line_slices} {
   set channel_widths {53.8 14.0 24.0 14.0 14.0}
   set macro_row_width 353.12
+}
+
+# line macro stacks, north to south, on the edge named first, and how far the line slices reach into the core from each
+# face; the stacks need the core as wide as the frame that the slot map is drawn in
+# the lower macro of a stack is mirrored north to south, so that the read pins of both macros meet at the joint and bit i
+# of the pair lies 0.12 + 0.288 i um apart rather than 84 um, because the readers load every word from both macros
+if {$macro_plan eq "sides"} {
+  set macro_row {
+    u_banks.u_hist0.u_bank_even east
+    u_banks.u_hist0.u_bank_odd  west
+    u_banks.u_hist1.u_bank_even east
+    u_banks.u_hist1.u_bank_odd  west
+    u_banks.u_hist2.u_bank_even east
+    u_banks.u_hist2.u_bank_odd  west
+  }
+  set channel_widths {14.0 24.0 14.0}
+  set macro_row_width 152.32
+  set macro_stacks {
+    west {u_line3 u_line0}
+    east {u_line1 u_line2}
+  }
+  set stack_lower_mirrored 1
+  set macro_frame_width 354.24
+  set line_face_depths {u_line0 55.0 u_line3 55.0 u_line1 36.0 u_line2 36.0}
+  set apron_row_fill 0.5
+}
+
+# every macro with its pin face
+set macro_faces $macro_row
+if {$macro_plan eq "sides"} {
+  foreach {edge stack} $macro_stacks {
+    foreach pattern $stack {
+      lappend macro_faces $pattern [expr {$edge eq "west" ? "east" : "west"}]
+    }
+  }
 }
 
 # keep-outs around the macros
@@ -60,6 +106,13 @@ set south_pin_layer M5
 set west_pin_layer M4
 set pin_pitch 1.92
 
+# under the west stack the reset and scan pins share a strip of eight microns with the first input stream pins
+set west_pin_pitch $pin_pitch
+if {$macro_plan eq "sides"} {
+  set west_pin_pitch 0.384
+  set west_pin_track {0.012 0.048}
+}
+
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
@@ -67,6 +120,12 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.60
+
+# the logic behind the line slices crowded the faces while the middle of the core stood empty (run P22), so the
+# sides plan spreads it
+if {$macro_plan eq "sides"} {
+  set place_density 0.50
+}
 set placed_utilization_limit 0.62
 set slice_patterns {*word* *read_data*}
 set slice_trace_depth 4
@@ -78,3 +137,19 @@ set slice_row_fill 0.75
 # registers behind the read-data registers that go into the line slices, and how far back their data inputs are traced
 set line_slice_patterns {u_pyramid.u_window*.cur_word* u_pyramid.u_window*.next_word* u_pyramid.g_r1_reader*.u_reader.read_word*}
 set line_slice_trace_depth 3
+
+# with the line macros on the edges every line word is sliced, and the writer words go beside the write pins they feed
+if {$macro_plan eq "sides"} {
+  set line_slice_patterns {
+    u_pyramid.u_window*.cur_word* u_pyramid.u_window*.next_word*
+    u_pyramid.g_r1_reader*.u_reader.read_word* u_pyramid.g_r1_reader*.u_reader.spare_word*
+    u_recon.u_ring_reader.read_word* u_recon.u_ring_reader.spare_word*
+    u_recon.u_band_reader.read_word* u_recon.u_band_reader.spare_word*
+  }
+  set line_write_patterns {u_pyramid.r1_write_word?[[]*}
+  set line_single_first 1
+  set line_slice_trace_depth 5
+  set slot_map_file flow/slot_map_sides.txt
+} else {
+  set slot_map_file flow/slot_map.txt
+}
