@@ -19,6 +19,12 @@ again: the L0/L3 channel widened to 53.8 um with the window words and the
 ``R1`` head words, the sweep lanes in bit slices and the clock tree in
 SLVT. The specification and the
 interface document carry each fix, and the reference model follows them.
+C9 and C10 come from the same review of the sides plan, which stands the
+line macros in two stacks on the west and east edges, slices every line word
+beside its macro and centres the bank row. C11 and C12 come from its runs on
+global routes. The sides plan missed there and was not adopted, so its fixes
+are in the flow's settings for that plan and in its run record, not in the
+floorplan of the specification.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -204,8 +210,10 @@ compares the output bit for bit with the reference model.
        stay with their logic. Aprons under the channel mouths left 11 to
        12% of the die over capacity and missed setup by 633 to 792 ps on
        global routes, and every ``R1`` reader word beside its read-data
-       register missed by 357 ps.
-     - Runs P17 to P21, and the pending row on line-word slices
+       register missed by 357 ps. Line macros in stacks on the west and
+       east edges, with every line word sliced, left 8.6% and 12.4% over
+       and missed by 223 and 696 ps (rows C11 and C12).
+     - Runs P17 to P23, and the pending row on line-word slices
    * - C3
      - The L0/L3 mouth carries 1,556 nets against 1,797 vertical tracks on M3,
        M5 and M7 before straps, and the L1/L2 mouth 788 against 897.
@@ -256,6 +264,52 @@ compares the output bit for bit with the reference model.
      - low
      - Row C2 is updated with the new figures. The layout does not change.
      - Pending row on line-word slices
+   * - C9
+     - The sides plan puts the 18 west pins at 0.384 um pitch centred on
+       y = 4.02 um, so they lie at 0.756 + 0.384k um. The macro pins stay
+       on M4 tracks (``rd_out[0]`` at 9.18 um on L0 and 93.18 um on L3),
+       so the tracks lie at 0.012 + 0.048k um, and every west pin falls
+       0.024 um, half a track, between two of them.
+     - low
+     - The first pin is put on the nearest M4 track, so the pins run from
+       0.780 to 7.308 um on every eighth track.
+     - Run P23
+   * - C10
+     - The sides plan puts a word fed from both macros of a stack at the
+       macro that holds fewer, yet splits the ``R1`` reader words (seven
+       words, 1,792 bits) evenly between L0 and L3. Before them L0 holds 768
+       registers at its read pins and L3 1,728, so the rule puts five words
+       at L0 and two at L3 (2,048 and 2,240), not the 1,664 and 2,624 from
+       which the depth of the west slices was worked.
+     - low
+     - Registers fed from one macro are counted before those fed from
+       both, so the rule evens out the faces. Run P23 put 2,144 registers
+       at the read pins of both L0 and L3.
+     - Run P23
+   * - C11
+     - The readers load every word from both macros of a pair. With both
+       macros of a stack in one orientation, bit ``i`` of the pair lies
+       84 um apart, so each of the 3,328 reader bits pulls a wire along the
+       stack. Run P22 put 8.6% of the die over capacity, 142% at the L3
+       read pins, and missed setup by 223 ps on paths from one macro's
+       read-data register to a reader word at the other.
+     - high
+     - The lower macro of each stack was mirrored so that the read pins
+       meet at the joint. Run P23 then gathered both faces' slices and
+       logic into one block and did worse (12.4% over, 183%, -696 ps). The
+       sides plan was not adopted.
+     - Runs P22 and P23, record "Line macros on the edges"
+   * - C12
+     - Slicing every line word puts the readers' spare words, their selects
+       and the logic behind them against the 37 um of read pins on each
+       face. Beside the L3 read pins the global routes of P22 fill 91% of
+       M3 and 97% of M4, with 4,428 nets in 26 x 35 um, while the middle of
+       the core uses a tenth to a fifth of its tracks.
+     - high
+     - None that the outline allows. Deeper aprons at half fill and a
+       lower placement density (P23) did not relieve the faces. Layout S6
+       stays, with the line words of the row ``line_word_slices`` open.
+     - Runs P22 and P23, pending row on line-word slices
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and
@@ -286,3 +340,34 @@ of OCV charge on an unshared SLVT tree of 294 ps; and the SLVT share. It
 could not check, from the specification alone, hold at the read-data
 registers against the early macro clock, since the specification gives no
 macro clock-to-output time.
+
+The review of the sides plan found the following sound. In the west aprons
+the L3 rows facing the read pins carry 20.5 registers on average and at most
+22, and the L0 rows 13, against 24 at 75% of the usable 44.5 um. The L1 and
+L2 rows carry 10 against 17 at 75% of the usable 31.5 um. An 84 um face has
+1,750 M4 and 1,312 M6 tracks for the 512 data bits of its macro. The 768
+nets that join the two macros of a stack (each read bit to the reader words
+at the other macro, and the writer to the other macro's ``wd_in``) have
+about 2,860 vertical tracks in a west apron and 2,020 in an east one before
+straps. The west pins are eight tracks apart and take 6.5 um of the 8.04 um
+of strip below the halo. The first six input pins (x = 23.28 to 32.88 um)
+reach their registers in the strip on M5, as the last six output pins (x =
+321.36 to 330.96 um) do under the east stack. The longest hop from a slice
+to its logic, about 240 to 290 um from the band FIFO reader at L2 to the
+level-0 banks, takes at most about 400 ps at the pace of the LVT clock tree
+(442 ps across about 320 um), which leaves about 400 ps of the cycle for
+logic. Global routes of the sides plan must confirm it. The clock pins of L3
+and L1 lie about 321 um from ``clk_core``, where those of L0 and L2 lay in
+layout S6, so the reach of the tree does not change, and L0 and L2 come 84
+um nearer. The review used the specification's insertion of 227 to 294 ps,
+where layout S6's run record gives 260 to 320 ps at SS. At least three M9
+straps cross every line macro, and no point of a macro's M4 stripes lies
+more than 1.35 um from a macro strap, so a corner macro is fed from above
+like any other. The drop itself still needs a logic power that the
+specification does not give, and is left to the power-grid run. The bank row
+moves about 20 um west as a whole, and its channels, bank-word slices, the
+sweep's buses and the fence keep their places relative to the pairs. Outside
+the aprons, the fence and the bank channels about 22,900 um2 of rows remain
+for about 8,000 um2 of cells (35%), and the core stays 51.9% full. The track
+counts above take one cut across an apron, and runs P22 and P23 then found
+the faces over capacity (rows C11 and C12).

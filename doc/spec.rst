@@ -671,6 +671,22 @@ Data flows west to east. The input stream on the south-west edge feeds the
 ingress and pyramid below L0 and L3, the bands rise to the banks, and the
 reconstruct below L1 and L2 feeds the output stream on the south-east edge.
 
+Line macros on the edges
+------------------------
+
+The floorplan above is the macro plan ``row`` of the flow's settings, and
+the default. A second plan, ``sides``, was tried to slice every line word
+and was not adopted (run record "Line macros on the edges"). It stands L3
+over L0 on the west edge and L1 over L2 on the east edge, each stack flush
+with the north edge and its short edge, with the pin faces toward the core
+and the lower macro of each stack mirrored north to south. The bank pairs
+keep their row and channels, centred alone. Each stacked macro's slices take
+the core rows beside its face, 55 um deep in the west and 36 um in the east,
+at half of a row. The west pins sit under the west stack at 0.384 um pitch.
+On global routes it left 12.4% of the die over capacity and missed setup by
+696 ps, because every reader word loads from both macros of its pair and the
+read pins of a face cannot carry the wiring of every word behind them.
+
 Pins
 ----
 

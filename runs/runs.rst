@@ -51,6 +51,8 @@ L3   L1, placement seed 3                   placement  -6.5      -14.3     --   
 T1   S5's placement, SLVT tree              routed     +25.5     0         +4.5       0      none, peak 114%  33,714      54%    79,643  100%
 T2   P21, SLVT tree                         routed     +39.8     0         +6.0       0      none, peak 120%  33,831      54%    80,850  100%
 S6   P21, L1 and SLVT tree, hold margin 9   sign-off   +31.8     0         +6.7       0      none, peak 120%  33,773      54%    80,423  100%
+P22  sides plan, every line word           placement  -223.2    -3,373    --         --     8.6%, peak 142%  --          --     79,093  100%
+P23  P22, lower macros mirrored, spread     placement  -696.2    -48,639   --         --     12%, peak 183%   --          --     78,348  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -80,4 +82,7 @@ whose figures are the flow's own at SS and FF. T1 took S5's placement through th
 tree, routing and finish with an SLVT tree (record `SLVT clock tree
 <slvt_tree.rst>`_), T2 did the same with P21's placement, and S6 joins the
 line slices of P21, the lane slices of L1 and the SLVT tree (record `Closure
-<closure.rst>`_).
+<closure.rst>`_). Runs P22 and P23 stood the line macros in stacks on the
+west and east edges and sliced every line word, and are judged on global
+routes like P11 to P18 (record `Line macros on the edges
+<sides_plan.rst>`_).
