@@ -251,11 +251,14 @@ Power and IR drop                  estimates on the typical-only macro views,
                                    with every M9 pin an ideal source
 DRC                                run on 130 of the die's 648 windows, without
                                    the rules that stock blocks also break
-Slicing of the line words          about 3,000 reader words behind the word
-                                   registers (the rest of the ``R1`` readers,
-                                   and the ring and band readers of L1 and L2)
-                                   are placed with their logic, not in slices
-                                   (design review, rows C2 and C8)
+Slicing of the line words          3,318 of the 8,368 line-word bits (the
+                                   rest of the ``R1`` readers and writer, and
+                                   the ring and band readers of L1 and L2)
+                                   are placed with their logic, not in
+                                   slices. Four attempts at more missed on
+                                   global routes, the last with the line
+                                   macros on the west and east edges (design
+                                   review, rows C2, C8, C11 and C12)
 =================================  =============================================
 
 The run records "Closure" and "Release 1.0" give the sign-off runs of S6 in

@@ -78,15 +78,20 @@ Open, each in `signoff/pending` with its figure:
   equivalent that the check's proof does not settle, and the other six
   survivors reach no port under legal streams, so no test at the ports can
   catch them (`runs/mutants.rst`).
-* Line-word slices: of the 5,802 line words behind the word registers,
-  2,746 stand in the L0/L3 channel beside their read-data registers (the
-  window words and the `R1` head words), and about 3,000 are placed with
-  their logic (the rest of the `R1` readers, and the ring and band readers
-  of L1 and L2). Three attempts at more missed: aprons under the channel
-  mouths (runs P17, P18) and every `R1` reader word in the widened channel
-  (P20). A channel row faces about two bits, slicing them all needs
-  channels of about 70 and 42 um, and the outline is at its die-area goal
-  (record "Channel slicing", design review C2 and C8).
+* Line-word slices: 5,050 of the 8,368 line-word bits are placed by script
+  (the word registers, and the window words and `R1` head words in the
+  L0/L3 channel beside their read-data registers), and 3,318 with their
+  logic (the rest of the `R1` readers and writer, and the ring and band
+  readers of L1 and L2). Four attempts at more missed on global routes:
+  aprons under the channel mouths (runs P17, P18), every `R1` reader word
+  in the widened channel (P20), and the line macros stacked on the west and
+  east edges with every line word sliced (P22: 8.6% of the die over
+  capacity and -223 ps; P23, lower macros mirrored: 12.4% and -696 ps;
+  `runs/sides_plan.rst`). In a row the channels take their width from the
+  outline, which is at its die-area goal. Stacked, the readers, which load
+  every word from both macros of a pair, need more wiring at the faces than
+  the tracks there give (design review C2, C8, C11 and C12). Release 1.0
+  stands.
 
 Not judged by the runs and stated in their records (`runs/closure.rst`,
 `runs/release.rst`): the DRC deck runs on a sample of 130 of the die's 648
@@ -100,7 +105,8 @@ that touches them is an estimate.
 Release 1.0 is commit e860222, layout S6. A clean clone of it rebuilds the
 synthesized netlist and the final DEF byte for byte (SHA-256 in
 `runs/release.rst`), with the threads of every step fixed in `tools/tools.mk`
-and `flow/backend.mk`. The block goes to chip integration with the views
+and `flow/backend.mk`. The flow of commit 3d4748c, which adds the macro plan
+setting, rebuilt the same final DEF from the row plan. The block goes to chip integration with the views
 below, which `make views` builds from the released database into
 `build/views`, together with a `MANIFEST` that names the commit and the
 final DEF's SHA-256 and gives each view's SHA-256. The views are never
@@ -143,7 +149,12 @@ layout. It writes the test streams first and starts from the synthesis, so
 it runs from a clean checkout. `SIGNOFF_FLAGS=--record` writes the run's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
-`make route-estimate` judges a placement on global routes before the tree.
+`make route-estimate` judges a placement on global routes before the tree,
+and `make route-heat` draws the load of those routes. The floorplan is the
+macro plan `row` of `flow/settings.tcl`, which rebuilds release 1.0.
+`MACRO_PLAN=sides` selects the plan of runs P22 and P23 (line macros on the
+west and east edges), which was not adopted, with its own layout folder
+(`build/flow-sides`) and slot map (`flow/slot_map_sides.txt`).
 
 | Folder | Contents |
 | --- | --- |
