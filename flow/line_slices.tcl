@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 
 # a register fed from both macros of a pair goes to the side that holds fewer so far
 # where the settings ask, the registers fed from one macro are counted first, so that the split evens out the faces
-if {[info exists line_single_first] && $line_single_first} {
+if {$line_single_first} {
   set single {}
   set several {}
   foreach entry $line_traced {
@@ -95,7 +95,7 @@ foreach entry $line_traced {
 }
 
 # a word fed from other line words alone, such as a reader's output word behind its spare words, takes their pin
-if {[info exists line_write_patterns]} {
+if {$line_slice_every_word} {
   foreach entry $line_words {
     lassign $entry macro bit name inst pin
     set read_register($name) [list $macro $pin]
@@ -158,7 +158,7 @@ proc word_register_ahead {iterm depth} {
   return {}
 }
 
-if {[info exists line_write_patterns]} {
+if {$line_slice_every_word} {
   foreach entry $sliced {
     lassign $entry depth inst macro pin
     if {[string match wd_in* $pin]} {

@@ -137,8 +137,11 @@ set slice_row_fill 0.75
 # registers behind the read-data registers that go into the line slices, and how far back their data inputs are traced
 set line_slice_patterns {u_pyramid.u_window*.cur_word* u_pyramid.u_window*.next_word* u_pyramid.g_r1_reader*.u_reader.read_word*}
 set line_slice_trace_depth 3
+set line_slice_every_word 0
+set line_single_first 0
 
-# with the line macros on the edges every line word is sliced, and the writer words go beside the write pins they feed
+# with the line macros on the edges every line word is sliced, and the writer words go beside the write-word registers
+# that they feed
 if {$macro_plan eq "sides"} {
   set line_slice_patterns {
     u_pyramid.u_window*.cur_word* u_pyramid.u_window*.next_word*
@@ -146,6 +149,7 @@ if {$macro_plan eq "sides"} {
     u_recon.u_ring_reader.read_word* u_recon.u_ring_reader.spare_word*
     u_recon.u_band_reader.read_word* u_recon.u_band_reader.spare_word*
   }
+  set line_slice_every_word 1
   set line_write_patterns {u_pyramid.r1_write_word?[[]*}
   set line_single_first 1
   set line_slice_trace_depth 5
