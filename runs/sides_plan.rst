@@ -23,8 +23,8 @@ input and last output stream pins. Each stacked macro's slices take the core
 rows beside its face (an apron), registers filling from the face outward.
 Every line word is sliced: the word registers of S6 and 6,064 line words,
 10,208 sliced registers with the banks and the lanes. The paper check of
-this arrangement is rows C9 and C10 of the design review, and the runs
-below add C11 and C12. Both runs placed the netlist of commit e2eef1a and
+this arrangement, rows C9 and C10 of the design review, was worked while P22
+ran, and its two faults went into P23. The runs below add C11 and C12. Both runs placed the netlist of commit e2eef1a and
 were judged on global routes before the tree, against S6's placement.
 
 Run P22
