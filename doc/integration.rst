@@ -249,8 +249,9 @@ Macro layout                       the macros have no drawn layout, so the GDS
                                    do not cover their inside
 Power and IR drop                  estimates on the typical-only macro views,
                                    with every M9 pin an ideal source
-DRC                                run on 130 of the die's 648 windows, without
-                                   the rules that stock blocks also break
+DRC                                run on 130 of the die's 648 windows in each
+                                   of six draws, without the rules that stock
+                                   blocks also break
 Slicing of the line words          3,318 of the 8,368 line-word bits (the
                                    rest of the ``R1`` readers and writer, and
                                    the ring and band readers of L1 and L2)

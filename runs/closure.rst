@@ -162,7 +162,8 @@ word registers, about 3,000 stay with their logic, which the pending row on
 line-word slices gives with its three attempts. The DRC deck ran on 130 of
 the die's 648 windows, as the command draws them, and did not judge the
 markers of the 14 rules that stock blocks also break (75,061, against
-62,380 on S5). No further draws were run on S6. The macros have
+62,380 on S5). No further draws were run for this record, and five were run
+later on the release database (record "Release 1.0"). The macros have
 typical-only timing views and no drawn layout, so every figure that touches
 them is an estimate. The drop analysis feeds every M9 supply pin as an ideal
 source, so the chip's own grid above M9 adds to its figure.

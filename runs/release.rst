@@ -121,13 +121,37 @@ check, SLVT share 11.3%, floorplan check 1,003 of 1,003, slot check 6,890 of
 6,890 (560 of them lane registers), and port registers with 21.6 ps of
 spread at SS.
 
+Further DRC draws
+=================
+
+The drc check runs its deck on 130 of the die's 648 windows, which its seed
+draws. Five further draws ran on the released database in the clean clone
+of the release commit, one at a time with 8 jobs (``signoff run
+signoff/mce.toml --only drc --seed N``). Each passed. Windows can repeat
+from one draw to the next, so the six draws together are not a run over the
+whole die.
+
+====  =======  ==============================  =========
+Seed  Verdict  Markers of stock-block rules    Time (s)
+====  =======  ==============================  =========
+2     PASS     76,126                          975
+3     PASS     76,031                          915
+4     PASS     76,477                          1,064
+5     PASS     73,505                          988
+6     PASS     75,284                          969
+====  =======  ==============================  =========
+
+The markers lie in the 14 rules that stock blocks also break, which the
+check does not judge, as in the release run's own draw (75,061).
+
 Not checked or left open
 ========================
 
 The block is not signed off. The mutant check catches 23 of 30 mutants where
 26 are needed (record "Mutants"), and about 3,000 line words stay with their
 logic (pending row on line-word slices). The DRC deck ran on 130 of the
-die's 648 windows without the rules that stock blocks also break, the drop
+die's 648 windows in each of its six draws, without the rules that stock
+blocks also break, the drop
 analysis feeds every M9 supply pin as an ideal source, and the macros have
 typical-only timing views and no drawn layout, so every figure that touches
 them is an estimate. The views were checked for their Liberty arcs alone.

@@ -54,7 +54,7 @@ so the level's own timing is the flat timing.
 | Static IR drop within 2% per rail | 1.00% on VDD and 1.09% on VSS on the workload run (59.2 mW at TT), with every M9 supply pin an ideal source and the specified macro power added to the macros' Liberty figures | S6 sign-off | met (estimate: typical-only macro views) |
 | 95% of sliced registers within a row of their slots | 6,890 of 6,890 after final repair: 3,584 word registers, 2,746 line words and 560 lane registers | S6, `make check-slots` | met |
 | Bank-word and line-word registers and the sweep lanes placed by script in bit slices | the word registers on the bank and line ports, the 560 registers of the lanes' tile fields, and 5,050 of the 8,368 line-word bits; the rest of the line words with their logic | S6 | open, see below |
-| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws | S6 sign-off | met |
+| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws, and in five further draws with seeds 2 to 6 | S6 sign-off, DRC draws on the release database (`runs/release.rst`) | met |
 | Slew, capacitance, fanout | no pin over a limit in either mode; clock slew at most 27.7 ps (limit 60 ps) | S6 sign-off | met |
 
 ## Status
@@ -95,7 +95,8 @@ Open, each in `signoff/pending` with its figure:
 
 Not judged by the runs and stated in their records (`runs/closure.rst`,
 `runs/release.rst`): the DRC deck runs on a sample of 130 of the die's 648
-windows and leaves out the markers of the rules that stock blocks also
+windows (the release run's draw and five further draws with seeds 2 to 6,
+all passing) and leaves out the markers of the rules that stock blocks also
 break; the drop analysis feeds every M9 supply pin as an ideal source; the
 macros have typical-only timing views and no drawn layout, so every figure
 that touches them is an estimate.
@@ -105,8 +106,8 @@ that touches them is an estimate.
 Release 1.0 is commit e860222, layout S6. A clean clone of it rebuilds the
 synthesized netlist and the final DEF byte for byte (SHA-256 in
 `runs/release.rst`), with the threads of every step fixed in `tools/tools.mk`
-and `flow/backend.mk`. The flow of commit 3d4748c, which adds the macro plan
-setting, rebuilt the same final DEF from the row plan. The block goes to chip integration with the views
+and `flow/backend.mk`. The flow with the macro plan setting (commits 3d4748c
+and 4f4b2a6) rebuilt the same final DEF from the row plan. The block goes to chip integration with the views
 below, which `make views` builds from the released database into
 `build/views`, together with a `MANIFEST` that names the commit and the
 final DEF's SHA-256 and gives each view's SHA-256. The views are never
