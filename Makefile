@@ -7,10 +7,17 @@ EQUIV_OUT := build/equiv
 # macro plan of the layout, release 1.0's "row" or the trial "sides", each with a layout folder and stamps of its own
 MACRO_PLAN ?= row
 export MACRO_PLAN
+# spare pool of the layout, release 1.1's "clusters" or release 1.0's "none", which builds in folders of its own
+SPARE_POOL ?= clusters
+export SPARE_POOL
 ifeq ($(MACRO_PLAN),sides)
 FLOW_OUT ?= build/flow-sides
 STAMPS := build/stamps-sides
 SLOT_MAP_FILE := flow/slot_map_sides.txt
+else ifeq ($(SPARE_POOL),none)
+FLOW_OUT ?= build/flow-no-spares
+STAMPS := build/stamps-no-spares
+SLOT_MAP_FILE := flow/slot_map.txt
 else
 FLOW_OUT ?= build/flow
 STAMPS := build/stamps
@@ -29,6 +36,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include signoff/signoff.mk
 -include scripts/*.mk
+-include eco/*.mk
 
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -7,6 +7,10 @@ read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
+if {$spare_pool eq "clusters"} {
+  source flow/spares.tcl
+}
+
 # legal places first, with the sliced registers fixed so that the rest go around them
 estimate_parasitics -placement
 buffer_ports

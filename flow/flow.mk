@@ -22,7 +22,7 @@ $(FLOW_OUT)/2_power_grid.odb: $(FLOW_OUT)/1_floorplan.odb $(call content,power_g
 $(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/2_power_grid.odb $(call content,global_place,flow/global_place.tcl flow/line_slices.tcl flow/lane_slices.tcl flow/scan_stitch.tcl $(SLOT_MAP_FILE) $(FLOW_SDC))
 	$(FLOW_STAGE) -log $(FLOW_OUT)/3_global.log flow/global_place.tcl
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb $(call content,detail_place,flow/detail_place.tcl flow/slot_residuals.tcl)
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_global.odb $(call content,detail_place,flow/detail_place.tcl flow/slot_residuals.tcl flow/spares.tcl)
 	$(FLOW_STAGE) -log $(FLOW_OUT)/4_place.log flow/detail_place.tcl
 
 # global routes of the placement, to judge a floorplan or placement change before the tree

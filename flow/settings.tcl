@@ -157,3 +157,38 @@ if {$macro_plan eq "sides"} {
 } else {
   set slot_map_file flow/slot_map.txt
 }
+
+# spare pool
+# "clusters" adds spare gates and flops over the logic after global placement (release 1.1), "none" builds the layout
+# of release 1.0
+set spare_pool clusters
+if {[info exists ::env(SPARE_POOL)] && $::env(SPARE_POOL) ne ""} {
+  set spare_pool $::env(SPARE_POOL)
+}
+if {$spare_pool ni {clusters none}} {
+  error "settings: unknown spare pool $spare_pool"
+}
+set spare_prefix spare_
+set spare_cells {
+  SDFHx1_ASAP7_75t_R  2
+  INVx2_ASAP7_75t_R   3
+  BUFx4_ASAP7_75t_R   2
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R  3
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 2
+  XOR2x2_ASAP7_75t_R  1
+  XNOR2x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R  2
+  OR4x1_ASAP7_75t_R   1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+set spare_clock_port clk_core
+set spare_clock_pin CLK
+set spare_rows 3
+set spare_pitch 36.0
+set spare_min_cells 150
+set spare_reach 30.0
+set spare_margin 4.0
+set spare_units {u_ingress u_seq u_egress u_recon u_banks.u_blend0 u_banks.u_blend1 u_banks.u_blend2}
