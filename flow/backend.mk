@@ -42,6 +42,11 @@ VIEW_FILES = mce_top.gds mce_top.lef mce_top.v mce_top.spef \
   $(foreach mode,$(VIEW_MODES),mce_top_$(mode).sdc) \
   pin_order.txt slot_map.txt
 
+# the spare list is a view of release 1.1's layout, which has a pool
+ifneq ($(SPARE_POOL),none)
+VIEW_FILES += spare_list.txt
+endif
+
 views: $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
 	$(TCLSH) scripts/check_liberty.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mce_top_$(corner).lib)
 	flow/views_manifest.sh $(VIEWS_OUT) $(FLOW_OUT)/final.def $(VIEW_FILES)
@@ -66,6 +71,10 @@ $(VIEWS_OUT)/pin_order.txt: flow/pin_order.txt
 $(VIEWS_OUT)/slot_map.txt: $(SLOT_MAP_FILE)
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
+
+$(VIEWS_OUT)/spare_list.txt: $(FLOW_OUT)/final.def scripts/spare_list.tcl
+	mkdir -p $(VIEWS_OUT)
+	SPARES_DEF=$< SPARES_LIST=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 $(VIEWS_OUT)/mce_top.lef: $(FLOW_OUT)/final.odb flow/views.tcl
 	mkdir -p $(VIEWS_OUT)
@@ -111,7 +120,9 @@ SIGNOFF_SCRIPTS = \
   "slvt-share SLVT_NETLIST=$(FLOW_OUT)/final.v" \
   "check-floorplan CHECK_DEF=$(FLOW_OUT)/final.def" \
   "check-slots SLOTS_DEF=$(FLOW_OUT)/final.def" \
-  "check-ports"
+  "check-ports" \
+  "check-spares SPARES_DEF=$(FLOW_OUT)/final.def" \
+  "check-spares-cases"
 
 signoff-scripts:
 	@failed=""; \

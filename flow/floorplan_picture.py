@@ -23,6 +23,8 @@ units = [
     ("", "clock tree, buffers, other", 0xa0a0a0),
 ]
 slice_colour = 0x000000
+spare_colour = 0xe000e0
+spare_pattern = re.compile(r"^spare_(c\d+)_")
 macro_colour = 0xd8d8d8
 channel_colour = 0xfff0b0
 pin_groups = [
@@ -146,12 +148,18 @@ def add_text(key, text, x, y, size, vertical=False, centred=True):
     top.shapes(layer(key)).insert(label)
 
 
-# standard cells by unit, sliced registers on their own layer
+# standard cells by unit, sliced registers on their own layer, spares by cluster
 drawn_slices = 0
+spare_clusters = {}
 for name, (x, y, width, height) in cells:
     if name in sliced:
         add_box("slices", x, y, width, height)
         drawn_slices += 1
+        continue
+    match = spare_pattern.match(name)
+    if match:
+        x0, y0, x1, y1 = spare_clusters.get(match.group(1), (x, y, x + width, y + height))
+        spare_clusters[match.group(1)] = (min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + height))
         continue
     for prefix, label, colour in units:
         if name.startswith(prefix):
@@ -191,6 +199,11 @@ for name, (x, y, width, height) in macros:
     right = max(high for low, high in reaches)
     add_box("channels", left, y, right - left, height)
 
+# spare clusters, outlined a micron clear of their cells and tagged above
+for tag, (x0, y0, x1, y1) in sorted(spare_clusters.items()):
+    add_box("spares", x0 - 1, y0 - 1, x1 - x0 + 2, y1 - y0 + 2)
+    add_text("labels", tag, (x0 + x1) / 2, y1 + 3, 3)
+
 # die outline and pins, drawn outside the edge so that they are not covered by cells
 die_x0, die_y0, die_x1, die_y1 = die
 add_outline("die", die_x0, die_y0, die_x1, die_y1, 0.4)
@@ -220,6 +233,8 @@ for (label, side), (low, high) in spans.items():
 # legend below the die
 legend = [(prefix, label) for prefix, label, colour in units]
 legend += [("slices", "sliced registers"), ("macros", "macros"), ("channels", "slice channels")]
+if spare_clusters:
+    legend.append(("spares", "spare clusters"))
 columns = 3
 row_height = 9
 legend_top = die_y0 - 20
@@ -245,7 +260,7 @@ view.active_cellview().layout().assign(layout)
 view.active_cellview().cell = view.active_cellview().layout().cell("floorplan")
 
 
-def style(key, fill, frame=None):
+def style(key, fill, frame=None, hollow=False):
     if key not in layers:
         return
     properties = lay.LayerPropertiesNode()
@@ -253,7 +268,9 @@ def style(key, fill, frame=None):
     properties.source = f"{info.layer}/{info.datatype}@1"
     properties.fill_color = fill
     properties.frame_color = fill if frame is None else frame
-    properties.dither_pattern = 0
+    properties.dither_pattern = 1 if hollow else 0
+    if hollow:
+        properties.width = 2
     view.insert_layer(view.end_layers(), properties)
 
 
@@ -262,6 +279,7 @@ style("macros", macro_colour, 0x303030)
 for prefix, label, colour in units:
     style(prefix, colour)
 style("slices", slice_colour)
+style("spares", spare_colour, hollow=True)
 style("die", 0x000000)
 for prefix, label, colour in pin_groups:
     style("pin " + label, colour)
@@ -273,4 +291,4 @@ view.zoom_box(db.DBox(die_x0 - 16, legend_bottom - 2, die_x1 + 4, die_y1 + 4))
 width = 1000
 height = int(width * (die_y1 + 4 - legend_bottom + 2) / (die_x1 - die_x0 + 20))
 view.save_image(out_file, width, height)
-print(f"floorplan picture: {len(cells)} cells, {drawn_slices} sliced registers, {len(macros)} macros, {len(pins)} pins from {def_file}")
+print(f"floorplan picture: {len(cells)} cells, {drawn_slices} sliced registers, {len(spare_clusters)} spare clusters, {len(macros)} macros, {len(pins)} pins from {def_file}")

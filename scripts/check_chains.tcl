@@ -114,6 +114,8 @@ proc port_behind {net} {
 
 if {[catch {
 
+source flow/settings.tcl
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -142,11 +144,19 @@ if {[dict size $listed] != $chain_count} {
 }
 
 # scan flops, plain flops left over, and the synchronizer's first stage
+# spare flops stay out of the chains, with SI and SE tied low
 set scan_flops {}
 set plain_flops {}
 set first_stages {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    if {[string match SDF* $master]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[string match SDF* $master]} {
     lappend scan_flops $inst
     set behind [port_behind [[$inst findITerm D] getNet]]
@@ -227,6 +237,9 @@ set scan_enables 0
 set wrong_enables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    continue
+  }
   if {[string match SDF* $master] || [string match ICG* $master]} {
     incr scan_enables
     lassign [port_behind [[$inst findITerm SE] getNet]] port inversions
@@ -237,7 +250,7 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $wrong_enables] == 0} "[llength $wrong_enables] scan flops or clock gates have SE off scan_en, such as [lindex $wrong_enables 0]"
 
-puts "scan chains: [llength $scan_flops] scan flops in chains of [join $lengths {, }], $scan_enables enables on scan_en"
+puts "scan chains: [llength $scan_flops] scan flops in chains of [join $lengths {, }], $scan_enables enables on scan_en, $spare_flops spare flops ($spare_prefix*) left out"
 
 } message]} {
   puts "chain check could not run: $message"
