@@ -65,10 +65,10 @@ detailed_route \
   -verbose 1
 
 # repair on extracted wires
-# this extraction reads the worst paths about 10 ps later than sign-off's (layout S6: +22.3 ps here, +31.8 ps there), and
-# the tree that the spare flops join left the blend paths at +7.1 ps after a repair to zero slack, so with the pool the
-# repair aims for 20 ps at SS; release 1.0 was repaired to zero
-set routed_setup_margin [expr {$spare_pool eq "clusters" ? 20 : 0}]
+# with the pool the tree that the spare flops join left the blend paths at +7.1 ps after a repair to zero slack, and a
+# repair to 20 ps read +21.1 ps here and +26.7 ps in sign-off, so the repair aims for 27 ps at SS to keep layout S6's
+# +31.8 ps; release 1.0 was repaired to zero
+set routed_setup_margin [expr {$spare_pool eq "clusters" ? 27 : 0}]
 source $::env(ROUTED_REPAIR)
 
 # asap7 has no antenna rules, so this is expected to find nothing

@@ -71,8 +71,20 @@ for {set x0 [$core xMin]} {$x0 < [$core xMax]} {incr x0 $pitch} {
         incr sum_y $y
       }
     }
-    if {$count >= $spare_min_cells} {
-      lappend clusters [list grid {*}[spare_site [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+    if {$count < $spare_min_cells} {
+      continue
+    }
+
+    # a square whose centroid is pushed out of the fence can land beside its neighbour's cluster
+    lassign [spare_site [expr {$sum_x / $count}] [expr {$sum_y / $count}]] cx cy
+    set near 0
+    foreach cluster $clusters {
+      if {hypot($cx - [lindex $cluster 1], $cy - [lindex $cluster 2]) < $pitch / 3} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend clusters [list grid $cx $cy]
     }
   }
 }
@@ -98,7 +110,8 @@ foreach unit $spare_units {
 
 # reach
 # a cell farther than the reach from every cluster gets one of its own, and the farthest goes first
-# cells in the fence, the channels or beside the macros, where no cluster may stand, only have their distance reported
+# cells in the fence, the channels or beside the macros, where no cluster may stand, only have their distance reported,
+# and a cell at the core's edge gets a cluster a margin inside it
 set reach [expr {round($spare_reach * $dbu)}]
 set nearest {}
 set free {}
@@ -110,7 +123,14 @@ foreach cell $logic {
     set distance [expr {min($distance, hypot($x - $cx, $y - $cy))}]
   }
   lappend nearest $distance
-  lappend free [expr {[spare_site $x $y] eq [list $x $y]}]
+  set is_free [expr {$y < $top}]
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set is_free 0
+    }
+  }
+  lappend free $is_free
 }
 while 1 {
   set worst 0
@@ -126,7 +146,7 @@ while 1 {
   if {$worst <= $reach} {
     break
   }
-  set cluster [list reach {*}[lrange [lindex $logic $worst_index] 1 2]]
+  set cluster [list reach {*}[spare_site {*}[lrange [lindex $logic $worst_index] 1 2]]]
   lassign $cluster - cx cy
   set nearest [lmap cell $logic distance $nearest {
     expr {min($distance, hypot([lindex $cell 1] - $cx, [lindex $cell 2] - $cy))}
