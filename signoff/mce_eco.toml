@@ -1,0 +1,86 @@
+include = "signoff/mce.limits.toml"
+design = "design.json"
+
+# the gate-level runs and the decks take several times the default time-outs at this size
+patience = 4
+
+# the change is a metal-only edit of the routed layout, so the synthesized netlist stays the reference
+[files]
+synth = "build/synth/mce_top.v"
+def = "build/eco/rehearsal/final.def"
+gds = "build/eco/rehearsal/final.gds"
+
+# spares taken into use keep their places, so base_layers sees no change in them, and an except list would excuse
+# nothing, which fails the check
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# stream ports in shift, at their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.470]
+
+# scan ports in func, at the stream budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+
+# scan ports in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched during layout; the RTL has the scan ports with scan_out tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside reset pin, sampled by the two-stage synchronizer in u_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 15 and 14 of the last pixel lane; the input ignores the top two bits of every pixel, and in a configuration packet these bits are reserved"
+
+[power]
+workload = "test=workload"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
