@@ -3,17 +3,17 @@ mce,bench_activity_from_ns,17
 mce,bench_activity_to_ns,779311
 mce,bench_frame_overhead_cycles,8746
 mce,bench_sweep_lanes,4
-mce,cell_area_um2,13983.4
+mce,cell_area_um2,14061.3
 mce,core_area_um2,62743
 mce,die_area_um2,62743
 mce,excepted_endpoints,4
 mce,exceptions,6
 mce,frame_overhead,34984
-mce,hold_slack_ns,0.006678
+mce,hold_slack_ns,0.008136
 mce,max_delays_ns,0.943
 mce,period_ns,0.943
-mce,power_mw,59.2327
-mce,setup_slack_ns,0.031802
+mce,power_mw,59.1174
+mce,setup_slack_ns,0.03873
 mce,synth_cells,71657
 mce,timed_endpoints,89816
-mce,wire_length_um,695644
+mce,wire_length_um,697177
