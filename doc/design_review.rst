@@ -24,7 +24,10 @@ line macros in two stacks on the west and east edges, slices every line word
 beside its macro and centres the bank row. C11 and C12 come from its runs on
 global routes. The sides plan missed there and was not adopted, so its fixes
 are in the flow's settings for that plan and in its run record, not in the
-floorplan of the specification.
+floorplan of the specification. C13 to C15 come from the same review of the
+spare pool that release 1.1 adds to the layout of release 1.0, worked from
+the requirements and the specification before the pool was built, and from
+the first placement with the pool.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -310,6 +313,45 @@ compares the output bit for bit with the reference model.
        lower placement density (P23) did not relieve the faces. Layout S6
        stays, with the line words of the row ``line_word_slices`` open.
      - Runs P22 and P23, pending row on line-word slices
+   * - C13
+     - A pool whose every cluster lies within 30 um of every logic cell
+       cannot keep out of the slice channels, the macro halos and the sweep
+       fence, because logic stands in all three. At the first placement
+       with the pool 28,295 logic cells stand north of the macro row's foot
+       (up to 102.5 um from the nearest cluster, at the top of the L0/L3
+       channel) and 9,103 in the fence (up to 45.2 um). Giving each cell out
+       of reach a cluster of its own at the nearest allowed point stacked 18
+       clusters along the fence's edges, 1,248 cells in all (1.6%).
+     - medium
+     - The reach rule applies to every logic cell where a cluster may
+       stand, and the cells in the channels, halos and fence are reached
+       from the clusters at the channel mouths and around the fence. The
+       placement log gives their count and farthest distance, and a change
+       there pays up to about 100 um of wire.
+     - Spare check, record "Spare pool"
+   * - C14
+     - The spares are made after the power-grid stage has connected the
+       supplies, so their supply pins stayed open until the finish stage.
+       The placement stage's drop analysis found 780 cells that drew no
+       current, and every stage before the finish timed and placed cells
+       with open supply pins.
+     - medium
+     - The spare stage connects the supplies of its cells by the power-grid
+       stage's rules as soon as it has made them.
+     - Record "Spare pool", placement log of layout S7
+   * - C15
+     - The tree builder stops on a flop that must not be touched, and a
+       spare flop that is not on the tree would need a clock branch drawn
+       in metal for a late change, with an insertion delay that nothing has
+       timed. The spare flops also carry the scan multiplexer, and a
+       chain that took them in would change length and order.
+     - medium
+     - The spare gates and ties are dont_touch, the spare flops are not.
+       Their clock pins hang on ``clk_core`` before the tree, so they become
+       leaves like any register, with the insertion that the tree gives
+       them. Their scan input and enable are tied low and they stay out of
+       the eight chains.
+     - Spare check, chain check, record "Spare pool"
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and
@@ -371,3 +413,29 @@ the aprons, the fence and the bank channels about 22,900 um2 of rows remain
 for about 8,000 um2 of cells (35%), and the core stays 51.9% full. The track
 counts above take one cut across an apron, and runs P22 and P23 then found
 the faces over capacity (rows C11 and C12).
+
+The review of the spare pool found the following sound. The block's
+registers are all ``DFFHQN`` flops swapped for their scan twins, with the
+reset taken synchronously through logic, so the spare flop is the scan flop
+``SDFHx1`` with no reset pin, and a late register builds its clear from
+spare gates as the design's registers do. A cluster holds two flops, three
+inverters, two buffers, three NAND2, three NOR2, two each of AOI22, OAI22
+and AO22, one XOR2, one XNOR2 and one OR4, 26 cells with its four tie cells,
+all regular threshold voltage from the cells that the flow already allows.
+One cluster builds the status change that is expected next (a sticky flop,
+an OR of four terms, its clear at frame start and a field select of AO22
+gates) with cells to spare, so the count is set by reach and not by a share
+of the area: 30 clusters put a spare within 30 um of every logic cell where
+one may stand, seven of them at the centroids of the ingress decoder, the
+sequencer, the egress, the reconstruct and the three blend units, and the
+pool comes to 780 cells, about 1% of the 80,423 placed cells of layout S6.
+Every input but a flop's clock goes to a ``TIELOx1`` of its cluster, at most
+16 pins to a tie, so every output is constant (the inverters, NAND2, NOR2,
+AOI22, OAI22 and XNOR2 at 1, the buffers, XOR2, AO22 and OR4 at 0, and each
+flop's output after its first clock), and no output drives a net. A metal
+change cuts a pin from its tie net without touching the tie. The pool costs
+92.3 um2 of cells, which takes the placed utilization from 52.9% to 53.1%,
+and about 50 nW of leakage at TT, taken as the mean over the input states in
+the kit's libraries. The 60 spare flops add 60 leaves to the tree and their
+clock pins to its load, and the tie nets are a few microns long inside each
+cluster.

@@ -53,6 +53,10 @@ T2   P21, SLVT tree                         routed     +39.8     0         +6.0 
 S6   P21, L1 and SLVT tree, hold margin 9   sign-off   +31.8     0         +6.7       0      none, peak 120%  33,773      54%    80,423  100%
 P22  sides plan, every line word           placement  -223.2    -3,373    --         --     8.6%, peak 142%  --          --     79,093  100%
 P23  P22, lower macros mirrored, spread     placement  -696.2    -48,639   --         --     12%, peak 183%   --          --     78,348  100%
+Q1   S6 and the spare pool                  routed     +7.1      0         +9.0       0      --               --          --     --      --
+Q2   Q1, repair on wires to 20 ps           sign-off   +26.7     0         +8.0       0      --               33,803      54%    80,720  --
+S7   Q2, clusters set again, 27 ps          sign-off   +38.7     0         +8.1       0      --               33,851      54%    80,997  100%
+E1   S7 and a spare inverter pair (ECO)     sign-off   +38.7     0         +8.1       0      --               --          --     80,997  --
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -86,3 +90,11 @@ line slices of P21, the lane slices of L1 and the SLVT tree (record `Closure
 west and east edges and sliced every line word, and are judged on global
 routes like P11 to P18 (record `Line macros on the edges
 <sides_plan.rst>`_).
+Run Q1 added the spare pool of release 1.1 to S6's flow, and Q2 and S7
+gave the repair on extracted wires a setup margin. Q1's figures are the
+flow's own, Q2 ran the sign-off command's slack and electrical checks alone,
+and S7 the whole sign-off (record `Spare pool <spare_pool.rst>`_, and
+`Release 1.1 <release_1_1.rst>`_). E1 is the metal-only change of the
+rehearsal on S7's routed database, judged by the checks routing, LVS,
+equivalence, slack and frozen (record `Metal-only ECO rehearsal
+<eco_rehearsal.rst>`_).
