@@ -11,7 +11,7 @@ slicing"), and a clock tree of SLVT buffers and gates (run T1, record "SLVT
 clock tree"). Runs T2 and S6 were built with 8 threads and took under eight
 minutes from the netlist to the GDS.
 
-.. image:: floorplan.png
+.. image:: floorplan_s6.png
    :width: 600
 
 Placement and routing

@@ -77,3 +77,23 @@ S7   Q2, clusters set again, 27 ps              +28.9       +38.7       +8.1    
 
 Sign-off hold is at FF. Cells count the standard cells of the final
 layout, spares included, without taps and fillers.
+
+Layout
+======
+
+.. image:: routed_s7.png
+
+The routed layout of S7, drawn from its final DEF by ``make
+routed-picture``, and its floorplan with the clusters in ``floorplan.png``.
+The sign-off run of Q2 and the whole run of S7 (record "Release 1.1") gave:
+
+.. code-block:: text
+
+   Q2  setup/func/SS  0.026748 ns (at least 0), u_pyramid.map_x[22]$_DFFE_PP_/QN to u_banks.u_blend2.column_remainder_1[8]$_DFF_P_/D
+   Q2  hold/func/FF   0.007993 ns (at least 0)
+   S7  setup/func/SS  0.03873 ns (at least 0), u_banks.u_blend1.twist_0_5[12]$_DFF_P_/QN to u_banks.u_blend1.mixed_6[10]$_DFF_P_/D
+   S7  hold/func/FF   0.008136 ns (at least 0), u_recon.u_out.entry[9]$_DFFE_PP_/QN to u_recon.out_sum[6]$_DFFE_PP_/SI
+   S7  slew/func/TT   28.577 ps (at most 60), u_banks.u_sweep.g_lane[1].u_lane.partial_4[18]$_DFF_P_/CLK; 0 of 21031 pins over
+   S7  drop/VDD       0.70157 % (at most 2), 4.91 mV at clkbuf_0_clk_core (186.246, 92.07)
+
+Q1's layout was not kept, and Q2's cell count is the flow's own.
