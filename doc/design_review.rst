@@ -326,8 +326,9 @@ compares the output bit for bit with the reference model.
      - The reach rule applies to every logic cell where a cluster may
        stand, and the cells in the channels, halos and fence are reached
        from the clusters at the channel mouths and around the fence. The
-       placement log gives their count and farthest distance, and a change
-       there pays up to about 100 um of wire.
+       placement log gives their count and farthest distance (layout S7:
+       28,295 cells up to 102.5 um, and 8,498 in the fence up to 35.0 um),
+       and a change there pays up to about 100 um of wire.
      - Spare check, record "Spare pool"
    * - C14
      - The spares are made after the power-grid stage has connected the
