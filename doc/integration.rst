@@ -7,9 +7,9 @@ mirano-mce is placed as one hard block, ``mce_top``, of 354.24 x 177.12 um
 clock, ``clk_core``, one asynchronous reset, ``rst_core_n``, and eight scan
 chains, and it takes its supply from the chip grid on M9.
 
-The figures below belong to layout S6, the released database: the netlist
-of commit e2eef1a taken through the flow of the release commit. Each names
-the run that measured it. S6 is not signed off, and the section Open items
+The figures below belong to layout S7, the database of release 1.1: the
+netlist of commit e2eef1a taken through the flow of the release commit, with
+the spare pool. Each names the run that measured it. S7 is not signed off, and the section Open items
 and estimates lists what the chip must allow for.
 
 Outline and pins
@@ -69,14 +69,14 @@ M9         block grid, the supply pins                chip grid lands on the
 
 The LEF abstract obstructs M1 to M9 over the whole outline, so the chip
 routes no signal across the block. In the layout itself every routed signal
-wire and via lies on M2 to M7 (floorplan check, 1,003 of 1,003 passed on S6).
+wire and via lies on M2 to M7 (floorplan check, 1,003 of 1,003 passed on S7).
 
 Clock
 =====
 
 ``clk_core`` runs at 943 ps in mode ``func`` and at 5 ns in mode ``shift``.
 It enters at the centre of the south edge and the block's tree reaches 20,971
-registers and the ten macros. The macros are clocked ahead of their slice
+registers, the 60 spare flops and the ten macros. The macros are clocked ahead of their slice
 registers on purpose, to gain hold margin at the macro inputs (specification,
 section Macro clock and hold). The chip's tree must deliver the edge to the
 pin early by the block's insertion delay, so that the stream switch's
@@ -85,31 +85,31 @@ registers and the block's port registers see it together.
 ======================  ======  =====  =====  =====  ======
 Clock pins              Corner  Min    Max    Mean   Spread
 ======================  ======  =====  =====  =====  ======
-Registers (20,971)      SS      259.9  320.0  280.9  60.2
-Registers               FF      161.6  207.3  178.5  45.6
-Macros (10)             SS      206.0  264.6  242.7  58.6
-Macros                  FF      132.6  150.8  142.8  18.3
-Port registers (80)     SS      268.8  290.4  280.8  21.6
-Port registers          FF      169.4  182.6  178.1  13.3
+Registers (21,031)      SS      257.8  331.2  285.7  73.4
+Registers               FF      161.1  204.2  178.7  43.1
+Macros (10)             SS      209.3  283.7  238.5  74.4
+Macros                  FF      130.6  154.6  142.0  24.0
+Port registers (80)     SS      264.0  299.8  273.3  35.8
+Port registers          FF      163.7  179.8  169.0  16.1
 ======================  ======  =====  =====  =====  ======
 
 Times are in ps from the pin to the rising edge at each clock pin, taken
 midway between the early and the late arrival under the functional
-constraints (5% OCV, a BUFx4 driving the pin) with S6's extracted
-parasitics. Clock gates are not counted as sinks. The register and macro rows
-come from ``make clock-insertion`` on S6, and the port rows from ``make
-check-ports`` on S6. The port registers are the registers that a stream port
+constraints (5% OCV, a BUFx4 driving the pin) with S7's extracted
+parasitics. Clock gates are not counted as sinks, and the register rows
+count the spare flops. The register and macro rows come from ``make
+clock-insertion`` on S7, and the port rows from ``make check-ports`` on S7. The port registers are the registers that a stream port
 reaches or is reached from, and their spread is the skew that the port
 budgets see. Each must lie within 47.2 ps (5% of the period) of their mean,
-and on S6 the spread is 21.6 ps at SS.
+and on S7 the spread is 35.8 ps at SS (21.6 ps on S6).
 
 The input and output delays of the SDC views count from the arrival at the
 register nearest the mean over all registers, which each view names as its
 reference pin. The Liberty views carry the block's tree as minimum and
 maximum clock tree path arcs on ``clk_core``, with the setup and hold arcs of
 the inputs and the clock-to-output arcs of the outputs measured from the pin.
-Because the port registers are clocked about 281 ps after the pin at SS, the
-hold arcs on the inputs are large and positive (up to 167 to 197 ps at SS). The
+Because the port registers are clocked about 273 ps after the pin at SS, the
+hold arcs on the inputs are large and positive (up to 156 to 201 ps at SS). The
 chip meets them by delivering the edge to the pin early, as above.
 
 Reset
@@ -147,8 +147,9 @@ Scan
 ====
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` through all 20,971
-registers, the synchronizer's included. On S6 five chains hold 2,621 flops and
-three hold 2,622 (chain check, 37 of 37 passed). The SRAM macros are not on
+registers, the synchronizer's included. On S7 five chains hold 2,621 flops and
+three hold 2,622 (chain check, 37 of 37 passed), and the 60 spare flops are
+out of the chains. The SRAM macros are not on
 the chains. ``scan_en`` selects the chains and is also the test enable of
 every clock gate, and the chains shift at 200 MHz.
 
@@ -164,10 +165,10 @@ Mode       Period  ``scan_en``  Scan port constraints
 Both modes hold ``scan_en`` constant, so neither times its switching. On S5 at
 SS it reaches the last scan enable 1.16 ns after the pin (the shift
 constraints with the case analysis of ``scan_en`` removed, worst endpoint in
-``u_banks.u_hist0``), a figure that was not measured again on S6. With
-1.0 ns of input delay it settles 2.7 ns before the next shift edge. The shift simulation through every chain passed on S6's
-final netlist, and the S6 sign-off run met setup (+848.4 ps at SS) and hold
-(+6.7 ps at FF) in mode ``shift``.
+``u_banks.u_hist0``), a figure that was not measured again on S6 or S7. With
+1.0 ns of input delay it settles 2.7 ns before the next shift edge. The shift simulation through every chain passed on S7's
+final netlist, and the S7 sign-off run met setup (+843.5 ps at SS) and hold
+(+8.1 ps at FF) in mode ``shift``.
 
 Power
 =====
@@ -175,19 +176,79 @@ Power
 =============================  =======================================  ===========
 Figure                         Value                                    Run
 =============================  =======================================  ===========
-Power on the workload run, TT  59.2 mW, 38.4 mW of it in the macros     S6 sign-off
-                               and 9.8 mW in the clock network
+Power on the workload run, TT  59.1 mW, 38.4 mW of it in the macros     S7 sign-off
+                               and 9.6 mW in the clock network
 Supply current at 0.7 V, TT    about 85 mA                              from the
                                                                         above
-Static IR drop                 1.00% on VDD and 1.09% on VSS (limit 2%  S6 sign-off
+Static IR drop                 0.70% on VDD and 0.60% on VSS (limit 2%  S7 sign-off
                                per rail)
-SLVT share                     11.3% of 80,423 cells (limit 28%)        S6
+SLVT share                     10.7% of 80,997 cells (limit 28%)        S7
 =============================  =======================================  ===========
 
 The macro power is the macros' Liberty figures plus the specified 1.5 mW for
 each 256x256 macro and 1.0 mW for each 256x128 macro. The drop analysis
 feeds every M9 supply pin as an ideal source. The chip grid's own drop down
-to those pins adds to the block's 1.1%, and the two must share the 2% limit.
+to those pins adds to the block's 0.7%, and the two must share the 2% limit.
+
+Spare cells
+===========
+
+The block carries 780 spare cells in its base layers, so that a late
+functional change can be made in the metal layers alone. They stand in 30
+clusters of 26 cells south of the macro row, none in a slice channel, a
+macro halo or the sweep fence. Every logic cell that stands where a cluster
+may stand lies within 30 um of a cluster. The logic in the channels is
+reached from the clusters at the channel mouths, up to 102.5 um away at the
+top of the L0/L3 channel, and the logic in the fence from the clusters
+around it, up to 35.0 um away. The spare list (``spare_list.txt``, a view)
+gives every spare with its master, place, cluster and nearest unit.
+
+==============  =======  =================================================
+Cell            Count    Use
+==============  =======  =================================================
+``SDFHx1``      60       scan flop, as every register of the block
+``INVx2``       90
+``BUFx4``       60
+``NAND2x1``     90
+``NOR2x1``      90
+``AOI22x1``     60
+``OAI22x1``     60
+``AO22x1``      60       multiplexer with decoded selects
+``XOR2x2``      30
+``XNOR2x2``     30
+``OR4x1``       30
+``TIELOx1``     120      ties, four a cluster, at most 16 inputs each
+==============  =======  =================================================
+
+==========================  ==================================================
+Clusters                    Placed at
+==========================  ==================================================
+c10, c16, c21, c20          centroids of the ingress decoder (157.7, 13.0 um),
+                            the sequencer (195.1, 18.0), the egress (220.6,
+                            7.2) and the reconstruct (218.0, 46.1)
+c15, c11, c19               centroids of the blend units of levels 0, 1 and 2
+                            (164.5, 61.7), (161.6, 33.4) and (211.4, 46.3)
+c00, c25                    logic that no other cluster reached, at the west
+                            edge (4.4, 35.8) and the south edge (269.9, 4.0)
+the other 21                the logic's centroid in each 36 um square that
+                            holds at least 150 logic cells
+==========================  ==================================================
+
+Every input of a spare but a flop's clock is tied low by a ``TIELOx1`` of its
+cluster, so every output is constant, and no output drives a net. The spare
+gates and ties are dont_touch. The spare flops hang on tree nets of
+``clk_core`` like every register, with a scan input and enable tied low, and
+are not in the scan chains. Every spare is named ``spare_cNN_<kind>_<n>``
+and every tie net ``spare_cNN_lo_<k>``, so that an ECO script and the
+``[frozen]`` table of its sign-off can name them by one pattern.
+
+A change in metal cuts the inputs that it needs from their tie net, wires
+the spares into the logic, destroys the wires of every net it touched (tie
+nets included) and routes them again, with the cells, fill and supply
+connections left as they are. The rehearsal of such a change on layout S7
+is recorded in the run record "Metal-only ECO rehearsal". A spare flop that
+is taken into use keeps its place on the tree and stays out of the chains
+unless the change also stitches it in.
 
 Hand-off views
 ==============
@@ -199,8 +260,8 @@ timed input, a clock-to-output arc on every output, and clock-to-output
 times that fall from SS to TT to FF. The target then writes ``MANIFEST``,
 which gives the commit and ``git describe`` of the checkout, the SHA-256 of
 the final DEF as the identity of the layout, and the SHA-256 and size of
-every view. S6's final DEF has the SHA-256
-``98b429b9d765faffdfe7a539e88d6e0853eeffc5e8691b612272f4756ebdbab9``.
+every view. S7's final DEF has the SHA-256
+``4d0220ae4f26ffa9213acfbb45dd272c030449b0cfa1d4e47687c2d88d4d1311``.
 
 =========  ===========================  ======================================
 View       File                         Contents
@@ -220,21 +281,23 @@ SDC        ``mce_top_func.sdc``,        constraints of both modes, with the
 Pin order  ``pin_order.txt``            the south and west pin order
 Slot map   ``slot_map.txt``             placement slots of the sliced
                                         registers
+Spares     ``spare_list.txt``           every spare cell with its master,
+                                        place, cluster and nearest unit
 =========  ===========================  ======================================
 
 The RTL and the reference model are those of the commit that the manifest
 names. The Liberty views are written from the functional constraints without
 their driving cells. The 5% OCV and the 10% derate of the macro views enter
 their setup, hold and minimum period arcs, but not their clock-to-output and
-clock tree arcs, which come out the same without them (checked on S5 at SS, and not measured again on S6).
+clock tree arcs, which come out the same without them (checked on S5 at SS, and not measured again on S6 or S7).
 
 Open items and estimates
 ========================
 
 =================================  =============================================
-Item                               State on S6
+Item                               State on S7
 =================================  =============================================
-Sign-off                           the whole run ends SIGNOFF OPEN, 27
+Sign-off                           the whole run ends SIGNOFF OPEN, 26
                                    checks passed and the mutant check open, and
                                    the release run, which allows nothing open,
                                    ends SIGNOFF FAIL on the mutant
@@ -262,5 +325,5 @@ Slicing of the line words          3,318 of the 8,368 line-word bits (the
                                    review, rows C2, C8, C11 and C12)
 =================================  =============================================
 
-The run records "Closure" and "Release 1.0" give the sign-off runs of S6 in
-full.
+The run records "Spare pool" and "Release 1.1" give the sign-off runs of S7
+in full, and "Closure" and "Release 1.0" those of S6.
