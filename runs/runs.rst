@@ -51,7 +51,7 @@ L3   L1, placement seed 3                   placement  -6.5      -14.3     --   
 T1   S5's placement, SLVT tree              routed     +25.5     0         +4.5       0      none, peak 114%  33,714      54%    79,643  100%
 T2   P21, SLVT tree                         routed     +39.8     0         +6.0       0      none, peak 120%  33,831      54%    80,850  100%
 S6   P21, L1 and SLVT tree, hold margin 9   sign-off   +31.8     0         +6.7       0      none, peak 120%  33,773      54%    80,423  100%
-P22  sides plan, every line word           placement  -223.2    -3,373    --         --     8.6%, peak 142%  --          --     79,093  100%
+P22  sides plan, every line word            placement  -223.2    -3,373    --         --     8.6%, peak 142%  --          --     79,093  100%
 P23  P22, lower macros mirrored, spread     placement  -696.2    -48,639   --         --     12%, peak 183%   --          --     78,348  100%
 Q1   S6 and the spare pool                  routed     +7.1      0         +9.0       0      --               --          --     --      --
 Q2   Q1, repair on wires to 20 ps           sign-off   +26.7     0         +8.0       0      --               33,803      54%    80,720  --
