@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
 # tclsh tools/equiv.tcl rtl DESIGN_JSON NETLIST OUT_DIR THREADS HINTS_DIR
 # tclsh tools/equiv.tcl netlist GOLDEN_NETLIST NETLIST OUT_DIR THREADS
+# tclsh tools/equiv.tcl eco GOLDEN_NETLIST NETLIST OUT_DIR THREADS
 lassign $argv kind golden netlist out_dir threads hints
 set platform $env(FLOW_HOME)/platforms/asap7
 
@@ -35,8 +36,8 @@ proc copy_netlist {from to} {
   spill $to $text
 }
 
-if {$kind ni {rtl netlist}} {
-  puts stderr "equiv: the first word is rtl or netlist"
+if {$kind ni {rtl netlist eco}} {
+  puts stderr "equiv: the first word is rtl, netlist or eco"
   exit 5
 }
 foreach input [list $golden $netlist design.json] {
@@ -51,6 +52,12 @@ set description [slurp [expr {$kind eq "rtl" ? $golden : "design.json"}]]
 regexp {"top"\s*:\s*"([^"]+)"} $description -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list
 set sources [lmap source [regexp -all -inline {"[^"]+"} $file_list] { file normalize [string trim $source {"}] }]
+set define_flags {}
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $description -> define_list]} {
+  foreach define [regexp -all -inline {"[^"]+"} $define_list] {
+    lappend define_flags -D [string trim $define {"}]
+  }
+}
 
 # the checker refuses links and inputs in its own folder, so it runs in the real folder with inputs one level down
 file mkdir $out_dir
@@ -88,7 +95,7 @@ if {$kind eq "rtl"} {
 
   # reference of the RTL without the scan outputs, which only the layout drives
   if {[catch {exec gatesyn ref --top $top {*}$library_flags --threads $threads --remove-port scan_out \
-    --findings $work/in/findings.txt -o $work/in/ref.v {*}$sources >& $work/ref.log}]} {
+    --findings $work/in/findings.txt -o $work/in/ref.v {*}$define_flags {*}$sources >& $work/ref.log}]} {
     puts stderr "equiv: the RTL reference could not be written, see $work/ref.log"
     exit 4
   }
@@ -113,6 +120,23 @@ if {$kind eq "rtl"} {
     "coarse_cells: true" \
     "clock_gates: as_enables" \
     "budget_wall_s: 1200"
+
+} elseif {$kind eq "eco"} {
+
+  # a change wired on spares against the resynthesized RTL: the spare flops keep their own names, so registers are
+  # matched by function from the reset, and the spares left unused drive nothing
+  copy_netlist $golden $work/in/golden.v
+  lappend job \
+    "input_paths: \['in/golden.v', 'in/net.v'\]" \
+    "mode: reset" \
+    "reset: {rst_core_n: 0}" \
+    "reset_cycles: 4" \
+    "clock_gates: as_enables" \
+    "registers: free" \
+    "golden_x: free" \
+    "three_state: refuse" \
+    "control_rule: off" \
+    "budget_wall_s: 2400"
 
 } else {
 

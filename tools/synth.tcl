@@ -73,7 +73,14 @@ if {[llength $kept]} {
   set_keep_hierarchy {*}$kept
 }
 
-read_rtl -top $top -arrays words $sources
+# defines of the design description, as NAME or NAME=VALUE; a description without them reads the sources as they stand
+set define_args {}
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $description -> define_list]} {
+  foreach define [regexp -all -inline {"[^"]+"} $define_list] {
+    lappend define_args -define [string trim $define {"}]
+  }
+}
+read_rtl -top $top -arrays words {*}$define_args $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # the stages and hints guide the equivalence check
