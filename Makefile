@@ -25,6 +25,25 @@ SLOT_MAP_FILE := flow/slot_map.txt
 endif
 EQUIV_NETLIST ?= $(FLOW_OUT)/ci_place.v
 
+# release 1.2 adds the clamp flag by a metal-only change on the spares of release 1.1's layout
+# ECO=clamp (the default) takes that change as the layout of record, ECO=none the flow's own layout of release 1.1 or 1.0
+ECO ?= clamp
+export ECO
+ifeq ($(ECO),clamp)
+ifneq ($(SPARE_POOL)$(MACRO_PLAN),clustersrow)
+$(error ECO=clamp needs the spare pool and macro plan of release 1.1; give ECO=none with SPARE_POOL=$(SPARE_POOL) MACRO_PLAN=$(MACRO_PLAN))
+endif
+LAYOUT_OUT := build/eco/clamp
+else ifeq ($(ECO),none)
+LAYOUT_OUT := $(FLOW_OUT)
+else
+$(error unknown ECO $(ECO), clamp or none)
+endif
+
+# the RTL with the clamp flag, synthesized with the same settings as the released logic, is the change's reference
+CLAMP_DESIGN := designs/mce_clamp.json
+SYNTH_CLAMP_OUT := build/synth-clamp
+
 # sources count by content, not by date, so that a fresh checkout of the same files rebuilds nothing
 # a stamp is rewritten only when the hash of its files changes, and a missing file names a stamp that no rule makes
 content = $(shell mkdir -p $(STAMPS) && sums=$$(sha256sum $(2)) && sum=$$(echo "$$sums" | sha256sum) && { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && echo $(STAMPS)/$(1) || echo $(STAMPS)/missing-input-of-$(1))
@@ -41,7 +60,7 @@ include tools/tools.mk
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint equiv-synth equiv-place equiv-ci ci
+.PHONY: all synth synth-clamp lint equiv-synth equiv-place equiv-ci equiv-clamp-synth equiv-eco ci
 all: synth
 
 # synthesis
@@ -54,9 +73,19 @@ $(SYNTH_OUT)/$(TOP).v: $(call content,synth,design.json $(RTL_FILES) constraints
 	rm -f $@
 	$(SYNTH_RUN) design.json $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
 
+synth-clamp: $(SYNTH_CLAMP_OUT)/$(TOP).v
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_CLAMP_OUT)/synth.log
+	cat $(SYNTH_CLAMP_OUT)/cells_by_unit.txt
+
+$(SYNTH_CLAMP_OUT)/$(TOP).v: $(call content,synth_clamp,$(CLAMP_DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl)
+	mkdir -p $(SYNTH_CLAMP_OUT)
+	rm -f $@
+	$(SYNTH_RUN) $(CLAMP_DESIGN) $(SYNTH_CLAMP_OUT) $(SYNTH_THREADS) > $(SYNTH_CLAMP_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_CLAMP_OUT)/synth.log; exit 1)
+
 # lint of the RTL, with the macro and clock gate models
 lint:
 	verilator --lint-only --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
+	verilator --lint-only -DMCE_CLAMP_FLAG --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
 
 # equivalence: the synthesized netlist against the RTL, then the placed netlist against the synthesized one
 equiv-synth: $(SYNTH_OUT)/$(TOP).v
@@ -64,6 +93,13 @@ equiv-synth: $(SYNTH_OUT)/$(TOP).v
 
 equiv-place:
 	$(EQUIV_RUN) netlist $(SYNTH_OUT)/$(TOP).v $(EQUIV_NETLIST) $(EQUIV_OUT)/place $(EQUIV_THREADS)
+
+# the clamp flag's netlist against its RTL, and the layout's netlist after the change against that netlist
+equiv-clamp-synth: $(SYNTH_CLAMP_OUT)/$(TOP).v
+	$(EQUIV_RUN) rtl $(CLAMP_DESIGN) $(SYNTH_CLAMP_OUT)/$(TOP).v $(EQUIV_OUT)/clamp_synth $(EQUIV_THREADS) $(SYNTH_CLAMP_OUT)/hints
+
+equiv-eco:
+	$(EQUIV_RUN) eco $(SYNTH_CLAMP_OUT)/$(TOP).v $(LAYOUT_OUT)/final.v $(EQUIV_OUT)/eco $(EQUIV_THREADS)
 
 equiv-ci:
 	$(MAKE) --no-print-directory -k equiv-synth equiv-place

@@ -20,6 +20,9 @@ module mce_egress
   input  logic [1:0][5:0]      set_errors,
   input  logic [1:0][31:0]     set_cycles,
   input  logic [1:0][15:0]     set_dropped,
+`ifdef MCE_CLAMP_FLAG
+  input  logic [1:0]           set_clamp,
+`endif
   output logic                 last_beat_sent,
   output logic                 last_beat_set,
   output logic                 status_sent,
@@ -44,6 +47,16 @@ module mce_egress
 
   state_t state;
   logic   serve_set;
+
+`ifdef MCE_CLAMP_FLAG
+  // clamp flag of each set (release 1.2): cleared while the set is free, so by the
+  // reset and before the set's next frame, and set by a clamped pixel of the set's frame
+  logic [1:0] set_clamped;
+
+  always_ff @(posedge clk) begin
+    set_clamped <= set_loaded & (set_clamped | set_clamp);
+  end
+`endif
 
   // pixel packing
   logic [2:0][13:0] lane_pixel;
@@ -75,7 +88,11 @@ module mce_egress
 
       STATUS_HEAD: begin
         beat_valid = 1'b1;
+`ifdef MCE_CLAMP_FLAG
+        beat_data = {23'd0, set_clamped[serve_set], 8'(SWEEP_LANES), 10'd0, set_errors[serve_set], cfg_set[serve_set].tag};
+`else
         beat_data = {24'd0, 8'(SWEEP_LANES), 10'd0, set_errors[serve_set], cfg_set[serve_set].tag};
+`endif
         beat_user = 2'b10;
         beat_last = 1'b0;
         beat_eof = 1'b0;

@@ -40,6 +40,11 @@ module mce_recon
   output logic                 out_first,
   output logic                 out_eol,
   output logic                 out_eof
+`ifdef MCE_CLAMP_FLAG
+  ,
+  // a pushed output pixel that the output clamp changed, by its frame's set (release 1.2)
+  output logic [1:0]           out_clamp
+`endif
 );
 
   localparam int OUT_DELAY = 10;
@@ -681,6 +686,9 @@ module mce_recon
 
   assign out_value = out_sum[17] ? 14'd0 : ((out_sum > 18'd16383) ? 14'd16383 : out_sum[13:0]);
   assign out_push = out_step & out_sum_valid;
+`ifdef MCE_CLAMP_FLAG
+  assign out_clamp = {2{out_push & (out_sum[17] | (out_sum > 18'd16383))}} & {frame_set, ~frame_set};
+`endif
   assign busy = running;
 
   mce_line_fifo #(.WIDTH(18), .DEPTH(2), .PUSHES(1)) u_out (

@@ -76,6 +76,9 @@ module mce_top
 
   // pyramid to reconstruct
   logic              recon_start;
+`ifdef MCE_CLAMP_FLAG
+  logic [1:0]        out_clamp;
+`endif
   logic              recon_set;
   logic              recon_busy;
   logic [15:0]       ring_fetched;
@@ -261,6 +264,10 @@ module mce_top
     .out_first    (out_first),
     .out_eol      (out_eol),
     .out_eof      (out_eof)
+`ifdef MCE_CLAMP_FLAG
+    ,
+    .out_clamp    (out_clamp)
+`endif
   );
 
   mce_egress u_egress (
@@ -279,6 +286,9 @@ module mce_top
     .set_errors     (set_errors),
     .set_cycles     (set_cycles),
     .set_dropped    (set_dropped),
+`ifdef MCE_CLAMP_FLAG
+    .set_clamp      (out_clamp),
+`endif
     .last_beat_sent (last_beat_sent),
     .last_beat_set  (last_beat_set),
     .status_sent    (status_sent),

@@ -3,6 +3,7 @@ RESET_XCHECK_OUT := build/reset_xcheck
 .PHONY: reset-xcheck reset-xcheck-cases
 reset-xcheck:
 	SIM_RUN="$(SIM_RUN)" scripts/reset_xcheck.sh $(RESET_XCHECK_OUT)/design
+	SIM_RUN="$(SIM_RUN)" RESET_XCHECK_DESIGN=$(CLAMP_DESIGN) scripts/reset_xcheck.sh $(RESET_XCHECK_OUT)/clamp
 
 # the check must find the egress valid left without a reset (exit 1), and must fail when it has no simulator (exit 2)
 # the fault is patched into a fresh copy of the egress, and a patch that no longer applies fails the target

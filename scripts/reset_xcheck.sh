@@ -30,9 +30,14 @@ fi
 mkdir -p "$out" || exit 2
 rm -f "$out/sim.log"
 
-# design files, with the replacements in place
-sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || {
-  echo "reset check: design.json unreadable"
+# design files, with the replacements in place, and the description's defines
+design=${RESET_XCHECK_DESIGN:-design.json}
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+  echo "reset check: $design unreadable"
+  exit 2
+}
+defines=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1])).get("defines") or []))' "$design") || {
+  echo "reset check: $design unreadable"
   exit 2
 }
 for replacement in "${replacements[@]}"; do
@@ -181,6 +186,9 @@ EOF
 
 {
   echo "--top tb_reset_xcheck"
+  for define in $defines; do
+    echo "+define+$define"
+  done
   for source in $sources; do
     echo "$PWD/$source"
   done
