@@ -111,7 +111,8 @@ Beat   Bits      Field
 0      15:0      frame tag, from beat 0 of the configuration packet
 0      31:16     error flags
 0      39:32     ``SWEEP_LANES``
-0      63:40     zero
+0      40        clamp flag
+0      63:41     zero
 1      31:0      frame cycles, saturating at ``2**32 - 1``
 1      47:32     dropped pixel beats, saturating at 65535
 1      63:48     zero
@@ -127,6 +128,34 @@ Dropped pixel beats are the pixel beats accepted and dropped after the
 previous configuration packet and before this one. The first configuration
 packet after a reset reports those dropped since the reset. Beats inside a
 configuration packet are never counted.
+
+The clamp flag is 1 when at least one output pixel of the frame was clamped,
+that is, when its sum ahead of the output clamp lay below 0 or above 16383
+(specification, section Reconstruct). The flag was added in release 1.2, and
+release 1.1 sends 0 in bit 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Clamp flag
+   * - No output pixel clamped
+     - 0
+   * - Pixels clamped high, low or both
+     - 1
+   * - Status-only packet
+     - 0
+   * - Frame abandoned by an error and completed inside the block
+     - 1 if any pixel of its full output is clamped, the filled part
+       included
+   * - Frame whose status packet waits while the next frame's pixels are
+       made (two configuration sets, output stalled)
+     - Its own pixels alone. Clamped pixels of the next frame set the next
+       frame's flag.
+   * - First frame after a reset
+     - Its own pixels alone. The frames that the reset dropped send no status
+       packet.
 
 Configuration sets
 ==================
@@ -176,7 +205,7 @@ memories in the usual way, and its output keeps the full ``H`` lines of
 ``W / 4`` beats, so framing by ``tlast`` holds on the output even when the
 error came in pass two. The reference model predicts the output from the two
 passes as received, with the missing pixels set to 0. Its status packet
-carries exactly one flag.
+carries exactly one error flag.
 
 .. list-table::
    :header-rows: 1

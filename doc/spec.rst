@@ -179,6 +179,13 @@ Reconstruct
 
 Every stored line pixel (G0, G1, G2, B0, M0 and R1) fits 16 bits.
 
+An output pixel is clamped when its sum ``M0 + E(R1)`` lies below 0 or above
+16383. A sum of exactly 0 or 16383 passes unchanged and is not clamped, and
+the saturation of ``R1`` is not the output clamp. From release 1.2 the status
+packet of a frame carries a clamp flag, set when at least one of the frame's
+output pixels was clamped (document "mirano-mce interface", section Status
+packet).
+
 Reference model
 ---------------
 
@@ -187,9 +194,10 @@ Reference model
 sweep with its limit, excess, share, rest, cdf, ``D``, ``R`` and mapping,
 bilinear weights, blend, gain, ``R1`` and the output) and
 ``process_frame(cfg, pass1_image, pass2_image)``, which counts the first image
-and maps the second. Run as a program, it applies the stream rules of the
-interface document to a file of input beats and writes the expected output
-beats::
+and maps the second. ``frame_sums`` takes the same arguments and returns the
+sums ahead of the output clamp, from which the clamp flag is taken. Run as a
+program, it applies the stream rules of the interface document to a file of
+input beats and writes the expected output beats::
 
     python3 model/mce_model.py --lanes 8 IN.hex OUT.hex
 
@@ -198,9 +206,12 @@ digit is ``tuser[1]*4 + tuser[0]*2 + tlast`` and the other sixteen are
 ``tdata[63:0]``. The file ends with the line ``F0000000000000000``. Input and
 output files use the same format. The model writes the frame cycles field of
 every status packet as 0, because only the hardware knows it, and the
-testbench masks that field. A stream that ends inside a frame gives no output
-for that frame. ``model/check_model.py`` compares the model with direct
-per-pixel sums and with every error case of the interface document.
+testbench masks that field. The model writes the clamp flag of release 1.2,
+and a testbench built for release 1.1 expects 0 in that bit instead. A stream
+that ends inside a frame gives no output for that frame.
+``model/check_model.py`` compares the model with direct per-pixel sums, with
+every error case of the interface document and with the clamp flag of frames
+that clamp high only, low only and nowhere.
 
 Units and pipeline
 ==================

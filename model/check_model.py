@@ -191,8 +191,8 @@ def stream(chunks):
     return model.run_stream(control, words, lanes=4)
 
 
-def status(cfg_tag, errors, dropped):
-    control, words = zip(*model.status_beats(cfg_tag, errors, 4, 0, dropped))
+def status(cfg_tag, errors, dropped, clamp=False):
+    control, words = zip(*model.status_beats(cfg_tag, errors, 4, 0, dropped, clamp))
     return np.array(control), np.array(words, dtype=np.uint64)
 
 
@@ -205,7 +205,8 @@ def same(outputs, expected):
 
 
 def expected_frame(cfg, first, second, errors=0, dropped=0):
-    return [model.frame_beats(model.process_frame(cfg, first, second)), status(cfg.tag, errors, dropped)]
+    total = model.frame_sums(cfg, first, second)
+    return [model.frame_beats(np.clip(total, 0, 16383)), status(cfg.tag, errors, dropped, model.clamp_flag(total))]
 
 
 small = model.Config(width=128, height=64, tag=0xBEEF, clip=[40, 48, 64], shift=[5, 6, 8], gain=[96, 80, 64])
@@ -311,6 +312,54 @@ check("end mid-frame", same(outputs, expected_frame(small, image_a, image_a)))
 many = 70000
 outputs = stream([(np.zeros(many, dtype=np.int64), np.zeros(many, dtype=np.uint64)), config_chunk(bad)])
 check("dropped saturates", same(outputs, [status(0x0777, model.ERROR_SIZE, 0xFFFF)]))
+
+# clamp flag, from the sums ahead of the output clamp
+
+
+def direct_sums(cfg, first, second):
+    counted = model.bands(first)
+    shown = model.bands(second)
+    mapped = [model.mapped_band(cfg, level, shown[level], model.level_maps(cfg, level, counted[level]))
+              for level in range(3)]
+    r1 = np.clip(mapped[1] + expand_scalar(mapped[2]), -32768, 32767)
+    return mapped[0] + expand_scalar(r1)
+
+
+def flag_of(outputs):
+    return [int(words[0]) >> 40 & 1 for control, words in outputs if control[0] == model.USER_CONFIG]
+
+
+check("flag at the clamp limits", not model.clamp_flag([[0, 16383]]) and model.clamp_flag([[0, -1]])
+      and model.clamp_flag([[16384, 5]]))
+
+# band gains 0 leave E(E(M2)), which is never negative, and a residual gain of 1023 saturates M2
+high = model.Config(width=128, height=64, tag=0x0c11, clip=[48, 48, 48], shift=[5, 6, 8], gain=[0, 0, 1023])
+total = direct_sums(high, image_a, image_a)
+check("clamp high case", total.max() > 16383 and total.min() >= 0)
+check("clamp high sums", np.array_equal(model.frame_sums(high, image_a, image_a), total))
+outputs = stream([config_chunk(high), pixel_chunk(image_a), pixel_chunk(image_a)])
+check("clamp high flag", flag_of(outputs) == [1] and same(outputs, expected_frame(high, image_a, image_a)))
+
+# a residual gain of 0 leaves M0 + E(M1), at most 8190 either way at unit gains
+low = model.Config(width=128, height=64, tag=0x0c12, clip=[48, 48, 48], shift=[5, 6, 8], gain=[64, 64, 0])
+total = direct_sums(low, image_b, image_b)
+check("clamp low case", total.min() < 0 and total.max() <= 16383)
+outputs = stream([config_chunk(low), pixel_chunk(image_b), pixel_chunk(image_b)])
+check("clamp low flag", flag_of(outputs) == [1] and same(outputs, expected_frame(low, image_b, image_b)))
+
+# a flat frame maps every pixel to 4095 at unit gains, and to a sum of exactly 0 with a residual gain of 0
+flat = np.full((64, 128), 9000, dtype=np.int64)
+unit = model.Config(width=128, height=64, tag=0x0c13, clip=[48, 48, 48], shift=[5, 6, 8], gain=[64, 64, 64])
+dark = model.Config(width=128, height=64, tag=0x0c14, clip=[48, 48, 48], shift=[5, 6, 8], gain=[64, 64, 0])
+check("no clamp cases", np.all(direct_sums(unit, flat, flat) == 4095) and np.all(direct_sums(dark, flat, flat) == 0))
+outputs = stream([config_chunk(unit), pixel_chunk(flat), pixel_chunk(flat),
+                  config_chunk(dark), pixel_chunk(flat), pixel_chunk(flat)])
+check("no clamp flags", flag_of(outputs) == [0, 0])
+
+# status-only packet between two clamping frames
+outputs = stream([config_chunk(high), pixel_chunk(image_a), pixel_chunk(image_a), config_chunk(bad),
+                  config_chunk(low), pixel_chunk(image_b), pixel_chunk(image_b)])
+check("status-only flag", flag_of(outputs) == [1, 0, 1] and same(outputs[2:3], [status(0x0777, model.ERROR_SIZE, 0)]))
 
 # file round trip
 path = "/tmp/mce_model_check.hex" if len(sys.argv) < 2 else sys.argv[1]

@@ -272,8 +272,18 @@ def make_r1(m1, m2):
     return np.clip(np.asarray(m1, dtype=np.int64) + expand(m2), -32768, 32767)
 
 
+def output_sum(m0, r1):
+    return np.asarray(m0, dtype=np.int64) + expand(r1)
+
+
 def make_output(m0, r1):
-    return np.clip(np.asarray(m0, dtype=np.int64) + expand(r1), 0, PIXEL_MAX)
+    return np.clip(output_sum(m0, r1), 0, PIXEL_MAX)
+
+
+# a sum of exactly 0 or 16383 passes the clamp unchanged, so it does not count
+def clamp_flag(total):
+    total = np.asarray(total, dtype=np.int64)
+    return bool(np.any((total < 0) | (total > PIXEL_MAX)))
 
 
 def check_size(width, height):
@@ -281,7 +291,7 @@ def check_size(width, height):
             and 64 <= height <= 768 and height % 32 == 0)
 
 
-def process_frame(cfg, pass1_image, pass2_image):
+def frame_sums(cfg, pass1_image, pass2_image):
     assert check_size(cfg.width, cfg.height)
     shape = (cfg.height, cfg.width)
     first = np.asarray(pass1_image, dtype=np.int64) & PIXEL_MAX
@@ -294,7 +304,11 @@ def process_frame(cfg, pass1_image, pass2_image):
     shown = bands(second)
     mapped = [mapped_band(cfg, level, shown[level], maps[level]) for level in range(LEVELS)]
     r1 = make_r1(mapped[1], mapped[2])
-    return make_output(mapped[0], r1)
+    return output_sum(mapped[0], r1)
+
+
+def process_frame(cfg, pass1_image, pass2_image):
+    return np.clip(frame_sums(cfg, pass1_image, pass2_image), 0, PIXEL_MAX)
 
 
 # stream encoding
@@ -346,8 +360,8 @@ def frame_beats(image):
     return control, words
 
 
-def status_beats(tag, errors, lanes, cycles, dropped):
-    beat0 = (tag & 0xFFFF) | (errors & 0xFFFF) << 16 | (lanes & 0xFF) << 32
+def status_beats(tag, errors, lanes, cycles, dropped, clamp=False):
+    beat0 = (tag & 0xFFFF) | (errors & 0xFFFF) << 16 | (lanes & 0xFF) << 32 | int(clamp) << 40
     beat1 = (cycles & 0xFFFFFFFF) | (dropped & 0xFFFF) << 32
     return [(USER_CONFIG, beat0), (USER_CONFIG | LAST, beat1)]
 
@@ -397,8 +411,8 @@ class StreamModel:
         self.dropped = 0
         return dropped
 
-    def emit_status(self, tag, errors, dropped):
-        control, words = zip(*status_beats(tag, errors, self.lanes, 0, dropped))
+    def emit_status(self, tag, errors, dropped, clamp=False):
+        control, words = zip(*status_beats(tag, errors, self.lanes, 0, dropped, clamp))
         self.outputs.append((np.array(control), np.array(words, dtype=np.uint64)))
 
     def close_config(self, words):
@@ -428,9 +442,9 @@ class StreamModel:
         self.frame = None
         frame["errors"] |= errors
         cfg = frame["cfg"]
-        result = process_frame(cfg, frame["images"][0], frame["images"][1])
-        self.outputs.append(frame_beats(result))
-        self.emit_status(cfg.tag, frame["errors"], frame["dropped"])
+        total = frame_sums(cfg, frame["images"][0], frame["images"][1])
+        self.outputs.append(frame_beats(np.clip(total, 0, PIXEL_MAX)))
+        self.emit_status(cfg.tag, frame["errors"], frame["dropped"], clamp_flag(total))
 
     def store(self, frame, words):
         per_line = frame["cfg"].width // 4

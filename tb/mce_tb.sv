@@ -1,4 +1,11 @@
-module mce_tb;
+module mce_tb #(
+  // clamp flag in bit 40 of the status head, which release 1.1 sends as 0
+`ifdef MCE_CLAMP_FLAG
+  parameter bit CLAMP_FLAG = 1'b1
+`else
+  parameter bit CLAMP_FLAG = 1'b0
+`endif
+);
 
   localparam int DEPTH = 1 << 19;
   localparam int MAX_FRAMES = 32;
@@ -11,6 +18,9 @@ module mce_tb;
   localparam int CYCLE_SLACK = 2;
   localparam int RESET_MARGIN = 64;
   localparam int PAUSE_CYCLES = 256;
+  localparam int OUTPUT_LAG_LINES = 12;
+  localparam int HOLD_SETTLE = 1000;
+  localparam int HOLD_LIMIT = 200000;
   localparam logic [3:0] END_MARK = 4'hf;
   localparam logic [3:0] EMPTY_MARK = 4'he;
 
@@ -66,6 +76,8 @@ module mce_tb;
   bit         measure_overhead;
   bit         stall_after_frame;
   bit         reset_mid_frame;
+  bit         reset_mid_output;
+  bit         hold_last_pixel;
   bit         pause_frames;
   real        period_ns;
 
@@ -95,6 +107,10 @@ module mce_tb;
   int     paused_frame;
   int     stall_left;
   int     stall_start_index;
+  bit     holding;
+  int     hold_frame;
+  int     hold_cycles;
+  int     blocked_cycles;
   bit     sink_on;
   int     sink_left;
   int     idle_cycles;
@@ -238,6 +254,8 @@ module mce_tb;
     measure_overhead = 0;
     stall_after_frame = 0;
     reset_mid_frame = 0;
+    reset_mid_output = 0;
+    hold_last_pixel = 0;
     pause_frames = 0;
     case (test)
       "workload": begin
@@ -283,6 +301,22 @@ module mce_tb;
       "fullframe": begin
         check_cycles = 1;
       end
+      "clamp": begin
+        source_gaps = 1;
+        sink_mode = SINK_BURSTS;
+        check_cycles = 1;
+      end
+      "clamp_stall": begin
+        hold_last_pixel = 1;
+        check_cycles = 1;
+      end
+      "clamp_reset": begin
+        segment_count = 2;
+        segment_case[0] = "clamp_reset_cut";
+        segment_case[1] = "clamp_reset_clean";
+        reset_mid_output = 1;
+        check_cycles = 1;
+      end
       default: begin
         fail({"unknown test ", test});
       end
@@ -301,6 +335,10 @@ module mce_tb;
     paused_frame = -1;
     stall_left = 0;
     stall_start_index = 0;
+    holding = 0;
+    hold_frame = -1;
+    hold_cycles = 0;
+    blocked_cycles = 0;
     sink_on = 1;
     sink_left = 0;
     idle_cycles = 0;
@@ -367,7 +405,7 @@ module mce_tb;
         powered_up = 1;
         first_accept_pending = 1;
         first_accept_delay = 0;
-        if (reset_mid_frame && segment + 1 < segment_count && in_index > 0) begin
+        if ((reset_mid_frame || reset_mid_output) && segment + 1 < segment_count && in_index > 0) begin
           start_next_segment();
         end else begin
           input_open = 1;
@@ -404,7 +442,7 @@ module mce_tb;
              segment_case[segment], out_index, in_index, input_beat_count);
 
     // the run goes on to check the reset itself, and fails at its end
-    if (segment == 0 && (out_index >= frame_beats || pass_one_seen < 2)) begin
+    if (reset_mid_frame && segment == 0 && (out_index >= frame_beats || pass_one_seen < 2)) begin
       missed = "frame 1 had not started pass one before frame 0 left, so the reset did not meet two frames in flight";
     end
     segment++;
@@ -462,6 +500,14 @@ module mce_tb;
         input_open = 0;
         in_reset = 1;
       end
+    end
+
+    // reset once half of frame 0's output has left
+    if (reset_mid_output && !in_reset && segment + 1 < segment_count
+        && out_index >= frame_width[0] * frame_height[0] / 8) begin
+      next_rst_n = 0;
+      input_open = 0;
+      in_reset = 1;
     end
 
     // Before the pass one of every frame but the first, the source waits until the
@@ -531,6 +577,14 @@ module mce_tb;
     if (expected[66] && expected[64]) begin
       mask[31:0] = '0;
     end
+
+    // the model predicts the clamp flag of release 1.2
+    if (expected[66] && !expected[64] && !CLAMP_FLAG) begin
+      mask[40] = 1'b0;
+      if (got[40]) begin
+        fail($sformatf("%s status clamp flag is 1, release 1.1 sends 0 (data %h)", frame_name(), got[63:0]));
+      end
+    end
     if (got[66:64] != expected[66:64] || (got[63:0] & mask) != (expected[63:0] & mask)) begin
       report_mismatch(expected, got);
     end
@@ -539,6 +593,7 @@ module mce_tb;
       if (!expected[64]) begin
         sweep_lanes = int'(got[39:32]);
         lanes_seen = 1;
+        $display("%s status: tag %h, errors %h, clamp flag %0d", frame_name(), got[15:0], got[31:16], got[40]);
       end else begin
         check_frame_cycles(got[31:0], out_beats[out_index - 1][31:16] == 16'd0);
         out_frame++;
@@ -559,9 +614,16 @@ module mce_tb;
     out_index++;
   endtask
 
+  function automatic string frame_name();
+    return segment_count > 1 ? $sformatf("case %s frame %0d", segment_case[segment], out_frame) : $sformatf("frame %0d", out_frame);
+  endfunction
+
   task automatic report_mismatch(input logic [67:0] expected, input logic [67:0] got);
     string where;
-    where = segment_count > 1 ? $sformatf("case %s frame %0d", segment_case[segment], out_frame) : $sformatf("frame %0d", out_frame);
+    where = frame_name();
+    if (expected[66] && !expected[64] && got[66:64] == expected[66:64] && (got[63:0] ^ expected[63:0]) == 64'd1 << 40) begin
+      fail($sformatf("%s status clamp flag: expected %0d, got %0d (tag %h)", where, expected[40], got[40], got[15:0]));
+    end
     if (expected[66]) begin
       fail($sformatf("%s status beat %0d: expected tuser %0d tlast %0d data %h, got tuser %0d tlast %0d data %h",
                      where, expected[64], expected[66:65], expected[64], expected[63:0], got[66:65], got[64], got[63:0]));
@@ -590,8 +652,48 @@ module mce_tb;
     end
   endtask
 
+  function automatic bit last_pixel_beat(input int index);
+    return index + 1 < output_beat_count && !out_beats[index][66] && out_beats[index + 1][66];
+  endfunction
+
   // output ready
   task automatic sink_edge();
+    int next_frame;
+    int taken;
+
+    // At the last pixel beat of a frame with a successor, the sink is held until the
+    // successor's pass two has stopped behind the held output. The successor's first
+    // pixels are then made before the held frame's status packet can be formed.
+    if (hold_last_pixel && !in_reset && !holding && out_frame > hold_frame && out_frame + 1 < frame_count
+        && last_pixel_beat(out_index)) begin
+      holding = 1;
+      hold_frame = out_frame;
+      hold_cycles = 0;
+      blocked_cycles = 0;
+    end
+    if (holding) begin
+      next_frame = hold_frame + 1;
+      hold_cycles++;
+      if (s_axis_tvalid && !s_axis_tready && pass_two_index[next_frame] >= 0 && in_index > pass_two_index[next_frame]) begin
+        blocked_cycles++;
+      end else begin
+        blocked_cycles = 0;
+      end
+      if (blocked_cycles < HOLD_SETTLE && hold_cycles < HOLD_LIMIT) begin
+        next_m_ready = 0;
+        idle_cycles = 0;
+        return;
+      end
+      holding = 0;
+      taken = pass_two_index[next_frame] >= 0 ? in_index - pass_two_index[next_frame] : 0;
+      $display("output held %0d clocks at the last pixel beat of frame %0d, frame %0d's pass two stopped after %0d beats (%0d lines)",
+               hold_cycles, hold_frame, next_frame, taken, taken / (frame_width[next_frame] / 4));
+      if (blocked_cycles < HOLD_SETTLE || taken < OUTPUT_LAG_LINES * frame_width[next_frame] / 4) begin
+        missed = $sformatf("frame %0d's pass two did not stop behind the held output %0d lines in, so its first pixels were not made before frame %0d's status packet",
+                           next_frame, OUTPUT_LAG_LINES, hold_frame);
+      end
+    end
+
     if (stall_left > 0) begin
       stall_left--;
       if (stall_left == 0) begin
@@ -691,7 +793,7 @@ module mce_tb;
     end
 
     // watchdog
-    if (in_reset || stall_left > 0) begin
+    if (in_reset || stall_left > 0 || holding) begin
       idle_cycles = 0;
     end
     if (idle_cycles > IDLE_LIMIT) begin

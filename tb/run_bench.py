@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the testbench once per plusargs entry of design.json, as sign-off does, and print each verdict."""
+"""Run the testbench once per plusargs entry of a design description, as sign-off does, and print each verdict."""
 
 import argparse
 import concurrent.futures
@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--minutes", type=float, default=10)
     parser.add_argument("--only", nargs="*", default=[], help="plusargs entries to run, such as +test=reset")
+    parser.add_argument("--expect-fail", metavar="PATTERN",
+                        help="pass only if every run fails with a verdict that contains PATTERN")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
@@ -66,8 +68,15 @@ def main():
     for entry, (text, seconds, figures) in zip(entries, results):
         shown = " ".join(f"{name}={value}" for name, value in figures)
         print(f"{entry:24} {seconds:7.2f} s  {text}  {shown}".rstrip())
-        failed += text != "BENCH PASS"
-    print(f"{len(entries) - failed} passed, {failed} failed, {sum(result[1] for result in results):.1f} s of simulation in all")
+        if arguments.expect_fail is None:
+            failed += text != "BENCH PASS"
+        else:
+            failed += arguments.expect_fail not in text
+    total = sum(result[1] for result in results)
+    if arguments.expect_fail is None:
+        print(f"{len(entries) - failed} passed, {failed} failed, {total:.1f} s of simulation in all")
+    else:
+        print(f"{len(entries) - failed} failed as expected, {failed} did not, {total:.1f} s of simulation in all")
     sys.exit(1 if failed else 0)
 
 

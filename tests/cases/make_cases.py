@@ -107,6 +107,11 @@ def scene(description, width, height):
         image = description["start"] + (description["stop"] - description["start"]) * position
     else:
         raise SystemExit(f"unknown scene type {kind}")
+
+    # a block of one value pasted over the scene, as top, left, height, width, value
+    if "patch" in description:
+        top, left, rows, columns, value = description["patch"]
+        image[top:top + rows, left:left + columns] = value
     return np.clip(np.rint(image), 0, PIXEL_MAX).astype(np.int64)
 
 
