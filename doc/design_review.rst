@@ -27,7 +27,9 @@ are in the flow's settings for that plan and in its run record, not in the
 floorplan of the specification. C13 to C15 come from the same review of the
 spare pool that release 1.1 adds to the layout of release 1.0, worked from
 the requirements and the specification before the pool was built, and from
-the first placement with the pool.
+the first placement with the pool. C16 to C18 come from the paper check of
+release 1.2's clamp flag, worked from the specification, the RTL and layout
+S7's netlist and placement before the change was wired on the spares.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -353,6 +355,57 @@ compares the output bit for bit with the reference model.
        them. Their scan input and enable are tied low and they stay out of
        the eight chains.
      - Spare check, chain check, record "Spare pool"
+   * - C16
+     - The flag planned with the pool, one sticky flop cleared at frame
+       start, fails with two frames in flight. With the output stalled the
+       egress holds frame N's last pixel beat while the reconstruct starts
+       frame N+1 and pushes its first two pixels into its output FIFO. The
+       start clears the flop, or N+1's clamped first pixels set it, before
+       N's status packet reads it.
+     - high
+     - One flag for each configuration set, kept in the egress on the
+       ungated clock. A pushed pixel whose sum lay outside 0 to 16383 sets
+       the flag of its frame's set, a set that is not loaded holds its flag
+       at 0 (so the reset and the gap before the set's next frame clear it
+       with no reset pin, which the spare flop lacks), and the status head
+       takes the served set's flag as bit 40. This is the RTL change of
+       release 1.2, the specification's new status field, made behind the
+       define ``MCE_CLAMP_FLAG`` because the RTL of the base layers is
+       frozen.
+     - ``+test=clamp_stall`` (a bench variant with one flag for both sets
+       failed it), ``+test=clamp_reset``
+   * - C17
+     - The flag needs the set of the frame whose pixel is pushed, and S7's
+       netlist has no such net. Synthesis removed the reconstruct's
+       ``frame_set`` register and the set bit of its output FIFO as unread,
+       since the egress never reads ``out_set``. The egress's
+       ``serve_set`` is one frame behind the reconstruct in C16's case.
+     - high
+     - The patch rebuilds ``frame_set`` on a spare flop from the nets that
+       load the reconstruct's frame sizes: its start (``_0850_``), the
+       inverted start set (``u_recon._06641_``), the inverted start
+       (``net1336``) and the reset (``net5724``), with the RTL's next state
+       (0 in reset, else the start set at a start). The flop is on the
+       ungated clock, which is the same function because a reset or a start
+       opens the reconstruct's clock gate.
+     - Equivalence of layout S8 with the change's reference netlist, which
+       keeps ``u_recon.frame_set``, and the clamp runs on the final netlist
+   * - C18
+     - Bit 40 of the status head is not a net of its own. The beat's bit 40
+       (``u_egress._0374_``, one AO332) carries lane pixel 2 bit 8 in pixel
+       beats and the dropped count's bit 8 in the tail, and synthesis used
+       the idle states as don't-cares, so no net decodes ``STATUS_HEAD``
+       alone.
+     - medium
+     - The patch ORs a head term into the beat's bit 40. A spare AO22 drives
+       a new net that takes both loads of ``u_egress._0374_`` (the skid
+       register's D and the port register's input gate), with the head
+       term made of ``state[2]`` (``u_egress._0208_``), ``state[1:0] ==
+       2'b11`` (``u_egress._0210_``) and the served flag, which an AO22
+       selects from ``serve_set`` (``u_seq._0465_``) and its inverse
+       (``u_egress._0024_``).
+     - Equivalence of layout S8, the clamp runs, the slack table of the
+       ECO stage at both loads
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and
@@ -440,3 +493,62 @@ and about 50 nW of leakage at TT, taken as the mean over the input states in
 the kit's libraries. The 60 spare flops add 60 leaves to the tree and their
 clock pins to its load, and the tie nets are a few microns long inside each
 cluster.
+
+The paper check of the clamp flag found the following sound. The RTL change
+adds two flags in the egress, an output of the reconstruct with the clamped
+push of each set and bit 40 of the status head (row C16). Without the define
+the RTL reads as frozen, and synthesis gives release 1.1's netlist byte for
+byte. The reference netlist of the change holds the two flags and the
+reconstruct's ``frame_set``. Every other net that the patch needs is a net
+of S7's routed netlist:
+
+==========================  ================================================
+Net                         Function
+==========================  ================================================
+``u_recon._05530_``         AND4 of the inverted ``out_sum[17:14]``, so the
+                            inverse of the clamp
+``u_recon._10550_``         inverse of the output FIFO's push
+``_0850_``, ``net1336``     the reconstruct's start and its inverse
+``u_recon._06641_``         inverse of the start set
+``net5724``                 the internal reset, two buffers from the
+                            synchronizer
+``u_seq._0020_``,           inverse of ``set_loaded[0]`` and
+``u_seq._0021_``            ``set_loaded[1]`` (the flops' outputs)
+``u_seq._0465_``,           ``serve_set`` and its inverse
+``u_egress._0024_``
+``u_egress._0208_``,        ``state[2]``, and ``state[1:0] == 2'b11``
+``u_egress._0210_``
+``u_egress._0374_``         the beat's bit 40, whose two loads move
+==========================  ================================================
+
+The patch takes 14 spares: three ``SDFHx1``, three AO22, three NOR2, two
+NAND2, two AOI22 and one inverter, in three groups that each go to the
+nearest cluster with the kinds free. The ``frame_set`` flop, its AO22 and
+NOR2 go to cluster c15, about 19 um from the mean of their taps. The two
+flags, their AOI22 next-state gates, the NAND2 of each set's hit, the NOR2
+of the clamped push and the inverter of ``frame_set`` go to c16, about 5 um
+from theirs. The flag select, the head term and the bit-40 AO22 go to c21,
+about 10 um from the egress's nets. At the rehearsal's rate of about twice
+the distance in wire, the taps add about 40, 10 and 20 um, and the three
+nets between the groups (``frame_set`` from c15 to c16, the two flags from
+c16 to c21) about 75 and twice 35 um, so about 200 um in all.
+
+Every path that the patch adds runs into a flag, into ``frame_set`` or into
+the beat's bit 40. The flags' inputs leave ``out_sum`` and ``set_loaded``
+through four gates, and ``frame_set``'s leave the reconstruct's start
+through two. S7 has 330.2 ps of setup slack at SS at the skid register's
+bit 40 and 281.9 ps at the port register's input gate, against about 80 ps
+that three gates and 35 um take, and the rehearsal cost at most 77 ps at a
+25 um reach. The port register of bit 40 (``m_axis_tdata[40]``) keeps its
+place, clock and output wire, so its clock-to-port timing and the port
+registers' spread do not change. Hold is set by the new flops' own clock
+pins, which are leaves of ``clk_core`` beside ``set_loaded`` (c16 shares
+its leaf buffer), and each new path has at least three gates.
+
+The three flops join the chain of their nearest chain flop on the same clock
+leaf, by metal: the scan input from the chain, the scan enable from that
+flop's enable net and their output to the next flop's scan input. Chains 0
+and 2 grow by two and one flops, to 2,623 and 2,622 against 2,621 to 2,622,
+within the 5% of the scan plan. Afterwards the pool keeps 646 of its 660
+logic spares: 57 flops, 57 AO22, 58 AOI22, 87 NOR2, 88 NAND2, 89 inverters
+and all 60 buffers, 60 OAI22, 30 XOR2, 30 XNOR2 and 30 OR4.
