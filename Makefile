@@ -26,12 +26,17 @@ endif
 EQUIV_NETLIST ?= $(FLOW_OUT)/ci_place.v
 
 # release 1.2 adds the clamp flag by a metal-only change on the spares of release 1.1's layout
-# ECO=clamp (the default) takes that change as the layout of record, ECO=none the flow's own layout of release 1.1 or 1.0
+# ECO=clamp takes that change as the layout of record, ECO=none the flow's own layout of release 1.1 or 1.0
+# the change needs release 1.1's pool and macro plan, so it is the default only with them
+ifeq ($(SPARE_POOL)$(MACRO_PLAN),clustersrow)
 ECO ?= clamp
+else
+ECO ?= none
+endif
 export ECO
 ifeq ($(ECO),clamp)
 ifneq ($(SPARE_POOL)$(MACRO_PLAN),clustersrow)
-$(error ECO=clamp needs the spare pool and macro plan of release 1.1; give ECO=none with SPARE_POOL=$(SPARE_POOL) MACRO_PLAN=$(MACRO_PLAN))
+$(error ECO=clamp needs the spare pool and macro plan of release 1.1, not SPARE_POOL=$(SPARE_POOL) MACRO_PLAN=$(MACRO_PLAN))
 endif
 LAYOUT_OUT := build/eco/clamp
 else ifeq ($(ECO),none)
@@ -107,7 +112,7 @@ equiv-ci:
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
 # place-ci ends with the floorplan check on the layout it placed
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci early
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci equiv-clamp-synth early
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -74,3 +74,50 @@ It keeps the base layers, the pin shapes, the pin order and the outline. The
 spares taken into use keep their places, so the configuration lists no
 exception for them. The synthesized netlist stays the reference for
 equivalence, because an inverter pair changes no function.
+
+Clamp flag of release 1.2
+=========================
+
+``eco/clamp_flag.tcl`` wires release 1.2's clamp flag on the spares of
+layout S7 and gives layout S8. The change is written as a patch,
+``eco/clamp_flag.txt``: each ``cell`` line names a spare kind, a group and
+the net of every pin, and each ``move`` line moves a load pin of the layout
+onto a net of the change. A net written ``new:NAME`` is made as
+``eco_clamp_NAME``, and any other net must be a net of S7 with a driver.
+``make eco-clamp`` runs the stage on ``build/flow/final.odb`` and its
+parasitics and writes ``build/eco/clamp``. It runs in this order:
+
+#. The patch is read, and every tapped net and moved pin is looked up in
+   the layout. One that is absent fails the stage (exit 1) before any edit.
+#. Each group goes to the nearest cluster that has free spares of every
+   kind it needs, measured from the mean of the drivers of the nets it
+   taps. Within a cluster the spares are taken in name order.
+#. Each flop of the change joins the chain of the nearest chain flop on its
+   own clock net: it takes that flop's scan input and scan enable, and its
+   output becomes that flop's scan input. The chain list is written again
+   with the flop in place.
+#. An incremental global route is opened, the moved pins leave their net,
+   the spares leave their tie nets and are wired as the patch says, and the
+   tie nets keep their dont_touch flag. Every touched net must have exactly
+   one driver.
+#. The wires of every touched net are destroyed, the global route is
+   closed, the detailed router routes those nets, and the supplies are
+   connected again with the fill as placed.
+#. The stage writes ``final.odb``, ``final.def``, ``final.v``,
+   ``chains.txt``, ``spares_used.txt`` and ``final.spef``, and prints the
+   slack at SS, TT and FF through every output of the change and at the
+   moved pins, before and after.
+
+``eco/check_eco.tcl`` then compares the components of S7's and S8's DEF and
+reads the router's report. It fails (exit 1) on a created, removed, moved or
+resized cell and on a router violation, and stops (exit 2) when the report
+or a DEF is missing or cannot be read. ``make eco-cases`` shows each exit on
+a damaged input kept in ``tests/cases/``.
+
+``signoff/mce.toml`` signs off S8 against ``build/synth-clamp/mce_top.v``,
+the RTL with ``MCE_CLAMP_FLAG`` synthesized as the released logic is. Its
+``[frozen]`` table starts from S7's final DEF and keeps the base layers, the
+pins, the pin order, the outline, the placement and the clock tree.
+``make equiv-eco`` proves S8's netlist against that reference with the
+project's own equivalence run, with registers matched by function, since
+the spare flops keep their own names.

@@ -15,3 +15,36 @@ eco-rehearsal:
 	$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $(ECO_OUT)/final.def mce_top $(ECO_OUT)/final.gds $(FLOW_LEFS) -- $(FLOW_CELL_GDS) > $(ECO_OUT)/gds.log 2>&1 || (cat $(ECO_OUT)/gds.log; exit 1)
 	cat $(ECO_OUT)/gds.log
 	grep "^eco:" $(ECO_OUT)/rehearsal.log
+
+# release 1.2: the clamp flag wired on the spares of the routed layout (layout S8)
+ECO_CLAMP_OUT := build/eco/clamp
+ECO_CLAMP_PATCH ?= eco/clamp_flag.txt
+
+.PHONY: eco-clamp eco-clamp-check eco-picture
+
+eco-clamp: $(ECO_CLAMP_OUT)/final.gds
+
+$(ECO_CLAMP_OUT)/final.def $(ECO_CLAMP_OUT)/final.odb $(ECO_CLAMP_OUT)/final.v $(ECO_CLAMP_OUT)/final.spef $(ECO_CLAMP_OUT)/chains.txt &: \
+  $(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(call content,eco_clamp,eco/clamp_flag.tcl $(ECO_CLAMP_PATCH) flow/settings.tcl)
+	rm -rf $(ECO_CLAMP_OUT)
+	mkdir -p $(ECO_CLAMP_OUT)
+	ECO_OUT=$(ECO_CLAMP_OUT) ECO_START=$(FLOW_OUT)/final.odb ECO_SPEF=$(FLOW_OUT)/final.spef ECO_CHAINS=$(FLOW_OUT)/chains.txt \
+	  ECO_PATCH=$(ECO_CLAMP_PATCH) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	  $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(ECO_CLAMP_OUT)/eco.log eco/clamp_flag.tcl
+	grep "^eco:" $(ECO_CLAMP_OUT)/eco.log
+	$(MAKE) --no-print-directory eco-clamp-check
+
+# picture of the change for its run record: the spares in use, the nets of the change and the nets it taps
+eco-picture: runs/eco_clamp.png
+
+runs/eco_clamp.png: $(ECO_CLAMP_OUT)/final.def $(ECO_CLAMP_PATCH) eco/picture.py
+	$(PYTHON_EXE) eco/picture.py $< $(ECO_CLAMP_PATCH) $(ECO_CLAMP_OUT)/spares_used.txt $(ECO_CLAMP_OUT)/eco.png $(FLOW_LEFS)
+	$(IMAGE_CONVERT) $(ECO_CLAMP_OUT)/eco.png -resize 900x -colors 64 $@
+
+# the change holds no created, removed, moved or resized cell and routed clean
+eco-clamp-check:
+	$(TCLSH) eco/check_eco.tcl $(FLOW_OUT)/final.def $(ECO_CLAMP_OUT)/final.def $(ECO_CLAMP_OUT)/route_drc.rpt
+
+$(ECO_CLAMP_OUT)/final.gds: $(ECO_CLAMP_OUT)/final.def $(call content,gds,flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $< mce_top $@ $(FLOW_LEFS) -- $(FLOW_CELL_GDS) > $(ECO_CLAMP_OUT)/gds.log 2>&1 || (cat $(ECO_CLAMP_OUT)/gds.log; exit 1)
+	cat $(ECO_CLAMP_OUT)/gds.log

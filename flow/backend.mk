@@ -36,7 +36,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(call content,gds,flow/gds.py)
 # every view comes from the released database, and the manifest ties them to the checkout and the layout
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
-VIEW_ENV = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
+VIEW_ENV = $(FLOW_ENV) FLOW_OUT=$(LAYOUT_OUT) VIEWS_OUT=$(VIEWS_OUT)
 VIEW_FILES = mce_top.gds mce_top.lef mce_top.v mce_top.spef \
   $(foreach corner,$(VIEW_CORNERS),mce_top_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),mce_top_$(mode).sdc) \
@@ -49,18 +49,18 @@ endif
 
 views: $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
 	$(TCLSH) scripts/check_liberty.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mce_top_$(corner).lib)
-	flow/views_manifest.sh $(VIEWS_OUT) $(FLOW_OUT)/final.def $(VIEW_FILES)
+	flow/views_manifest.sh $(VIEWS_OUT) $(LAYOUT_OUT)/final.def $(VIEW_FILES)
 	cat $(VIEWS_OUT)/MANIFEST
 
-$(VIEWS_OUT)/mce_top.gds: $(FLOW_OUT)/final.gds
+$(VIEWS_OUT)/mce_top.gds: $(LAYOUT_OUT)/final.gds
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS_OUT)/mce_top.v: $(FLOW_OUT)/final.v
+$(VIEWS_OUT)/mce_top.v: $(LAYOUT_OUT)/final.v
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS_OUT)/mce_top.spef: $(FLOW_OUT)/final.spef
+$(VIEWS_OUT)/mce_top.spef: $(LAYOUT_OUT)/final.spef
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
@@ -72,15 +72,15 @@ $(VIEWS_OUT)/slot_map.txt: $(SLOT_MAP_FILE)
 	mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS_OUT)/spare_list.txt: $(FLOW_OUT)/final.def scripts/spare_list.tcl
+$(VIEWS_OUT)/spare_list.txt: $(LAYOUT_OUT)/final.def scripts/spare_list.tcl
 	mkdir -p $(VIEWS_OUT)
 	SPARES_DEF=$< SPARES_LIST=$@ $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
-$(VIEWS_OUT)/mce_top.lef: $(FLOW_OUT)/final.odb flow/views.tcl
+$(VIEWS_OUT)/mce_top.lef: $(LAYOUT_OUT)/final.odb flow/views.tcl
 	mkdir -p $(VIEWS_OUT)
 	$(VIEW_ENV) $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/views.log flow/views.tcl
 
-$(VIEWS_OUT)/mce_top_%.sdc: constraints/%.sdc $(FLOW_OUT)/final.odb $(VIEWS_OUT)/mce_top.spef flow/views_sdc.tcl
+$(VIEWS_OUT)/mce_top_%.sdc: constraints/%.sdc $(LAYOUT_OUT)/final.odb $(VIEWS_OUT)/mce_top.spef flow/views_sdc.tcl
 	mkdir -p $(VIEWS_OUT)
 	$(VIEW_ENV) VIEW_MODE=$* $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/sdc_$*.log flow/views_sdc.tcl
 
@@ -88,7 +88,7 @@ $(VIEWS_OUT)/timing_model.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_OUT)/mce_top_%.lib: $(FLOW_OUT)/final.odb $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/timing_model.sdc flow/views_liberty.tcl
+$(VIEWS_OUT)/mce_top_%.lib: $(LAYOUT_OUT)/final.odb $(VIEWS_OUT)/mce_top.spef $(VIEWS_OUT)/timing_model.sdc flow/views_liberty.tcl
 	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_OUT)/timing_model.sdc $(PNR) -no_init -exit -threads $(BACKEND_THREADS) -log $(VIEWS_OUT)/liberty_$*.log flow/views_liberty.tcl
 
 # a view without hold arcs and a TT view that is a copy of SS must fail the check (exit 1), and a missing view must stop it (exit 2)
@@ -104,25 +104,28 @@ views-cases:
 # skew and insertion delay at the port registers
 # the checks take the layout as it stands, with no prerequisites, so that a newer RTL file never starts the flow again under them
 check-ports:
-	PORTS_DEF=$(FLOW_OUT)/final.def PORTS_SPEF=$(FLOW_OUT)/final.spef $(OPENROAD) -no_init -exit scripts/check_ports.tcl
+	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef $(OPENROAD) -no_init -exit scripts/check_ports.tcl
 
 # clock arrival at the registers and at the macros, for the chip's tree, one corner a session
 clock-insertion:
 	for corner in ss ff; do \
-	  INSERTION_CORNER=$$corner INSERTION_ODB=$(FLOW_OUT)/final.odb INSERTION_SPEF=$(FLOW_OUT)/final.spef $(PNR) -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_insertion.tcl || exit 1; \
+	  INSERTION_CORNER=$$corner INSERTION_ODB=$(LAYOUT_OUT)/final.odb INSERTION_SPEF=$(LAYOUT_OUT)/final.spef $(PNR) -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_insertion.tcl || exit 1; \
 	done
 
 # the project's own checks on the final layout and netlist, each run even where an earlier one failed
 SIGNOFF_SCRIPTS = \
-  "scan-check SCAN_DEF=$(FLOW_OUT)/final.def" \
-  "scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v" \
+  "scan-check SCAN_DEF=$(LAYOUT_OUT)/final.def SCAN_CHAINS=$(LAYOUT_OUT)/chains.txt" \
+  "scan-shift SCAN_NETLIST=$(LAYOUT_OUT)/final.v SCAN_CHAINS=$(LAYOUT_OUT)/chains.txt" \
   "reset-xcheck" \
-  "slvt-share SLVT_NETLIST=$(FLOW_OUT)/final.v" \
-  "check-floorplan CHECK_DEF=$(FLOW_OUT)/final.def" \
-  "check-slots SLOTS_DEF=$(FLOW_OUT)/final.def" \
+  "slvt-share SLVT_NETLIST=$(LAYOUT_OUT)/final.v" \
+  "check-floorplan CHECK_DEF=$(LAYOUT_OUT)/final.def" \
+  "check-slots SLOTS_DEF=$(LAYOUT_OUT)/final.def" \
   "check-ports" \
-  "check-spares SPARES_DEF=$(FLOW_OUT)/final.def" \
+  "check-spares SPARES_DEF=$(LAYOUT_OUT)/final.def SPARES_CHAINS=$(LAYOUT_OUT)/chains.txt" \
   "check-spares-cases"
+ifeq ($(ECO),clamp)
+SIGNOFF_SCRIPTS += "eco-clamp-check" "eco-cases"
+endif
 
 signoff-scripts:
 	@failed=""; \
@@ -136,7 +139,7 @@ signoff-scripts:
 # SIGNOFF_FLAGS passes --record or --release to the run
 SIGNOFF_FLAGS ?=
 signoff-full:
-	$(MAKE) --no-print-directory cases $(FLOW_OUT)/final.gds views
+	$(MAKE) --no-print-directory cases $(LAYOUT_OUT)/final.gds views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mce || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \

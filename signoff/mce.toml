@@ -1,13 +1,18 @@
 include = "signoff/mce.limits.toml"
-design = "design.json"
+design = "designs/mce_clamp.json"
 
 # the gate-level runs and the decks take several times the default time-outs at this size
 patience = 4
 
+# release 1.2: the clamp flag wired by metal alone on the spares of release 1.1's layout, against the resynthesized RTL
 [files]
-synth = "build/synth/mce_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/synth-clamp/mce_top.v"
+def = "build/eco/clamp/final.def"
+gds = "build/eco/clamp/final.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"
