@@ -138,8 +138,15 @@ signoff-scripts:
 # the test streams, the level from the synthesized netlist to GDS and views, then the whole sign-off run and the project's own checks
 # SIGNOFF_FLAGS passes --record or --release to the run
 SIGNOFF_FLAGS ?=
+# the netlist that sign-off takes as the reference: the change's resynthesized RTL under ECO=clamp
+ifeq ($(ECO),clamp)
+SIGNOFF_SYNTH = $(SYNTH_CLAMP_OUT)/$(TOP).v
+else
+SIGNOFF_SYNTH = $(SYNTH_OUT)/$(TOP).v
+endif
+
 signoff-full:
-	$(MAKE) --no-print-directory cases $(LAYOUT_OUT)/final.gds views
+	$(MAKE) --no-print-directory cases $(SIGNOFF_SYNTH) $(LAYOUT_OUT)/final.gds views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mce || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
