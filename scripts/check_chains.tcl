@@ -112,6 +112,22 @@ proc port_behind {net} {
   return {}
 }
 
+# a spare cell stays out of the scan checks until its output drives a net, and a spare flop keeps SI and SE tied low
+# until then
+proc free_spare {inst} {
+  global spare_prefix
+  if {[string first $spare_prefix [$inst getName]] != 0} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 if {[catch {
 
 source flow/settings.tcl
@@ -144,18 +160,22 @@ if {[dict size $listed] != $chain_count} {
 }
 
 # scan flops, plain flops left over, and the synchronizer's first stage
-# spare flops stay out of the chains, with SI and SE tied low
+# a spare flop in use counts as a scan flop
 set scan_flops {}
 set plain_flops {}
 set first_stages {}
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string first $spare_prefix [$inst getName]] == 0} {
+  if {[free_spare $inst]} {
     if {[string match SDF* $master]} {
       incr spare_flops
     }
     continue
+  }
+  if {[string first $spare_prefix [$inst getName]] == 0 && [string match SDF* $master]} {
+    incr used_spares
   }
   if {[string match SDF* $master]} {
     lappend scan_flops $inst
@@ -237,7 +257,7 @@ set scan_enables 0
 set wrong_enables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string first $spare_prefix [$inst getName]] == 0} {
+  if {[free_spare $inst]} {
     continue
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
@@ -250,7 +270,7 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $wrong_enables] == 0} "[llength $wrong_enables] scan flops or clock gates have SE off scan_en, such as [lindex $wrong_enables 0]"
 
-puts "scan chains: [llength $scan_flops] scan flops in chains of [join $lengths {, }], $scan_enables enables on scan_en, $spare_flops spare flops ($spare_prefix*) left out"
+puts "scan chains: [llength $scan_flops] scan flops in chains of [join $lengths {, }], $scan_enables enables on scan_en, $used_spares spare flops ($spare_prefix*) in use among them, $spare_flops free ones left out"
 
 } message]} {
   puts "chain check could not run: $message"

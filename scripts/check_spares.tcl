@@ -25,6 +25,11 @@ proc some {items} {
   return " ([join $shown {, }])"
 }
 
+# name and count pairs of a dictionary, in name order
+proc counted {counts} {
+  return [join [lmap {key count} [lsort -stride 2 $counts] {list $key $count}] {, }]
+}
+
 proc um {value} {
   global dbu
   return [format %.2f [expr {$value / $dbu}]]
@@ -59,6 +64,70 @@ proc tie_of {net} {
     return ""
   }
   return [lindex $drivers 0]
+}
+
+# the net that a spare's output drives, or nothing while the output is open
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return $net
+    }
+  }
+  return ""
+}
+
+proc output_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# output pins and input ports on a net
+proc driver_count {net} {
+  set count [llength [output_pins $net]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the input port behind a net through buffers and inverters, with the inversions on the way, or nothing
+proc port_behind {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set drivers [output_pins $net]
+    if {[llength $drivers] != 1} {
+      return {}
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      return {}
+    }
+    incr inversions [regexp {^(INV|CKINV)} $master_name]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
 }
 
 if {[catch {
@@ -197,6 +266,34 @@ foreach cluster $clusters {
 }
 puts "kinds: [join [lmap {master_name count} [lsort -stride 2 $totals] {list $master_name $count}] {, }]"
 check {![llength $wrong_kinds]} "kinds: [llength $clusters] clusters against the plan of [::tcl::mathop::+ {*}[dict values $planned]] cells, [llength $wrong_kinds] counts off[some $wrong_kinds]"
+
+# spares in use, whose output drives a net, and the free rest of the pool
+set used {}
+set free {}
+set used_kinds {}
+set used_clusters {}
+set free_kinds {}
+foreach spare $spares {
+  lassign $spare inst cluster
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $spare_tie_cell} {
+    continue
+  }
+  if {[driven_net $inst] ne ""} {
+    lappend used $spare
+    dict incr used_kinds $master_name
+    dict incr used_clusters $cluster
+  } else {
+    lappend free $spare
+    dict incr free_kinds $master_name
+  }
+}
+set summary "in use: [llength $used] spares"
+if {[llength $used]} {
+  append summary ", by kind [counted $used_kinds], by cluster [counted $used_clusters]"
+}
+puts $summary
+puts "free: [llength $free] spares, [counted $free_kinds]"
 
 # ties
 set over_fanout {}
@@ -338,18 +435,18 @@ foreach cell $logic {
 lassign $farthest_cell unit x y
 puts "reach: $beyond logic cells south of the macros and out of the fences lie beyond $spare_reach um of a cluster centre, the farthest in $unit at [um $x] [um $y] um, [um $farthest] um away"
 
-# inputs tied low within the cluster, the flops' clock apart
-set floating {}
-set foreign {}
+# inputs of the free spares tied low within the cluster, the flops' clock apart
 set flops {}
 foreach spare $spares {
-  lassign $spare inst cluster
-  if {[[$inst getMaster] getName] eq $spare_tie_cell} {
-    continue
-  }
-  if {[$inst findITerm $spare_clock_pin] ne "NULL"} {
+  lassign $spare inst
+  if {[[$inst getMaster] getName] ne $spare_tie_cell && [$inst findITerm $spare_clock_pin] ne "NULL"} {
     lappend flops $spare
   }
+}
+set floating {}
+set foreign {}
+foreach spare $free {
+  lassign $spare inst cluster
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $spare_clock_pin} {
       continue
@@ -367,7 +464,37 @@ foreach spare $spares {
   }
 }
 check {![llength $floating] && ![llength $foreign]} \
-  "inputs: every input but $spare_clock_pin tied by a $spare_tie_cell of its cluster alone, [llength $floating] floating[some $floating], [llength $foreign] on other nets[some $foreign]"
+  "inputs: every input but $spare_clock_pin of the [llength $free] free spares tied by a $spare_tie_cell of its cluster alone, [llength $floating] floating[some $floating], [llength $foreign] on other nets[some $foreign]"
+
+# inputs of the spares in use driven by logic alone
+set inputs 0
+set open_inputs {}
+set tied_inputs {}
+set undriven {}
+foreach spare $used {
+  lassign $spare inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $spare_clock_pin} {
+      continue
+    }
+    incr inputs
+    set pin "[$inst getName] [[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend open_inputs $pin
+      continue
+    }
+    set drivers [driver_count $net]
+    set cells [lmap iterm [output_pins $net] {[[$iterm getInst] getMaster] getName}]
+    if {$drivers != 1} {
+      lappend undriven "$pin on [$net getName] with $drivers drivers"
+    } elseif {[string match TIE* [lindex $cells 0]]} {
+      lappend tied_inputs "$pin on [$net getName]"
+    }
+  }
+}
+check {![llength $open_inputs] && ![llength $tied_inputs] && ![llength $undriven]} \
+  "in use: [llength $used] spares drive a net, their $inputs inputs but $spare_clock_pin driven by logic, [llength $open_inputs] floating[some $open_inputs], [llength $tied_inputs] on tie nets[some $tied_inputs], [llength $undriven] without one driver[some $undriven]"
 
 # tie nets feed spare inputs of their own cluster and nothing else
 set tie_nets 0
@@ -399,26 +526,28 @@ foreach spare $spares {
 }
 check {![llength $strays]} "tie nets: $tie_nets nets, [llength $strays] pins other than spare inputs of the cluster[some $strays]"
 
-# outputs left open
+# outputs open on the free spares, and the only driver of their net on the spares in use
 set outputs 0
-set loaded {}
-foreach spare $spares {
+set driving 0
+set shared {}
+foreach spare [concat $used $free] {
   lassign $spare inst
-  if {[[$inst getMaster] getName] eq $spare_tie_cell} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     incr outputs
     set net [$iterm getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-      lappend loaded "[$inst getName] [[$iterm getMTerm] getName] on [$net getName]"
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+      continue
+    }
+    incr driving
+    if {[driver_count $net] != 1} {
+      lappend shared "[$inst getName] [[$iterm getMTerm] getName] on [$net getName]"
     }
   }
 }
-check {![llength $loaded]} "outputs: $outputs outputs, [llength $loaded] loaded[some $loaded]"
+check {![llength $shared]} "outputs: $outputs outputs, $driving drive a net, [llength $shared] on a net with another driver[some $shared]"
 
 # clock tree, from the port through buffers, inverters and clock gates
 set clock_port [$block findBTerm $spare_clock_port]
@@ -513,19 +642,31 @@ foreach spare $spares {
 check {![llength $slvt] && ![llength $other_vt]} \
   "vt: [llength $slvt] spares on SLVT masters[some $slvt], [llength $other_vt] on other non-regular masters[some $other_vt]"
 
-# flops out of the scan chains
+# free flops out of the scan chains, and flops in use in a chain on scan_en
 set in_chains {}
+set out_of_chains {}
+set used_flops 0
 foreach spare $flops {
   lassign $spare inst cluster
   set reasons {}
+  if {[driven_net $inst] ne ""} {
+    incr used_flops
+    if {![dict exists $chained [$inst getName]]} {
+      lappend reasons "not listed in a chain"
+    }
+    lassign [port_behind [[$inst findITerm SE] getNet]] port inversions
+    if {$port ne "scan_en" || $inversions % 2} {
+      lappend reasons "SE off scan_en"
+    }
+    if {[llength $reasons]} {
+      lappend out_of_chains "[$inst getName] [join $reasons { and }]"
+    }
+    continue
+  }
   foreach pin {SI SE} {
     if {[tie_of [[$inst findITerm $pin] getNet]] eq ""} {
       lappend reasons "$pin not tied"
     }
-  }
-  set qn [[$inst findITerm QN] getNet]
-  if {$qn ne "NULL" && ([llength [$qn getITerms]] > 1 || [llength [$qn getBTerms]])} {
-    lappend reasons "QN loaded"
   }
   if {[dict exists $chained [$inst getName]]} {
     lappend reasons "listed in a chain"
@@ -534,10 +675,10 @@ foreach spare $flops {
     lappend in_chains "[$inst getName] [join $reasons { and }]"
   }
 }
-check {![llength $in_chains]} \
-  "chains: [llength $flops] spare flops, [dict size $chained] flops in $chains chains, [llength $in_chains] spare flops with SI or SE not tied, QN loaded or listed[some $in_chains]"
+check {![llength $in_chains] && ![llength $out_of_chains]} \
+  "chains: [llength $flops] spare flops, $used_flops in use, [dict size $chained] flops in $chains chains, [llength $in_chains] free spare flops with SI or SE not tied or listed[some $in_chains], [llength $out_of_chains] in use out of the chains or with SE off scan_en[some $out_of_chains]"
 
-puts "spares: [llength $spares] cells in [llength $clusters] clusters, [llength $logic] logic cells, $::env(SPARES_DEF)"
+puts "spares: [llength $spares] cells in [llength $clusters] clusters, [llength $used] in use, [llength $logic] logic cells, $::env(SPARES_DEF)"
 
 } message]} {
   puts "spare check could not run: $message"

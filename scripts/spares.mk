@@ -1,7 +1,9 @@
 SPARES_DEF ?= $(FLOW_OUT)/final.def
 SPARES_CHAINS ?= $(FLOW_OUT)/chains.txt
+SPARES_USED_DEF ?= $(ECO_CLAMP_OUT)/final.def
+SPARES_USED_CHAINS ?= $(ECO_CLAMP_OUT)/chains.txt
 SPARES_CASES_OUT = $(CHECK_CASES_OUT)/spares
-SPARES_CHECK = SPARES_CHAINS=$(SPARES_CHAINS) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
+SPARES_CHECK = $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
 .PHONY: spare-list check-spares check-spares-cases
 
@@ -11,10 +13,11 @@ spare-list:
 	SPARES_DEF=$(SPARES_DEF) SPARES_LIST=$(VIEWS_OUT)/spare_list.txt $(OPENROAD) -no_init -exit scripts/spare_list.tcl
 
 check-spares:
-	SPARES_DEF=$(SPARES_DEF) $(SPARES_CHECK)
+	SPARES_DEF=$(SPARES_DEF) SPARES_CHAINS=$(SPARES_CHAINS) $(SPARES_CHECK)
 
 # a damaged copy must fail the check (exit 1) on the line named, and a missing layout must stop it (exit 2)
-spares_case = SPARES_DEF=$(SPARES_CASES_OUT)/$(1).def $(SPARES_CHECK) > $(SPARES_CASES_OUT)/$(1).log; \
+# the cases take the layout's own chain list, or the one named third
+spares_case = SPARES_DEF=$(SPARES_CASES_OUT)/$(1).def SPARES_CHAINS=$(or $(3),$(SPARES_CHAINS)) $(SPARES_CHECK) > $(SPARES_CASES_OUT)/$(1).log; \
   status=$$?; grep -v '^\[INFO' $(SPARES_CASES_OUT)/$(1).log; test $$status -eq 1 && grep -q '^FAIL  $(2)' $(SPARES_CASES_OUT)/$(1).log
 
 check-spares-cases:
@@ -36,4 +39,7 @@ check-spares-cases:
 	$(call spares_case,slvt,vt:)
 	SPARES_DEF=$(SPARES_DEF) SPARES_BROKEN=$(SPARES_CASES_OUT)/channel.def $(OPENROAD) -no_init -exit tests/cases/spares_channel.tcl
 	$(call spares_case,channel,channels:)
-	SPARES_DEF=$(SPARES_CASES_OUT)/no_such_layout.def $(SPARES_CHECK); test $$? -eq 2
+	awk -f tests/cases/spares_used_input_tied.awk $(SPARES_USED_DEF) > $(SPARES_CASES_OUT)/used_input_tied.def
+	grep -qF "( spare_c16_tielo_0 L ) ( spare_c16_nand2_0 A )" $(SPARES_CASES_OUT)/used_input_tied.def
+	$(call spares_case,used_input_tied,in use:,$(SPARES_USED_CHAINS))
+	SPARES_DEF=$(SPARES_CASES_OUT)/no_such_layout.def SPARES_CHAINS=$(SPARES_CHAINS) $(SPARES_CHECK); test $$? -eq 2
