@@ -108,7 +108,7 @@ parasitics and writes ``build/eco/clamp``. It runs in this order:
    slack at SS, TT and FF through every output of the change and at the
    moved pins, before and after.
 
-``eco/check_eco.tcl`` then compares the components of S7's and S8's DEF and
+``eco/check_eco.py`` then compares the components of S7's and S8's DEF and
 reads the router's report. It fails (exit 1) on a created, removed, moved or
 resized cell and on a router violation, and stops (exit 2) when the report
 or a DEF is missing or cannot be read. ``make eco-cases`` shows each exit on

@@ -43,8 +43,41 @@ runs/eco_clamp.png: $(ECO_CLAMP_OUT)/final.def $(ECO_CLAMP_PATCH) eco/picture.py
 
 # the change holds no created, removed, moved or resized cell and routed clean
 eco-clamp-check:
-	$(TCLSH) eco/check_eco.tcl $(FLOW_OUT)/final.def $(ECO_CLAMP_OUT)/final.def $(ECO_CLAMP_OUT)/route_drc.rpt
+	$(PYTHON) eco/check_eco.py $(FLOW_OUT)/final.def $(ECO_CLAMP_OUT)/final.def $(ECO_CLAMP_OUT)/route_drc.rpt
 
 $(ECO_CLAMP_OUT)/final.gds: $(ECO_CLAMP_OUT)/final.def $(call content,gds,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $< mce_top $@ $(FLOW_LEFS) -- $(FLOW_CELL_GDS) > $(ECO_CLAMP_OUT)/gds.log 2>&1 || (cat $(ECO_CLAMP_OUT)/gds.log; exit 1)
 	cat $(ECO_CLAMP_OUT)/gds.log
+
+# the stage's own failures, each seen once on a damaged input
+# the target takes the layouts as they stand, with no prerequisites, and runs the stage only on a damaged patch, which
+# stops it before any edit
+ECO_CASES_OUT = $(CHECK_CASES_OUT)/eco
+eco_case = $(PYTHON) eco/check_eco.py $(FLOW_OUT)/final.def $(1) $(2) > $(ECO_CASES_OUT)/$(3).log; \
+  status=$$?; cat $(ECO_CASES_OUT)/$(3).log; test $$status -eq $(4) && grep -q '^eco check: $(5)' $(ECO_CASES_OUT)/$(3).log
+
+.PHONY: eco-cases
+
+eco-cases:
+	rm -rf $(ECO_CASES_OUT)/absent
+	mkdir -p $(ECO_CASES_OUT)/absent
+	awk -f tests/cases/eco_created.awk $(ECO_CLAMP_OUT)/final.def > $(ECO_CASES_OUT)/created.def
+	grep -q "^    - eco_clamp_buffer_0 " $(ECO_CASES_OUT)/created.def
+	$(call eco_case,$(ECO_CASES_OUT)/created.def,$(ECO_CLAMP_OUT)/route_drc.rpt,created,1,FAIL.* 1 created)
+	awk -f tests/cases/eco_moved.awk $(ECO_CLAMP_OUT)/final.def > $(ECO_CASES_OUT)/moved.def
+	! cmp -s $(ECO_CLAMP_OUT)/final.def $(ECO_CASES_OUT)/moved.def
+	$(call eco_case,$(ECO_CASES_OUT)/moved.def,$(ECO_CLAMP_OUT)/route_drc.rpt,moved,1,FAIL.* 1 moved)
+	sed -f tests/cases/eco_resized.sed $(ECO_CLAMP_OUT)/final.def > $(ECO_CASES_OUT)/resized.def
+	! cmp -s $(ECO_CLAMP_OUT)/final.def $(ECO_CASES_OUT)/resized.def
+	$(call eco_case,$(ECO_CASES_OUT)/resized.def,$(ECO_CLAMP_OUT)/route_drc.rpt,resized,1,FAIL.* 1 resized)
+	awk -f tests/cases/eco_route_violation.awk $(ECO_CLAMP_OUT)/route_drc.rpt > $(ECO_CASES_OUT)/route_drc.rpt
+	$(call eco_case,$(ECO_CLAMP_OUT)/final.def,$(ECO_CASES_OUT)/route_drc.rpt,violation,1,FAIL.* 1 router violations)
+	$(call eco_case,$(ECO_CLAMP_OUT)/final.def,$(ECO_CASES_OUT)/no_such_route_drc.rpt,no_report,2,the detailed router wrote no report)
+	sed -f tests/cases/eco_absent_net.sed $(ECO_CLAMP_PATCH) > $(ECO_CASES_OUT)/absent_net.txt
+	! cmp -s $(ECO_CLAMP_PATCH) $(ECO_CASES_OUT)/absent_net.txt
+	ECO_OUT=$(ECO_CASES_OUT)/absent ECO_START=$(FLOW_OUT)/final.odb ECO_SPEF=$(FLOW_OUT)/final.spef ECO_CHAINS=$(FLOW_OUT)/chains.txt \
+	  ECO_PATCH=$(ECO_CASES_OUT)/absent_net.txt ROUTE_TIME_LIMIT=60 \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) eco/clamp_flag.tcl > $(ECO_CASES_OUT)/absent/eco.log 2>&1; \
+	  status=$$?; grep "^eco:" $(ECO_CASES_OUT)/absent/eco.log; \
+	  test $$status -eq 1 && grep -q "^eco: FAIL, absent from the layout: net u_recon.frame_set" $(ECO_CASES_OUT)/absent/eco.log
+	test ! -e $(ECO_CASES_OUT)/absent/final.odb
