@@ -1,8 +1,9 @@
 #!/usr/bin/env tclsh
 # tclsh tools/equiv.tcl rtl DESIGN_JSON NETLIST OUT_DIR THREADS HINTS_DIR
 # tclsh tools/equiv.tcl netlist GOLDEN_NETLIST NETLIST OUT_DIR THREADS
-# tclsh tools/equiv.tcl eco GOLDEN_NETLIST NETLIST OUT_DIR THREADS
+# tclsh tools/equiv.tcl eco GOLDEN_NETLIST NETLIST OUT_DIR THREADS [NAMES]
 lassign $argv kind golden netlist out_dir threads hints
+set names [expr {$kind eq "eco" ? $hints : ""}]
 set platform $env(FLOW_HOME)/platforms/asap7
 
 proc slurp {path} {
@@ -81,6 +82,20 @@ set quoted [lmap library $libraries { format '%s' $library }]
 
 copy_netlist $netlist $work/in/net.v
 
+# under eco, NAMES lists a spare flop and the golden register it stands for on each line, and the copy of the netlist
+# takes the golden names, which lets the search pair them; a name that the copy lacks stops the run
+if {$names ne ""} {
+  set text [slurp $work/in/net.v]
+  foreach {spare register} [slurp $names] {
+    set pattern "(\\s)[string map {. \\.} $spare](\\s+\\()"
+    if {![regsub $pattern $text "\\1\\\\$register \\2" text]} {
+      puts stderr "equiv: $spare is not a cell of $netlist"
+      exit 5
+    }
+  }
+  spill $work/in/net.v $text
+}
+
 set job [list \
   "verilog_design1_top: '$top'" \
   "verilog_design2_top: '$top'" \
@@ -133,6 +148,7 @@ if {$kind eq "rtl"} {
     "reset_cycles: 4" \
     "clock_gates: as_enables" \
     "registers: free" \
+    "unset_registers: chosen_after_reset" \
     "golden_x: free" \
     "three_state: refuse" \
     "control_rule: off" \
