@@ -103,8 +103,13 @@ equiv-place:
 equiv-clamp-synth: $(SYNTH_CLAMP_OUT)/$(TOP).v
 	$(EQUIV_RUN) rtl $(CLAMP_DESIGN) $(SYNTH_CLAMP_OUT)/$(TOP).v $(EQUIV_OUT)/clamp_synth $(EQUIV_THREADS) $(SYNTH_CLAMP_OUT)/hints
 
+# the spare flops take the names of the registers they stand for in a copy of the netlist, so that the search pairs them
 equiv-eco:
-	$(EQUIV_RUN) eco $(SYNTH_CLAMP_OUT)/$(TOP).v $(LAYOUT_OUT)/final.v $(EQUIV_OUT)/eco $(EQUIV_THREADS)
+	mkdir -p $(EQUIV_OUT)
+	awk 'NR == FNR { if ($$1 !~ /^#/ && NF == 2) register[$$1] = $$2; next } ($$2 in register) { print $$1, register[$$2] }' \
+	  eco/clamp_registers.txt $(LAYOUT_OUT)/spares_used.txt > $(EQUIV_OUT)/eco_names.txt
+	test $$(wc -l < $(EQUIV_OUT)/eco_names.txt) -eq $$(grep -c '^[a-z]' eco/clamp_registers.txt)
+	$(EQUIV_RUN) eco $(SYNTH_CLAMP_OUT)/$(TOP).v $(LAYOUT_OUT)/final.v $(EQUIV_OUT)/eco $(EQUIV_THREADS) $(EQUIV_OUT)/eco_names.txt
 
 equiv-ci:
 	$(MAKE) --no-print-directory -k equiv-synth equiv-place
