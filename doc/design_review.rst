@@ -541,9 +541,10 @@ bit 40 and 281.9 ps at the port register's input gate, against about 80 ps
 that three gates and 35 um take, and the rehearsal cost at most 77 ps at a
 25 um reach. The port register of bit 40 (``m_axis_tdata[40]``) keeps its
 place, clock and output wire, so its clock-to-port timing and the port
-registers' spread do not change. Hold is set by the new flops' own clock
-pins, which are leaves of ``clk_core`` beside ``set_loaded`` (c16 shares
-its leaf buffer), and each new path has at least three gates.
+registers' spread do not change. The new flops' clock pins are leaves of
+``clk_core`` beside ``set_loaded`` (the flags share its leaf buffer), so the
+shortest new paths, from ``set_loaded`` and from the reset through one gate
+each, start and end on the same ungated tree and see its local skew alone.
 
 The three flops join the chain of their nearest chain flop on the same clock
 leaf, by metal: the scan input from the chain, the scan enable from that

@@ -7,10 +7,18 @@ mirano-mce is placed as one hard block, ``mce_top``, of 354.24 x 177.12 um
 clock, ``clk_core``, one asynchronous reset, ``rst_core_n``, and eight scan
 chains, and it takes its supply from the chip grid on M9.
 
-The figures below belong to layout S7, the database of release 1.1: the
-netlist of commit e2eef1a taken through the flow of the release commit, with
-the spare pool. Each names the run that measured it. S7 is not signed off, and the section Open items
-and estimates lists what the chip must allow for.
+The figures below belong to layout S8, the database of release 1.2: layout
+S7 of release 1.1 (the netlist of commit e2eef1a taken through the flow with
+the spare pool) with the clamp flag of the status packet wired by metal
+alone on 14 of its spares. S8 keeps S7's cells, places, clock tree, outline
+and pins, so every figure of S7 that the change does not reach stays S7's,
+and each figure names the run that measured it. S8 is not signed off, and
+the section Open items and estimates lists what the chip must allow for.
+
+Release 1.2 adds one field to the status packet: beat 0 bit 40 is 1 when at
+least one output pixel of the frame was clamped (interface document,
+section Status packet). Bits 63:41 stay zero, and release 1.1 sends 0 in
+bit 40, so a consumer that ignores the bit sees no change.
 
 Outline and pins
 ================
@@ -247,21 +255,45 @@ the spares into the logic, destroys the wires of every net it touched (tie
 nets included) and routes them again, with the cells, fill and supply
 connections left as they are. The rehearsal of such a change on layout S7
 is recorded in the run record "Metal-only ECO rehearsal". A spare flop that
-is taken into use keeps its place on the tree and stays out of the chains
-unless the change also stitches it in.
+is taken into use keeps its place on the tree and joins a scan chain by
+metal, as the three flops of release 1.2 do.
+
+Release 1.2's clamp flag took 14 spares from clusters c15, c16 and c21
+(run record "Release 1.2"), and the spare list marks them used. The pool
+keeps:
+
+==============  ==========  =====
+Cell            Left        Used
+==============  ==========  =====
+``SDFHx1``      57 of 60    3
+``INVx2``       89 of 90    1
+``BUFx4``       60 of 60    0
+``NAND2x1``     88 of 90    2
+``NOR2x1``      87 of 90    3
+``AOI22x1``     58 of 60    2
+``OAI22x1``     60 of 60    0
+``AO22x1``      57 of 60    3
+``XOR2x2``      30 of 30    0
+``XNOR2x2``     30 of 30    0
+``OR4x1``       30 of 30    0
+==============  ==========  =====
+
+Cluster c16 keeps one NAND2, two NOR2, two inverters and no flop or AOI22,
+c15 one flop, and c21 no AO22.
 
 Hand-off views
 ==============
 
 ``make views`` builds every view from the released database in
-``build/flow`` and writes them to ``build/views``. The views are never
+``build/eco/clamp`` (layout S8) and writes them to ``build/views``. The views are never
 committed. The Liberty views are checked for a setup and a hold arc on every
 timed input, a clock-to-output arc on every output, and clock-to-output
 times that fall from SS to TT to FF. The target then writes ``MANIFEST``,
 which gives the commit and ``git describe`` of the checkout, the SHA-256 of
 the final DEF as the identity of the layout, and the SHA-256 and size of
-every view. S7's final DEF has the SHA-256
-``4d0220ae4f26ffa9213acfbb45dd272c030449b0cfa1d4e47687c2d88d4d1311``.
+every view. S8's final DEF has the SHA-256
+``3f10782f13888f93dfd5e009b78d4b700117d7cba76af03c6e9fe7c57f57069d``, and
+S7's, the start of the change, ``4d0220ae...``.
 
 =========  ===========================  ======================================
 View       File                         Contents
@@ -282,7 +314,9 @@ Pin order  ``pin_order.txt``            the south and west pin order
 Slot map   ``slot_map.txt``             placement slots of the sliced
                                         registers
 Spares     ``spare_list.txt``           every spare cell with its master,
-                                        place, cluster and nearest unit
+                                        place, cluster, nearest unit, use
+                                        (free, used or tie) and the net that
+                                        its output drives
 =========  ===========================  ======================================
 
 The RTL and the reference model are those of the commit that the manifest
