@@ -9,11 +9,11 @@ mce,die_area_um2,62743
 mce,excepted_endpoints,4
 mce,exceptions,6
 mce,frame_overhead,34984
-mce,hold_slack_ns,0.008136
+mce,hold_slack_ns,0.008118
 mce,max_delays_ns,0.943
 mce,period_ns,0.943
-mce,power_mw,59.1174
+mce,power_mw,59.1176
 mce,setup_slack_ns,0.03873
-mce,synth_cells,71657
-mce,timed_endpoints,89816
-mce,wire_length_um,697177
+mce,synth_cells,71631
+mce,timed_endpoints,89828
+mce,wire_length_um,697514
