@@ -84,7 +84,7 @@ Clock
 
 ``clk_core`` runs at 943 ps in mode ``func`` and at 5 ns in mode ``shift``.
 It enters at the centre of the south edge and the block's tree reaches 20,971
-registers, the 60 spare flops and the ten macros. The macros are clocked ahead of their slice
+registers, the 60 spare flops (three of them in use on S8) and the ten macros. The macros are clocked ahead of their slice
 registers on purpose, to gain hold margin at the macro inputs (specification,
 section Macro clock and hold). The chip's tree must deliver the edge to the
 pin early by the block's insertion delay, so that the stream switch's
@@ -97,7 +97,7 @@ Registers (21,031)      SS      257.8  331.2  285.7  73.4
 Registers               FF      161.1  204.2  178.7  43.1
 Macros (10)             SS      209.3  283.7  238.5  74.4
 Macros                  FF      130.6  154.6  142.0  24.0
-Port registers (80)     SS      264.0  299.8  273.3  35.8
+Port registers (80)     SS      264.0  299.8  273.3  35.9
 Port registers          FF      163.7  179.8  169.0  16.1
 ======================  ======  =====  =====  =====  ======
 
@@ -106,10 +106,14 @@ midway between the early and the late arrival under the functional
 constraints (5% OCV, a BUFx4 driving the pin) with S7's extracted
 parasitics. Clock gates are not counted as sinks, and the register rows
 count the spare flops. The register and macro rows come from ``make
-clock-insertion`` on S7, and the port rows from ``make check-ports`` on S7. The port registers are the registers that a stream port
+clock-insertion`` on S7, whose tree S8 keeps, and the port rows from
+``make check-ports`` on S8, with the parasitics of the ECO stage's
+extraction. The port registers are the registers that a stream port
 reaches or is reached from, and their spread is the skew that the port
 budgets see. Each must lie within 47.2 ps (5% of the period) of their mean,
-and on S7 the spread is 35.8 ps at SS (21.6 ps on S6).
+and on S8 the spread is 35.9 ps at SS (35.8 ps on S7, 21.6 ps on S6). On
+S8 the SDC views name ``u_pyramid.r1_hold_word[85]`` as the reference pin,
+where S7's named ``u_pyramid.u_window0.write_word[228]``.
 
 The input and output delays of the SDC views count from the arrival at the
 register nearest the mean over all registers, which each view names as its
@@ -155,9 +159,10 @@ Scan
 ====
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` through all 20,971
-registers, the synchronizer's included. On S7 five chains hold 2,621 flops and
-three hold 2,622 (chain check, 37 of 37 passed), and the 60 spare flops are
-out of the chains. The SRAM macros are not on
+registers, the synchronizer's included, and the three spare flops that
+release 1.2 takes into use. On S8 chain 0 holds 2,623 flops, chains 1, 2, 3
+and 6 hold 2,622 and the other three 2,621 (chain check, 37 of 37 passed),
+and the 57 free spare flops are out of the chains. The SRAM macros are not on
 the chains. ``scan_en`` selects the chains and is also the test enable of
 every clock gate, and the chains shift at 200 MHz.
 
@@ -174,8 +179,8 @@ Both modes hold ``scan_en`` constant, so neither times its switching. On S5 at
 SS it reaches the last scan enable 1.16 ns after the pin (the shift
 constraints with the case analysis of ``scan_en`` removed, worst endpoint in
 ``u_banks.u_hist0``), a figure that was not measured again on S6 or S7. With
-1.0 ns of input delay it settles 2.7 ns before the next shift edge. The shift simulation through every chain passed on S7's
-final netlist, and the S7 sign-off run met setup (+843.5 ps at SS) and hold
+1.0 ns of input delay it settles 2.7 ns before the next shift edge. The shift simulation through every chain passed on S8's
+final netlist, and the S8 sign-off run met setup (+843.5 ps at SS) and hold
 (+8.1 ps at FF) in mode ``shift``.
 
 Power
@@ -184,13 +189,13 @@ Power
 =============================  =======================================  ===========
 Figure                         Value                                    Run
 =============================  =======================================  ===========
-Power on the workload run, TT  59.1 mW, 38.4 mW of it in the macros     S7 sign-off
+Power on the workload run, TT  59.1 mW, 38.4 mW of it in the macros     S8 sign-off
                                and 9.6 mW in the clock network
 Supply current at 0.7 V, TT    about 85 mA                              from the
                                                                         above
-Static IR drop                 0.70% on VDD and 0.60% on VSS (limit 2%  S7 sign-off
+Static IR drop                 0.70% on VDD and 0.60% on VSS (limit 2%  S8 sign-off
                                per rail)
-SLVT share                     10.7% of 80,997 cells (limit 28%)        S7
+SLVT share                     10.7% of 80,997 cells (limit 28%)        S8
 =============================  =======================================  ===========
 
 The macro power is the macros' Liberty figures plus the specified 1.5 mW for

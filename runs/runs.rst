@@ -57,6 +57,7 @@ Q1   S6 and the spare pool                  routed     +7.1      0         +9.0 
 Q2   Q1, repair on wires to 20 ps           sign-off   +26.7     0         +8.0       0      --               33,803      54%    80,720  --
 S7   Q2, clusters set again, 27 ps          sign-off   +38.7     0         +8.1       0      --               33,851      54%    80,997  100%
 E1   S7 and a spare inverter pair (ECO)     sign-off   +38.7     0         +8.1       0      --               --          --     80,997  --
+S8   S7 and the clamp flag on spares (ECO)  sign-off   +38.7     0         +8.1       0      --               33,851      54%    80,997  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -97,4 +98,6 @@ and S7 the whole sign-off (record `Spare pool <spare_pool.rst>`_, and
 `Release 1.1 <release_1_1.rst>`_). E1 is the metal-only change of the
 rehearsal on S7's routed database, judged by the checks routing, LVS,
 equivalence, slack and frozen (record `Metal-only ECO rehearsal
-<eco_rehearsal.rst>`_).
+<eco_rehearsal.rst>`_). S8 is release 1.2: S7 with the clamp flag of the status
+packet wired on 14 spares by the metal-only ECO stage, through the whole
+sign-off (record `Release 1.2 <release_1_2.rst>`_).
