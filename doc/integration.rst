@@ -334,9 +334,9 @@ Open items and estimates
 ========================
 
 =================================  =============================================
-Item                               State on S7
+Item                               State on S8
 =================================  =============================================
-Sign-off                           the whole run ends SIGNOFF OPEN, 26
+Sign-off                           the whole run ends SIGNOFF OPEN, 28
                                    checks passed and the mutant check open, and
                                    the release run, which allows nothing open,
                                    ends SIGNOFF FAIL on the mutant
@@ -354,6 +354,8 @@ Power and IR drop                  estimates on the typical-only macro views,
 DRC                                run on 130 of the die's 648 windows in each
                                    of six draws, without the rules that stock
                                    blocks also break
+Equivalence of the change          proved by the sign-off check; the project's
+                                   own run (``make equiv-eco``) ends undecided
 Slicing of the line words          3,318 of the 8,368 line-word bits (the
                                    rest of the ``R1`` readers and writer, and
                                    the ring and band readers of L1 and L2)
@@ -364,5 +366,6 @@ Slicing of the line words          3,318 of the 8,368 line-word bits (the
                                    review, rows C2, C8, C11 and C12)
 =================================  =============================================
 
-The run records "Spare pool" and "Release 1.1" give the sign-off runs of S7
-in full, and "Closure" and "Release 1.0" those of S6.
+The run record "Release 1.2" gives the sign-off runs of S8 in full, "Spare
+pool" and "Release 1.1" those of S7, and "Closure" and "Release 1.0" those
+of S6.

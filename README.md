@@ -12,59 +12,68 @@ which leaves on a second stream.
 
 ![Floorplan of the released layout S7: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture](runs/floorplan.png)
 
-The block is **not signed off**. Release 1.1 (commit ff97141) is layout S7,
-which is layout S6 of release 1.0 with a pool of 780 spare cells in its
-base layers, so that a late functional change can be made in metal alone.
-Its whole sign-off run ends SIGNOFF OPEN: 26 checks pass, among them
-routing, DRC, LVS, setup and hold in both modes at every corner, slew, IR
-drop and the testbench on both netlists, and the mutant check stays open
-(23 of 30 mutants caught where 26 are needed). The release run, which
-allows nothing open, ends SIGNOFF FAIL on that item alone, with 28 checks
-passed and the same figures. The open items are listed below and in
-`signoff/pending`.
+The block is **not signed off**. Release 1.2 (commit 536623f) is layout
+S8: layout S7 of release 1.1 with a clamp flag in the status packet (beat 0
+bit 40, set when an output pixel of the frame was clamped), wired by metal
+alone on 14 of the 780 spare cells that S7's base layers carry. The base
+layers, outline, pins, placement and clock tree are S7's, and the floorplan
+above is S7's, which S8 shares. Its whole sign-off run, from a clean clone beside the lock folder, ends
+SIGNOFF OPEN: 28 checks pass, among them lock, frozen (the base layers,
+placement and clock tree of S7 kept), equivalence with the change's
+reference netlist, routing, DRC, LVS, setup and hold in both modes at every
+corner, slew, IR drop and the testbench on both netlists, and the mutant
+check stays open (23 of 30 mutants caught where 26 are needed). The release
+run, which allows nothing open, ends SIGNOFF FAIL on that item alone, with
+29 checks passed and the same figures. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them. S7 is the layout of the frozen netlist
-(synthesis of commit e2eef1a) built by the flow of release 1.1, with the
-spare pool. "S7 sign-off" is the whole run of the sign-off command on it
-from a clean clone of commit b3835c8 (`make signoff
+Figures name the run that made them. S8 is release 1.2's layout: layout S7
+(the frozen netlist of commit e2eef1a taken through the flow of release
+1.1, with the spare pool) with the clamp flag wired on spares by the ECO
+stage. "S8 sign-off" is the whole run of the sign-off command on it from a
+clean clone of commit 5aca2d8 beside the lock folder (`make signoff
 SIGNOFF_FLAGS=--record`), and "release run" the run with the release bars
-on the same database at the release commit (`runs/release_1_1.rst`). S6 and
-its sign-off are those of release 1.0 (`runs/release.rst`). CI is `make ci`
-on a clean checkout. The block is flat, so the level's own timing is the
-flat timing.
+on the same database at the release commit (`runs/release_1_2.rst`). S7,
+S6 and their sign-off runs are those of releases 1.1 and 1.0
+(`runs/release_1_1.rst`, `runs/release.rst`). CI is `make ci` on a clean
+checkout. The block is flat, so the level's own timing is the flat timing.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Bit-exact against the reference model | 8 of 8 bench runs pass; a 1024x768 frame passes (`make test-fullframe`, run at 4263b6c on the frozen RTL) | S7 sign-off, CI | met |
-| Same on the netlists | all 8 runs on the synthesized and the routed netlist, each from three random starts and from all ones | S7 sign-off | met |
-| Frame period: overhead x `SWEEP_LANES` at most 48,000 | 8,746 x 4 = 34,984 | S7 sign-off (workload run) | met |
-| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20 | S7 sign-off, CI | open |
-| Coverage: 90% of lines and branches | 98.98% of lines and 97.94% of branches | S7 sign-off | met |
-| About 50,000 cells, the plan corrected to about 72,000 at `SWEEP_LANES` 4 (specification, Cell budget); at most 100,000 after synthesis | 71,657 after synthesis (sign-off count), 80,997 routed, 780 of them spares | S7 sign-off | met against the corrected plan and the ceiling |
-| `clk_core` 943 ps at SS, 28 ps uncertainty, 5% OCV | setup +38.7 ps (SS), +227.0 (TT), +275.4 (FF) | S7 sign-off | met |
-| Hold at SS and FF, 8 ps uncertainty | +28.0 ps (SS), +16.8 (TT), +8.1 (FF) | S7 sign-off | met |
-| Port budgets from the mean clock arrival | checks sdc, constrained and clocks pass | S7 sign-off | met |
-| Registers at ports near the mean arrival | 80 registers within 23.7 ps of their mean at SS (limit 47.2 ps); 35.8 ps spread at SS and 16.1 at FF (`make check-ports`) | S7 sign-off, S7 | met |
-| Modes `func` and `shift` (200 MHz) | setup and hold met at SS, TT and FF in both; shift setup +843.5 ps at SS | S7 sign-off | met |
-| Full scan, eight chains within 5% | 8 chains of 2,621 and 2,622 flops, the 60 spare flops outside them; shift simulation passes | S7, `make signoff-scripts` | met |
-| Clock gating | 6 gates in the RTL, 1,097 inferred, test enable on `scan_en` | S7 | met |
-| SLVT at most 28% of cells | 10.7% of 80,997 (clock tree and gates in SLVT) | S7, `make signoff-scripts` | met |
-| Rectangle 2:1, long edge south, 53% start | 354.24 x 177.12 um, sized at 53% and rounded up to the 2.16 um grid (51.8%), 54% routed | S7, floorplan check 1,003 of 1,003 | met |
-| Die area at most 62,750 um2 | 62,743 um2 (the die is the core) | S7 sign-off (goal) | met |
-| Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S7, floorplan check | met |
-| Static IR drop within 2% per rail | 0.70% on VDD and 0.60% on VSS on the workload run (59.1 mW at TT), with every M9 supply pin an ideal source and the specified macro power added to the macros' Liberty figures | S7 sign-off | met (estimate: typical-only macro views) |
-| 95% of sliced registers within a row of their slots | 6,890 of 6,890 after final repair: 3,584 word registers, 2,746 line words and 560 lane registers | S7, `make check-slots` | met |
-| Bank-word and line-word registers and the sweep lanes placed by script in bit slices | the word registers on the bank and line ports, the 560 registers of the lanes' tile fields, and 5,050 of the 8,368 line-word bits; the rest of the line words with their logic | S7 | open, see below |
-| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws, and in five further draws with seeds 2 to 6 | S7 sign-off, DRC draws on the release database (`runs/release_1_1.rst`) | met |
-| Slew, capacitance, fanout | no pin over a limit in either mode; clock slew at most 28.6 ps (limit 60 ps) | S7 sign-off | met |
+| Bit-exact against the reference model | 11 of 11 bench runs pass, the three clamp runs among them; a 1024x768 frame passes (`make test-fullframe`, run at 4263b6c on the frozen RTL) | S8 sign-off, CI | met |
+| Same on the netlists | all 11 runs on the reference netlist and on S8's routed netlist, each from three random starts and from all ones | S8 sign-off | met |
+| Clamp flag in status beat 0 bit 40 (release 1.2) | set and held for each configuration set, checked against the model in every status packet; the three clamp runs fail on release 1.1's RTL (`make bench-clamp-released`) | S8 sign-off, `make bench-clamp` | met |
+| Frame period: overhead x `SWEEP_LANES` at most 48,000 | 8,746 x 4 = 34,984 | S8 sign-off (workload run) | met |
+| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20, the same draw as on release 1.1's RTL | S8 sign-off, CI | open |
+| Coverage: 90% of lines and branches | 98.98% of lines and 97.94% of branches | S8 sign-off | met |
+| About 50,000 cells, the plan corrected to about 72,000 at `SWEEP_LANES` 4 (specification, Cell budget); at most 100,000 after synthesis | 71,631 in the reference netlist (sign-off count), 71,657 in the released one, 80,997 routed, 780 of them spares and 14 of those in use | S8 sign-off | met against the corrected plan and the ceiling |
+| `clk_core` 943 ps at SS, 28 ps uncertainty, 5% OCV | setup +38.7 ps (SS), +227.8 (TT), +275.4 (FF) | S8 sign-off | met |
+| Hold at SS and FF, 8 ps uncertainty | +28.0 ps (SS), +16.8 (TT), +8.1 (FF) | S8 sign-off | met |
+| Port budgets from the mean clock arrival | checks sdc, constrained and clocks pass | S8 sign-off | met |
+| Registers at ports near the mean arrival | 80 registers within 23.6 ps of their mean at SS (limit 47.2 ps); 35.9 ps spread at SS and 16.1 at FF (`make check-ports`) | S8 sign-off, S8 | met |
+| Modes `func` and `shift` (200 MHz) | setup and hold met at SS, TT and FF in both; shift setup +843.5 ps at SS | S8 sign-off | met |
+| Full scan, eight chains within 5% | 8 chains of 2,621 to 2,623 flops, the 3 spare flops in use among them and the 57 free ones outside; shift simulation passes | S8, `make signoff-scripts` | met |
+| Clock gating | 6 gates in the RTL, 1,097 inferred, test enable on `scan_en` | S7, unchanged in S8 | met |
+| SLVT at most 28% of cells | 10.7% of 80,997 (clock tree and gates in SLVT) | S8, `make signoff-scripts` | met |
+| Rectangle 2:1, long edge south, 53% start | 354.24 x 177.12 um, sized at 53% and rounded up to the 2.16 um grid (51.8%), 54% routed | S8 sign-off, floorplan check 1,003 of 1,003 | met |
+| Die area at most 62,750 um2 | 62,743 um2 (the die is the core) | S8 sign-off (goal) | met |
+| Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S8, floorplan check | met |
+| Static IR drop within 2% per rail | 0.70% on VDD and 0.60% on VSS on the workload run (59.1 mW at TT), both at the clock tree's root buffer as on S7, with every M9 supply pin an ideal source and the specified macro power added to the macros' Liberty figures | S8 sign-off | met (estimate: typical-only macro views) |
+| 95% of sliced registers within a row of their slots | 6,890 of 6,890 after final repair: 3,584 word registers, 2,746 line words and 560 lane registers | S8, `make check-slots` | met |
+| Bank-word and line-word registers and the sweep lanes placed by script in bit slices | the word registers on the bank and line ports, the 560 registers of the lanes' tile fields, and 5,050 of the 8,368 line-word bits; the rest of the line words with their logic | S7, unchanged in S8 | open, see below |
+| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws, and in five further draws with seeds 2 to 6 | S8 sign-off, DRC draws (`runs/release_1_2.rst`) | met |
+| Slew, capacitance, fanout | no pin over a limit in either mode; clock slew at most 28.6 ps (limit 60 ps) | S8 sign-off | met |
+| Metal-only change on S7's base layers | frozen check: base layers, pins, pin order, outline, placement and clock tree kept; 0 cells added, removed, resized or moved, 45 nets rerouted | S8 sign-off | met |
 
 ## Status
 
 Closed: the specification, reference model and interface document; the RTL
 of every unit with all ten macros, frozen at 9ab6550 (its logic last changed
-at e2eef1a); the testbench, with coverage and mutants in CI; the synthesis
+at e2eef1a) for the base layers, with release 1.2's clamp flag behind
+`MCE_CLAMP_FLAG`; the testbench, with the clamp runs, coverage and mutants
+in CI; the synthesis
 counted and `SWEEP_LANES` set to 4, the plan corrected to the measured size;
 constraints for both modes; the floorplan with the word registers, the
 window words and the `R1` head words in the channel slices and the sweep
@@ -72,10 +81,13 @@ lanes' tile fields in bit slices, power grid, scan, placement, an SLVT clock
 tree with every macro clocked 31 to 40 ps ahead of its slice registers at
 FF, routing without violations and the repair on extracted wires, GDS merge
 and hand-off views with their manifest; timing at every corner in both
-modes; the whole sign-off runs of S6 and S7 and their release runs; the spare
-pool of release 1.1 with its list, its check and a metal-only ECO rehearsal
-on S7 (`runs/eco_rehearsal.rst`); the integration notes; CI (13 steps, about
-17 minutes).
+modes; the whole sign-off runs of S6, S7 and S8 and their release runs; the
+spare pool of release 1.1 with its list, its check and a metal-only ECO
+rehearsal on S7 (`runs/eco_rehearsal.rst`); release 1.2's clamp flag wired
+by the metal-only ECO stage on 14 spares, with its paper check (design
+review C16 to C18), its ECO check and the damaged cases of both
+(`runs/release_1_2.rst`); the integration notes; CI (14 steps, about 33
+minutes on a clean clone of d9bbd83).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -99,31 +111,44 @@ Open, each in `signoff/pending` with its figure:
   stays the floorplan.
 
 Not judged by the runs and stated in their records (`runs/spare_pool.rst`,
-`runs/release_1_1.rst`): the DRC deck runs on a sample of 130 of the die's
-648 windows (the release run's draw and five further draws with seeds 2 to
-6, all passing) and leaves out the markers of the rules that stock blocks also
-break; the drop analysis feeds every M9 supply pin as an ideal source; the
+`runs/release_1_1.rst`, `runs/release_1_2.rst`): the DRC deck runs on a
+sample of 130 of the die's 648 windows (on S8 the release run's draw and
+five further draws with seeds 2 to 6, all passing) and leaves out the markers of
+the rules that stock blocks also break; the project's own equivalence run of
+S8 against the change's reference netlist (`make equiv-eco`) ends undecided
+(exit 2), so S8's equivalence rests on the sign-off command's `equiv`
+check, which passes; the drop analysis feeds every M9 supply pin as an ideal source; the
 macros have typical-only timing views and no drawn layout, so every figure
 that touches them is an estimate.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ff97141, layout S7. A clean clone of it rebuilds the
-synthesized netlist and the final DEF byte for byte (SHA-256 in
-`runs/release_1_1.rst`), with the threads of every step fixed in
-`tools/tools.mk` and `flow/backend.mk`. S7 carries 30 clusters of spare
-cells south of the macro row, each of two scan flops, 22 gates and four tie
-cells (780 cells, about 1% of the placed cells), with every logic cell that
-stands where a cluster may stand within 30 um of one. The integration notes,
-section Spare cells, give the pool and how a change in metal uses it, and
-the spare list among the views gives every spare.
+Release 1.2 is commit 536623f, layout S8 (`runs/release_1_2.rst`). The
+RTL holds the clamp flag behind the define `MCE_CLAMP_FLAG`, so one copy of
+each unit serves both releases: `design.json` describes the RTL without the
+define, which is release 1.1's logic and synthesizes to its netlist byte
+for byte (SHA-256 `c9d9eebb...`), and `designs/mce_clamp.json` the RTL with
+it, which `make synth-clamp` synthesizes with the same settings into the
+change's reference netlist (`3a78509e...`). The flow builds S7 from the
+released netlist as before (final DEF `4d0220ae...`), and `make eco-clamp`
+wires the change on S7's routed database by the metal-only ECO stage
+`eco/clamp_flag.tcl`, from the patch `eco/clamp_flag.txt`, into S8 (final
+DEF `3f10782f...`). A clean clone rebuilt all four files byte for byte. The
+sign-off configuration `signoff/mce.toml` reads S8 against the reference
+netlist and checks with its `[frozen]` table that S8 keeps S7's base layers,
+pins, pin order, outline, placement and clock tree. The integration notes,
+sections Spare cells and Hand-off views, give the field and the pool that
+is left.
 
-Release 1.0 (commit e860222, layout S6, `runs/release.rst`) is still built
-by the flow of this checkout with `SPARE_POOL=none`, which adds no pool,
+Release 1.1 (commit ff97141, layout S7, `runs/release_1_1.rst`) is built by
+this checkout with `ECO=none`, which takes the flow's own layout in
+`build/flow` as the layout of record, and release 1.0 (commit e860222,
+layout S6, `runs/release.rst`) with `SPARE_POOL=none`, which adds no pool,
 repairs setup on extracted wires to zero slack as that release did, and
-writes its layout to `build/flow-no-spares`. It rebuilt S6's final DEF byte
-for byte (SHA-256 `98b429b9...`). The flow with the macro plan setting
-(commits 3d4748c and 4f4b2a6) also rebuilt it from the row plan.
+writes its layout to `build/flow-no-spares`. The working tree's flow of
+release 1.2 rebuilt S6's final DEF byte for byte (SHA-256 `98b429b9...`)
+from a netlist that its synthesis wrote again, and the clean clone of
+release 1.2 rebuilt S7's (`4d0220ae...`).
 
 The block goes to chip integration with the views
 below, which `make views` builds from the released database into
@@ -142,9 +167,10 @@ as released.
 | SDC | `mce_top_func.sdc`, `mce_top_shift.sdc` | both modes |
 | Pin order | `pin_order.txt` | committed as `flow/pin_order.txt` |
 | Slot map | `slot_map.txt` | committed as `flow/slot_map.txt`, generated by `flow/slot_map.tcl` |
-| Spare list | `spare_list.txt` | generated from the final DEF by `scripts/spare_list.tcl` |
+| Spare list | `spare_list.txt` | generated from the final DEF by `scripts/spare_list.tcl`, with each spare free, used or tie |
 
-The frozen RTL (`rtl/`) and the reference model (`model/`) go with them.
+The RTL (`rtl/`, with `MCE_CLAMP_FLAG` defined for release 1.2) and the
+reference model (`model/`) go with them.
 
 ## Building and testing
 
@@ -154,14 +180,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It generates the test streams and their expected output from the reference
 model, runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants, lints the RTL, runs the four-state reset
-check, synthesizes, runs the flow through global placement with its checks
+testbench, coverage and mutants of release 1.2's RTL, lints the RTL with and
+without `MCE_CLAMP_FLAG`, runs the four-state reset check on both,
+synthesizes, runs the flow through global placement with its checks
 (constraints, macros, supplies, floorplan, scan chains), proves the placed
-netlist equal to the RTL, and runs the early sign-off on the placed layout.
+netlist equal to the RTL and release 1.2's netlist equal to its RTL, and
+runs the early sign-off on the placed layout.
 It ends with a line `N passed, M failed`.
 
 `make signoff` takes the synthesized netlist through the clock tree,
 routing, fill and the GDS merge (about 15 minutes with 8 threads for S7),
+makes the metal-only change of release 1.2 on the routed layout (`make
+eco-clamp`, about 5 minutes, which also runs the ECO check),
 writes the hand-off views (`make views`: GDS, LEF, Liberty for SS, TT and
 FF, netlist, SPEF, SDC and the spare list, with their manifest), runs the
 whole sign-off (80 to 100 minutes with 8 cores) and then the project's own checks on the final
@@ -173,7 +203,12 @@ release bars.
 and `make route-heat` draws the load of those routes. The floorplan is the
 macro plan `row` of `flow/settings.tcl`, with the spare pool
 `SPARE_POOL=clusters` of release 1.1. `SPARE_POOL=none` builds release 1.0's
-layout in `build/flow-no-spares`. `make eco-rehearsal` makes the metal-only
+layout in `build/flow-no-spares`, and `ECO=none` takes release 1.1's layout
+as the layout of record. `make synth-clamp`, `make equiv-clamp-synth` and
+`make bench-clamp` synthesize, prove and simulate the RTL of release 1.2,
+`make equiv-eco` runs the project's own equivalence of S8 with that netlist,
+`make eco-cases` shows the ECO check's and stage's failure exits on damaged
+inputs, and `make eco-picture` draws the change. `make eco-rehearsal` makes the metal-only
 change of the rehearsal on a copy of the routed layout in
 `build/eco/rehearsal`, and `signoff/mce_eco.toml` is its own sign-off
 configuration. `MACRO_PLAN=sides` selects the plan of runs P22 and P23 (line macros on the
@@ -187,7 +222,8 @@ west and east edges), which was not adopted, with its own layout folder
 | `tb/`, `tests/` | top-level testbench, stimulus generator, unit tests, failing cases of the own checks |
 | `constraints/` | SDC of modes `func` and `shift`, and the layout's own set |
 | `flow/` | floorplan, slot map, power grid, scan, placement, spare pool, clock tree, routing, GDS and views |
-| `eco/` | metal-only ECO stage on the routed layout |
+| `eco/` | metal-only ECO stages on the routed layout: the rehearsal and release 1.2's clamp flag |
+| `designs/` | design description of release 1.2 (the RTL with `MCE_CLAMP_FLAG`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers, spare pool, Liberty views; clock insertion, spare list |
 | `doc/` | specification, interface, units, design review, integration notes |
