@@ -32,3 +32,6 @@ tools-check:
 
 # four-state simulation: the caller adds -f LIST
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
+
+# equivalence of two versions of one combinational unit: top, golden RTL, candidate RTL, output folder, threads
+UNIT_EQUIV_RUN = $(TCLSH) tools/unit_equiv.tcl
