@@ -61,6 +61,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include scripts/*.mk
 -include eco/*.mk
+-include tests/mutants/*.mk
 
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -117,7 +118,7 @@ equiv-ci:
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
 # place-ci ends with the floorplan check on the layout it placed
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci equiv-clamp-synth early
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci equiv-clamp-synth mutant-proof mutant-proof-cases early
 
 ci:
 	@passed=0; failed=0; failures=""; \
