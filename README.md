@@ -24,8 +24,16 @@ reference netlist, routing, DRC, LVS, setup and hold in both modes at every
 corner, slew, IR drop and the testbench on both netlists, and the mutant
 check stays open (23 of 30 mutants caught where 26 are needed). The release
 run, which allows nothing open, ends SIGNOFF FAIL on that item alone, with
-29 checks passed and the same figures. The open items are listed below
-and in `signoff/pending`.
+29 checks passed and the same figures. Release 1.2 stands: runs of the
+mutant check with `patience` at 4 and at 48 (runs M1 and M2,
+`runs/mutants.rst`) gave the survivors' proofs the same 20 s of CPU, which
+the sign-off command does not scale, and drew no replacement. `patience`
+is now 48, at which the RTL check rests 289 of its 64,898 compare points on
+random runs instead of 893; a whole run on S8 at that value, from the
+working tree at 285b8d7 beside the lock folder, took 93 minutes and ended
+SIGNOFF OPEN with 29 checks passed (lock, frozen and record, whose figures
+equal release 1.2's, among them) and the mutant check open. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -46,7 +54,7 @@ checkout. The block is flat, so the level's own timing is the flat timing.
 | Same on the netlists | all 11 runs on the reference netlist and on S8's routed netlist, each from three random starts and from all ones | S8 sign-off | met |
 | Clamp flag in status beat 0 bit 40 (release 1.2) | set and held for each configuration set, checked against the model in every status packet; the three clamp runs fail on release 1.1's RTL (`make bench-clamp-released`) | S8 sign-off, `make bench-clamp` | met |
 | Frame period: overhead x `SWEEP_LANES` at most 48,000 | 8,746 x 4 = 34,984 | S8 sign-off (workload run) | met |
-| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20, the same draw as on release 1.1's RTL | S8 sign-off, CI | open |
+| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20, the same draw as on release 1.1's RTL; the same at `patience` 4 and 48, whose proofs both get 20 s of CPU | S8 sign-off, CI, runs M1 and M2 at 26c591d | open (`tool:` row) |
 | Coverage: 90% of lines and branches | 98.98% of lines and 97.94% of branches | S8 sign-off | met |
 | About 50,000 cells, the plan corrected to about 72,000 at `SWEEP_LANES` 4 (specification, Cell budget); at most 100,000 after synthesis | 71,631 in the reference netlist (sign-off count), 71,657 in the released one, 80,997 routed, 780 of them spares and 14 of those in use | S8 sign-off | met against the corrected plan and the ceiling |
 | `clk_core` 943 ps at SS, 28 ps uncertainty, 5% OCV | setup +38.7 ps (SS), +227.8 (TT), +275.4 (FF) | S8 sign-off | met |
@@ -86,15 +94,24 @@ spare pool of release 1.1 with its list, its check and a metal-only ECO
 rehearsal on S7 (`runs/eco_rehearsal.rst`); release 1.2's clamp flag wired
 by the metal-only ECO stage on 14 spares, with its paper check (design
 review C16 to C18), its ECO check and the damaged cases of both
-(`runs/release_1_2.rst`); the integration notes; CI (14 steps, about 33
-minutes on a clean clone of d9bbd83).
+(`runs/release_1_2.rst`); the integration notes; the unit proof of mutant
+draw 18 with its damaged cases; CI (16 steps, 26 minutes on a clean clone
+of 285b8d7).
 
 Open, each in `signoff/pending` with its figure:
 
-* Mutants: 23 of 30 caught, where 26 are needed. Draw 18 is a plain
-  equivalent that the check's proof does not settle, and the other six
-  survivors reach no port under legal streams, so no test at the ports can
-  catch them (`runs/mutants.rst`).
+* Mutants: 23 of 30 caught, where 26 are needed. The row's reason starts
+  with `tool:`: the check gives each survivor's proof 20 s of CPU whatever
+  `patience` is, and on this design the proof's latch correspondence alone
+  needs 27 to 31 s, so none of the seven proofs decides. The check's own
+  proof command, run again outside it with 1,800 s, proves draw 18 (a plain
+  equivalent) in 174 s. In its place `make mutant-proof` proves draw 18 at
+  its unit (`mce_hist_bin`) with the equivalence checker, and `make
+  mutant-proof-cases` shows that proof failing on a change that does alter
+  the bins; both run in CI. The other six survivors reach no port under
+  legal streams, so no test at the ports can catch them, and with draw 18
+  replaced by a caught draw the count would still be 24 of 30
+  (`runs/mutants.rst`, section Proof time).
 * Line-word slices: 5,050 of the 8,368 line-word bits are placed by script
   (the word registers, and the window words and `R1` head words in the
   L0/L3 channel beside their read-data registers), and 3,318 with their
@@ -117,7 +134,9 @@ five further draws with seeds 2 to 6, all passing) and leaves out the markers of
 the rules that stock blocks also break; the project's own equivalence run of
 S8 against the change's reference netlist (`make equiv-eco`) ends undecided
 (exit 2), so S8's equivalence rests on the sign-off command's `equiv`
-check, which passes; the drop analysis feeds every M9 supply pin as an ideal source; the
+check, which passes; the sign-off command's RTL check proves all but 289 of
+its 64,898 compare points and rests those (bits of the blend units'
+products) on 64 random runs of 20,000 cycles; the drop analysis feeds every M9 supply pin as an ideal source; the
 macros have typical-only timing views and no drawn layout, so every figure
 that touches them is an estimate.
 
@@ -184,8 +203,10 @@ testbench, coverage and mutants of release 1.2's RTL, lints the RTL with and
 without `MCE_CLAMP_FLAG`, runs the four-state reset check on both,
 synthesizes, runs the flow through global placement with its checks
 (constraints, macros, supplies, floorplan, scan chains), proves the placed
-netlist equal to the RTL and release 1.2's netlist equal to its RTL, and
-runs the early sign-off on the placed layout.
+netlist equal to the RTL and release 1.2's netlist equal to its RTL,
+proves draw 18 of the mutant check equal to its unit and shows that proof
+failing on its damaged cases, and runs the early sign-off on the placed
+layout.
 It ends with a line `N passed, M failed`.
 
 `make signoff` takes the synthesized netlist through the clock tree,
@@ -207,6 +228,8 @@ layout in `build/flow-no-spares`, and `ECO=none` takes release 1.1's layout
 as the layout of record. `make synth-clamp`, `make equiv-clamp-synth` and
 `make bench-clamp` synthesize, prove and simulate the RTL of release 1.2,
 `make equiv-eco` runs the project's own equivalence of S8 with that netlist,
+`make mutant-proof` proves the mutant-check draws listed in
+`tests/mutants/proofs.txt` equal to their units,
 `make eco-cases` shows the ECO check's and stage's failure exits on damaged
 inputs, and `make eco-picture` draws the change. `make eco-rehearsal` makes the metal-only
 change of the rehearsal on a copy of the routed layout in
