@@ -14,9 +14,9 @@ Run                                        Commit   All modules  Control logic
 CI, ``--only lock,design,bench,mutants``   e2eef1a  23 of 30     20 of 20
 The same checks with four jobs             ad87fa3  23 of 30     20 of 20
 S8's run of record (release 1.2)           5aca2d8  23 of 30     20 of 20
-M1, ``--only design,bench,mutants``,       26c591d  23 of 30     20 of 20
-``patience = 4``
-M2, the same with ``patience = 48``        26c591d  23 of 30     20 of 20
+M1: design, bench, mutants; patience 4     26c591d  23 of 30     20 of 20
+M2: the same with patience 48              26c591d  23 of 30     20 of 20
+Whole run on S8 with patience 48           285b8d7  23 of 30     20 of 20
 Bar                                                 26           14
 =========================================  =======  ===========  =============
 
@@ -174,24 +174,24 @@ for draws 7 and 11 equal, byte for byte, the files that an earlier, stopped
 run of the check left in its folder), with the
 CPU limit raised to 1,800 s and ABC's ``time`` printed after each step:
 
-====  ==========  ========  ==============  =====================================================
-Draw  Read and    ``&lcorr``  ``&scl``,      ``dprove`` and outcome
-      miter (s)   (s)       ``&scorr`` (s)
-====  ==========  ========  ==============  =====================================================
-6     5.9         30.7      88.2            fraiging done at 132 s on 40,813 registers, then
-                                            nothing more until stopped at 1,800 s
-7     5.5         28.1      103.5           one round of induction (K = 1) in 878 s left 10,229
-                                            registers, then stopped at 1,800 s
-11    5.3         30.9      79.8            one round of induction in 1,039 s left 11,022
-                                            registers, then stopped at 1,800 s
-15    5.3         30.9      100.2           fraiging done at 11 s on 14,203 registers, then
-                                            nothing more until stopped at 1,800 s
-18    5.1         29.1      85.5            **equivalent** after 54.2 s; 174 s in all
-19    5.3         29.2      102.0           **not equivalent**: an output differs in the first
-                                            clock (frame 0); 141 s in all
-23    5.3         27.1      81.8            fraiging done at 138 s on 40,813 registers, then
-                                            nothing more until stopped at 1,800 s
-====  ==========  ========  ==============  =====================================================
+====  ==========  ==========  ==============  =====================================================
+Draw  Read and    ``&lcorr``  ``&scl``,       ``dprove`` and outcome
+      miter (s)   (s)         ``&scorr`` (s)
+====  ==========  ==========  ==============  =====================================================
+6     5.9         30.7        88.2            fraiging done at 132 s on 40,813 registers, then
+                                              nothing more until stopped at 1,800 s
+7     5.5         28.1        103.5           one round of induction (K = 1) in 878 s left 10,229
+                                              registers, then stopped at 1,800 s
+11    5.3         30.9        79.8            one round of induction in 1,039 s left 11,022
+                                              registers, then stopped at 1,800 s
+15    5.3         30.9        100.2           fraiging done at 11 s on 14,203 registers, then
+                                              nothing more until stopped at 1,800 s
+18    5.1         29.1        85.5            **equivalent** after 54.2 s; 174 s in all
+19    5.3         29.2        102.0           **not equivalent**: an output differs in the first
+                                              clock (frame 0); 141 s in all
+23    5.3         27.1        81.8            fraiging done at 138 s on 40,813 registers, then
+                                              nothing more until stopped at 1,800 s
+====  ==========  ==========  ==============  =====================================================
 
 So at 20 s every proof was stopped in the latch correspondence, which
 starts after about 5 s and needs 27 to 31 s on a model of 40,823

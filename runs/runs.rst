@@ -101,3 +101,7 @@ equivalence, slack and frozen (record `Metal-only ECO rehearsal
 <eco_rehearsal.rst>`_). S8 is release 1.2: S7 with the clamp flag of the status
 packet wired on 14 spares by the metal-only ECO stage, through the whole
 sign-off (record `Release 1.2 <release_1_2.rst>`_).
+S8 was run whole once more with the sign-off configuration's ``patience``
+at 48 (commit 285b8d7), with the same figures and the RTL check at 289
+compare points on random runs instead of 893 (record `Mutants
+<mutants.rst>`_, section Run times).
