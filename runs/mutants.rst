@@ -21,7 +21,9 @@ Bar                                                 26           14
 =========================================  =======  ===========  =============
 
 Runs M1 and M2 are those of section Proof time below, on the RTL and
-testbench of release 1.2 (``designs/mce_clamp.json``, eleven runs).
+testbench of release 1.2 (``designs/mce_clamp.json``, eleven runs). The
+whole run (section Run times) used the working tree at 285b8d7 with
+``patience = 48``, the value that commit e7e881f holds.
 
 The second run has the RTL frozen at ``9ab6550`` and the testbench of
 ``e2eef1a``. It drew the same seven survivors, and the two control draws that

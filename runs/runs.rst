@@ -102,6 +102,7 @@ equivalence, slack and frozen (record `Metal-only ECO rehearsal
 packet wired on 14 spares by the metal-only ECO stage, through the whole
 sign-off (record `Release 1.2 <release_1_2.rst>`_).
 S8 was run whole once more with the sign-off configuration's ``patience``
-at 48 (commit 285b8d7), with the same figures and the RTL check at 289
+at 48 (the working tree at 285b8d7 with the value that e7e881f commits),
+with the same figures and the RTL check at 289
 compare points on random runs instead of 893 (record `Mutants
 <mutants.rst>`_, section Run times).
