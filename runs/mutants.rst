@@ -329,7 +329,8 @@ ended at 7,091 s) and its release run 98 minutes, each well inside a
 working session. ``.ci/run`` passed 16 of 16 steps in 26 minutes on a clean
 clone of 285b8d7 with an empty ``HOME`` (at ``patience = 4``; its sign-off
 step runs design, bench, coverage and mutants, whose times the two values
-share), against its limit of 180 minutes.
+share), and again in 23 minutes on a clean clone of 764084c, which holds
+``patience = 48``, against its limit of 180 minutes.
 
 With 23 draws reachable at the ports and the check unable to replace the
 equivalent draw 18 within its limit, the bar of 26 of 30 is not met, and

@@ -95,8 +95,8 @@ rehearsal on S7 (`runs/eco_rehearsal.rst`); release 1.2's clamp flag wired
 by the metal-only ECO stage on 14 spares, with its paper check (design
 review C16 to C18), its ECO check and the damaged cases of both
 (`runs/release_1_2.rst`); the integration notes; the unit proof of mutant
-draw 18 with its damaged cases; CI (16 steps, 26 minutes on a clean clone
-of 285b8d7).
+draw 18 with its damaged cases; CI (16 steps, 23 minutes on a clean clone
+of 764084c with an empty `HOME`).
 
 Open, each in `signoff/pending` with its figure:
 
