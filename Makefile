@@ -1,7 +1,6 @@
 # mirano-mce build
 
 TOP := mce_top
-SYNTH_OUT := build/synth
 EQUIV_OUT := build/equiv
 
 # macro plan of the layout, release 1.0's "row" or the trial "sides", each with a layout folder and stamps of its own
@@ -10,7 +9,36 @@ export MACRO_PLAN
 # spare pool of the layout, release 1.1's "clusters" or release 1.0's "none", which builds in folders of its own
 SPARE_POOL ?= clusters
 export SPARE_POOL
-ifeq ($(MACRO_PLAN),sides)
+
+# speed grade: 1 is releases 1.0 to 1.2 at 943 ps, and 2 closes release 1.2's function at 870 ps in the same outline,
+# pins and ports, from its own design description, in folders of its own; without GRADE, make builds grade 1
+GRADE ?= 1
+export GRADE
+ifeq ($(GRADE),2)
+# the constraints take the period from this variable, in synthesis, layout and sign-off alike
+MCE_PERIOD_PS := 870
+export MCE_PERIOD_PS
+GRADE_DESIGN := designs/mce_sg2.json
+SYNTH_OUT := build/synth-sg2
+FLOW_NETLIST := build/synth-sg2/mce_top.v
+FLOW_OUT ?= build/flow-sg2
+STAMPS := build/stamps-sg2
+VIEWS_OUT ?= build/views-sg2
+# the grade writes its own slot map with the same script, and checks against it and hands it off
+SLOT_MAP_FILE := flow/slot_map_sg2.txt
+ifneq ($(MACRO_PLAN)$(SPARE_POOL),rowclusters)
+$(error GRADE=2 keeps release 1.2's macro plan and spare pool)
+endif
+ECO := none
+else ifneq ($(GRADE),1)
+$(error unknown GRADE $(GRADE), 1 or 2)
+endif
+
+SYNTH_OUT ?= build/synth
+GRADE_DESIGN ?= design.json
+
+ifeq ($(GRADE),2)
+else ifeq ($(MACRO_PLAN),sides)
 FLOW_OUT ?= build/flow-sides
 STAMPS := build/stamps-sides
 SLOT_MAP_FILE := flow/slot_map_sides.txt
@@ -74,10 +102,10 @@ synth: $(SYNTH_OUT)/$(TOP).v
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
 	cat $(SYNTH_OUT)/cells_by_unit.txt
 
-$(SYNTH_OUT)/$(TOP).v: $(call content,synth,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl)
+$(SYNTH_OUT)/$(TOP).v: $(call content,synth,$(GRADE_DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl)
 	mkdir -p $(SYNTH_OUT)
 	rm -f $@
-	$(SYNTH_RUN) design.json $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
+	$(SYNTH_RUN) $(GRADE_DESIGN) $(SYNTH_OUT) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
 
 synth-clamp: $(SYNTH_CLAMP_OUT)/$(TOP).v
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_CLAMP_OUT)/synth.log
@@ -95,7 +123,7 @@ lint:
 
 # equivalence: the synthesized netlist against the RTL, then the placed netlist against the synthesized one
 equiv-synth: $(SYNTH_OUT)/$(TOP).v
-	$(EQUIV_RUN) rtl design.json $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth $(EQUIV_THREADS) $(SYNTH_OUT)/hints
+	$(EQUIV_RUN) rtl $(GRADE_DESIGN) $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth $(EQUIV_THREADS) $(SYNTH_OUT)/hints
 
 equiv-place:
 	$(EQUIV_RUN) netlist $(SYNTH_OUT)/$(TOP).v $(EQUIV_NETLIST) $(EQUIV_OUT)/place $(EQUIV_THREADS)

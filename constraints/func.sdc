@@ -1,8 +1,16 @@
 # times in ps, capacitance in fF
 source /opt/signoff/sdc.tcl
 
+# functional period in ps: 943 for speed grade 1 (releases 1.0 to 1.2), and whatever MCE_PERIOD_PS gives where a run sets it,
+# 870 for speed grade 2 (make GRADE=2, and the modes of signoff/mce_sg2.toml)
+if {[info exists ::env(MCE_PERIOD_PS)]} {
+  set func_period $::env(MCE_PERIOD_PS)
+} else {
+  set func_period 943
+}
+
 # clk_core
-create_clock -name clk_core -period 943 [get_ports clk_core]
+create_clock -name clk_core -period $func_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -44,7 +52,7 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # reset
 # rst_core_n is asynchronous and only enters the two-stage synchronizer, so its wire is bounded by one period and has no hold check
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # scan ports

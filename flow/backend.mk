@@ -11,7 +11,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds views views-cases check-ports signoff-full signoff-scripts routed-picture floorplan-picture clock-insertion
+.PHONY: cts route finish gds views views-cases check-ports check-ports-cases signoff-full signoff-scripts routed-picture floorplan-picture clock-insertion
 
 cts: $(FLOW_OUT)/5_cts.odb
 route: $(FLOW_OUT)/6_route.odb
@@ -103,8 +103,20 @@ views-cases:
 
 # skew and insertion delay at the port registers
 # the checks take the layout as it stands, with no prerequisites, so that a newer RTL file never starts the flow again under them
+# grade 2 also keeps the port registers' mean arrival at SS within 10 ps of grade 1's (273.3 ps on layout S8), so that the
+# chip's tree balance carries over
+ifeq ($(GRADE),2)
+PORTS_MEAN_SS ?= 273.3
+endif
+PORTS_MEAN_BOUND ?= 10
 check-ports:
-	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef $(OPENROAD) -no_init -exit scripts/check_ports.tcl
+	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=$(PORTS_MEAN_SS) PORTS_MEAN_BOUND=$(PORTS_MEAN_BOUND) $(OPENROAD) -no_init -exit scripts/check_ports.tcl
+
+# the same layout against a reference mean 25 ps later must fail (exit 1), as a tree 25 ps later would against the true one,
+# and a reference that is not a number must stop the check (exit 2)
+check-ports-cases:
+	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=298.3 PORTS_MEAN_BOUND=10 $(OPENROAD) -no_init -exit scripts/check_ports.tcl; test $$? -eq 1
+	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=late PORTS_MEAN_BOUND=10 $(OPENROAD) -no_init -exit scripts/check_ports.tcl; test $$? -eq 2
 
 # clock arrival at the registers and at the macros, for the chip's tree, one corner a session
 clock-insertion:
@@ -121,6 +133,7 @@ SIGNOFF_SCRIPTS = \
   "check-floorplan CHECK_DEF=$(LAYOUT_OUT)/final.def" \
   "check-slots SLOTS_DEF=$(LAYOUT_OUT)/final.def" \
   "check-ports" \
+  "check-ports-cases" \
   "check-spares SPARES_DEF=$(LAYOUT_OUT)/final.def SPARES_CHAINS=$(LAYOUT_OUT)/chains.txt" \
   "check-spares-cases"
 ifeq ($(ECO),clamp)
@@ -148,7 +161,7 @@ endif
 signoff-full:
 	$(MAKE) --no-print-directory cases $(SIGNOFF_SYNTH) $(LAYOUT_OUT)/final.gds views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mce || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

@@ -158,6 +158,21 @@ if {$macro_plan eq "sides"} {
   set slot_map_file flow/slot_map.txt
 }
 
+# speed grade: 1 (943 ps) or 2 (870 ps), from make's GRADE; grade 2 keeps the row plan and writes its own slot map
+set grade 1
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {$grade ni {1 2}} {
+  error "settings: unknown speed grade $grade"
+}
+if {$grade == 2} {
+  if {$macro_plan ne "row"} {
+    error "settings: speed grade 2 keeps the row plan"
+  }
+  set slot_map_file flow/slot_map_sg2.txt
+}
+
 # spare pool
 # "clusters" adds spare gates and flops over the logic after global placement (release 1.1), "none" builds the layout
 # of release 1.0

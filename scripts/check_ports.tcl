@@ -1,7 +1,21 @@
 # skew and insertion delay at the port registers, on the routed layout at the slow and fast corners
 # every register that a stream port reaches or is reached from must see the clock within 5% of the period of their mean
+# with PORTS_MEAN_SS (ps), their mean at the slow corner must also stay within PORTS_MEAN_BOUND (ps, default 10) of it, so
+# that the chip's tree, balanced against another grade's insertion delay, still fits this one
 set platform $::env(FLOW_HOME)/platforms/asap7
 set share_limit 0.05
+set mean_reference ""
+set mean_bound 10.0
+if {[info exists ::env(PORTS_MEAN_SS)] && $::env(PORTS_MEAN_SS) ne ""} {
+  set mean_reference $::env(PORTS_MEAN_SS)
+  if {[info exists ::env(PORTS_MEAN_BOUND)] && $::env(PORTS_MEAN_BOUND) ne ""} {
+    set mean_bound $::env(PORTS_MEAN_BOUND)
+  }
+  if {![string is double -strict $mean_reference] || ![string is double -strict $mean_bound]} {
+    puts "port registers: PORTS_MEAN_SS or PORTS_MEAN_BOUND is not a number"
+    exit 2
+  }
+}
 
 define_corners ss ff
 foreach {corner process} {ss SS ff FF} {
@@ -88,5 +102,13 @@ foreach corner {ss ff} {
     puts "  beyond the limit: $name"
   }
   incr failures [llength $outside]
+  if {$corner eq "ss" && $mean_reference ne ""} {
+    set shift [expr {$mean - $mean_reference}]
+    set verdict [expr {abs($shift) <= $mean_bound ? "within" : "beyond"}]
+    puts [format "port registers at ss: mean %.1f ps is %+.1f ps from the reference %.1f ps, %s %.1f ps" $mean $shift $mean_reference $verdict $mean_bound]
+    if {$verdict eq "beyond"} {
+      incr failures
+    }
+  }
 }
 exit [expr {$failures ? 1 : 0}]

@@ -1,4 +1,11 @@
+# each speed grade is a level of its own
+ifeq ($(GRADE),2)
+SIGNOFF_CONFIG := signoff/mce_sg2.toml
+SIGNOFF_LEVEL := mce_sg2
+else
 SIGNOFF_CONFIG := signoff/mce.toml
+SIGNOFF_LEVEL := mce
+endif
 SIGNOFF_OUT := build/signoff
 EARLY_DB ?= $(FLOW_OUT)/ci_place.def
 
