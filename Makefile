@@ -146,7 +146,17 @@ equiv-ci:
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
 # place-ci ends with the floorplan check on the layout it placed
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci equiv-clamp-synth mutant-proof mutant-proof-cases early
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci equiv-clamp-synth mutant-proof mutant-proof-cases early \
+  sg2-synth sg2-place-ci sg2-early
+
+# speed grade 2 in CI: its netlist at 870 ps, its flow through global placement with the floorplan check, and its early run
+.PHONY: sg2-synth sg2-place-ci sg2-early
+sg2-synth:
+	$(MAKE) --no-print-directory GRADE=2 synth
+sg2-place-ci:
+	$(MAKE) --no-print-directory GRADE=2 place-ci
+sg2-early:
+	$(MAKE) --no-print-directory GRADE=2 early
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -166,9 +166,15 @@ signoff-full:
 	exit $$status
 
 # picture of the routed layout for the run records
-routed-picture: runs/routed.png
+# each grade has a picture of its own
+ifeq ($(GRADE),2)
+ROUTED_PNG := runs/routed_sg2.png
+else
+ROUTED_PNG := runs/routed.png
+endif
+routed-picture: $(ROUTED_PNG)
 
-runs/routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
+$(ROUTED_PNG): $(FLOW_OUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $(FLOW_OUT))/routed.png $(OPENROAD) -no_init -exit flow/picture.tcl
 	$(IMAGE_CONVERT) $(FLOW_OUT)/routed.png -resize 800x -colors 64 $@
 

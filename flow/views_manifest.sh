@@ -37,6 +37,7 @@ fi
 
 {
   echo "block     mce_top"
+  echo "grade     ${GRADE:-1}, clk_core ${MCE_PERIOD_PS:-943} ps in mode func"
   echo "commit    $commit"
   echo "describe  $describe"
   echo "layout    $(sha256sum "$layout" | cut -d' ' -f1)  $layout"

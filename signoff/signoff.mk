@@ -19,7 +19,7 @@ signoff-ci:
 
 # constraints on the placed design, and on the synthesized netlist while no placement exists
 early:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DB) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DB) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early-$(SIGNOFF_LEVEL)
 
 early-synth: $(SYNTH_OUT)/mce_top.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_OUT)/mce_top.v -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early-synth
