@@ -30,7 +30,10 @@ ifneq ($(MACRO_PLAN)$(SPARE_POOL),rowclusters)
 $(error GRADE=2 keeps release 1.2's macro plan and spare pool)
 endif
 ECO := none
-else ifneq ($(GRADE),1)
+else ifeq ($(GRADE),1)
+# grade 1 keeps 943 ps, also where a make of grade 2 calls it
+unexport MCE_PERIOD_PS
+else
 $(error unknown GRADE $(GRADE), 1 or 2)
 endif
 

@@ -160,6 +160,10 @@ endif
 
 signoff-full:
 	$(MAKE) --no-print-directory cases $(SIGNOFF_SYNTH) $(LAYOUT_OUT)/final.gds views
+ifeq ($(GRADE),2)
+	# grade 2's frozen table compares it with release 1.2's final DEF, which grade 1's build writes at 943 ps
+	env -u MCE_PERIOD_PS $(MAKE) --no-print-directory GRADE=1 eco-clamp
+endif
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
