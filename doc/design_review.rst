@@ -29,7 +29,11 @@ spare pool that release 1.1 adds to the layout of release 1.0, worked from
 the requirements and the specification before the pool was built, and from
 the first placement with the pool. C16 to C18 come from the paper check of
 release 1.2's clamp flag, worked from the specification, the RTL and layout
-S7's netlist and placement before the change was wired on the spares.
+S7's netlist and placement before the change was wired on the spares. G1
+to G4 come from the same kind of review of the plan for speed grade 2
+(specification, section Speed grades), worked from the requirements and the
+records of the released block. Their fixes are in the plan and the
+specification, and their covers are pending.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -406,6 +410,54 @@ compares the output bit for bit with the reference model.
        (``u_egress._0024_``).
      - Equivalence of layout S8, the clamp runs, the slack table of the
        ECO stage at both loads
+   * - G1
+     - The plan let any path class that three attempts at implementation
+       left failing be retimed, and it counted the running tile sum and the
+       level-0 update among the classes expected at 870 ps. An update in
+       five clocks writes in cycle 4, where the next update reads, so it
+       slips to six clocks with two updates in flight. A sum over two clocks
+       halves each lane's rate and takes the overhead of a 128 x 64 frame to
+       about 11,700 cycles (46,700 of the bound of 48,000) from level 0
+       alone.
+     - high
+     - Both paths close by implementation alone and are never retimed. If
+       they cannot close at 870 ps, the grade's period is the one that they
+       allow.
+     - Pending. The grade's RTL diff against release 1.2, which must show
+       neither path changed, and the grade's sign-off timing run, which
+       must name the worst slack of both classes
+   * - G2
+     - The chip balances its tree against the block's insertion delay, and
+       grade 1's port registers sit at a mean of 273.3 ps at SS and
+       169.0 ps at FF. A new tree 20 ps later would cost the switch 20 ps of
+       its fixed budgets of 400 to 420 ps, while the block's own check,
+       which bounds only the spread about the mean, still passed.
+     - high
+     - The grade's mean at SS stays within 10 ps of grade 1's, and the
+       integration notes give both grades' means at SS and FF (section
+       Speed grade 2).
+     - Pending. ``make GRADE=2 check-ports`` with the 10 ps bound, seen to
+       fail once on a shifted mean in ``make GRADE=2 check-ports-cases``
+   * - G3
+     - The 95% target allows 344 of the 6,890 sliced registers off their
+       slots. Reordering one bank-pair channel leaves 92.6% of them on
+       grade 1's map, and reordering the L1/L2 channel 85.1%, so the grade
+       would fail its slot check against the kept map.
+     - medium
+     - The grade writes its own slot map with the same script
+       (``flow/slot_map_sg2.txt``), is checked against it and hands it off.
+     - Pending. The slot check on the grade's routed layout against its
+       own map
+   * - G4
+     - A clean clone of release 1.2's commit 536623f lacks
+       ``signoff/mce_sg2.limits.toml``, so its sign-off beside the current
+       lock folder fails the ``lock`` check.
+     - low
+     - An earlier release is signed off again beside the lock folder as it
+       was at that release, or from the current tree, whose
+       ``signoff/mce.toml`` still reads layout S8. The README says which.
+     - Pending. The README's release table and the release record of
+       grade 2
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and
@@ -553,3 +605,12 @@ and 2 grow by two and one flops, to 2,623 and 2,622 against 2,621 to 2,622,
 within the 5% of the scan plan. Afterwards the pool keeps 646 of its 660
 logic spares: 57 flops, 57 AO22, 58 AOI22, 87 NOR2, 88 NAND2, 89 inverters
 and all 60 buffers, 60 OAI22, 30 XOR2, 30 XNOR2 and 30 OR4.
+
+The review of speed grade 2 found the following sound. The load is 0.989 at
+870 ps, and 0.536 for grade 1 at 60 frames/s. A 1024x768 frame has about
+4,300 cycles of overhead, so the testbench's worst frame of 8,746 cycles is
+conservative. The port budgets at 870 ps (specification, section Speed
+grades) and the 43.5 ps that 5% of the period allows at the port registers
+were recomputed. Hold, the macros and scan shift, power and static drop
+(about 0.76%), the outline, the pins, the room under the SLVT limit and the
+grade's locked limits against the plan were also found sound.

@@ -7,10 +7,11 @@ mirano-mce is placed as one hard block, ``mce_top``, of 354.24 x 177.12 um
 clock, ``clk_core``, one asynchronous reset, ``rst_core_n``, and eight scan
 chains, and it takes its supply from the chip grid on M9.
 
-The figures below belong to layout S8, the database of release 1.2: layout
-S7 of release 1.1 (the netlist of commit e2eef1a taken through the flow with
-the spare pool) with the clamp flag of the status packet wired by metal
-alone on 14 of its spares. S8 keeps S7's cells, places, clock tree, outline
+Outside the section Speed grade 2, the figures below belong to speed grade 1
+and its layout S8, the database of release 1.2: layout S7 of release 1.1
+(the netlist of commit e2eef1a taken through the flow with the spare pool)
+with the clamp flag of the status packet wired by metal alone on 14 of its
+spares. S8 keeps S7's cells, places, clock tree, outline
 and pins, so every figure of S7 that the change does not reach stays S7's,
 and each figure names the run that measured it. S8 is not signed off, and
 the section Open items and estimates lists what the chip must allow for.
@@ -82,13 +83,15 @@ wire and via lies on M2 to M7 (floorplan check, 1,003 of 1,003 passed on S7).
 Clock
 =====
 
-``clk_core`` runs at 943 ps in mode ``func`` and at 5 ns in mode ``shift``.
-It enters at the centre of the south edge and the block's tree reaches 20,971
-registers, the 60 spare flops (three of them in use on S8) and the ten macros. The macros are clocked ahead of their slice
-registers on purpose, to gain hold margin at the macro inputs (specification,
-section Macro clock and hold). The chip's tree must deliver the edge to the
-pin early by the block's insertion delay, so that the stream switch's
-registers and the block's port registers see it together.
+``clk_core`` runs at 943 ps in mode ``func`` in speed grade 1, at 870 ps in
+speed grade 2, and at 5 ns in mode ``shift`` in both. It enters at the centre
+of the south edge and the block's tree reaches 20,971 registers, the 60
+spare flops (three of them in use on S8) and the ten macros. The macros are
+clocked ahead of their slice registers on purpose, to gain hold margin at
+the macro inputs (specification, section Macro clock and hold). The chip's
+tree must deliver the edge to the pin early by the block's insertion delay,
+so that the stream switch's registers and the block's port registers see it
+together.
 
 ======================  ======  =====  =====  =====  ======
 Clock pins              Corner  Min    Max    Mean   Spread
@@ -329,6 +332,65 @@ names. The Liberty views are written from the functional constraints without
 their driving cells. The 5% OCV and the 10% derate of the macro views enter
 their setup, hold and minimum period arcs, but not their clock-to-output and
 clock tree arcs, which come out the same without them (checked on S5 at SS, and not measured again on S6 or S7).
+
+Speed grade 2
+=============
+
+Speed grade 2 is release 1.2's function at 870 ps (1.149 GHz) in mode
+``func``, so that the one instance carries four 1024x768 sensors at
+120 frames/s (specification, section Speed grades). It is a drop-in for
+grade 1. It keeps the outline of 354.24 x 177.12 um, the pins and their
+sides, the pin order of ``flow/pin_order.txt`` and the M9 supply straps of
+the sections above, so the stream switch abuts it and the chip grid lands on
+it as on grade 1. Its sign-off holds the outline, the pins and the pin order
+by a frozen check against release 1.2's final DEF. Mode ``shift`` stays at
+5 ns, and the port budgets stay the same in ps, so the time that the block
+keeps inside each budget is shorter (specification, section Speed grades).
+
+=====================================  ===============  ==================
+Item                                   Grade 1          Grade 2
+=====================================  ===============  ==================
+Period in mode ``func``                943 ps           870 ps
+Frames a second, four sensors          240              480
+Load of the instance                   0.536            0.989
+Sign-off level                         ``mce``          ``mce_sg2``
+Port registers from their mean, at     47.2 ps          43.5 ps
+most (5% of the period)
+=====================================  ===============  ==================
+
+At 120 frames/s and 870 ps each frame may take 2,394,636 cycles, which is
+26,594 cycles (23.1 us) more than the worst frame of the testbench. The
+testbench measures its frames with ``m_axis_tready`` always high, so the
+output switch's arbiter may hold ``m_axis_tready`` low for at most 26,594
+cycles a frame at 120 frames/s, or the block falls behind its sensors.
+
+The chip's tree delivers the edge to the pin early by the block's insertion
+delay. Grade 2 therefore keeps the mean clock arrival at its port registers
+within 10 ps of grade 1's at SS, so that a chip tree balanced for grade 1
+fits it.
+``make GRADE=2 check-ports`` holds that bound on grade 2's routed layout and
+gives grade 2's means: on layout S9 the SS mean is 2.8 ps earlier than
+grade 1's, and the 80 port registers lie within 16.4 ps of it at SS (26.0 ps
+spread) and 17.5 ps apart at FF. The mean arrival from the pin to the port registers'
+clock pins, taken as in the section Clock, is:
+
+======  ===============  ===============
+Corner  Grade 1 (S8)     Grade 2 (S9)
+======  ===============  ===============
+SS      273.3 ps         270.5 ps
+FF      169.0 ps         174.2 ps
+======  ===============  ===============
+
+Grade 2 is built from the same RTL, with the same spare pool of 780 cells
+and eight scan chains, but its synthesis target, Vt mix, sizing and repair
+margins may differ from grade 1's. Its cell counts, clock tree and power are
+therefore its own, and its sign-off run gives them. Because the order of the
+slices in a channel may change, grade 2 writes its own slot map with the
+same script (``flow/slot_map_sg2.txt``), is checked against it and hands it
+off in place of grade 1's, as ``slot_map.txt`` among its views.
+
+Releases 1.0, 1.1 and 1.2 stay buildable byte for byte, so grade 1 can still
+be delivered as released.
 
 Open items and estimates
 ========================

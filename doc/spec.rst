@@ -5,8 +5,10 @@ mirano-mce specification
 mirano-mce is the multiscale contrast enhancement engine of an infrared
 surveillance and driver-vision processor. It is one flat ASAP7 block, top
 module ``mce_top``, with about 70,000 standard cells and ten SRAM macros,
-timed on one clock, ``clk_core``, at 943 ps (1.06 GHz). One instance serves
-four 1024x768 sensors at 60 frames/s, frame by frame.
+timed on one clock, ``clk_core``. In speed grade 1 the clock runs at 943 ps
+(1.06 GHz), and one instance serves four 1024x768 sensors at 60 frames/s,
+frame by frame. Speed grade 2 runs the same design at 870 ps (1.149 GHz) and
+carries the four sensors at 120 frames/s (section Speed grades).
 
 Each frame arrives twice on a 64-bit AXI4-Stream. Pass one builds tile
 histograms of a three-level Laplacian pyramid. A sweep turns every tile
@@ -463,6 +465,9 @@ Mode        Period       Conditions
 ``shift``   5.0 ns       ``scan_en`` = 1
 ==========  ===========  ===========================================
 
+The functional period in the table is grade 1's. Grade 2 runs mode ``func``
+at 870 ps under the same conditions (section Speed grades).
+
 ``rst_core_n`` passes the two-stage synchronizer ``mce_sync``, and every
 register with a reset then resets synchronously on ``rst``.
 
@@ -550,6 +555,116 @@ stream switch's arbiter. Every port is registered at the block edge, and
 ``m_axis_tready``, which passes one gate to the load enable of the output
 registers and their skid register. ``rst_core_n`` enters only the
 synchronizer.
+
+Speed grades
+============
+
+The block is built in two speed grades from the same RTL and testbench.
+Grade 1 is the block of releases 1.0 to 1.2. Grade 2 runs release 1.2's
+function at a shorter period, so that one instance carries four 1024x768
+sensors at 120 frames/s. It drops into grade 1's place in the processor.
+
+=====  ===========  ==================  ===========  =====  ===============
+Grade  Releases     Period in ``func``  Sensors      Load   Sign-off level
+=====  ===========  ==================  ===========  =====  ===============
+1      1.0 to 1.2   943 ps (1.06 GHz)   4 x 60/s     0.536  ``mce``
+2                   870 ps (1.149 GHz)  4 x 120/s    0.989  ``mce_sg2``
+=====  ===========  ==================  ===========  =====  ===============
+
+Grade 1 is configured by ``signoff/mce.toml`` and grade 2 by
+``signoff/mce_sg2.toml``, which includes the locked limits of
+``signoff/mce_sg2.limits.toml``. ``make GRADE=2`` builds grade 2 from
+``designs/mce_sg2.json``, which names release 1.2's RTL files and defines
+(``MCE_CLAMP_FLAG``) and the eleven runs of its testbench, and ``make``
+without it builds grade 1. Both grades shift at 5 ns in mode ``shift``.
+
+Load
+----
+
+The load is the share of the instance's time that the four sensors take. A
+1024x768 frame has 786,432 pixels and takes three cycles a pixel plus its
+overhead, and the worst frame overhead that the testbench's ``workload`` run
+measures at four sweep lanes is 8,746 cycles. A frame therefore takes
+3 x 786,432 + 8,746 = 2,368,042 cycles. Four sensors at 60 frames/s ask for
+240 frames a second, which loads grade 1 at 2,368,042 x 240 x 943 ps = 0.536.
+At 120 frames/s they ask for 480, which loads grade 2 at
+2,368,042 x 480 x 870 ps = 0.989.
+
+At 870 ps, 480 frames a second leave 2,394,636 cycles for each frame, which
+is 26,594 cycles more than the worst frame takes. The ``workload`` run
+measures the overhead with ``m_axis_tready`` always high, so these 26,594
+cycles are all the stall that the output switch's arbiter may add to a frame
+at 120 frames/s. Grade 2's sign-off holds the load by the goal
+``load_4x120fps`` at most 1.0, beside the goal ``frame_overhead`` (the worst
+overhead times ``SWEEP_LANES``) at most 48,000 that both grades keep.
+
+What both grades share
+----------------------
+
+Grade 2 keeps the RTL and the testbench, ``SWEEP_LANES`` at 4 and the ten
+macros. It keeps the outline of 354.24 x 177.12 um, the pin sides and the pin
+order, which its sign-off holds by a frozen check against the final DEF of
+release 1.2. It also keeps the macro row and channel plan, the slot-map
+script, the spare pool of 780 cells and the eight scan chains.
+
+The constraint files ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``constraints/flow.sdc`` serve both grades. They take the functional period
+from the variable ``MCE_PERIOD_PS``, which is 943 when it is not set. The
+other targets are the same in both grades: the port budgets in ps (section
+Port budgets), 28 ps of setup and 8 ps of hold uncertainty, 5% OCV, static IR
+drop within 2%, signals on M1 to M7 and the supply pins on M9, SLVT at most
+28% of cells, the chains within 5% of each other and 95% of the sliced
+registers within one row of their slots.
+
+What differs
+------------
+
+============================  ======================  =========================
+Item                          Grade 1                 Grade 2
+============================  ======================  =========================
+Port registers within 5% of   47.2 ps                 43.5 ps
+the period of their mean
+Slot map                      ``flow/slot_map.txt``   ``flow/slot_map_sg2.txt``
+============================  ======================  =========================
+
+Limits that the project sets as a share of the period scale with it. The
+implementation of grade 2 may also choose its own synthesis target, Vt mix,
+sizing and repair margins. Because the order of the slices in a channel may
+change, grade 2 writes its own slot map with the same script, and its slot
+check and its hand-off use that map.
+
+The port budgets are the stream switch's delays, so they stay in ps, and the
+time left inside the block shrinks with the period. After the budget and the
+28 ps setup uncertainty the block keeps:
+
+=====================================  ===================  =========  =========
+Ports                                  Budget               At 943 ps  At 870 ps
+=====================================  ===================  =========  =========
+``s_axis_tdata``, ``s_axis_tuser``,    input delay 380 ps   535 ps     462 ps
+``s_axis_tlast``, ``s_axis_tvalid``
+``s_axis_tready``                      output delay 420 ps  495 ps     422 ps
+``m_axis_tdata``, ``m_axis_tuser``,    output delay 400 ps  515 ps     442 ps
+``m_axis_tlast``, ``m_axis_tvalid``
+``m_axis_tready``                      input delay 470 ps   445 ps     372 ps
+=====================================  ===================  =========  =========
+
+The chip balances its clock tree against the block's insertion delay, so
+grade 2 keeps the mean clock arrival at its port registers at SS within
+10 ps of grade 1's, which is 273.3 ps on layout S8. ``make GRADE=2
+check-ports`` holds this bound, and ``make GRADE=2 check-ports-cases`` shows
+the check failing against a reference mean 25 ps later. Both grades' means at
+SS and FF are given in the document "Integration notes", section Speed
+grade 2.
+
+Fixed paths
+-----------
+
+The two loops of section Units and pipeline are never retimed in grade 2:
+each tile's running sum closes in one clock, and a level-0 update reads,
+increments and writes back its word within four clocks. A five-clock update
+would write in the cycle of the next update's read, and a two-clock sum would
+halve the rate of every lane. If either loop cannot close at 870 ps, the
+period of grade 2 is the one that the two loops allow.
 
 Scan
 ====
@@ -775,11 +890,17 @@ hold buffers at the macro inputs.
 Sign-off level
 ==============
 
-The block is signed off as one flat level, ``mce``, configured by
+Speed grade 1 is signed off as one flat level, ``mce``, configured by
 ``signoff/mce.toml`` with the locked limits of ``signoff/mce.limits.toml``,
-in modes ``func`` and ``shift``. The block has no hardened partition, so
-flat timing across a hierarchy is the level's own timing, and the sign-off
-run times it.
+in modes ``func`` and ``shift``. Speed grade 2 is the level ``mce_sg2`` in
+the same modes (section Speed grades). The block has no hardened partition,
+so flat timing across a hierarchy is the level's own timing, and the
+sign-off run times it.
+
+Releases 1.0, 1.1 and 1.2 stay buildable byte for byte. Their sign-off is
+repeated from a clone of the release commit beside the lock folder as it was
+at that release, or from the current tree, whose ``signoff/mce.toml`` still
+reads release 1.2's layout (S8).
 
 RTL freeze
 ==========
