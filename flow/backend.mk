@@ -183,7 +183,12 @@ $(ROUTED_PNG): $(FLOW_OUT)/final.def flow/picture.tcl
 	$(IMAGE_CONVERT) $(FLOW_OUT)/routed.png -resize 800x -colors 64 $@
 
 # floorplan picture for the README: units, slices, channels, macros and pin sides of the final DEF, without wires
-floorplan-picture: runs/floorplan.png
+ifeq ($(GRADE),2)
+FLOORPLAN_PNG := runs/floorplan_sg2.png
+else
+FLOORPLAN_PNG := runs/floorplan.png
+endif
+floorplan-picture: $(FLOORPLAN_PNG)
 
-runs/floorplan.png: $(FLOW_OUT)/final.def $(FLOW_OUT)/slots.txt flow/floorplan_picture.py
+$(FLOORPLAN_PNG): $(FLOW_OUT)/final.def $(FLOW_OUT)/slots.txt flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py $(FLOW_OUT)/final.def $(FLOW_OUT)/slots.txt $@ $(FLOW_LEFS)

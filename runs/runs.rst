@@ -58,6 +58,8 @@ Q2   Q1, repair on wires to 20 ps           sign-off   +26.7     0         +8.0 
 S7   Q2, clusters set again, 27 ps          sign-off   +38.7     0         +8.1       0      --               33,851      54%    80,997  100%
 E1   S7 and a spare inverter pair (ECO)     sign-off   +38.7     0         +8.1       0      --               --          --     80,997  --
 S8   S7 and the clamp flag on spares (ECO)  sign-off   +38.7     0         +8.1       0      --               33,851      54%    80,997  100%
+K0   S8 timed at 870 ps                     sign-off   -34.3     -973      +8.1       --     --               33,851      54%    80,997  100%
+S9   grade 2, netlist at 870 ps             sign-off   +32.6     0         +8.9       0      none, peak 120%  34,187      54%    84,418  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -106,3 +108,9 @@ at 48 (the working tree at 285b8d7 with the value that e7e881f commits),
 with the same figures and the RTL check at 289
 compare points on random runs instead of 893 (record `Mutants
 <mutants.rst>`_, section Run times).
+Runs K0 and S9 are speed grade 2's, at 870 ps (record `Speed grade 2
+<speed_grade.rst>`_). K0 is the sign-off command's timing group on S8's
+routed database at 870 ps before any change. S9 is the netlist synthesized
+at 870 ps taken through the flow of release 1.2 unchanged, and its figures
+are those of the sign-off command's run of record on it; its slots are
+counted against grade 2's own slot map.
