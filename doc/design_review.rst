@@ -33,7 +33,7 @@ S7's netlist and placement before the change was wired on the spares. G1
 to G4 come from the same kind of review of the plan for speed grade 2
 (specification, section Speed grades), worked from the requirements and the
 records of the released block. Their fixes are in the plan and the
-specification, and their covers are pending.
+specification, and their covers were run on layout S9.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -423,9 +423,11 @@ compares the output bit for bit with the reference model.
      - Both paths close by implementation alone and are never retimed. If
        they cannot close at 870 ps, the grade's period is the one that they
        allow.
-     - Pending. The grade's RTL diff against release 1.2, which must show
-       neither path changed, and the grade's sign-off timing run, which
-       must name the worst slack of both classes
+     - Done. ``git diff 536623f -- rtl tb`` is empty, so neither path
+       changed. On S9 the path classes of the sign-off command's timing
+       database at SS give the running tile sums +47.8 ps and the level-0
+       update +68.0 ps, and on S8 at 870 ps +6.3 and +18.0 ps (record
+       "Speed grade 2")
    * - G2
      - The chip balances its tree against the block's insertion delay, and
        grade 1's port registers sit at a mean of 273.3 ps at SS and
@@ -436,8 +438,10 @@ compares the output bit for bit with the reference model.
      - The grade's mean at SS stays within 10 ps of grade 1's, and the
        integration notes give both grades' means at SS and FF (section
        Speed grade 2).
-     - Pending. ``make GRADE=2 check-ports`` with the 10 ps bound, seen to
-       fail once on a shifted mean in ``make GRADE=2 check-ports-cases``
+     - Done. ``make GRADE=2 check-ports`` on S9: mean 270.5 ps at SS,
+       2.8 ps from grade 1's 273.3 ps, and 174.2 ps at FF; ``make
+       check-ports-cases`` fails the check against a reference 25 ps later
+       (exit 1) and stops on one that is not a number (exit 2)
    * - G3
      - The 95% target allows 344 of the 6,890 sliced registers off their
        slots. Reordering one bank-pair channel leaves 92.6% of them on
@@ -446,8 +450,9 @@ compares the output bit for bit with the reference model.
      - medium
      - The grade writes its own slot map with the same script
        (``flow/slot_map_sg2.txt``), is checked against it and hands it off.
-     - Pending. The slot check on the grade's routed layout against its
-       own map
+     - Done. ``flow/slot_map_sg2.txt`` is written by the same script and,
+       with the channel order unchanged, equals grade 1's map; the slot
+       check on S9 places 6,642 of 6,642 sliced registers at their slots
    * - G4
      - A clean clone of release 1.2's commit 536623f lacks
        ``signoff/mce_sg2.limits.toml``, so its sign-off beside the current
