@@ -381,10 +381,20 @@ SS      273.3 ps         270.5 ps
 FF      169.0 ps         174.2 ps
 ======  ===============  ===============
 
-Grade 2 is built from the same RTL, with the same spare pool of 780 cells
+These means are over the 80 registers of the stream ports. The sign-off
+command's clock check counts 160 registers at the ports, the scan ports'
+among them, and gives 288.6 ps at SS and 181.0 ps at FF for S8 (timed at
+870 ps, run K0) and 279.4 and 183.2 ps for S9, 9.2 ps earlier at SS. A
+chip tree balanced on that count for grade 1 takes grade 2 within 10 ps as
+well, with 0.8 ps to spare (record "Speed grade 2").
+
+Grade 2 is built from the same RTL, with the same rule for the spare pool
 and eight scan chains, but its synthesis target, Vt mix, sizing and repair
 margins may differ from grade 1's. Its cell counts, clock tree and power are
-therefore its own, and its sign-off run gives them. Because the order of the
+therefore its own, and its sign-off run gives them. On its layout S9 the
+pool's rule placed 858 spare cells in 33 clusters of 26 (grade 1: 780 in
+30), and its spare list, a view of grade 2, gives them; the section Spare
+cells above describes grade 1's. Because the order of the
 slices in a channel may change, grade 2 writes its own slot map with the
 same script (``flow/slot_map_sg2.txt``), is checked against it and hands it
 off in place of grade 1's, as ``slot_map.txt`` among its views.

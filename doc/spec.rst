@@ -605,7 +605,11 @@ Grade 2 keeps the RTL and the testbench, ``SWEEP_LANES`` at 4 and the ten
 macros. It keeps the outline of 354.24 x 177.12 um, the pin sides and the pin
 order, which its sign-off holds by a frozen check against the final DEF of
 release 1.2. It also keeps the macro row and channel plan, the slot-map
-script, the spare pool of 780 cells and the eight scan chains.
+script, the spare pool's rule (clusters of 26 cells on a 36 um grid over
+the logic, so that the logic where a cluster may stand lies within 30 um of
+one) and the eight scan chains.
+The rule gives grade 1's placement 780 spare cells in 30 clusters and grade
+2's (layout S9) 858 in 33.
 
 The constraint files ``constraints/func.sdc``, ``constraints/shift.sdc`` and
 ``constraints/flow.sdc`` serve both grades. They take the functional period

@@ -16,7 +16,9 @@ The gap: layout S8 at 870 ps
 ============================
 
 Run K0 timed release 1.2's routed database (S8, final DEF ``3f10782f...``)
-at 870 ps before any change, with the sign-off command's ``timing`` group
+at 870 ps before any change, in the working tree with the constraints and
+sign-off configuration that commit 40f8b22 holds, with the sign-off
+command's ``timing`` group
 (``signoff run signoff/mce_sg2.toml --only timing -D layout=build/eco/clamp
 -D netlist=build/synth-clamp/mce_top.v``). It extracts the layout afresh
 and times it in OpenSTA, one session for each mode and corner, with the
@@ -171,3 +173,60 @@ are unchanged (design review G3); the slot check runs against it.
 
 .. image:: routed_sg2.png
    :width: 600
+
+The spare pool follows the same rule and script as grade 1's (clusters of
+26 cells over the logic after global placement), and on S9's placement it
+came to 858 cells in 33 clusters, against S7's 780 in 30; the spare check
+passes on it with every unit within reach of a cluster. The eight chains
+hold 2,621 to 2,622 flops.
+
+Sign-off of S9
+==============
+
+The whole run of record (record "Release 1.3") timed S9 at setup +32.6 ps
+at SS and hold +8.9 ps at FF, and the timing group alone on the working
+tree's identical database gave the same. ``scripts/path_ends.tcl`` on that
+group's database and SS parasitics, sorted as for K0:
+
+=====================================================  ======  ==========  =======  ==========
+Class at SS, mode ``func``, S9 at 870 ps               Ends    Worst (ps)  Failing  K0 (ps)
+=====================================================  ======  ==========  =======  ==========
+``m_axis_tready`` into the output register's enable    22      +32.6       0        +73.3
+other stream and scan ports                            124     +155.1      0        +117.6
+macro inputs                                           1,758   +49.7       0        +11.0
+running tile sums (fixed: one clock)                   110     +47.8       0        +6.3
+level-0 update (fixed: four clocks)                    125     +68.0       0        +18.0
+sweep lane arithmetic (scaling, division)              476     +36.1       0        -16.1
+sweep control                                          177     +37.2       0        -9.7
+bank words and geometry into tile selects and blends   794     +32.6       0        -34.3
+histogram levels (binning, counting)                   882     +32.7       0        -8.8
+line words (readers, windows, writers)                 2,814   +90.4       0        +50.2
+pyramid levels                                         1,555   +34.5       0        +9.4
+reconstruction                                         533     +75.6       0        -14.9
+ingress, sequencer, egress                             310     +86.4       0        +34.1
+all                                                    9,680   +32.6       0        -34.3
+=====================================================  ======  ==========  =======  ==========
+
+Every class closes with at least 32.6 ps, the repair's 28 ps aim and the
+difference between the flow's extraction and the sign-off command's. The
+two paths that the requirements fix close by implementation alone, with
+47.8 ps (running tile sums) and 68.0 ps (level-0 update), so no RTL
+change was made and the grade's period is the 870 ps of its target (design
+review G1). ``m_axis_tready`` keeps 32.6 ps into the output register's
+enable inside its 372 ps; it ties with the blend for the worst path, since
+the repair stops at its aim.
+
+The port registers stay on grade 1's tree balance (design review G2). The
+project's check counts the 80 registers of the stream ports: their mean at
+SS is 270.5 ps, 2.8 ps earlier than S8's 273.3 ps, all within 16.4 ps of
+it (limit 43.5 ps), and 174.2 ps at FF against 169.0. The sign-off
+command's clock check counts 160 registers at the ports, scan ports among
+them: their mean is 279.4 ps at SS against S8's 288.6 ps (K0), 9.2 ps
+earlier, and 183.2 ps at FF against 181.0. Both counts stay within the
+10 ps bound, the second with 0.8 ps to spare.
+
+.. code-block:: text
+
+   port registers at ss: 80, insertion delay mean 270.5 ps, from 260.9 to 286.9, skew 26.0 ps, 0 beyond 43.5 ps of the mean
+   port registers at ss: mean 270.5 ps is -2.8 ps from the reference 273.3 ps, within 10.0 ps
+   port registers at ff: 80, insertion delay mean 174.2 ps, from 166.9 to 184.4, skew 17.5 ps, 0 beyond 43.5 ps of the mean
