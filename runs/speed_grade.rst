@@ -146,7 +146,7 @@ Global route load       1.8% over, 121%       1.5% over, 120%
 Final, setup and hold   +28.9 and +9.0 ps     +28.6 and +9.2 ps
 Cells, final            80,997                84,418
 SLVT share, final       10.7%                 10.6%
-Area of cells (um2)     33,851                34,187
+Design area (um2)       33,851                34,187
 Router violations       0                     0
 ======================  ====================  ====================
 
@@ -161,12 +161,13 @@ shift paths between neighbouring flops, which the flow's constraints leave
 free so that they get hold repair. The buffers add 3.1% to the cells and
 0.6% to the area of the cells, and the routing stays without violations.
 
-The line slices take 2,498 line words against S7's 2,746: 254 registers
-that match the slice patterns (the ``R1`` readers' head words) are fed,
-in the netlist mapped at 870 ps, through more than the three cells that
-the slicing traces back to a read-data register, so they are placed with
-their logic. Tracing four cells back on the same netlist (a placement-only
-trial, not kept) found 22 of them, so the depth was left at grade 1's. The
+The line slices take 2,498 line words against S7's 2,746. In the netlist
+mapped at 870 ps, 254 registers that match the slice patterns reach no
+read-data register within the three cells that the slicing traces back
+(S7: 6), and 249 of the words that S7 slices, all of them ``R1`` reader
+head words, are among them; they are placed with their logic. Tracing four
+cells back on the same netlist (a placement-only trial, not kept) sliced 22
+more, so the depth was left at grade 1's. The
 slot map that grade 2 writes with the same script, ``flow/slot_map_sg2.txt``,
 is the same file as grade 1's, since the macro row and the channel order
 are unchanged (design review G3); the slot check runs against it.
