@@ -33,7 +33,8 @@ S7's netlist and placement before the change was wired on the spares. G1
 to G4 come from the same kind of review of the plan for speed grade 2
 (specification, section Speed grades), worked from the requirements and the
 records of the released block. Their fixes are in the plan and the
-specification, and their covers were run on layout S9.
+specification; the covers of G1 to G3 were run on layout S9, and G4's is
+the README and the release record.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -461,8 +462,12 @@ compares the output bit for bit with the reference model.
      - An earlier release is signed off again beside the lock folder as it
        was at that release, or from the current tree, whose
        ``signoff/mce.toml`` still reads layout S8. The README says which.
-     - Pending. The README's release table and the release record of
-       grade 2
+     - Done in the documents. The README, section Release 1.3, says that
+       releases 1.2, 1.1 and 1.0 are signed off again from the current
+       tree, or from a clone of the release commit beside the lock folder
+       as it was then; the record "Release 1.3" gives the files that the
+       clean clone and the working tree rebuilt byte for byte. Only the
+       timing group of grade 1 was run again from the current tree
 
 The review of the architecture as built found sound: the sweep of a tile row
 during counting (a row is granted only after the next row's first write, and

@@ -2,40 +2,83 @@
 
 mirano-mce is the multiscale contrast enhancement engine of an infrared
 surveillance and driver-vision processor: one flat ASAP7 block (top module
-`mce_top`, sign-off level `mce`) of ten SRAM macros and about 72,000
-standard cells, timed on one clock, `clk_core`, at 943 ps (1.06 GHz). Each
-frame of 14-bit pixels arrives twice on a 64-bit AXI4-Stream. Pass one
-builds 8x8 tile histograms of a three-level Laplacian pyramid, a sweep turns
-them into clipped, equalized mappings, and pass two maps every band through
-the bilinear blend of the neighbouring tile mappings and rebuilds the frame,
-which leaves on a second stream.
+`mce_top`) of ten SRAM macros and about 72,000 standard cells, timed on one
+clock, `clk_core`. Each frame of 14-bit pixels arrives twice on a 64-bit
+AXI4-Stream. Pass one builds 8x8 tile histograms of a three-level Laplacian
+pyramid, a sweep turns them into clipped, equalized mappings, and pass two
+maps every band through the bilinear blend of the neighbouring tile
+mappings and rebuilds the frame, which leaves on a second stream.
 
-![Floorplan of the released layout S7: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture](runs/floorplan.png)
+The block comes in two speed grades of the same RTL, outline, pins and
+ports (specification, section Speed grades):
 
-The block is **not signed off**. Release 1.2 (commit 536623f) is layout
-S8: layout S7 of release 1.1 with a clamp flag in the status packet (beat 0
-bit 40, set when an output pixel of the frame was clamped), wired by metal
-alone on 14 of the 780 spare cells that S7's base layers carry. The base
-layers, outline, pins, placement and clock tree are S7's, and the floorplan
-above is S7's, which S8 shares. Its whole sign-off run, from a clean clone beside the lock folder, ends
-SIGNOFF OPEN: 28 checks pass, among them lock, frozen (the base layers,
-placement and clock tree of S7 kept), equivalence with the change's
-reference netlist, routing, DRC, LVS, setup and hold in both modes at every
-corner, slew, IR drop and the testbench on both netlists, and the mutant
-check stays open (23 of 30 mutants caught where 26 are needed). The release
-run, which allows nothing open, ends SIGNOFF FAIL on that item alone, with
-29 checks passed and the same figures. Release 1.2 stands: runs of the
-mutant check with `patience` at 4 and at 48 (runs M1 and M2,
-`runs/mutants.rst`) gave the survivors' proofs the same 20 s of CPU, which
-the sign-off command does not scale, and drew no replacement. `patience`
-is now 48, at which the RTL check rests 289 of its 64,898 compare points on
-random runs instead of 893; a whole run on S8 at that value, from the
-working tree at 285b8d7 beside the lock folder, took 93 minutes and ended
-SIGNOFF OPEN with 29 checks passed (lock, frozen and record, whose figures
-equal release 1.2's, among them) and the mutant check open. The open
-items are listed below and in `signoff/pending`.
+| Grade | Period of `clk_core` | Load | Sign-off level | Release | Layout |
+| --- | --- | --- | --- | --- | --- |
+| 1 | 943 ps (1.06 GHz) | four 1024x768 sensors at 60 frames/s, 0.536 | `mce` (`signoff/mce.toml`) | 1.2 (commit 536623f) | S8 |
+| 2 | 870 ps (1.149 GHz) | four 1024x768 sensors at 120 frames/s, 0.989 | `mce_sg2` (`signoff/mce_sg2.toml`) | 1.3 | S9 |
+
+![Floorplan of layout S7, which S8 shares: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture](runs/floorplan.png)
+
+The block is **not signed off** in either grade. Release 1.3 (commit
+4594f99) adds speed grade 2: release 1.2's RTL and bench, synthesized
+at 870 ps and taken through release 1.2's flow unchanged, as layout S9 in
+grade 1's outline, pins and pin order. Its whole sign-off run (level
+`mce_sg2`), from a clean clone beside the lock folder, ends SIGNOFF OPEN:
+28 checks pass, among them lock, frozen (S8's pins, pin order and outline
+kept), equivalence, the RTL check, routing, DRC, LVS, setup and hold in both
+modes at every corner (setup +32.6 ps at SS, hold +8.9 ps at FF), IR drop
+and the goals (load 0.989 of four sensors at 120 frames/s), and the mutant
+check stays open with the same 23 of 30 as grade 1. The release run, which allows nothing open, ends SIGNOFF FAIL on that item alone, with 29 checks passed (record among them) and the same figures. Grade 1
+stays release 1.2 (commit 536623f, layout S8, 943 ps), whose records stand
+as they were; S8's final DEF is rebuilt byte for byte by this checkout. The
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
+
+### Speed grade 2: release 1.3, layout S9, 870 ps
+
+S9 is the netlist of release 1.2's RTL synthesized at 870 ps and taken
+through release 1.2's flow unchanged (`make GRADE=2`). "S9 sign-off" is the
+whole run of the sign-off command on it, level `mce_sg2`, from a clean clone
+of commit 800f3db beside the lock folder (`make GRADE=2 signoff
+SIGNOFF_FLAGS=--record`), and "release run" the run with the release bars
+on the same database at the release commit (`runs/release_1_3.rst`).
+K0 is the sign-off command's timing group on S8 at 870 ps before any change
+(`runs/speed_grade.rst`).
+The figures below come from those runs: the run of record at 800f3db,
+whose layout and netlist the release commit 4594f99 builds unchanged, and
+K0 in the working tree with the constraints and configuration that 40f8b22
+commits.
+
+![Floorplan of layout S9, grade 2: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make GRADE=2 floorplan-picture](runs/floorplan_sg2.png)
+
+| Target (specification) | Measured | Run | State |
+| --- | --- | --- | --- |
+| Bit-exact against the reference model | 11 of 11 bench runs pass on release 1.2's RTL (the testbench is locked and unchanged) | S9 sign-off, CI | met |
+| Same on the netlists | all 11 runs on grade 2's reference netlist and on S9's routed netlist, each from three random starts and from all ones | S9 sign-off | met |
+| `clk_core` 870 ps at SS, 28 ps uncertainty, 5% OCV (grade 2) | setup +32.6 ps (SS), +139.2 (TT), +192.1 (FF); S8 at 870 ps before any change: -34.3 ps, 98 ends (run K0) | S9 sign-off, K0 | met |
+| Hold at SS and FF, 8 ps uncertainty | +27.3 ps (SS), +17.0 (TT), +8.9 (FF) | S9 sign-off | met |
+| The running tile sum in one clock and the level-0 update in four, never retimed (design review G1) | RTL unchanged since release 1.2; worst slack at SS +47.8 ps (running tile sums) and +68.0 ps (level-0 update) | S9 sign-off database, `scripts/path_classes.py` | met |
+| Load of four 1024x768 sensors at 120 frames/s at most 1.0 | 0.989, leaving 26,594 cycles a frame for the output switch's stalls | S9 sign-off (goal) | met |
+| Frame period: overhead x `SWEEP_LANES` at most 48,000 | 8,746 x 4 = 34,984 | S9 sign-off (goal) | met |
+| Mutants: 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20: the same draw and the same seven survivors as grade 1 | S9 sign-off | open (`tool:` row) |
+| Coverage: 90% of lines and branches | 98.98% of lines and 97.94% of branches | S9 sign-off | met |
+| At most 100,000 cells after synthesis | 72,697 in grade 2's reference netlist (sign-off count), 84,418 routed, 858 of them spares | S9 sign-off | met |
+| Port budgets from the mean clock arrival, in ps as grade 1 | checks sdc, constrained and clocks pass; `m_axis_tready` keeps 32.6 ps into the output register's enable | S9 sign-off | met |
+| Registers at ports within 5% of the period (43.5 ps) of their mean | 160 registers within 15.5 ps at SS (sign-off count); the 80 stream-port registers within 16.4 ps at SS and 17.5 ps apart at FF (`make GRADE=2 check-ports`) | S9 sign-off, S9 | met |
+| Port registers' mean at SS within 10 ps of grade 1's (design review G2) | 270.5 ps against 273.3 ps (-2.8 ps) over the 80 stream-port registers; 279.4 ps against 288.6 ps (-9.2 ps) over the sign-off command's 160 | S9, S9 sign-off, K0 | met |
+| Modes `func` and `shift` (200 MHz) | setup and hold met at SS, TT and FF in both; shift setup +767.0 ps at SS | S9 sign-off | met |
+| Full scan, eight chains within 5% | 8 chains of 2,621 to 2,622 flops, the 66 spare flops outside; shift simulation passes | S9, `make GRADE=2 signoff-scripts` | met |
+| SLVT at most 28% of cells | 10.6% of 84,418 | S9, `make GRADE=2 signoff-scripts` | met |
+| Outline, pins and pin order of grade 1; die area at most 62,750 um2 | frozen check against S8: 0 changes to pins, pin order and outline; 62,743 um2, 54% routed | S9 sign-off | met |
+| Signals on M1 to M7 | every routed signal wire and via on M2 to M7 | S9 sign-off, floorplan check 1,003 of 1,003 | met |
+| Static IR drop within 2% per rail | 0.72% on VDD and 0.72% on VSS on the workload run (63.7 mW at TT), with every M9 supply pin an ideal source | S9 sign-off | met (estimate: typical-only macro views) |
+| 95% of sliced registers within a row of their slots, on the grade's own map (design review G3) | 6,642 of 6,642 against `flow/slot_map_sg2.txt`, which equals grade 1's map: 3,584 word registers, 2,498 line words and 560 lane registers | S9, `make GRADE=2 check-slots` | met |
+| Line-word registers placed by script in bit slices | 4,802 of the 8,368 line-word bits (grade 1: 5,050); 249 `R1` head words that grade 1 slices are fed through deeper logic in the netlist mapped at 870 ps and are placed with it | S9 | open, see below |
+| Routing, DRC, LVS clean | router 0 violations; LVS passes; DRC passes on the 130 of 648 windows that the command draws, and in one further draw with seed 2 | S9 sign-off, DRC draw (`runs/release_1_3.rst`) | met |
+| Slew, capacitance, fanout | no pin over a limit in either mode; clock slew at most 26.8 ps (limit 60 ps) | S9 sign-off | met |
+
+### Speed grade 1: release 1.2, layout S8, 943 ps
 
 Figures name the run that made them. S8 is release 1.2's layout: layout S7
 (the frozen netlist of commit e2eef1a taken through the flow of release
@@ -95,12 +138,21 @@ rehearsal on S7 (`runs/eco_rehearsal.rst`); release 1.2's clamp flag wired
 by the metal-only ECO stage on 14 spares, with its paper check (design
 review C16 to C18), its ECO check and the damaged cases of both
 (`runs/release_1_2.rst`); the integration notes; the unit proof of mutant
-draw 18 with its damaged cases; CI (16 steps, 23 minutes on a clean clone
-of 764084c with an empty `HOME`).
+draw 18 with its damaged cases; speed grade 2 (release 1.3): its names and
+build (`make GRADE=2`, `designs/mce_sg2.json`, `signoff/mce_sg2.toml`, the
+period from one variable in the constraints of both grades), S8 timed at
+870 ps by path class before any change (run K0), layout S9 with its whole
+sign-off run and release run, its own checks (the port registers' mean
+held within 10 ps of grade 1's, with its damaged cases), its own slot map,
+its hand-off views, and its documents; CI with grade 2's synthesis, flow
+through global placement and early run (19 steps, passed on clean clones
+of 0bc61a2, in 38 minutes, and of de0ae1e, with an empty `HOME`, each beside
+a sign-off run; the later commits change documents and records only).
 
 Open, each in `signoff/pending` with its figure:
 
-* Mutants: 23 of 30 caught, where 26 are needed. The row's reason starts
+* Mutants, in both grades (rows `mce:mutants` and `mce_sg2:mutants`, the
+  same RTL and the same draw): 23 of 30 caught, where 26 are needed. The row's reason starts
   with `tool:`: the check gives each survivor's proof 20 s of CPU whatever
   `patience` is, and on this design the proof's latch correspondence alone
   needs 27 to 31 s, so none of the seven proofs decides. The check's own
@@ -125,7 +177,10 @@ Open, each in `signoff/pending` with its figure:
   outline, which is at its die-area goal. Stacked, the readers, which load
   every word from both macros of a pair, need more wiring at the faces than
   the tracks there give (design review C2, C8, C11 and C12). The row plan
-  stays the floorplan.
+  stays the floorplan. In grade 2 the slices take 4,802 of the bits: the
+  netlist mapped at 870 ps feeds 249 of the `R1` head words that grade 1
+  slices through more than the three cells that the slicing traces back,
+  and tracing four cells found 22 more words (`runs/speed_grade.rst`).
 
 Not judged by the runs and stated in their records (`runs/spare_pool.rst`,
 `runs/release_1_1.rst`, `runs/release_1_2.rst`): the DRC deck runs on a
@@ -139,6 +194,53 @@ its 64,898 compare points and rests those (bits of the blend units'
 products) on 64 random runs of 20,000 cycles; the drop analysis feeds every M9 supply pin as an ideal source; the
 macros have typical-only timing views and no drawn layout, so every figure
 that touches them is an estimate.
+
+Weak points of grade 2, from its records (`runs/speed_grade.rst`,
+`runs/release_1_3.rst`): the project's port check bounds the mean of the 80
+stream-port registers (2.8 ps from grade 1's), while the sign-off command's
+count of 160 port registers, scan ports among them, moved 9.2 ps, within
+the 10 ps bound by 0.8 ps; the repair on extracted wires added 2,627 hold
+buffers (3,847 in all against S7's 1,565, 2,686 of them on scan inputs);
+the RTL check rests 272 of 20,979 registers' next states on its 64 random
+runs; setup at SS keeps 32.6 ps, close to the repair's 28 ps aim, on the
+blends and on `m_axis_tready`. The whole sign-off of grade 1 was not run
+again in this release: from the current tree its timing group on S8 gave
+release 1.2's figures (+38.7 ps setup at SS, +8.1 ps hold at FF, period
+943 ps), and CI runs its lock, design, bench, coverage and mutant checks.
+
+## Release 1.3
+
+Release 1.3 is commit 4594f99 (`runs/release_1_3.rst`): speed grade 2
+beside grade 1, with no change to the RTL, bench or model of release 1.2.
+`make GRADE=2` builds grade 2 in folders of its own: `designs/mce_sg2.json`
+(release 1.2's RTL files and `MCE_CLAMP_FLAG`, with `clk_core` at 0.870 ns)
+is synthesized at 870 ps into `build/synth-sg2` (SHA-256 `399466f7...`),
+the flow of release 1.2 takes it to `build/flow-sg2` (S9, final DEF
+`3ef3b26c...`), `make GRADE=2 views` writes its hand-off views into
+`build/views-sg2` with a `MANIFEST` that names the grade, and `make GRADE=2
+signoff` builds release 1.2's S8 first, which grade 2's frozen table reads,
+and runs `signoff/mce_sg2.toml`. The constraints are the same files for
+both grades and take the period from `MCE_PERIOD_PS` (943 ps when unset,
+870 ps under `GRADE=2`). Grade 2's views are those of grade 1 in the table
+below, with its own Liberty, SDC and spare list, and its slot map
+`flow/slot_map_sg2.txt`, written by the same script. A clean clone of
+800f3db rebuilt grade 2's netlist and final DEF byte for byte, and S7's and
+S8's final DEFs (`4d0220ae...`, `3f10782f...`) as before.
+
+Releases 1.2, 1.1 and 1.0 are still built from this checkout as before
+(`make eco-clamp`, which builds S7 and then S8, for 1.2, `ECO=none` for 1.1, `SPARE_POOL=none`
+for 1.0), and grade 1 builds without `GRADE`; with the constraints now
+taking the period from a variable, the clean clone rebuilt S7 and S8 and
+the working tree release 1.0's final DEF (`98b429b9...`) byte for byte. They are signed off again
+from the current tree, whose `signoff/mce.toml` still reads S8 with the
+constraints at 943 ps: `make signoff` runs the whole sign-off of release
+1.2, and its lock check passes beside the current lock folder, which now
+holds grade 2's limits. A clean clone of an earlier release commit lacks
+those limits, so beside the current lock folder its lock check fails; such
+a clone is signed off beside the lock folder as it was at that release
+(design review G4). In this release the timing group of `signoff/mce.toml`
+ran from the current tree on S8 and gave release 1.2's figures; the whole
+run of grade 1 was not repeated.
 
 ## Release 1.2
 
@@ -220,6 +322,15 @@ layout. It writes the test streams first and starts from the synthesis, so
 it runs from a clean checkout. `SIGNOFF_FLAGS=--record` writes the run's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
+`GRADE=2` makes every target build speed grade 2 at 870 ps in its own
+folders (`build/synth-sg2`, `build/flow-sg2`, `build/views-sg2`), with
+`signoff/mce_sg2.toml` as the sign-off configuration; `make GRADE=2
+signoff` also builds S8, which grade 2's frozen table reads, and `make
+GRADE=2 check-ports` holds the port registers' mean at SS within 10 ps of
+grade 1's. CI runs grade 2's synthesis, its flow through global placement
+with the floorplan check and its early sign-off run; it leaves out the
+clock tree, routing, the views and the whole sign-off run of either grade,
+which `make signoff` runs.
 `make route-estimate` judges a placement on global routes before the tree,
 and `make route-heat` draws the load of those routes. The floorplan is the
 macro plan `row` of `flow/settings.tcl`, with the spare pool
@@ -246,11 +357,11 @@ west and east edges), which was not adopted, with its own layout folder
 | `constraints/` | SDC of modes `func` and `shift`, and the layout's own set |
 | `flow/` | floorplan, slot map, power grid, scan, placement, spare pool, clock tree, routing, GDS and views |
 | `eco/` | metal-only ECO stages on the routed layout: the rehearsal and release 1.2's clamp flag |
-| `designs/` | design description of release 1.2 (the RTL with `MCE_CLAMP_FLAG`) |
+| `designs/` | design descriptions of release 1.2 (the RTL with `MCE_CLAMP_FLAG`) and of speed grade 2 (the same at 870 ps) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers, spare pool, Liberty views; clock insertion, spare list |
 | `doc/` | specification, interface, units, design review, integration notes |
-| `runs/` | run table, records and `signoff.csv` |
+| `runs/` | run table, records and `signoff.csv`; `scripts/path_ends.tcl` and `scripts/path_classes.py` give the path classes of a timing run |
 | `tools/` | the design tools' commands, synthesis and equivalence scripts, versions |
 
 ## Tools
