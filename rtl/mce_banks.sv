@@ -70,6 +70,9 @@ module mce_banks
     .clk                 (clk),
     .pipeline_clk        (level_clk[0]),
     .rst                 (rst),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en             (scan_en),
+`endif
     .cfg_set             (cfg_set),
     .cnt_valid           (cnt_valid[0]),
     .cnt_ready           (cnt_ready[0]),
@@ -109,6 +112,9 @@ module mce_banks
     .clk                 (clk),
     .pipeline_clk        (level_clk[1]),
     .rst                 (rst),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en             (scan_en),
+`endif
     .cfg_set             (cfg_set),
     .cnt_valid           (cnt_valid[1]),
     .cnt_ready           (cnt_ready[1]),
@@ -148,6 +154,9 @@ module mce_banks
     .clk                 (clk),
     .pipeline_clk        (level_clk[2]),
     .rst                 (rst),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en             (scan_en),
+`endif
     .cfg_set             (cfg_set),
     .cnt_valid           (cnt_valid[2]),
     .cnt_ready           (cnt_ready[2]),

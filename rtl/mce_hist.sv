@@ -6,6 +6,9 @@ module mce_hist
   input  logic             clk,
   input  logic             pipeline_clk,
   input  logic             rst,
+`ifdef MCE_MACRO_CLOCK_GATE
+  input  logic             scan_en,
+`endif
   input  frame_cfg_t [1:0] cfg_set,
 
   input  logic             cnt_valid,
@@ -369,6 +372,9 @@ module mce_hist
 
   mce_sram_256x128 u_bank_even (
     .clk        (clk),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en    (scan_en),
+`endif
     .read       (bank_read[0]),
     .write      (bank_write[0]),
     .addr       (bank_address[0]),
@@ -378,6 +384,9 @@ module mce_hist
 
   mce_sram_256x128 u_bank_odd (
     .clk        (clk),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en    (scan_en),
+`endif
     .read       (bank_read[1]),
     .write      (bank_write[1]),
     .addr       (bank_address[1]),

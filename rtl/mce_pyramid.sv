@@ -638,6 +638,9 @@ module mce_pyramid
 
   mce_sram_256x256 u_line0 (
     .clk       (clk_pyramid),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en   (scan_en),
+`endif
     .read      (mem_read0),
     .write     (mem_write0),
     .addr      (mem_addr0),
@@ -912,6 +915,9 @@ module mce_pyramid
 
   mce_sram_256x256 u_line3 (
     .clk       (clk_pyramid),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en   (scan_en),
+`endif
     .read      (mem_read3),
     .write     (mem_write3),
     .addr      (mem_addr3),

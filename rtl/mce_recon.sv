@@ -272,6 +272,9 @@ module mce_recon
 
   mce_sram_256x256 u_line1 (
     .clk       (clk_recon),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en   (scan_en),
+`endif
     .read      (ring_mem_read[0]),
     .write     (ring_mem_write[0]),
     .addr      (ring_mem_addr[0]),
@@ -281,6 +284,9 @@ module mce_recon
 
   mce_sram_256x256 u_line2 (
     .clk       (clk_recon),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .scan_en   (scan_en),
+`endif
     .read      (ring_mem_read[1]),
     .write     (ring_mem_write[1]),
     .addr      (ring_mem_addr[1]),
