@@ -14,16 +14,35 @@ export SPARE_POOL
 # pins and ports, from its own design description, in folders of its own; without GRADE, make builds grade 1
 GRADE ?= 1
 export GRADE
+# power recovery: 1 is release 1.4, release 1.2's function with a clock gate at each macro (MCE_MACRO_CLOCK_GATE) and the
+# flow's power steps, from a design description of each grade's own, in folders of its own; 0 builds releases 1.0 to 1.3
+LOW_POWER ?= 1
+export LOW_POWER
+ifneq ($(filter-out 0 1,$(LOW_POWER)),)
+$(error unknown LOW_POWER $(LOW_POWER), 0 or 1)
+endif
+ifeq ($(LOW_POWER),1)
+ifneq ($(MACRO_PLAN)$(SPARE_POOL),rowclusters)
+$(error LOW_POWER=1 keeps release 1.2's macro plan and spare pool; LOW_POWER=0 builds the others)
+endif
+LP := -lp
+else
+LP :=
+endif
 ifeq ($(GRADE),2)
 # the constraints take the period from this variable, in synthesis, layout and sign-off alike
 MCE_PERIOD_PS := 870
 export MCE_PERIOD_PS
+ifeq ($(LOW_POWER),1)
+GRADE_DESIGN := designs/mce_sg2_low_power.json
+else
 GRADE_DESIGN := designs/mce_sg2.json
-SYNTH_OUT := build/synth-sg2
-FLOW_NETLIST := build/synth-sg2/mce_top.v
-FLOW_OUT ?= build/flow-sg2
-STAMPS := build/stamps-sg2
-VIEWS_OUT ?= build/views-sg2
+endif
+SYNTH_OUT := build/synth-sg2$(LP)
+FLOW_NETLIST := build/synth-sg2$(LP)/mce_top.v
+FLOW_OUT ?= build/flow-sg2$(LP)
+STAMPS := build/stamps-sg2$(LP)
+VIEWS_OUT ?= build/views-sg2$(LP)
 # the grade writes its own slot map with the same script, and checks against it and hands it off
 SLOT_MAP_FILE := flow/slot_map_sg2.txt
 ifneq ($(MACRO_PLAN)$(SPARE_POOL),rowclusters)
@@ -33,6 +52,16 @@ ECO := none
 else ifeq ($(GRADE),1)
 # grade 1 keeps 943 ps, also where a make of grade 2 calls it
 unexport MCE_PERIOD_PS
+ifeq ($(LOW_POWER),1)
+GRADE_DESIGN := designs/mce_low_power.json
+SYNTH_OUT := build/synth-lp
+FLOW_NETLIST := build/synth-lp/mce_top.v
+FLOW_OUT ?= build/flow-lp
+STAMPS := build/stamps-lp
+VIEWS_OUT ?= build/views-lp
+SLOT_MAP_FILE := flow/slot_map.txt
+ECO := none
+endif
 else
 $(error unknown GRADE $(GRADE), 1 or 2)
 endif
@@ -41,6 +70,7 @@ SYNTH_OUT ?= build/synth
 GRADE_DESIGN ?= design.json
 
 ifeq ($(GRADE),2)
+else ifeq ($(LOW_POWER),1)
 else ifeq ($(MACRO_PLAN),sides)
 FLOW_OUT ?= build/flow-sides
 STAMPS := build/stamps-sides
@@ -123,6 +153,7 @@ $(SYNTH_CLAMP_OUT)/$(TOP).v: $(call content,synth_clamp,$(CLAMP_DESIGN) $(RTL_FI
 lint:
 	verilator --lint-only --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
 	verilator --lint-only -DMCE_CLAMP_FLAG --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
+	verilator --lint-only -DMCE_CLAMP_FLAG -DMCE_MACRO_CLOCK_GATE --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
 
 # equivalence: the synthesized netlist against the RTL, then the placed netlist against the synthesized one
 equiv-synth: $(SYNTH_OUT)/$(TOP).v

@@ -1,9 +1,15 @@
 RESET_XCHECK_OUT := build/reset_xcheck
 
-.PHONY: reset-xcheck reset-xcheck-cases
-reset-xcheck:
+# release 1.4, the same RTL and defines in both grades
+RESET_XCHECK_LOW_POWER_DESIGN := designs/mce_low_power.json
+
+.PHONY: reset-xcheck reset-xcheck-low-power reset-xcheck-cases
+reset-xcheck: reset-xcheck-low-power
 	SIM_RUN="$(SIM_RUN)" scripts/reset_xcheck.sh $(RESET_XCHECK_OUT)/design
 	SIM_RUN="$(SIM_RUN)" RESET_XCHECK_DESIGN=$(CLAMP_DESIGN) scripts/reset_xcheck.sh $(RESET_XCHECK_OUT)/clamp
+
+reset-xcheck-low-power:
+	SIM_RUN="$(SIM_RUN)" RESET_XCHECK_DESIGN=$(RESET_XCHECK_LOW_POWER_DESIGN) scripts/reset_xcheck.sh $(RESET_XCHECK_OUT)/low_power
 
 # the check must find the egress valid left without a reset (exit 1), and must fail when it has no simulator (exit 2)
 # the fault is patched into a fresh copy of the egress, and a patch that no longer applies fails the target

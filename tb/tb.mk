@@ -23,7 +23,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module mce_tb 
 	--x-initial unique --x-assign unique -Irtl \
 	-j $(TB_JOBS) --build-jobs $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases bench bench-build test-fullframe bench-clamp bench-clamp-released
+.PHONY: cases bench bench-build test-fullframe bench-clamp bench-clamp-released bench-low-power
 
 cases: $(TB_CASE_OUTPUTS)
 
@@ -69,6 +69,22 @@ $(TB_CLAMP_PROGRAM): $(TB_CLAMP_RTL) $(TB_MODELS) $(TB_FILES) $(TB_CLAMP_DESIGN)
 
 bench-clamp: cases $(TB_CLAMP_PROGRAM)
 	$(PYTHON) tb/run_bench.py $(TB_CLAMP_PROGRAM) --design $(TB_CLAMP_DESIGN) --jobs $(TB_JOBS) --logs $(TB_CLAMP_BUILD)
+
+# release 1.4, release 1.2 with the macro clock gates, from its own description with its defines, and all of its runs
+TB_LOW_POWER_DESIGN := designs/mce_low_power.json
+TB_LOW_POWER_BUILD := build/tb-lp
+TB_LOW_POWER_PROGRAM := $(TB_LOW_POWER_BUILD)/obj/mce_tb
+TB_LOW_POWER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TB_LOW_POWER_DESIGN)"))["files"]))')
+TB_LOW_POWER_DEFINES = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(TB_LOW_POWER_DESIGN)")); \
+	print(" ".join("-D" + name for name in dict.fromkeys(design.get("defines", []) + design["bench"].get("defines", []))))')
+
+$(TB_LOW_POWER_PROGRAM): $(TB_LOW_POWER_RTL) $(TB_MODELS) $(TB_FILES) $(TB_LOW_POWER_DESIGN)
+	@mkdir -p $(TB_LOW_POWER_BUILD)
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(TB_LOW_POWER_DEFINES) --Mdir $(dir $@) -o $(notdir $@) $(TB_LOW_POWER_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_LOW_POWER_BUILD)/build.log 2>&1 \
+		|| { grep -m 20 '%Error' $(TB_LOW_POWER_BUILD)/build.log; exit 1; }
+
+bench-low-power: cases $(TB_LOW_POWER_PROGRAM)
+	$(PYTHON) tb/run_bench.py $(TB_LOW_POWER_PROGRAM) --design $(TB_LOW_POWER_DESIGN) --jobs $(TB_JOBS) --logs $(TB_LOW_POWER_BUILD)
 
 # The runs that release 1.2 adds, on the release 1.1 RTL with the bench checking the
 # flag. Every run must fail on the clamp flag, which shows that the flag is checked.
