@@ -18,10 +18,10 @@ route: $(FLOW_OUT)/6_route.odb
 finish: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call content,cts,flow/cts.tcl $(FLOW_SDC) $(LAYOUT_HOOK))
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call content,cts,flow/cts.tcl flow/scan_reorder.tcl $(FLOW_SDC) $(LAYOUT_HOOK))
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb $(call content,route,flow/route.tcl $(ROUTED_REPAIR))
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb $(call content,route,flow/route.tcl flow/vt_recovery.tcl $(ROUTED_REPAIR))
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/6_route.log flow/route.tcl
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v &: $(FLOW_OUT)/6_route.odb $(call content,finish,flow/finish.tcl)
@@ -103,9 +103,9 @@ views-cases:
 
 # skew and insertion delay at the port registers
 # the checks take the layout as it stands, with no prerequisites, so that a newer RTL file never starts the flow again under them
-# grade 2 also keeps the port registers' mean arrival at SS within 10 ps of grade 1's (273.3 ps on layout S8), so that the
-# chip's tree balance carries over
-ifeq ($(GRADE),2)
+# grade 2 and release 1.4 also keep the port registers' mean arrival at SS within 10 ps of release 1.2's (273.3 ps on
+# layout S8), so that the chip's tree balance carries over
+ifneq ($(GRADE)$(LOW_POWER),10)
 PORTS_MEAN_SS ?= 273.3
 endif
 PORTS_MEAN_BOUND ?= 10
@@ -136,6 +136,9 @@ SIGNOFF_SCRIPTS = \
   "check-ports-cases" \
   "check-spares SPARES_DEF=$(LAYOUT_OUT)/final.def SPARES_CHAINS=$(LAYOUT_OUT)/chains.txt" \
   "check-spares-cases"
+ifeq ($(LOW_POWER),1)
+SIGNOFF_SCRIPTS += "check-scan-hold" "check-scan-hold-cases"
+endif
 ifeq ($(ECO),clamp)
 SIGNOFF_SCRIPTS += "eco-clamp-check" "eco-cases"
 endif
@@ -160,9 +163,9 @@ endif
 
 signoff-full:
 	$(MAKE) --no-print-directory cases $(SIGNOFF_SYNTH) $(LAYOUT_OUT)/final.gds views
-ifeq ($(GRADE),2)
-	# grade 2's frozen table compares it with release 1.2's final DEF, which grade 1's build writes at 943 ps
-	env -u MCE_PERIOD_PS $(MAKE) --no-print-directory GRADE=1 eco-clamp
+ifneq ($(GRADE)$(LOW_POWER),10)
+	# the frozen table compares the layout with release 1.2's final DEF, which grade 1's build writes at 943 ps
+	env -u MCE_PERIOD_PS $(MAKE) --no-print-directory GRADE=1 LOW_POWER=0 eco-clamp
 endif
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL) || status=1; \

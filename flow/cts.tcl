@@ -32,14 +32,37 @@ set dbu [$block getDefUnits]
 
 # macro clock pins off the tree
 # the tree builder would put the macros on a tree of their own, far from their slice registers, so they join the register tree afterwards
+# where a macro has a clock gate of its own (release 1.4), the gate's clock pin joins the tree in its place, so that the
+# gate heads the macro's branch and its delay is taken out of the tree above it
 set macro_net {}
+set macro_attach {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set iterm [$inst findITerm clk]
-  dict set macro_net [$inst getName] [[$iterm getNet] getName]
-  $iterm disconnect
+  set attach $iterm
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set attach [[$driver getInst] findITerm CLK]
+    }
+  }
+  dict set macro_net [$inst getName] [[$attach getNet] getName]
+  dict set macro_attach [$inst getName] [list [[$attach getInst] getName] [[$attach getMTerm] getName]]
+  $attach disconnect
+
+  # the gate beside the macro's clock pin, in SLVT at four times the drive, so that the wire it drives is short and the
+  # pin's 25 fF cost it little delay: an ICGx1 where the placer had left it gave 95 ps and a 161 ps slew at FF
+  if {$attach ne $iterm} {
+    set gate [$attach getInst]
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set gate_x [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x + 2 * $dbu : $pin_x - 2 * $dbu - [[$gate getMaster] getWidth]}]
+    $gate setLocation $gate_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$gate getMaster] getHeight]}]
+    $gate setPlacementStatus PLACED
+  }
 }
 
 # clock gates in SLVT, as the tree's buffers below
@@ -118,7 +141,9 @@ set macro_buffers {
 set macro_report {}
 foreach {macro_name net_name} $macro_net {
   set macro [$block findInst $macro_name]
-  set clock_pin [$macro findITerm clk]
+  lassign [dict get $macro_attach $macro_name] attach_inst attach_pin
+  set clock_pin [[$block findInst $attach_inst] findITerm $attach_pin]
+  set gated [expr {$attach_inst ne $macro_name}]
   foreach {pattern face} $macro_faces {
     if {[string match "*$pattern.*" $macro_name]} {
       set registers [dict get $slice_registers $pattern]
@@ -190,19 +215,30 @@ foreach {macro_name net_name} $macro_net {
     set net [[clock_input [[driver_of $net] getInst]] getNet]
   }
 
-  set box [$clock_pin getBBox]
+  set box [[$macro findITerm clk] getBBox]
   set macro_box [$macro getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set away [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? 2.0 : -2.0}]
+  set buffer_x [expr {$pin_x + $away}]
+  set buffer_y $pin_y
+  set chains $macro_buffers
+  if {$gated} {
+    # buffers go ahead of the gate, beside it, and the gate alone is tried first
+    set gate_box [[$block findInst $attach_inst] getBBox]
+    set buffer_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $dbu}]
+    set buffer_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0 / $dbu}]
+    set chains [linsert $macro_buffers 0 {}]
+  }
+  set load_pin $attach_inst/$attach_pin
   set best {}
   foreach net $candidates {
-    foreach chain $macro_buffers {
+    foreach chain $chains {
       $clock_pin connect $net
       set inserted {}
       foreach cell $chain {
-        lappend inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $macro_name/clk] \
-          -buffer_name macro_clock_buffer -net_name macro_clock_net -location [list [expr {$pin_x + $away}] $pin_y]]
+        lappend inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
+          -buffer_name macro_clock_buffer -net_name macro_clock_net -location [list $buffer_x $buffer_y]]
       }
       estimate_parasitics -placement
       set offset [expr {$register_ff - [rise_arrival $macro_name/clk ff]}]
@@ -231,14 +267,19 @@ foreach {macro_name net_name} $macro_net {
   lassign $best score chosen_net chain
   $clock_pin connect [$block findNet $chosen_net]
   foreach cell $chain {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $macro_name/clk] \
-      -buffer_name macro_clock_buffer -net_name macro_clock_net -location [list [expr {$pin_x + $away}] $pin_y]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
+      -buffer_name macro_clock_buffer -net_name macro_clock_net -location [list $buffer_x $buffer_y]
   }
   estimate_parasitics -placement
   set macro_ss [rise_arrival $macro_name/clk ss]
   set macro_ff [rise_arrival $macro_name/clk ff]
   lappend macro_report [format "%-36s %-40s %-36s %6.1f %6.1f %6.1f %6.1f %5.1f %5.1f" $macro_name $chosen_net [join $chain +] \
     $macro_ss $register_ss $macro_ff $register_ff [expr {$register_ss - $macro_ss}] [expr {$register_ff - $macro_ff}]]
+}
+
+# scan chains ordered again along the built tree
+if {$low_power} {
+  source flow/scan_reorder.tcl
 }
 
 # timing with the built tree

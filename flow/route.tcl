@@ -71,6 +71,11 @@ detailed_route \
 set routed_setup_margin [expr {$spare_pool eq "clusters" ? 27 : 0}]
 source $::env(ROUTED_REPAIR)
 
+# slack above the aim goes back into leakage
+if {$low_power} {
+  source flow/vt_recovery.tcl
+}
+
 # asap7 has no antenna rules, so this is expected to find nothing
 check_antennas -report_file $out/6_antenna.rpt
 

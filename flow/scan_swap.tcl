@@ -57,13 +57,36 @@ foreach inst $plain {
 
 # test enables of the clock gates
 # the synthesis ties the test enable of the gates it infers to a tie-low cell, so shift would leave their registers unclocked
+# a macro's own gate (release 1.4) keeps its tie-low cell, so that no shift clocks the macro, which is outside the chains
 set gates 0
 set gates_tied 0
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   incr gates
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set drives_macro 0
+  if {$gated_net ne "NULL"} {
+    foreach load [$gated_net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set drives_macro 1
+      }
+    }
+  }
+  if {$drives_macro} {
+    # a tie-low cell of its own beside each such gate, rather than one across the die
+    set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+    set tie [odb::dbInst_create $block $tie_master "[$inst getName]_test_tie"]
+    set tie_net [odb::dbNet_create $block "[$inst getName]_test_low"]
+    set test_pin [$inst findITerm SE]
+    $test_pin disconnect
+    $test_pin connect $tie_net
+    [$tie findITerm L] connect $tie_net
+    incr macro_gates
+    continue
+  }
   set iterm [$inst findITerm SE]
   set net [$iterm getNet]
   if {$net eq $scan_enable} {
@@ -86,3 +109,6 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops to scan flops, $gates_tied of $gates clock gates moved to scan_en"
+if {$macro_gates} {
+  puts "scan swap: $macro_gates macro clock gates keep their test enable tied low"
+}

@@ -207,3 +207,15 @@ set spare_min_cells 150
 set spare_reach 30.0
 set spare_margin 4.0
 set spare_units {u_ingress u_seq u_egress u_recon u_banks.u_blend0 u_banks.u_blend1 u_banks.u_blend2}
+
+# power recovery (release 1.4), from make's LOW_POWER: 1 builds the layouts with a clock gate at each macro, whose cell
+# is set here, and the flow's power steps; 0 builds releases 1.0 to 1.3
+set low_power 0
+if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) ne ""} {
+  set low_power $::env(LOW_POWER)
+}
+if {$low_power ni {0 1}} {
+  error "settings: unknown LOW_POWER $low_power"
+}
+set macro_gate_cell ICGx4_ASAP7_75t_SL
+
