@@ -4,7 +4,7 @@ SCAN_NETLIST ?= $(FLOW_OUT)/4_place.v
 SCAN_CHAINS ?= $(FLOW_OUT)/chains.txt
 SCAN_THREADS ?= 4
 
-.PHONY: scan-check scan-ci scan-shift scan-cases
+.PHONY: scan-check scan-ci scan-shift scan-cases scan-macro-cases
 
 scan-check:
 	SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) -no_init -exit scripts/check_chains.tcl
@@ -24,3 +24,17 @@ scan-cases:
 	$(PYTHON) scripts/scan_shift.py --threads $(SCAN_THREADS) $(SCAN_OUT)/moved_si.v $(SCAN_CHAINS) $(SCAN_OUT)/shift_moved_si; test $$? -eq 1
 	SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_OUT)/no_such_chains.txt $(OPENROAD) -no_init -exit scripts/check_chains.tcl; test $$? -eq 2
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_OUT)/no_such_chains.txt $(SCAN_OUT)/shift_no_chains; test $$? -eq 2
+
+# a macro gate that takes scan_en on its test pin, with its macro's ce_in and we_in tied high, must fail the shift
+# simulation on the macro writes alone (exit 1)
+ifeq ($(LOW_POWER),1)
+scan-cases: scan-macro-cases
+endif
+
+scan-macro-cases:
+	mkdir -p $(SCAN_OUT)
+	awk -f tests/cases/scan_macro_write.awk $(SCAN_NETLIST) $(SCAN_NETLIST) > $(SCAN_OUT)/macro_write.v
+	$(PYTHON) scripts/scan_shift.py --threads $(SCAN_THREADS) $(SCAN_OUT)/macro_write.v $(SCAN_CHAINS) $(SCAN_OUT)/shift_macro_write > $(SCAN_OUT)/shift_macro_write.log 2>&1; \
+	  status=$$?; grep "^macro\|^scan shift" $(SCAN_OUT)/shift_macro_write.log; test $$status -eq 1
+	grep -q "^scan shift failed: macros were written [1-9][0-9]* times" $(SCAN_OUT)/shift_macro_write.log
+	! grep -q "^scan shift failed on" $(SCAN_OUT)/shift_macro_write.log

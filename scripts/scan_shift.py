@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 CHAINS = 8
+MACROS = ("fakeram_256x128", "fakeram7_256x256")
 
 
 def read_lengths(path):
@@ -86,14 +87,23 @@ def main():
         values = ", ".join(str(length) for length in lengths)
         handle.write(f"localparam int CHAIN_LENGTH [8] = '{{{values}}};\n")
 
+    # the testbench watches every macro for accesses in shift, and checks that it found them all
+    with open(arguments.netlist) as handle:
+        macros = len(re.findall(rf"^\s*(?:{'|'.join(MACROS)})\s+\S+\s*\(", handle.read(), re.MULTILINE))
+    if macros == 0:
+        raise ValueError(f"{arguments.netlist}: no macro of {', '.join(MACROS)}")
+    with open(os.path.join(folder, "macro_count.svh"), "w") as handle:
+        handle.write(f"localparam int MACROS = {macros};\n")
+
     models = cell_models(platform, os.path.join(root, "build", "scan", "models"))
     sources = [
         os.path.join(root, "tests", "unit", "scan", "scan_tb.sv"),
+        os.path.join(root, "tests", "unit", "scan", "scan_macro_monitor.sv"),
         os.path.abspath(arguments.netlist),
         models,
         *sorted(glob.glob(os.path.join(root, "tb", "models", "*.sv"))),
     ]
-    sources.append(physical_cells(arguments.netlist, sources[2:], os.path.join(folder, "physical_cells.v")))
+    sources.append(physical_cells(arguments.netlist, sources[3:], os.path.join(folder, "physical_cells.v")))
     threads = str(arguments.threads)
     build = os.path.join(folder, "obj")
     shutil.rmtree(build, ignore_errors=True)

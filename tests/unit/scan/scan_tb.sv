@@ -1,6 +1,7 @@
 module scan_tb;
 
   `include "chain_lengths.svh"
+  `include "macro_count.svh"
 
   localparam int CHAINS = 8;
   localparam int HALF_PERIOD = 2500;
@@ -39,6 +40,15 @@ module scan_tb;
   logic m_axis_tready = 0;
 
   mce_top dut (.*);
+
+  // every macro of the netlist reports its clock edges while scan_en is high
+  bind fakeram_256x128 scan_macro_monitor u_shift_monitor (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+  bind fakeram7_256x256 scan_macro_monitor u_shift_monitor (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+
+  int macros_watched = 0;
+  int macro_edges = 0;
+  int macro_reads = 0;
+  int macro_writes = 0;
 
   always #(HALF_PERIOD) clk_core = ~clk_core;
 
@@ -99,7 +109,23 @@ module scan_tb;
       end
     end
     if (failed != 0) begin
-      $fatal(1, "scan shift failed on %0d chains", failed);
+      $display("scan shift failed on %0d chains", failed);
+    end
+
+    // no macro may be read or written in shift, since its pins carry whatever the chains hold
+    $display("macros: %0d of %0d watched, %0d clock edges, %0d reads and %0d writes while scan_en was high",
+             macros_watched, MACROS, macro_edges, macro_reads, macro_writes);
+    if (macros_watched != MACROS) begin
+      $display("scan shift failed: %0d macros in the netlist, %0d watched", MACROS, macros_watched);
+      failed++;
+    end
+    if (macro_writes != 0 || macro_reads != 0) begin
+      $display("scan shift failed: macros were written %0d times and read %0d times while scan_en was high",
+               macro_writes, macro_reads);
+      failed++;
+    end
+    if (failed != 0) begin
+      $fatal(1, "scan shift failed");
     end
     $display("scan shift passed");
     $finish;
