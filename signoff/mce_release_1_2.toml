@@ -1,11 +1,12 @@
 include = "signoff/mce.limits.toml"
+name = "mce"
 design = "designs/mce_clamp.json"
 
 # the gate-level runs and the decks take several times the default time-outs at this size, and the RTL check's
 # proof step ends by itself at 48 where 4 stopped it (runs/mutants.rst, section Run times)
 patience = 48
 
-# release 1.2: the clamp flag wired by metal alone on the spares of release 1.1's layout, against the resynthesized RTL
+# release 1.2 (make LOW_POWER=0): the clamp flag wired by metal alone on the spares of release 1.1's layout, against the resynthesized RTL
 [files]
 synth = "build/synth-clamp/mce_top.v"
 def = "build/eco/clamp/final.def"

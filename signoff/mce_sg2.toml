@@ -1,14 +1,15 @@
 include = "signoff/mce_sg2.limits.toml"
-design = "designs/mce_sg2.json"
+design = "designs/mce_sg2_low_power.json"
 
 # the gate-level runs and the decks take several times the default time-outs at this size, as for grade 1
 patience = 48
 
-# speed grade 2: release 1.2's function at 870 ps, synthesized and laid out by the flow with GRADE=2
+# speed grade 2 of release 1.4: release 1.2's function at 870 ps with a clock gate at each macro, laid out by the flow
+# with its power steps
 # the layout folder and netlist are variables, so that the same configuration can time another database (-D layout=...)
 [vars]
-layout = "build/flow-sg2"
-netlist = "build/synth-sg2/mce_top.v"
+layout = "build/flow-sg2-lp"
+netlist = "build/synth-sg2-lp/mce_top.v"
 
 [files]
 synth = "$netlist"

@@ -1,9 +1,16 @@
 # each speed grade is a level of its own
-ifeq ($(GRADE),2)
+# releases 1.2 and 1.3 keep configurations of their own for the same levels
+ifeq ($(GRADE)$(LOW_POWER),21)
 SIGNOFF_CONFIG := signoff/mce_sg2.toml
 SIGNOFF_LEVEL := mce_sg2
-else
+else ifeq ($(GRADE),2)
+SIGNOFF_CONFIG := signoff/mce_sg2_release_1_3.toml
+SIGNOFF_LEVEL := mce_sg2
+else ifeq ($(LOW_POWER),1)
 SIGNOFF_CONFIG := signoff/mce.toml
+SIGNOFF_LEVEL := mce
+else
+SIGNOFF_CONFIG := signoff/mce_release_1_2.toml
 SIGNOFF_LEVEL := mce
 endif
 SIGNOFF_OUT := build/signoff
@@ -26,4 +33,5 @@ early-synth: $(SYNTH_OUT)/mce_top.v
 
 signoff-validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) validate signoff/mce_sg2.limits.toml
 	$(SIGNOFF) validate signoff/mce.limits.toml

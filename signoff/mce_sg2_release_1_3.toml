@@ -1,0 +1,94 @@
+include = "signoff/mce_sg2.limits.toml"
+name = "mce_sg2"
+design = "designs/mce_sg2.json"
+
+# the gate-level runs and the decks take several times the default time-outs at this size, as for grade 1
+patience = 48
+
+# release 1.3 (make GRADE=2 LOW_POWER=0): release 1.2's function at 870 ps
+# the layout folder and netlist are variables, so that the same configuration can time another database (-D layout=...)
+[vars]
+layout = "build/flow-sg2"
+netlist = "build/synth-sg2/mce_top.v"
+
+[files]
+synth = "$netlist"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# the outline, pins and pin order of release 1.2 (layout S8), which the abutting stream switch's frozen pins fix
+[frozen]
+start = "build/eco/clamp/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# the constraints of grade 1, with the functional period that the variable gives
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { MCE_PERIOD_PS = "870" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { MCE_PERIOD_PS = "870" }
+
+# drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# stream ports in shift, at their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.470]
+
+# scan ports in func, at the stream budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+
+# scan ports in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched during layout; the RTL has the scan ports with scan_out tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside reset pin, sampled by the two-stage synchronizer in u_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 15 and 14 of the last pixel lane; the input ignores the top two bits of every pixel, and in a configuration packet these bits are reserved"
+
+[power]
+workload = "test=workload"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
