@@ -42,10 +42,17 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm clk]
   set attach $iterm
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set attach [[$driver getInst] findITerm CLK]
+  set loads 0
+  set gate_pin NULL
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      set gate_pin [[$pin getInst] findITerm CLK]
+    } elseif {[$pin isInputSignal]} {
+      incr loads
     }
+  }
+  if {$gate_pin ne "NULL" && $loads == 1} {
+    set attach $gate_pin
   }
   dict set macro_net [$inst getName] [[$attach getNet] getName]
   dict set macro_attach [$inst getName] [list [[$attach getInst] getName] [[$attach getMTerm] getName]]

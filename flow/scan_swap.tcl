@@ -69,10 +69,9 @@ foreach inst [$block getInsts] {
   set gated_net [[$inst findITerm GCLK] getNet]
   set drives_macro 0
   if {$gated_net ne "NULL"} {
-    foreach load [$gated_net getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set drives_macro 1
-      }
+    set loads [lmap load [$gated_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      set drives_macro 1
     }
   }
   if {$drives_macro} {
