@@ -82,6 +82,17 @@ reason = "bits 15 and 14 of the last pixel lane; the input ignores the top two b
 [power]
 workload = "test=workload"
 
+# power recovery: at most 80% of the release's power on the workload at TT, and 90% of its power outside the macros
+# (layout S8's 59.12 mW and 20.68 mW, by the sign-off command's power check)
+[[goal]]
+figure = "power_mw"
+max = 47.29
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.60
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

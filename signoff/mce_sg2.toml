@@ -85,6 +85,17 @@ reason = "bits 15 and 14 of the last pixel lane; the input ignores the top two b
 [power]
 workload = "test=workload"
 
+# power recovery: at most 80% of the release's power on the workload at TT, and 90% of its power outside the macros
+# (layout S9's 63.74 mW and 23.16 mW, by the sign-off command's power check)
+[[goal]]
+figure = "power_mw"
+max = 50.99
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.84
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
