@@ -66,6 +66,21 @@ module mce_banks
     );
   end
 
+`ifdef MCE_MACRO_CLOCK_GATE
+  // one gate per level below the level gate for the blend's data stages, on while the blend holds a request
+  logic [2:0] blend_busy;
+  logic [2:0] blend_clk;
+
+  for (genvar level = 0; level < 3; level++) begin : g_blend_gate
+    mce_clock_gate u_blend_gate (
+      .clk         (level_clk[level]),
+      .enable      (rst | blend_busy[level]),
+      .test_enable (scan_en),
+      .gated_clk   (blend_clk[level])
+    );
+  end
+
+`endif
   mce_hist #(.LEVEL(0)) u_hist0 (
     .clk                 (clk),
     .pipeline_clk        (level_clk[0]),
@@ -212,6 +227,10 @@ module mce_banks
 
   mce_blend #(.LEVEL(0)) u_blend0 (
     .clk               (level_clk[0]),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .data_clk          (blend_clk[0]),
+    .busy              (blend_busy[0]),
+`endif
     .rst               (rst),
     .cfg_set           (cfg_set),
     .map_valid         (map_valid[0]),
@@ -237,6 +256,10 @@ module mce_banks
 
   mce_blend #(.LEVEL(1)) u_blend1 (
     .clk               (level_clk[1]),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .data_clk          (blend_clk[1]),
+    .busy              (blend_busy[1]),
+`endif
     .rst               (rst),
     .cfg_set           (cfg_set),
     .map_valid         (map_valid[1]),
@@ -262,6 +285,10 @@ module mce_banks
 
   mce_blend #(.LEVEL(2)) u_blend2 (
     .clk               (level_clk[2]),
+`ifdef MCE_MACRO_CLOCK_GATE
+    .data_clk          (blend_clk[2]),
+    .busy              (blend_busy[2]),
+`endif
     .rst               (rst),
     .cfg_set           (cfg_set),
     .map_valid         (map_valid[2]),

@@ -1,9 +1,19 @@
+`ifdef MCE_MACRO_CLOCK_GATE
+`define MCE_BLEND_DATA_CLK data_clk
+`else
+`define MCE_BLEND_DATA_CLK clk
+`endif
+
 module mce_blend
   import mce_pkg::*;
 #(
   parameter int LEVEL = 0
 ) (
   input  logic             clk,
+`ifdef MCE_MACRO_CLOCK_GATE
+  input  logic             data_clk,
+  output logic             busy,
+`endif
   input  logic             rst,
   input  frame_cfg_t [1:0] cfg_set,
 
@@ -45,7 +55,13 @@ module mce_blend
     end
   end
 
-  always_ff @(posedge clk) begin
+`ifdef MCE_MACRO_CLOCK_GATE
+  // the data stages run on a clock of their own, on while a request enters or moves down the pipeline
+  // the valid bits stay on the level clock
+  assign busy = map_valid | (|valid);
+`endif
+
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     negative <= {negative[5:0], BAND & map_value[15]};
     zero <= {zero[5:0], BAND & (map_value == 16'd0)};
   end
@@ -107,7 +123,7 @@ module mce_blend
   assign column_offset = 8'(map_x - column_origin);
   assign row_offset = 8'(map_y - row_origin);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     bank_read <= map_valid;
     bank_even_address <= {row_next[2:1], bin};
     bank_odd_address <= {row[2:1], bin};
@@ -133,7 +149,7 @@ module mce_blend
 
   assign column_next_1 = (column_1 == 3'd7) ? 3'd7 : column_1 + 3'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     column_low_2 <= 24'(column_remainder_1[4:0] * column_step) + 24'h8000;
     column_high_2 <= 19'(column_remainder_1[8:5] * column_step);
     row_low_2 <= 24'(row_remainder_1[4:0] * row_step) + 24'h8000;
@@ -157,7 +173,7 @@ module mce_blend
   assign column_product = column_low_2 + {column_high_2, 5'd0};
   assign row_product = row_low_2 + {row_high_2, 5'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     column_weight_3 <= column_flat_2 ? 8'd0 : column_product[23:16];
     row_weight_3 <= row_flat_2 ? 8'd0 : row_product[23:16];
     column_near_3 <= column_near_2;
@@ -202,7 +218,7 @@ module mce_blend
   assign bottom_near = row_parity_3 ? even_near : odd_near;
   assign bottom_far = row_parity_3 ? even_far : odd_far;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     corner_4 <= top_near;
     top_slope_4 <= $signed({1'b0, top_far}) - $signed({1'b0, top_near});
     left_slope_4 <= $signed({1'b0, bottom_near}) - $signed({1'b0, top_near});
@@ -225,7 +241,7 @@ module mce_blend
   logic signed [17:0] twist_2_5;
   logic signed [17:0] twist_3_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     corner_5 <= corner_4;
     top_low_5 <= top_slope_4 * $signed({1'b0, column_weight_4[3:0]});
     top_high_5 <= top_slope_4 * $signed({1'b0, column_weight_4[7:4]});
@@ -266,7 +282,7 @@ module mce_blend
   assign mixed = corner_term + slope_low_term + slope_high_term + twist_0_term + (twist_1_term <<< 4)
                + (twist_2_term <<< 8) + (twist_3_term <<< 12) + 30'sd32768;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     mixed_6 <= mixed[27:16];
   end
 
@@ -275,7 +291,7 @@ module mce_blend
   logic [16:0] amplified_low_7;
   logic [16:0] amplified_high_7;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     gain <= cfg_set[level_set].level[LEVEL].gain;
     amplified_low_7 <= mixed_6 * gain[4:0];
     amplified_high_7 <= mixed_6 * gain[9:5];
@@ -292,7 +308,7 @@ module mce_blend
   assign amplitude = amplified[21:6];
   assign negated_amplitude = negated[21:6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge `MCE_BLEND_DATA_CLK) begin
     if (zero[6]) begin
       map_out_value <= 16'd0;
     end else if (negative[6]) begin
@@ -305,3 +321,5 @@ module mce_blend
   assign map_out_valid = valid[7];
 
 endmodule
+
+`undef MCE_BLEND_DATA_CLK

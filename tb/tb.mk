@@ -23,7 +23,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module mce_tb 
 	--x-initial unique --x-assign unique -Irtl \
 	-j $(TB_JOBS) --build-jobs $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases bench bench-build test-fullframe bench-clamp bench-clamp-released bench-low-power
+.PHONY: cases bench bench-build test-fullframe bench-clamp bench-clamp-released bench-low-power bench-blend-gate-cases
 
 cases: $(TB_CASE_OUTPUTS)
 
@@ -102,3 +102,18 @@ bench-clamp-released: cases $(TB_RELEASED_PROGRAM)
 	@test -n "$(TB_CLAMP_RUNS)" || { echo "$(TB_CLAMP_DESIGN) adds no runs to design.json"; exit 2; }
 	$(PYTHON) tb/run_bench.py $(TB_RELEASED_PROGRAM) --jobs $(TB_JOBS) --logs $(TB_RELEASED_BUILD) \
 		--only $(TB_CLAMP_RUNS) --expect-fail 'status clamp flag: expected 1, got 0'
+
+# a blend gate that closes while a request is still in the pipeline must fail the workload, which shows that the bench
+# sees the gate's enable
+TB_SHORT_GATE_BUILD := build/tb-lp-short-gate
+TB_SHORT_GATE_PROGRAM := $(TB_SHORT_GATE_BUILD)/obj/mce_tb
+
+bench-blend-gate-cases: cases
+	mkdir -p $(TB_SHORT_GATE_BUILD)
+	sed -f tests/cases/blend_gate_short.sed rtl/mce_blend.sv > $(TB_SHORT_GATE_BUILD)/mce_blend.sv
+	! cmp -s rtl/mce_blend.sv $(TB_SHORT_GATE_BUILD)/mce_blend.sv
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(TB_LOW_POWER_DEFINES) --Mdir $(dir $(TB_SHORT_GATE_PROGRAM)) -o $(notdir $(TB_SHORT_GATE_PROGRAM)) \
+	  $(subst rtl/mce_blend.sv,$(TB_SHORT_GATE_BUILD)/mce_blend.sv,$(TB_LOW_POWER_RTL)) $(TB_MODELS) $(TB_FILES) > $(TB_SHORT_GATE_BUILD)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(TB_SHORT_GATE_BUILD)/build.log; exit 1; }
+	$(PYTHON) tb/run_bench.py $(TB_SHORT_GATE_PROGRAM) --design $(TB_LOW_POWER_DESIGN) --jobs 1 --logs $(TB_SHORT_GATE_BUILD) --only +test=workload; \
+	  test $$? -ne 0

@@ -1,0 +1,1 @@
+s/assign busy = map_valid | (|valid);/assign busy = map_valid;/
