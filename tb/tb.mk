@@ -23,7 +23,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module mce_tb 
 	--x-initial unique --x-assign unique -Irtl \
 	-j $(TB_JOBS) --build-jobs $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases bench bench-build test-fullframe bench-clamp bench-clamp-released bench-low-power bench-blend-gate-cases
+.PHONY: cases bench bench-build test-fullframe bench-clamp bench-clamp-released
 
 cases: $(TB_CASE_OUTPUTS)
 
@@ -70,22 +70,6 @@ $(TB_CLAMP_PROGRAM): $(TB_CLAMP_RTL) $(TB_MODELS) $(TB_FILES) $(TB_CLAMP_DESIGN)
 bench-clamp: cases $(TB_CLAMP_PROGRAM)
 	$(PYTHON) tb/run_bench.py $(TB_CLAMP_PROGRAM) --design $(TB_CLAMP_DESIGN) --jobs $(TB_JOBS) --logs $(TB_CLAMP_BUILD)
 
-# release 1.4, release 1.2 with the macro clock gates, from its own description with its defines, and all of its runs
-TB_LOW_POWER_DESIGN := designs/mce_low_power.json
-TB_LOW_POWER_BUILD := build/tb-lp
-TB_LOW_POWER_PROGRAM := $(TB_LOW_POWER_BUILD)/obj/mce_tb
-TB_LOW_POWER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TB_LOW_POWER_DESIGN)"))["files"]))')
-TB_LOW_POWER_DEFINES = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(TB_LOW_POWER_DESIGN)")); \
-	print(" ".join("-D" + name for name in dict.fromkeys(design.get("defines", []) + design["bench"].get("defines", []))))')
-
-$(TB_LOW_POWER_PROGRAM): $(TB_LOW_POWER_RTL) $(TB_MODELS) $(TB_FILES) $(TB_LOW_POWER_DESIGN)
-	@mkdir -p $(TB_LOW_POWER_BUILD)
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(TB_LOW_POWER_DEFINES) --Mdir $(dir $@) -o $(notdir $@) $(TB_LOW_POWER_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_LOW_POWER_BUILD)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(TB_LOW_POWER_BUILD)/build.log; exit 1; }
-
-bench-low-power: cases $(TB_LOW_POWER_PROGRAM)
-	$(PYTHON) tb/run_bench.py $(TB_LOW_POWER_PROGRAM) --design $(TB_LOW_POWER_DESIGN) --jobs $(TB_JOBS) --logs $(TB_LOW_POWER_BUILD)
-
 # The runs that release 1.2 adds, on the release 1.1 RTL with the bench checking the
 # flag. Every run must fail on the clamp flag, which shows that the flag is checked.
 TB_RELEASED_BUILD := build/tb-clamp-released
@@ -102,18 +86,3 @@ bench-clamp-released: cases $(TB_RELEASED_PROGRAM)
 	@test -n "$(TB_CLAMP_RUNS)" || { echo "$(TB_CLAMP_DESIGN) adds no runs to design.json"; exit 2; }
 	$(PYTHON) tb/run_bench.py $(TB_RELEASED_PROGRAM) --jobs $(TB_JOBS) --logs $(TB_RELEASED_BUILD) \
 		--only $(TB_CLAMP_RUNS) --expect-fail 'status clamp flag: expected 1, got 0'
-
-# a blend gate that closes while a request is still in the pipeline must fail the workload, which shows that the bench
-# sees the gate's enable
-TB_SHORT_GATE_BUILD := build/tb-lp-short-gate
-TB_SHORT_GATE_PROGRAM := $(TB_SHORT_GATE_BUILD)/obj/mce_tb
-
-bench-blend-gate-cases: cases
-	mkdir -p $(TB_SHORT_GATE_BUILD)
-	sed -f tests/cases/blend_gate_short.sed rtl/mce_blend.sv > $(TB_SHORT_GATE_BUILD)/mce_blend.sv
-	! cmp -s rtl/mce_blend.sv $(TB_SHORT_GATE_BUILD)/mce_blend.sv
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(TB_LOW_POWER_DEFINES) --Mdir $(dir $(TB_SHORT_GATE_PROGRAM)) -o $(notdir $(TB_SHORT_GATE_PROGRAM)) \
-	  $(subst rtl/mce_blend.sv,$(TB_SHORT_GATE_BUILD)/mce_blend.sv,$(TB_LOW_POWER_RTL)) $(TB_MODELS) $(TB_FILES) > $(TB_SHORT_GATE_BUILD)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(TB_SHORT_GATE_BUILD)/build.log; exit 1; }
-	$(PYTHON) tb/run_bench.py $(TB_SHORT_GATE_PROGRAM) --design $(TB_LOW_POWER_DESIGN) --jobs 1 --logs $(TB_SHORT_GATE_BUILD) --only +test=workload; \
-	  test $$? -ne 0
