@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-KINDS = ["macros", "clock tree", "clock gates", "registers", "hold buffers", "other logic"]
+KINDS = ["macros", "clock tree", "clock gates", "registers", "hold buffers", "other logic", "fillers and taps"]
 PARTS = ["internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
          "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 
@@ -15,6 +15,8 @@ PARTS = ["internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_p
 def kind_of(instance, cell):
     if cell.startswith("fakeram"):
         return "macros"
+    if cell.startswith(("FILLER", "TAPCELL")):
+        return "fillers and taps"
     if cell.startswith("ICG"):
         return "clock gates"
     if instance.startswith(("clkbuf_", "macro_clock_buffer")):
@@ -35,6 +37,40 @@ def unit_of(instance):
     return "top level"
 
 
+def clock_domains(netlist):
+    """Each clock tree buffer's unit: that of the nearest clock gate above it, or the free clock."""
+    text = open(netlist).read()
+    cells = {}
+    driver = {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        name = name.lstrip("\\")
+        cells[name] = (master, pins)
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                driver[pins[pin]] = name
+    domains = {}
+    for name, (master, pins) in cells.items():
+        if not name.startswith(("clkbuf_", "macro_clock_buffer")):
+            continue
+        current = name
+        for _ in range(64):
+            net = cells[current][1].get("A") or cells[current][1].get("CLK")
+            above = driver.get(net)
+            if above is None:
+                domains[name] = "free clock"
+                break
+            if cells[above][0].startswith("ICG"):
+                domains[name] = unit_of(above)
+                break
+            current = above
+        else:
+            domains[name] = "free clock"
+    return domains
+
+
 def vt_of(cell):
     match = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
     return {"SL": "SLVT", "L": "LVT", "R": "RVT"}[match.group(1)] if match else "macro"
@@ -53,6 +89,7 @@ def table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="the sign-off run's folder, holding report.json and power/instances.tsv")
+    parser.add_argument("--netlist", help="the layout's netlist, to give each clock tree buffer the unit of its gate")
     parser.add_argument("--full-clock-mw", type=float, default=None,
                         help="a macro's Liberty power when clocked in every cycle, for its clock duty")
     args = parser.parse_args()
@@ -69,6 +106,7 @@ def main():
         print(f"power table: no figure {', '.join(missing)} in {args.run}/report.json", file=sys.stderr)
         return 2
 
+    domains = clock_domains(args.netlist) if args.netlist else {}
     by_kind = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
     by_unit = defaultdict(lambda: defaultdict(float))
     leakage = defaultdict(lambda: [0.0, 0])
@@ -87,10 +125,12 @@ def main():
         entry[1] += switching
         entry[2] += leak
         entry[3] += 1
-        by_unit[unit_of(row["instance"])][kind] += internal + switching + leak
-        vt = vt_of(row["cell"])
-        leakage[vt][0] += leak
-        leakage[vt][1] += 1
+        unit = domains.get(row["instance"], unit_of(row["instance"]))
+        by_unit[unit][kind] += internal + switching + leak
+        if kind != "fillers and taps":
+            vt = vt_of(row["cell"])
+            leakage[vt][0] += leak
+            leakage[vt][1] += 1
         if kind == "macros":
             macros[row["instance"]] = (internal, switching, leak)
     if count == 0:
