@@ -43,6 +43,7 @@ FLOW_NETLIST := build/synth-sg2$(LP)/mce_top.v
 FLOW_OUT ?= build/flow-sg2$(LP)
 STAMPS := build/stamps-sg2$(LP)
 VIEWS_OUT ?= build/views-sg2$(LP)
+EQUIV_OUT := build/equiv-sg2$(LP)
 # the grade writes its own slot map with the same script, and checks against it and hands it off
 SLOT_MAP_FILE := flow/slot_map_sg2.txt
 ifneq ($(MACRO_PLAN)$(SPARE_POOL),rowclusters)
@@ -180,15 +181,20 @@ equiv-ci:
 # the landing checks, each run even where an earlier one failed
 # a step that has neither prerequisites nor a recipe yet counts as failed, not as done
 # place-ci ends with the floorplan check on the layout it placed
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases synth slvt-share place-ci scan-ci equiv-ci equiv-clamp-synth mutant-proof mutant-proof-cases early \
-  sg2-synth sg2-place-ci sg2-early
+# the steps cover release 1.4 in both grades; those that only rebuild earlier releases (equiv-clamp-synth, the
+# LOW_POWER=0 builds) stay make targets outside CI
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases bench-blend-gate-cases synth slvt-share place-ci scan-ci equiv-ci mutant-proof mutant-proof-cases early \
+  sg2-synth sg2-place-ci sg2-equiv sg2-early
 
-# speed grade 2 in CI: its netlist at 870 ps, its flow through global placement with the floorplan check, and its early run
-.PHONY: sg2-synth sg2-place-ci sg2-early
+# speed grade 2 in CI: its netlist at 870 ps, its flow through global placement with the floorplan check, the two
+# netlists' equivalence, and its early run
+.PHONY: sg2-synth sg2-place-ci sg2-equiv sg2-early
 sg2-synth:
 	$(MAKE) --no-print-directory GRADE=2 synth
 sg2-place-ci:
 	$(MAKE) --no-print-directory GRADE=2 place-ci
+sg2-equiv:
+	$(MAKE) --no-print-directory GRADE=2 equiv-ci
 sg2-early:
 	$(MAKE) --no-print-directory GRADE=2 early
 

@@ -34,7 +34,8 @@ to G4 come from the same kind of review of the plan for speed grade 2
 (specification, section Speed grades), worked from the requirements and the
 records of the released block. Their fixes are in the plan and the
 specification; the covers of G1 to G3 were run on layout S9, and G4's is
-the README and the release record.
+the README and the release record. P1 to P4 come from the review of release
+1.4's power recovery and stand in their own section at the end.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run
 compares the output bit for bit with the reference model.
@@ -624,3 +625,97 @@ grades) and the 43.5 ps that 5% of the period allows at the port registers
 were recomputed. Hold, the macros and scan shift, power and static drop
 (about 0.76%), the outline, the pins, the room under the SLVT limit and the
 grade's locked limits against the plan were also found sound.
+
+Power recovery (release 1.4)
+============================
+
+P1 to P4 come from the same kind of review of the plan for release 1.4,
+which recovers power in both grades with a clock gate at each SRAM macro
+(specification, section Macro clock gates), with the scan chains ordered
+again after the clock tree and with a Vt and sizing recovery. The review was
+worked from the requirements and the whole plan, and it recomputed the
+plan's figures from the kit's fakeram timing views. The fixes are in the plan
+and the specification, and the covers are pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan allowed a unit to be gated by pass. At W = 1024 frame n's
+       pass-two input ends with 12 lines still to leave. The level-1 stage
+       puts its last five ``R1`` rows (160 words) in L3 and is released,
+       and frame n+1's pass one starts, which stops a reconstruct gated by
+       pass with those words unread. Frame n+1's G1 window fills the 96
+       free words of L3 after about seven G0 lines, the pyramid's write to
+       L3 waits, ``s_axis_tready`` stays low, and pass one never ends, so
+       the reconstruct's gate never opens. A histogram gated in pass two
+       would also miss the level-1 and level-2 valid-bit clears and count
+       frame n+1 on top of frame n's mappings.
+     - high
+     - No unit is gated by pass. A unit gate's enable is the unit's own
+       pending work for any frame, and the valid bits and bank-word
+       registers stay off such gates. Release 1.4 adds no unit gate, and
+       its macro gates open on the access of the cycle alone.
+     - Pending. ``+test=workload`` (frames back to back) on the RTL and on
+       the netlists of both grades, with ``MCE_MACRO_CLOCK_GATE``. No unit
+       is gated by pass in this release, so no run of a unit gate is due
+   * - P2
+     - The plan took 26.4 mW as the macros' share of S8's Liberty power,
+       but ten macros at 1.345 pJ on each of two edges a cycle draw
+       28.5 mW at 943 ps (30.9 mW at 870 ps), besides 1.29 mW of leakage.
+       The power caps of 47.3 and 51.0 mW had been rounded up from 80% of
+       the releases' 59.12 and 63.74 mW.
+     - low
+     - The split between macros and logic is taken from the baseline run,
+       and the caps are 47.29 and 50.99 mW. With the plan's duties the
+       recomputed saving, about 19 mW in grade 1 and 21 mW in grade 2,
+       still covers the 11.8 and 12.7 mW needed.
+     - Pending. The baseline run's table of power by kind and by unit in
+       the record "Power recovery"
+   * - P3
+     - ``mce_clock_gate`` takes ``scan_en`` on its test enable, so a macro
+       gate built from it opens in shift. The macro is then clocked at
+       200 MHz with ``ce_in`` and ``we_in`` driven by shifting registers,
+       and since it is outside the chains it is written with whatever they
+       present.
+     - low
+     - The design takes both measures that the plan allowed. The wrapper
+       holds ``access``, the gate's enable and ``ce_in``, low while
+       ``scan_en`` is high, and the macro gate's test enable is tied low,
+       on a tie-low cell of its own beside the gate (specification, section
+       Macro clock gates).
+     - Pending. The shift simulation through every chain with a check that
+       no macro is written while ``scan_en`` is high, and the timing report
+       of mode ``shift`` for the macro gates
+   * - P4
+     - A mutant that forces a macro gate's enable on gives release 1.2's
+       clocking with the same ``ce_in``, so no output changes. The locked
+       testbench does not observe power and cannot catch it.
+     - low
+     - No module is kept out of the draw. The sign-off command sets such a
+       mutant aside when its analysis finishes. Otherwise it stays a
+       survivor under the mutant row and is answered by a unit proof.
+     - Pending. The mutant run of release 1.4 in the record "Mutants",
+       which names every drawn mutant of a macro gate's enable and its
+       proof
+
+The review of the power recovery found the following sound. The macro gates
+were worked cycle by cycle: the level-0 read on even and write on odd clocks
+with forwarding, the pass-two reads of both parity macros, and line-word reads
+and writes under output stalls, where ``rd_out`` holds and the read-data
+register on the wrapper's clock captures the word a cycle after the macro's
+edge. The gated clock gives no delta-cycle race in simulation with the
+registers that drive the macro inputs. The clock-gating check at 870 ps keeps
+over 300 ps. The 63 ps of hold at the macro inputs is still met with the macro
+clock 30 to 40 ps early and 35 to 48 ps of clock to output. Chains ordered by
+clock arrival need no hold buffer where a flop shifts into one clocked no
+later. The duties on the workload are about 64% for the level-0 banks, 17% for
+level 1, 13% for level 2 and at most 25% for the line macros. The Vt recovery
+cannot raise the SLVT share. The static drop, the cell ceiling, the chain
+balance and the port registers' arrival were also found sound.

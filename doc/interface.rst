@@ -30,13 +30,20 @@ Port               Dir   Width  Edge    Meaning
 ``m_axis_tlast``   out   1      south   end of a line or of a status packet
 ``m_axis_tvalid``  out   1      south   beat offered
 ``m_axis_tready``  in    1      south   beat taken when high with ``tvalid``
-``scan_en``        in    1      west    scan shift, also the clock gates' test enable
+``scan_en``        in    1      west    scan shift, and the test enable of the
+                                        units' clock gates
 ``scan_in``        in    8      west    scan chain inputs
 ``scan_out``       out   8      west    scan chain outputs
 =================  ====  =====  ======  =============================================
 
 The parameter ``SWEEP_LANES`` (4 or 8) sets the number of sweep lanes and is
 reported in every status packet. ``scan_en`` is 0 in functional operation.
+
+Release 1.4 gives every SRAM macro a clock gate of its own, to lower the
+block's power. In functional operation nothing changes at the ports. The
+ports, packets, outcomes and orders of this document are release 1.2's, and
+the output is the same bit for bit. Scan shift no longer clocks the macros
+(section Reset).
 
 Both streams follow AXI4-Stream handshakes. A beat moves in a cycle where
 ``tvalid`` and ``tready`` are both high, and a source holds its beat and
@@ -280,7 +287,10 @@ status-only packet completes, so a ready sink in the first cycle sees
 ``m_axis_tvalid`` low.
 
 In mode ``shift`` the chains overwrite every register, so a reset must
-follow scan before functional use.
+follow scan before functional use. The SRAM macros are not on the chains.
+From release 1.4 no macro is clocked, read or written while ``scan_en`` is
+high (specification, section Macro clock gates), whereas earlier releases
+clock the macros in shift.
 
 Ordering
 ========

@@ -215,6 +215,10 @@ that ends inside a frame gives no output for that frame.
 every error case of the interface document and with the clamp flag of frames
 that clamp high only, low only and nowhere.
 
+The model has no option for release 1.4 and needs none. The macro clock
+gates change no output, so the model of release 1.2 and its checks serve
+releases 1.3 and 1.4 unchanged.
+
 Units and pipeline
 ==================
 
@@ -487,13 +491,59 @@ level                     of the level                mapped or is being release
 ``mce_sweep``             the sweep lanes             while a row is being swept
 ========================  ==========================  ============================
 
-Every gate is also enabled while ``rst`` is asserted, because the gated
-registers reset synchronously and need clock edges to clear. ``scan_en`` is
-the test enable of every gate. The synthesis adds gates of its own for groups
-of 16 or more register bits that share an enable (1,097 at commit 52a6bfd).
-It ties their test enable low, so the scan step must connect it to
-``scan_en`` as well, or mode ``shift`` would leave the registers behind them
-without a clock.
+Every gate in the table is also enabled while ``rst`` is asserted, because
+the gated registers reset synchronously and need clock edges to clear.
+``scan_en`` is the test enable of every gate in the table. The synthesis adds
+gates of its own for groups of 16 or more register bits that share an enable
+(1,097 at commit 52a6bfd). It ties their test enable low, so the scan step
+must connect it to ``scan_en`` as well, or mode ``shift`` would leave the
+registers behind them without a clock. From release 1.4 every SRAM macro also
+has a gate of its own (section Macro clock gates).
+
+Macro clock gates
+-----------------
+
+With the define ``MCE_MACRO_CLOCK_GATE``, which the design descriptions of
+release 1.4 set (section Speed grades), each of the ten SRAM wrappers
+(``mce_sram_256x128`` and ``mce_sram_256x256``) clocks its macro through an
+``mce_clock_gate`` of its own, so that a macro is clocked only in the cycles
+in which it is read or written. One signal drives both the gate's enable and
+the macro's ``ce_in``::
+
+    access = (read | write) & ~scan_en
+
+In mode ``func`` ``scan_en`` is 0, so ``ce_in`` is ``read | write`` as in
+release 1.2, and the macro sees a rising edge in exactly the cycles of its
+accesses, with the same ``we_in``, ``addr_in`` and ``wd_in`` as before. The
+wrapper's read-data register and the owners' write-word registers keep their
+clocks and are not behind the macro gate, so read data arrive in the same
+cycle as before. The gates change no output, status field or latency, and no
+port of the block.
+Without the define the RTL is release 1.2's.
+
+No macro may be clocked while ``scan_en`` is high, because the macros are
+outside the chains and an edge in shift would write whatever the shifting
+registers present. The design takes both measures against it. The wrapper
+holds ``access`` low while ``scan_en`` is high, and the macro gate's test
+enable is tied low, so neither input opens the gate in shift. The scan step
+connects the test enable of every other gate to ``scan_en`` and leaves each
+macro gate on a tie-low cell of its own, placed beside the gate. A macro gate
+is not opened by the reset either, because a macro holds no reset state.
+
+The enable of each macro gate is a new timing path from the access logic,
+checked as a clock-gating check at the gate in both modes and both grades.
+In mode ``shift`` ``scan_en`` holds it at 0.
+
+Blend data gates
+----------------
+
+The same define gives each level's blend a gate of its own below the level
+gate. The blend's data stages run on it, and the gate is on while ``rst`` is
+asserted, a request enters the blend (``map_valid``) or any stage holds one
+(any bit of the valid pipeline). The eight valid bits stay on the level
+clock. When the gate is off no request is in the blend, so every data stage
+would only reload what no later stage reads, and ``bank_read`` is already
+0. ``scan_en`` is the gate's test enable, as for the gates of the units.
 
 Clock tree
 ----------
@@ -527,6 +577,12 @@ clocked 30 to 40 ps ahead of their slice registers at FF. The setup paths into t
 macros have about 400 ps of slack at SS and can afford the lost time. Up to
 5,000 hold buffers are budgeted in the slice channels for what remains.
 These figures rest on a typical-only macro model and are estimates.
+
+A macro clock gate (section Macro clock gates) is an ``ICGx4_ASAP7_75t_SL``
+placed beside its macro's clock pin. It takes the macro pin's place on the
+register tree, so that it heads the macro's branch and its own delay is taken
+out of the tree above it, and the macro's clock pin still arrives 30 to 40 ps
+ahead of its slice registers at FF.
 
 Port budgets
 ============
@@ -563,20 +619,30 @@ The block is built in two speed grades from the same RTL and testbench.
 Grade 1 is the block of releases 1.0 to 1.2. Grade 2 runs release 1.2's
 function at a shorter period, so that one instance carries four 1024x768
 sensors at 120 frames/s. It drops into grade 1's place in the processor.
+Release 1.4 adds the macro clock gates to both grades.
 
 =====  ===========  ==================  ===========  =====  ===============
 Grade  Releases     Period in ``func``  Sensors      Load   Sign-off level
 =====  ===========  ==================  ===========  =====  ===============
-1      1.0 to 1.2   943 ps (1.06 GHz)   4 x 60/s     0.536  ``mce``
-2                   870 ps (1.149 GHz)  4 x 120/s    0.989  ``mce_sg2``
+1      1.0 to 1.2,  943 ps (1.06 GHz)   4 x 60/s     0.536  ``mce``
+       1.4
+2      1.3, 1.4     870 ps (1.149 GHz)  4 x 120/s    0.989  ``mce_sg2``
 =====  ===========  ==================  ===========  =====  ===============
 
 Grade 1 is configured by ``signoff/mce.toml`` and grade 2 by
 ``signoff/mce_sg2.toml``, which includes the locked limits of
-``signoff/mce_sg2.limits.toml``. ``make GRADE=2`` builds grade 2 from
-``designs/mce_sg2.json``, which names release 1.2's RTL files and defines
-(``MCE_CLAMP_FLAG``) and the eleven runs of its testbench, and ``make``
-without it builds grade 1. Both grades shift at 5 ns in mode ``shift``.
+``signoff/mce_sg2.limits.toml``. ``make GRADE=2`` builds grade 2 and
+``make`` without it grade 1. Both grades shift at 5 ns in mode ``shift``.
+
+The make variable ``LOW_POWER`` chooses the release and is 1 unless set. At
+1 each grade is built as release 1.4 from a design description of its own,
+``designs/mce_low_power.json`` for grade 1 and
+``designs/mce_sg2_low_power.json`` for grade 2. Both name release 1.2's RTL
+files and the eleven runs of its testbench with the defines
+``MCE_CLAMP_FLAG`` and ``MCE_MACRO_CLOCK_GATE``. With ``LOW_POWER=0`` make
+builds releases 1.0 to 1.3 byte for byte, grade 2 from
+``designs/mce_sg2.json``, which names the same files and runs with
+``MCE_CLAMP_FLAG`` alone.
 
 Load
 ----
@@ -675,9 +741,15 @@ Scan
 
 Full scan stitches every flop into eight chains, ``scan_in[i]`` to
 ``scan_out[i]``. The longest chain is at most 5% longer than the shortest.
-In mode ``shift`` ``scan_en`` is 1, every clock gate is open through its test
-enable, and the chains shift at 200 MHz. The SRAM macros are not on the
-chains.
+In mode ``shift`` ``scan_en`` is 1, every clock gate of the units is open
+through its test enable, and the chains shift at 200 MHz. The SRAM macros are
+not on the chains, and from release 1.4 they are not clocked in shift
+(section Macro clock gates).
+
+From release 1.4 the chains are ordered again once the clock tree is built.
+Each chain keeps its flops and its ports, and its flops are put in the order
+of the tree, so that neighbours in a chain share as much of their clock path
+as placement allows and their shift paths need fewer hold buffers.
 
 Floorplan
 =========
@@ -901,10 +973,13 @@ the same modes (section Speed grades). The block has no hardened partition,
 so flat timing across a hierarchy is the level's own timing, and the
 sign-off run times it.
 
-Releases 1.0, 1.1 and 1.2 stay buildable byte for byte. Their sign-off is
+Releases 1.0 to 1.3 stay buildable byte for byte with ``LOW_POWER=0``
+(section Speed grades). The sign-off of releases 1.0, 1.1 and 1.2 is
 repeated from a clone of the release commit beside the lock folder as it was
-at that release, or from the current tree, whose ``signoff/mce.toml`` still
-reads release 1.2's layout (S8).
+at that release, or from the current tree with ``signoff/mce_release_1_2.toml``
+and ``signoff/mce_sg2_release_1_3.toml``, which read layouts S8 and S9 for the
+same levels (``make LOW_POWER=0 signoff`` and ``make GRADE=2 LOW_POWER=0
+signoff``).
 
 RTL freeze
 ==========

@@ -49,6 +49,44 @@ level while the level counts, drains its count pipeline, is mapped or is
 being released. ``mce_sweep`` gates its lanes while a row is swept. Every
 gate is enabled during reset, and ``scan_en`` is its test enable.
 
+From release 1.4 each memory wrapper also gates its own macro (section Memory
+wrappers). Such a gate opens only for the macro's accesses. Reset does not
+open it, and its test enable is tied low.
+
+Memory wrappers
+===============
+
+Each macro sits in a wrapper, ``mce_sram_256x128`` for a bank and
+``mce_sram_256x256`` for a line memory, on its owner's clock. The banks in
+``mce_hist`` run on ``clk_core``, L0 and L3 on the pyramid's gated clock, and
+L1 and L2 on the reconstruct's.
+
+==============  ========  ===  ================================================
+Signal          Width     Dir  Meaning
+==============  ========  ===  ================================================
+``clk``         1         in   the owner's clock
+``scan_en``     1         in   with ``MCE_MACRO_CLOCK_GATE`` only
+``read``        1         in   read the word at ``addr``
+``write``       1         in   write ``write_data`` at ``addr``
+``addr``        8         in   word address
+``write_data``  128, 256  in   word to write
+``read_data``   128, 256  out  word read, from a register on ``clk``
+==============  ========  ===  ================================================
+
+``read_data`` takes the word two clocks after the read and holds it until the
+next read. A cycle with both ``read`` and ``write`` is a write, and
+``read_data`` keeps its value.
+
+With the define ``MCE_MACRO_CLOCK_GATE`` the wrapper also holds an
+``mce_clock_gate`` on ``clk`` that clocks the macro alone. The gate's enable
+and the macro's ``ce_in`` are both ``access = (read | write) & ~scan_en``,
+and the gate's test enable is tied low, so the macro is clocked only in the
+cycles of its accesses and never while ``scan_en`` is high. The read-data
+register stays on ``clk``, so the wrapper behaves at its ports as without the
+define. The bank wrappers take ``scan_en`` from ``mce_banks`` through
+``mce_hist``, which gains a ``scan_en`` input under the define, and the line
+wrappers take it from ``mce_pyramid`` and ``mce_recon``.
+
 Configuration and status
 ========================
 

@@ -60,6 +60,11 @@ E1   S7 and a spare inverter pair (ECO)     sign-off   +38.7     0         +8.1 
 S8   S7 and the clamp flag on spares (ECO)  sign-off   +38.7     0         +8.1       0      --               33,851      54%    80,997  100%
 K0   S8 timed at 870 ps                     sign-off   -34.3     -973      +8.1       --     --               33,851      54%    80,997  100%
 S9   grade 2, netlist at 870 ps             sign-off   +32.6     0         +8.9       0      none, peak 120%  34,187      54%    84,418  100%
+C1   grade 1, macro gates, stitch order     tree       +13.8     0         +6.6       --     --               --          --     --      --
+W1   C1, chains reordered, Vt recovery      routed     +27.0     0         +9.2       0      --               --          --     79,752  --
+T2   W1 placed, tree of BUFx4 and BUFx8     tree       +17.1     0         +8.0       --     --               --          --     --      --
+S10  W1 and the blend data gates            routed     +27.0     0         +9.8       0      --               33,807      54%    80,153  --
+S11  grade 2, S10's RTL and flow, 870 ps    routed     +27.0     0         +9.3       0      --               33,947      54%    81,323  --
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -114,3 +119,13 @@ routed database at 870 ps before any change. S9 is the netlist synthesized
 at 870 ps taken through the flow of release 1.2 unchanged, and its figures
 are those of the sign-off command's run of record on it; its slots are
 counted against grade 2's own slot map.
+Runs C1 to S11 are release 1.4's power recovery (record `Power recovery
+<power_recovery.rst>`_), with the figures of the flow's own timing on
+placement parasitics at the tree stage and on extracted wires once routed.
+C1 is grade 1 with the macro clock gates and the chains in the order of
+their stitch, W1 adds the chains ordered again after the tree, the macro
+gates as ICGx4 beside the clock pins and the Vt recovery, and T2 is W1's
+placement with a tree of smaller buffers, judged at the tree stage and not
+taken. S10 and S11 are the layouts of record of release 1.4, with the blend
+data gates, in grades 1 and 2. The power of S8, S9, W1, S10 and S11 is in
+the record.

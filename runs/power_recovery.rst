@@ -1,0 +1,196 @@
+==============
+Power recovery
+==============
+
+Release 1.4 lowers the power of both speed grades with the function, ports,
+outline, pins and timing bars of releases 1.2 and 1.3. Every power figure
+below is the sign-off command's power check on the workload at TT
+(``signoff run ... --only power``, each run with its own ``--out``): the
+final netlist with extracted parasitics runs the bench's workload at the
+signed-off period, and OpenSTA sums Liberty power with that activity, plus
+the specified power of each macro (1.0 mW for a 256x128 macro and 1.5 mW for
+a 256x256 one, 12 mW in all). The tables by kind, unit and threshold come
+from the run's instance table through ``scripts/power_table.py``, which
+gives each clock tree buffer the unit of the nearest gate above it. The
+macro views are typical only, so every figure that includes the macros is
+an estimate.
+
+Baseline
+========
+
+Runs B8 and B9 are the power check on release 1.2's layout S8 (grade 1,
+943 ps, final DEF ``3f10782f...``) and release 1.3's S9 (grade 2, 870 ps,
+``3ef3b26c...``), both rebuilt byte for byte in the working tree at
+48a37db, before any change.
+
+==========================  ======  ======
+Figure (mW)                 S8      S9
+==========================  ======  ======
+``power_mw``                59.12   63.74
+internal                    38.96   42.98
+switching                   6.65    7.24
+leakage                     1.51    1.52
+clock                       9.56    11.11
+sequential                  8.70    9.45
+combinational               2.41    2.59
+macro                       38.44   40.58
+``power_mw - macro_power``  20.68   23.16
+==========================  ======  ======
+
+The macros are two thirds of the power. The fakeram views charge 1.345 pJ
+at every clock edge whatever ``ce_in`` is, so each macro on the free clock
+drew 2.85 mW at 943 ps (3.09 mW at 870 ps). Only the reconstruction's line
+macros L1 and L2 sat behind a unit gate and drew 1.16 mW. With their
+leakage (1.29 mW) and the stated 12 mW, the macros came to 38.44 mW.
+
+=============  ======  =====  ========  ========  =========  =======
+S8 by kind     Cells   Int.   Switch.   Leakage   Total      Share
+=============  ======  =====  ========  ========  =========  =======
+macros         10      25.14  0.02      1.289     26.44      (+12.00 stated)
+clock tree     2,428   4.11   4.23      0.123     8.47
+clock gates    1,104   0.86   0.19      0.032     1.09
+registers      21,031  8.16   0.53      0.009     8.70
+hold buffers   1,565   0.03   0.01      0.000     0.04
+other logic    54,869  0.65   1.67      0.054     2.38
+=============  ======  =====  ========  ========  =========  =======
+
+By unit, the pyramid carried 16.40 mW of S8's 47.12 mW of Liberty power:
+5.97 mW of line macros, 4.41 mW of clock tree, 4.35 mW of registers and 0.74
+mW in its 577 inferred gates. The three histogram levels carried 5.97 mW of
+macros each, and the blends 2.03 mW of registers. Leakage at TT was 0.27 mW
+in the cells (0.200 mW of it in the 8,686 SLVT cells) and 1.29 mW in the
+macros. S9 has the same shape, with a clock tree of 9.96 mW and 3,847 hold
+buffers.
+
+The register table by activity (the workload's clock and QN toggle rates
+per register) showed where clock power bought nothing: 1,237 blend
+registers, 467 to 470 in each of levels 1 and 2, were clocked in most
+cycles while their data changed in under 2% of them (1.49 mW). The level
+gates open for the whole count and map states, and the blend pipelines
+need a clock only while a request is in them. The pyramid had 1,106 such
+registers (1.33 mW) in small groups without a shared enable, and each
+histogram level 128 valid bits on the free clock, which stay off any gate.
+
+Goals
+=====
+
+From these runs the project's sign-off configurations set the goals for
+release 1.4, beside the locked limits.
+
+==========================================  ==========  ==========
+Goal                                        Grade 1     Grade 2
+==========================================  ==========  ==========
+``power_mw``, at most 80% of the release's  47.29 mW    50.99 mW
+``power_mw - macro_power_mw``, at most 90%  18.60 mW    20.84 mW
+Hold buffers on scan inputs, a quarter      222         671
+==========================================  ==========  ==========
+
+The scan-input count is the project's own check (``make check-scan-hold``,
+``scripts/check_scan_hold.tcl``). It counts the buffers that drive an SI pin
+and serve only the shift. It gives 979 on S8 and 2,786 on S9, where the
+hold repair's own names account for 890 and 2,686, so the goals, a quarter
+of the smaller figures, are held against the stricter count. S8 fails the
+check at 222 (``make check-scan-hold-cases``).
+
+Runs
+====
+
+Macro clock gates. Each SRAM wrapper clocks its macro through a gate of its
+own, enabled by the cycle's access with ``scan_en`` held out (specification,
+section Macro clock gates). The gate takes the macro pin's place on the
+register tree. In the first tree (run C1, grade 1) the ICGx1 stood where
+the placer had left it and drove the macro's 25 fF pin with a 161 ps slew
+and 95 ps of delay at FF, so no net of the tree brought the line macros
+30 ps ahead of their slice registers: L0, L1, L2 and L3 came to 2.4, -1.8,
+12.6 and 23.7 ps ahead. The gate is now an SLVT ICGx4 placed beside the
+clock pin, and after the tree every macro is 30.7 to 39.9 ps ahead at FF
+in grade 1 and 30.2 to 39.7 ps in grade 2 (``macro_clock.txt`` of the
+layouts below).
+
+Chain order. C1 also kept the chains in the order of the stitch at global
+placement, and its tree stage added 3,630 hold buffers (grade 2: 2,737).
+The shift paths of S8 that took a hold buffer were almost all between flops
+whose clock paths parted four or more levels above the leaf (712 of 1,510
+such links that rose in arrival, 177 of 1,570 that fell), while links within
+a leaf or between sibling leaves almost never took one. The tree stage now
+orders each chain again along the tree (``flow/scan_reorder.tcl``): each
+chain keeps its flops, its ports, its last flop and its two halves, and
+within a half the flops follow the clock tree depth first, children by
+their mean x in the half's direction. Run C2 added 354 hold buffers at the
+tree stage in grade 1 (349 in grade 2). The chains' wire from flop to flop
+grows from 25.5 to 65.0 mm.
+
+Vt recovery. After the repair on extracted wires, ``flow/vt_recovery.tcl``
+moves logic cells one Vt up in passes at thresholds from 240 ps above the
+repair's aim of 27 ps down to 10 ps, gives back a pass's moves on any end
+that falls under the aim, and reads FF hold after each pass. In S10 it
+moved 9,070 cells and left setup at 27.0 ps and hold at 9.8 ps in the flow's
+own timing. Leakage at TT is too small for this to count: SLVT leakage fell
+from 0.200 to 0.177 mW.
+
+Run W1 is grade 1 with these three steps (final DEF ``8e8fe490...``):
+41.14 mW, the macros 20.42 mW, and 20.72 mW outside them, against S8's
+20.68. The clock tree (8.54 mW) and registers (8.73 mW) had not changed, so
+the second goal was missed.
+
+Run T2 tried the tree's own power at the tree stage: buffers of four and
+eight times drive with a BUFx12f root, in place of BUFx4 to BUFx12f with a
+BUFx16f root. OpenROAD's estimate with default activity put the clock
+network at 11.5 mW against 12.8 mW (-10%), but the insertion delay rose
+from 247-306 ps to 319-368 ps at SS, which would move the port registers
+some 60 ps from release 1.2's mean, where 10 ps is allowed. It was not
+taken. Larger leaf clusters (32 sinks, 45 um) gave 2,191 buffers for 2,408
+and the same estimate.
+
+Blend data gates. Each level's blend pipeline now takes a gate of its own
+below the level gate, on while a request enters it or any stage holds one
+(``rst | map_valid | |valid``), with the valid bits on the level clock
+(specification, section Macro clock gates). The bench passes 11 of 11 on
+the RTL, and a gate that opens only for ``map_valid`` fails the workload at
+its first frame (``make bench-blend-gate-cases``). Layouts S10 (grade 1,
+final DEF ``97b24afd...``) and S11 (grade 2, ``0cd8d28c...``) carry all
+four changes.
+
+===========================  ======  ======  ======  ======  ======
+Figure (mW)                  S8      W1      S10     S9      S11
+===========================  ======  ======  ======  ======  ======
+``power_mw``                 59.12   41.14   38.94   63.74   41.67
+macro                        38.44   20.42   20.42   40.58   21.02
+``power_mw - macro_power``   20.68   20.72   18.52   23.16   20.65
+clock tree                   8.47    8.54    7.68    9.96    8.89
+clock gates                  1.09    1.11    1.19    1.15    1.24
+registers                    8.70    8.73    7.39    9.45    8.03
+hold buffers                 0.04    0.01    0.01    0.09    0.01
+other logic                  2.38    2.33    2.26    2.50    2.48
+leakage, cells               0.22    0.20    0.19    0.23    0.21
+===========================  ======  ======  ======  ======  ======
+
+Both goals of both grades are met: 38.94 mW against 47.29 and 18.52 mW
+against 18.60 in grade 1, 41.67 against 50.99 and 20.65 against 20.84 in
+grade 2. The second goal is met by 0.08 and 0.19 mW only.
+
+Macro clock duty on the workload, from each macro's Liberty power against
+its power at a clock in every cycle, is the same in both grades and close to
+the plan: 64.6% for the level-0 banks, 16.7% for level 1 and 12.7% for
+level 2, 33.3% for L0 and 23.6% for L3, and 2.0 and 2.3% for L1 and L2
+behind the reconstruction's gate. L0 is above the plan's 25% for the line
+macros; its accesses were not broken down further.
+
+================  ======  ======  ======  ======
+Check             S10     S11     S8      S9
+================  ======  ======  ======  ======
+Scan hold (own)   170     192     979     2,786
+SLVT share        7.6%    9.5%    10.7%   10.6%
+Flow setup (SS)   +27.0   +27.0
+Flow hold (FF)    +9.8    +9.3
+Cells             80,153  81,323  80,997  84,418
+================  ======  ======  ======  ======
+
+Not done or not measured
+========================
+
+The pyramid's 1,106 registers that are clocked with unchanging data, and
+the histogram valid bits, were left as they are. The unit gates were not
+changed, and no unit is gated by pass. Power in mode ``shift`` was not
+measured; in shift no macro is clocked. The saving at the macros rests on
+their typical-only views, whose clock energy does not depend on ``ce_in``.
