@@ -660,11 +660,15 @@ and the specification, and the covers are pending.
      - high
      - No unit is gated by pass. A unit gate's enable is the unit's own
        pending work for any frame, and the valid bits and bank-word
-       registers stay off such gates. Release 1.4 adds no unit gate, and
-       its macro gates open on the access of the cycle alone.
-     - Pending. ``+test=workload`` (frames back to back) on the RTL and on
-       the netlists of both grades, with ``MCE_MACRO_CLOCK_GATE``. No unit
-       is gated by pass in this release, so no run of a unit gate is due
+       registers stay off such gates. Release 1.4 adds no unit gate. Its
+       macro gates open on the access of the cycle alone, and its blend
+       data gates while a request enters or moves down the blend, with the
+       blend's valid bits on the level clock.
+     - ``+test=workload`` (frames back to back) and the other ten runs pass
+       on the RTL with ``MCE_MACRO_CLOCK_GATE`` (``make bench-low-power``),
+       and a blend gate that closes with a request in flight fails the
+       workload (``make bench-blend-gate-cases``). The runs on the netlists
+       of S10 and S11 are those of their sign-off runs
    * - P2
      - The plan took 26.4 mW as the macros' share of S8's Liberty power,
        but ten macros at 1.345 pJ on each of two edges a cycle draw
@@ -676,8 +680,8 @@ and the specification, and the covers are pending.
        and the caps are 47.29 and 50.99 mW. With the plan's duties the
        recomputed saving, about 19 mW in grade 1 and 21 mW in grade 2,
        still covers the 11.8 and 12.7 mW needed.
-     - Pending. The baseline run's table of power by kind and by unit in
-       the record "Power recovery"
+     - The baseline runs' tables of power by kind, by unit and by
+       threshold in the record "Power recovery"
    * - P3
      - ``mce_clock_gate`` takes ``scan_en`` on its test enable, so a macro
        gate built from it opens in shift. The macro is then clocked at
@@ -690,9 +694,12 @@ and the specification, and the covers are pending.
        ``scan_en`` is high, and the macro gate's test enable is tied low,
        on a tie-low cell of its own beside the gate (specification, section
        Macro clock gates).
-     - Pending. The shift simulation through every chain with a check that
-       no macro is written while ``scan_en`` is high, and the timing report
-       of mode ``shift`` for the macro gates
+     - The shift simulation through every chain fails on any macro read or
+       write while ``scan_en`` is high (``scripts/scan_shift.py``). It
+       passes on the placed netlists of both grades with no macro clock
+       edge in shift, and fails on a copy with one gate's test enable on
+       ``scan_en`` and its access forced (``make scan-cases``). The timing
+       of mode ``shift`` for the macro gates is that of the sign-off runs
    * - P4
      - A mutant that forces a macro gate's enable on gives release 1.2's
        clocking with the same ``ce_in``, so no output changes. The locked
@@ -701,9 +708,10 @@ and the specification, and the covers are pending.
      - No module is kept out of the draw. The sign-off command sets such a
        mutant aside when its analysis finishes. Otherwise it stays a
        survivor under the mutant row and is answered by a unit proof.
-     - Pending. The mutant run of release 1.4 in the record "Mutants",
-       which names every drawn mutant of a macro gate's enable and its
-       proof
+     - The mutant check on release 1.4's RTL (``make signoff-ci`` at
+       5860c4b) drew the same 30 mutants as release 1.2 and caught the same
+       23. None of them touches a macro or blend gate's enable, so no such
+       mutant needs a proof in this draw
 
 The review of the power recovery found the following sound. The macro gates
 were worked cycle by cycle: the level-0 read on even and write on odd clocks
@@ -716,6 +724,7 @@ over 300 ps. The 63 ps of hold at the macro inputs is still met with the macro
 clock 30 to 40 ps early and 35 to 48 ps of clock to output. Chains ordered by
 clock arrival need no hold buffer where a flop shifts into one clocked no
 later. The duties on the workload are about 64% for the level-0 banks, 17% for
-level 1, 13% for level 2 and at most 25% for the line macros. The Vt recovery
+level 1, 13% for level 2 and at most 25% for the line macros; the workload
+measured 33.3% for L0 (record "Power recovery"). The Vt recovery
 cannot raise the SLVT share. The static drop, the cell ceiling, the chain
 balance and the port registers' arrival were also found sound.
