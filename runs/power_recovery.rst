@@ -186,6 +186,30 @@ Flow hold (FF)    +9.8    +9.3
 Cells             80,153  81,323  80,997  84,418
 ================  ======  ======  ======  ======
 
+Port registers and line slices
+==============================
+
+The port check (``make check-ports``) puts the mean clock arrival of the
+80 stream-port registers at SS at 282.9 ps on S10 and 286.5 ps on S11,
+against release 1.2's 273.3 ps, which both grades must keep within 10 ps::
+
+  port registers at ss: mean 282.9 ps is +9.6 ps from the reference 273.3 ps, within 10.0 ps
+  port registers at ss: mean 286.5 ps is +13.2 ps from the reference 273.3 ps, beyond 10.0 ps
+
+The tree stage gave insertion delays of 291 to 340 ps on S10 and 294 to
+349 ps on S11, with up to 11 and 13 levels, against 290 to 337 ps on S7 and
+279 to 330 ps on S9; W1, without the blend gates, had 247 to 306 ps. The
+tree builder's balance moves the port registers with everything else, and
+the flow has no step that sets their arrival. Grade 2 misses the bound by
+3.2 ps and grade 1 keeps 0.4 ps. Neither layout has had the sign-off
+command's count of 160 port registers read.
+
+The slicing traces each line word back three cells to a read-data
+register. In grade 1's netlist with the define 375 registers that match the
+slice patterns reach none (6 on S8), so S10 slices 2,377 line words where
+S8 slices 2,746. S11 slices 2,511 (S9 2,498). Both stay in the
+``line_word_slices`` row.
+
 Not done or not measured
 ========================
 

@@ -33,6 +33,63 @@ stays release 1.2 (commit 536623f, layout S8, 943 ps), whose records stand
 as they were; S8's final DEF is rebuilt byte for byte by this checkout. The
 open items are listed below and in `signoff/pending`.
 
+## Release 1.4, power recovery: in progress
+
+Release 1.4 lowers the power of both grades with release 1.2's function,
+ports, outline, pins and timing bars. It is not released yet, and the
+tables above and below it still describe releases 1.2 and 1.3. `make` and
+`make GRADE=2` now build release 1.4 (`LOW_POWER=1`, the default) from
+`designs/mce_low_power.json` and `designs/mce_sg2_low_power.json`, release
+1.2's RTL and bench with `MCE_CLAMP_FLAG` and `MCE_MACRO_CLOCK_GATE`:
+
+* each SRAM macro is clocked through a gate of its own, only in the cycles
+  of its accesses, with the access held low while `scan_en` is high and the
+  gate's test enable tied low, so that no shift clocks or writes a macro;
+* each level's blend pipeline has a data gate below the level gate, on
+  while a request is in it;
+* the flow places each macro gate beside the macro's clock pin on the
+  register tree, orders the scan chains again along the tree, and moves
+  cells one Vt up where their paths keep slack above the repair's aim.
+
+Without the define the RTL and flow build releases 1.0 to 1.3 byte for byte
+(`LOW_POWER=0`: S7, S8 and S9's final DEFs and both earlier netlists came
+out unchanged). The figures below are the sign-off command's power check on
+the workload at TT, each run with its own `--out`, and the project's own
+checks, on layouts S10 (grade 1, final DEF `97b24afd...`, rebuilt byte for
+byte in a clean clone of be05259) and S11 (grade 2, `0cd8d28c...`), built
+by the working tree at 20f5d1b (`runs/power_recovery.rst`).
+
+| Figure | S8 (release 1.2) | S10 | S9 (release 1.3) | S11 | Goal | State |
+| --- | --- | --- | --- | --- | --- | --- |
+| `power_mw` | 59.12 mW | 38.94 mW | 63.74 mW | 41.67 mW | 80%: 47.29 and 50.99 mW | met |
+| `power_mw - macro_power_mw` | 20.68 mW | 18.52 mW | 23.16 mW | 20.65 mW | 90%: 18.60 and 20.84 mW | met, by 0.08 and 0.19 mW |
+| Macro power | 38.44 mW | 20.42 mW | 40.58 mW | 21.02 mW | | |
+| Clock network (`clock_power_mw`) | 9.56 mW | 8.87 mW | 11.11 mW | 10.13 mW | | |
+| Hold buffers driving scan inputs (`make check-scan-hold`) | 979 | 170 | 2,786 | 192 | a quarter: 222 and 671 | met |
+| Port registers' mean at SS, 80 stream-port registers (`make check-ports`) | 273.3 ps | 282.9 ps (+9.6) | 270.5 ps | 286.5 ps (+13.2) | within 10 ps of 273.3 | grade 1 met, grade 2 missed |
+| Setup at SS and hold at FF, the flow's own timing | | +27.0 and +9.8 ps | | +27.0 and +9.3 ps | +25 and +5 ps in sign-off | sign-off pending |
+| SLVT share | 10.7% | 7.6% | 10.6% | 9.5% | at most 28% | met |
+| Line words in slices | 2,746 | 2,377 | 2,498 | 2,511 | | fewer in grade 1, see below |
+
+Macro clock duty on the workload is 64.6% for the level-0 banks, 16.7% and
+12.7% for levels 1 and 2, 33.3% for L0, 23.6% for L3 and about 2% for L1
+and L2, the same in both grades. The bench passes 11 of 11 on the new RTL,
+its netlist proves equal to it, the four-state reset check and lint pass,
+and the shift simulation finds no macro clock edge in shift on the placed
+netlists of both grades. The mutant check on the new RTL drew the same 30
+mutants and caught the same 23.
+
+Open in release 1.4:
+
+* the port registers' mean of grade 2 (row `port_register_mean` in
+  `signoff/pending`), and grade 1's margin of 0.4 ps; the flow has no step
+  that sets their arrival, and the blend and macro gates changed the tree;
+* grade 1's netlist with the define feeds 375 line-word registers through
+  more than the three cells that the slicing traces, so S10 slices 369 fewer
+  line words than S8 (row `line_word_slices`);
+* the whole sign-off runs of S10 and S11, their release runs, views and the
+  release record.
+
 ## Targets and results
 
 ### Speed grade 2: release 1.3, layout S9, 870 ps
