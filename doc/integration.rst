@@ -402,6 +402,42 @@ off in place of grade 1's, as ``slot_map.txt`` among its views.
 Releases 1.0, 1.1 and 1.2 stay buildable byte for byte, so grade 1 can still
 be delivered as released.
 
+Release 1.4
+===========
+
+Release 1.4 lowers the power of both grades and is not yet released. Its
+layouts S10 (grade 1) and S11 (grade 2) keep S8's outline, pins, pin order
+and supply pins, so the sections above hold for them apart from the figures
+below, which come from the sign-off command's power check on the workload
+at TT (record "Power recovery").
+
+==========================  ==========  ==========  ==========  ==========
+Figure, mode ``func``, TT   S8          S10         S9          S11
+==========================  ==========  ==========  ==========  ==========
+Power                       59.1 mW     38.9 mW     63.7 mW     41.7 mW
+Of it in the macros         38.4 mW     20.4 mW     40.6 mW     21.0 mW
+Clock network               9.6 mW      8.9 mW      11.1 mW     10.1 mW
+Supply current at 0.7 V     85 mA       56 mA       91 mA       60 mA
+==========================  ==========  ==========  ==========  ==========
+
+Each SRAM macro is now clocked through a gate of its own, and only in the
+cycles in which it is read or written, so the chip grid sees the macros'
+clock energy (1.345 pJ at each edge, in the typical-only views) in
+proportion to their accesses rather than in every cycle. On the workload
+the level-0 banks are clocked in 65% of the cycles, the level-1 and level-2
+banks in 17% and 13%, L0 and L3 in 33% and 24%, and L1 and L2 in about 2%.
+The current therefore varies more from cycle to cycle than before. The
+largest step, all ten macros starting or stopping together, is about
+27 pJ a cycle, some 40 mA at 0.7 V and 1.06 GHz, and it follows the
+stream, which starts and stops the passes.
+
+The macro gates take no test enable, so no macro is clocked in mode
+``shift``, and ``scan_en`` no longer reaches every clock gate. Power in
+``shift`` was not measured. The port registers' clock arrival moved with
+the new tree: their mean at SS is 282.9 ps on S10 and 286.5 ps on S11,
+against 273.3 ps on S8, and grade 2's move is beyond the 10 ps that a chip
+tree balanced for S8 allows (``signoff/pending``).
+
 Open items and estimates
 ========================
 
