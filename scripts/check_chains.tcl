@@ -252,12 +252,44 @@ expect {$shortest > 0 && $longest <= (1.0 + $length_spread) * $shortest} "chain 
 set unchained [expr {[llength $scan_flops] - [dict size $chain_of]}]
 expect {$unchained == 0} "$unchained scan flops in no chain"
 
+# a macro's own clock gate, whose gated net has the macro as its only load, must keep its test enable on a tie-low cell
+# so that no shift clocks the macro
+proc macro_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+  return [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+}
+
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # scan enables
 set scan_enables 0
 set wrong_enables {}
+set macro_gates 0
+set wrong_macro_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[free_spare $inst]} {
+    continue
+  }
+  if {[string match ICG* $master] && [macro_gate $inst]} {
+    incr macro_gates
+    if {![tied_low [[$inst findITerm SE] getNet]]} {
+      lappend wrong_macro_gates [$inst getName]
+    }
     continue
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
@@ -269,8 +301,9 @@ foreach inst [$block getInsts] {
   }
 }
 expect {[llength $wrong_enables] == 0} "[llength $wrong_enables] scan flops or clock gates have SE off scan_en, such as [lindex $wrong_enables 0]"
+expect {[llength $wrong_macro_gates] == 0} "[llength $wrong_macro_gates] macro clock gates have their test enable off a tie-low cell, such as [lindex $wrong_macro_gates 0]"
 
-puts "scan chains: [llength $scan_flops] scan flops in chains of [join $lengths {, }], $scan_enables enables on scan_en, $used_spares spare flops ($spare_prefix*) in use among them, $spare_flops free ones left out"
+puts "scan chains: [llength $scan_flops] scan flops in chains of [join $lengths {, }], $scan_enables enables on scan_en, $macro_gates macro clock gates tied low, $used_spares spare flops ($spare_prefix*) in use among them, $spare_flops free ones left out"
 
 } message]} {
   puts "chain check could not run: $message"

@@ -4,7 +4,7 @@ SCAN_NETLIST ?= $(FLOW_OUT)/4_place.v
 SCAN_CHAINS ?= $(FLOW_OUT)/chains.txt
 SCAN_THREADS ?= 4
 
-.PHONY: scan-check scan-ci scan-shift scan-cases scan-macro-cases
+.PHONY: scan-check scan-ci scan-shift scan-cases scan-macro-gate-cases scan-macro-cases
 
 scan-check:
 	SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) -no_init -exit scripts/check_chains.tcl
@@ -38,3 +38,15 @@ scan-macro-cases:
 	  status=$$?; grep "^macro\|^scan shift" $(SCAN_OUT)/shift_macro_write.log; test $$status -eq 1
 	grep -q "^scan shift failed: macros were written [1-9][0-9]* times" $(SCAN_OUT)/shift_macro_write.log
 	! grep -q "^scan shift failed on" $(SCAN_OUT)/shift_macro_write.log
+
+# a macro clock gate whose test enable is moved to scan_en must fail the chain check (exit 1) on that rule
+scan-macro-gate-cases:
+	mkdir -p $(SCAN_OUT)
+	SCAN_DEF=$(SCAN_DEF) SCAN_BROKEN=$(SCAN_OUT)/macro_gate_enable $(OPENROAD) -no_init -exit tests/cases/scan_macro_gate_enable.tcl
+	SCAN_DEF=$(SCAN_OUT)/macro_gate_enable.def SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) -no_init -exit scripts/check_chains.tcl > $(SCAN_OUT)/macro_gate_enable.log; \
+	  status=$$?; grep "^FAIL\|^chain check" $(SCAN_OUT)/macro_gate_enable.log; test $$status -eq 1
+	grep -q "^FAIL 1 macro clock gates have their test enable off a tie-low cell" $(SCAN_OUT)/macro_gate_enable.log
+
+ifeq ($(LOW_POWER),1)
+scan-cases: scan-macro-gate-cases
+endif

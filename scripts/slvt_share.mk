@@ -1,4 +1,4 @@
-SLVT_NETLIST ?= build/synth/mce_top.v
+SLVT_NETLIST ?= $(SYNTH_OUT)/mce_top.v
 
 .PHONY: slvt-share slvt-cases
 slvt-share:
