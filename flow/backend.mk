@@ -107,16 +107,18 @@ views-cases:
 # layout S8), so that the chip's tree balance carries over
 ifneq ($(GRADE)$(LOW_POWER),10)
 PORTS_MEAN_SS ?= 273.3
+PORTS_MEAN_ALL_SS ?= 288.4
 endif
 PORTS_MEAN_BOUND ?= 10
 check-ports:
-	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=$(PORTS_MEAN_SS) PORTS_MEAN_BOUND=$(PORTS_MEAN_BOUND) $(OPENROAD) -no_init -exit scripts/check_ports.tcl
+	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=$(PORTS_MEAN_SS) PORTS_MEAN_ALL_SS=$(PORTS_MEAN_ALL_SS) PORTS_MEAN_BOUND=$(PORTS_MEAN_BOUND) $(OPENROAD) -no_init -exit scripts/check_ports.tcl
 
 # the same layout against a reference mean 25 ps later must fail (exit 1), as a tree 25 ps later would against the true one,
-# and a reference that is not a number must stop the check (exit 2)
+# by either count, and a reference that is not a number must stop the check (exit 2)
 check-ports-cases:
 	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=298.3 PORTS_MEAN_BOUND=10 $(OPENROAD) -no_init -exit scripts/check_ports.tcl; test $$? -eq 1
 	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_SS=late PORTS_MEAN_BOUND=10 $(OPENROAD) -no_init -exit scripts/check_ports.tcl; test $$? -eq 2
+	PORTS_DEF=$(LAYOUT_OUT)/final.def PORTS_SPEF=$(LAYOUT_OUT)/final.spef PORTS_MEAN_ALL_SS=313.4 PORTS_MEAN_BOUND=10 $(OPENROAD) -no_init -exit scripts/check_ports.tcl; test $$? -eq 1
 
 # clock arrival at the registers and at the macros, for the chip's tree, one corner a session
 clock-insertion:

@@ -1,20 +1,29 @@
 # skew and insertion delay at the port registers, on the routed layout at the slow and fast corners
 # every register that a stream port reaches or is reached from must see the clock within 5% of the period of their mean
-# with PORTS_MEAN_SS (ps), their mean at the slow corner must also stay within PORTS_MEAN_BOUND (ps, default 10) of it, so
-# that the chip's tree, balanced against another grade's insertion delay, still fits this one
+# with PORTS_MEAN_SS (ps), the mean at the slow corner of the registers that capture from the stream inputs must also stay
+# within PORTS_MEAN_BOUND (ps, default 10) of it, and with PORTS_MEAN_ALL_SS that of every register at the stream ports,
+# output registers included, so that the chip's tree, balanced against another release's insertion delay, still fits
+# this one
 set platform $::env(FLOW_HOME)/platforms/asap7
 set share_limit 0.05
 set mean_reference ""
+set mean_all_reference ""
 set mean_bound 10.0
-if {[info exists ::env(PORTS_MEAN_SS)] && $::env(PORTS_MEAN_SS) ne ""} {
-  set mean_reference $::env(PORTS_MEAN_SS)
-  if {[info exists ::env(PORTS_MEAN_BOUND)] && $::env(PORTS_MEAN_BOUND) ne ""} {
-    set mean_bound $::env(PORTS_MEAN_BOUND)
+if {[info exists ::env(PORTS_MEAN_BOUND)] && $::env(PORTS_MEAN_BOUND) ne ""} {
+  set mean_bound $::env(PORTS_MEAN_BOUND)
+}
+foreach {name variable} {PORTS_MEAN_SS mean_reference PORTS_MEAN_ALL_SS mean_all_reference} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+    if {![string is double -strict $::env($name)]} {
+      puts "port registers: $name is not a number"
+      exit 2
+    }
   }
-  if {![string is double -strict $mean_reference] || ![string is double -strict $mean_bound]} {
-    puts "port registers: PORTS_MEAN_SS or PORTS_MEAN_BOUND is not a number"
-    exit 2
-  }
+}
+if {![string is double -strict $mean_bound]} {
+  puts "port registers: PORTS_MEAN_BOUND is not a number"
+  exit 2
 }
 
 define_corners ss ff
@@ -66,11 +75,15 @@ foreach port [get_ports -filter "direction == input" {s_axis_* m_axis_*}] {
     }
   }
 }
+set capture_pins [dict keys $clock_pins]
 foreach port [get_ports -filter "direction == output" {s_axis_* m_axis_*}] {
   foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
     set start [[[$path_end path] start_path] pin]
     if {![$start is_top_level_port]} {
-      dict set clock_pins [get_full_name $start] $start
+      set clock_pin [clock_pin_of $start]
+      if {$clock_pin ne ""} {
+        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      }
     }
   }
 }
@@ -102,10 +115,21 @@ foreach corner {ss ff} {
     puts "  beyond the limit: $name"
   }
   incr failures [llength $outside]
-  if {$corner eq "ss" && $mean_reference ne ""} {
-    set shift [expr {$mean - $mean_reference}]
+  if {$corner ne "ss"} {
+    continue
+  }
+  set captures [lmap entry $times {expr {[lindex $entry 0] in $capture_pins ? [lindex $entry 1] : [continue]}}]
+  set capture_mean [expr {[llength $captures] ? [tcl::mathop::+ {*}$captures] / [llength $captures] : 0.0}]
+  foreach {label count value reference} [list "capturing from the stream inputs" [llength $captures] $capture_mean $mean_reference \
+      "at the stream ports, outputs included" [llength $values] $mean $mean_all_reference] {
+    if {$reference eq ""} {
+      puts [format "port registers at ss, %d %s: mean %.1f ps" $count $label $value]
+      continue
+    }
+    set shift [expr {$value - $reference}]
     set verdict [expr {abs($shift) <= $mean_bound ? "within" : "beyond"}]
-    puts [format "port registers at ss: mean %.1f ps is %+.1f ps from the reference %.1f ps, %s %.1f ps" $mean $shift $mean_reference $verdict $mean_bound]
+    puts [format "port registers at ss, %d %s: mean %.1f ps is %+.1f ps from the reference %.1f ps, %s %.1f ps" \
+      $count $label $value $shift $reference $verdict $mean_bound]
     if {$verdict eq "beyond"} {
       incr failures
     }
