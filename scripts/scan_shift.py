@@ -61,7 +61,19 @@ def physical_cells(netlist, sources, path):
         used = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", handle.read(), re.MULTILINE))
     with open(path, "w") as handle:
         for name in sorted(used - defined - {"module", "mce_top"}):
-            handle.write(f"module {name};\nendmodule\n")
+            if name.startswith("ICG"):
+                # the stronger clock gates, such as the macros' own, share the function of the testbench's ICGx1 model
+                handle.write(f"module {name} (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\n"
+                             "  logic enable_latch;\n"
+                             "  always_latch begin\n"
+                             "    if (!CLK) begin\n"
+                             "      enable_latch = ENA | SE;\n"
+                             "    end\n"
+                             "  end\n"
+                             "  assign GCLK = CLK & enable_latch;\n"
+                             "endmodule\n")
+            else:
+                handle.write(f"module {name};\nendmodule\n")
     return path
 
 
