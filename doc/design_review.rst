@@ -667,8 +667,9 @@ and the specification, and the covers are pending.
      - ``+test=workload`` (frames back to back) and the other ten runs pass
        on the RTL with ``MCE_MACRO_CLOCK_GATE`` (``make bench-low-power``),
        and a blend gate that closes with a request in flight fails the
-       workload (``make bench-blend-gate-cases``). The runs on the netlists
-       of S10 and S11 are those of their sign-off runs
+       workload (``make bench-blend-gate-cases``). S10's sign-off run
+       passes all 11 runs on its reference and routed netlists (gatesim 22
+       of 22). S11's netlists have not run yet
    * - P2
      - The plan took 26.4 mW as the macros' share of S8's Liberty power,
        but ten macros at 1.345 pJ on each of two edges a cycle draw
@@ -698,8 +699,11 @@ and the specification, and the covers are pending.
        write while ``scan_en`` is high (``scripts/scan_shift.py``). It
        passes on the placed netlists of both grades with no macro clock
        edge in shift, and fails on a copy with one gate's test enable on
-       ``scan_en`` and its access forced (``make scan-cases``). The timing
-       of mode ``shift`` for the macro gates is that of the sign-off runs
+       ``scan_en`` and its access forced (``make scan-cases``). The chain
+       check fails a macro gate whose test enable is on ``scan_en`` (``make
+       scan-macro-gate-cases``). S10's sign-off run meets mode ``shift`` at
+       every corner (setup +851.3 ps at SS, hold +9.5 ps at FF); S11 has
+       not run
    * - P4
      - A mutant that forces a macro gate's enable on gives release 1.2's
        clocking with the same ``ce_in``, so no output changes. The locked

@@ -186,15 +186,55 @@ Flow hold (FF)    +9.8    +9.3
 Cells             80,153  81,323  80,997  84,418
 ================  ======  ======  ======  ======
 
+Sign-off of S10
+===============
+
+The whole sign-off of S10 ran from a clean clone of be05259 beside the
+lock folder (``make signoff SIGNOFF_FLAGS=--record``). The clone rebuilt
+S10's final DEF (``97b24afd...``) and S8's (``3f10782f...``) byte for byte,
+and the run ended::
+
+  SIGNOFF OPEN mce (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================  =====================  =====================
+Figure                             S8 (release 1.2)       S10
+=================================  =====================  =====================
+Setup at SS, TT, FF (``func``)     +38.7, +227.8, +275.4  +27.2, +167.3, +238.4
+Hold at SS, TT, FF                 +28.0, +16.8, +8.1     +29.2, +17.8, +9.5
+Setup at SS (``shift``)            +843.5                 +851.3
+Power, of it outside the macros    59.12, 20.68 mW        38.94, 18.52 mW
+Static IR drop                     0.70%                  0.56%
+Clock slew, port skew at SS        28.6, 23.6 ps          27.9, 16.3 ps
+Port registers' mean at SS (161)   288.6 ps               289.3 ps (+0.7)
+Wire                               697,514 um             713,740 um
+Router and DRC                     0, pass                0, pass
+=================================  =====================  =====================
+
+Frozen (S8's pins, pin order and outline), equivalence, the RTL check,
+LVS, DRC, the bench on both netlists (gatesim 22 of 22) and the goals
+(four of four, the two power goals among them) pass. The mutant check is
+open with the same 23 of 30. The run's own checks passed but for the chain
+check and the shift simulation, whose scripts at be05259 did not know the
+macro gates: the chain check wanted every gate's test enable on
+``scan_en``, and the shift simulation had no model for ICGx4. Both were
+fixed (c5008a2, ca8289b) and pass on the run's S10 (38 of 38, and the
+shift with no macro clock edge). S11 has had no whole sign-off run.
+
 Port registers and line slices
 ==============================
 
-The port check (``make check-ports``) puts the mean clock arrival of the
-80 stream-port registers at SS at 282.9 ps on S10 and 286.5 ps on S11,
-against release 1.2's 273.3 ps, which both grades must keep within 10 ps::
+The port check (``make check-ports``) counted only the 80 registers that
+capture from the stream inputs: the registers that launch to the stream
+outputs were skipped, since their start pins carry no clock arrival. It now
+counts both, with release 1.2's means on S8 as references, 273.3 ps for
+the 80 and 288.4 ps for all 145 registers at the stream ports::
 
-  port registers at ss: mean 282.9 ps is +9.6 ps from the reference 273.3 ps, within 10.0 ps
-  port registers at ss: mean 286.5 ps is +13.2 ps from the reference 273.3 ps, beyond 10.0 ps
+  port registers at ss, 80 capturing from the stream inputs: mean 286.5 ps is +13.2 ps from the reference 273.3 ps, beyond 10.0 ps
+  port registers at ss, 145 at the stream ports, outputs included: mean 286.7 ps is -1.7 ps from the reference 288.4 ps, within 10.0 ps
+
+That is S11. S10 is at 282.9 ps (+9.6) and 283.9 ps (-4.5), and the
+sign-off command's 161 port registers at 289.3 ps (+0.7 from S8's 288.6).
+By the full count S9 of release 1.3 is at 276.8 ps, 11.6 ps early.
 
 The tree stage gave insertion delays of 291 to 340 ps on S10 and 294 to
 349 ps on S11, with up to 11 and 13 levels, against 290 to 337 ps on S7 and
@@ -207,8 +247,16 @@ command's count of 160 port registers read.
 The slicing traces each line word back three cells to a read-data
 register. In grade 1's netlist with the define 375 registers that match the
 slice patterns reach none (6 on S8), so S10 slices 2,377 line words where
-S8 slices 2,746. S11 slices 2,511 (S9 2,498). Both stay in the
-``line_word_slices`` row.
+S8 slices 2,746. S11 slices 2,511 (S9 2,498).
+
+Runs D1 and D2 traced five cells back. Grade 1 (D1) sliced 2,752 line
+words with none unfed, routed without violations, met +27.0 ps and +9.1 ps
+in the flow's timing and kept the port registers at +3.6 and -8.8 ps, but
+its tree took 2,677 buffers for 2,471 and its power outside the macros
+rose to 19.16 mW, over the 18.60 mW goal (39.57 mW in all). Grade 2 (D2)
+sliced 2,745 words, 7 unfed, and its detailed routing stopped at 57
+violations in the crowded channel. Neither was taken, and both figures
+stay in the ``line_word_slices`` row.
 
 Not done or not measured
 ========================

@@ -63,8 +63,10 @@ S9   grade 2, netlist at 870 ps             sign-off   +32.6     0         +8.9 
 C1   grade 1, macro gates, stitch order     tree       +13.8     0         +6.6       --     --               --          --     --      --
 W1   C1, chains reordered, Vt recovery      routed     +27.0     0         +9.2       0      --               --          --     79,752  --
 T2   W1 placed, tree of BUFx4 and BUFx8     tree       +17.1     0         +8.0       --     --               --          --     --      --
-S10  W1 and the blend data gates            routed     +27.0     0         +9.8       0      --               33,807      54%    80,153  --
+S10  W1 and the blend data gates            sign-off   +27.2     0         +9.5       0      --               33,807      54%    80,153  100%
 S11  grade 2, S10's RTL and flow, 870 ps    routed     +27.0     0         +9.3       0      --               33,947      54%    81,323  --
+D1   S10, line words traced five cells      routed     +27.0     0         +9.1       0      --               33,836      54%    80,539  --
+D2   S11, line words traced five cells      routed     --        --        --         57     --               --          --     --      --
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -126,6 +128,9 @@ C1 is grade 1 with the macro clock gates and the chains in the order of
 their stitch, W1 adds the chains ordered again after the tree, the macro
 gates as ICGx4 beside the clock pins and the Vt recovery, and T2 is W1's
 placement with a tree of smaller buffers, judged at the tree stage and not
-taken. S10 and S11 are the layouts of record of release 1.4, with the blend
-data gates, in grades 1 and 2. The power of S8, S9, W1, S10 and S11 is in
-the record.
+taken. S10 and S11 are the layouts of release 1.4, with the blend data
+gates, in grades 1 and 2; S10's figures are those of its whole sign-off run
+from a clean clone of be05259, and S11's those of the flow. D1 and D2 trace
+the line words five cells back, and were not taken (D1 missed the power goal
+outside the macros, D2 stopped with 57 router violations). The power of S8,
+S9, W1, S10, S11 and D1 is in the record.

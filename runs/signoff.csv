@@ -3,20 +3,21 @@ mce,bench_activity_from_ns,17
 mce,bench_activity_to_ns,779311
 mce,bench_frame_overhead_cycles,8746
 mce,bench_sweep_lanes,4
-mce,cell_area_um2,14061.3
+mce,cell_area_um2,14016.9
 mce,core_area_um2,62743
 mce,die_area_um2,62743
 mce,excepted_endpoints,4
 mce,exceptions,6
 mce,frame_overhead,34984
-mce,hold_slack_ns,0.008118
+mce,hold_slack_ns,0.009516
+mce,logic_power_mw,18.5241
 mce,max_delays_ns,0.943
 mce,period_ns,0.943
-mce,power_mw,59.1176
-mce,setup_slack_ns,0.03873
-mce,synth_cells,71631
-mce,timed_endpoints,89828
-mce,wire_length_um,697514
+mce,power_mw,38.9412
+mce,setup_slack_ns,0.027173
+mce,synth_cells,71722
+mce,timed_endpoints,86160
+mce,wire_length_um,713740
 mce_sg2,bench_activity_from_ns,16
 mce_sg2,bench_activity_to_ns,718221
 mce_sg2,bench_frame_overhead_cycles,8746

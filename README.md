@@ -37,7 +37,7 @@ open items are listed below and in `signoff/pending`.
 
 Release 1.4 lowers the power of both grades with release 1.2's function,
 ports, outline, pins and timing bars. It is not released yet, and the
-tables above and below it still describe releases 1.2 and 1.3. `make` and
+tables further below still describe releases 1.2 and 1.3. `make` and
 `make GRADE=2` now build release 1.4 (`LOW_POWER=1`, the default) from
 `designs/mce_low_power.json` and `designs/mce_sg2_low_power.json`, release
 1.2's RTL and bench with `MCE_CLAMP_FLAG` and `MCE_MACRO_CLOCK_GATE`:
@@ -53,42 +53,53 @@ tables above and below it still describe releases 1.2 and 1.3. `make` and
 
 Without the define the RTL and flow build releases 1.0 to 1.3 byte for byte
 (`LOW_POWER=0`: S7, S8 and S9's final DEFs and both earlier netlists came
-out unchanged). The figures below are the sign-off command's power check on
-the workload at TT, each run with its own `--out`, and the project's own
-checks, on layouts S10 (grade 1, final DEF `97b24afd...`, rebuilt byte for
-byte in a clean clone of be05259) and S11 (grade 2, `0cd8d28c...`), built
-by the working tree at 20f5d1b (`runs/power_recovery.rst`).
+out unchanged). The layouts are S10 (grade 1, final DEF `97b24afd...`) and
+S11 (grade 2, `0cd8d28c...`); the build inputs have not changed since
+be05259. "S10 sign-off" is the whole run of the sign-off command on S10
+from a clean clone of be05259 beside the lock folder (`make signoff
+SIGNOFF_FLAGS=--record`), which rebuilt S10 and S8 byte for byte and ended
+SIGNOFF OPEN with 28 checks passed and only the mutant check open. S11's
+figures are the sign-off command's power check (`--only power`) and the
+project's own checks in the working tree at 20f5d1b; S11 has had no whole
+run. Records: `runs/power_recovery.rst`, `runs/runs.rst`.
 
 | Figure | S8 (release 1.2) | S10 | S9 (release 1.3) | S11 | Goal | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| `power_mw` | 59.12 mW | 38.94 mW | 63.74 mW | 41.67 mW | 80%: 47.29 and 50.99 mW | met |
+| `power_mw` on the workload at TT | 59.12 mW | 38.94 mW | 63.74 mW | 41.67 mW | 80%: 47.29 and 50.99 mW | met |
 | `power_mw - macro_power_mw` | 20.68 mW | 18.52 mW | 23.16 mW | 20.65 mW | 90%: 18.60 and 20.84 mW | met, by 0.08 and 0.19 mW |
 | Macro power | 38.44 mW | 20.42 mW | 40.58 mW | 21.02 mW | | |
 | Clock network (`clock_power_mw`) | 9.56 mW | 8.87 mW | 11.11 mW | 10.13 mW | | |
+| Setup at SS and hold at FF in sign-off | +38.7 and +8.1 ps | +27.2 and +9.5 ps | +32.6 and +8.9 ps | flow: +27.0 and +9.3 ps | +25 and +5 ps | grade 1 met, grade 2 not signed off |
 | Hold buffers driving scan inputs (`make check-scan-hold`) | 979 | 170 | 2,786 | 192 | a quarter: 222 and 671 | met |
-| Port registers' mean at SS, 80 stream-port registers (`make check-ports`) | 273.3 ps | 282.9 ps (+9.6) | 270.5 ps | 286.5 ps (+13.2) | within 10 ps of 273.3 | grade 1 met, grade 2 missed |
-| Setup at SS and hold at FF, the flow's own timing | | +27.0 and +9.8 ps | | +27.0 and +9.3 ps | +25 and +5 ps in sign-off | sign-off pending |
+| Port registers' mean at SS, 80 that capture from the stream inputs | 273.3 ps | 282.9 ps (+9.6) | 270.5 ps | 286.5 ps (+13.2) | within 10 ps of S8 | grade 1 met, grade 2 missed |
+| Same, all 145 at the stream ports | 288.4 ps | 283.9 ps (-4.5) | 276.8 ps (-11.6) | 286.7 ps (-1.7) | within 10 ps of S8 | met |
+| Same, the sign-off command's 161 | 288.6 ps | 289.3 ps (+0.7) | 279.4 ps | not run | within 10 ps of S8 | grade 1 met |
+| Static IR drop | 0.70% | 0.56% | 0.72% | not run | 2% | grade 1 met |
 | SLVT share | 10.7% | 7.6% | 10.6% | 9.5% | at most 28% | met |
-| Line words in slices | 2,746 | 2,377 | 2,498 | 2,511 | | fewer in grade 1, see below |
+| Line words in slices | 2,746 | 2,377 | 2,498 | 2,511 | | open, see below |
 
 Macro clock duty on the workload is 64.6% for the level-0 banks, 16.7% and
 12.7% for levels 1 and 2, 33.3% for L0, 23.6% for L3 and about 2% for L1
-and L2, the same in both grades. The bench passes 11 of 11 on the new RTL,
-its netlist proves equal to it, the four-state reset check and lint pass,
-and the shift simulation finds no macro clock edge in shift on the placed
-netlists of both grades. The mutant check on the new RTL drew the same 30
-mutants and caught the same 23.
+and L2, the same in both grades. The bench passes 11 of 11 on the new RTL
+and on S10's netlists, the netlist proves equal to the RTL, the four-state
+reset check and lint pass, and the shift simulation finds no macro clock
+edge in shift on S10 and S11. The mutant check on the new RTL drew the same
+30 mutants and caught the same 23. CI passed 20 of 20 on a clean clone of
+c5008a2 with an empty `HOME`, in 20 minutes.
 
 Open in release 1.4:
 
-* the port registers' mean of grade 2 (row `port_register_mean` in
-  `signoff/pending`), and grade 1's margin of 0.4 ps; the flow has no step
-  that sets their arrival, and the blend and macro gates changed the tree;
-* grade 1's netlist with the define feeds 375 line-word registers through
-  more than the three cells that the slicing traces, so S10 slices 369 fewer
-  line words than S8 (row `line_word_slices`);
-* the whole sign-off runs of S10 and S11, their release runs, views and the
-  release record.
+* grade 2's port registers that capture from the stream inputs are 13.2 ps
+  later than release 1.2's (row `port_register_mean`); by all registers at
+  the stream ports S11 is within 1.7 ps, and the flow has no step that sets
+  their arrival;
+* the line words: S10's netlist feeds 375 line-word registers through more
+  than the three cells that the slicing traces, so it slices 369 fewer than
+  S8; traced five cells back (runs D1, D2) grade 1 misses the power goal
+  outside the macros and grade 2 stops with 57 router violations (row
+  `line_word_slices`);
+* S11's whole sign-off run, both release runs, the views and the release
+  record.
 
 ## Targets and results
 
@@ -253,8 +264,10 @@ macros have typical-only timing views and no drawn layout, so every figure
 that touches them is an estimate.
 
 Weak points of grade 2, from its records (`runs/speed_grade.rst`,
-`runs/release_1_3.rst`): the project's port check bounds the mean of the 80
-stream-port registers (2.8 ps from grade 1's), while the sign-off command's
+`runs/release_1_3.rst`): the project's port check counted only the 80
+registers that capture from the stream inputs (2.8 ps from grade 1's); with
+the registers that launch to the stream outputs, all 145, S9 is 11.6 ps
+earlier than S8 (`runs/power_recovery.rst`), while the sign-off command's
 count of 160 port registers, scan ports among them, moved 9.2 ps, within
 the 10 ps bound by 0.8 ps; the repair on extracted wires added 2,627 hold
 buffers (3,847 in all against S7's 1,565, 2,686 of them on scan inputs);
@@ -358,14 +371,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It generates the test streams and their expected output from the reference
 model, runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants of release 1.2's RTL, lints the RTL with and
-without `MCE_CLAMP_FLAG`, runs the four-state reset check on both,
-synthesizes, runs the flow through global placement with its checks
-(constraints, macros, supplies, floorplan, scan chains), proves the placed
-netlist equal to the RTL and release 1.2's netlist equal to its RTL,
+testbench, coverage and mutants of release 1.4's RTL (grade 1), lints the
+RTL with each set of defines, runs the four-state reset check on each,
+shows the bench failing on a blend gate that closes too early, synthesizes
+grade 1, runs its flow through global placement with its checks
+(constraints, macros, supplies, floorplan, scan chains), proves the
+synthesized netlist equal to the RTL and the placed one equal to it,
 proves draw 18 of the mutant check equal to its unit and shows that proof
-failing on its damaged cases, and runs the early sign-off on the placed
-layout.
+failing on its damaged cases, runs the early sign-off on the placed layout,
+and does the same synthesis, placement, equivalence and early run for
+grade 2. The steps that only rebuild earlier releases (`LOW_POWER=0`, and
+`make equiv-clamp-synth` for release 1.2's reference netlist) stay make
+targets outside CI.
 It ends with a line `N passed, M failed`.
 
 `make signoff` takes the synthesized netlist through the clock tree,
@@ -388,6 +405,17 @@ grade 1's. CI runs grade 2's synthesis, its flow through global placement
 with the floorplan check and its early sign-off run; it leaves out the
 clock tree, routing, the views and the whole sign-off run of either grade,
 which `make signoff` runs.
+`LOW_POWER=0` builds releases 1.0 to 1.3 as they were, in their own folders
+(`build/synth`, `build/flow`, `build/eco/clamp`, `build/synth-sg2`,
+`build/flow-sg2`), with `signoff/mce_release_1_2.toml` and
+`signoff/mce_sg2_release_1_3.toml` as their sign-off configurations; the
+default `LOW_POWER=1` builds release 1.4 in `build/synth-lp`,
+`build/flow-lp`, `build/synth-sg2-lp` and `build/flow-sg2-lp`, and `make
+signoff` for release 1.4 also builds S8, which its frozen table reads.
+`make bench-low-power` runs the bench on release 1.4's RTL, `make
+check-scan-hold` counts the hold buffers on scan inputs of the final
+layout, and `python3 scripts/power_table.py RUN --netlist NETLIST` sums a
+power run's instance table by kind, unit and threshold.
 `make route-estimate` judges a placement on global routes before the tree,
 and `make route-heat` draws the load of those routes. The floorplan is the
 macro plan `row` of `flow/settings.tcl`, with the spare pool
@@ -414,7 +442,7 @@ west and east edges), which was not adopted, with its own layout folder
 | `constraints/` | SDC of modes `func` and `shift`, and the layout's own set |
 | `flow/` | floorplan, slot map, power grid, scan, placement, spare pool, clock tree, routing, GDS and views |
 | `eco/` | metal-only ECO stages on the routed layout: the rehearsal and release 1.2's clamp flag |
-| `designs/` | design descriptions of release 1.2 (the RTL with `MCE_CLAMP_FLAG`) and of speed grade 2 (the same at 870 ps) |
+| `designs/` | design descriptions of release 1.2 (the RTL with `MCE_CLAMP_FLAG`), of speed grade 2 (the same at 870 ps) and of release 1.4 in both grades (with `MCE_MACRO_CLOCK_GATE`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | own checks: SLVT share, reset, scan chains and shift, floorplan, slots, port registers, spare pool, Liberty views; clock insertion, spare list |
 | `doc/` | specification, interface, units, design review, integration notes |
