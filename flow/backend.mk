@@ -176,8 +176,12 @@ endif
 
 # picture of the routed layout for the run records
 # each grade has a picture of its own
-ifeq ($(GRADE),2)
+ifeq ($(GRADE)$(LOW_POWER),21)
+ROUTED_PNG := runs/routed_s11.png
+else ifeq ($(GRADE),2)
 ROUTED_PNG := runs/routed_sg2.png
+else ifeq ($(LOW_POWER),1)
+ROUTED_PNG := runs/routed_s10.png
 else
 ROUTED_PNG := runs/routed.png
 endif

@@ -220,6 +220,14 @@ macro gates: the chain check wanted every gate's test enable on
 fixed (c5008a2, ca8289b) and pass on the run's S10 (38 of 38, and the
 shift with no macro clock edge). S11 has had no whole sign-off run.
 
+.. image:: routed_s10.png
+
+.. image:: routed_s11.png
+
+The pictures are the routed layouts S10 and S11 (``make routed-picture``
+and ``make GRADE=2 routed-picture``), with the macro gates and their
+tie-low cells beside the macros' clock pins at the top edge.
+
 Port registers and line slices
 ==============================
 
