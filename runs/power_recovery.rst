@@ -225,8 +225,7 @@ shift with no macro clock edge). S11 has had no whole sign-off run.
 .. image:: routed_s11.png
 
 The pictures are the routed layouts S10 and S11 (``make routed-picture``
-and ``make GRADE=2 routed-picture``), with the macro gates and their
-tie-low cells beside the macros' clock pins at the top edge.
+and ``make GRADE=2 routed-picture``).
 
 Port registers and line slices
 ==============================
