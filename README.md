@@ -84,8 +84,10 @@ and L2, the same in both grades. The bench passes 11 of 11 on the new RTL
 and on S10's netlists, the netlist proves equal to the RTL, the four-state
 reset check and lint pass, and the shift simulation finds no macro clock
 edge in shift on S10 and S11. The mutant check on the new RTL drew the same
-30 mutants and caught the same 23. CI passed 20 of 20 on a clean clone of
-c5008a2 with an empty `HOME`, in 20 minutes.
+30 mutants and caught the same 23. CI passed 20 of 20 on clean clones of
+c5008a2 and 813be20 with an empty `HOME`, in 20 and 19 minutes (release
+1.3's took 38). The working tree rebuilt S7, S8 and release 1.1's netlist
+byte for byte again after the blend gates went into the RTL.
 
 Open in release 1.4:
 
