@@ -18,7 +18,7 @@ route: $(FLOW_OUT)/6_route.odb
 finish: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call content,cts,flow/cts.tcl flow/scan_reorder.tcl $(FLOW_SDC) $(LAYOUT_HOOK))
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(call content,cts,flow/cts.tcl flow/port_trim.tcl flow/scan_reorder.tcl $(FLOW_SDC) $(LAYOUT_HOOK))
 	$(BACKEND_STAGE) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/5_cts.odb $(call content,route,flow/route.tcl flow/vt_recovery.tcl $(ROUTED_REPAIR))

@@ -284,6 +284,11 @@ foreach {macro_name net_name} $macro_net {
     $macro_ss $register_ss $macro_ff $register_ff [expr {$register_ss - $macro_ss}] [expr {$register_ff - $macro_ff}]]
 }
 
+# port registers' clock toward release 1.2's means
+if {$port_trim} {
+  source flow/port_trim.tcl
+}
+
 # scan chains ordered again along the built tree
 if {$low_power} {
   source flow/scan_reorder.tcl
