@@ -405,20 +405,44 @@ be delivered as released.
 Release 1.4
 ===========
 
-Release 1.4 lowers the power of both grades and is not yet released. Its
-layouts S10 (grade 1) and S11 (grade 2) keep S8's outline, pins, pin order
-and supply pins, so the sections above hold for them apart from the figures
-below, which come from the sign-off command's power check on the workload
-at TT (record "Power recovery").
+Release 1.4 lowers the power of both grades. Its layouts S10 (grade 1) and
+S12 (grade 2) keep S8's outline, pins, pin order and supply pins, so the
+sections above hold for them apart from the figures below. The figures in
+mode ``func`` come from the sign-off command's power check on the workload
+at TT (record "Power recovery"); those in mode ``shift`` are an estimate
+(``make shift-power``, ``scripts/shift_power.tcl``): the timer's power
+report at TT on the routed layout and its extracted wires, with the
+tester's 5 ns clock, every register output and scan input set to toggle in
+half the cycles, as random scan data does, and the macros' clock pins and
+outputs set still.
 
 ==========================  ==========  ==========  ==========  ==========
-Figure, mode ``func``, TT   S8          S10         S9          S11
+Figure, mode ``func``, TT   S8          S10         S9          S12
 ==========================  ==========  ==========  ==========  ==========
 Power                       59.1 mW     38.9 mW     63.7 mW     41.7 mW
 Of it in the macros         38.4 mW     20.4 mW     40.6 mW     21.0 mW
-Clock network               9.6 mW      8.9 mW      11.1 mW     10.1 mW
+Clock network               9.6 mW      8.9 mW      11.1 mW     10.2 mW
 Supply current at 0.7 V     85 mA       56 mA       91 mA       60 mA
 ==========================  ==========  ==========  ==========  ==========
+
+==========================  ==========  ==========
+Mode ``shift``, TT, 5 ns    S10         S12
+==========================  ==========  ==========
+Power (estimate)            24.8 mW     25.6 mW
+Registers                   8.0 mW      8.0 mW
+Logic that the chains load  12.7 mW     13.4 mW
+Clock network               2.8 mW      2.9 mW
+Macros (leakage only)       1.3 mW      1.3 mW
+Supply current at 0.7 V     35 mA       37 mA
+==========================  ==========  ==========
+
+Shift takes under two thirds of the functional power, and its current
+comes from every register of the die at once rather than from the units
+that the stream keeps busy. The logic
+that the chains load (the functional paths between registers, which toggle
+with the scan data although nothing captures them) is half of it; the
+estimate takes it from the timer's propagation of the set activities, so
+glitches are left out.
 
 Each SRAM macro is now clocked through a gate of its own, and only in the
 cycles in which it is read or written, so the chip grid sees the macros'
@@ -429,14 +453,19 @@ banks in 17% and 13%, L0 and L3 in 33% and 24%, and L1 and L2 in about 2%.
 The current therefore varies more from cycle to cycle than before. The
 largest step, all ten macros starting or stopping together, is about
 27 pJ a cycle, some 40 mA at 0.7 V and 1.06 GHz, and it follows the
-stream, which starts and stops the passes.
+stream, which starts and stops the passes. The static drop on the workload
+run is 0.56% on S10 (S8: 0.70%), with every M9 supply pin an ideal source;
+the chip's grid is to carry the step above at the block's M9 pins.
 
 The macro gates take no test enable, so no macro is clocked in mode
-``shift``, and ``scan_en`` no longer reaches every clock gate. Power in
-``shift`` was not measured. The port registers' clock arrival moved with
-the new tree: their mean at SS is 282.9 ps on S10 and 286.5 ps on S11,
-against 273.3 ps on S8, and grade 2's move is beyond the 10 ps that a chip
-tree balanced for S8 allows (``signoff/pending``).
+``shift``, and ``scan_en`` no longer reaches every clock gate. The port
+registers' clock arrival moved with the new tree. At SS, the 80 registers
+that capture from the stream inputs average 282.9 ps on S10 and 278.2 ps on
+S12, and all 145 registers at the stream ports 283.9 and 282.0 ps, against
+273.3 and 288.4 ps on S8 (``make check-ports``); both grades stay within
+the 10 ps that a chip tree balanced for S8 allows. Grade 2's tree stage
+moves four leaf buffers of capture registers one level up to hold both
+means (record "Power recovery", section Port registers and line slices).
 
 Open items and estimates
 ========================

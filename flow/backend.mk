@@ -177,7 +177,7 @@ endif
 # picture of the routed layout for the run records
 # each grade has a picture of its own
 ifeq ($(GRADE)$(LOW_POWER),21)
-ROUTED_PNG := runs/routed_s11.png
+ROUTED_PNG := runs/routed_s12.png
 else ifeq ($(GRADE),2)
 ROUTED_PNG := runs/routed_sg2.png
 else ifeq ($(LOW_POWER),1)

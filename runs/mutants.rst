@@ -257,6 +257,15 @@ for a relation between the registers used up its share at 1,037 s of the
 1,200 s budget and found none. The attempt is not in the repository's
 checks.
 
+Run M3 tried the ``tool:`` row again with the sign-off command's version
+1.6d, on release 1.4's RTL and bench (``designs/mce_low_power.json``,
+``signoff run signoff/mce.toml --only mutants -j 4 --out
+build/signoff/mutants-g1`` in the working tree at e71535b, after ``make
+cases``). It drew the same 30 mutants and caught the same 23 in 752 s; the
+seven survivors are draws 6, 7, 11, 15, 18, 19 and 23 again, each
+survivor's proof command carries ``prlimit --cpu=20`` and each proof log is
+empty (0 bytes). The limit is unchanged, and so is the row.
+
 No replacement was drawn in either run, so there is no new mutant to
 answer with a test. The seven survivors stay, and none is reached by a
 stream that the specification allows (survivors table above):

@@ -151,23 +151,27 @@ its first frame (``make bench-blend-gate-cases``). Layouts S10 (grade 1,
 final DEF ``97b24afd...``) and S11 (grade 2, ``0cd8d28c...``) carry all
 four changes.
 
-===========================  ======  ======  ======  ======  ======
-Figure (mW)                  S8      W1      S10     S9      S11
-===========================  ======  ======  ======  ======  ======
-``power_mw``                 59.12   41.14   38.94   63.74   41.67
-macro                        38.44   20.42   20.42   40.58   21.02
-``power_mw - macro_power``   20.68   20.72   18.52   23.16   20.65
-clock tree                   8.47    8.54    7.68    9.96    8.89
-clock gates                  1.09    1.11    1.19    1.15    1.24
-registers                    8.70    8.73    7.39    9.45    8.03
-hold buffers                 0.04    0.01    0.01    0.09    0.01
-other logic                  2.38    2.33    2.26    2.50    2.48
-leakage, cells               0.22    0.20    0.19    0.23    0.21
-===========================  ======  ======  ======  ======  ======
+===========================  ======  ======  ======  ======  ======  ======
+Figure (mW)                  S8      W1      S10     S9      S11     S12
+===========================  ======  ======  ======  ======  ======  ======
+``power_mw``                 59.12   41.14   38.94   63.74   41.67   41.71
+macro                        38.44   20.42   20.42   40.58   21.02   21.02
+``power_mw - macro_power``   20.68   20.72   18.52   23.16   20.65   20.69
+clock tree                   8.47    8.54    7.68    9.96    8.89    8.91
+clock gates                  1.09    1.11    1.19    1.15    1.24    1.24
+registers                    8.70    8.73    7.39    9.45    8.03    8.02
+hold buffers                 0.04    0.01    0.01    0.09    0.01    0.01
+other logic                  2.38    2.33    2.26    2.50    2.48    2.51
+leakage, cells               0.22    0.20    0.19    0.23    0.21    0.21
+===========================  ======  ======  ======  ======  ======  ======
 
 Both goals of both grades are met: 38.94 mW against 47.29 and 18.52 mW
-against 18.60 in grade 1, 41.67 against 50.99 and 20.65 against 20.84 in
-grade 2. The second goal is met by 0.08 and 0.19 mW only.
+against 18.60 in grade 1, 41.71 against 50.99 and 20.69 against 20.84 in
+grade 2 (S12, grade 2's layout of record, section Port registers and line
+slices). The second goal is met by 0.08 and 0.15 mW only. S12's figures
+come from the sign-off command's power check alone (``--only power``, in
+the working tree at e29bd67, ``python3 scripts/power_table.py`` on its
+folder).
 
 Macro clock duty on the workload, from each macro's Liberty power against
 its power at a clock in every cycle, is the same in both grades and close to
@@ -176,15 +180,15 @@ level 2, 33.3% for L0 and 23.6% for L3, and 2.0 and 2.3% for L1 and L2
 behind the reconstruction's gate. L0 is above the plan's 25% for the line
 macros; its accesses were not broken down further.
 
-================  ======  ======  ======  ======
-Check             S10     S11     S8      S9
-================  ======  ======  ======  ======
-Scan hold (own)   170     192     979     2,786
-SLVT share        7.6%    9.5%    10.7%   10.6%
-Flow setup (SS)   +27.0   +27.0
-Flow hold (FF)    +9.8    +9.3
-Cells             80,153  81,323  80,997  84,418
-================  ======  ======  ======  ======
+================  ======  ======  ======  ======  ======
+Check             S10     S11     S12     S8      S9
+================  ======  ======  ======  ======  ======
+Scan hold (own)   170     192     190     979     2,786
+SLVT share        7.6%    9.5%    9.8%    10.7%   10.6%
+Flow setup (SS)   +27.0   +27.0   +27.2
+Flow hold (FF)    +9.8    +9.3    +9.1
+Cells             80,153  81,323  81,418  80,997  84,418
+================  ======  ======  ======  ======  ======
 
 Sign-off of S10
 ===============
@@ -246,10 +250,42 @@ By the full count S9 of release 1.3 is at 276.8 ps, 11.6 ps early.
 The tree stage gave insertion delays of 291 to 340 ps on S10 and 294 to
 349 ps on S11, with up to 11 and 13 levels, against 290 to 337 ps on S7 and
 279 to 330 ps on S9; W1, without the blend gates, had 247 to 306 ps. The
-tree builder's balance moves the port registers with everything else, and
-the flow has no step that sets their arrival. Grade 2 misses the bound by
-3.2 ps and grade 1 keeps 0.4 ps. Neither layout has had the sign-off
-command's count of 160 port registers read.
+tree builder's balance moves the port registers with everything else. The
+two counts also moved apart: the 65 registers that launch to the stream
+outputs, behind the egress gates, average about 307 ps on S8 and about
+287 ps on S11, while the 80 capture registers came later, so no single
+shift of the tree brings both means within 10 ps with room.
+
+Grade 2's tree stage now has a step of its own (``flow/port_trim.tcl``,
+setting ``port_trim``). Once the macros hang on the tree, it takes the leaf
+buffers whose sinks are at least half capture registers, latest first, and
+moves each onto the net that feeds its parent, one level up; it keeps a move
+only if it lowers the larger of the two deviations from S8's means. It
+reads the means on placement parasitics, which put the port registers later
+than the routed layout's extraction, by an offset measured on grade 2's
+layouts (``flow/settings.tcl``). Run T3 used one offset for both counts,
+22.4 ps, taken from S10 and S11's capture registers, and stopped at the
+first move that did not help: it moved two leaves (19 registers), and the
+routed layout (final DEF ``c8b0b34e...``) came to +8.5 ps and -4.3 ps,
+within both bounds but with 1.5 ps to spare on the first. The all-145 mean
+reads 3 to 4 ps nearer the routed figure than the capture mean does, so S12
+takes an offset for each count (21.0 and 18.2 ps, from S11 and T3) and
+tries every candidate leaf. It moved four leaves (33 registers, of 34 sinks)
+and ended its estimate at +6.0 and -5.6 ps; routed (final DEF
+``9a89af59...``), ``make GRADE=2 check-ports`` gives::
+
+  port registers at ss: 145, insertion delay mean 282.0 ps, from 263.8 to 292.4, skew 28.6 ps, 0 beyond 43.5 ps of the mean
+  port registers at ss, 80 capturing from the stream inputs: mean 278.2 ps is +4.9 ps from the reference 273.3 ps, within 10.0 ps
+  port registers at ss, 145 at the stream ports, outputs included: mean 282.0 ps is -6.4 ps from the reference 288.4 ps, within 10.0 ps
+  port registers at ff: 145, insertion delay mean 178.2 ps, from 163.2 to 186.6, skew 23.4 ps, 0 beyond 43.5 ps of the mean
+
+S12's tree stage ended at +3.2 ps of setup and +7.8 ps of hold with 329
+hold buffers (S11: +15.8, +8.1 and 374), and the routed layout at +27.2
+and +9.1 ps in the flow's timing, with 190 hold buffers on scan inputs and
+9.8% SLVT. Grade 1's tree is left as it was: S10 lies within both bounds
+(+9.6 and -4.5 ps) and its power outside the macros is 0.08 mW under its
+goal, which a new tree could cross. The step's placement changes nothing
+else, so S12 slices the same line words as S11.
 
 The slicing traces each line word back three cells to a read-data
 register. In grade 1's netlist with the define 375 registers that match the

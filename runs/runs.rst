@@ -67,6 +67,8 @@ S10  W1 and the blend data gates            sign-off   +27.2     0         +9.5 
 S11  grade 2, S10's RTL and flow, 870 ps    routed     +27.0     0         +9.3       0      --               33,947      54%    81,323  --
 D1   S10, line words traced five cells      routed     +27.0     0         +9.1       0      --               33,836      54%    80,539  --
 D2   S11, line words traced five cells      routed     --        --        --         57     --               --          --     --      --
+T3   S11, capture leaves up, one offset     routed     +27.6     0         +9.0       0      --               33,949      54%    81,386  --
+S12  S11, capture leaves up, two offsets    routed     +27.2     0         +9.1       0      --               33,942      54%    81,418  --
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -132,5 +134,10 @@ taken. S10 and S11 are the layouts of release 1.4, with the blend data
 gates, in grades 1 and 2; S10's figures are those of its whole sign-off run
 from a clean clone of be05259, and S11's those of the flow. D1 and D2 trace
 the line words five cells back, and were not taken (D1 missed the power goal
-outside the macros, D2 stopped with 57 router violations). The power of S8,
-S9, W1, S10, S11 and D1 is in the record.
+outside the macros, D2 stopped with 57 router violations). T3 and S12 are
+S11 with grade 2's step that moves the leaf buffers of the registers that
+capture from the stream inputs one level up the tree, T3 aiming both port
+means with one estimate offset and S12 with one for each; S12 is grade 2's
+layout of release 1.4 (port means +4.9 and -6.4 ps from S8's, against
++8.5 and -4.3 for T3 and +13.2 and -1.7 for S11). The power of S8, S9, W1,
+S10, S11, D1 and S12 is in the record.
