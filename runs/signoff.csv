@@ -22,18 +22,19 @@ mce_sg2,bench_activity_from_ns,16
 mce_sg2,bench_activity_to_ns,718221
 mce_sg2,bench_frame_overhead_cycles,8746
 mce_sg2,bench_sweep_lanes,4
-mce_sg2,cell_area_um2,14397
+mce_sg2,cell_area_um2,14151.6
 mce_sg2,core_area_um2,62743
 mce_sg2,die_area_um2,62743
 mce_sg2,excepted_endpoints,4
 mce_sg2,exceptions,6
 mce_sg2,frame_overhead,34984
-mce_sg2,hold_slack_ns,0.008882
+mce_sg2,hold_slack_ns,0.006744
 mce_sg2,load_4x120fps,0.988894
+mce_sg2,logic_power_mw,20.6915
 mce_sg2,max_delays_ns,0.87
 mce_sg2,period_ns,0.87
-mce_sg2,power_mw,63.74
-mce_sg2,setup_slack_ns,0.032578
-mce_sg2,synth_cells,72697
-mce_sg2,timed_endpoints,89828
-mce_sg2,wire_length_um,671499
+mce_sg2,power_mw,41.7149
+mce_sg2,setup_slack_ns,0.032213
+mce_sg2,synth_cells,72760
+mce_sg2,timed_endpoints,86160
+mce_sg2,wire_length_um,720801
