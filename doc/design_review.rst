@@ -669,7 +669,8 @@ and the specification, and the covers are pending.
        and a blend gate that closes with a request in flight fails the
        workload (``make bench-blend-gate-cases``). S10's sign-off run
        passes all 11 runs on its reference and routed netlists (gatesim 22
-       of 22). S11's netlists have not run yet
+       of 22), and S12's sign-off run does the same for grade 2 (gatesim 22 of
+       22)
    * - P2
      - The plan took 26.4 mW as the macros' share of S8's Liberty power,
        but ten macros at 1.345 pJ on each of two edges a cycle draw
@@ -702,8 +703,10 @@ and the specification, and the covers are pending.
        ``scan_en`` and its access forced (``make scan-cases``). The chain
        check fails a macro gate whose test enable is on ``scan_en`` (``make
        scan-macro-gate-cases``). S10's sign-off run meets mode ``shift`` at
-       every corner (setup +851.3 ps at SS, hold +9.5 ps at FF); S11 has
-       not run
+       every corner (setup +851.3 ps at SS, hold +9.5 ps at FF), and S12's
+       (grade 2) too (setup +757.6 ps at SS, hold +6.7 ps at FF); the
+       shift simulation on both layouts of record finds no macro clock
+       edge, read or write while ``scan_en`` is high
    * - P4
      - A mutant that forces a macro gate's enable on gives release 1.2's
        clocking with the same ``ce_in``, so no output changes. The locked

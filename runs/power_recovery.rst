@@ -222,14 +222,46 @@ check and the shift simulation, whose scripts at be05259 did not know the
 macro gates: the chain check wanted every gate's test enable on
 ``scan_en``, and the shift simulation had no model for ICGx4. Both were
 fixed (c5008a2, ca8289b) and pass on the run's S10 (38 of 38, and the
-shift with no macro clock edge). S11 has had no whole sign-off run.
+shift with no macro clock edge). S11 had no whole sign-off run; grade 2's
+layout of record is S12 (below).
+
+Sign-off of S12
+===============
+
+The whole sign-off of S12 ran from a clean clone of e29bd67 beside the
+lock folder (``make GRADE=2 signoff SIGNOFF_FLAGS=--record``), which built
+S12's final DEF (``9a89af59...``) and S8's (``3f10782f...``) byte for byte
+first, and ended::
+
+  SIGNOFF OPEN mce_sg2 (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================  =====================  =====================
+Figure                             S9 (release 1.3)       S12
+=================================  =====================  =====================
+Setup at SS, TT, FF (``func``)     +32.6, +139.2, +192.1  +32.2, +156.9, +211.0
+Hold at SS, TT, FF                 +27.3, +17.0, +8.9     +24.7, +14.8, +6.7
+Setup at SS (``shift``)            +767.0                 +757.6
+Power, of it outside the macros    63.74, 23.16 mW        41.71, 20.69 mW
+Static IR drop                     0.72%                  0.58%
+Clock slew, port skew at SS        26.8, 15.5 ps          28.4, 28.2 ps
+Port registers' mean at SS (160)   279.4 ps               293.9 ps (+5.3 from S8)
+Wire                               671,499 um             720,801 um
+Router and DRC                     0, pass                0, pass
+=================================  =====================  =====================
+
+Both power goals pass in the command's goals check (41.715 mW against
+50.99 and 20.691 mW against 20.84). The release record
+(``runs/release_1_4.rst``) gives the own checks of both grades.
 
 .. image:: routed_s10.png
 
 .. image:: routed_s11.png
 
-The pictures are the routed layouts S10 and S11 (``make routed-picture``
-and ``make GRADE=2 routed-picture``).
+.. image:: routed_s12.png
+
+The pictures are the routed layouts S10, S11 and S12 (``make
+routed-picture`` and ``make GRADE=2 routed-picture``, which draws S12 at
+e29bd67 and later; S11's picture was drawn at 848a175).
 
 Port registers and line slices
 ==============================

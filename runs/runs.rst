@@ -68,7 +68,7 @@ S11  grade 2, S10's RTL and flow, 870 ps    routed     +27.0     0         +9.3 
 D1   S10, line words traced five cells      routed     +27.0     0         +9.1       0      --               33,836      54%    80,539  --
 D2   S11, line words traced five cells      routed     --        --        --         57     --               --          --     --      --
 T3   S11, capture leaves up, one offset     routed     +27.6     0         +9.0       0      --               33,949      54%    81,386  --
-S12  S11, capture leaves up, two offsets    routed     +27.2     0         +9.1       0      --               33,942      54%    81,418  --
+S12  S11, capture leaves up, two offsets    sign-off   +32.2     0         +6.7       0      --               33,942      54%    81,418  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -139,5 +139,6 @@ S11 with grade 2's step that moves the leaf buffers of the registers that
 capture from the stream inputs one level up the tree, T3 aiming both port
 means with one estimate offset and S12 with one for each; S12 is grade 2's
 layout of release 1.4 (port means +4.9 and -6.4 ps from S8's, against
-+8.5 and -4.3 for T3 and +13.2 and -1.7 for S11). The power of S8, S9, W1,
++8.5 and -4.3 for T3 and +13.2 and -1.7 for S11); its figures are those of
+its whole sign-off run from a clean clone of e29bd67. The power of S8, S9, W1,
 S10, S11, D1 and S12 is in the record.

@@ -14,33 +14,32 @@ ports (specification, section Speed grades):
 
 | Grade | Period of `clk_core` | Load | Sign-off level | Release | Layout |
 | --- | --- | --- | --- | --- | --- |
-| 1 | 943 ps (1.06 GHz) | four 1024x768 sensors at 60 frames/s, 0.536 | `mce` (`signoff/mce.toml`) | 1.2 (commit 536623f) | S8 |
-| 2 | 870 ps (1.149 GHz) | four 1024x768 sensors at 120 frames/s, 0.989 | `mce_sg2` (`signoff/mce_sg2.toml`) | 1.3 | S9 |
+| 1 | 943 ps (1.06 GHz) | four 1024x768 sensors at 60 frames/s, 0.536 | `mce` (`signoff/mce.toml`) | 1.4 (build commit e29bd67) | S10 |
+| 2 | 870 ps (1.149 GHz) | four 1024x768 sensors at 120 frames/s, 0.989 | `mce_sg2` (`signoff/mce_sg2.toml`) | 1.4 (build commit e29bd67) | S12 |
 
-![Floorplan of layout S7, which S8 shares: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture](runs/floorplan.png)
+![Floorplan of layout S7, which S8 shares: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture; S10 and S12 keep its outline, pins and macro row](runs/floorplan.png)
 
-The block is **not signed off** in either grade. Release 1.3 (commit
-4594f99) adds speed grade 2: release 1.2's RTL and bench, synthesized
-at 870 ps and taken through release 1.2's flow unchanged, as layout S9 in
-grade 1's outline, pins and pin order. Its whole sign-off run (level
-`mce_sg2`), from a clean clone beside the lock folder, ends SIGNOFF OPEN:
-28 checks pass, among them lock, frozen (S8's pins, pin order and outline
-kept), equivalence, the RTL check, routing, DRC, LVS, setup and hold in both
-modes at every corner (setup +32.6 ps at SS, hold +8.9 ps at FF), IR drop
-and the goals (load 0.989 of four sensors at 120 frames/s), and the mutant
-check stays open with the same 23 of 30 as grade 1. The release run, which allows nothing open, ends SIGNOFF FAIL on that item alone, with 29 checks passed (record among them) and the same figures. Grade 1
-stays release 1.2 (commit 536623f, layout S8, 943 ps), whose records stand
-as they were; S8's final DEF is rebuilt byte for byte by this checkout. The
-open items are listed below and in `signoff/pending`.
+The block is **not signed off** in either grade. Release 1.4 (build commit
+e29bd67, record `runs/release_1_4.rst`) lowers the power of both grades by
+a third with release 1.2's function, ports, outline, pins and timing bars.
+Grade 1's layout S10 ends its whole sign-off run SIGNOFF OPEN with 28
+checks passed, and its release run SIGNOFF FAIL on the mutant check alone
+with 29 passed (record among them). Grade 2's layout S12 ends its whole
+sign-off run SIGNOFF OPEN with 28 checks passed; its run with the release
+bars has no record in this release. Both power goals of both grades are
+met, and every locked bar but the mutant count holds.
+In each grade the one open check is the mutant check (23 of 30 caught where
+26 are needed), under a `tool:` row of `signoff/pending`, and the line-word
+slices stay open as a project row. Releases 1.0 to 1.3 are still built
+from this checkout (`LOW_POWER=0`), and their final DEFs came out byte for
+byte again.
 
-## Release 1.4, power recovery: in progress
+## Release 1.4, power recovery
 
-Release 1.4 lowers the power of both grades with release 1.2's function,
-ports, outline, pins and timing bars. It is not released yet, and the
-tables further below still describe releases 1.2 and 1.3. `make` and
-`make GRADE=2` now build release 1.4 (`LOW_POWER=1`, the default) from
-`designs/mce_low_power.json` and `designs/mce_sg2_low_power.json`, release
-1.2's RTL and bench with `MCE_CLAMP_FLAG` and `MCE_MACRO_CLOCK_GATE`:
+`make` and `make GRADE=2` build release 1.4 (`LOW_POWER=1`, the default)
+from `designs/mce_low_power.json` and `designs/mce_sg2_low_power.json`,
+release 1.2's RTL and bench with `MCE_CLAMP_FLAG` and
+`MCE_MACRO_CLOCK_GATE`:
 
 * each SRAM macro is clocked through a gate of its own, only in the cycles
   of its accesses, with the access held low while `scan_en` is high and the
@@ -49,61 +48,110 @@ tables further below still describe releases 1.2 and 1.3. `make` and
   while a request is in it;
 * the flow places each macro gate beside the macro's clock pin on the
   register tree, orders the scan chains again along the tree, and moves
-  cells one Vt up where their paths keep slack above the repair's aim.
+  cells one Vt up where their paths keep slack above the repair's aim;
+* grade 2's tree stage moves four leaf buffers of the registers that capture
+  from the stream inputs one level up, so that both port-register means stay
+  within 10 ps of release 1.2's (`flow/port_trim.tcl`).
 
-Without the define the RTL and flow build releases 1.0 to 1.3 byte for byte
-(`LOW_POWER=0`: S7, S8 and S9's final DEFs and both earlier netlists came
-out unchanged). The layouts are S10 (grade 1, final DEF `97b24afd...`) and
-S11 (grade 2, `0cd8d28c...`); the build inputs have not changed since
-be05259. "S10 sign-off" is the whole run of the sign-off command on S10
-from a clean clone of be05259 beside the lock folder (`make signoff
-SIGNOFF_FLAGS=--record`), which rebuilt S10 and S8 byte for byte and ended
-SIGNOFF OPEN with 28 checks passed and only the mutant check open. S11's
-figures are the sign-off command's power check (`--only power`) and the
-project's own checks in the working tree at 20f5d1b; S11 has had no whole
-run. Records: `runs/power_recovery.rst`, `runs/runs.rst`.
+Without the define the RTL and flow build releases 1.0 to 1.3 byte for byte.
+The figures below name their runs: "S10 sign-off" is S10's whole run of the
+sign-off command from a clean clone of be05259 beside the lock folder
+(`make signoff SIGNOFF_FLAGS=--record`), "S10 release run" the run with the
+release bars on the same layout from a clean clone of e71535b, and "S12
+sign-off" S12's whole run from a clean clone of e29bd67 (`make GRADE=2
+signoff SIGNOFF_FLAGS=--record`). The own checks ran in those clones. S8 and
+S9 are releases 1.2 and 1.3, from their records. Records:
+`runs/release_1_4.rst`, `runs/power_recovery.rst`, `runs/runs.rst`. CI
+(`make ci`, 20 steps over both grades) passed 20 of 20 on a clean clone of
+e29bd67 with an empty `HOME`, in 36 minutes beside the release run (release
+1.3's took 38). Clean clones of e71535b and e29bd67 rebuilt S6, S7, S8, S9,
+S10 and S12 and the netlists of releases 1.1, 1.3 and 1.4 byte for byte.
 
-| Figure | S8 (release 1.2) | S10 | S9 (release 1.3) | S11 | Goal | State |
-| --- | --- | --- | --- | --- | --- | --- |
-| `power_mw` on the workload at TT | 59.12 mW | 38.94 mW | 63.74 mW | 41.67 mW | 80%: 47.29 and 50.99 mW | met |
-| `power_mw - macro_power_mw` | 20.68 mW | 18.52 mW | 23.16 mW | 20.65 mW | 90%: 18.60 and 20.84 mW | met, by 0.08 and 0.19 mW |
-| Macro power | 38.44 mW | 20.42 mW | 40.58 mW | 21.02 mW | | |
-| Clock network (`clock_power_mw`) | 9.56 mW | 8.87 mW | 11.11 mW | 10.13 mW | | |
-| Setup at SS and hold at FF in sign-off | +38.7 and +8.1 ps | +27.2 and +9.5 ps | +32.6 and +8.9 ps | flow: +27.0 and +9.3 ps | +25 and +5 ps | grade 1 met, grade 2 not signed off |
-| Hold buffers driving scan inputs (`make check-scan-hold`) | 979 | 170 | 2,786 | 192 | a quarter: 222 and 671 | met |
-| Port registers' mean at SS, 80 that capture from the stream inputs | 273.3 ps | 282.9 ps (+9.6) | 270.5 ps | 286.5 ps (+13.2) | within 10 ps of S8 | grade 1 met, grade 2 missed |
-| Same, all 145 at the stream ports | 288.4 ps | 283.9 ps (-4.5) | 276.8 ps (-11.6) | 286.7 ps (-1.7) | within 10 ps of S8 | met |
-| Same, the sign-off command's 161 | 288.6 ps | 289.3 ps (+0.7) | 279.4 ps | not run | within 10 ps of S8 | grade 1 met |
-| Static IR drop | 0.70% | 0.56% | 0.72% | not run | 2% | grade 1 met |
-| SLVT share | 10.7% | 7.6% | 10.6% | 9.5% | at most 28% | met |
-| Line words in slices | 2,746 | 2,377 | 2,498 | 2,511 | | open, see below |
+### Speed grade 1: layout S10, 943 ps
 
-Macro clock duty on the workload is 64.6% for the level-0 banks, 16.7% and
-12.7% for levels 1 and 2, 33.3% for L0, 23.6% for L3 and about 2% for L1
-and L2, the same in both grades. The bench passes 11 of 11 on the new RTL
-and on S10's netlists, the netlist proves equal to the RTL, the four-state
-reset check and lint pass, and the shift simulation finds no macro clock
-edge in shift on S10 and S11. The mutant check on the new RTL drew the same
-30 mutants and caught the same 23. CI passed 20 of 20 on clean clones of
-c5008a2 and 813be20 with an empty `HOME`, in 20 and 19 minutes (release
-1.3's took 38). The working tree rebuilt S7, S8 and release 1.1's netlist
-byte for byte again after the blend gates went into the RTL.
+| Target | S8 (release 1.2) | S10 (release 1.4) | Bar | Run | State |
+| --- | --- | --- | --- | --- | --- |
+| `power_mw` on the workload at TT | 59.12 mW | 38.94 mW (-34%) | at most 80%: 47.29 mW | S10 sign-off, release run | met |
+| `power_mw - macro_power_mw` | 20.68 mW | 18.52 mW | at most 90%: 18.60 mW | S10 sign-off, release run | met, by 0.08 mW |
+| Macro power | 38.44 mW | 20.42 mW | | S10 sign-off | |
+| Clock network (`clock_power_mw`) | 9.56 mW | 8.87 mW | | S10 sign-off | |
+| Power in mode `shift` at TT, 5 ns (estimate) | not measured | 24.8 mW | | `make shift-power` | |
+| Setup at SS, TT, FF (`func`) | +38.7, +227.8, +275.4 ps | +27.2, +167.3, +238.4 ps | at least +25 ps at SS | S10 sign-off, release run | met |
+| Hold at SS, TT, FF | +28.0, +16.8, +8.1 ps | +29.2, +17.8, +9.5 ps | at least +5 ps at FF | S10 sign-off, release run | met |
+| Shift setup at SS | +843.5 ps | +851.3 ps | met | S10 sign-off | met |
+| Hold buffers on scan inputs | 979 (890 named as hold repair's) | 170 | a quarter: 222 | `make check-scan-hold` | met |
+| Port registers' mean at SS, the 80 that capture from the stream inputs | 273.3 ps | 282.9 ps (+9.6) | within 10 ps of S8 | `make check-ports` | met |
+| Same, all 145 at the stream ports | 288.4 ps | 283.9 ps (-4.5) | within 10 ps of S8 | `make check-ports` | met |
+| Same, the sign-off command's 161 | 288.6 ps | 289.3 ps (+0.7) | within 10 ps of S8 | S10 sign-off | met |
+| Static IR drop | 0.70% | 0.56% | 2% | S10 sign-off | met |
+| Outline, pins and pin order of S8 | | 0 changes | frozen check | S10 sign-off, release run | met |
+| Bench, 11 runs, RTL and both netlists | 11 of 11, gatesim 22 of 22 | 11 of 11, gatesim 22 of 22 | all | S10 sign-off, release run | met |
+| Chains and shift | 8 chains, shift passes | 8 chains of 2,621 to 2,622 flops, 38 of 38; shift passes with no macro clock edge | within 5% | own checks | met |
+| SLVT share | 10.7% | 7.6% of 80,153 | at most 28% | `make slvt-share` | met |
+| Sliced registers on the slot map | 6,890 of 6,890 | 6,521 of 6,521 | 95% | `make check-slots` | met |
+| Line words in slices | 2,746 | 2,377 | | flow | open (row `line_word_slices`) |
+| Spare pool | 780, 14 in use | 832, 0 in use; 20 of 20 | its rule | `make check-spares` | met |
+| Mutants | 23 of 30 | 23 of 30, the same draw | 26 of 30 | S10 sign-off, release run | open (`tool:` row) |
+| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed (record run); FAIL, 29 passed, on the mutant check alone (release run) | PASS | S10 sign-off, release run | not signed off |
 
-Open in release 1.4:
+### Speed grade 2: layout S12, 870 ps
 
-* grade 2's port registers that capture from the stream inputs are 13.2 ps
-  later than release 1.2's (row `port_register_mean`); by all registers at
-  the stream ports S11 is within 1.7 ps, and the flow has no step that sets
-  their arrival;
-* the line words: S10's netlist feeds 375 line-word registers through more
-  than the three cells that the slicing traces, so it slices 369 fewer than
-  S8; traced five cells back (runs D1, D2) grade 1 misses the power goal
-  outside the macros and grade 2 stops with 57 router violations (row
-  `line_word_slices`);
-* S11's whole sign-off run, both release runs, the views and the release
-  record.
+| Target | S9 (release 1.3) | S12 (release 1.4) | Bar | Run | State |
+| --- | --- | --- | --- | --- | --- |
+| `power_mw` on the workload at TT | 63.74 mW | 41.71 mW (-35%) | at most 80%: 50.99 mW | S12 sign-off | met |
+| `power_mw - macro_power_mw` | 23.16 mW | 20.69 mW | at most 90%: 20.84 mW | S12 sign-off | met, by 0.15 mW |
+| Macro power | 40.58 mW | 21.02 mW | | S12 sign-off | |
+| Clock network (`clock_power_mw`) | 11.11 mW | 10.15 mW | | S12 sign-off | |
+| Power in mode `shift` at TT, 5 ns (estimate) | not measured | 25.6 mW | | `make GRADE=2 shift-power` | |
+| Setup at SS, TT, FF (`func`, 870 ps) | +32.6, +139.2, +192.1 ps | +32.2, +156.9, +211.0 ps | at least +25 ps at SS | S12 sign-off | met |
+| Hold at SS, TT, FF | +27.3, +17.0, +8.9 ps | +24.7, +14.8, +6.7 ps | at least +5 ps at FF | S12 sign-off | met |
+| Shift setup at SS | +767.0 ps | +757.6 ps | met | S12 sign-off | met |
+| Hold buffers on scan inputs | 2,786 (2,686 named as hold repair's) | 190 | a quarter: 671 | `make GRADE=2 check-scan-hold` | met |
+| Port registers' mean at SS, the 80 that capture from the stream inputs | 270.5 ps | 278.2 ps (+4.9 from S8) | within 10 ps of S8's 273.3 | `make GRADE=2 check-ports` | met |
+| Same, all 145 at the stream ports | 276.8 ps | 282.0 ps (-6.4) | within 10 ps of S8's 288.4 | `make GRADE=2 check-ports` | met |
+| Same, the sign-off command's 160 | 279.4 ps | 293.9 ps (+5.3) | within 10 ps of S8's 288.6 | S12 sign-off | met |
+| Static IR drop | 0.72% | 0.58% | 2% | S12 sign-off | met |
+| Outline, pins and pin order of S8 | 0 changes | 0 changes | frozen check | S12 sign-off | met |
+| Bench, 11 runs, RTL and both netlists | 11 of 11, gatesim 22 of 22 | 11 of 11, gatesim 22 of 22 | all | S12 sign-off | met |
+| Chains and shift | 8 chains, shift passes | 8 chains, 38 of 38; shift passes with no macro clock edge, read or write | within 5% | own checks | met |
+| SLVT share | 10.6% | 9.8% of 81,418 | at most 28% | `make GRADE=2 slvt-share` | met |
+| Sliced registers on grade 2's slot map | 6,642 of 6,642 | 6,655 of 6,655, and 560 of 560 lane registers | 95% | `make GRADE=2 check-slots` | met |
+| Line words in slices | 2,498 | 2,511 | | flow | open (row `line_word_slices`) |
+| Spare pool | 858, 0 in use | 858, 0 in use; 20 of 20 | its rule | `make GRADE=2 check-spares` | met |
+| Mutants | 23 of 30 | 23 of 30, the same draw | 26 of 30 | S12 sign-off | open (`tool:` row) |
+| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed (record run) | PASS | S12 sign-off | not signed off |
 
-## Targets and results
+### Open in release 1.4
+
+* Mutants, in both grades (rows `mce:mutants` and `mce_sg2:mutants`):
+  23 of 30 caught, the same draw as releases 1.2 and 1.3. The row's reason
+  starts with `tool:`: the check gives each survivor's proof 20 s of CPU,
+  and the proof's latch correspondence alone needs 27 to 31 s on this
+  design. Tried again this release with the command's version 1.6d: the same
+  limit (`runs/mutants.rst`, run M3).
+* Line-word slices (row `line_word_slices`): the netlists with the macro
+  clock gates feed 375 (grade 1) and 241 (grade 2) line-word registers
+  through more than the three cells that the slicing traces, so S10 slices
+  2,377 line words and S12 2,511, against S8's 2,746; traced five cells
+  back, grade 1 missed the power goal outside the macros (run D1, 19.16 mW)
+  and grade 2 stopped at 57 router violations (D2).
+* Grade 2's run with the release bars (`signoff run signoff/mce_sg2.toml
+  --release`) has no record: it was started in the clone of the run of
+  record after that run and had not ended when this record was written.
+
+Weak points, from the records: the power goal outside the macros is met by
+0.08 mW in grade 1 and 0.15 mW in grade 2; grade 1's capture
+registers are 9.6 ps from S8's mean where 10 ps is allowed, and grade 1's
+tree has no step that holds them; grade 2's step reads the means on
+placement parasitics with an offset measured on two layouts; the power in
+mode `shift` is a vectorless estimate; the macros' views are typical only,
+so the saving at the macros rests on views whose clock energy does not
+depend on `ce_in`.
+
+## Targets and results of releases 1.3 and 1.2
+
+The tables below are those of releases 1.3 and 1.2 as they were released;
+release 1.4's are in section Release 1.4 above.
 
 ### Speed grade 2: release 1.3, layout S9, 870 ps
 
@@ -189,6 +237,11 @@ checkout. The block is flat, so the level's own timing is the flat timing.
 | Metal-only change on S7's base layers | frozen check: base layers, pins, pin order, outline, placement and clock tree kept; 0 cells added, removed, resized or moved, 45 nets rerouted | S8 sign-off | met |
 
 ## Status
+
+This section lists what releases 1.0 to 1.3 closed and left open; release
+1.4's closed and open items are in section Release 1.4 above, and its open
+rows are the same mutant and line-word rows, with release 1.4's figures in
+`signoff/pending`.
 
 Closed: the specification, reference model and interface document; the RTL
 of every unit with all ten macros, frozen at 9ab6550 (its logic last changed
@@ -416,7 +469,9 @@ default `LOW_POWER=1` builds release 1.4 in `build/synth-lp`,
 signoff` for release 1.4 also builds S8, which its frozen table reads.
 `make bench-low-power` runs the bench on release 1.4's RTL, `make
 check-scan-hold` counts the hold buffers on scan inputs of the final
-layout, and `python3 scripts/power_table.py RUN --netlist NETLIST` sums a
+layout, `make shift-power` estimates the power in mode `shift` at TT on the
+routed layout (vectorless, every register output toggling in half the
+cycles), and `python3 scripts/power_table.py RUN --netlist NETLIST` sums a
 power run's instance table by kind, unit and threshold.
 `make route-estimate` judges a placement on global routes before the tree,
 and `make route-heat` draws the load of those routes. The floorplan is the
