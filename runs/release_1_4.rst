@@ -228,11 +228,30 @@ Damaged cases of each                  each fails or stops as it should
 ``make GRADE=2 signoff-scripts`` ended with status 0, and so did the whole
 make.
 
-Grade 2's run with the release bars (``signoff run signoff/mce_sg2.toml
--j 8 --release``, in the same clone fast-forwarded to 3b7acbe, whose
-``runs/signoff.csv`` holds the run of record's figures) was started after
-the run of record and had not ended when this record was written; it has
-no verdict here.
+Grade 2's release run (``signoff run signoff/mce_sg2.toml -j 8
+--release``, with ``MCE_PERIOD_PS=870`` as the make of the run of record
+sets it) ran once, in the same clone fast-forwarded to 3b7acbe, whose
+``runs/signoff.csv`` holds the run of record's figures, on the same S12
+and S8. It ends SIGNOFF FAIL on the mutant check alone, since the release
+bars allow nothing open, and its record check compares its figures with
+the run of record's and passes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 493 s
+   PASS  frozen       3 of 3 items passed, 598 s
+   PASS  lvs          7 of 7 items passed, 1446 s
+   PASS  power        3 of 3 items passed, 3186 s
+   PASS  rtl          7 of 7 items passed, 4831 s
+   PASS  ir           2 of 2 items passed, 4975 s
+   PASS  gatesim      22 of 22 items passed, 5263 s
+   FAIL  mutants      1 of 2 items passed, 5558 s
+   PASS  routing      6 of 6 items passed, 5980 s
+   PASS  drc          3 of 3 items passed, 6042 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL mce_sg2 (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
 
 Power
 =====
@@ -297,7 +316,6 @@ The port-register row of the working tree (grade 2's capture registers
 13.2 ps after S8's on S11) is closed by S12 (+4.9 and -6.4 ps, and +5.3 ps
 by the sign-off command's 160).
 
-Not run or not measured: grade 2's run with the release bars has no record
-here; power in mode ``shift`` is an estimate with activities set by hand;
+Not measured: power in mode ``shift`` is an estimate with activities set by hand;
 the macros' views are typical only, so the saving at the macros and every
 figure that touches them is an estimate.

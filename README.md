@@ -25,8 +25,8 @@ a third with release 1.2's function, ports, outline, pins and timing bars.
 Grade 1's layout S10 ends its whole sign-off run SIGNOFF OPEN with 28
 checks passed, and its release run SIGNOFF FAIL on the mutant check alone
 with 29 passed (record among them). Grade 2's layout S12 ends its whole
-sign-off run SIGNOFF OPEN with 28 checks passed; its run with the release
-bars has no record in this release. Both power goals of both grades are
+sign-off run SIGNOFF OPEN with 28 checks passed, and its release run
+SIGNOFF FAIL on the mutant check alone with 29 passed (record among them). Both power goals of both grades are
 met, and every locked bar but the mutant count holds.
 In each grade the one open check is the mutant check (23 of 30 caught where
 26 are needed), under a `tool:` row of `signoff/pending`, and the line-word
@@ -119,7 +119,7 @@ S10 and S12 and the netlists of releases 1.1, 1.3 and 1.4 byte for byte.
 | Line words in slices | 2,498 | 2,511 | | flow | open (row `line_word_slices`) |
 | Spare pool | 858, 0 in use | 858, 0 in use; 20 of 20 | its rule | `make GRADE=2 check-spares` | met |
 | Mutants | 23 of 30 | 23 of 30, the same draw | 26 of 30 | S12 sign-off | open (`tool:` row) |
-| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed (record run) | PASS | S12 sign-off | not signed off |
+| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed (record run); FAIL, 29 passed, on the mutant check alone (release run, clean clone at 3b7acbe) | PASS | S12 sign-off, release run | not signed off |
 
 ### Open in release 1.4
 
@@ -135,9 +135,6 @@ S10 and S12 and the netlists of releases 1.1, 1.3 and 1.4 byte for byte.
   2,377 line words and S12 2,511, against S8's 2,746; traced five cells
   back, grade 1 missed the power goal outside the macros (run D1, 19.16 mW)
   and grade 2 stopped at 57 router violations (D2).
-* Grade 2's run with the release bars (`signoff run signoff/mce_sg2.toml
-  --release`) has no record: it was started in the clone of the run of
-  record after that run and had not ended when this record was written.
 
 Weak points, from the records: the power goal outside the macros is met by
 0.08 mW in grade 1 and 0.15 mW in grade 2; grade 1's capture
