@@ -246,7 +246,7 @@ Unit                   Work                                   Rate
 =====================  =====================================  ==================
 
 Bank read data, line read data and every port are registered before any
-logic, with the one exception given in the section Port budgets. A map
+logic, with the exceptions given in the section Port budgets. A map
 request is answered exactly ``BLEND_LATENCY`` (8) clocks later.
 
 Two loops are fixed by the architecture, because a loop cannot be pipelined.
@@ -606,11 +606,15 @@ Ports                                  Mode   Constraint               Budget
 =====================================  =====  =======================  ========
 
 ``m_axis_tready`` has the longest input delay because it passes through the
-stream switch's arbiter. Every port is registered at the block edge, and
-``s_axis_tready`` comes straight from a register. The one exception is
-``m_axis_tready``, which passes one gate to the load enable of the output
-registers and their skid register. ``rst_core_n`` enters only the
-synchronizer.
+stream switch's arbiter. Every port is registered at the block edge, with
+three exceptions. ``m_axis_tready`` passes one gate to the load enable of the
+output registers and their skid register. ``s_axis_tready`` and
+``m_axis_tvalid`` leave their registers through one gate each, whose other
+input is ``rst`` from the synchronizer's second stage, so that both are low
+from the first edge at which ``rst`` holds (interface document, section
+Reset). That path starts at the synchronizer and crosses the reset's buffer
+tree, and it is timed against the same output budgets. ``rst_core_n`` enters
+only the synchronizer.
 
 Speed grades
 ============

@@ -194,8 +194,14 @@ module mce_egress
   logic        port_eof;
   logic        port_end;
   logic        port_load;
+  logic        valid_q;
 
-  assign port_load = ~m_axis_tvalid | m_axis_tready;
+  // the valid register is cleared by rst, which the synchronizer asserts one
+  // edge before the register can take it, so the port is also gated with rst:
+  // no beat is sent from the first edge at which rst holds
+  assign m_axis_tvalid = valid_q & ~rst;
+
+  assign port_load = ~valid_q | m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (port_load) begin
@@ -211,7 +217,7 @@ module mce_egress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axis_tvalid <= 1'b0;
+      valid_q <= 1'b0;
       m_axis_tuser <= '0;
       m_axis_tlast <= 1'b0;
       port_eof <= 1'b0;
@@ -225,7 +231,7 @@ module mce_egress
       status_sent <= 1'b0;
     end else begin
       if (port_load) begin
-        m_axis_tvalid <= skid_valid | push;
+        valid_q <= skid_valid | push;
         skid_valid <= 1'b0;
         if (skid_valid) begin
           m_axis_tuser <= skid_user;
@@ -245,8 +251,8 @@ module mce_egress
         skid_eof <= beat_eof;
         skid_end <= beat_end;
       end
-      last_beat_sent <= m_axis_tvalid & m_axis_tready & port_eof;
-      status_sent <= m_axis_tvalid & m_axis_tready & port_end;
+      last_beat_sent <= valid_q & m_axis_tready & port_eof;
+      status_sent <= valid_q & m_axis_tready & port_end;
     end
   end
 

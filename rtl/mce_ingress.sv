@@ -55,6 +55,12 @@ module mce_ingress
   logic        edge_valid;
   logic        edge_ready;
   logic        edge_beat;
+  logic        ready_q;
+
+  // the ready register is cleared by rst, which the synchronizer asserts one
+  // edge before the register can take it, so the port is also gated with rst:
+  // no beat is taken from the first edge at which rst holds
+  assign s_axis_tready = ready_q & ~rst;
 
   always_ff @(posedge clk) begin
     edge_data <= s_axis_tdata[61:0];
@@ -68,7 +74,7 @@ module mce_ingress
       edge_ready <= 1'b0;
     end else begin
       edge_valid <= s_axis_tvalid;
-      edge_ready <= s_axis_tready;
+      edge_ready <= ready_q;
     end
   end
 
@@ -143,19 +149,19 @@ module mce_ingress
     end
   end
 
-  assign skid_claim = {1'b0, skid_count} + {3'b0, edge_beat} + {3'b0, s_axis_tready};
+  assign skid_claim = {1'b0, skid_count} + {3'b0, edge_beat} + {3'b0, ready_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       skid_count <= '0;
-      s_axis_tready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, edge_beat};
       read_pointer <= read_pointer + {1'b0, pop};
       skid_count <= skid_count + {2'b0, edge_beat} - {2'b0, pop};
-      s_axis_tready <= skid_claim <= 4'(SKID_DEPTH - 1);
+      ready_q <= skid_claim <= 4'(SKID_DEPTH - 1);
     end
   end
 

@@ -392,11 +392,11 @@ module mce_tb #(
       reset_edges++;
       release_edges = 0;
 
-      // the synchronizer has acted from the fourth edge on
-      if (reset_edges > SYNC_STAGES + 1 && s_axis_tready) begin
+      // rst is asserted after the second edge, so no beat moves from the third edge on
+      if (reset_edges > SYNC_STAGES && s_axis_tready) begin
         fail("s_axis_tready is high during reset");
       end
-      if (reset_edges > SYNC_STAGES + 1 && m_axis_tvalid) begin
+      if (reset_edges > SYNC_STAGES && m_axis_tvalid) begin
         fail("m_axis_tvalid is high during reset");
       end
       // at power-up the first beat waits on the port through the reset, after a
