@@ -183,7 +183,7 @@ equiv-ci:
 # place-ci ends with the floorplan check on the layout it placed
 # the steps cover release 1.4 in both grades; those that only rebuild earlier releases (equiv-clamp-synth, the
 # LOW_POWER=0 builds) stay make targets outside CI
-CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases bench-blend-gate-cases synth slvt-share place-ci scan-ci equiv-ci mutant-proof mutant-proof-cases early \
+CI_STEPS := tools-check cases slvt-cases signoff-ci lint reset-xcheck reset-xcheck-cases reset-random-start reset-random-start-cases bench-blend-gate-cases synth slvt-share place-ci scan-ci equiv-ci mutant-proof mutant-proof-cases early \
   sg2-synth sg2-place-ci sg2-equiv sg2-early
 
 # speed grade 2 in CI: its netlist at 870 ps, its flow through global placement with the floorplan check, the two

@@ -42,11 +42,13 @@ source waits for the status packet two frames back (control draws 92 and
 Survivors
 =========
 
-The seven survivors below change no output under the stream rules of the
-specification. They stay open, because the check's own proof did not
-decide them within its time, and neither the design nor the draw is
-changed to remove them. Draw 18 is equivalent outright and no test can
-catch it. Of the other six, draws 6, 7, 19 and 23 were applied by hand to
+Six of the seven survivors below change no output under the stream rules
+of the specification, and draw 19 changes the ports only from a random
+power-up state, which neither the testbench's runs nor the check's
+simulation start from (section Random power-up starts). They stay open,
+because the check's own proof did not decide them within its time, and
+neither the design nor the draw is changed to remove them. Draw 18 is
+equivalent outright and no test can catch it. Of the other six, draws 6, 7, 19 and 23 were applied by hand to
 copies of the RTL outside the repository and run through the eight runs of
 the testbench (section Measurements).
 
@@ -79,16 +81,18 @@ Draw  Mutant                                      Why no legal input reaches an 
                                                   nonzero gated register also enables it.
                                                   This holds from a start of zeros and from
                                                   all ones, where the level state reads
-                                                  ``RELEASE``. Only a random power-up state
-                                                  reaches it
+                                                  ``RELEASE``. A random power-up state
+                                                  reaches the ports (section Random
+                                                  power-up starts)
 23    ``~coarse_pop0`` stuck at 1 in ``go0``      ``ready_expand`` is never low in a clock
       (``mce_pyramid``)                           where level 0 pops a coarse pixel, because
                                                   the expand window holds two words and is
                                                   popped at most every second clock
 ====  ==========================================  ==========================================
 
-With at most 23 draws reachable at the ports, the bar of 26 cannot be met by
-tests, and the check stays on the list of open items with this figure.
+With 23 draws caught and draw 19 reachable at the ports only from a random
+start, the bar of 26 cannot be met by tests, and the check stays on the list
+of open items with this figure.
 
 Checks inside the design
 ========================
@@ -135,11 +139,48 @@ all, as the check's wording says.
 
 From all ones or a random state the RTL's own assertions fire before the
 first reset, so the random starts for draw 19 held them off until the reset
-ended. The check simulates mutants from all ones. A random start would have to
-be set by a simulator option in the run's arguments, and it caught the mutant
-from one start in seven, so it was not added to the testbench.
+ended. The check simulates mutants from all ones. These 14 starts were on
+release 1.2's RTL; the starts that the project now runs are in the next
+section.
 
 Draws 11, 15 and 18 were not simulated again.
+
+Random power-up starts
+======================
+
+``make reset-random-start`` runs the testbench's reset run on release 1.4's
+RTL from 32 random power-up states (the simulator's random initial values,
+seeds 1 to 32), with the RTL's assertions held off until ``rst_core_n``
+first rises (``scripts/reset_assertion_hold.sv``, bound into the
+testbench). The reset run then checks every output beat against the
+reference model, so a gated register left with a stale value by the
+power-up reset shows at the ports. ``make reset-random-start-cases``
+applies draw 19 (``tests/mutants/draw19.sed``) and requires the same run
+to fail. Both run in CI.
+
+=====================  ===========  ====================  ==============
+RTL                    Seeds        Starts that fail      Seconds a start
+=====================  ===========  ====================  ==============
+release 1.4            1 to 32      0                     1.0 to 1.2
+release 1.4, draw 19   1 to 32      11                    0.5 to 1.0
+release 1.4            1 to 200     0                     --
+release 1.4, draw 19   1 to 200     95                    --
+=====================  ===========  ====================  ==============
+
+Draw 19 failed with ``no beat moved for 200000 clocks`` from seeds 8, 17,
+19, 25, 26, 27 and 30, and with a wrong first output pixel of the cut frame
+(``expected 1335, got 1350``, and ``got 1515`` from seed 28) from seeds 9,
+24, 28 and 32. Every failure came after the power-up reset. The clamp reset
+run failed on the same seeds or fewer, so it is not part of the target.
+
+The sign-off check's count is unchanged. It simulates its mutants from all
+ones and runs the testbench's own runs, which start from zeros or all ones,
+so draw 19 still survives there. The testbench would catch it with a hold
+of the RTL's assertions until the first rise of ``rst_core_n`` and a reset
+run from a random start (for example
+``+test=reset +verilator+rand+reset+2 +verilator+seed+8`` in the design
+description's runs). Which seeds fail depends on the RTL and testbench
+build, so the cases target asks for at least one failure.
 
 Proof time
 ==========
@@ -287,8 +328,8 @@ Draw  Verdict at ``patience`` 4 and 48, and what stands in
       against the 20 s it is given (tool limit); ``make mutant-proof`` proves it at its
       unit
 19    survivor; the proof shows a change at level 2's gate enable pin in the first
-      clock from zeros, which is no port; reached at the ports only from a random
-      power-up state (measured)
+      clock from zeros, which is no port; reached at the ports from a random
+      power-up state (``make reset-random-start-cases``, 11 of 32 starts)
 23    survivor; as draw 6; no allowed stream reaches it (measured)
 ====  ================================================================================
 
