@@ -51,12 +51,14 @@ Both streams follow AXI4-Stream handshakes. A beat moves in a cycle where
 beyond the throughput of the specification, section Schedule and throughput,
 and ``m_axis_tready`` may be low for any number of cycles.
 
-``s_axis_tready`` is driven from a register, and the input port is
-registered, so the block takes input beats into a four-entry buffer ahead of
-the logic that uses them. Once the block stops taking beats from that buffer,
-for example while a configuration packet waits for a set or while an
-abandoned frame is filled, at most four beats are taken from the waiting beat
-on, and ``s_axis_tready`` then stays low until the block goes on.
+``s_axis_tready`` is driven from a register through one gate that holds it
+low while ``rst`` is asserted, and the input port is registered, so the block
+takes input beats into a four-entry buffer ahead of the logic that uses them.
+Once the block stops taking beats from that buffer, for example while a
+configuration packet waits for a set or while an abandoned frame is filled,
+at most four beats are taken from the waiting beat on, and ``s_axis_tready``
+then stays low until the block goes on. A pass that waits to start holds its
+first beat ahead of the buffer, so five of its beats are taken.
 
 Beats
 =====
@@ -125,10 +127,9 @@ Beat   Bits      Field
 1      63:48     zero
 =====  ========  ========================================================
 
-Frame cycles are the number of clock cycles from the port transfer of the
-frame's first pass-one beat to the port transfer of its last output pixel
-beat. A frame abandoned before any pass-one beat was taken reports 0, and so
-does a status-only packet. The reference model writes this field as 0, and
+Frame cycles are the difference between the clock cycles of two port
+transfers, the frame's first pass-one beat and its last output pixel beat. A frame abandoned at or before its first pass-one beat, start_missing
+on that beat included, reports 0, and so does a status-only packet. The reference model writes this field as 0, and
 the testbench checks it against its own count of port cycles instead.
 
 Dropped pixel beats are the pixel beats accepted and dropped after the
@@ -253,7 +254,8 @@ carries exactly one error flag.
      - Accepted, dropped and counted.
    * - Input stops inside a frame
      - none
-     - The block waits. A frame that never completes gives no output.
+     - The block waits. Output lines already mapped can leave, and the rest
+       of the frame and its status packet follow once the input goes on.
 
 A status-only packet carries the tag of beat 0 as received and may have both
 ``size`` and ``config_length`` set. It takes a configuration set like any
@@ -331,9 +333,10 @@ at the ports.
    * - Next frame's pass-one band FIFO against the previous frame's unread
        ring rows in L1 and L2
      - The band FIFO writes wait until the reconstruct has made the previous
-       frame's last output pixel. When the sink stalls, the next frame's
-       pass one stops at its last four lines until then, and
-       ``s_axis_tready`` falls once the input buffer is full.
+       frame's last output pixel. When the sink stalls, the pyramid holds
+       the next frame's last four band-0 lines until then, so the whole of
+       pass one can be taken and ``s_axis_tready`` falls once the input
+       buffer holds beats of pass two.
    * - Next frame's G1 and G2 windows against the previous frame's ``R1``
        lines in L3
      - They use separate words of L3, so neither waits.
