@@ -295,9 +295,11 @@ if {$low_power} {
 }
 
 # timing with the built tree
-# scan_en is free in the layout constraints so that hold repair sees the shift paths, but its 380 ps input delay cannot be met into
-# the test enables of the clock gates, and a repair that sees ends out of reach trades slack on every other path for area
-# its setup is therefore left to sign-off's shift mode, which times it at 5 ns with 1 ns of input delay
+# scan_en is free in the layout constraints, with 0 ps of input delay, so that hold repair sees the shift paths; its setup paths
+# run through a tree of about a nanosecond into the scan muxes, the clock gates' test enables and the macro gates' enables, which
+# one functional period cannot hold, and a repair that sees ends out of reach trades slack on every other path for area
+# so from the tree on the flow times no setup from scan_en; its switching is timed on the routed layout in mode shift, at 5 ns
+# with 1 ns of input delay and scan_en free of case analysis, by make scan-en-timing (scripts/scan_en_timing.tcl)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]

@@ -17,6 +17,8 @@ foreach {corner process} {ss SS ff FF} {
 read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# as after the tree, no setup from scan_en is timed here (0 ps of input delay in the layout constraints); its switching is timed
+# on the routed layout in mode shift at 5 ns with 1 ns of input delay, by make scan-en-timing
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

@@ -20,8 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en's setup is left to sign-off's shift mode, as after the tree, because its paths into the clock gates' test enables cannot meet
-# the layout constraints' 380 ps input delay
+# as after the tree, no setup from scan_en is timed here (0 ps of input delay in the layout constraints); its switching is timed
+# on the routed layout in mode shift at 5 ns with 1 ns of input delay, by make scan-en-timing
 set_false_path -setup -from [get_ports scan_en]
 
 source $platform/setRC.tcl
