@@ -330,6 +330,41 @@ source flow/lane_slices.tcl
 # the rest, timing-driven
 global_placement -timing_driven -density $place_density
 
+# reset synchronizer beside the handshake registers of the two streams
+# its second stage gates s_axis_tready and m_axis_tvalid, so it is a port register: placed here, the tree clocks it with
+# the other port registers, and the reset's paths to both ports stay short; the wire from rst_core_n is bounded by its
+# maximum delay
+set handshake {}
+foreach pattern {u_ingress.ready_q* u_egress.valid_q*} {
+  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+  if {[llength $found] != 1} {
+    error "synchronizer: [llength $found] registers match $pattern, one expected"
+  }
+  lappend handshake [$block findInst [lindex $found 0]]
+}
+set sync_x 0
+set sync_y 0
+foreach inst $handshake {
+  lassign [$inst getLocation] x y
+  incr sync_x [expr {$x / 2}]
+  incr sync_y [expr {$y / 2}]
+}
+set moved {}
+foreach inst [$block getInsts] {
+  if {[string match u_sync.* [$inst getName]]} {
+    lappend moved $inst
+  }
+}
+if {[llength $moved] < 2} {
+  error "synchronizer: [llength $moved] cells, two stages expected"
+}
+set x $sync_x
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $moved] {
+  $inst setLocation $x $sync_y
+  incr x [[$inst getMaster] getWidth]
+}
+puts [format "synchronizer: %d cells moved to %.2f um, %.2f um" [llength $moved] [expr {double($sync_x) / $dbu}] [expr {double($sync_y) / $dbu}]]
+
 # scan chains, stitched by where the flops landed
 source flow/scan_stitch.tcl
 

@@ -1,14 +1,14 @@
-# port registers' clock arrival, brought back toward release 1.2's (release 1.4, speed grade 2)
+# port registers' clock arrival, held near release 1.2's (release 1.4)
 # sourced by the tree stage once the macros hang on the tree, before the chains are ordered again and before timing repair
 #
 # the chip's tree is balanced against release 1.2's insertion delay at the stream ports, so two means at SS must stay within
 # 10 ps of layout S8's: that of the 80 registers that capture from the stream inputs (273.3 ps) and that of all 145
-# registers at the stream ports (288.4 ps); grade 2's low-power tree put the first 13.2 ps late and the second 1.7 ps early
-# (layout S11), since the gated branches below the level gates are deeper and the balanced tree carries the plain leaves
-# later, while the output registers behind the egress gates come out earlier than in S8
+# registers at the stream ports (288.4 ps); the low-power trees put them 10 to 20 ps to either side from one netlist to the
+# next, since the gated branches below the level gates are deeper than S8's
 #
 # the step moves whole leaf buffers that mostly clock capture registers one level up the tree, onto the net that feeds
-# their parent, latest leaf first, and keeps each move that lowers the larger of the two deviations; the means are read
+# their parent, latest leaf first, then puts a buffer ahead of leaves that mostly clock port registers, earliest first,
+# and keeps each change that lowers the larger of the two deviations; the means are read
 # on placement parasitics, which at this stage read later than the routed layout's extraction, by port_capture_offset for
 # the capture registers and port_all_offset for all of them
 set port_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
@@ -125,6 +125,58 @@ foreach candidate $candidates {
       [$leaf getName] $captures $sinks $arrival {*}$trial]
   }
 }
+# leaves whose sinks are at least half port registers, earliest first, each delayed by a buffer of its own kind ahead of it
+# where the means came out early
+set leaves {}
+dict for {name flag} $port_all {
+  set inst [$block findInst [file dirname $name]]
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  dict lappend leaves [$net getName] [rise_arrival $name ss]
+}
+set candidates {}
+dict for {net_name arrivals} $leaves {
+  set net [$block findNet $net_name]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  if {2 * [llength $arrivals] < $sinks} {
+    continue
+  }
+  lappend candidates [list $net_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals] $sinks]
+}
+set candidates [lsort -real -increasing -index 1 $candidates]
+
+foreach candidate $candidates {
+  lassign $candidate net_name arrival registers sinks
+  set leaf [[driver_of [$block findNet $net_name]] getInst]
+  set input [clock_input $leaf]
+  set parent_net [$input getNet]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins [$leaf getName]/[[$input getMTerm] getName]] \
+    -buffer_name port_clock_buffer -net_name port_clock_net -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]]
+  estimate_parasitics -placement
+  set trial [port_deviations]
+  set trial_score [port_score $trial]
+  if {$trial_score < $score - 0.1} {
+    set deviations $trial
+    set score $trial_score
+    lappend port_report [format "delayed %s (%d port registers of %d sinks, %.1f ps) by %s: capture %+.1f ps, all %+.1f ps" \
+      [$leaf getName] $registers $sinks $arrival [get_full_name $buffer] {*}$trial]
+  } else {
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set buffer_net [[$buffer_inst findITerm Y] getNet]
+    $input disconnect
+    $input connect $parent_net
+    odb::dbInst_destroy $buffer_inst
+    odb::dbNet_destroy $buffer_net
+    estimate_parasitics -placement
+    lappend port_report [format "kept %s (%d port registers of %d sinks, %.1f ps): a buffer ahead gives capture %+.1f ps, all %+.1f ps" \
+      [$leaf getName] $registers $sinks $arrival {*}$trial]
+  }
+}
+
 lappend port_report [format "end: capture %+.1f ps, all %+.1f ps from the references (routed scale), %d and %d registers" \
   {*}$deviations [dict size $port_capture] [dict size $port_all]]
 puts "port registers' clock:"

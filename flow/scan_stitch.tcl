@@ -25,12 +25,13 @@ foreach inst [$block getInsts] {
 
 if {[llength $synchronizer]} {
   set first {}
+  # the first stage's wire from rst_core_n can carry repair's buffers or inverter pairs
   foreach inst $synchronizer {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
       set driver NULL
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
           set driver [$iterm getInst]
         }
       }

@@ -219,16 +219,20 @@ if {$low_power ni {0 1}} {
 }
 set macro_gate_cell ICGx4_ASAP7_75t_SL
 
-# port registers' clock (release 1.4, speed grade 2): the tree stage moves leaf buffers of the registers that capture from
-# the stream inputs one level up until both port means at SS (the 80 capture registers and all 145 at the stream ports)
-# lie as near release 1.2's as the moves allow (flow/port_trim.tcl)
-# grade 1's layout S10 lies within both bounds without it (+9.6 and -4.5 ps), and its power outside the macros is 0.08 mW
-# under its goal, so its tree is left as it stands
-set port_trim [expr {$low_power && $grade == 2}]
+# port registers' clock (release 1.4): the tree stage moves leaf buffers of the registers that capture from the stream
+# inputs one level up, and delays leaves of port registers by a buffer, until both port means at SS (the 80 capture
+# registers and all 145 at the stream ports) lie as near release 1.2's as the changes allow (flow/port_trim.tcl)
+set port_trim $low_power
 set port_capture_reference 273.3
 set port_all_reference 288.4
-# placement parasitics read the port registers' clock later than the routed layout's extraction; on grade 2's layouts
-# the capture registers by 21.4 ps (S11: 307.9 ps at the tree stage, 286.5 ps routed) and 20.7 ps (the step's first trial,
-# T3: 302.5 and 281.8 ps), and all 145 by 18.5 ps (S11: 305.2 and 286.7 ps) and 18.0 ps (T3: 302.1 and 284.1 ps)
-set port_capture_offset 21.0
-set port_all_offset 18.2
+# placement parasitics read the port registers' clock later than the routed layout's extraction, by offsets of each grade's
+# own: on grade 2's layouts the capture registers by 21.4 ps (S11: 307.9 ps at the tree stage, 286.5 ps routed) and 20.7 ps
+# (T3: 302.5 and 281.8 ps), and all 145 by 18.5 ps (S11: 305.2 and 286.7 ps) and 18.0 ps (T3: 302.1 and 284.1 ps); on
+# grade 1's layout U3 by 14.4 ps (298.7 and 284.3 ps) and 9.7 ps (300.6 and 290.9 ps)
+if {$grade == 2} {
+  set port_capture_offset 21.0
+  set port_all_offset 18.2
+} else {
+  set port_capture_offset 14.4
+  set port_all_offset 9.7
+}
