@@ -166,8 +166,8 @@ endif
 signoff-full:
 	$(MAKE) --no-print-directory cases $(SIGNOFF_SYNTH) $(LAYOUT_OUT)/final.gds views
 ifneq ($(GRADE)$(LOW_POWER),10)
-	# the frozen table compares the layout with release 1.2's final DEF, which grade 1's build writes at 943 ps
-	env -u MCE_PERIOD_PS $(MAKE) --no-print-directory GRADE=1 LOW_POWER=0 eco-clamp
+	# the frozen table compares the layout with release 1.2's final DEF
+	$(MAKE) --no-print-directory release-1-2-reference
 endif
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL) || status=1; \

@@ -18,7 +18,7 @@ check-scan-hold:
 SCAN_HOLD_CASES_OUT = $(CHECK_CASES_OUT)/scan_hold
 check-scan-hold-cases:
 	mkdir -p $(SCAN_HOLD_CASES_OUT)
-	SCAN_DEF=build/eco/clamp/final.def SCAN_CHAINS=build/eco/clamp/chains.txt SCAN_HOLD_LIMIT=$(SCAN_HOLD_LIMIT) $(SCAN_HOLD_CHECK) > $(SCAN_HOLD_CASES_OUT)/s8.log; \
+	SCAN_DEF=$(RELEASE_1_2_LAYOUT)/final.def SCAN_CHAINS=$(RELEASE_1_2_LAYOUT)/chains.txt SCAN_HOLD_LIMIT=$(SCAN_HOLD_LIMIT) $(SCAN_HOLD_CHECK) > $(SCAN_HOLD_CASES_OUT)/s8.log; \
 	  status=$$?; grep "scan hold" $(SCAN_HOLD_CASES_OUT)/s8.log; test $$status -eq 1
 	sed '2s/^/chain 9 x\n/' $(LAYOUT_OUT)/chains.txt > $(SCAN_HOLD_CASES_OUT)/unparsed.txt
 	SCAN_DEF=$(LAYOUT_OUT)/final.def SCAN_CHAINS=$(SCAN_HOLD_CASES_OUT)/unparsed.txt SCAN_HOLD_LIMIT=$(SCAN_HOLD_LIMIT) $(SCAN_HOLD_CHECK); test $$? -eq 2

@@ -18,7 +18,7 @@ gds = "$layout/final.gds"
 
 # the outline, pins and pin order of release 1.2 (layout S8), which the abutting stream switch's frozen pins fix
 [frozen]
-start = "build/eco/clamp/final.def"
+start = "build/reference/tree/build/eco/clamp/final.def"
 keep = ["pins", "pin_order", "outline"]
 
 [[mode]]

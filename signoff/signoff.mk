@@ -35,3 +35,18 @@ signoff-validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
 	$(SIGNOFF) validate signoff/mce_sg2.limits.toml
 	$(SIGNOFF) validate signoff/mce.limits.toml
+
+# release 1.2's layout S8, whose outline, pins and pin order the frozen tables keep and whose chains the scan hold cases
+# read; it is the clamp flag's metal-only change on release 1.1's layout, and this checkout's RTL, with the stream ports
+# gated in reset, no longer builds release 1.1, so it is built in a work tree at the last commit that builds it
+RELEASE_1_2_COMMIT := e29bd67
+RELEASE_1_2_TREE := build/reference/tree
+RELEASE_1_2_LAYOUT := $(RELEASE_1_2_TREE)/build/eco/clamp
+.PHONY: release-1-2-reference
+release-1-2-reference: $(RELEASE_1_2_LAYOUT)/final.def
+
+$(RELEASE_1_2_LAYOUT)/final.def:
+	test -d $(RELEASE_1_2_TREE) || git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
+	test "$$(git -C $(RELEASE_1_2_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_2_COMMIT)
+	cd $(RELEASE_1_2_TREE) && env -u MCE_PERIOD_PS $(MAKE) --no-print-directory GRADE=1 LOW_POWER=0 eco-clamp
+	sha256sum $@ | grep -q '^3f10782f' || { echo "$@ is not layout S8's final DEF"; exit 1; }
