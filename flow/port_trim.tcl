@@ -68,8 +68,16 @@ proc port_deviations {} {
   return [list [expr {$capture_mean - $port_capture_reference}] [expr {$all_mean - $port_all_reference}]]
 }
 
+# the larger deviation first, then their sum, so that a change may bring the smaller one in at the same largest
 proc port_score {deviations} {
-  return [tcl::mathfunc::max {*}[lmap value $deviations {expr {abs($value)}}]]
+  set sizes [lmap value $deviations {expr {abs($value)}}]
+  return [list [tcl::mathfunc::max {*}$sizes] [tcl::mathop::+ {*}$sizes]]
+}
+
+proc port_better {trial current} {
+  lassign $trial trial_largest trial_sum
+  lassign $current largest sum
+  expr {$trial_largest < $largest - 0.1 || ($trial_largest < $largest + 0.1 && $trial_sum < $sum - 0.1)}
 }
 
 # leaves whose sinks are at least half capture registers, latest first
@@ -112,7 +120,7 @@ foreach candidate $candidates {
   estimate_parasitics -placement
   set trial [port_deviations]
   set trial_score [port_score $trial]
-  if {$trial_score < $score - 0.1} {
+  if {[port_better $trial_score $score]} {
     set deviations $trial
     set score $trial_score
     lappend port_report [format "moved %s (%d capture registers of %d sinks, %.1f ps) from %s to %s: capture %+.1f ps, all %+.1f ps" \
@@ -125,9 +133,11 @@ foreach candidate $candidates {
       [$leaf getName] $captures $sinks $arrival {*}$trial]
   }
 }
-# leaves whose sinks are at least half port registers, earliest first, each delayed by a buffer of its own kind ahead of it
-# where the means came out early
+# leaves whose sinks are at least half port registers, each delayed by a buffer of its own kind ahead of it where the
+# means came out early; leaves of the output registers go first, since they alone can close the gap between the two means,
+# then the rest, earliest first in each group
 set leaves {}
+set leaf_captures {}
 dict for {name flag} $port_all {
   set inst [$block findInst [file dirname $name]]
   set net [[$inst findITerm CLK] getNet]
@@ -136,17 +146,24 @@ dict for {name flag} $port_all {
     continue
   }
   dict lappend leaves [$net getName] [rise_arrival $name ss]
+  dict incr leaf_captures [$net getName] [dict exists $port_capture $name]
 }
-set candidates {}
+set output_leaves {}
+set other_leaves {}
 dict for {net_name arrivals} $leaves {
   set net [$block findNet $net_name]
   set sinks [expr {[llength [$net getITerms]] - 1}]
   if {2 * [llength $arrivals] < $sinks} {
     continue
   }
-  lappend candidates [list $net_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals] $sinks]
+  set entry [list $net_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals] $sinks]
+  if {2 * [dict get $leaf_captures $net_name] < [llength $arrivals]} {
+    lappend output_leaves $entry
+  } else {
+    lappend other_leaves $entry
+  }
 }
-set candidates [lsort -real -increasing -index 1 $candidates]
+set candidates [concat [lsort -real -increasing -index 1 $output_leaves] [lsort -real -increasing -index 1 $other_leaves]]
 
 foreach candidate $candidates {
   lassign $candidate net_name arrival registers sinks
@@ -159,7 +176,7 @@ foreach candidate $candidates {
   estimate_parasitics -placement
   set trial [port_deviations]
   set trial_score [port_score $trial]
-  if {$trial_score < $score - 0.1} {
+  if {[port_better $trial_score $score]} {
     set deviations $trial
     set score $trial_score
     lappend port_report [format "delayed %s (%d port registers of %d sinks, %.1f ps) by %s: capture %+.1f ps, all %+.1f ps" \

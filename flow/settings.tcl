@@ -228,11 +228,12 @@ set port_all_reference 288.4
 # placement parasitics read the port registers' clock later than the routed layout's extraction, by offsets of each grade's
 # own: on grade 2's layouts the capture registers by 21.4 ps (S11: 307.9 ps at the tree stage, 286.5 ps routed) and 20.7 ps
 # (T3: 302.5 and 281.8 ps), and all 145 by 18.5 ps (S11: 305.2 and 286.7 ps) and 18.0 ps (T3: 302.1 and 284.1 ps); on
-# grade 1's layout U3 by 14.4 ps (298.7 and 284.3 ps) and 9.7 ps (300.6 and 290.9 ps)
+# grade 1's layouts U3 and U5 by 14.4 and 17.8 ps (298.7 and 284.3 ps, 295.0 and 277.2 ps) and 9.7 and 16.1 ps (300.6 and
+# 290.9 ps, 291.4 and 275.3 ps)
 if {$grade == 2} {
   set port_capture_offset 21.0
   set port_all_offset 18.2
 } else {
-  set port_capture_offset 14.4
-  set port_all_offset 9.7
+  set port_capture_offset 16.1
+  set port_all_offset 12.9
 }
