@@ -1,7 +1,7 @@
 SPARES_DEF ?= $(FLOW_OUT)/final.def
 SPARES_CHAINS ?= $(FLOW_OUT)/chains.txt
-SPARES_USED_DEF ?= $(ECO_CLAMP_OUT)/final.def
-SPARES_USED_CHAINS ?= $(ECO_CLAMP_OUT)/chains.txt
+SPARES_USED_DEF ?= $(RELEASE_1_2_LAYOUT)/final.def
+SPARES_USED_CHAINS ?= $(RELEASE_1_2_LAYOUT)/chains.txt
 SPARES_CASES_OUT = $(CHECK_CASES_OUT)/spares
 SPARES_CHECK = $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
