@@ -131,6 +131,9 @@ SIGNOFF_SCRIPTS = \
   "scan-check SCAN_DEF=$(LAYOUT_OUT)/final.def SCAN_CHAINS=$(LAYOUT_OUT)/chains.txt" \
   "scan-shift SCAN_NETLIST=$(LAYOUT_OUT)/final.v SCAN_CHAINS=$(LAYOUT_OUT)/chains.txt" \
   "reset-xcheck" \
+  "reset-xcheck-cases" \
+  "scan-en-timing" \
+  "scan-en-timing-cases" \
   "slvt-share SLVT_NETLIST=$(LAYOUT_OUT)/final.v" \
   "check-floorplan CHECK_DEF=$(LAYOUT_OUT)/final.def" \
   "check-slots SLOTS_DEF=$(LAYOUT_OUT)/final.def" \
@@ -177,11 +180,11 @@ endif
 # picture of the routed layout for the run records
 # each grade has a picture of its own
 ifeq ($(GRADE)$(LOW_POWER),21)
-ROUTED_PNG := runs/routed_s12.png
+ROUTED_PNG := runs/routed_s14.png
 else ifeq ($(GRADE),2)
 ROUTED_PNG := runs/routed_sg2.png
 else ifeq ($(LOW_POWER),1)
-ROUTED_PNG := runs/routed_s10.png
+ROUTED_PNG := runs/routed_s13.png
 else
 ROUTED_PNG := runs/routed.png
 endif
