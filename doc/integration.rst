@@ -178,11 +178,15 @@ Mode       Period  ``scan_en``  Scan port constraints
                                 ``scan_out`` 1.0 ns output delay
 =========  ======  ===========  ================================================
 
-Both modes hold ``scan_en`` constant, so neither times its switching. On S5 at
-SS it reaches the last scan enable 1.16 ns after the pin (the shift
-constraints with the case analysis of ``scan_en`` removed, worst endpoint in
-``u_banks.u_hist0``), a figure that was not measured again on S6 or S7. With
-1.0 ns of input delay it settles 2.7 ns before the next shift edge. The shift simulation through every chain passed on S8's
+Both modes hold ``scan_en`` constant, so neither times its switching, and
+the flow times only its hold. ``make scan-en-timing`` times it on the routed
+layout in mode ``shift`` with ``scan_en`` free and its 1.0 ns input delay, at
+every scan enable, clock gate test enable, macro gate enable and macro
+``ce_in`` that it reaches (22,101 endpoints). At SS it reaches the last of
+them 1.79 ns after the pin on S13 and 1.51 ns on S14, so with the input
+delay it settles at least 2.3 ns before the next shift edge (setup slack
++2,374.5 ps and +2,648.3 ps), and hold at FF is met by +61.9 ps and
++82.1 ps. The shift simulation through every chain passed on S8's
 final netlist, and the S8 sign-off run met setup (+843.5 ps at SS) and hold
 (+8.1 ps at FF) in mode ``shift``.
 
@@ -399,8 +403,9 @@ slices in a channel may change, grade 2 writes its own slot map with the
 same script (``flow/slot_map_sg2.txt``), is checked against it and hands it
 off in place of grade 1's, as ``slot_map.txt`` among its views.
 
-Releases 1.0, 1.1 and 1.2 stay buildable byte for byte, so grade 1 can still
-be delivered as released.
+Releases 1.0 to 1.4 are built byte for byte at commit e29bd67, the last
+with their RTL. Their stream ports move a beat in the first cycle of reset
+(section Release 1.5).
 
 Release 1.4
 ===========
@@ -466,6 +471,52 @@ S12, and all 145 registers at the stream ports 283.9 and 282.0 ps, against
 the 10 ps that a chip tree balanced for S8 allows. Grade 2's tree stage
 moves four leaf buffers of capture registers one level up to hold both
 means (record "Power recovery", section Port registers and line slices).
+
+Release 1.5
+===========
+
+Release 1.5 holds ``s_axis_tready`` and ``m_axis_tvalid`` low from the
+first clock at which ``rst`` is asserted. In releases 1.0 to 1.4 both were
+plain registers cleared by ``rst``, so they kept their running values for
+that one cycle, and at the third edge after ``rst_core_n`` fell the block
+took the source's beat (and dropped it) and sent one more beat of the cut
+frame. Each now leaves its register through one gate whose other input is
+``rst``, so the section Reset above holds as written: only the beats of the
+first two edges move. The function is otherwise release 1.4's, and its
+layouts S13 (grade 1) and S14 (grade 2) keep S8's outline, pins, pin order
+and supply pins.
+
+Both gated outputs start their paths at the synchronizer's second stage,
+which the flow places between the two handshake registers near the middle
+of the south edge, and cross the reset's buffer tree. The synchronizer's
+second stage is therefore a port register, clocked with the others, and
+the chip's port timing of ``s_axis_tready`` and ``m_axis_tvalid`` follows
+from the same budgets as before (specification, section Port budgets).
+
+At SS the 80 registers that capture from the stream inputs average
+271.6 ps on S13 and 279.9 ps on S14, and all 145 registers at the stream
+ports 283.4 and 288.8 ps, against 273.3 and 288.4 ps on S8 (``make
+check-ports``), so both grades stay within the 10 ps that a chip tree
+balanced for S8 allows. The tree stage of both grades moves capture leaves
+one level up or delays leaves of port registers by a buffer to hold both
+means; on S13 it delays the four leaves behind the egress clock gates.
+
+=============================  ==========  ==========
+Figure, TT                     S13         S14
+=============================  ==========  ==========
+Power, mode ``func``           38.8 mW     41.0 mW
+Of it in the macros            20.4 mW     21.0 mW
+Clock network                  8.7 mW     9.4 mW
+Power, mode ``shift``,         25.0 mW     25.6 mW
+5 ns (estimate)
+=============================  ==========  ==========
+
+Both layouts meet every locked timing limit in both modes. S14 keeps
++31.5 ps of setup at SS and +7.6 ps of hold at FF in sign-off. S13 keeps
++22.1 ps and +0.9 ps, less than release 1.4's +25 and +5 ps: its tightest
+hold paths start at ``scan_in`` and at the stream inputs, so the chip's
+hold at those ports has less margin on grade 1 than on S10 (run record
+"Stream ports in reset, and scan_en").
 
 Open items and estimates
 ========================

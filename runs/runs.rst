@@ -69,6 +69,14 @@ D1   S10, line words traced five cells      routed     +27.0     0         +9.1 
 D2   S11, line words traced five cells      routed     --        --        --         57     --               --          --     --      --
 T3   S11, capture leaves up, one offset     routed     +27.6     0         +9.0       0      --               33,949      54%    81,386  --
 S12  S11, capture leaves up, two offsets    sign-off   +32.2     0         +6.7       0      --               33,942      54%    81,418  100%
+U1   gated ports, release 1.4's flow        routed     +27.0     0         +9.4       0      --               --          54%    --      --
+U2   grade 2 of U1, stitch past inverters   routed     +27.4     0         +9.2       0      --               --          54%    --      --
+U3   synchronizer moved, trim both ways     routed     +27.0     0         +8.0       0      --               --          54%    --      --
+U4   grade 2 of U3                          routed     +27.8     0         +9.1       0      --               33,953      54%    81,545  --
+U5   U3 with grade 1's offsets              routed     +27.2     0         +8.0       0      --               33,799      54%    80,292  --
+S13  U5, ties by the sum, outputs first     sign-off   +22.1     0         +0.9       0      --               33,799      54%    80,303  100%
+U6   S13, repair aims 31 ps and 13 ps       sign-off   +36.9     0         +1.5       0      --               --          54%    80,368  --
+S14  U4 rebuilt by S13's flow               sign-off   +31.5     0         +7.6       0      --               33,953      54%    81,545  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -142,3 +150,14 @@ layout of release 1.4 (port means +4.9 and -6.4 ps from S8's, against
 +8.5 and -4.3 for T3 and +13.2 and -1.7 for S11); its figures are those of
 its whole sign-off run from a clean clone of e29bd67. The power of S8, S9, W1,
 S10, S11, D1 and S12 is in the record.
+
+U1 to U5, S13 and S14 hold the stream ports low in reset (release 1.5) and
+are recorded in `Stream ports in reset, and scan_en <reset_ports.rst>`_.
+U1 and U2 took the new netlists through release 1.4's flow; U1's
+synchronizer lay off the port registers' clock (sign-off's port skew 53.9
+ps, limit 47.15 ps) and U2's port means lay 18.6 ps early. U3 to U5 place
+the synchronizer beside the handshake registers and let the tree stage delay
+leaves as well as move them up. S13 and S14 are the layouts of release 1.5;
+their figures are those of their whole sign-off runs, and U1 to U5's those
+of the flow. U6 is S13 with higher repair aims after routing, timed by
+sign-off's slack and power checks alone; its hold at FF did not move.

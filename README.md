@@ -14,30 +14,97 @@ ports (specification, section Speed grades):
 
 | Grade | Period of `clk_core` | Load | Sign-off level | Release | Layout |
 | --- | --- | --- | --- | --- | --- |
-| 1 | 943 ps (1.06 GHz) | four 1024x768 sensors at 60 frames/s, 0.536 | `mce` (`signoff/mce.toml`) | 1.4 (build commit e29bd67) | S10 |
-| 2 | 870 ps (1.149 GHz) | four 1024x768 sensors at 120 frames/s, 0.989 | `mce_sg2` (`signoff/mce_sg2.toml`) | 1.4 (build commit e29bd67) | S12 |
+| 1 | 943 ps (1.06 GHz) | four 1024x768 sensors at 60 frames/s, 0.536 | `mce` (`signoff/mce.toml`) | 1.5 (build commit d2e4fef) | S13 |
+| 2 | 870 ps (1.149 GHz) | four 1024x768 sensors at 120 frames/s, 0.989 | `mce_sg2` (`signoff/mce_sg2.toml`) | 1.5 (build commit d2e4fef) | S14 |
 
-![Floorplan of layout S7, which S8 shares: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture; S10 and S12 keep its outline, pins and macro row](runs/floorplan.png)
+![Floorplan of layout S7, which S8 shares: units, slice channels and lane slices, spare clusters, macros and pin sides, drawn from its final DEF by make floorplan-picture; S13 and S14 keep its outline, pins and macro row](runs/floorplan.png)
 
-The block is **not signed off** in either grade. Release 1.4 (build commit
-e29bd67, record `runs/release_1_4.rst`) lowers the power of both grades by
-a third with release 1.2's function, ports, outline, pins and timing bars.
-Grade 1's layout S10 ends its whole sign-off run SIGNOFF OPEN with 28
-checks passed, and its release run SIGNOFF FAIL on the mutant check alone
-with 29 passed (record among them). Grade 2's layout S12 ends its whole
-sign-off run SIGNOFF OPEN with 28 checks passed, and its release run
-SIGNOFF FAIL on the mutant check alone with 29 passed (record among them). Both power goals of both grades are
-met, and every locked bar but the mutant count holds.
-In each grade the one open check is the mutant check (23 of 30 caught where
-26 are needed), under a `tool:` row of `signoff/pending`, and the line-word
-slices stay open as a project row. Releases 1.0 to 1.3 are still built
-from this checkout (`LOW_POWER=0`), and their final DEFs came out byte for
-byte again.
+The block is **not signed off** in either grade. Release 1.5 (build commit
+d2e4fef, record `runs/reset_ports.rst`) is release 1.4 with the stream
+ports held low from the first clock of reset, laid out again in both
+grades. Grade 1's layout S13 ends its whole sign-off run SIGNOFF OPEN with
+28 checks passed, and grade 2's layout S14 likewise ends SIGNOFF OPEN with 28 passed. In each grade the one
+open check of the sign-off command is the mutant check (23 of 30 caught
+where 26 are needed), under a `tool:` row of `signoff/pending`, and the
+line-word slices stay open as a project row. Grade 1 misses release 1.4's
+timing margins, which the sign-off command's limits do not set: setup at SS
+keeps 22.1 ps where 25 ps were held, and hold at FF 0.9 ps where 5 ps were
+held (rows `setup_margin` and `hold_margin`). Releases 1.0 to 1.4 are built
+at commit e29bd67, the last with their RTL, and their stream ports move a
+beat in the first cycle of reset.
+
+## Release 1.5, stream ports in reset
+
+`make` and `make GRADE=2` build release 1.5 (`LOW_POWER=1`, the default):
+release 1.4's function, with `s_axis_tready` and `m_axis_tvalid` each
+leaving its register through one gate with `rst`, so that neither stream
+moves a beat from the first clock at which `rst` is asserted (interface
+document, section Reset). The flow places the synchronizer beside the two
+handshake registers, since its second stage now drives both ports, and the
+tree stage of both grades holds the two port-register means near release
+1.2's by moving leaves up or delaying them by a buffer. `make
+scan-en-timing` times the switching of `scan_en` in mode `shift`, which
+neither sign-off mode times, and `make reset-random-start` runs the reset
+run from 32 random power-up states, from which mutant draw 19 is caught.
+
+"S13 sign-off" is S13's whole run of the sign-off command in the working
+tree at d2e4fef (`make signoff SIGNOFF_FLAGS=--record`), and "S14
+sign-off" S14's (`make GRADE=2 signoff SIGNOFF_FLAGS=--record`), each
+with the own checks of 25b7d38. U1 to U5 are the trial layouts of
+`runs/reset_ports.rst`. CI (`make ci`, 22 steps) passed 22 of 22 on a clean clone of 25b7d38 with an
+empty `HOME`, in 17 minutes beside S14's sign-off run; the later commits
+change documents and records only.
+
+| Target | S10 / S12 (release 1.4) | S13 (grade 1) | S14 (grade 2) | Bar | Run | State |
+| --- | --- | --- | --- | --- | --- | --- |
+| Stream ports low from the first clock with `rst` asserted (locked testbench, runs reset and clamp_reset) | fail (release 1.4's RTL) | 11 of 11 runs on RTL, 22 of 22 on the netlists | 11 of 11 on RTL, 22 of 22 on the netlists | all | sign-off | met |
+| Four-state reset check, three resets, ports from the first clock of `rst` | not checked from that clock | passes; fails release 1.4's RTL | passes | | `make reset-xcheck` | met |
+| `scan_en` switching in mode `shift`, 1.0 ns input delay | not timed | setup +2,374.5 ps at SS, hold +61.9 ps at FF, last enable 1.79 ns after the pin | setup +2,648.3 ps, hold +82.1 ps, 1.51 ns | setup and hold met | `make scan-en-timing` | met |
+| Setup at SS, TT, FF (`func`) | +27.2, +167.3, +238.4 / +32.2, +156.9, +211.0 ps | +22.1, +203.5, +259.8 ps | +31.5, +167.2, +210.3 ps | at least 0 (limit); +25 ps at SS held in release 1.4 | sign-off | limit met; grade 1 under +25 ps |
+| Hold at SS, TT, FF | +29.2, +17.8, +9.5 / +24.7, +14.8, +6.7 ps | +19.3, +8.1, +0.9 ps | +24.5, +14.7, +7.6 ps | at least 0 (limit); +5 ps at FF held in release 1.4 | sign-off | limit met; grade 1 under +5 ps |
+| Port registers within 5% of the period of their mean (sign-off count) | 161 / 160 | 162 within 20.8 ps at SS, mean 281.5 ps | 161 within 28.3 ps at SS, mean 291.5 ps | 47.2 / 43.5 ps | sign-off | met |
+| Port registers' mean at SS, 80 capture registers, from S8's 273.3 ps | +9.6 / +4.9 ps | -1.7 ps (271.6) | +6.6 ps (279.9) | 10 ps | `make check-ports` | met |
+| Same, all 145 at the stream ports, from S8's 288.4 ps | -4.5 / -6.4 ps | -5.0 ps (283.4) | +0.4 ps (288.8) | 10 ps | `make check-ports` | met |
+| `power_mw` on the workload at TT | 38.94 / 41.71 mW | 38.83 mW | 41.01 mW | 47.29 / 50.99 mW | sign-off | met |
+| `power_mw - macro_power_mw` | 18.52 / 20.69 mW | 18.41 mW | 19.99 mW | 18.60 / 20.84 mW | sign-off | met |
+| Power in mode `shift` at TT (estimate) | 24.8 / 25.6 mW | 25.0 mW | 25.6 mW | | `make shift-power` | |
+| Static IR drop | 0.56% / 0.58% | 0.50% | 0.59% | 2% | sign-off | met |
+| Chains and shift | 38 of 38 | 8 chains of 2,621 to 2,622, shift passes | 8 chains, shift passes | within 5% | own checks | met |
+| Hold buffers on scan inputs | 170 / 190 | 158 | 158 | 222 / 671 | `make check-scan-hold` | met |
+| SLVT share | 7.6% / 9.8% | 7.4% of 80,303 | 11.6% of 81,545 | 28% | `make slvt-share` | met |
+| Sliced registers on the slot map | 6,521 / 6,655 | 6,769 of 6,769 | 6,606 of 6,606 and 560 of 560 lane registers | 95% | `make check-slots` | met |
+| Spare pool | 832 / 858, 0 in use | 858, 0 in use, 20 of 20 | 884, 0 in use, 20 of 20 | its rule | `make check-spares` | met |
+| Mutants | 23 of 30 | 23 of 30 | 23 of 30 | 26 of 30 | sign-off | open (`tool:` row) |
+| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed | OPEN, 28 passed | PASS | sign-off | not signed off |
+
+### Open in release 1.5
+
+* Mutants, in both grades (rows `mce:mutants` and `mce_sg2:mutants`): 23
+  of 30 caught, the same draw as before. The row's reason starts with
+  `tool:` (the check's 20 s proof limit). Draw 19 is caught at the ports
+  from a random power-up state by `make reset-random-start-cases` (11 of 32
+  starts), which the check's simulation and the testbench's runs do not
+  use, so the count would be 25 of 30 even with draws 18 and 19 caught.
+* Grade 1's timing margins (rows `setup_margin` and `hold_margin`): the
+  sign-off command reads 4.9 ps less setup at SS than the flow's own final
+  timing, on a path into the reconstruction's unit clock gate enable, and
+  8.5 ps less hold at FF, on the path from `scan_in[3]` to its chain's
+  first flop; by the project's own timing on the sign-off parasitics, two
+  endpoints lie under 25 ps of setup and about a dozen port paths (scan
+  inputs to chain heads, `m_axis_tready`, `s_axis_tdata[0..2]`) under 5 ps
+  of hold. Trial U6, S13 repaired after routing to a 31 ps setup aim and a
+  13 ps hold margin, read +36.9 ps of setup in sign-off's slack check but
+  still +1.5 ps of hold: the flow reads these port paths' hold some 10 ps
+  longer than sign-off. A likely cause, not yet shown, is that the flow
+  times all corners in one session, where the input delays' reference
+  register can take slow-corner latency at FF; timing and repairing them
+  at FF in a session of the fast corner alone is the next step.
+* Line-word slices (row `line_word_slices`), as in release 1.4.
 
 ## Release 1.4, power recovery
 
-`make` and `make GRADE=2` build release 1.4 (`LOW_POWER=1`, the default)
-from `designs/mce_low_power.json` and `designs/mce_sg2_low_power.json`,
+At commit e29bd67, `make` and `make GRADE=2` build release 1.4
+(`LOW_POWER=1`, the default) from `designs/mce_low_power.json` and `designs/mce_sg2_low_power.json`,
 release 1.2's RTL and bench with `MCE_CLAMP_FLAG` and
 `MCE_MACRO_CLOCK_GATE`:
 
@@ -53,7 +120,7 @@ release 1.2's RTL and bench with `MCE_CLAMP_FLAG` and
   from the stream inputs one level up, so that both port-register means stay
   within 10 ps of release 1.2's (`flow/port_trim.tcl`).
 
-Without the define the RTL and flow build releases 1.0 to 1.3 byte for byte.
+At e29bd67, without the define, the RTL and flow build releases 1.0 to 1.3 byte for byte.
 The figures below name their runs: "S10 sign-off" is S10's whole run of the
 sign-off command from a clean clone of be05259 beside the lock folder
 (`make signoff SIGNOFF_FLAGS=--record`), "S10 release run" the run with the
@@ -235,10 +302,9 @@ checkout. The block is flat, so the level's own timing is the flat timing.
 
 ## Status
 
-This section lists what releases 1.0 to 1.3 closed and left open; release
-1.4's closed and open items are in section Release 1.4 above, and its open
-rows are the same mutant and line-word rows, with release 1.4's figures in
-`signoff/pending`.
+This section lists what releases 1.0 to 1.3 closed and left open; releases
+1.4's and 1.5's closed and open items are in their sections above, and
+`signoff/pending` holds release 1.5's open rows with their figures.
 
 Closed: the specification, reference model and interface document; the RTL
 of every unit with all ten macros, frozen at 9ab6550 (its logic last changed
@@ -280,10 +346,14 @@ Open, each in `signoff/pending` with its figure:
   equivalent) in 174 s. In its place `make mutant-proof` proves draw 18 at
   its unit (`mce_hist_bin`) with the equivalence checker, and `make
   mutant-proof-cases` shows that proof failing on a change that does alter
-  the bins; both run in CI. The other six survivors reach no port under
-  legal streams, so no test at the ports can catch them, and with draw 18
-  replaced by a caught draw the count would still be 24 of 30
-  (`runs/mutants.rst`, section Proof time).
+  the bins; both run in CI. Draw 19 changes the ports only from a random
+  power-up state, which neither the testbench's runs (from zeros or all
+  ones) nor the check's simulation (from all ones) start from: `make
+  reset-random-start-cases` fails it from 11 of 32 random starts, and `make
+  reset-random-start` passes the RTL from all 32, both in CI. The other
+  five survivors reach no port under legal streams, so with draws 18 and 19
+  caught the count would still be 25 of 30 (`runs/mutants.rst`, sections
+  Proof time and Random power-up starts).
 * Line-word slices: 5,050 of the 8,368 line-word bits are placed by script
   (the word registers, and the window words and `R1` head words in the
   L0/L3 channel beside their read-data registers), and 3,318 with their
@@ -432,15 +502,14 @@ synthesized netlist equal to the RTL and the placed one equal to it,
 proves draw 18 of the mutant check equal to its unit and shows that proof
 failing on its damaged cases, runs the early sign-off on the placed layout,
 and does the same synthesis, placement, equivalence and early run for
-grade 2. The steps that only rebuild earlier releases (`LOW_POWER=0`, and
-`make equiv-clamp-synth` for release 1.2's reference netlist) stay make
-targets outside CI.
+grade 2, and runs the reset run from 32 random power-up states with and
+without mutant draw 19. The steps that only build earlier configurations
+(`LOW_POWER=0`, and `make equiv-clamp-synth` for release 1.2's reference
+netlist) stay make targets outside CI.
 It ends with a line `N passed, M failed`.
 
 `make signoff` takes the synthesized netlist through the clock tree,
 routing, fill and the GDS merge (about 15 minutes with 8 threads for S7),
-makes the metal-only change of release 1.2 on the routed layout (`make
-eco-clamp`, about 5 minutes, which also runs the ECO check),
 writes the hand-off views (`make views`: GDS, LEF, Liberty for SS, TT and
 FF, netlist, SPEF, SDC and the spare list, with their manifest), runs the
 whole sign-off (80 to 100 minutes with 8 cores) and then the project's own checks on the final
@@ -457,13 +526,21 @@ grade 1's. CI runs grade 2's synthesis, its flow through global placement
 with the floorplan check and its early sign-off run; it leaves out the
 clock tree, routing, the views and the whole sign-off run of either grade,
 which `make signoff` runs.
-`LOW_POWER=0` builds releases 1.0 to 1.3 as they were, in their own folders
-(`build/synth`, `build/flow`, `build/eco/clamp`, `build/synth-sg2`,
-`build/flow-sg2`), with `signoff/mce_release_1_2.toml` and
-`signoff/mce_sg2_release_1_3.toml` as their sign-off configurations; the
-default `LOW_POWER=1` builds release 1.4 in `build/synth-lp`,
-`build/flow-lp`, `build/synth-sg2-lp` and `build/flow-sg2-lp`, and `make
-signoff` for release 1.4 also builds S8, which its frozen table reads.
+Releases 1.0 to 1.4 are built at commit e29bd67, whose `LOW_POWER=0`
+and `LOW_POWER=1` builds give their final DEFs byte for byte; from this
+commit on, the RTL holds the stream ports low in reset, so `LOW_POWER=0`
+builds the configurations of releases 1.0 to 1.3 with that change, in their
+own folders (`build/synth`, `build/flow`, `build/synth-sg2`,
+`build/flow-sg2`), and release 1.2's metal-only ECO (`eco/`, `make
+eco-clamp`) runs only at e29bd67, where its patch and netlist still apply.
+The default `LOW_POWER=1` builds release 1.5 in `build/synth-lp`,
+`build/flow-lp`, `build/synth-sg2-lp` and `build/flow-sg2-lp`. `make
+signoff` of either grade also builds S8, which the frozen tables read, in a
+work tree at e29bd67 (`make release-1-2-reference`, which requires S8's
+final DEF byte for byte).
+`make scan-en-timing` times the switching of `scan_en` on the routed layout
+in mode `shift`, and `make reset-random-start` runs the reset run from 32
+random power-up states.
 `make bench-low-power` runs the bench on release 1.4's RTL, `make
 check-scan-hold` counts the hold buffers on scan inputs of the final
 layout, `make shift-power` estimates the power in mode `shift` at TT on the
