@@ -3,38 +3,38 @@ mce,bench_activity_from_ns,17
 mce,bench_activity_to_ns,779311
 mce,bench_frame_overhead_cycles,8746
 mce,bench_sweep_lanes,4
-mce,cell_area_um2,14016.9
+mce,cell_area_um2,14009.4
 mce,core_area_um2,62743
 mce,die_area_um2,62743
 mce,excepted_endpoints,4
 mce,exceptions,6
 mce,frame_overhead,34984
-mce,hold_slack_ns,0.009516
-mce,logic_power_mw,18.5241
+mce,hold_slack_ns,0.000948
+mce,logic_power_mw,18.412
 mce,max_delays_ns,0.943
 mce,period_ns,0.943
-mce,power_mw,38.9412
-mce,setup_slack_ns,0.027173
-mce,synth_cells,71722
+mce,power_mw,38.8293
+mce,setup_slack_ns,0.022103
+mce,synth_cells,71505
 mce,timed_endpoints,86160
-mce,wire_length_um,713740
+mce,wire_length_um,735957
 mce_sg2,bench_activity_from_ns,16
 mce_sg2,bench_activity_to_ns,718221
 mce_sg2,bench_frame_overhead_cycles,8746
 mce_sg2,bench_sweep_lanes,4
-mce_sg2,cell_area_um2,14151.6
+mce_sg2,cell_area_um2,14163.1
 mce_sg2,core_area_um2,62743
 mce_sg2,die_area_um2,62743
 mce_sg2,excepted_endpoints,4
 mce_sg2,exceptions,6
 mce_sg2,frame_overhead,34984
-mce_sg2,hold_slack_ns,0.006744
+mce_sg2,hold_slack_ns,0.007576
 mce_sg2,load_4x120fps,0.988894
-mce_sg2,logic_power_mw,20.6915
+mce_sg2,logic_power_mw,19.9856
 mce_sg2,max_delays_ns,0.87
 mce_sg2,period_ns,0.87
-mce_sg2,power_mw,41.7149
-mce_sg2,setup_slack_ns,0.032213
-mce_sg2,synth_cells,72760
+mce_sg2,power_mw,41.009
+mce_sg2,setup_slack_ns,0.031501
+mce_sg2,synth_cells,73213
 mce_sg2,timed_endpoints,86160
-mce_sg2,wire_length_um,720801
+mce_sg2,wire_length_um,708651
