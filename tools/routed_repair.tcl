@@ -4,8 +4,11 @@ set margin_args {}
 if {$routed_setup_margin > 0} {
   set margin_args [list -setup_margin $routed_setup_margin]
 }
+# -more_rounds adds rounds that turn to slew and load limits: with the port delays read on routed wires, grade 2's
+# route left 22 pins past their slew limit in the L0/L3 channel, and the three plain rounds ended with 17 of them
 repair_routed_timing \
   -rounds 3 \
+  -more_rounds \
   {*}$margin_args \
   -hold_margin 9 \
   -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules] \
