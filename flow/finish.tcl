@@ -74,6 +74,10 @@ report_design_area
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $out/final.spef
 read_spef $out/final.spef
+# the port delays' reference register is chosen again on these wires, as in the route stage (flow/route.tcl)
+read_sdc $::env(FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

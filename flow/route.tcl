@@ -24,6 +24,17 @@ set_propagated_clock [all_clocks]
 # on the routed layout in mode shift at 5 ns with 1 ns of input delay, by make scan-en-timing
 set_false_path -setup -from [get_ports scan_en]
 
+# the port delays count from the clock arrival at a register near the mean (at_mean_arrival), which the constraints choose
+# when they are read; read above, with no wires in the session, they chose one whose arrival with wires lies about 9 ps after
+# the mean at FF, so the hold of the paths from input ports read that much long here and stayed unrepaired (layout S13: +9.4 ps
+# in the flow's final timing, +0.9 ps in sign-off, on scan_in[3], m_axis_tready and s_axis_tdata[0] to [2]); the constraints
+# are read again each time the session's parasitics change kind, so that the reference lies at the mean of the wires timed
+proc read_constraints_again {} {
+  read_sdc $::env(FLOW_SDC)
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -39,6 +50,7 @@ global_route -congestion_report_file $out/6_congestion.rpt -verbose
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
+read_constraints_again
 repair_design
 repair_timing -setup
 # only the ends that miss get buffers here: with slack kept in hand everywhere, 62 missing ends took 2,507 buffers
@@ -65,10 +77,14 @@ detailed_route \
   -verbose 1
 
 # repair on extracted wires
+# the constraints are read again on this extraction first, so that the repair's rounds time the ports against the routed mean
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+read_constraints_again
 # with the pool the tree that the spare flops join left the blend paths at +7.1 ps after a repair to zero slack, and a
-# repair to 20 ps read +21.1 ps here and +26.7 ps in sign-off, so the repair aims for 27 ps at SS to keep layout S6's
-# +31.8 ps; release 1.0 was repaired to zero
-set routed_setup_margin [expr {$spare_pool eq "clusters" ? 27 : 0}]
+# repair to 20 ps read +21.1 ps here and +26.7 ps in sign-off; an aim of 27 ps kept layout S6's +31.8 ps until release 1.5,
+# where grade 1's layout S13 read +27.0 ps here and +22.1 ps in sign-off, 4.9 ps less on a path into the reconstruction's
+# clock gate enable, so the repair aims for 31 ps at SS (trial U6: +36.9 ps in sign-off); release 1.0 was repaired to zero
+set routed_setup_margin [expr {$spare_pool eq "clusters" ? 31 : 0}]
 source $::env(ROUTED_REPAIR)
 
 # slack above the aim goes back into leakage
