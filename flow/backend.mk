@@ -180,11 +180,11 @@ endif
 # picture of the routed layout for the run records
 # each grade has a picture of its own
 ifeq ($(GRADE)$(LOW_POWER),21)
-ROUTED_PNG := runs/routed_s14.png
+ROUTED_PNG := runs/routed_s16.png
 else ifeq ($(GRADE),2)
 ROUTED_PNG := runs/routed_sg2.png
 else ifeq ($(LOW_POWER),1)
-ROUTED_PNG := runs/routed_s13.png
+ROUTED_PNG := runs/routed_s15.png
 else
 ROUTED_PNG := runs/routed.png
 endif
