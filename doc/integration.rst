@@ -183,10 +183,10 @@ the flow times only its hold. ``make scan-en-timing`` times it on the routed
 layout in mode ``shift`` with ``scan_en`` free and its 1.0 ns input delay, at
 every scan enable, clock gate test enable, macro gate enable and macro
 ``ce_in`` that it reaches (22,101 endpoints). At SS it reaches the last of
-them 1.79 ns after the pin on S13 and 1.51 ns on S14, so with the input
-delay it settles at least 2.3 ns before the next shift edge (setup slack
-+2,374.5 ps and +2,648.3 ps), and hold at FF is met by +61.9 ps and
-+82.1 ps. The shift simulation through every chain passed on S8's
+them 1.81 ns after the pin on S15 and -- ns on S16, so with the input
+delay it settles at least 2.1 ns before the next shift edge (setup slack
++2,351.5 ps and -- ps), and hold at FF is met by +60.7 ps and
+-- ps. The shift simulation through every chain passed on S8's
 final netlist, and the S8 sign-off run met setup (+843.5 ps at SS) and hold
 (+8.1 ps at FF) in mode ``shift``.
 
@@ -483,7 +483,7 @@ took the source's beat (and dropped it) and sent one more beat of the cut
 frame. Each now leaves its register through one gate whose other input is
 ``rst``, so the section Reset above holds as written: only the beats of the
 first two edges move. The function is otherwise release 1.4's, and its
-layouts S13 (grade 1) and S14 (grade 2) keep S8's outline, pins, pin order
+layouts S15 (grade 1) and S16 (grade 2) keep S8's outline, pins, pin order
 and supply pins.
 
 Both gated outputs start their paths at the synchronizer's second stage,
@@ -494,29 +494,28 @@ the chip's port timing of ``s_axis_tready`` and ``m_axis_tvalid`` follows
 from the same budgets as before (specification, section Port budgets).
 
 At SS the 80 registers that capture from the stream inputs average
-271.6 ps on S13 and 279.9 ps on S14, and all 145 registers at the stream
-ports 283.4 and 288.8 ps, against 273.3 and 288.4 ps on S8 (``make
+272.9 ps on S15 and -- ps on S16, and all 145 registers at the stream
+ports 284.2 and -- ps, against 273.3 and 288.4 ps on S8 (``make
 check-ports``), so both grades stay within the 10 ps that a chip tree
 balanced for S8 allows. The tree stage of both grades moves capture leaves
 one level up or delays leaves of port registers by a buffer to hold both
-means; on S13 it delays the four leaves behind the egress clock gates.
+means; on S15 it delays the four leaves behind the egress clock gates.
 
 =============================  ==========  ==========
-Figure, TT                     S13         S14
+Figure, TT                     S15         S16
 =============================  ==========  ==========
-Power, mode ``func``           38.8 mW     41.0 mW
-Of it in the macros            20.4 mW     21.0 mW
-Clock network                  8.7 mW     9.4 mW
-Power, mode ``shift``,         25.0 mW     25.6 mW
+Power, mode ``func``           38.9 mW     -- mW
+Of it in the macros            20.4 mW     -- mW
+Clock network                  8.7 mW      -- mW
+Power, mode ``shift``,         25.1 mW     25.5 mW
 5 ns (estimate)
 =============================  ==========  ==========
 
-Both layouts meet every locked timing limit in both modes. S14 keeps
-+31.5 ps of setup at SS and +7.6 ps of hold at FF in sign-off. S13 keeps
-+22.1 ps and +0.9 ps, less than release 1.4's +25 and +5 ps: its tightest
-hold paths start at ``scan_in`` and at the stream inputs, so the chip's
-hold at those ports has less margin on grade 1 than on S10 (run record
-"Stream ports in reset, and scan_en").
+Both layouts meet every locked timing limit in both modes, and keep in
+sign-off +34.5 ps (S15) and +31.3 ps (S16) of setup at SS and +7.5 ps
+(S15) and +8.3 ps (S16) of hold at FF in mode ``func``. Their tightest
+hold paths start at ``scan_in`` and at the stream inputs, which the chip's
+own hold at those ports should allow for.
 
 Open items and estimates
 ========================

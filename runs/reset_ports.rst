@@ -232,3 +232,126 @@ hold of port paths at FF reads some 10 ps long. Timing and repairing the
 port paths' hold at FF in a session with the fast corner alone was not
 tried in this release. U6 is not a
 layout of record.
+
+The port delays' reference register
+===================================
+
+The constraints count every port delay from the clock arrival at the
+registers' mean (``at_mean_arrival`` of the sign-off command's SDC helper).
+In the layout tool that is a ``-reference_pin``: the register whose arrival
+lies nearest the mean at every corner, chosen when the constraints are
+read. The route and finish stages read the constraints right after the
+database, before the session had any wires, so the register they chose was
+nearest the mean of unwired clock nets. On S13's routed wires that register
+arrives about 9 ps after the mean at FF, so each path from an input port
+read about 9 ps more hold than it has, and the repair after routing, which
+holds 9 ps of hold margin, left these paths alone.
+
+S13's final DEF and the flow's own extraction of it, timed in mode ``func``
+at FF (slack in ps; the scripts were run by hand outside the repository):
+
+=====================================================  ==========  ==========  ==========
+Session                                                Ready path  Scan path   Worst hold
+=====================================================  ==========  ==========  ==========
+Layout tool, SS and FF, constraints read before wires  +12.2       over +9.4   +9.4
+Layout tool, SS and FF, constraints read after wires   +0.7        +0.8        +0.7
+Layout tool, FF alone, constraints read after wires    +2.2        +2.2        +2.2
+OpenSTA, SS and FF, mean at each corner                +1.1        +1.3        +1.1
+OpenSTA, FF alone, mean at each corner                 +1.1        +1.2        +1.1
+Sign-off's slack check (S13 sign-off)                  --          +0.9        +0.9
+=====================================================  ==========  ==========  ==========
+
+The ready path runs from ``m_axis_tready`` to ``u_egress.last_beat_sent``,
+the scan path from ``scan_in[3]`` to its chain head
+``u_pyramid.u_level0.a0_tap[37]``. The first row is the flow's own final timing (+9.4 ps, on an internal
+path; the port paths lay above it). Timing all corners in one session is
+not the cause: OpenSTA gives the same slack with one corner or both, and
+the layout tool with both corners is within 0.4 ps of sign-off once the
+reference is chosen on the wires. The guess in the trial U6 paragraph above
+was therefore wrong.
+
+The route stage (``flow/route.tcl``) now reads the constraints again after
+the global routes' parasitics are estimated, and again on an extraction of
+the detailed routes ahead of the repair on extracted wires; the finish
+stage reads them again after its extraction, so that its figures are those
+of the routed mean. The repair after routing aims at 31 ps of setup (27
+before), since S13's worst setup path, into the reconstruction's unit
+clock gate enable, read 4.9 ps less in sign-off than in the flow, and U6
+reached +36.9 ps at that aim.
+
+Both grades were taken from their tree stage through the new route and
+finish stages:
+
+======  =====  ===============================================  ========  =======  ===========  ==========
+Layout  Grade  Route stage                                      Setup SS  Hold FF  Limit pins   Final DEF
+======  =====  ===============================================  ========  =======  ===========  ==========
+U7      2      constraints read on the wires, three rounds      +31.0     +9.3     17           c5b916f1
+S15     1      the same, then with the limit rounds (4a48770)   +31.5     +9.2     0            f104452c
+S16     2      the same with the limit rounds                   +31.0     +9.3     0            6484f36a
+======  =====  ===============================================  ========  =======  ===========  ==========
+
+Setup and hold are the flow's final timing in ps, and limit pins the pins
+past their slew or load limit after the repair. In U7 the repair on
+extracted wires fixed hold (+2.8 ps after routing) and setup, but left 17
+pins in the L0/L3 channel past their slew limit (the worst, an ``INVx1``
+driving six loads, at 350.9 ps against 320 ps), and its third round was
+undone because most of its cells did not route. With the repair's extra
+rounds for limits, rounds 5 and 6 brought them to 0 (S16). Grade 1 met its
+aims in round 2 with and without those rounds and gave the same final DEF
+both times, which is S15.
+
+Grade 1's Vt recovery kept less than before: its pass at a threshold of
+75 ps took 1,652 cells one Vt up and left the worst path 0.56 ps under the
+31 ps aim, on a blend adder whose cells were not among the moved ones (a
+load change on its nets), so the pass was given back whole, as were all
+later passes. S15 ends with 1,909 cells moved and 10.3% SLVT, against
+S13's 8,687 and 7.4%. Grade 2 moved 10,253 cells (8.6% SLVT, S14 11.6%).
+
+Before this change, the flow at 8a50366 rebuilt S13's final DEF
+(``6370f4af...``) byte for byte in this session, but gave grade 2 a final
+DEF ``8f31bbe5...`` where S14's is ``f15ba2b0...``; its routed timing was
+U4's (+27.8 ps, +9.1 ps after the first round). The difference was not
+traced; S14 is no longer the layout of release 1.5.
+
+S15's whole run (``make signoff SIGNOFF_FLAGS=--record`` in the working
+tree at c491c58, with its own checks) ended SIGNOFF OPEN with 28 checks
+passed and the mutant check open (23 of 30, under its ``tool:`` row). It
+ran beside CI and a partial power run, and took 138 minutes:
+
+::
+
+  PASS  slack        33 of 33 items passed, 2143 s
+  PASS  clocks       10 of 10 items passed, 5347 s
+  PASS  power        3 of 3 items passed, 7722 s
+  PASS  gatesim      22 of 22 items passed, 7833 s
+  OPEN  mutants      1 of 2 items passed, 7896 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF OPEN mce (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+================================  =================  =================
+Figure                            S13                S15
+================================  =================  =================
+Setup at SS, TT, FF               +22.1, +203.5,     +34.5, +213.8,
+                                  +259.8 ps          +262.9 ps
+Hold at SS, TT, FF                +19.3, +8.1,       +30.6, +19.9,
+                                  +0.9 ps            +7.5 ps
+Port registers, sign-off count    162, mean          162, mean 282.0 ps,
+                                  281.5 ps           within 20.9 ps
+``power_mw``                      38.83 mW           38.87 mW
+``power_mw - macro_power_mw``     18.41 mW           18.45 mW
+Static IR drop                    0.50%              0.50%
+================================  =================  =================
+
+S15's worst hold path at FF is still a port path, from ``s_axis_tdata[2]``
+to ``u_ingress.edge_data[2]`` (+7.5 ps), then ``scan_in[0]`` to its chain
+head (+7.7 ps), where the flow's final timing read +9.2 ps; its worst setup
+path at SS runs from ``u_banks.u_blend1.gain[0]`` into the blend's
+products (+34.5 ps, the flow +31.5 ps). Its own checks (``make signoff-scripts``) passed:
+eight chains of 2,621 to 2,622 flops with the shift simulation,
+``scan_en`` reaching its last enable 1.81 ns after the pin (setup
++2,351.5 ps at SS, hold +60.7 ps at FF), capture mean 272.9 ps and all
+145 at 284.2 ps (-0.4 and -4.2 ps from S8's), slots 6,769 of 6,769, SLVT
+10.3%, 156 buffers on scan inputs (limit 222), and the spare check 20 of 20 with 858 spares, none in use; every damaged case failed as it should.
+
+S16's whole run (``make GRADE=2`` sign-off with ``--record``) had not ended at this commit. Its slack check alone (``--only slack``) passed 33 of 33 items: setup +31.3, +140.8 and +195.1 ps at SS, TT and FF, hold +21.8, +13.4 and +8.3 ps.
+

@@ -77,6 +77,9 @@ U5   U3 with grade 1's offsets              routed     +27.2     0         +8.0 
 S13  U5, ties by the sum, outputs first     sign-off   +22.1     0         +0.9       0      --               33,799      54%    80,303  100%
 U6   S13, repair aims 31 ps and 13 ps       sign-off   +36.9     0         +1.5       0      --               --          54%    80,368  --
 S14  U4 rebuilt by S13's flow               sign-off   +31.5     0         +7.6       0      --               33,953      54%    81,545  100%
+U7   grade 2, constraints read on wires     routed     +31.0     0         +9.3       --     --               --          54%    81,465  --
+S15  S13's tree, constraints on wires       sign-off   +34.5     0         +7.5       0      --               33,798      54%    80,343  100%
+S16  U7 with the repair's limit rounds      sign-off   +31.3     0         +8.3       0      --               33,949      54%    81,468  100%
 ===  =====================================  =========  ========  ========  =========  =====  ===============  ==========  =====  ======  =====
 
 Runs P1 to P5 placed a synthesis of the RTL before its first release, in
@@ -161,3 +164,9 @@ leaves as well as move them up. S13 and S14 are the layouts of release 1.5;
 their figures are those of their whole sign-off runs, and U1 to U5's those
 of the flow. U6 is S13 with higher repair aims after routing, timed by
 sign-off's slack and power checks alone; its hold at FF did not move.
+U7, S15 and S16 read the constraints again once the route and finish
+stages have wires, so that the port delays count from the routed mean
+clock arrival (`Stream ports in reset, and scan_en <reset_ports.rst>`_,
+section The port delays' reference register). U7, grade 2's first run with
+that change, left 17 pins past their slew limit; S15 and S16 are the layouts of release 1.5, and their figures are those of their whole
+sign-off runs.

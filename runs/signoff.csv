@@ -3,21 +3,21 @@ mce,bench_activity_from_ns,17
 mce,bench_activity_to_ns,779311
 mce,bench_frame_overhead_cycles,8746
 mce,bench_sweep_lanes,4
-mce,cell_area_um2,14009.4
+mce,cell_area_um2,14008.3
 mce,core_area_um2,62743
 mce,die_area_um2,62743
 mce,excepted_endpoints,4
 mce,exceptions,6
 mce,frame_overhead,34984
-mce,hold_slack_ns,0.000948
-mce,logic_power_mw,18.412
+mce,hold_slack_ns,0.007481
+mce,logic_power_mw,18.45
 mce,max_delays_ns,0.943
 mce,period_ns,0.943
-mce,power_mw,38.8293
-mce,setup_slack_ns,0.022103
+mce,power_mw,38.8673
+mce,setup_slack_ns,0.034482
 mce,synth_cells,71505
 mce,timed_endpoints,86160
-mce,wire_length_um,735957
+mce,wire_length_um,736004
 mce_sg2,bench_activity_from_ns,16
 mce_sg2,bench_activity_to_ns,718221
 mce_sg2,bench_frame_overhead_cycles,8746
