@@ -183,10 +183,10 @@ the flow times only its hold. ``make scan-en-timing`` times it on the routed
 layout in mode ``shift`` with ``scan_en`` free and its 1.0 ns input delay, at
 every scan enable, clock gate test enable, macro gate enable and macro
 ``ce_in`` that it reaches (22,101 endpoints). At SS it reaches the last of
-them 1.81 ns after the pin on S15 and -- ns on S16, so with the input
+them 1.81 ns after the pin on S15 and 1.52 ns on S16, so with the input
 delay it settles at least 2.1 ns before the next shift edge (setup slack
-+2,351.5 ps and -- ps), and hold at FF is met by +60.7 ps and
--- ps. The shift simulation through every chain passed on S8's
++2,351.5 ps and +2,651.3 ps), and hold at FF is met by +60.7 ps and
++82.3 ps. The shift simulation through every chain passed on S8's
 final netlist, and the S8 sign-off run met setup (+843.5 ps at SS) and hold
 (+8.1 ps at FF) in mode ``shift``.
 
@@ -494,8 +494,8 @@ the chip's port timing of ``s_axis_tready`` and ``m_axis_tvalid`` follows
 from the same budgets as before (specification, section Port budgets).
 
 At SS the 80 registers that capture from the stream inputs average
-272.9 ps on S15 and -- ps on S16, and all 145 registers at the stream
-ports 284.2 and -- ps, against 273.3 and 288.4 ps on S8 (``make
+272.9 ps on S15 and 279.6 ps on S16, and all 145 registers at the stream
+ports 284.2 and 288.6 ps, against 273.3 and 288.4 ps on S8 (``make
 check-ports``), so both grades stay within the 10 ps that a chip tree
 balanced for S8 allows. The tree stage of both grades moves capture leaves
 one level up or delays leaves of port registers by a buffer to hold both
@@ -504,9 +504,9 @@ means; on S15 it delays the four leaves behind the egress clock gates.
 =============================  ==========  ==========
 Figure, TT                     S15         S16
 =============================  ==========  ==========
-Power, mode ``func``           38.9 mW     -- mW
-Of it in the macros            20.4 mW     -- mW
-Clock network                  8.7 mW      -- mW
+Power, mode ``func``           38.9 mW     41.0 mW
+Of it in the macros            20.4 mW     21.0 mW
+Clock network                  8.7 mW      9.4 mW
 Power, mode ``shift``,         25.1 mW     25.5 mW
 5 ns (estimate)
 =============================  ==========  ==========

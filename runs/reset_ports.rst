@@ -353,5 +353,40 @@ eight chains of 2,621 to 2,622 flops with the shift simulation,
 145 at 284.2 ps (-0.4 and -4.2 ps from S8's), slots 6,769 of 6,769, SLVT
 10.3%, 156 buffers on scan inputs (limit 222), and the spare check 20 of 20 with 858 spares, none in use; every damaged case failed as it should.
 
-S16's whole run (``make GRADE=2`` sign-off with ``--record``) had not ended at this commit. Its slack check alone (``--only slack``) passed 33 of 33 items: setup +31.3, +140.8 and +195.1 ps at SS, TT and FF, hold +21.8, +13.4 and +8.3 ps.
+S16's whole run (``signoff run signoff/mce_sg2.toml --record``, as ``make
+GRADE=2 signoff SIGNOFF_FLAGS=--record`` runs it, in the working tree at
+c491c58, with ``make GRADE=2 signoff-scripts`` for its own checks) ended
+SIGNOFF OPEN with 28 checks passed:
+
+::
+
+  PASS  slack        33 of 33 items passed, 4645 s
+  PASS  clocks       10 of 10 items passed, 6259 s
+  PASS  power        3 of 3 items passed, 6803 s
+  PASS  gatesim      22 of 22 items passed, 8145 s
+  OPEN  mutants      1 of 2 items passed, 8218 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF OPEN mce_sg2 (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+================================  =================  =================
+Figure                            S14                S16
+================================  =================  =================
+Setup at SS, TT, FF               +31.5, +167.2,     +31.3, +140.8,
+                                  +210.3 ps          +195.1 ps
+Hold at SS, TT, FF                +24.5, +14.7,      +21.8, +13.4,
+                                  +7.6 ps            +8.3 ps
+Port registers, sign-off count    161, mean          161, mean 290.8 ps,
+                                  291.5 ps           within 28.2 ps
+``power_mw``                      41.01 mW           40.95 mW
+``power_mw - macro_power_mw``     19.99 mW           19.93 mW
+Static IR drop                    0.59%              0.59%
+================================  =================  =================
+
+Its own checks passed: eight chains of 2,621 to 2,622 flops with the shift
+simulation, ``scan_en`` reaching its last enable 1.52 ns after the pin
+(setup +2,651.3 ps at SS, hold +82.3 ps at FF), capture mean 279.6 ps and
+all 145 at 288.6 ps (+6.3 and +0.2 ps from S8's), slots 6,606 of 6,606 and
+560 of 560 lane registers, SLVT 8.6%, 159 buffers on scan inputs (limit
+671), and the spare check 20 of 20 with 884 spares, none in use; every
+damaged case failed as it should.
 

@@ -22,19 +22,19 @@ mce_sg2,bench_activity_from_ns,16
 mce_sg2,bench_activity_to_ns,718221
 mce_sg2,bench_frame_overhead_cycles,8746
 mce_sg2,bench_sweep_lanes,4
-mce_sg2,cell_area_um2,14163.1
+mce_sg2,cell_area_um2,14159
 mce_sg2,core_area_um2,62743
 mce_sg2,die_area_um2,62743
 mce_sg2,excepted_endpoints,4
 mce_sg2,exceptions,6
 mce_sg2,frame_overhead,34984
-mce_sg2,hold_slack_ns,0.007576
+mce_sg2,hold_slack_ns,0.00832
 mce_sg2,load_4x120fps,0.988894
-mce_sg2,logic_power_mw,19.9856
+mce_sg2,logic_power_mw,19.9292
 mce_sg2,max_delays_ns,0.87
 mce_sg2,period_ns,0.87
-mce_sg2,power_mw,41.009
-mce_sg2,setup_slack_ns,0.031501
+mce_sg2,power_mw,40.9526
+mce_sg2,setup_slack_ns,0.031331
 mce_sg2,synth_cells,73213
 mce_sg2,timed_endpoints,86160
-mce_sg2,wire_length_um,708651
+mce_sg2,wire_length_um,710016

@@ -23,7 +23,7 @@ The block is **not signed off** in either grade. Release 1.5 (build commit
 c491c58, record `runs/reset_ports.rst`) is release 1.4 with the stream
 ports held low from the first clock of reset, laid out again in both
 grades. Grade 1's layout S15 ends its whole sign-off run SIGNOFF OPEN with 28 checks passed, and
-grade 2's layout S16 has not yet ended its whole sign-off run at this commit; its slack check alone passes. In each grade the one open check of the
+grade 2's layout S16 likewise ends SIGNOFF OPEN with 28 passed. In each grade the one open check of the
 sign-off command is the mutant check (23 of 30 caught where 26 are needed),
 under a `tool:` row of `signoff/pending`, and the line-word slices stay
 open as a project row. Both grades keep release 1.4's timing margins of
@@ -53,33 +53,34 @@ from which mutant draw 19 is caught.
 
 "S15 sign-off" is S15's whole run of the sign-off command in the working
 tree at c491c58 (`make signoff SIGNOFF_FLAGS=--record`), and "S16
-sign-off" S16's (`make GRADE=2 signoff SIGNOFF_FLAGS=--record`), each
-with its own checks. CI (`make ci`, 22 steps) passed 22 of 22 on a clean clone
+sign-off" S16's, in the same tree (its sign-off run with `--record` and
+`make GRADE=2 signoff-scripts`, the two steps of `make GRADE=2 signoff`),
+each with its own checks. CI (`make ci`, 22 steps) passed 22 of 22 on a clean clone
 of c491c58 with an empty `HOME`, in 37 minutes beside S15's sign-off run;
 the later commits change documents, records and the routed pictures'
 names in `flow/backend.mk` only.
 
 | Target | S10 / S12 (release 1.4) | S15 (grade 1) | S16 (grade 2) | Bar | Run | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| Stream ports low from the first clock with `rst` asserted (locked testbench, runs reset and clamp_reset) | fail (release 1.4's RTL) | 11 of 11 runs on RTL, 22 of 22 on the netlists | not yet run on S16 | all | sign-off | met |
-| Four-state reset check, three resets, ports from the first clock of `rst` | not checked from that clock | passes; fails release 1.4's RTL | not yet run on S16 | | `make reset-xcheck` | met |
-| `scan_en` switching in mode `shift`, 1.0 ns input delay | not timed | setup +2,351.5 ps at SS, hold +60.7 ps at FF, last enable 1.81 ns after the pin | not yet run on S16 | setup and hold met | `make scan-en-timing` | met |
-| Setup at SS, TT, FF (`func`) | +27.2, +167.3, +238.4 / +32.2, +156.9, +211.0 ps | +34.5, +213.8, +262.9 ps | +31.3, +140.8, +195.1 ps (slack check alone) | at least 0 (limit); +25 ps at SS, as release 1.4 | sign-off | met |
-| Hold at SS, TT, FF | +29.2, +17.8, +9.5 / +24.7, +14.8, +6.7 ps | +30.6, +19.9, +7.5 ps | +21.8, +13.4, +8.3 ps (slack check alone) | at least 0 (limit); +5 ps at FF, as release 1.4 | sign-off | met |
-| Port registers within 5% of the period of their mean (sign-off count) | 161 / 160 | 162 within 20.9 ps at SS, mean 282.0 ps | not yet run | 47.2 / 43.5 ps | sign-off | met |
-| Port registers' mean at SS, 80 capture registers, from S8's 273.3 ps | +9.6 / +4.9 ps | -0.4 ps (272.9) | not yet run | 10 ps | `make check-ports` | met |
-| Same, all 145 at the stream ports, from S8's 288.4 ps | -4.5 / -6.4 ps | -4.2 ps (284.2) | not yet run | 10 ps | `make check-ports` | met |
-| `power_mw` on the workload at TT | 38.94 / 41.71 mW | 38.87 mW | not yet run | 47.29 / 50.99 mW | sign-off | met |
-| `power_mw - macro_power_mw` | 18.52 / 20.69 mW | 18.45 mW | not yet run | 18.60 / 20.84 mW | sign-off | met |
+| Stream ports low from the first clock with `rst` asserted (locked testbench, runs reset and clamp_reset) | fail (release 1.4's RTL) | 11 of 11 runs on RTL, 22 of 22 on the netlists | 11 of 11 on RTL, 22 of 22 on the netlists | all | sign-off | met |
+| Four-state reset check, three resets, ports from the first clock of `rst` | not checked from that clock | passes; fails release 1.4's RTL | passes | | `make reset-xcheck` | met |
+| `scan_en` switching in mode `shift`, 1.0 ns input delay | not timed | setup +2,351.5 ps at SS, hold +60.7 ps at FF, last enable 1.81 ns after the pin | setup +2,651.3 ps, hold +82.3 ps, 1.52 ns | setup and hold met | `make scan-en-timing` | met |
+| Setup at SS, TT, FF (`func`) | +27.2, +167.3, +238.4 / +32.2, +156.9, +211.0 ps | +34.5, +213.8, +262.9 ps | +31.3, +140.8, +195.1 ps | at least 0 (limit); +25 ps at SS, as release 1.4 | sign-off | met |
+| Hold at SS, TT, FF | +29.2, +17.8, +9.5 / +24.7, +14.8, +6.7 ps | +30.6, +19.9, +7.5 ps | +21.8, +13.4, +8.3 ps | at least 0 (limit); +5 ps at FF, as release 1.4 | sign-off | met |
+| Port registers within 5% of the period of their mean (sign-off count) | 161 / 160 | 162 within 20.9 ps at SS, mean 282.0 ps | 161 within 28.2 ps at SS, mean 290.8 ps | 47.2 / 43.5 ps | sign-off | met |
+| Port registers' mean at SS, 80 capture registers, from S8's 273.3 ps | +9.6 / +4.9 ps | -0.4 ps (272.9) | +6.3 ps (279.6) | 10 ps | `make check-ports` | met |
+| Same, all 145 at the stream ports, from S8's 288.4 ps | -4.5 / -6.4 ps | -4.2 ps (284.2) | +0.2 ps (288.6) | 10 ps | `make check-ports` | met |
+| `power_mw` on the workload at TT | 38.94 / 41.71 mW | 38.87 mW | 40.95 mW | 47.29 / 50.99 mW | sign-off | met |
+| `power_mw - macro_power_mw` | 18.52 / 20.69 mW | 18.45 mW | 19.93 mW | 18.60 / 20.84 mW | sign-off | met |
 | Power in mode `shift` at TT (estimate) | 24.8 / 25.6 mW | 25.1 mW | 25.5 mW | | `make shift-power` | |
-| Static IR drop | 0.56% / 0.58% | 0.50% | not yet run | 2% | sign-off | met |
-| Chains and shift | 38 of 38 | 8 chains of 2,621 to 2,622, shift passes | not yet run | within 5% | own checks | met |
-| Hold buffers on scan inputs | 170 / 190 | 156 | not yet run | 222 / 671 | `make check-scan-hold` | met |
-| SLVT share | 7.6% / 9.8% | 10.3% of 80,343 | 8.6% of 81,468 (flow count) | 28% | `make slvt-share` | met |
-| Sliced registers on the slot map | 6,521 / 6,655 | 6,769 of 6,769 | not yet run | 95% | `make check-slots` | met |
-| Spare pool | 832 / 858, 0 in use | 858, 0 in use, 20 of 20 | not yet run | its rule | `make check-spares` | met |
+| Static IR drop | 0.56% / 0.58% | 0.50% | 0.59% | 2% | sign-off | met |
+| Chains and shift | 38 of 38 | 8 chains of 2,621 to 2,622, shift passes | 8 chains of 2,621 to 2,622, shift passes | within 5% | own checks | met |
+| Hold buffers on scan inputs | 170 / 190 | 156 | 159 | 222 / 671 | `make check-scan-hold` | met |
+| SLVT share | 7.6% / 9.8% | 10.3% of 80,343 | 8.6% of 81,468 | 28% | `make slvt-share` | met |
+| Sliced registers on the slot map | 6,521 / 6,655 | 6,769 of 6,769 | 6,606 of 6,606 and 560 of 560 lane registers | 95% | `make check-slots` | met |
+| Spare pool | 832 / 858, 0 in use | 858, 0 in use, 20 of 20 | 884, 0 in use, 20 of 20 | its rule | `make check-spares` | met |
 | Mutants | 23 of 30 | 23 of 30 | 23 of 30 | 26 of 30 | sign-off | open (`tool:` row) |
-| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed | not yet run | PASS | sign-off | not signed off |
+| Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed | OPEN, 28 passed | PASS | sign-off | not signed off |
 
 ![Routed layout S15 (grade 1), drawn from its final DEF by make routed-picture](runs/routed_s15.png)
 
@@ -97,7 +98,7 @@ names in `flow/backend.mk` only.
   31 ps aim through load changes on a blend adder whose own cells did not
   move, and the give-back only returns moved cells on failing paths. S15
   ends with 10.3% SLVT in the flow's count, against S13's 7.4%, and its
-  power outside the macros is 18.45 mW, 0.15 mW of the 18.60 mW goal.
+  power outside the macros is 18.45 mW, 0.15 mW under the 18.60 mW goal.
 * Releases 1.0 to 1.4 and release 1.5's first layouts S13 and S14 are not
   rebuilt by this tree. Built again at 8a50366, the flow gave S13's final
   DEF byte for byte but grade 2 a final DEF other than S14's, with the same
