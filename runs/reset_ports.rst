@@ -308,7 +308,7 @@ later passes. S15 ends with 1,909 cells moved and 10.3% SLVT, against
 S13's 8,687 and 7.4%. Grade 2 moved 10,253 cells (8.6% SLVT, S14 11.6%).
 
 Before this change, the flow at 8a50366 rebuilt S13's final DEF
-(``6370f4af...``) byte for byte in this session, but gave grade 2 a final
+(``6370f4af...``) byte for byte when built again for this record, but gave grade 2 a final
 DEF ``8f31bbe5...`` where S14's is ``f15ba2b0...``; its routed timing was
 U4's (+27.8 ps, +9.1 ps after the first round). The difference was not
 traced; S14 is no longer the layout of release 1.5.
