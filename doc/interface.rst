@@ -128,9 +128,11 @@ Beat   Bits      Field
 =====  ========  ========================================================
 
 Frame cycles are the difference between the clock cycles of two port
-transfers, the frame's first pass-one beat and its last output pixel beat. A frame abandoned at or before its first pass-one beat, start_missing
-on that beat included, reports 0, and so does a status-only packet. The reference model writes this field as 0, and
-the testbench checks it against its own count of port cycles instead.
+transfers, the frame's first pass-one beat and its last output pixel beat.
+A frame abandoned before it uses a pass-one beat, as when its first pass-one
+beat fails start_missing, reports 0, and so does a status-only packet. The
+reference model writes this field as 0, and the testbench checks it against
+its own count of port cycles instead.
 
 Dropped pixel beats are the pixel beats accepted and dropped after the
 previous configuration packet and before this one. The first configuration
