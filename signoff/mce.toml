@@ -100,3 +100,26 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
+
+# the testbench's reset run again from twelve random power-up states (the simulator's random initial values, seeds 1
+# to 12), for the mutant and coverage checks: draw 19 of the mutant check (the reset term of level 2's gate enable
+# inverted) reaches the ports only from such a start, and the check's own runs start from zeros or all ones (run
+# record Mutants, section Random power-up starts); the seeds come last on each run's line, so they win over the
+# check's own start; the RTL's assertions wait for the end of the first reset, as in make reset-random-start
+[[extra_bench]]
+top = "mce_tb"
+files = ["tb/mce_tb.sv", "scripts/reset_assertion_hold.sv"]
+defines = ["MCE_CLAMP_FLAG", "MCE_MACRO_CLOCK_GATE"]
+plusargs = [
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+2",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+4",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+8",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+9",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+10",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
+            "+test=reset +verilator+rand+reset+2 +verilator+seed+12"]
