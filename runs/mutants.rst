@@ -17,6 +17,8 @@ S8's run of record (release 1.2)           5aca2d8  23 of 30     20 of 20
 M1: design, bench, mutants; patience 4     26c591d  23 of 30     20 of 20
 M2: the same with patience 48              26c591d  23 of 30     20 of 20
 Whole run on S8 with patience 48           285b8d7  23 of 30     20 of 20
+M3: grade 1, with random starts            1d6a8d2  24 of 30     20 of 20
+M4: grade 2, with random starts            1d6a8d2  24 of 30     20 of 20
 Bar                                                 26           14
 =========================================  =======  ===========  =============
 
@@ -24,6 +26,15 @@ Runs M1 and M2 are those of section Proof time below, on the RTL and
 testbench of release 1.2 (``designs/mce_clamp.json``, eleven runs). The
 whole run (section Run times) used the working tree at 285b8d7 with
 ``patience = 48``, the value that commit e7e881f holds.
+
+Runs M3 and M4 are ``signoff run signoff/mce.toml --only
+design,bench,coverage,mutants -j 7 --out build/signoff-fn1`` and the same
+with ``signoff/mce_sg2.toml`` (``MCE_PERIOD_PS=870``, ``--out
+build/signoff-fn2``), side by side, on release 1.5's RTL and testbench with
+the configurations' extra bench (section Random power-up starts), in the
+working tree that commit 1d6a8d2 then took in.
+Each drew the 30 and 20 mutants of the earlier runs; draw 19 is now caught
+and the other six survivors stay.
 
 The second run has the RTL frozen at ``9ab6550`` and the testbench of
 ``e2eef1a``. It drew the same seven survivors, and the two control draws that
@@ -44,8 +55,11 @@ Survivors
 
 Six of the seven survivors below change no output under the stream rules
 of the specification, and draw 19 changes the ports only from a random
-power-up state, which neither the testbench's runs nor the check's
-simulation start from (section Random power-up starts). They stay open,
+power-up state, which neither the testbench's own runs nor the check's
+simulation start from (section Random power-up starts). Since runs M3 and
+M4 the configurations' extra bench starts the reset run from such states,
+and draw 19 is caught there; the table keeps it for its analysis. The six
+others stay open,
 because the check's own proof did not decide them within its time, and
 neither the design nor the draw is changed to remove them. Draw 18 is
 equivalent outright and no test can catch it. Of the other six, draws 6, 7, 19 and 23 were applied by hand to
@@ -90,9 +104,11 @@ Draw  Mutant                                      Why no legal input reaches an 
                                                   popped at most every second clock
 ====  ==========================================  ==========================================
 
-With 23 draws caught and draw 19 reachable at the ports only from a random
-start, the bar of 26 cannot be met by tests, and the check stays on the list
-of open items with this figure.
+With 24 draws caught (draw 19 by the extra bench) and the six others
+reaching no port under the stream rules, the bar of 26 cannot be met by
+tests: were draw 18 replaced by a proof and its replacement caught, the
+count would be 25. The check stays on the list of open items with this
+figure.
 
 Checks inside the design
 ========================
@@ -173,14 +189,52 @@ Draw 19 failed with ``no beat moved for 200000 clocks`` from seeds 8, 17,
 24, 28 and 32. Every failure came after the power-up reset. The clamp reset
 run failed on the same seeds or fewer, so it is not part of the target.
 
-The sign-off check's count is unchanged. It simulates its mutants from all
-ones and runs the testbench's own runs, which start from zeros or all ones,
-so draw 19 still survives there. The testbench would catch it with a hold
-of the RTL's assertions until the first rise of ``rst_core_n`` and a reset
-run from a random start (for example
-``+test=reset +verilator+rand+reset+2 +verilator+seed+8`` in the design
-description's runs). Which seeds fail depends on the RTL and testbench
-build, so the cases target asks for at least one failure.
+The sign-off check simulates each mutant twice a run, from zeros and from
+all ones (``+verilator+rand+reset+1``), and through release 1.5's first
+runs it ran the testbench's own runs alone, so draw 19 survived there.
+Which seeds fail depends on the RTL and testbench build, so the cases
+target asks for at least one failure.
+
+In the check
+------------
+
+The design description allows twelve runs of the testbench and has eleven,
+so the random starts go into an extra bench of both sign-off
+configurations (``[[extra_bench]]`` in ``signoff/mce.toml`` and
+``signoff/mce_sg2.toml``, which ``signoff help function`` counts for the
+coverage and mutant checks but not at a release): the same testbench with
+``scripts/reset_assertion_hold.sv`` bound in, and the reset run twelve
+times, ``+test=reset +verilator+rand+reset+2 +verilator+seed+N`` for N = 1
+to 12. The check puts each run's plusargs after its own start
+(``mutants/runs/19.log.cmd``: ``+verilator+seed+1 +verilator+rand+reset+1
++test=reset +verilator+rand+reset+2 +verilator+seed+10 ...``), and the
+simulator takes the last value, so these runs start from the seed's random
+state both times.
+
+A first run of the extra bench without the hold (grade 1, coverage,
+mutants) ended with the coverage check in error: its build keeps the RTL's
+assertions, and the line FIFO's overflow assertion fired before the first
+reset from seed 1. The check's mutant model has no assertions, and there
+the same runs passed with no mutant on.
+
+=====  ============================================  ==============================
+Run    Extra bench                                   Draw 19
+=====  ============================================  ==============================
+M3     grade 1, seeds 1 to 12, with the hold         caught (first reported:
+                                                     seed 10)
+M4     grade 2, the same                             caught (seed 8)
+=====  ============================================  ==============================
+
+With the check's own mutant program of run M3 (``mutants/bench1/obj/bench``,
+its command line with ``+signoff_mutant=19``), draw 19 fails the reset run
+from 13 of seeds 1 to 32 (2, 8, 10, 13, 17, 20, 22, 24, 25, 27, 29, 30 and
+32), three of them among the twelve of the bench; M4's program gives the
+same 13 at its 870 ps. From all ones alone it passes. With no mutant on,
+every run of the extra bench passed in both runs, on the check's model and
+in the coverage check's build of the RTL. Coverage in both runs: 99.7% of
+lines (1,761 of 1,766) and 99.1% of branches (771 of 778) with the extra
+bench, and 99.0% and 97.9% by the testbench's own runs, the figures that
+bind at a release.
 
 Proof time
 ==========
