@@ -313,6 +313,13 @@ DEF ``8f31bbe5...`` where S14's is ``f15ba2b0...``; its routed timing was
 U4's (+27.8 ps, +9.1 ps after the first round). The difference was not
 traced; S14 is no longer the layout of release 1.5.
 
+S16 was built again from an empty build folder: ``make GRADE=2 finish`` in
+a new worktree of a6ac7d7, whose flow files are those of c491c58, at the
+flow's pinned thread counts. The netlist (``7beb0cc3...``), the DEFs of
+floorplan, power grid, global placement, placement and clock tree, and the
+final DEF (``6484f36a...``) equal those of S16's build byte for byte; the
+run took 25 minutes. S15 was not rebuilt this way.
+
 S15's whole run (``make signoff SIGNOFF_FLAGS=--record`` in the working
 tree at c491c58, with its own checks) ended SIGNOFF OPEN with 28 checks
 passed and the mutant check open (23 of 30, under its ``tool:`` row). It
