@@ -318,7 +318,7 @@ a new worktree of a6ac7d7, whose flow files are those of c491c58, at the
 flow's pinned thread counts. The netlist (``7beb0cc3...``), the DEFs of
 floorplan, power grid, global placement, placement and clock tree, and the
 final DEF (``6484f36a...``) equal those of S16's build byte for byte; the
-run took 25 minutes. S15 was not rebuilt this way.
+run took about 25 minutes. S15 was not rebuilt this way.
 
 S15's whole run (``make signoff SIGNOFF_FLAGS=--record`` in the working
 tree at c491c58, with its own checks) ended SIGNOFF OPEN with 28 checks
