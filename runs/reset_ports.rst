@@ -318,7 +318,10 @@ a new worktree of a6ac7d7, whose flow files are those of c491c58, at the
 flow's pinned thread counts. The netlist (``7beb0cc3...``), the DEFs of
 floorplan, power grid, global placement, placement and clock tree, and the
 final DEF (``6484f36a...``) equal those of S16's build byte for byte; the
-run took about 25 minutes. S15 was not rebuilt this way.
+run took about 25 minutes. S15 was built again the same way (``make
+finish`` in a new worktree of 3abbbf3, beside S15's whole run below): its
+netlist (``7e4a5cf6...``), the stage DEFs and the final DEF
+(``f104452c...``) equal S15's byte for byte, in about 18 minutes.
 
 S15's whole run (``make signoff SIGNOFF_FLAGS=--record`` in the working
 tree at c491c58, with its own checks) ended SIGNOFF OPEN with 28 checks

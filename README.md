@@ -109,11 +109,12 @@ names in `flow/backend.mk` only.
 * Releases 1.0 to 1.4 and release 1.5's first layouts S13 and S14 are not
   rebuilt by this tree. Built again at 8a50366, the flow gave S13's final
   DEF byte for byte but grade 2 a final DEF other than S14's, with the same
-  routed timing; the cause was not traced (`runs/reset_ports.rst`). S16
-  itself is rebuilt: `make GRADE=2 finish` in a new worktree of a6ac7d7
-  (whose flow files are c491c58's), with an empty build folder, gave
-  every stage's DEF from the netlist to the final DEF (`6484f36a...`)
-  byte for byte in about 25 minutes.
+  routed timing; the cause was not traced (`runs/reset_ports.rst`). S15
+  and S16 themselves are rebuilt: `make finish` in a new worktree of
+  3abbbf3 and `make GRADE=2 finish` in one of a6ac7d7 (whose flow files
+  are c491c58's), each with an empty build folder, gave the netlist, the
+  DEFs of the stages and the final DEF (`f104452c...`, `6484f36a...`)
+  byte for byte, in about 18 and 25 minutes.
 
 ## Release 1.4, power recovery
 
