@@ -400,3 +400,41 @@ all 145 at 288.6 ps (+6.3 and +0.2 ps from S8's), slots 6,606 of 6,606 and
 671), and the spare check 20 of 20 with 884 spares, none in use; every
 damaged case failed as it should.
 
+
+S15's second whole run
+======================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again on S15 in the working
+tree at 3abbbf3, the first whole run with the random-start extra bench of
+both sign-off configurations (``runs/mutants.rst``, section Random power-up
+starts). A first start at a6ac7d7 was stopped after its lock check failed
+on a changed ``tb/README.rst``, a locked file, which 3abbbf3 puts back. The
+run ended SIGNOFF OPEN with 28 checks passed and took 148 minutes for the
+sign-off command, beside S15's rebuild and CI for part of it:
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  coverage     3 of 3 items passed, 317 s
+  PASS  slack        33 of 33 items passed, 1764 s
+  PASS  power        3 of 3 items passed, 6140 s
+  PASS  gatesim      22 of 22 items passed, 8807 s
+  OPEN  mutants      1 of 2 items passed, 8852 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  SIGNOFF OPEN mce (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure that ``runs/signoff.csv`` records came out as in the first
+run, and the file did not change: setup +34.5, +213.8 and +262.9 ps at
+SS, TT and FF, hold +30.6, +19.9 and +7.5 ps, 38.87 mW of which 18.45 mW
+outside the macros, 0.50% of static drop, port registers within 20.9 ps of
+their mean. The mutant check caught 24 of 30 (draw 19 now caught) and 20 of
+20 in control logic, and coverage with the extra bench was 99.7% of lines
+and 99.1% of branches. The own checks gave the first run's figures again:
+38 of 38 chain checks and the shift simulation, three reset checks,
+``scan_en`` reaching its last enable 1.81 ns after the pin (setup
++2,351.5 ps at SS, hold +60.7 ps at FF), SLVT 10.3% of 80,343 cells,
+1,003 of 1,003 floorplan items, the slot check, capture mean 272.9 ps and
+all 145 at 284.2 ps (-0.4 and -4.2 ps from S8's), the spare check 20 of 20
+with 858 spares, none in use, and 156 buffers on scan inputs (limit 222);
+every damaged case failed as it should, and no step of ``make
+signoff-scripts`` failed.

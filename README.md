@@ -54,13 +54,18 @@ reset run from twelve of those states as an extra bench, so that the
 mutant check catches draw 19 too.
 
 "S15 sign-off" is S15's whole run of the sign-off command in the working
-tree at c491c58 (`make signoff SIGNOFF_FLAGS=--record`), and "S16
-sign-off" S16's, in the same tree (its sign-off run with `--record` and
-`make GRADE=2 signoff-scripts`, the two steps of `make GRADE=2 signoff`),
-each with its own checks. CI (`make ci`, 22 steps) passed 22 of 22 on a clean clone
-of c491c58 with an empty `HOME`, in 37 minutes beside S15's sign-off run;
-the later commits change documents, records and the routed pictures'
-names in `flow/backend.mk` only.
+tree at 3abbbf3 (`make signoff SIGNOFF_FLAGS=--record`, with its own
+checks), the first with the random-start extra bench; its figures equal
+those of S15's first whole run at c491c58 but for the mutant check (24 of
+30, before 23) and coverage with the extra bench. "S16 sign-off" is S16's
+whole run in the working tree at c491c58 (its sign-off run with
+`--record` and `make GRADE=2 signoff-scripts`, the two steps of `make
+GRADE=2 signoff`), before the extra bench; run M4 (design, bench,
+coverage and mutants at 1d6a8d2) gives grade 2's mutant figure with it.
+CI (`make ci`, 22 steps) passed 22 of 22 on a clean clone of a6ac7d7 with
+an empty `HOME`, in 40 minutes beside a sign-off run; the later commits
+put `tb/README.rst` back to its locked text and change records and
+documents only.
 
 | Target | S10 / S12 (release 1.4) | S15 (grade 1) | S16 (grade 2) | Bar | Run | State |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -81,7 +86,7 @@ names in `flow/backend.mk` only.
 | SLVT share | 7.6% / 9.8% | 10.3% of 80,343 | 8.6% of 81,468 | 28% | `make slvt-share` | met |
 | Sliced registers on the slot map | 6,521 / 6,655 | 6,769 of 6,769 | 6,606 of 6,606 and 560 of 560 lane registers | 95% | `make check-slots` | met |
 | Spare pool | 832 / 858, 0 in use | 858, 0 in use, 20 of 20 | 884, 0 in use, 20 of 20 | its rule | `make check-spares` | met |
-| Mutants | 23 of 30 | 24 of 30 (run M3) | 24 of 30 (run M4) | 26 of 30 | sign-off, runs M3 and M4 | open (`tool:` row) |
+| Mutants | 23 of 30 | 24 of 30 (also run M3) | 24 of 30 (run M4; S16 sign-off 23) | 26 of 30 | S15 sign-off, runs M3 and M4 | open (`tool:` row) |
 | Sign-off verdict | OPEN, 28 passed | OPEN, 28 passed | OPEN, 28 passed | PASS | sign-off | not signed off |
 
 ![Routed layout S15 (grade 1), drawn from its final DEF by make routed-picture](runs/routed_s15.png)
@@ -91,8 +96,9 @@ names in `flow/backend.mk` only.
 * Mutants, in both grades (rows `mce:mutants` and `mce_sg2:mutants`): 24
   of 30 caught, the same draw as before, in runs M3 and M4 (`signoff run
   ... --only design,bench,coverage,mutants` at 1d6a8d2, the sign-off
-  configurations with the random-start extra bench; `runs/mutants.rst`).
-  S15's and S16's whole runs, made before that bench, caught 23. The
+  configurations with the random-start extra bench; `runs/mutants.rst`),
+  and 24 in S15's whole run at 3abbbf3. S16's whole run, made before that
+  bench, caught 23. The
   row's reason starts with `tool:` (the check's 20 s proof limit, again
   in M3 and M4). The other five survivors reach no port under the stream
   rules, so the count would be 25 of 30 even with draw 18 replaced by a
